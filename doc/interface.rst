@@ -1,0 +1,611 @@
+SPU interface
+=============
+
+This chapter specifies what is seen at the ports and registers of ``spu``:
+the port list, the register map, the stamp-table entry, the two packet
+formats, the resets and the outcome wherever two requests meet on one
+address or resource. A testbench written from this chapter alone can check
+the block.
+
+Ports
+-----
+
+Every input is sampled on the rising edge of the clock named in the table.
+Every output changes only after a rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 6 10 46
+
+   * - side
+     - port
+     - dir
+     - clock
+     - meaning
+   * - west
+     - ``cam_clk0`` .. ``cam_clk3``
+     - in
+     -
+     - camera clock, 12.5 MHz, from the camera deserializer
+   * - west
+     - ``cam_rst_n0`` .. ``cam_rst_n3``
+     - in
+     - async
+     - camera reset, active low
+   * - west
+     - ``cam_data0[15:0]`` .. ``cam_data3[15:0]``
+     - in
+     - ``cam_clkN``
+     - pixel value
+   * - west
+     - ``cam_valid0`` .. ``cam_valid3``
+     - in
+     - ``cam_clkN``
+     - the pixel, markers and parity are valid in this cycle
+   * - west
+     - ``cam_line0`` .. ``cam_line3``
+     - in
+     - ``cam_clkN``
+     - the pixel is the last of its line
+   * - west
+     - ``cam_frame0`` .. ``cam_frame3``
+     - in
+     - ``cam_clkN``
+     - the pixel is the last of its frame (the camera also raises
+       ``cam_lineN`` with it)
+   * - west
+     - ``cam_parity0`` .. ``cam_parity3``
+     - in
+     - ``cam_clkN``
+     - even parity: the XOR of ``cam_dataN``, ``cam_lineN`` and
+       ``cam_frameN``
+   * - east
+     - ``stamp_data[31:0]``, ``stamp_valid``, ``stamp_last``
+     - out
+     - ``core_clk``
+     - stamp packet stream
+   * - east
+     - ``stamp_ready``
+     - in
+     - ``core_clk``
+     - the downlink compressor takes a word
+   * - north
+     - ``guide_data[31:0]``, ``guide_valid``, ``guide_last``
+     - out
+     - ``core_clk``
+     - guide packet stream
+   * - north
+     - ``guide_ready``
+     - in
+     - ``core_clk``
+     - the attitude-control neighbour takes a word
+   * - south
+     - ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``
+     - in
+     - ``host_clk``
+     - register request
+   * - south
+     - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - ``host_clk``
+     - register acknowledge and read data
+   * - south
+     - ``core_clk``, ``host_clk``
+     - in
+     -
+     - core clock (75 MHz) and host clock (50 MHz)
+   * - south
+     - ``core_rst_n``, ``host_rst_n``
+     - in
+     - async
+     - core and host resets, active low
+   * - south
+     - ``scan_mode``, ``scan_en``
+     - in
+     - static / ``test_clk``
+     - test mode and scan shift enable; both 0 in functional operation
+   * - south
+     - ``scan_in[7:0]``
+     - in
+     - ``test_clk``
+     - scan chain inputs
+   * - south
+     - ``scan_out[7:0]``
+     - out
+     - ``test_clk``
+     - scan chain outputs
+
+Camera input
+~~~~~~~~~~~~
+
+A camera presents a pixel by raising ``cam_validN`` for one ``cam_clkN``
+cycle. Pixels of a line come in column order, lines of a frame in row order.
+Gaps between valid cycles are allowed anywhere. Each line must take at
+least 256 ``cam_clkN`` cycles from its first pixel to the first pixel of the
+next line, and a frame must be followed by at least one such line time
+without pixels (the frame blanking). The block counts rows and columns
+itself from the markers. The first pixel after a frame marker is row 0,
+column 0.
+
+A pixel whose parity does not match has a parity error. The pixel keeps its
+place in the line. A marker pixel with a parity error is treated as the
+marker that it carries, and it also stops the frame (see `Frame checks`_).
+
+Streams
+~~~~~~~
+
+``stamp_*`` and ``guide_*`` are valid/ready streams. A word moves in a
+``core_clk`` cycle in which both ``valid`` and ``ready`` are high. ``last``
+marks the final word of a packet. Once ``valid`` is high it stays high, with
+data and ``last`` unchanged, until the word moves. ``ready`` may change in
+any cycle and may be high without ``valid``. The outputs are driven straight
+from flip-flops.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase handshake on ``host_clk``:
+
+1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and (for a
+   write) ``reg_wdata`` stable. They must stay stable until ``reg_ack``
+   rises.
+2. The block performs the access and raises ``reg_ack``. On a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The host drops ``reg_req``.
+4. The block drops ``reg_ack``. The host may raise the next request in the
+   cycle after it sees ``reg_ack`` low.
+
+``reg_rdata`` is 0 while ``reg_ack`` is low. An access takes about 12
+``host_clk`` cycles from request to acknowledge. The port never
+acknowledges while ``host_rst_n`` or ``core_rst_n`` is asserted (see
+`Resets`_).
+
+Registers
+---------
+
+``reg_addr`` selects a 32-bit register. Addresses not listed read 0 and
+ignore writes. Bits not listed read 0 and ignore writes. Every register is
+cleared by the core reset, except where the table says otherwise. W1C bits
+are cleared by writing 1 to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 68
+
+   * - addr
+     - name
+     - access
+     - bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x53505531
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - [0] global enable; [4+N] enable of camera N
+   * - 0x02
+     - ``STATUS``
+     - RO, W1C
+     - [0] a table write was refused (W1C); [4+N] camera N is processing
+       frames (RO)
+   * - 0x03
+     - ``FLAGS``
+     - W1C
+     - eight sticky flags for each camera, at bits [8N+7:8N] (table
+       below)
+   * - 0x04 + N
+     - ``GEOMETRY``\ N
+     - RW
+     - [11:0] pixels per line; [27:16] lines per frame
+   * - 0x08
+     - ``CADENCE``
+     - RW
+     - [11:0] ``cadence_blocks``, 1 to 3,640 blocks of ten exposures (0
+       counts as 1)
+   * - 0x09
+     - ``APID``
+     - RW
+     - [10:0] APID of stamp packets; [26:16] APID of guide packets
+   * - 0x0A
+     - ``TABLE_ADDR``
+     - RW
+     - [8:0] stamp-table word address (entry x 2 + word)
+   * - 0x0B
+     - ``TABLE_DATA``
+     - RW
+     - reads or writes the table word at ``TABLE_ADDR``, after which
+       ``TABLE_ADDR`` increments by one (511 wraps to 0)
+   * - 0x0C + N
+     - ``CAMERA``\ N
+     - RO
+     - [3:0] exposure in the block (0 to 9); [15:4] block in the cadence;
+       [31:16] cadences completed since the camera was enabled (low 16
+       bits)
+   * - 0x10
+     - ``CAPABILITY``
+     - RO
+     - [7:0] ``ROW_WINDOWS``; [15:8] stamp-table entries less one (255)
+
+The stamp table is an SRAM. It is not cleared by any reset, and it holds
+arbitrary data after power-up or a scan test. ``TABLE_ADDR`` and
+``TABLE_DATA`` are the only way to it.
+
+Camera flags, bit k of the byte of camera N in ``FLAGS``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 74
+
+   * - k
+     - name
+     - set when
+   * - 0
+     - line length
+     - a line of the camera ends at another column count than
+       ``GEOMETRY``\ N gives, or runs past it
+   * - 1
+     - frame height
+     - a frame ends at another row count than ``GEOMETRY``\ N gives, or runs
+       past it
+   * - 2
+     - marker parity
+     - a pixel that carries a marker has a parity error
+   * - 3
+     - FIFO overflow
+     - the camera's input FIFO was full when a pixel arrived
+   * - 4
+     - window overflow
+     - a row had more active windows than ``ROW_WINDOWS``
+   * - 5
+     - pixel parity
+     - any pixel has a parity error
+   * - 6
+     - stamp overrun
+     - the co-adds of a camera's cadence were written again before the stamp
+       framer had sent and cleared them
+   * - 7
+     - guide overrun
+     - a half of the guide memory was written before its readout had ended
+
+Flags 0 to 5 are counted only while the camera is processing frames (see
+`Enables`_).
+
+Stamp table
+-----------
+
+The table holds 256 entries of two words. Entry E is at word addresses 2E
+(word 0) and 2E + 1 (word 1).
+
+.. list-table:: word 0
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - bits
+     - field
+     - meaning
+   * - [31]
+     - enable
+     - the entry takes part in matching
+   * - [30:29]
+     - camera
+     - camera 0 to 3
+   * - [28]
+     - kind
+     - 0 stamp, 1 guide window
+   * - [27]
+     - binned
+     - stamps only: two horizontally adjacent pixels share one word (2x1)
+   * - [23:12]
+     - first row
+     - row of the window's first line
+   * - [11:0]
+     - height
+     - rows in the window, 1 or more (0 matches no row)
+
+.. list-table:: word 1
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - bits
+     - field
+     - meaning
+   * - [31:22]
+     - base
+     - stamps: first word in the pixel memory (0 to 1,023); guide windows:
+       first pixel in a half of the guide memory (0 to 255, bits [31:30]
+       ignored, bit 22 taken as 0)
+   * - [19:12]
+     - width
+     - pixels in a row of the window, 1 to 255 (0 matches no column)
+   * - [11:0]
+     - first column
+     - column of the window's first pixel
+
+A window covers rows ``first row`` to ``first row + height - 1`` and
+columns ``first column`` to ``first column + width - 1``. A stamp has
+``words per row`` = width, or (width + 1) / 2 rounded down when binned. The
+pixel at row r, column c of a stamp goes to word
+``base + (r - first row) x words per row + (c - first column) / b``, with b
+= 2 when binned and 1 otherwise, modulo 1,024. A guide pixel goes to pixel
+``base + (r - first row) x width + (c - first column)`` of the camera's
+current half, modulo 256. The host lays windows out so that they do not
+share words. Words that two entries share get the samples of both.
+
+Windows
+~~~~~~~
+
+An entry is active on a row of its camera when it is enabled, started, and
+the row lies within it. The loader keeps, for each camera and row, at most
+``ROW_WINDOWS`` active entries, the lowest-numbered ones. An active entry
+beyond that limit is not matched on that row. It sets the camera's window
+overflow flag and, for a stamp, the stamp's overflow quality flag.
+
+A pixel updates at most one stamp and one guide window: of several stamps
+that cover it, the lowest-numbered entry, and likewise for guide windows.
+
+Started entries
+~~~~~~~~~~~~~~~
+
+Every entry has a started flag. A host write to either word of an entry
+clears it. A stamp entry starts at its camera's next cadence start. A guide
+entry starts at its camera's next frame start. The started flags are cleared
+by the core reset.
+
+Every entry also has a send-pending flag, which the block sets as follows.
+At a camera's cadence end, each started stamp entry of that camera becomes
+pending, before new entries start. At a camera's frame end, each started
+guide entry of that camera becomes pending. The flag is cleared when the
+entry's packet has been sent. A host write to either word of a pending
+entry is refused: the table is not written, ``STATUS[0]`` is set, and
+``TABLE_ADDR`` still increments. The host reads ``STATUS[0]`` after writing
+an entry and writes it again if the flag is set. The framers use the
+geometry of pending entries only, which therefore cannot change under them.
+
+An entry's camera and kind are those of its word 0 when it was last
+written.
+
+Exposures
+---------
+
+An exposure is one frame of one camera. Each camera counts exposures 0 to 9
+in a block and blocks 0 to ``cadence_blocks - 1`` in a cadence.
+
+Enables
+~~~~~~~
+
+A camera processes frames while ``CONTROL[0]`` and ``CONTROL[4+N]`` are
+set. The enables are sampled at each frame end of the camera: the frame
+that follows is processed if both were set then. The first frame processed
+after the camera was disabled starts a cadence at exposure 0 of block 0.
+While a camera is not processing, its pixels are counted (so that frames
+stay in step) and discarded, and its flags 0 to 5 are not set.
+
+The global enable also gates both framers: a packet starts only while
+``CONTROL[0]`` is set. A packet that has started is finished.
+
+The core reset clears ``CONTROL``, so nothing is accumulated or sent after a
+reset, or after a scan test, until the host enables it.
+
+Accumulation
+~~~~~~~~~~~~
+
+Each stamp word holds, for the current block, the sum of its samples (20
+bits, saturating at 1,048,575 with a saturation flag), the count of valid
+samples, and the minimum and maximum sample. A sample is one pixel that the
+stamp covers; a binned word has two samples an exposure.
+
+* A pixel with a parity error is a sample that adds nothing: it is not
+  counted, summed or compared.
+* A word's stored values count only if the word was last written in the
+  current block of its camera, and never in exposure 0 at the word's first
+  sample. Otherwise the word starts afresh. No clearing pass is needed for
+  sums.
+* On the last sample of a word in exposure 9 (the second pixel of a binned
+  pair, or the single pixel of a binned stamp's odd last column), the block
+  ends for that word. With a count of 3 or more, sum minus minimum minus
+  maximum is added to the word's co-add. With a count below 3, nothing is
+  added and the stamp's dropped quality flag is set. With a count below the
+  expected one (10, or 20 for a full binned word), the dropped quality flag
+  is set too.
+* A saturated sum sets the co-add to 2^32 - 1. The co-add also saturates at
+  2^32 - 1 and then stays there for the cadence.
+* In block 0 of a cadence the old co-add does not count. The stamp framer
+  also clears every co-add word of each started stamp at the cadence end.
+
+A word that misses samples (a cut frame, a window overflow, a late start)
+therefore holds only samples of the current block and co-adds of the
+current cadence.
+
+Frame checks
+~~~~~~~~~~~~
+
+While a camera is processing, each line is checked against the pixels per
+line of ``GEOMETRY``\ N and each frame against its lines per frame. A line
+that ends early or runs past the width, a frame that runs past the height,
+and a marker pixel with a parity error stop the frame: no later pixel of
+that frame updates a stamp or guide window, and the flag is set. A frame
+that ends with too few rows sets the frame height flag. A FIFO overflow
+drops the rest of the frame in the same way, and a reset of the camera or
+core cuts it (see `Resets`_).
+
+A frame that was stopped, cut or short still counts as an exposure, so
+blocks and cadences keep their places. Samples that its rows gave before
+the cut stay in the words; later rows miss that exposure. Each stamp word
+that misses a sample ends its block with a low count and sets the stamp's
+dropped flag.
+
+Quality flags
+~~~~~~~~~~~~~
+
+Each stamp entry collects four quality flags over a cadence: saturated (a
+word's block sum saturated), dropped (a word ended a block with a count
+below the expected one), parity (a pixel with a parity error hit the
+stamp), and overflow (the entry was left out of a row by window overflow).
+They are sent in the stamp's packet for that cadence and start clear in the
+next.
+
+Packets
+-------
+
+Both streams carry space packets as 32-bit words, most significant byte
+first. Every packet has a 6-byte primary header, a 10-byte secondary
+header, its data, two spare bytes of 0 and a CRC-16. The packet data length
+field is the number of bytes after the primary header, less one. The CRC is
+CRC-16/CCITT (polynomial 0x1021, preset 0xFFFF, no reflection, no final
+inversion), over every byte of the packet before it, from the first byte of
+the primary header through the spare bytes.
+
+.. list-table:: stamp packet
+   :header-rows: 1
+   :widths: 10 90
+
+   * - word
+     - contents
+   * - 0
+     - [31:29] version 0; [28] type 0; [27] secondary header 1; [26:16]
+       stamp APID; [15:14] sequence flags 3; [13:0] sequence count
+   * - 1
+     - [31:16] packet data length = 4 x words + 13; [15:8] entry; [7:4]
+       quality flags (saturated, dropped, parity, overflow); [3:2] camera;
+       [1] kind 0; [0] binned
+   * - 2
+     - cadences completed by the camera before this one, since it was
+       enabled
+   * - 3
+     - [31:20] first row; [19:8] first column; [7:0] words per row
+   * - 4 ..
+     - co-adds, row by row, the words of each row in column order
+   * - last
+     - [31:16] 0; [15:0] CRC-16
+
+.. list-table:: guide packet
+   :header-rows: 1
+   :widths: 10 90
+
+   * - word
+     - contents
+   * - 0
+     - as for stamps, with the guide APID and the guide stream's sequence
+       count
+   * - 1
+     - [31:16] packet data length = 4 x words + 13; [15:8] entry; [7:4]
+       frame flags (0, cut, parity, overflow); [3:2] camera; [1] kind 1;
+       [0] 0
+   * - 2
+     - frames processed by the camera before this one, since the core reset
+   * - 3
+     - [31:20] first row; [19:8] first column; [7:0] width
+   * - 4 ..
+     - pixels in row order, two a word, the earlier in [31:16]; an odd last
+       pixel has 0 in [15:0]
+   * - last
+     - [31:16] 0; [15:0] CRC-16
+
+Each stream has its own 14-bit sequence count, which starts at 0 after the
+core reset and counts packets modulo 16,384. A guide pixel with a parity
+error is sent as 0. Guide pixels that the frame did not write (a cut frame)
+hold what was written two frames earlier; the cut flag marks them. The
+frame flags are those of the frame just ended: cut (stopped, cut or short),
+parity (a pixel of the frame had a parity error), overflow (a row of the
+frame had a window overflow).
+
+Stamp packets
+~~~~~~~~~~~~~
+
+At a camera's cadence end, once that camera's last pixel has been written,
+the stamp framer sends one packet for each pending stamp entry of the
+camera, in entry order, and clears the co-adds of every started stamp entry
+of the camera. Cadence ends of several cameras are served in the order in
+which they occur. If the co-adds of that camera are written again before
+the framer has finished (ten frames later at the earliest), the stamp
+overrun flag is set; the packets are still sent, with the values read.
+
+Guide packets
+~~~~~~~~~~~~~
+
+At a camera's frame end the guide framer sends one packet for each pending
+guide entry of the camera, in entry order, from the half of the guide
+memory that the frame wrote. Each camera alternates halves by its frame
+count. If the next-but-one frame of the camera writes that half before the
+packets have been sent, the guide overrun flag is set.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously within its
+own domain. Each must be held low for at least 320 ns (four periods of the
+slowest clock), with every clock running. A reset that is shorter, or that
+is applied with clocks stopped, leaves the block in an unspecified state
+until the next proper reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - what it does alone
+   * - ``core_rst_n``
+     - Clears every register, both streams (``valid`` low at once; a packet
+       that was cut is not resumed), the sequence counts, every camera's
+       counters, the started, pending and quality flags, and all four FIFOs.
+       Each camera's ingest then waits for a frame marker. The memories keep
+       their contents. A register request that was raised before or during
+       the reset is served once the reset has ended.
+   * - ``cam_rst_nN``
+     - Empties camera N's FIFO and resets its ingest, which then waits for a
+       frame marker. A frame of camera N in progress is cut, counts as an
+       exposure, and the camera's next frame is processed as usual. Nothing
+       else changes.
+   * - ``host_rst_n``
+     - Resets the host side of the register port: ``reg_ack`` and
+       ``reg_rdata`` go low at once. An access that the core had begun is
+       completed in the core. A request raised after the reset is served.
+       Nothing else changes.
+
+While a FIFO is empty because of either of its resets, it accepts nothing.
+It reopens only after both of its sides have seen both resets released.
+The register port does not acknowledge while either ``host_rst_n`` or
+``core_rst_n`` is asserted. A request that is raised, or still raised,
+while either is asserted is served once both have been released. A write
+that a core reset cut is performed again after the reset: writes to
+``CONTROL`` and the other registers take effect then, and a table write is
+made with the same data.
+
+A frame marker seen in the first cycle after a reset ends counts as the
+frame marker that the ingest waits for. A register request seen in the
+first cycle after a reset ends is served.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - resource
+     - outcome when requests meet
+   * - stamp table, host write and loader read of one address
+     - The loader's read goes first. The write waits one cycle, so the
+       loader reads the old word. A host write clears the entry's started
+       flag, so the new word takes effect only when the entry starts again.
+   * - stamp table port 0
+     - Host accesses go first, then the stamp framer's reads, then the guide
+       framer's. A framer that waits loses only time.
+   * - co-add memory, cosmic-stage and framer reads
+     - The cosmic stage goes first; the framer reads in free cycles.
+   * - co-add memory, cosmic-stage write and framer clear
+     - The cosmic-stage write goes first. The framer clears a word only
+       after sending it, so the order matters only in an overrun.
+   * - sum and min/max words, pixels of one word in flight
+     - Every pixel sees the result of every earlier pixel of the same word,
+       however close (binned pairs back to back, or the same word again one,
+       two or three pixels later).
+   * - guide memory halves
+     - Each frame of a camera writes one half and the framer reads the other.
+   * - one pixel in a stamp and a guide window
+     - Both are updated; they use different memories.
+   * - several cameras' cadence or frame ends in one cycle
+     - Served in camera order, lowest first.
+   * - host write to an entry's word and the framer reading it
+     - The write is refused while the entry is pending (``STATUS[0]``).
