@@ -438,6 +438,7 @@ module spu
     .global_enable        (global_enable),
     .apid                 (apid_stamp),
     .cadence_end          (cadence_end),
+    .cadence_start        (cadence_start),
     .cadence_count        (cadence_count),
     .entry_lookup         (stamp_lookup),
     .entry_info           (stamp_info),
