@@ -330,7 +330,7 @@ pixel at row r, column c of a stamp goes to word
 = 2 when binned and 1 otherwise, modulo 1,024. A guide pixel goes to pixel
 ``base + (r - first row) x width + (c - first column)`` of the camera's
 current half, modulo 256. The host lays windows out so that they do not
-share words. Words that two entries share get the samples of both.
+share words. The outcome for a word that two entries share is unspecified.
 
 Windows
 ~~~~~~~
@@ -349,8 +349,11 @@ Started entries
 
 Every entry has a started flag. A host write to either word of an entry
 clears it. A stamp entry starts at its camera's next cadence start. A guide
-entry starts at its camera's next frame start. The started flags are cleared
-by the core reset.
+entry starts at its camera's next frame start. Only an entry that the host
+has written since the core reset can start, so the arbitrary contents of the
+table after power-up, a scan test or a core reset are never used. The
+started flags, and the record of written entries, are cleared by the core
+reset: after a core reset the host writes every entry that it uses again.
 
 Every entry also has a send-pending flag, which the block sets as follows.
 At a camera's cadence end, each started stamp entry of that camera becomes
@@ -415,7 +418,11 @@ stamp covers; a binned word has two samples an exposure.
 
 A word that misses samples (a cut frame, a window overflow, a late start)
 therefore holds only samples of the current block and co-adds of the
-current cadence.
+current cadence. The block is recognised by a 6-bit block sequence number
+kept in the sum word. A word that misses its first sample of a block, and
+was last written a multiple of 64 blocks earlier, is taken as current: its
+old sum, count, minimum and maximum then count. This is the one case in
+which data can cross a block.
 
 Frame checks
 ~~~~~~~~~~~~
@@ -516,7 +523,9 @@ Stamp packets
 At a camera's cadence end, once that camera's last pixel has been written,
 the stamp framer sends one packet for each pending stamp entry of the
 camera, in entry order, and clears the co-adds of every started stamp entry
-of the camera. Cadence ends of several cameras are served in the order in
+of the camera. At the first cadence start after the camera is enabled it
+clears the co-adds of every started stamp entry in the same way and sends
+nothing. Cadence ends of several cameras are served in the order in
 which they occur. If the co-adds of that camera are written again before
 the framer has finished (ten frames later at the earliest), the stamp
 overrun flag is set; the packets are still sent, with the values read.

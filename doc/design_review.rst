@@ -1,0 +1,218 @@
+SPU design review
+=================
+
+The plan of the SPU was reviewed before any design work by reviewers who had
+no part in it and had only the requirements and the plan. Each class of
+failure was hunted separately: ordinary operation, limits, errors and mode
+changes, and budgets. Every finding below has a failing case worked through
+the plan. D1 to D11 come from that review. S1 to S6 come from a second
+review of the fixed plan, and their fixes are part of the specification.
+
+Serious findings break the data or a target in ordinary use. Minor findings
+lose quality marks, or a margin that a later step would have found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - A parity error hits a stamp pixel in the first exposure of a block,
+       so the word is not written. In the second exposure the word no longer
+       looks fresh, adds to the previous block's sum of ten samples, and the
+       co-add gets about twice the signal. A parity error in the last
+       exposure of block 0, a frame cut by a reset, a row lost to window
+       overflow and a stamp enabled in mid-block fail the same way.
+     - serious
+     - A stored sum and minimum and maximum count only if written in the
+       current block of the camera, and a stored co-add only outside block 0
+       of a cadence. A pixel with a parity error is a sample that adds
+       nothing. Stamp entries start only at their camera's next cadence.
+     - Bench: a parity error on one stamp pixel in the first and in the last
+       exposure, a stamp enabled mid-cadence, a core reset mid-frame and a
+       row over ``ROW_WINDOWS``, each against the model. Not yet run.
+   * - D2
+     - Camera 0 has a stamp on rows 0 to 7. The single frame-end scan loads
+       row 0. At the end of row 0 the matcher swaps to the other set, which
+       holds a row that never came, and the loader goes on to row 2. Row 1
+       is lost in every frame.
+     - serious
+     - Two scans at a frame end, row 0 into the set used next and then row 1
+       into the other, with every row-0 scan first. Row 0 is ready within
+       1,400 cycles and row 1 within 2,520.
+     - Bench: stamps on rows 0 and 1 of all four cameras, with the four
+       frame ends in one core cycle and the minimum blanking. Not yet run.
+   * - D3
+     - ``core_rst_n`` pulses while camera 0 is at row 40. The core restarts
+       at row 0 and counts row 41 as row 0, and every stamp takes pixels
+       from 41 rows too low. A camera reset alone empties the FIFO while the
+       core's counters stay at row 40, and two frames count as one exposure.
+     - serious
+     - After either reset the camera's ingest writes nothing until a frame
+       marker, and the camera's state in the core restarts from the next
+       frame. The cut frame counts as an exposure (S4).
+     - Bench: each reset alone in mid-frame traffic and in each cycle of a
+       FIFO transfer, at the minimum reset length, then the next complete
+       frame against the model. Not yet run.
+   * - D4
+     - ``cam_line0`` reads 0 on the last pixel of row 99. Rows 99 and 100
+       merge, and every later row of the frame is numbered one low. A
+       spurious line marker shifts the count the other way.
+     - serious
+     - Parity covers both markers. Each line is checked against the
+       programmed width and each frame against the programmed height. A
+       mismatch or a marker with a parity error stops the frame and sets a
+       flag.
+     - Bench: a dropped line marker with and without a parity error, a
+       spurious line marker, a short and a long line, a short frame. Not yet
+       run.
+   * - D5
+     - The host writes word 0 of entry 37 (address 74) on port 0 of the
+       stamp table in the cycle in which the loader reads address 74 on
+       port 1. The macro returns undefined data, and the entry is matched on
+       a wrong row or camera, or as a guide window.
+     - serious
+     - The write waits one cycle when the loader's next read has the same
+       address. A rewritten entry takes effect only when it starts again.
+     - Bench: a directed collision, and random table rewrites while all
+       cameras stream. Assertion: no read and write of one address reach the
+       macro at one edge. Not yet run.
+   * - D6
+     - Three 512x32 macros with two 60 um gaps and a 40 um east channel take
+       2,209 um, against the 1,933 um of the east two thirds of a 2,890 um
+       core. The stamp table, 683 um wide, then fits beside neither row.
+     - serious
+     - The columns are placed from the east edge, with left edges near x
+       = 680, 1,423 and 2,166 um, and the stamp table is turned a quarter
+       turn to 417 um wide in the west strip.
+     - Run: the first floorplan, with the CI floorplan check holding macro
+       positions, orientations and channels. Not yet run.
+   * - D7
+     - A binned stamp at 55,000 DN sums 1,100,000 over 20 samples and is
+       clipped at 1,048,575. Its co-add comes out low, with no mark.
+     - minor
+     - A saturated sum sets the co-add to 2^32 - 1, and every stamp packet
+       carries the stamp's quality flags for the cadence.
+     - Bench: a binned stamp at full scale. Not yet run.
+   * - D8
+     - Seven of the nine read-address bits of a 512x32 macro are on its
+       right and bottom edges, 320 to 417 um from the band. The stage-0
+       address path goes around the macro and loses the memory's early
+       offset, as the write data does.
+     - minor
+     - The pin description is corrected, and the stage-0 address path is in
+       the budgets.
+     - Run: placed timing of stage 0 to ``addr1`` and of the result to
+       ``din0``, with the scheduled offsets. Not yet run.
+   * - D9
+     - After power-up the stamp table holds random words. The loader acts on
+       them, and guide packets go north every frame.
+     - minor
+     - A global enable and one enable for each camera, cleared by the core
+       reset, gate the loader, the accumulator and both framers.
+     - Bench: reset from a random start state, and no packet before the
+       enable. Not yet run. The entries that the host does not write are a
+       known weakness of the specification.
+   * - D10
+     - From a south-west entry the farthest clock pins are 3.8 to 4.1 mm
+       away. At about 0.4 ns/mm at the slow corner, insertion delay is 3.0
+       to 3.4 ns before any offset.
+     - minor
+     - ``core_clk`` enters mid-south, below the channel between the sum and
+       min/max columns, and the root stands in the band.
+     - Run: the insertion report of the clock tree at ss_100C_1v60. Not yet
+       run.
+   * - D11
+     - A full adder's carry arc takes about 0.81 ns at ss_100C_1v60, and a
+       20-bit ripple adder takes about 16 ns against a 13.3 ns loop stage.
+     - minor
+     - The sum adder is a parallel-prefix adder.
+     - Run: placed timing of the accumulator loop at the slow corner. Not
+       yet run.
+   * - S1
+     - At a camera's cadence end, entry 5, written mid-cadence, starts in
+       the cycle in which the stamp framer begins its walk. The framer sends
+       a packet of co-adds that the entry never accumulated. Entry 7,
+       rewritten while its packet waits on a stalled east port, has its
+       packet built from the new window with the old co-adds.
+     - serious
+     - At a cadence end every started stamp entry of the camera becomes
+       send-pending before new entries start. The framer uses pending
+       entries only. A host write to either word of a pending entry is
+       refused: the table is unchanged, ``STATUS[0]`` is set and
+       ``TABLE_ADDR`` still increments.
+     - Bench: entry 5 written mid-cadence sends nothing for that cadence.
+       Entry 7 rewritten while its packet waits on a stalled east port keeps
+       its old window in the packet, and the write is refused. Not yet run.
+   * - S2
+     - A guide window is moved mid-cadence with ``cadence_blocks`` at 3,640.
+       Under the cadence-start rule it restarts only after up to 36,400
+       frames, and the attitude control gets no packets for it meanwhile.
+     - serious
+     - A guide entry starts at its camera's next frame start after a host
+       write. Stamp entries keep the cadence-start rule.
+     - Bench: a guide window moved mid-cadence with a large
+       ``cadence_blocks`` sends packets again from the next frame. Not yet
+       run.
+   * - S3
+     - Cameras 0 to 2 end a frame in the cycle in which camera 3 ends an
+       ordinary line. Behind three row-0 and three row-1 scans, camera 3's
+       scan ends after 7 x 280 = 1,960 cycles against its 1,536-cycle
+       deadline, and its next row is matched against a stale set.
+     - serious
+     - Scans are served in the order frame-end row 0, ordinary next row,
+       frame-end row 1, and a scan that has begun is finished. The matcher
+       waits rather than use a set that is not loaded. A case that this
+       order leaves open is listed in the specification, section Known
+       weaknesses.
+     - Bench: cameras 0 to 2 end a frame while camera 3 ends an ordinary
+       line, and camera 3's next row is matched correctly. Assertion: the
+       matcher does not use a set that is not loaded. Not yet run.
+   * - S4
+     - A camera reset in the middle of an exposure cuts the frame. The plan
+       said that the exposure is dropped, but the samples of the rows before
+       the cut are already in the sums, and a block that does not count the
+       frame would take eleven frames.
+     - minor
+     - Samples before the cut stay, and later rows miss that exposure. The
+       cut frame counts towards the ten. An incomplete block adds sum minus
+       minimum minus maximum when its count is at least 3, and sets the
+       stamp's dropped flag.
+     - Bench: a short line in exposure 4 within a stamp's rows, with the
+       outcome of each word against the model. Not yet run.
+   * - S5
+     - A word gets one valid sample s in a block, because of parity errors
+       or cut frames. Sum minus minimum minus maximum is s - 2s, which wraps
+       to 2^32 - s and ruins the co-add. With no valid sample the fresh
+       minimum and maximum give 0 - 65,535.
+     - serious
+     - Only valid samples are counted. A block with fewer than 3 valid
+       samples adds 0 to the co-add and sets the dropped flag.
+     - Bench: a block with fewer than three valid samples. Not yet run.
+   * - S6
+     - ``core_rst_n`` is asserted while the register port writes the stamp
+       table. A flip-flop with an asynchronous clear that drives ``csb0`` or
+       ``addr0`` changes inside the macro's setup and hold window, and the
+       macro writes a wrong word, possibly at another address. The entry
+       stays wrong, because no reset clears the table.
+     - serious
+     - Flip-flops that drive macro pins have no asynchronous reset, and a
+       core reset changes those pins only at a clock edge. The rule is kept
+       by construction, because RTL simulation cannot show the race.
+     - Netlist check: no flip-flop with an asynchronous clear drives a macro
+       input. Not yet written.
+
+The first review also worked these cases through and found them to hold:
+forwarding over one, two and three pixels with writes four cycles after the
+address, binned pairs back to back, the split into two banks, the co-add
+without forwarding, co-add headroom for 3,640 blocks, the framer's deadline
+of ten frames, guide halves by frame parity, the four-phase handshake, the
+skid-buffered ready inputs, the core area and the pin counts per side, the
+memory read and loop budgets, the east port's time inside the block, the
+loader's ordinary schedule, and hold on the memory outputs, which launch on
+the falling edge. The budgets are derived again in the specification,
+section Budgets.
