@@ -133,12 +133,18 @@ module spu
       .rst_n_out (write_reset_n)
     );
 
-    reset_sync u_read_reset (
-      .clk       (core_clk),
-      .rst_n_in  (path_rst_n),
-      .scan_mode (scan_mode),
-      .rst_n_out (read_reset_n)
+    // a camera reset reaches the read side only at a core_clk edge, so the
+    // matcher never sees the FIFO empty itself within a cycle
+    logic camera_reset_seen_n;
+
+    sync_2ff u_read_reset (
+      .clk   (core_clk),
+      .rst_n (core_rst_n),
+      .d     (cam_rst_n[camera]),
+      .q     (camera_reset_seen_n)
     );
+
+    assign read_reset_n = scan_mode ? path_rst_n : camera_reset_seen_n;
 
     cam_ingest u_ingest (
       .clk        (cam_clk[camera]),

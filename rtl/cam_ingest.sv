@@ -1,0 +1,141 @@
+module cam_ingest
+  import spu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [15:0] cam_data,
+  input  logic        cam_valid,
+  input  logic        cam_line,
+  input  logic        cam_frame,
+  input  logic        cam_parity,
+  input  logic        fifo_full,
+  input  logic        fifo_open,
+  output logic        fifo_write,
+  output fifo_word_t  fifo_word
+);
+
+  // the ingest drops pixels until a frame marker (waiting), then writes a cut
+  // notice in place of that marker (notice), then passes pixels (running)
+  typedef enum logic [1:0] {
+    WAITING = 2'd0,
+    NOTICE  = 2'd1,
+    RUNNING = 2'd2
+  } ingest_state_t;
+
+  ingest_state_t state;
+  ingest_state_t next_state;
+  logic          overflow_seen;
+  logic          next_overflow_seen;
+
+  logic        pixel_valid;
+  logic [15:0] pixel_data;
+  logic        pixel_line;
+  logic        pixel_frame;
+  logic        pixel_parity;
+  logic        parity_error;
+  logic        writable;
+  fifo_word_t  pixel_word;
+  fifo_word_t  notice_word;
+
+  // input register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_valid <= 1'b0;
+    end else begin
+      pixel_valid <= cam_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pixel_data <= cam_data;
+    pixel_line <= cam_line;
+    pixel_frame <= cam_frame;
+    pixel_parity <= cam_parity;
+  end
+
+  // even parity over pixel and markers
+  assign parity_error = pixel_parity ^ (^{pixel_data, pixel_line, pixel_frame});
+
+  assign writable = fifo_open && !fifo_full;
+
+  always_comb begin
+    pixel_word = '0;
+    pixel_word.parity_error = parity_error;
+    pixel_word.frame = pixel_frame;
+    pixel_word.line = pixel_line;
+    pixel_word.data = pixel_data;
+  end
+
+  // the notice stands for the frame marker that ended a drop and is no pixel
+  always_comb begin
+    notice_word = '0;
+    notice_word.overflow = overflow_seen;
+    notice_word.cut = 1'b1;
+    notice_word.frame = 1'b1;
+    notice_word.line = 1'b1;
+  end
+
+  // drop and notice control
+  always_comb begin
+    next_state = state;
+    next_overflow_seen = overflow_seen;
+    fifo_write = 1'b0;
+    fifo_word = pixel_word;
+
+    case (state)
+      RUNNING: begin
+        if (pixel_valid) begin
+          if (writable) begin
+            fifo_write = 1'b1;
+          end else begin
+            next_overflow_seen = overflow_seen | fifo_full;
+            next_state = pixel_frame ? NOTICE : WAITING;
+          end
+        end
+      end
+
+      WAITING: begin
+        if (pixel_valid && pixel_frame) begin
+          if (writable) begin
+            fifo_write = 1'b1;
+            fifo_word = notice_word;
+            next_overflow_seen = 1'b0;
+            next_state = RUNNING;
+          end else begin
+            next_state = NOTICE;
+          end
+        end
+      end
+
+      default: begin
+        if (writable) begin
+          fifo_write = 1'b1;
+          fifo_word = notice_word;
+          next_overflow_seen = 1'b0;
+          next_state = pixel_valid ? WAITING : RUNNING;
+        end else if (pixel_valid) begin
+          next_overflow_seen = overflow_seen | fifo_full;
+          next_state = WAITING;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= WAITING;
+      overflow_seen <= 1'b0;
+    end else begin
+      state <= next_state;
+      overflow_seen <= next_overflow_seen;
+    end
+  end
+
+  // the fifo takes a word only while open and not full
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (!fifo_write || writable);
+    end
+  end
+
+endmodule
