@@ -578,8 +578,12 @@ The register port does not acknowledge while either ``host_rst_n`` or
 ``core_rst_n`` is asserted. A request that is raised, or still raised,
 while either is asserted is served once both have been released. A write
 that a core reset cut is performed again after the reset: writes to
-``CONTROL`` and the other registers take effect then, and a table write is
-made with the same data.
+``CONTROL`` and the other registers take effect then. Because the core
+reset clears ``TABLE_ADDR``, a cut ``TABLE_DATA`` access is made again at
+table address 0. A request that a host reset cut, and that the host still
+holds after the reset, is served again, so a ``TABLE_DATA`` access can be
+made twice and step ``TABLE_ADDR`` by two. After either reset the host
+therefore writes ``TABLE_ADDR`` before it uses ``TABLE_DATA``.
 
 A frame marker seen in the first cycle after a reset ends counts as the
 frame marker that the ingest waits for. A register request seen in the
