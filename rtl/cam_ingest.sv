@@ -132,7 +132,7 @@ module cam_ingest
   end
 
   // the fifo takes a word only while open and not full
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!fifo_write || writable);
     end

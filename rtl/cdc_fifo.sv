@@ -125,7 +125,7 @@ module cdc_fifo #(
   assign read_data = storage[read_binary[INDEX_BITS-1:0]];
 
   // the reader pops only what it has seen
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
+  always_ff @(posedge read_clk) begin
     if (read_rst_n) begin
       assert (!(read_enable && read_empty));
     end

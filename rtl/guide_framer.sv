@@ -417,7 +417,7 @@ module guide_framer
     .out_ready (guide_ready)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       a_table_expected : assert (!table_valid || words_received != 2'd2);
       a_pixel_expected : assert (!pixel_valid || state == WALK_READ_WAIT);

@@ -495,7 +495,7 @@ module reg_file
   end
 
   // port 1 never reads the word that port 0 writes at the same edge
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       a_no_write_under_read : assert (table_csb0 || table_web0 || !loader_read_pins ||
                                       table_addr0 != loader_address_pins);

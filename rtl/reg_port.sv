@@ -68,7 +68,7 @@ module reg_port (
     end
   end
 
-  always_ff @(posedge clk or negedge port_reset_n) begin
+  always_ff @(posedge clk) begin
     if (port_reset_n) begin
       a_rdata_zero_when_idle : assert (reg_ack || reg_rdata == '0);
     end

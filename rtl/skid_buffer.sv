@@ -43,7 +43,7 @@ module skid_buffer #(
   end
 
   // stream rules
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       a_push_when_ready : assert (!in_valid || in_ready);
       a_word_held : assert (!$past(out_valid && !out_ready) || (out_valid && $stable(out_data)));

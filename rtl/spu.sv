@@ -1,7 +1,7 @@
 module spu
   import spu_pkg::*;
 #(
-  parameter int ROW_WINDOWS = 16
+  parameter int ROW_WINDOWS = 8
 ) (
   // west: cameras
   input  logic        cam_clk0,

@@ -411,7 +411,7 @@ module stamp_framer
   );
 
   // interface rules
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       a_read_expected : assert (!coadd_read_valid || state == WALK_READ_WAIT);
       a_end_with_start : assert ((cadence_end & ~cadence_start) == 4'b0000);

@@ -324,7 +324,7 @@ module window_loader
   end
 
   // a scan never fills more than ROW_WINDOWS slots, and clear, write and done never share a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (fit_count <= COUNT_BITS'(ROW_WINDOWS));
       assert (!(set_clear && (set_write || set_done)));

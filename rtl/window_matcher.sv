@@ -590,7 +590,7 @@ module window_matcher
   end
 
   // a popped pixel that needs a window set finds it loaded
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int camera = 0; camera < CAMERAS; camera++) begin
         assert (!(fifo_read[camera] && needs_set[camera]) || set_ready[camera][current_set[camera]]);
@@ -599,7 +599,7 @@ module window_matcher
   end
 
   // the loader never changes a set while a pixel is compared with it
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(compare_valid && compare_pixel && compare_active && (set_clear || set_write) && set_camera == compare_camera && set_select == compare_set));
     end
