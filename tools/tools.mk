@@ -1,0 +1,79 @@
+# tools
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+LAYOUT_FLAGS ?= -no_init -no_splash -exit
+SIMULATOR ?= poppy
+EQUIVALENCE_TOOL ?= eqcheck
+
+# inputs
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
+KIT_SLOW_LIB := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+KIT_SRAM_LIBS := $(KIT_LIBS)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             $(KIT_LIBS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+DESIGN_CLOCKS := core_clk host_clk cam_clk0 cam_clk1 cam_clk2 cam_clk3
+
+# synthesis
+SYNTH_DIR := build/synth
+SYNTH_INPUTS := $(RTL_FILES) constraints/spu_func.sdc tools/synth.tcl
+
+$(SYNTH_DIR)/spu.v: $(SYNTH_INPUTS)
+	mkdir -p $(SYNTH_DIR) && rm -rf $(SYNTH_DIR)/stages && \
+	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) default flat $(RTL_FILES) \
+	  2> $(SYNTH_DIR)/synth.log || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+
+synth: $(SYNTH_DIR)/spu.v
+
+# cells by unit, from a second run that keeps the unit modules
+$(SYNTH_DIR)/units/cells.rpt: $(SYNTH_INPUTS)
+	mkdir -p $(SYNTH_DIR)/units && \
+	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/units/run.json tools/synth.tcl $(SYNTH_DIR)/units default units $(RTL_FILES) \
+	  2> $(SYNTH_DIR)/units/synth.log || { tail -n 40 $(SYNTH_DIR)/units/synth.log; exit 1; }
+
+synth-units: $(SYNTH_DIR)/units/cells.rpt
+
+# cell count against ROW_WINDOWS, for sizing only
+ROW_WINDOWS_SWEEP ?= 8 12 16 20 24
+
+synth-sizes: $(SYNTH_INPUTS)
+	for windows in $(ROW_WINDOWS_SWEEP); do \
+	  mkdir -p $(SYNTH_DIR)/size/$$windows && \
+	  $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/size/$$windows/run.json tools/synth.tcl $(SYNTH_DIR)/size/$$windows $$windows count \
+	    $(RTL_FILES) 2> $(SYNTH_DIR)/size/$$windows/synth.log || { tail -n 40 $(SYNTH_DIR)/size/$$windows/synth.log; exit 1; }; \
+	done && \
+	python3 tools/sizes.py --target 37000 $(SYNTH_DIR)/size $(ROW_WINDOWS_SWEEP) | tee $(SYNTH_DIR)/size/sizes.txt
+
+# equivalence
+# the checker refuses paths through a link and inputs in its own folder, so
+# each job runs in the real build folder with its inputs one level below
+EQUIVALENCE_WALL ?= 3600
+LAYOUT_NETLIST ?= build/flow/3_place.v
+EQUIVALENCE_ARGS = $(foreach lib,$(KIT_SLOW_LIB) $(KIT_SRAM_LIBS),--liberty $(lib)) \
+                   $(foreach clock,$(DESIGN_CLOCKS),--clock $(clock)) --wall $(EQUIVALENCE_WALL)
+
+equivalence: $(SYNTH_DIR)/spu.v
+	job=$$(cd $(SYNTH_DIR) && pwd -P)/equivalence && \
+	rm -rf $$job && mkdir -p $$job/in && \
+	cp $(SYNTH_DIR)/spu.v $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $$job/in/ && \
+	cp -r $(SYNTH_DIR)/stages $$job/in/ && \
+	python3 tools/eqcheck/job.py -o $$job/job.yaml --reference in/reference.v --netlist in/spu.v \
+	  --hints in/stages $(EQUIVALENCE_ARGS) && \
+	cd $$job && $(EQUIVALENCE_TOOL) --config job.yaml
+
+# the layout netlist has stitched chains, so scan_en is held low and the scan
+# outputs are taken off both designs
+equivalence-layout: $(LAYOUT_NETLIST) $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR) && \
+	job=$$(cd $(SYNTH_DIR) && pwd -P)/equivalence_layout && \
+	rm -rf $$job && mkdir -p $$job/in && \
+	$(SYNTH_TOOL) ref --top spu --lib $(KIT_SLOW_LIB) $(foreach lib,$(KIT_SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $$job/in/reference.v $(RTL_FILES) 2> $$job/reference.log && \
+	python3 tools/eqcheck/strip_ports.py scan_out < $(LAYOUT_NETLIST) > $$job/in/netlist.v && \
+	python3 tools/eqcheck/job.py -o $$job/job.yaml --reference in/reference.v --netlist in/netlist.v \
+	  --constant scan_en=0 $(EQUIVALENCE_ARGS) && \
+	cd $$job && $(EQUIVALENCE_TOOL) --config job.yaml
+
+# the last netlist of the flow
+eqcheck: equivalence-layout
+
+.PHONY: synth synth-units synth-sizes equivalence eqcheck equivalence-layout
