@@ -13,3 +13,100 @@ sdc = ["constraints/spu_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/spu_shift.sdc"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are put in after the floorplan and stitched after global placement"
+
+# memories
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the memory view limits address and mask slew to 0.04 ns, its highest characterised point, which no cell can drive across the block, so these pins are held to the 0.5 ns of the constraints"
+
+# ports
+# the chip drives each pin from a buffer at the block edge and each clock from
+# a clock buffer, and each output sees one buffer input and a short stub
+[[timing.port]]
+name = ["core_clk", "host_clk", "cam_clk*"]
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# shift: the functional ports carry nothing that is captured, and keep their
+# functional budgets against the test clock so that none is left untimed
+[[timing.port]]
+name = ["cam_data*", "cam_valid*", "cam_line*", "cam_frame*", "cam_parity*"]
+modes = ["shift"]
+input_ns = [0.0, 32.0]
+
+[[timing.port]]
+name = ["stamp_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.7]
+output_ns = [0.0, 8.7]
+
+[[timing.port]]
+name = ["guide_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_camera[*].u_fifo.write_gray", "g_camera[*].u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, which change one bit per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_file.host_done"]
+reason = "request and done levels of the four-phase register handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "host_rst_n", "cam_rst_n*"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each reaching a domain only through a two-stage synchroniser of that domain that clears at once and releases at a clock edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_camera[*].u_read_reset.*", "g_camera[*].u_write_reset.*"]
+to = ["g_camera[*].u_fifo.u_write_open.*", "g_camera[*].u_fifo.u_read_open.*"]
+modes = ["func"]
+reason = "the reset of each FIFO side clears the open flag of the other side at once, and its release reaches that side through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_camera[*].u_fifo.g_entry[*].entry_data"]
+reason = "FIFO words, read only once the synchronised write pointer shows them and not written again before the read pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+to = ["u_reg_file.access_write", "u_reg_file.access_address", "u_reg_file.access_wdata"]
+modes = ["func"]
+reason = "held by the host from before the request rises until the acknowledge, and captured when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.host_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held by the core while done is high, and captured when the synchronised done rises"

@@ -1,0 +1,118 @@
+# clocks
+create_clock -name core_clk -period 13.333 [get_ports core_clk]
+create_clock -name host_clk -period 20.0 [get_ports host_clk]
+foreach camera {0 1 2 3} {
+  create_clock -name cam_clk$camera -period 80.0 [get_ports cam_clk$camera]
+}
+
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the memories have a typical view only, so their delays take twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+
+# scan off
+# holding scan_mode low also selects the reset synchronisers, and scan_en
+# selects the functional data input of every scan flip-flop
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load
+# the chip drives each pin from a buffer at the block edge, clocks from a
+# clock buffer, and each output sees one buffer input and a short stub
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {core_clk host_clk cam_clk*}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {cam_rst_n* cam_data* cam_valid* cam_line* cam_frame* cam_parity*}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {stamp_ready guide_ready}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {core_rst_n host_rst_n scan_in*}]
+set_load 0.010 [all_outputs]
+
+# the memories are characterised only up to 0.04 ns of input slew, which no
+# net across the block can meet, so every net is held to the 0.5 ns that they
+# allow on their other inputs
+set_max_transition 0.5 [current_design]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+
+# west: cameras
+foreach camera {0 1 2 3} {
+  set outside [at_mean_arrival cam_clk$camera]
+  set ports [get_ports "cam_data$camera\[*\] cam_valid$camera cam_line$camera cam_frame$camera cam_parity$camera"]
+  set_input_delay {*}$outside -max 32.0 $ports
+  set_input_delay {*}$outside -min 0.0 $ports
+}
+
+# east: stamp stream
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 8.7 [get_ports stamp_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports stamp_ready]
+set_output_delay {*}$outside -max 8.7 [get_ports {stamp_data[*] stamp_valid stamp_last}]
+set_output_delay {*}$outside -min 0.0 [get_ports {stamp_data[*] stamp_valid stamp_last}]
+
+# north: guide stream
+set_input_delay {*}$outside -max 6.0 [get_ports guide_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports guide_ready]
+set_output_delay {*}$outside -max 6.0 [get_ports {guide_data[*] guide_valid guide_last}]
+set_output_delay {*}$outside -min 0.0 [get_ports {guide_data[*] guide_valid guide_last}]
+
+# south: scan
+# the chains begin and end on core_clk flip-flops, and the scan ports keep
+# their shift budget here although they carry no functional data
+set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# south: register port
+# the host launches reg_write, reg_addr and reg_wdata, although the core
+# domain captures them, so their budget counts from host_clk
+set outside [at_mean_arrival host_clk]
+set ports [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -max 10.0 $ports
+set_input_delay {*}$outside -min 0.0 $ports
+set_output_delay {*}$outside -max 10.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+
+# resets
+# each reset is asserted asynchronously and released through a synchroniser
+# of its domain; the assertion must reach every synchroniser within one
+# core_clk period, and no clock launches it, so hold is not timed
+set resets [get_ports {core_rst_n host_rst_n cam_rst_n*}]
+set_max_delay -ignore_clock_latency -from $resets 13.333
+set_false_path -hold -from $resets
+
+# a camera reset also enters a plain two-stage synchroniser on core_clk (the
+# FIFO read side); a zero input delay gives that data path a launch so that it
+# counts as constrained, and the bound above still decides its check
+set_input_delay 0.0 -clock core_clk [get_ports {cam_rst_n*}]
+
+# crossings
+# every path between clocks ends in a synchroniser or is held data that one
+# qualifies: Gray FIFO pointers, FIFO words, the register request and done
+# levels, the held register address, data and read data, and the reset levels
+# between the two sides of a FIFO. Each such pair of clocks is bounded to one
+# core_clk period, so that a Gray pointer skews by less than a period of its
+# faster clock and held data settles before its qualifier is seen. The clocks
+# are unrelated, so hold is not timed.
+foreach camera {0 1 2 3} {
+  set_max_delay -ignore_clock_latency -from [get_clocks cam_clk$camera] -to [get_clocks core_clk] 13.333
+  set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk$camera] 13.333
+  set_false_path -hold -from [get_clocks cam_clk$camera] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cam_clk$camera]
+}
+set_max_delay -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk] 13.333
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk] 13.333
+set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]

@@ -1,0 +1,73 @@
+# clocks
+# the tester drives one test clock into all six clock ports during shift
+create_clock -name test_clk -period 40.0 [get_ports {core_clk host_clk cam_clk0 cam_clk1 cam_clk2 cam_clk3}]
+
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the memories have a typical view only, so their delays take twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+
+# shift
+# scan_mode bypasses the reset synchronisers and scan_en selects the scan
+# input of every flip-flop and opens every clock gate; the tester holds all
+# resets released for the whole of shift
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {core_rst_n host_rst_n cam_rst_n*}]
+
+# drive and load
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {core_clk host_clk cam_clk*}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {cam_data* cam_valid* cam_line* cam_frame* cam_parity*}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {stamp_ready guide_ready}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {scan_in*}]
+set_load 0.010 [all_outputs]
+
+set_max_transition 0.5 [current_design]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival test_clk]
+
+# south: scan
+# the chip routes scan_in and scan_out to test pads, which takes up to a
+# quarter of the shift period on each side
+set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# functional ports
+# nothing captures them during shift; they keep their functional budgets
+# against the test clock so that no port is left untimed
+set ports [get_ports "cam_data* cam_valid* cam_line* cam_frame* cam_parity*"]
+set_input_delay {*}$outside -max 32.0 $ports
+set_input_delay {*}$outside -min 0.0 $ports
+
+set_input_delay {*}$outside -max 8.7 [get_ports stamp_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports stamp_ready]
+set_output_delay {*}$outside -max 8.7 [get_ports {stamp_data[*] stamp_valid stamp_last}]
+set_output_delay {*}$outside -min 0.0 [get_ports {stamp_data[*] stamp_valid stamp_last}]
+
+set_input_delay {*}$outside -max 6.0 [get_ports guide_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports guide_ready]
+set_output_delay {*}$outside -max 6.0 [get_ports {guide_data[*] guide_valid guide_last}]
+set_output_delay {*}$outside -min 0.0 [get_ports {guide_data[*] guide_valid guide_last}]
+
+set ports [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -max 10.0 $ports
+set_input_delay {*}$outside -min 0.0 $ports
+set_output_delay {*}$outside -max 10.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
