@@ -349,8 +349,9 @@ Started entries
 
 Every entry has a started flag. A host write to either word of an entry
 clears it. A stamp entry starts at its camera's next cadence start. A guide
-entry starts at its camera's next frame start. Only an entry that the host
-has written since the core reset can start, so the arbitrary contents of the
+entry starts at its camera's next frame start. Only an entry whose word 0
+the host has written with the enable bit set since the core reset can
+start, so the arbitrary contents of the
 table after power-up, a scan test or a core reset are never used. The
 started flags, and the record of written entries, are cleared by the core
 reset: after a core reset the host writes every entry that it uses again.

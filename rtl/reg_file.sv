@@ -144,6 +144,7 @@ module reg_file
   logic [ENTRIES-1:0] entry_cadence_end;
   logic [ENTRIES-1:0] entry_cadence_start;
   logic [ENTRIES-1:0] entry_frame_end;
+  logic [ENTRIES-1:0] entry_frame_start;
   logic [ENTRIES-1:0] entry_snapshot;
   logic [ENTRIES-1:0] entry_quality_clear;
   logic [ENTRIES-1:0] write_blocked;
@@ -407,6 +408,7 @@ module reg_file
       entry_cadence_end[entry] = (kind[entry] == KIND_STAMP) && cadence_end[camera[entry]];
       entry_cadence_start[entry] = (kind[entry] == KIND_STAMP) && cadence_start[camera[entry]];
       entry_frame_end[entry] = (kind[entry] == KIND_GUIDE) && frame_end[camera[entry]];
+      entry_frame_start[entry] = (kind[entry] == KIND_GUIDE) && (frame_end[camera[entry]] || cadence_start[camera[entry]]);
       entry_snapshot[entry] = (kind[entry] == KIND_STAMP) && cadence_end_late[camera[entry]];
       entry_quality_clear[entry] = (kind[entry] == KIND_STAMP) && cadence_start_late[camera[entry]];
 
@@ -429,8 +431,9 @@ module reg_file
       started <= '0;
       pending <= '0;
     end else begin
-      if (host_table_write) begin
-        written[write_entry] <= 1'b1;
+      // only an entry whose word 0 was written enabled can start
+      if (host_table_write && !table_address[0]) begin
+        written[write_entry] <= access_wdata[31];
       end
 
       for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -444,7 +447,7 @@ module reg_file
 
         if (host_table_write && write_entry == 8'(entry)) begin
           started[entry] <= 1'b0;
-        end else if (written[entry] && (entry_cadence_start[entry] || entry_frame_end[entry])) begin
+        end else if (written[entry] && (entry_cadence_start[entry] || entry_frame_start[entry])) begin
           started[entry] <= 1'b1;
         end
       end
