@@ -69,6 +69,16 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# scan ports: shift budgets of the test clock, kept in func too so that the
+# chains' ends are never left untimed
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 10.0]
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"
