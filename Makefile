@@ -1,0 +1,50 @@
+# SPU block: every result is rebuilt from committed files into build/
+SHELL := /bin/bash
+.ONESHELL:
+.DELETE_ON_ERROR:
+
+BUILD := build
+THREADS ?= 4
+SIGNOFF_CONFIG := signoff/spu.toml
+
+RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
+all: place
+
+$(BUILD):
+	mkdir -p $(BUILD)
+
+include tools/tools.mk
+include flow/flow.mk
+
+# sign-off checks of the sources
+bench: | $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants: | $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+coverage: | $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+early: $(FLOW_PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/early
+
+# no flip-flop with an asynchronous clear drives a memory input
+check-memory-pins: $(BUILD)/flow/3_place.odb
+	python3 flow/check_memory_pins.py $(BUILD)/flow/3_place.v
+
+check-memory-pins-negative:
+	! python3 flow/check_memory_pins.py tests/cases/memory_pins_reset_flop.v
+
+ci:
+	bash .ci/run
+
+# the small layout picture in doc/ and the README, made from the placed layout
+doc/layout.png: picture
+	convert $(BUILD)/flow/3_place.png -resize 640x -colors 32 PNG8:$@
+
+clean:
+	rm -rf $(BUILD)/*
+
+.PHONY: all bench mutants coverage early ci clean check-memory-pins check-memory-pins-negative
