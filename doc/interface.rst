@@ -344,6 +344,15 @@ overflow flag and, for a stamp, the stamp's overflow quality flag.
 A pixel updates at most one stamp and one guide window: of several stamps
 that cover it, the lowest-numbered entry, and likewise for guide windows.
 
+The window set of a row, and its overflow, are taken from the table and the
+started flags when the loader reads them, up to two line times before the
+row. A host write takes effect from the next row that the loader reads
+after it. The window overflow flags (camera flag 4 and the frame flag) are
+raised when the row's first pixel is taken, so a row that a frame never
+reaches raises none. The overflow quality flag of a stamp is set when the
+loader leaves the entry out, even for a row that the frame then does not
+reach.
+
 Started entries
 ~~~~~~~~~~~~~~~
 
@@ -437,8 +446,16 @@ that ends with too few rows sets the frame height flag. A FIFO overflow
 drops the rest of the frame in the same way, and a reset of the camera or
 core cuts it (see `Resets`_).
 
+The pixel that reveals a line-length or marker-parity error still updates
+its windows; only later pixels do not. A pixel outside the programmed
+geometry (a column at or beyond the pixels per line, or a row at or beyond
+the lines per frame) never updates a window.
+
 A frame that was stopped, cut or short still counts as an exposure, so
-blocks and cadences keep their places. Samples that its rows gave before
+blocks and cadences keep their places. So does a frame that the ingest
+drops from its first pixel after a camera reset or a FIFO overflow: it is
+a cut exposure with no samples, and its guide packets are sent with the cut
+flag. Samples that its rows gave before
 the cut stay in the words; later rows miss that exposure. Each stamp word
 that misses a sample ends its block with a low count and sets the stamp's
 dropped flag.

@@ -27,6 +27,16 @@ module cam_ingest
   logic          overflow_seen;
   logic          next_overflow_seen;
 
+  logic        sample_valid;
+  logic [15:0] sample_data;
+  logic        sample_line;
+  logic        sample_frame;
+  logic        sample_parity;
+  logic        held_valid;
+  logic [15:0] held_data;
+  logic        held_line;
+  logic        held_frame;
+  logic        held_parity;
   logic        pixel_valid;
   logic [15:0] pixel_data;
   logic        pixel_line;
@@ -37,20 +47,36 @@ module cam_ingest
   fifo_word_t  pixel_word;
   fifo_word_t  notice_word;
 
+  // input stages without reset, as deep as the reset synchroniser, so that a
+  // pixel sampled in the first camera clock after a reset ends still reaches
+  // the ingest when it leaves reset
+  always_ff @(posedge clk) begin
+    sample_valid <= cam_valid;
+    sample_data <= cam_data;
+    sample_line <= cam_line;
+    sample_frame <= cam_frame;
+    sample_parity <= cam_parity;
+    held_valid <= sample_valid;
+    held_data <= sample_data;
+    held_line <= sample_line;
+    held_frame <= sample_frame;
+    held_parity <= sample_parity;
+  end
+
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_valid <= 1'b0;
     end else begin
-      pixel_valid <= cam_valid;
+      pixel_valid <= held_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    pixel_data <= cam_data;
-    pixel_line <= cam_line;
-    pixel_frame <= cam_frame;
-    pixel_parity <= cam_parity;
+    pixel_data <= held_data;
+    pixel_line <= held_line;
+    pixel_frame <= held_frame;
+    pixel_parity <= held_parity;
   end
 
   // even parity over pixel and markers

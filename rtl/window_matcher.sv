@@ -53,6 +53,7 @@ module window_matcher
   logic [1:0]  request_pending [CAMERAS];
   logic [1:0]  request_renewed [CAMERAS];
   logic [11:0] request_row [CAMERAS][2];
+  logic [1:0]  set_overflow [CAMERAS];
 
   // exposure counting
   logic [5:0]  block_tag [CAMERAS];
@@ -78,6 +79,7 @@ module window_matcher
   logic [3:0]  pop_stop;
   logic [3:0]  next_processing;
   logic [3:0]  next_request_allowed;
+  logic [3:0]  row_overflow;
 
   // compare stage
   logic        compare_valid;
@@ -93,6 +95,7 @@ module window_matcher
   logic        compare_was_processing;
   logic        compare_next_processing;
   logic        compare_cut;
+  logic        compare_overflow;
 
   window_slot_t           bank [ROW_WINDOWS];
   logic [ROW_WINDOWS-1:0] bank_valid;
@@ -126,6 +129,7 @@ module window_matcher
   logic        address_was_processing;
   logic        address_next_processing;
   logic        address_cut;
+  logic        address_overflow;
 
   logic [7:0]  stamp_offset;
   logic [7:0]  guide_offset;
@@ -194,6 +198,30 @@ module window_matcher
       pop_stop[camera] = pop_line_error[camera] || (pop_pixel[camera] && past_height[camera]) || pop_marker_parity[camera];
       next_processing[camera] = global_enable && camera_enable[camera];
       next_request_allowed[camera] = processing[camera] && !stopped[camera] && !pop_stop[camera] && {1'b0, row[camera]} + 13'd2 < {1'b0, frame_height[camera]};
+      row_overflow[camera] = pop_pixel[camera] && column[camera] == 12'd0 && needs_set[camera] && set_overflow[camera][current_set[camera]];
+    end
+  end
+
+  // the loader finds an overflow while it scans a row ahead; it is flagged when
+  // the row's first pixel is taken, so rows that the frame never reaches, or
+  // reaches stopped, set no flag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int camera = 0; camera < CAMERAS; camera++) begin
+        set_overflow[camera] <= 2'b00;
+      end
+    end else begin
+      for (int camera = 0; camera < CAMERAS; camera++) begin
+        for (int select = 0; select < 2; select++) begin
+          if (set_clear && set_camera == 2'(camera) && set_select == 1'(select)) begin
+            set_overflow[camera][select] <= 1'b0;
+          end else if (window_overflow[camera] && set_select == 1'(select)) begin
+            set_overflow[camera][select] <= 1'b1;
+          end else if (row_overflow[camera] && current_set[camera] == 1'(select)) begin
+            set_overflow[camera][select] <= 1'b0;
+          end
+        end
+      end
     end
   end
 
@@ -337,6 +365,7 @@ module window_matcher
     compare_was_processing <= processing[grant_camera];
     compare_next_processing <= next_processing[grant_camera];
     compare_cut <= |pop_notice || stopped[grant_camera] || pop_stop[grant_camera] || pop_height_error[grant_camera];
+    compare_overflow <= row_overflow[grant_camera];
   end
 
   // window sets, one gated register bank per slot
@@ -432,6 +461,7 @@ module window_matcher
     address_was_processing <= compare_was_processing;
     address_next_processing <= compare_next_processing;
     address_cut <= compare_cut;
+    address_overflow <= compare_overflow;
   end
 
   // a hit lies less than 256 columns from the window start, so eight bits of offset suffice
@@ -556,8 +586,8 @@ module window_matcher
         if (address_camera == 2'(camera)) begin
           contribution[2] = address_ending && address_cut;
           contribution[1] = address_pixel && address_parity;
+          contribution[0] = address_pixel && address_overflow;
         end
-        contribution[0] = window_overflow[camera];
         if (event_valid && event_camera == 2'(camera)) begin
           frame_flags[camera] <= contribution;
         end else begin
@@ -582,7 +612,7 @@ module window_matcher
         flags[FLAG_FRAME] = pop_height_error[camera];
         flags[FLAG_MARKER_PARITY] = pop_marker_parity[camera];
         flags[FLAG_FIFO_OVERFLOW] = pop_notice[camera] && fifo_word[camera].overflow;
-        flags[FLAG_WINDOW_OVERFLOW] = window_overflow[camera];
+        flags[FLAG_WINDOW_OVERFLOW] = row_overflow[camera];
         flags[FLAG_PIXEL_PARITY] = pop_pixel[camera] && fifo_word[camera].parity_error;
         camera_flag_set[camera] <= processing[camera] ? flags : 6'd0;
       end
