@@ -45,8 +45,10 @@
     "files": ["model/spu_model.sv", "tb/spu_tb.sv"],
     "inc": ["tb"],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=throughput"]
+    "plusargs": ["+test=workload", "+test=throughput", "+test=accumulate", "+test=loader",
+                 "+test=markers", "+test=resets", "+test=registers"]
   },
   "spec": "doc/specification.rst",
   "model": "model/spu_model.sv",

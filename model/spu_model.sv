@@ -1,0 +1,826 @@
+package spu_model_pkg;
+
+  localparam int CAMERAS = 4;
+  localparam int ENTRIES = 256;
+  localparam int TABLE_WORDS = 512;
+  localparam int STAMP_WORDS = 1024;
+  localparam int GUIDE_PIXELS = 256;
+
+  localparam logic [31:0] ID_VALUE = 32'h5350_5531;
+
+  // register map
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_FLAGS = 8'h03;
+  localparam logic [7:0] REG_GEOMETRY = 8'h04;
+  localparam logic [7:0] REG_CADENCE = 8'h08;
+  localparam logic [7:0] REG_APID = 8'h09;
+  localparam logic [7:0] REG_TABLE_ADDR = 8'h0A;
+  localparam logic [7:0] REG_TABLE_DATA = 8'h0B;
+  localparam logic [7:0] REG_CAMERA = 8'h0C;
+  localparam logic [7:0] REG_CAPABILITY = 8'h10;
+
+  // camera flag bits
+  localparam int FLAG_LINE = 0;
+  localparam int FLAG_FRAME = 1;
+  localparam int FLAG_MARKER_PARITY = 2;
+  localparam int FLAG_FIFO_OVERFLOW = 3;
+  localparam int FLAG_WINDOW_OVERFLOW = 4;
+  localparam int FLAG_PIXEL_PARITY = 5;
+  localparam int FLAG_STAMP_OVERRUN = 6;
+  localparam int FLAG_GUIDE_OVERRUN = 7;
+
+  // stamp quality bits, as packed into word 1 [7:4]
+  localparam int QUALITY_SATURATED = 3;
+  localparam int QUALITY_DROPPED = 2;
+  localparam int QUALITY_PARITY = 1;
+  localparam int QUALITY_OVERFLOW = 0;
+
+  function automatic logic [15:0] crc16_byte(logic [15:0] crc, logic [7:0] data);
+    logic [15:0] value;
+    value = crc ^ {data, 8'h00};
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      value = value[15] ? ((value << 1) ^ 16'h1021) : (value << 1);
+    end
+    return value;
+  endfunction
+
+  // crc over every word but the last, then the two spare bytes
+  function automatic logic [15:0] packet_crc(logic [31:0] words[$]);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    for (int index = 0; index < words.size() - 1; index++) begin
+      for (int byte_index = 3; byte_index >= 0; byte_index--) begin
+        crc = crc16_byte(crc, words[index][byte_index*8 +: 8]);
+      end
+    end
+    crc = crc16_byte(crc, 8'h00);
+    crc = crc16_byte(crc, 8'h00);
+    return crc;
+  endfunction
+
+  class spu_packet;
+    bit guide;
+    int camera;
+    int entry;
+    logic [31:0] words[$];
+    logic [31:0] masks[$];
+
+    function new(bit guide_kind, int camera_index, int entry_index);
+      guide = guide_kind;
+      camera = camera_index;
+      entry = entry_index;
+    endfunction
+
+    function void add(logic [31:0] word, logic [31:0] mask);
+      words.push_back(word);
+      masks.push_back(mask);
+    endfunction
+
+    function string describe();
+      return $sformatf("%s packet of camera %0d entry %0d (%0d words)",
+                       guide ? "guide" : "stamp", camera, entry, words.size());
+    endfunction
+  endclass
+
+  // one window as the loader captured it for a row
+  typedef struct {
+    int entry;
+    logic [31:0] word0;
+    logic [31:0] word1;
+  } window_t;
+
+  class spu_model;
+
+    int row_windows;
+
+    // registers
+    logic [31:0] control;
+    bit table_refused;
+    logic [7:0] flags [CAMERAS];
+    logic [31:0] geometry [CAMERAS];
+    logic [11:0] cadence_setting;
+    logic [31:0] apid;
+    logic [8:0] table_address;
+
+    // stamp table and entry state
+    logic [31:0] table_word [TABLE_WORDS];
+    bit table_known [TABLE_WORDS];
+    logic [31:0] read_mask;
+    bit written [ENTRIES];
+    bit started [ENTRIES];
+    bit pending [ENTRIES];
+    logic [3:0] quality [ENTRIES];
+    logic [3:0] quality_known [ENTRIES];
+
+    // pixel memories
+    int unsigned sum [STAMP_WORDS];
+    int count [STAMP_WORDS];
+    bit saturated [STAMP_WORDS];
+    int minimum [STAMP_WORDS];
+    int maximum [STAMP_WORDS];
+    longint tag [STAMP_WORDS];
+    bit sum_known [STAMP_WORDS];
+    longint unsigned coadd [STAMP_WORDS];
+    bit coadd_known [STAMP_WORDS];
+    logic [15:0] guide_pixel [2*GUIDE_PIXELS];
+    bit guide_known [2*GUIDE_PIXELS];
+
+    // per camera
+    int epoch;
+    bit waiting [CAMERAS];
+    bit in_frame [CAMERAS];
+    int row [CAMERAS];
+    int column [CAMERAS];
+    bit stopped [CAMERAS];
+    bit processing [CAMERAS];
+    bit frame_cut [CAMERAS];
+    bit frame_parity [CAMERAS];
+    bit frame_overflow [CAMERAS];
+    int exposure [CAMERAS];
+    int block [CAMERAS];
+    int cadence_count [CAMERAS];
+    int frame_count [CAMERAS];
+    longint block_serial [CAMERAS];
+    bit dropped_whole [CAMERAS];
+    window_t kept [CAMERAS][$];
+
+    // the loader's two row sets of each camera, by row parity
+    window_t row_set [CAMERAS][2][$];
+    int set_row [CAMERAS][2];
+    bit set_overflow [CAMERAS][2];
+
+    // packets in the order the block must send them, per camera
+    spu_packet stamp_queue [CAMERAS][$];
+    spu_packet guide_queue [CAMERAS][$];
+
+    // counters for the bench's summary
+    int stamp_samples;
+    int guide_samples;
+    int block_ends;
+    int overflow_rows;
+
+    function new(int windows);
+      row_windows = windows;
+      for (int index = 0; index < TABLE_WORDS; index++) begin
+        table_word[index] = 0;
+        table_known[index] = 0;
+      end
+      for (int index = 0; index < STAMP_WORDS; index++) begin
+        tag[index] = -1;
+        coadd_known[index] = 0;
+      end
+      for (int index = 0; index < 2*GUIDE_PIXELS; index++) begin
+        guide_known[index] = 0;
+      end
+      epoch = 0;
+      core_reset();
+    endfunction
+
+    // table fields
+    function automatic int entry_camera(int entry);
+      return int'(table_word[2*entry][30:29]);
+    endfunction
+
+    function automatic bit entry_guide(int entry);
+      return table_word[2*entry][28];
+    endfunction
+
+    function automatic bit entry_enabled(int entry);
+      return table_word[2*entry][31] === 1'b1;
+    endfunction
+
+    function automatic bit entry_of(int entry, int camera, bit guide_kind);
+      return entry_enabled(entry) && entry_camera(entry) == camera && entry_guide(entry) == guide_kind;
+    endfunction
+
+    function automatic int words_per_row(logic [31:0] word0, logic [31:0] word1);
+      int width;
+      width = int'(word1[19:12]);
+      return word0[27] ? (width + 1) / 2 : width;
+    endfunction
+
+    function automatic int guide_base(logic [31:0] word1);
+      return int'({word1[29:23], 1'b0});
+    endfunction
+
+    function automatic int stamp_word_count(int entry);
+      return int'(table_word[2*entry][11:0]) * words_per_row(table_word[2*entry], table_word[2*entry+1]);
+    endfunction
+
+    function automatic int cadence_blocks();
+      return cadence_setting == 0 ? 1 : int'(cadence_setting);
+    endfunction
+
+    function automatic longint current_tag(int camera);
+      return (longint'(epoch) << 40) | (longint'(camera) << 32) | block_serial[camera];
+    endfunction
+
+    // resets
+    function void core_reset();
+      control = 0;
+      table_refused = 0;
+      cadence_setting = 0;
+      apid = 0;
+      table_address = 0;
+      for (int camera = 0; camera < CAMERAS; camera++) begin
+        flags[camera] = 0;
+        geometry[camera] = 0;
+        waiting[camera] = 1;
+        in_frame[camera] = 0;
+        row[camera] = 0;
+        column[camera] = 0;
+        stopped[camera] = 0;
+        processing[camera] = 0;
+        exposure[camera] = 0;
+        block[camera] = 0;
+        cadence_count[camera] = 0;
+        frame_count[camera] = 0;
+        block_serial[camera] = 0;
+        dropped_whole[camera] = 0;
+        kept[camera].delete();
+        for (int slot = 0; slot < 2; slot++) begin
+          row_set[camera][slot].delete();
+          set_row[camera][slot] = -1;
+        end
+        stamp_queue[camera].delete();
+        guide_queue[camera].delete();
+      end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        written[entry] = 0;
+        started[entry] = 0;
+        pending[entry] = 0;
+        quality[entry] = 0;
+        quality_known[entry] = 4'hF;
+      end
+
+      // writes in flight at the reset may or may not land
+      for (int index = 0; index < STAMP_WORDS; index++) begin
+        coadd_known[index] = 0;
+      end
+      for (int index = 0; index < 2*GUIDE_PIXELS; index++) begin
+        guide_known[index] = 0;
+      end
+      epoch++;
+    endfunction
+
+    function void camera_reset(int camera);
+      if (in_frame[camera]) begin
+        end_frame(camera, 1);
+      end else begin
+        dropped_whole[camera] = 1;
+      end
+      waiting[camera] = 1;
+    endfunction
+
+    // register port
+    // read_mask tells which bits of the value the model knows; the table holds arbitrary words until written
+    function logic [31:0] read(logic [7:0] address);
+      logic [31:0] value;
+      value = 0;
+      read_mask = 32'hFFFF_FFFF;
+      case (address)
+        REG_ID: value = ID_VALUE;
+        REG_CONTROL: value = control & 32'h0000_00F1;
+        REG_STATUS: begin
+          value[0] = table_refused;
+          for (int camera = 0; camera < CAMERAS; camera++) begin
+            value[4+camera] = processing[camera];
+          end
+        end
+        REG_FLAGS: value = {flags[3], flags[2], flags[1], flags[0]};
+        REG_GEOMETRY, REG_GEOMETRY + 1, REG_GEOMETRY + 2, REG_GEOMETRY + 3:
+          value = geometry[address - REG_GEOMETRY] & 32'h0FFF_0FFF;
+        REG_CADENCE: value = {20'h0, cadence_setting};
+        REG_APID: value = apid & 32'h07FF_07FF;
+        REG_TABLE_ADDR: value = {23'h0, table_address};
+        REG_TABLE_DATA: begin
+          value = table_word[table_address];
+          read_mask = table_known[table_address] ? 32'hFFFF_FFFF : 32'h0;
+          table_address++;
+        end
+        REG_CAMERA, REG_CAMERA + 1, REG_CAMERA + 2, REG_CAMERA + 3: begin
+          value[3:0] = 4'(exposure[address - REG_CAMERA]);
+          value[15:4] = 12'(block[address - REG_CAMERA]);
+          value[31:16] = 16'(cadence_count[address - REG_CAMERA]);
+        end
+        REG_CAPABILITY: value = {16'h0, 8'd255, 8'(row_windows)};
+        default: value = 0;
+      endcase
+      return value;
+    endfunction
+
+    // returns 1 when a table write was refused
+    function bit write(logic [7:0] address, logic [31:0] data);
+      bit refused;
+      int entry;
+      refused = 0;
+      case (address)
+        REG_CONTROL: control = data & 32'h0000_00F1;
+        REG_STATUS: if (data[0]) table_refused = 0;
+        REG_FLAGS: begin
+          for (int camera = 0; camera < CAMERAS; camera++) begin
+            flags[camera] &= ~data[8*camera +: 8];
+          end
+        end
+        REG_GEOMETRY, REG_GEOMETRY + 1, REG_GEOMETRY + 2, REG_GEOMETRY + 3:
+          geometry[address - REG_GEOMETRY] = data & 32'h0FFF_0FFF;
+        REG_CADENCE: cadence_setting = data[11:0];
+        REG_APID: apid = data & 32'h07FF_07FF;
+        REG_TABLE_ADDR: table_address = data[8:0];
+        REG_TABLE_DATA: begin
+          entry = int'(table_address[8:1]);
+          if (pending[entry]) begin
+            refused = 1;
+            table_refused = 1;
+          end else begin
+            table_word[table_address] = data;
+            table_known[table_address] = 1;
+            written[entry] = 1;
+            started[entry] = 0;
+          end
+          table_address++;
+        end
+        default: ;
+      endcase
+      return refused;
+    endfunction
+
+    // the bench marks a packet as sent once its last word has moved
+    function void packet_sent(int entry);
+      pending[entry] = 0;
+    endfunction
+
+    // camera input, one call for each pixel that the ingest samples out of reset
+    function void pixel(int camera, logic [15:0] data, bit line, bit frame, bit parity);
+      bit parity_error;
+      int width;
+      int height;
+      bit usable;
+
+      parity_error = (^data ^ line ^ frame) != parity;
+
+      // the marker that the ingest waits for ends a frame that it dropped whole, and is in any case the
+      // camera's frame end, where the enables are sampled
+      if (waiting[camera]) begin
+        if (frame) begin
+          waiting[camera] = 0;
+          if (dropped_whole[camera]) begin
+            dropped_whole[camera] = 0;
+            start_frame(camera);
+            end_frame(camera, 1);
+          end else begin
+            sample_enables(camera);
+            load_first_rows(camera);
+          end
+        end
+        return;
+      end
+
+      if (!in_frame[camera]) begin
+        start_frame(camera);
+      end
+
+      width = int'(geometry[camera][11:0]);
+      height = int'(geometry[camera][27:16]);
+
+      if (column[camera] == 0) begin
+        take_row(camera, row[camera]);
+      end
+
+      // position checks
+      if (processing[camera] && !stopped[camera]) begin
+        if (column[camera] >= width) begin
+          flags[camera][FLAG_LINE] = 1;
+          stop(camera);
+        end
+        if (row[camera] >= height) begin
+          flags[camera][FLAG_FRAME] = 1;
+          stop(camera);
+        end
+      end
+
+      // pixel and marker parity
+      if (processing[camera] && parity_error) begin
+        flags[camera][FLAG_PIXEL_PARITY] = 1;
+        frame_parity[camera] = 1;
+        if (line || frame) begin
+          flags[camera][FLAG_MARKER_PARITY] = 1;
+        end
+      end
+
+      usable = processing[camera] && !stopped[camera];
+      if (usable) begin
+        match(camera, data, parity_error);
+      end
+
+      if (processing[camera] && (line || frame) && parity_error) begin
+        stop(camera);
+      end
+
+      // line end
+      if (line || frame) begin
+        if (processing[camera] && column[camera] + 1 != width) begin
+          flags[camera][FLAG_LINE] = 1;
+          stop(camera);
+        end
+        if (!frame) begin
+          load_row(camera, row[camera] + 2);
+        end
+        row[camera]++;
+        column[camera] = 0;
+      end else begin
+        column[camera]++;
+      end
+
+      if (frame) begin
+        if (processing[camera] && row[camera] != height) begin
+          flags[camera][FLAG_FRAME] = 1;
+          frame_cut[camera] = 1;
+        end
+        end_frame(camera, 0);
+      end
+    endfunction
+
+    function void stop(int camera);
+      stopped[camera] = 1;
+      frame_cut[camera] = 1;
+    endfunction
+
+    function void start_frame(int camera);
+      in_frame[camera] = 1;
+      row[camera] = 0;
+      column[camera] = 0;
+      stopped[camera] = 0;
+      frame_cut[camera] = 0;
+      frame_parity[camera] = 0;
+      frame_overflow[camera] = 0;
+
+      start_guides(camera);
+    endfunction
+
+    // guide entries start at the frame start, which for the loader is the previous frame's end
+    function void start_guides(int camera);
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_of(entry, camera, 1) && written[entry]) begin
+          started[entry] = 1;
+        end
+      end
+    endfunction
+
+    // the loader takes a row's windows from the table and the started flags when it reads them
+    function void load_row(int camera, int row_index);
+      int slot;
+      bit overflow;
+      slot = row_index & 1;
+      row_set[camera][slot].delete();
+      set_row[camera][slot] = row_index;
+      overflow = 0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        logic [31:0] word0;
+        int first_row;
+        int height;
+        word0 = table_word[2*entry];
+        if (!entry_enabled(entry) || entry_camera(entry) != camera || !started[entry]) begin
+          continue;
+        end
+        first_row = int'(word0[23:12]);
+        height = int'(word0[11:0]);
+        if (row_index < first_row || row_index >= first_row + height) begin
+          continue;
+        end
+        if (row_set[camera][slot].size() < row_windows) begin
+          window_t window;
+          window.entry = entry;
+          window.word0 = word0;
+          window.word1 = table_word[2*entry+1];
+          row_set[camera][slot].push_back(window);
+        end else begin
+          overflow = 1;
+          if (!word0[28] && processing[camera]) begin
+            quality[entry][QUALITY_OVERFLOW] = 1;
+          end
+        end
+      end
+      set_overflow[camera][slot] = overflow;
+    endfunction
+
+    function void load_first_rows(int camera);
+      load_row(camera, 0);
+      load_row(camera, 1);
+    endfunction
+
+    // the row's overflow flags rise with its first pixel
+    function void take_row(int camera, int row_index);
+      int slot;
+      slot = row_index & 1;
+      if (set_row[camera][slot] != row_index) begin
+        load_row(camera, row_index);
+      end
+      kept[camera] = row_set[camera][slot];
+      if (set_overflow[camera][slot] && processing[camera] && !stopped[camera]) begin
+        flags[camera][FLAG_WINDOW_OVERFLOW] = 1;
+        frame_overflow[camera] = 1;
+        overflow_rows++;
+      end
+    endfunction
+
+    function void match(int camera, logic [15:0] data, bit parity_error);
+      int stamp_index;
+      int guide_index;
+      stamp_index = -1;
+      guide_index = -1;
+      for (int slot = 0; slot < kept[camera].size(); slot++) begin
+        window_t window;
+        int first_column;
+        int width;
+        window = kept[camera][slot];
+        first_column = int'(window.word1[11:0]);
+        width = int'(window.word1[19:12]);
+        if (column[camera] < first_column || column[camera] >= first_column + width) begin
+          continue;
+        end
+        if (!window.word0[28] && stamp_index < 0) begin
+          stamp_index = slot;
+        end
+        if (window.word0[28] && guide_index < 0) begin
+          guide_index = slot;
+        end
+      end
+      if (stamp_index >= 0) begin
+        stamp_sample(camera, kept[camera][stamp_index], data, parity_error);
+      end
+      if (guide_index >= 0) begin
+        guide_sample(camera, kept[camera][guide_index], data, parity_error);
+      end
+    endfunction
+
+    // a window loaded before its entry was rewritten may or may not still be matched, depending on
+    // where the loader's scan stood at the write, so what it writes becomes unknown
+    function bit stale(window_t window);
+      return !started[window.entry];
+    endfunction
+
+    function void stamp_sample(int camera, window_t window, logic [15:0] data, bit parity_error);
+      bit binned;
+      int width;
+      int offset;
+      int word_index;
+      int address;
+      bit first_sample;
+      bit last_sample;
+      int expected;
+      bit fresh;
+      int unsigned new_sum;
+
+      binned = window.word0[27];
+      width = int'(window.word1[19:12]);
+      offset = column[camera] - int'(window.word1[11:0]);
+      word_index = binned ? offset / 2 : offset;
+      address = (int'(window.word1[31:22]) +
+                 (row[camera] - int'(window.word0[23:12])) * words_per_row(window.word0, window.word1) +
+                 word_index) % STAMP_WORDS;
+      first_sample = !binned || offset % 2 == 0;
+      last_sample = !binned || offset % 2 == 1 || offset == width - 1;
+      expected = (binned && !(width % 2 == 1 && offset == width - 1)) ? 20 : 10;
+      // a tag from before power-up or a core reset may alias with the current one
+      if (stale(window)) begin
+        sum_known[address] = 0;
+        coadd_known[address] = 0;
+        return;
+      end
+      fresh = (exposure[camera] == 0 && first_sample) || tag[address] != current_tag(camera);
+      if (exposure[camera] == 0 && first_sample) begin
+        sum_known[address] = 1;
+      end else if (tag[address] < 0 || (tag[address] >> 40) != epoch) begin
+        sum_known[address] = 0;
+      end
+      stamp_samples++;
+
+      if (fresh) begin
+        sum[address] = 0;
+        count[address] = 0;
+        saturated[address] = 0;
+        minimum[address] = 16'hFFFF;
+        maximum[address] = 0;
+      end
+      tag[address] = current_tag(camera);
+
+      if (parity_error) begin
+        quality[window.entry][QUALITY_PARITY] = 1;
+      end else begin
+        new_sum = sum[address] + int'(data);
+        if (saturated[address] || new_sum > 20'hFFFFF) begin
+          sum[address] = 20'hFFFFF;
+          saturated[address] = 1;
+        end else begin
+          sum[address] = new_sum;
+        end
+        count[address]++;
+        if (int'(data) < minimum[address]) begin
+          minimum[address] = int'(data);
+        end
+        if (int'(data) > maximum[address]) begin
+          maximum[address] = int'(data);
+        end
+      end
+
+      // block end for this word
+      if (exposure[camera] == 9 && last_sample) begin
+        longint unsigned total;
+        block_ends++;
+        if (!sum_known[address]) begin
+          if (!quality[window.entry][QUALITY_DROPPED]) begin
+            quality_known[window.entry][QUALITY_DROPPED] = 0;
+          end
+          if (!quality[window.entry][QUALITY_SATURATED]) begin
+            quality_known[window.entry][QUALITY_SATURATED] = 0;
+          end
+        end else if (count[address] < 3 || count[address] < expected) begin
+          quality[window.entry][QUALITY_DROPPED] = 1;
+          quality_known[window.entry][QUALITY_DROPPED] = 1;
+        end
+        if (saturated[address]) begin
+          if (sum_known[address]) begin
+            quality[window.entry][QUALITY_SATURATED] = 1;
+            quality_known[window.entry][QUALITY_SATURATED] = 1;
+          end
+          coadd[address] = 32'hFFFF_FFFF;
+          coadd_known[address] = 1;
+        end else begin
+          total = (block[camera] == 0) ? 0 : coadd[address];
+          if (count[address] >= 3) begin
+            total += sum[address] - minimum[address] - maximum[address];
+          end
+          coadd[address] = total > 32'hFFFF_FFFF ? 32'hFFFF_FFFF : total;
+          coadd_known[address] = (block[camera] == 0) || coadd_known[address];
+        end
+        coadd_known[address] &= sum_known[address];
+      end
+    endfunction
+
+    function void guide_sample(int camera, window_t window, logic [15:0] data, bit parity_error);
+      int index;
+      int half;
+      index = (guide_base(window.word1) +
+               (row[camera] - int'(window.word0[23:12])) * int'(window.word1[19:12]) +
+               column[camera] - int'(window.word1[11:0])) % GUIDE_PIXELS;
+      half = frame_count[camera] & 1;
+      guide_pixel[half*GUIDE_PIXELS + index] = parity_error ? 16'h0 : data;
+      guide_known[half*GUIDE_PIXELS + index] = !stale(window);
+      guide_samples++;
+    endfunction
+
+    // frame end, from the frame marker or a camera reset that cuts the frame
+    function void end_frame(int camera, bit reset_cut);
+      in_frame[camera] = 0;
+      dropped_whole[camera] = 0;
+      kept[camera].delete();
+
+      if (processing[camera]) begin
+        if (reset_cut) begin
+          frame_cut[camera] = 1;
+        end
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          if (entry_of(entry, camera, 1) && started[entry]) begin
+            pending[entry] = 1;
+            guide_queue[camera].push_back(guide_packet(camera, entry));
+          end
+        end
+        frame_count[camera]++;
+        exposure[camera]++;
+        if (exposure[camera] == 10) begin
+          exposure[camera] = 0;
+          block[camera]++;
+          block_serial[camera]++;
+          if (block[camera] >= cadence_blocks()) begin
+            block[camera] = 0;
+            end_cadence(camera);
+            cadence_count[camera]++;
+            start_cadence(camera);
+            clear_coadds(camera);
+          end
+        end
+      end
+
+      sample_enables(camera);
+      start_guides(camera);
+      load_first_rows(camera);
+    endfunction
+
+    function void sample_enables(int camera);
+      bit enable;
+      enable = control[0] && control[4+camera];
+      if (enable && !processing[camera]) begin
+        exposure[camera] = 0;
+        block[camera] = 0;
+        cadence_count[camera] = 0;
+        block_serial[camera]++;
+        start_cadence(camera);
+        clear_coadds(camera);
+      end
+      processing[camera] = enable;
+    endfunction
+
+    function void end_cadence(int camera);
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_of(entry, camera, 0) && started[entry]) begin
+          pending[entry] = 1;
+          stamp_queue[camera].push_back(stamp_packet(camera, entry));
+        end
+      end
+
+    endfunction
+
+    function void start_cadence(int camera);
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_of(entry, camera, 0) && written[entry]) begin
+          started[entry] = 1;
+          quality[entry] = 0;
+          quality_known[entry] = 4'hF;
+        end
+      end
+    endfunction
+
+    // the framer clears the co-adds of every started stamp of the camera
+    function void clear_coadds(int camera);
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_of(entry, camera, 0) && started[entry]) begin
+          int base;
+          base = int'(table_word[2*entry+1][31:22]);
+          for (int index = 0; index < stamp_word_count(entry); index++) begin
+            coadd[(base + index) % STAMP_WORDS] = 0;
+            coadd_known[(base + index) % STAMP_WORDS] = 1;
+          end
+        end
+      end
+    endfunction
+
+    function spu_packet stamp_packet(int camera, int entry);
+      spu_packet packet;
+      logic [31:0] word0;
+      logic [31:0] word1;
+      int words;
+      int per_row;
+      int base;
+      packet = new(0, camera, entry);
+      word0 = table_word[2*entry];
+      word1 = table_word[2*entry+1];
+      per_row = words_per_row(word0, word1);
+      words = int'(word0[11:0]) * per_row;
+      base = int'(word1[31:22]);
+      packet.add({3'b000, 1'b0, 1'b1, apid[10:0], 2'b11, 14'h0}, 32'hFFFF_C000);
+      packet.add({16'(4*words + 13), 8'(entry), quality[entry], 2'(camera), 1'b0, word0[27]},
+                 {24'hFF_FFFF, quality_known[entry], 4'hF});
+      packet.add(32'(cadence_count[camera]), 32'hFFFF_FFFF);
+      packet.add({word0[23:12], word1[11:0], 8'(per_row)}, 32'hFFFF_FFFF);
+      for (int index = 0; index < words; index++) begin
+        int address;
+        address = (base + index) % STAMP_WORDS;
+        packet.add(32'(coadd[address]), coadd_known[address] ? 32'hFFFF_FFFF : 32'h0);
+      end
+      packet.add(32'h0, 32'hFFFF_0000);
+      return packet;
+    endfunction
+
+    function spu_packet guide_packet(int camera, int entry);
+      spu_packet packet;
+      logic [31:0] word0;
+      logic [31:0] word1;
+      int pixels;
+      int half;
+      logic [15:0] value [2];
+      bit known [2];
+      packet = new(1, camera, entry);
+      word0 = table_word[2*entry];
+      word1 = table_word[2*entry+1];
+      pixels = int'(word0[11:0]) * int'(word1[19:12]);
+      half = frame_count[camera] & 1;
+      packet.add({3'b000, 1'b0, 1'b1, apid[26:16], 2'b11, 14'h0}, 32'hFFFF_C000);
+      packet.add({16'(4*((pixels + 1) / 2) + 13), 8'(entry),
+                  1'b0, frame_cut[camera], frame_parity[camera], frame_overflow[camera],
+                  2'(camera), 1'b1, 1'b0}, 32'hFFFF_FFFF);
+      packet.add(32'(frame_count[camera]), 32'hFFFF_FFFF);
+      packet.add({word0[23:12], word1[11:0], word1[19:12]}, 32'hFFFF_FFFF);
+      for (int index = 0; index < pixels; index += 2) begin
+        for (int part = 0; part < 2; part++) begin
+          int location;
+          location = half*GUIDE_PIXELS + (guide_base(word1) + index + part) % GUIDE_PIXELS;
+          if (index + part < pixels) begin
+            value[part] = guide_pixel[location];
+            known[part] = guide_known[location];
+          end else begin
+            value[part] = 0;
+            known[part] = 1;
+          end
+        end
+        packet.add({value[0], value[1]}, {{16{known[0]}}, {16{known[1]}}});
+      end
+      packet.add(32'h0, 32'hFFFF_0000);
+      return packet;
+    endfunction
+
+  endclass
+
+endpackage

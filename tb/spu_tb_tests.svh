@@ -1,0 +1,778 @@
+longint core_cycles;
+
+always @(posedge core_clk) begin
+  core_cycles++;
+end
+
+// one-pixel frames: the first gives each ingest its frame marker, the second samples the enables
+task automatic tiny_frame();
+  frame_plan plan;
+  plan = new(1, 1);
+  plan.slot = SLOT + 1;
+  plan.blank = 0;
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    frame_queue[camera].push_back(plan.copy());
+  end
+endtask
+
+// real frames start after both one-pixel frames, and the first of them is processed
+function automatic realtime first_start();
+  return $realtime + 2 * (SLOT + 1) * 81.0 + 1000;
+endfunction
+
+task automatic setup_block(int width, int height, int cadence);
+  set_geometry(width, height);
+  write_register(REG_CADENCE, cadence);
+  write_register(REG_APID, {5'h0, 11'h2A5, 5'h0, 11'h155});
+endtask
+
+task automatic check_status();
+  check_register(REG_STATUS);
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    check_register(REG_CAMERA + camera);
+  end
+endtask
+
+task automatic check_and_clear_flags();
+  check_register(REG_FLAGS);
+  write_register(REG_FLAGS, 32'hFFFF_FFFF);
+  check_register(REG_FLAGS);
+endtask
+
+// parity errors at random pixels that carry no marker, in rows 2 and later, so that they come after the
+// host has read the flags in row 1
+function automatic void add_parity_errors(frame_plan plan, int count);
+  for (int index = 0; index < count; index++) begin
+    int row;
+    int column;
+    row = $urandom_range(plan.rows - 1, 2);
+    column = $urandom_range(plan.width - 2);
+    plan.parity_flip[row * ROW_KEY + column] = 1;
+  end
+endfunction
+
+function automatic frame_plan frame_at(frame_plan plan, realtime start);
+  frame_plan copy;
+  copy = plan.copy();
+  copy.start = start;
+  return copy;
+endfunction
+
+// workload: four-row frames of 240 pixels on every camera with one-block cadences, host traffic in every
+// frame, table rewrites while the cameras stream, and the send-pending cases on entries 5 and 7. A row
+// holds at most six windows, two under the smallest ROW_WINDOWS, because a rewritten entry may still be
+// counted on a row that the loader had already filled
+task automatic program_workload_layout(int camera);
+  int entry;
+  int words;
+  int pixels;
+  entry = 16 + camera * 16;
+  words = camera * 200;
+  pixels = camera * 64;
+
+  // stamps, one over the frame's last pixel and one of odd binned width
+  write_entry(entry + 0, stamp_word0(camera, 0, 0, 2), stamp_word1(words + 0, 8, 10));
+  write_entry(entry + 1, stamp_word0(camera, 1, 2, 2), stamp_word1(words + 16, 9, 40));
+  write_entry(entry + 2, stamp_word0(camera, 0, 0, 1), stamp_word1(words + 26, 1, 0));
+  write_entry(entry + 3, stamp_word0(camera, 1, 2, 2), stamp_word1(words + 27, 8, 232));
+  write_entry(entry + 4, stamp_word0(camera, 1, 0, 2), stamp_word1(words + 35, 16, 100));
+  write_entry(entry + 5, stamp_word0(camera, 0, 1, 2), stamp_word1(words + 51, 8, 14));
+  write_entry(entry + 9, stamp_word0(camera, 0, 0, 1), stamp_word1(words + 67, 2, 62));
+
+  // guide windows, one overlapping another and one over a stamp
+  write_entry(entry + 6, guide_word0(camera, 0, 2), guide_word1(pixels + 0, 6, 60));
+  write_entry(entry + 7, guide_word0(camera, 2, 2), guide_word1(pixels + 12, 8, 200));
+  write_entry(entry + 8, guide_word0(camera, 1, 1), guide_word1(pixels + 28, 4, 63));
+
+  // the two that move
+  write_entry(entry + 10, stamp_word0(camera, 0, 0, 2), stamp_word1(words + 150, 5, 160));
+  write_entry(entry + 11, guide_word0(camera, 2, 2), guide_word1(pixels + 56, 4, 220));
+endtask
+
+// entries 10 and 11 of a camera move inside their own rows, columns and words
+task automatic move_windows(int camera);
+  int entry;
+  int height;
+  int width;
+  bit binned;
+  int per_row;
+  entry = 16 + camera * 16 + 10;
+  if (!model.pending[entry]) begin
+    height = $urandom_range(2, 1);
+    width = $urandom_range(10, 1);
+    binned = $urandom_range(1);
+    per_row = binned ? (width + 1) / 2 : width;
+    write_entry(entry, stamp_word0(camera, binned, $urandom_range(2 - height), height),
+                stamp_word1(camera * 200 + 150 + $urandom_range(49 - height * per_row), width,
+                            $urandom_range(190 - width, 150)));
+    check_register(REG_STATUS);
+  end
+  entry = 16 + camera * 16 + 11;
+  if (!model.pending[entry]) begin
+    height = $urandom_range(2, 1);
+    width = $urandom_range(4, 1);
+    write_entry(entry, guide_word0(camera, 2 + $urandom_range(2 - height), height),
+                guide_word1(camera * 64 + 56, width, $urandom_range(230 - width, 215)));
+    check_register(REG_STATUS);
+  end
+endtask
+
+task automatic test_workload();
+  frame_plan plan;
+  realtime period;
+  realtime start;
+  int frames;
+  camera_period = '{80.0, 80.4, 79.6, 80.2};
+  frames = 21;
+  run_limit = 4ms;
+  power_up();
+  tiny_frame();
+  setup_block(240, 4, 1);
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    program_workload_layout(camera);
+  end
+  write_entry(7, stamp_word0(1, 0, 3, 1), stamp_word1(820, 4, 192));
+  stamp_ready_percent = 75;
+  guide_ready_percent = 75;
+
+  // frame 3 runs with the windows in place but nothing enabled, so nothing may leave
+  tiny_frame();
+  plan = new(4, 240);
+  plan.gap_percent = 4;
+  period = frame_period(plan);
+  start = first_start();
+  for (int frame = 0; frame < frames; frame++) begin
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      frame_plan copy;
+      copy = frame_at(plan, start + frame * period);
+      add_parity_errors(copy, 1);
+      frame_queue[camera].push_back(copy);
+    end
+  end
+  mid_frame(3);
+  check_status();
+  enable_cameras(4'hF);
+
+  // frames 4 to 13 are the first cadence and 14 to 23 the second
+  for (int frame = 4; frame <= frames + 2; frame++) begin
+    mid_frame(frame);
+    check_status();
+    if (frame % 3 == 0) begin
+      check_and_clear_flags();
+    end
+    if (frame % 4 == 1 && (frame < 12 || frame > 16)) begin
+      move_windows($urandom_range(3));
+    end
+
+    // entry 5 written mid-cadence sends nothing until the next cadence ends
+    if (frame == 8) begin
+      write_entry(5, stamp_word0(0, 1, 3, 1), stamp_word1(800, 6, 192));
+      check_register(REG_STATUS);
+    end
+
+    // the east port stalls over the first cadence end; entry 7 is rewritten while its packet waits
+    if (frame == 13) begin
+      wait_row(0, 13, 3);
+      stamp_stall = 1;
+    end
+    if (frame == 14) begin
+      if (!model.pending[7]) begin
+        fail("entry 7 should be waiting to be sent");
+      end
+      write_entry(7, stamp_word0(1, 0, 3, 1), stamp_word1(820, 2, 2));
+      check_register(REG_STATUS);
+      check_register(REG_TABLE_ADDR);
+      write_register(REG_TABLE_ADDR, 14);
+      check_register(REG_TABLE_DATA);
+      check_register(REG_TABLE_DATA);
+    end
+    if (frame == 15) begin
+      stamp_stall = 0;
+      write_register(REG_STATUS, 0);
+      check_register(REG_STATUS);
+      write_register(REG_STATUS, 1);
+      check_register(REG_STATUS);
+    end
+
+    // short stalls of both streams
+    if (frame >= 17) begin
+      repeat (4) begin
+        stamp_stall = $urandom_range(1);
+        guide_stall = $urandom_range(1);
+        #($urandom_range(3000, 500));
+      end
+      stamp_stall = 0;
+      guide_stall = 0;
+    end
+  end
+  wait_queues_empty();
+endtask
+
+// throughput: the cameras offer a little more than one pixel per core cycle
+//
+// The bench cannot see the FIFOs, so the rate is measured from the camera side. Every camera runs at
+// 40.08 ns with 385 pixels in each 512-clock line, so the four together offer 1540 pixels in 1539 core
+// cycles. Each line opens with a burst of 24 pixels that puts about 6 words into every FIFO, and the rest
+// of the line is spread evenly, so that after the first rows every FIFO holds a few words while the core
+// takes one pixel a cycle. Over rows 4 to 11 the pixels offered are counted against core cycles. If the core
+// took less than one pixel a cycle, the excess would pile up and overflow a FIFO within a few rows, which
+// FLAGS[3] reports, so the figure is printed only when no FIFO overflowed. It resolves the core's rate to
+// within the FIFOs' 64 words over the window, about 0.5%.
+task automatic test_throughput();
+  frame_plan plan;
+  frame_plan flood;
+  realtime period;
+  realtime start;
+  longint offered_before;
+  longint offered_after;
+  longint cycles_before;
+  longint cycles_after;
+  longint rate;
+  logic [31:0] flags_value;
+  camera_period = '{40.08, 40.08, 40.08, 40.08};
+  camera_phase = '{0.0, 9.7, 21.1, 30.4};
+  run_limit = 2ms;
+  power_up();
+  tiny_frame();
+  setup_block(385, 12, 1);
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    write_entry(camera * 4 + 0, stamp_word0(camera, 0, 2, 6), stamp_word1(camera * 128, 12, 30 + camera));
+    write_entry(camera * 4 + 1, stamp_word0(camera, 1, 6, 6), stamp_word1(camera * 128 + 72, 16, 300));
+    write_entry(camera * 4 + 2, guide_word0(camera, 5, 6), guide_word1(camera * 64, 10, 200 + 7 * camera));
+  end
+  enable_cameras(4'hF);
+  tiny_frame();
+  stamp_ready_percent = 90;
+  guide_ready_percent = 90;
+
+  plan = new(12, 385);
+  plan.slot = 512;
+  plan.burst = 24;
+  plan.even_gaps = 1;
+  period = frame_period(plan);
+  start = first_start();
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    frame_queue[camera].push_back(frame_at(plan, start));
+  end
+
+  wait_row(0, 3, 4);
+  offered_before = offered[0] + offered[1] + offered[2] + offered[3];
+  cycles_before = core_cycles;
+  wait_frames_done(0, 3);
+  offered_after = offered[0] + offered[1] + offered[2] + offered[3];
+  cycles_after = core_cycles;
+  #(3000);
+  read_register(REG_FLAGS, flags_value);
+  rate = (1000 * (offered_after - offered_before)) / (cycles_after - cycles_before);
+  $display("throughput window: %0d pixels offered in %0d core cycles", offered_after - offered_before,
+           cycles_after - cycles_before);
+  if (flags_value[FLAG_FIFO_OVERFLOW] || flags_value[8 + FLAG_FIFO_OVERFLOW] ||
+      flags_value[16 + FLAG_FIFO_OVERFLOW] || flags_value[24 + FLAG_FIFO_OVERFLOW]) begin
+    fail($sformatf("a camera FIFO overflowed in the throughput window (FLAGS %h)", flags_value));
+  end else begin
+    $display("FIGURE pixels_per_kcycle %0d", rate);
+  end
+  check_and_clear_flags();
+  wait_queues_empty();
+  expect_all_sent(100us);
+
+  // with every camera sending back to back the FIFOs must overflow and say so
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    ignore_camera[0][camera] = 1;
+    ignore_camera[1][camera] = 1;
+  end
+  flood = plan.copy();
+  flood.burst = 385;
+  flood.rows = 2;
+  start = $realtime + 1000;
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    frame_queue[camera].push_back(frame_at(flood, start));
+  end
+  wait_frames_done(0, 4);
+  #(3000);
+  read_register(REG_FLAGS, flags_value);
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    if (!flags_value[8 * camera + FLAG_FIFO_OVERFLOW]) begin
+      fail($sformatf("camera %0d flooded its FIFO but FLAGS reads %h", camera, flags_value));
+    end
+  end
+endtask
+
+// accumulation: two-block cadences on three-row frames, one case per camera
+task automatic test_accumulate();
+  frame_plan plan;
+  realtime period;
+  realtime start;
+  int frames;
+  int overflow_entries;
+  run_limit = 3ms;
+  power_up();
+  tiny_frame();
+  setup_block(64, 3, 2);
+  overflow_entries = row_windows + 2;
+
+  // camera 0: parity errors at first and last samples, and a stamp on the frame's last pixels
+  write_entry(0, stamp_word0(0, 0, 0, 2), stamp_word1(0, 4, 4));
+  write_entry(1, stamp_word0(0, 1, 1, 2), stamp_word1(16, 6, 10));
+  write_entry(2, stamp_word0(0, 0, 1, 2), stamp_word1(24, 4, 60));
+  write_entry(3, guide_word0(0, 0, 3), guide_word1(0, 8, 20));
+  write_entry(4, stamp_word0(0, 0, 0, 1), stamp_word1(40, 2, 24));
+
+  // camera 1: a short line in exposure 4, and a word with only two valid samples
+  write_entry(16, stamp_word0(1, 0, 0, 3), stamp_word1(100, 8, 8));
+  write_entry(17, stamp_word0(1, 0, 1, 1), stamp_word1(140, 1, 30));
+  write_entry(18, guide_word0(1, 0, 3), guide_word1(32, 8, 40));
+
+  // camera 2: binned stamps at full scale, one of odd width
+  write_entry(32, stamp_word0(2, 1, 0, 2), stamp_word1(200, 8, 0));
+  write_entry(33, stamp_word0(2, 1, 1, 2), stamp_word1(220, 5, 20));
+  write_entry(34, stamp_word0(2, 0, 0, 3), stamp_word1(240, 4, 40));
+
+  // camera 3: row 2 over the window limit, and two overlapping stamps
+  for (int index = 0; index < overflow_entries; index++) begin
+    write_entry(64 + index, stamp_word0(3, 0, 2, 1), stamp_word1(300 + index, 1, index));
+  end
+  write_entry(100, stamp_word0(3, 0, 0, 2), stamp_word1(340, 6, 30));
+  write_entry(101, stamp_word0(3, 0, 0, 2), stamp_word1(360, 6, 33));
+  write_entry(102, guide_word0(3, 0, 3), guide_word1(64, 4, 50));
+  enable_cameras(4'hF);
+  tiny_frame();
+  stamp_ready_percent = 60;
+  guide_ready_percent = 80;
+
+  plan = new(3, 64);
+  period = frame_period(plan);
+  start = first_start();
+  frames = 20;
+  for (int frame = 0; frame < frames; frame++) begin
+    int block;
+    int exposure;
+    block = frame / 10;
+    exposure = frame % 10;
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      frame_plan copy;
+      copy = frame_at(plan, start + frame * period);
+      case (camera)
+        0: begin
+          if (exposure == 0 && block == 0) begin
+            copy.parity_flip[0 * ROW_KEY + 5] = 1;
+            copy.parity_flip[1 * ROW_KEY + 10] = 1;
+          end
+          if (exposure == 9 && block == 1) begin
+            copy.parity_flip[1 * ROW_KEY + 6] = 1;
+            copy.parity_flip[2 * ROW_KEY + 13] = 1;
+            copy.parity_flip[2 * ROW_KEY + 62] = 1;
+          end
+        end
+        1: begin
+          if (exposure == 4 && block == 0) begin
+            copy.length[1] = 40;
+          end
+          if (block == 1 && exposure >= 2) begin
+            copy.parity_flip[1 * ROW_KEY + 30] = 1;
+          end
+        end
+        2: begin
+          for (int row = 0; row < 3; row++) begin
+            for (int column = 0; column < 25; column++) begin
+              copy.value[row * ROW_KEY + column] = 16'hFFFF;
+            end
+          end
+        end
+        default: ;
+      endcase
+      frame_queue[camera].push_back(copy);
+    end
+  end
+
+  for (int frame = 3; frame < frames + 3; frame++) begin
+    mid_frame(frame);
+    check_status();
+    if (frame % 4 == 0) begin
+      check_and_clear_flags();
+    end
+  end
+  wait_queues_empty();
+  check_and_clear_flags();
+endtask
+
+// loader: rows full of windows, minimum blanking, and the four frame ends in one camera clock
+task automatic test_loader();
+  frame_plan plan;
+  frame_plan shifted;
+  int entry;
+  int guides;
+  camera_phase = '{0.0, 0.0, 0.0, 0.0};
+  run_limit = 2ms;
+  power_up();
+  tiny_frame();
+  setup_block(256, 4, 1);
+
+  entry = 1;
+  guides = 0;
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    for (int slot = 0; slot < row_windows; slot++) begin
+      if (slot % 2 == 1 && guides < 32) begin
+        write_entry(entry, guide_word0(camera, 0, 2), guide_word1(guides * 4, 2, slot * 16));
+        guides++;
+      end else begin
+        write_entry(entry, stamp_word0(camera, slot % 4 == 2, 0, 2), stamp_word1(entry * 8, 4, slot * 16 + 2));
+      end
+      entry++;
+    end
+  end
+  for (int slot = 0; slot < row_windows; slot++) begin
+    if (slot % 2 == 0 && guides < 48) begin
+      write_entry(entry, guide_word0(3, 2, 2), guide_word1(guides * 4, 2, slot * 16 + 5));
+      guides++;
+    end else begin
+      write_entry(entry, stamp_word0(3, slot % 3 == 1, 2, 2), stamp_word1(entry * 8, 4, slot * 16 + 7));
+    end
+    entry++;
+  end
+  enable_cameras(4'hF);
+  tiny_frame();
+  stamp_ready_percent = 80;
+  guide_ready_percent = 80;
+
+  // back-to-back lines of 256 pixels with exactly one empty line between frames
+  plan = new(4, 256);
+  plan.gap_percent = 0;
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    frame_queue[camera].push_back(frame_at(plan, first_start()));
+  end
+  for (int frame = 0; frame < 3; frame++) begin
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      frame_queue[camera].push_back(plan.copy());
+    end
+  end
+
+  // camera 3 then runs two lines behind, so its line ends meet the frame ends of the others; ten
+  // processed frames make one cadence, so the stamps on rows 0 and 1 are sent too
+  shifted = plan.copy();
+  shifted.blank = 3;
+  frame_queue[3].push_back(shifted);
+  for (int frame = 0; frame < 6; frame++) begin
+    for (int camera = 0; camera < 3; camera++) begin
+      frame_queue[camera].push_back(plan.copy());
+    end
+    if (frame < 5) begin
+      frame_queue[3].push_back(plan.copy());
+    end
+  end
+
+  // disabled words written over entries 128 to 255 while the loader scans them, so that some writes
+  // meet a loader read of the same address; the ports cannot show which ones did
+  while (frames_done[0] < 12) begin
+    write_register(REG_TABLE_ADDR, 256);
+    for (int index = 0; index < 256 && frames_done[0] < 12; index++) begin
+      write_register(REG_TABLE_DATA, {1'b0, 2'($urandom_range(3)), 5'h0, 24'($urandom)});
+    end
+  end
+  wait_queues_empty();
+  check_and_clear_flags();
+endtask
+
+// marker errors, one kind a frame on each camera, with the longest cadence
+task automatic test_markers();
+  frame_plan plan;
+  realtime period;
+  realtime start;
+  int frames;
+  run_limit = 2ms;
+  power_up();
+  tiny_frame();
+  setup_block(64, 4, 3640);
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    write_entry(camera * 4, guide_word0(camera, 0, 4), guide_word1(camera * 64, 8, 10));
+    write_entry(camera * 4 + 1, stamp_word0(camera, 0, 0, 4), stamp_word1(camera * 64, 8, 30));
+  end
+  enable_cameras(4'hF);
+  tiny_frame();
+  stamp_ready_percent = 70;
+  guide_ready_percent = 70;
+
+  plan = new(4, 64);
+  plan.gap_percent = 15;
+  period = frame_period(plan) + SLOT * 81.0;
+  start = first_start();
+  frames = 8;
+  for (int frame = 0; frame < frames; frame++) begin
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      frame_plan copy;
+      copy = frame_at(plan, start + frame * period);
+      case ({camera[1:0], frame[3:0]})
+        {2'd0, 4'd1}: copy.line_drop[1] = 0;
+        {2'd0, 4'd3}: copy.line_drop[2] = 1;
+        {2'd1, 4'd1}: copy.line_extra[1 * ROW_KEY + 20] = 1;
+        {2'd1, 4'd3}: copy.length[2] = 50;
+        {2'd2, 4'd1}: copy.length[1] = 70;
+        {2'd2, 4'd3}: copy.rows = 3;
+        {2'd3, 4'd1}: copy.rows = 5;
+        {2'd3, 4'd3}: copy.parity_flip[1 * ROW_KEY + 63] = 1;
+        {2'd3, 4'd5}: copy.parity_flip[3 * ROW_KEY + 63] = 1;
+        default: ;
+      endcase
+      frame_queue[camera].push_back(copy);
+    end
+  end
+
+  for (int frame = 3; frame < frames + 3; frame++) begin
+    mid_frame(frame);
+    check_status();
+    check_and_clear_flags();
+
+    // a guide window moved mid-cadence sends again from the next frame
+    if (frame == 8) begin
+      write_entry(0, guide_word0(0, 1, 2), guide_word1(16, 8, 40));
+    end
+  end
+  wait_queues_empty();
+endtask
+
+// resets: each alone in mid-traffic at several phases, then all together
+task automatic pulse_camera_reset(int camera, real offset);
+  @(posedge cam_clk[camera]);
+  #(offset);
+  cam_rst_n[camera] = 0;
+  #(320);
+  cam_rst_n[camera] = 1;
+endtask
+
+task automatic pulse_host_reset(real offset);
+  @(posedge host_clk);
+  #(offset);
+  host_rst_n = 0;
+  #(320);
+  host_rst_n = 1;
+endtask
+
+task automatic reprogram_after_core_reset(int skipped = -1);
+  rewrite_programmed(skipped);
+  setup_block(64, 4, 1);
+  enable_cameras(4'hF);
+endtask
+
+// a read of ID raised in the same instant as a reset ends, so the first host clock after it sees it
+task automatic read_at_release();
+  @(negedge host_clk);
+  core_rst_n = 1;
+  host_rst_n = 1;
+  reg_write = 0;
+  reg_addr = REG_ID;
+  reg_req = 1;
+  wait (reg_ack);
+  if (reg_rdata != ID_VALUE) begin
+    fail($sformatf("read in the first host cycle after a reset returned %h", reg_rdata));
+  end
+  @(negedge host_clk);
+  reg_req = 0;
+  wait (!reg_ack);
+endtask
+
+task automatic test_resets();
+  frame_plan plan;
+  realtime period;
+  realtime start;
+  int frames;
+  logic [31:0] value;
+  run_limit = 3ms;
+  power_up();
+  tiny_frame();
+  setup_block(64, 4, 1);
+
+  // windows on rows 0, 2 and 3; the resets fall in row 1, which no window covers
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    write_entry(camera * 4 + 0, guide_word0(camera, 0, 1), guide_word1(camera * 64, 8, 8));
+    write_entry(camera * 4 + 1, guide_word0(camera, 2, 2), guide_word1(camera * 64 + 16, 8, 8));
+    write_entry(camera * 4 + 2, stamp_word0(camera, 0, 0, 1), stamp_word1(camera * 64, 4, 30));
+    write_entry(camera * 4 + 3, stamp_word0(camera, 1, 2, 2), stamp_word1(camera * 64 + 8, 6, 40));
+  end
+  enable_cameras(4'hF);
+  tiny_frame();
+  stamp_ready_percent = 70;
+  guide_ready_percent = 70;
+
+  plan = new(4, 64);
+  period = frame_period(plan);
+  start = first_start();
+  frames = 17;
+  for (int frame = 0; frame < frames; frame++) begin
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      frame_queue[camera].push_back(frame_at(plan, start + frame * period));
+    end
+  end
+
+  // camera resets alone in frames 4 and 5, at eight phases of a camera clock
+  for (int frame = 4; frame <= 5; frame++) begin
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      wait_row(camera, frame, 1);
+      #(2000 + 3000 * camera);
+      pulse_camera_reset(camera, 3.0 + 10.0 * ((frame - 4) * 4 + camera));
+    end
+  end
+  mid_frame(6);
+  check_status();
+
+  // a camera reset in the blanking makes the ingest drop the next frame whole, a cut exposure
+  wait_frames_done(2, 6);
+  #(5000);
+  pulse_camera_reset(2, 17.0);
+
+  // a frame marker in the first camera clock after a camera reset; the reset cuts row 3
+  wait_row(1, 8, 3);
+  @(negedge cam_clk[1]);
+  cam_rst_n[1] = 0;
+  wait (cam_valid[1] && cam_frame[1]);
+  #(1.0);
+  cam_rst_n[1] = 1;
+
+  // host resets alone: idle, during a request held through the reset, and before a request at its end
+  mid_frame(9);
+  pulse_host_reset(4.0);
+  check_status();
+  read_register(REG_CONTROL, value);
+  fork
+    write_register(REG_CONTROL, value);
+    begin
+      repeat (3) @(posedge host_clk);
+      pulse_host_reset(9.0);
+    end
+  join
+  check_register(REG_CONTROL);
+  @(posedge host_clk);
+  #(2.0);
+  host_rst_n = 0;
+  #(320);
+  read_at_release();
+  check_status();
+
+  // a core reset cuts a register write, which is performed after it; entry 1 is not written again
+  wait_row(0, 10, 1);
+  #(4000);
+  @(posedge core_clk);
+  #(1.0);
+  fork
+    write_register(REG_GEOMETRY, {4'h0, 12'd4, 4'h0, 12'd64});
+    begin
+      repeat (2) @(posedge host_clk);
+      core_rst_n = 0;
+      #(320);
+      core_rst_n = 1;
+    end
+  join
+  check_register(REG_GEOMETRY);
+  reprogram_after_core_reset(1);
+  mid_frame(12);
+  check_status();
+
+  // a core reset at another phase, with a read in the first host cycle after it
+  wait_row(0, 13, 1);
+  #(4000);
+  @(posedge core_clk);
+  #(5.0);
+  core_rst_n = 0;
+  #(320);
+  read_at_release();
+  reprogram_after_core_reset();
+  mid_frame(15);
+  check_status();
+
+  // every reset together, ended one camera clock before camera 0's frame marker; with CONTROL cleared
+  // the ports cannot tell whether that marker was taken
+  wait_row(0, 16, 3);
+  @(negedge cam_clk[0]);
+  core_rst_n = 0;
+  host_rst_n = 0;
+  cam_rst_n = '{0, 0, 0, 0};
+  wait (cam_valid[0] && cam_frame[0]);
+  #(1.0);
+  cam_rst_n = '{1, 1, 1, 1};
+  host_rst_n = 1;
+  core_rst_n = 1;
+  reprogram_after_core_reset();
+  mid_frame(18);
+  check_status();
+  wait_queues_empty();
+endtask
+
+// register map, read-back and the W1C flags
+task automatic test_registers();
+  frame_plan plan;
+  realtime period;
+  realtime start;
+  logic [7:0] unlisted [6];
+  run_limit = 1ms;
+  power_up();
+  for (int address = 0; address <= 16; address++) begin
+    check_register(address);
+  end
+  unlisted = '{8'h11, 8'h1F, 8'h40, 8'h7F, 8'h80, 8'hFF};
+
+  // every RW register with all ones, then random values; ID and read-only bits ignore writes
+  for (int round = 0; round < 3; round++) begin
+    for (int address = 0; address <= 16; address++) begin
+      if (address != REG_STATUS && address != REG_FLAGS && address != REG_TABLE_DATA) begin
+        write_register(address, round == 0 ? 32'hFFFF_FFFF : $urandom);
+      end
+    end
+    foreach (unlisted[index]) begin
+      write_register(unlisted[index], 32'hFFFF_FFFF);
+      check_register(unlisted[index]);
+    end
+    for (int address = 0; address <= 16; address++) begin
+      if (address != REG_TABLE_DATA) begin
+        check_register(address);
+      end
+    end
+  end
+  write_register(REG_CONTROL, 0);
+
+  // table words wrap from 511 to 0
+  write_register(REG_TABLE_ADDR, 510);
+  write_register(REG_TABLE_DATA, 32'h1234_5678);
+  write_register(REG_TABLE_DATA, 32'h9ABC_DEF0);
+  write_register(REG_TABLE_DATA, 32'h0F0F_0F0F);
+  check_register(REG_TABLE_ADDR);
+  write_register(REG_TABLE_ADDR, 510);
+  repeat (3) check_register(REG_TABLE_DATA);
+  check_register(REG_TABLE_ADDR);
+
+  // flags from frame errors, cleared one bit at a time
+  tiny_frame();
+  setup_block(64, 4, 1);
+  enable_cameras(4'hF);
+  tiny_frame();
+  plan = new(4, 64);
+  period = frame_period(plan);
+  start = first_start();
+  for (int frame = 0; frame < 3; frame++) begin
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      frame_plan copy;
+      copy = frame_at(plan, start + frame * period);
+      if (frame == 1) begin
+        case (camera)
+          0: copy.length[1] = 30;
+          1: copy.parity_flip[2 * ROW_KEY + 7] = 1;
+          2: copy.rows = 3;
+          default: copy.parity_flip[0 * ROW_KEY + 63] = 1;
+        endcase
+      end
+      frame_queue[camera].push_back(copy);
+    end
+  end
+  mid_frame(5);
+  check_status();
+  check_register(REG_FLAGS);
+  write_register(REG_FLAGS, 0);
+  check_register(REG_FLAGS);
+  write_register(REG_FLAGS, 32'h0000_0001);
+  check_register(REG_FLAGS);
+  write_register(REG_FLAGS, 32'h0000_2000);
+  check_register(REG_FLAGS);
+  write_register(REG_FLAGS, 32'hFFFF_FFFF);
+  check_register(REG_FLAGS);
+  write_register(REG_STATUS, 32'hFFFF_FFFF);
+  check_status();
+  wait_queues_empty();
+endtask
