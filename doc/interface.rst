@@ -389,7 +389,8 @@ Enables
 
 A camera processes frames while ``CONTROL[0]`` and ``CONTROL[4+N]`` are
 set. The enables are sampled at each frame end of the camera: the frame
-that follows is processed if both were set then. The first frame processed
+that follows is processed if both were set then. After a reset, the frame
+marker that the ingest waits for counts as such a frame end. The first frame processed
 after the camera was disabled starts a cadence at exposure 0 of block 0.
 While a camera is not processing, its pixels are counted (so that frames
 stay in step) and discarded, and its flags 0 to 5 are not set.
@@ -458,7 +459,11 @@ a cut exposure with no samples, and its guide packets are sent with the cut
 flag. Samples that its rows gave before
 the cut stay in the words; later rows miss that exposure. Each stamp word
 that misses a sample ends its block with a low count and sets the stamp's
-dropped flag.
+dropped flag. A word ends its block only with its last sample of exposure
+9. A word that misses that sample (a cut or a window overflow in exposure 9
+on its row) does not end the block: its samples of that block are not added
+to the co-add, no quality flag is set for it, and the next block starts it
+afresh.
 
 Quality flags
 ~~~~~~~~~~~~~
@@ -555,7 +560,9 @@ At a camera's frame end the guide framer sends one packet for each pending
 guide entry of the camera, in entry order, from the half of the guide
 memory that the frame wrote. Each camera alternates halves by its frame
 count. If the next-but-one frame of the camera writes that half before the
-packets have been sent, the guide overrun flag is set.
+packets have been sent, the guide overrun flag is set. A frame of the camera
+that ends while the packets of the frame before are still being sent gets no
+packets.
 
 Resets
 ------
