@@ -21,6 +21,10 @@ include flow/flow.mk
 bench: | $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
+# the sources' checks that CI runs: the bench, its mutants and coverage
+sources: | $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/sources
+
 mutants: | $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
@@ -47,4 +51,4 @@ doc/layout.png: picture
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all bench mutants coverage early ci clean check-memory-pins check-memory-pins-negative
+.PHONY: all bench sources mutants coverage early ci clean check-memory-pins check-memory-pins-negative
