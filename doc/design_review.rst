@@ -6,10 +6,18 @@ no part in it and had only the requirements and the plan. Each class of
 failure was hunted separately: ordinary operation, limits, errors and mode
 changes, and budgets. Every finding below has a failing case worked through
 the plan. D1 to D11 come from that review. S1 to S6 come from a second
-review of the fixed plan, and their fixes are part of the specification.
+review of the fixed plan, and their fixes are part of the specification. V1
+to V4 are design faults that the self-checking testbench found in the RTL
+against the reference model. Each was fixed in the RTL.
 
 Serious findings break the data or a target in ordinary use. Minor findings
 lose quality marks, or a margin that a later step would have found.
+
+The last column names what covers each case. A bench run is named by its
+test (``test=workload``, ``throughput``, ``accumulate``, ``loader``,
+``markers``, ``resets`` or ``registers``), and every run checks the packets
+and registers against the reference model. The assertions in the RTL are
+checked in every bench run.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +40,11 @@ lose quality marks, or a margin that a later step would have found.
        current block of the camera, and a stored co-add only outside block 0
        of a cadence. A pixel with a parity error is a sample that adds
        nothing. Stamp entries start only at their camera's next cadence.
-     - Bench: a parity error on one stamp pixel in the first and in the last
-       exposure, a stamp enabled mid-cadence, a core reset mid-frame and a
-       row over ``ROW_WINDOWS``, each against the model. Not yet run.
+     - Bench run ``test=accumulate``: parity errors at a word's first
+       sample in exposure 0 of block 0 and at its last sample in exposure 9
+       of block 1, and a row over ``ROW_WINDOWS``. ``test=workload``: a
+       stamp written mid-cadence. ``test=resets``: core and camera resets
+       that cut frames. No run puts a parity error in exposure 9 of block 0.
    * - D2
      - Camera 0 has a stamp on rows 0 to 7. The single frame-end scan loads
        row 0. At the end of row 0 the matcher swaps to the other set, which
@@ -43,9 +53,11 @@ lose quality marks, or a margin that a later step would have found.
      - serious
      - Two scans at a frame end, row 0 into the set used next and then row 1
        into the other, with every row-0 scan first. Row 0 is ready within
-       1,400 cycles and row 1 within 2,520.
-     - Bench: stamps on rows 0 and 1 of all four cameras, with the four
-       frame ends in one core cycle and the minimum blanking. Not yet run.
+       1,355 cycles. The planned 2,520 cycles for row 1 do not hold, and the
+       worst case is given in the specification, section Budgets.
+     - Bench run ``test=loader``: windows on rows 0 and 1 of all four
+       cameras, the four frame ends within one camera clock, and exactly one
+       empty line between frames.
    * - D3
      - ``core_rst_n`` pulses while camera 0 is at row 40. The core restarts
        at row 0 and counts row 41 as row 0, and every stamp takes pixels
@@ -55,9 +67,11 @@ lose quality marks, or a margin that a later step would have found.
      - After either reset the camera's ingest writes nothing until a frame
        marker, and the camera's state in the core restarts from the next
        frame. The cut frame counts as an exposure (S4).
-     - Bench: each reset alone in mid-frame traffic and in each cycle of a
-       FIFO transfer, at the minimum reset length, then the next complete
-       frame against the model. Not yet run.
+     - Bench run ``test=resets``: each camera reset alone in mid-frame at
+       eight phases of the camera clock, a camera reset in the blanking,
+       core and host resets in mid-traffic, each for the minimum 320 ns, and
+       all resets together, then the later frames against the model. The
+       resets fall at eight phases, not in every cycle of a FIFO transfer.
    * - D4
      - ``cam_line0`` reads 0 on the last pixel of row 99. Rows 99 and 100
        merge, and every later row of the frame is numbered one low. A
@@ -67,9 +81,9 @@ lose quality marks, or a margin that a later step would have found.
        programmed width and each frame against the programmed height. A
        mismatch or a marker with a parity error stops the frame and sets a
        flag.
-     - Bench: a dropped line marker with and without a parity error, a
-       spurious line marker, a short and a long line, a short frame. Not yet
-       run.
+     - Bench run ``test=markers``: a dropped line marker with and without a
+       parity error, a spurious line marker, a short and a long line, a
+       short and a long frame, and marker pixels with parity errors.
    * - D5
      - The host writes word 0 of entry 37 (address 74) on port 0 of the
        stamp table in the cycle in which the loader reads address 74 on
@@ -78,26 +92,31 @@ lose quality marks, or a margin that a later step would have found.
      - serious
      - The write waits one cycle when the loader's next read has the same
        address. A rewritten entry takes effect only when it starts again.
-     - Bench: a directed collision, and random table rewrites while all
-       cameras stream. Assertion: no read and write of one address reach the
-       macro at one edge. Not yet run.
+     - Bench run ``test=loader``: disabled words written over entries 128 to
+       255 while the loader scans them. ``test=workload``: windows moved
+       while all cameras stream. The register file asserts that no read and
+       write of one address reach the macro at one edge. The ports cannot
+       show which writes met a read, and no run places a collision at a
+       known cycle.
    * - D6
      - Three 512x32 macros with two 60 um gaps and a 40 um east channel take
        2,209 um, against the 1,933 um of the east two thirds of a 2,890 um
        core. The stamp table, 683 um wide, then fits beside neither row.
      - serious
-     - The columns are placed from the east edge, with left edges near x
-       = 680, 1,423 and 2,166 um, and the stamp table is turned a quarter
-       turn to 417 um wide in the west strip.
-     - Run: the first floorplan, with the CI floorplan check holding macro
-       positions, orientations and channels. Not yet run.
+     - The columns are placed from the east edge, and the stamp table is
+       turned R270 to 417 um wide in the west strip. In the first placement
+       run the column left edges are at x = 768.7, 1,512.0 and 2,255.4 um.
+     - Floorplan check on the first placement run: macro positions,
+       orientations, channels and spacing. Its test cases with a turned
+       macro and with a co-add bank in its edge channel fail.
    * - D7
      - A binned stamp at 55,000 DN sums 1,100,000 over 20 samples and is
        clipped at 1,048,575. Its co-add comes out low, with no mark.
      - minor
      - A saturated sum sets the co-add to 2^32 - 1, and every stamp packet
        carries the stamp's quality flags for the cadence.
-     - Bench: a binned stamp at full scale. Not yet run.
+     - Bench run ``test=accumulate``: binned stamps at full scale on camera
+       2, one of odd width.
    * - D8
      - Seven of the nine read-address bits of a 512x32 macro are on its
        right and bottom edges, 320 to 417 um from the band. The stage-0
@@ -106,17 +125,20 @@ lose quality marks, or a margin that a later step would have found.
      - minor
      - The pin description is corrected, and the stage-0 address path is in
        the budgets.
-     - Run: placed timing of stage 0 to ``addr1`` and of the result to
-       ``din0``, with the scheduled offsets. Not yet run.
+     - Not yet run. Every offset is still 0, so placed timing of these
+       paths with the scheduled offsets does not exist.
    * - D9
      - After power-up the stamp table holds random words. The loader acts on
        them, and guide packets go north every frame.
      - minor
      - A global enable and one enable for each camera, cleared by the core
-       reset, gate the loader, the accumulator and both framers.
-     - Bench: reset from a random start state, and no packet before the
-       enable. Not yet run. The entries that the host does not write are a
-       known weakness of the specification.
+       reset, gate the loader, the accumulator and both framers. Only
+       entries written since the core reset with their enable bit set can
+       start (V2).
+     - Bench run ``test=workload``: a frame with the windows in place and
+       nothing enabled sends no packet. The runs start from zeros, and a
+       random start state is not yet run (the specification, section Known
+       weaknesses).
    * - D10
      - From a south-west entry the farthest clock pins are 3.8 to 4.1 mm
        away. At about 0.4 ns/mm at the slow corner, insertion delay is 3.0
@@ -124,15 +146,17 @@ lose quality marks, or a margin that a later step would have found.
      - minor
      - ``core_clk`` enters mid-south, below the channel between the sum and
        min/max columns, and the root stands in the band.
-     - Run: the insertion report of the clock tree at ss_100C_1v60. Not yet
-       run.
+     - Floorplan check: the ``core_clk`` pin lies in that channel (x =
+       1,481.9 um in the first placement run). The insertion report of a
+       clock tree with scheduled offsets is not yet run.
    * - D11
      - A full adder's carry arc takes about 0.81 ns at ss_100C_1v60, and a
        20-bit ripple adder takes about 16 ns against a 13.3 ns loop stage.
      - minor
      - The sum adder is a parallel-prefix adder.
-     - Run: placed timing of the accumulator loop at the slow corner. Not
-       yet run.
+     - Run synth-3: no path of the accumulator loop is among the five
+       latest of the timing report. Placed timing of the loop at the slow
+       corner is not yet recorded.
    * - S1
      - At a camera's cadence end, entry 5, written mid-cadence, starts in
        the cycle in which the stamp framer begins its walk. The framer sends
@@ -145,9 +169,10 @@ lose quality marks, or a margin that a later step would have found.
        entries only. A host write to either word of a pending entry is
        refused: the table is unchanged, ``STATUS[0]`` is set and
        ``TABLE_ADDR`` still increments.
-     - Bench: entry 5 written mid-cadence sends nothing for that cadence.
-       Entry 7 rewritten while its packet waits on a stalled east port keeps
-       its old window in the packet, and the write is refused. Not yet run.
+     - Bench run ``test=workload``: entry 5 written mid-cadence sends
+       nothing for that cadence. Entry 7 rewritten while its packet waits
+       on a stalled east port keeps its old window in the packet, the write
+       is refused, and ``STATUS`` and ``TABLE_ADDR`` are read back.
    * - S2
      - A guide window is moved mid-cadence with ``cadence_blocks`` at 3,640.
        Under the cadence-start rule it restarts only after up to 36,400
@@ -155,9 +180,8 @@ lose quality marks, or a margin that a later step would have found.
      - serious
      - A guide entry starts at its camera's next frame start after a host
        write. Stamp entries keep the cadence-start rule.
-     - Bench: a guide window moved mid-cadence with a large
-       ``cadence_blocks`` sends packets again from the next frame. Not yet
-       run.
+     - Bench run ``test=markers``: with ``cadence_blocks`` at 3,640, a guide
+       window moved mid-cadence sends packets again from the next frame.
    * - S3
      - Cameras 0 to 2 end a frame in the cycle in which camera 3 ends an
        ordinary line. Behind three row-0 and three row-1 scans, camera 3's
@@ -166,12 +190,14 @@ lose quality marks, or a margin that a later step would have found.
      - serious
      - Scans are served in the order frame-end row 0, ordinary next row,
        frame-end row 1, and a scan that has begun is finished. The matcher
-       waits rather than use a set that is not loaded. A case that this
-       order leaves open is listed in the specification, section Known
+       waits rather than use a set that is not loaded. The row-1 scans that
+       this order delays are listed in the specification, section Known
        weaknesses.
-     - Bench: cameras 0 to 2 end a frame while camera 3 ends an ordinary
-       line, and camera 3's next row is matched correctly. Assertion: the
-       matcher does not use a set that is not loaded. Not yet run.
+     - Bench run ``test=loader``: camera 3 runs two lines behind the others,
+       so its line ends meet their frame ends, and its rows are checked
+       against the model. The matcher asserts that it never compares a
+       pixel with a set that is not loaded. No run makes rows 0 short
+       enough for the worst row-1 case.
    * - S4
      - A camera reset in the middle of an exposure cuts the frame. The plan
        said that the exposure is dropped, but the samples of the rows before
@@ -182,8 +208,9 @@ lose quality marks, or a margin that a later step would have found.
        cut frame counts towards the ten. An incomplete block adds sum minus
        minimum minus maximum when its count is at least 3, and sets the
        stamp's dropped flag.
-     - Bench: a short line in exposure 4 within a stamp's rows, with the
-       outcome of each word against the model. Not yet run.
+     - Bench run ``test=accumulate``: a short line in exposure 4 within a
+       stamp's rows on camera 1, with the outcome of each word against the
+       model. ``test=resets``: frames cut by resets.
    * - S5
      - A word gets one valid sample s in a block, because of parity errors
        or cut frames. Sum minus minimum minus maximum is s - 2s, which wraps
@@ -192,7 +219,8 @@ lose quality marks, or a margin that a later step would have found.
      - serious
      - Only valid samples are counted. A block with fewer than 3 valid
        samples adds 0 to the co-add and sets the dropped flag.
-     - Bench: a block with fewer than three valid samples. Not yet run.
+     - Bench run ``test=accumulate``: a word of camera 1 with two valid
+       samples in block 1.
    * - S6
      - ``core_rst_n`` is asserted while the register port writes the stamp
        table. A flip-flop with an asynchronous clear that drives ``csb0`` or
@@ -203,8 +231,52 @@ lose quality marks, or a margin that a later step would have found.
      - Flip-flops that drive macro pins have no asynchronous reset, and a
        core reset changes those pins only at a clock edge. The rule is kept
        by construction, because RTL simulation cannot show the race.
-     - Netlist check: no flip-flop with an asynchronous clear drives a macro
-       input. Not yet written.
+     - Memory-pin check: passes on the placed netlist with 454 pins on 8
+       macros, and fails on its test case, an address bit from a flip-flop
+       with an asynchronous clear.
+   * - V1
+     - The frame end after which a camera starts processing raises only a
+       cadence start, because the camera was not yet processing. Guide
+       entries started at frame ends only, so none was started during the
+       first processed frame, and that frame sent no guide packets (frame
+       count 0 missing).
+     - serious
+     - A cadence start also starts the camera's guide entries, so they start
+       at the first processed frame.
+     - Found and covered by bench runs ``test=workload`` and
+       ``test=registers``.
+   * - V2
+     - The host writes word 0 of entry 255 with the enable bit clear. The
+       entry still counted as written, started and became pending at the
+       frame end, and its guide packet was sent.
+     - serious
+     - The written flag of an entry takes the enable bit of each word-0
+       write, and is cleared by the core reset. Only a written entry can
+       start.
+     - Found and covered by bench run ``test=registers``.
+   * - V3
+     - Camera 1 presents its frame marker and its reset ends 1 ns later. The
+       ingest's input register was still held by the reset synchroniser, so
+       the marker was lost, the ingest waited for the next frame's marker,
+       and two frames became one cut exposure.
+     - serious
+     - Two input flip-flops without reset, as deep as the reset
+       synchroniser, stand ahead of the ingest's input register, so the
+       marker reaches the ingest as it leaves reset.
+     - Found and covered by bench run ``test=resets``.
+   * - V4
+     - The loader raised the window overflow flags when it scanned a row,
+       one or two line times before the row. The flag appeared for a row not
+       yet reached, and for rows that a frame never reaches (after the last
+       frame end, or in a stopped frame).
+     - minor
+     - The matcher keeps the loader's overflow with the camera and set, and
+       raises the camera and frame flags when the row's first pixel is taken
+       while the camera processes, the frame is not stopped and the row lies
+       within the programmed height. The stamp's overflow quality flag is
+       still set at the scan (the specification, section Known weaknesses).
+     - Found by bench run ``test=workload``. Covered by ``test=accumulate``,
+       which has a row over the limit in every frame of camera 3.
 
 The first review also worked these cases through and found them to hold:
 forwarding over one, two and three pixels with writes four cycles after the

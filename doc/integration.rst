@@ -2,15 +2,51 @@ SPU integration notes
 =====================
 
 The SPU is the chip's camera science-processing partition, delivered as a
-hard block. It is one flat level, ``spu``, with eight SRAM macros inside, a
-core of about 2.89 by 2.06 mm at the first floorplan (the specification,
-section Floorplan), and pins on all four sides. Because its signals use met1
-to met4 and its power grid met4 and met5, the top routes no signals across
-it. Its supply pins are on met5, where the chip grid joins.
+hard block. It is one flat level, ``spu``, with eight SRAM macros inside and
+pins on all four sides. ``ROW_WINDOWS``, the number of windows compared on a
+row of each camera, is 8 (register ``CAPABILITY``). Because its signals use
+met1 to met4 and its power grid met4 and met5, the top routes no signals
+across it. Its supply pins are on met5, where the chip grid joins.
 
 The behaviour at the ports and registers is given in the interface
 specification. These notes give what the chip team needs to place, clock,
 power and test the block.
+
+Outline
+-------
+
+The flow sizes the core from the synthesized netlist at 45% utilisation and
+1.4 to 1, so the outline follows the netlist. The figures below come from the
+first placement run, which placed the netlist of run synth-3 with
+``ROW_WINDOWS`` at 16. At 8 the cells take less area and the outline comes
+out somewhat smaller, and the top must take the outline from the LEF view of
+the delivered block. The derivation is in the specification, section
+Floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - first placement run
+   * - core
+     - 2,968.4 x 2,121.6 um
+   * - die
+     - 2,988.6 x 2,143.4 um
+   * - left edges of the sum, min/max and co-add columns
+     - x = 768.7, 1,512.0 and 2,255.4 um
+   * - stamp table
+     - R270 in the west strip at mid-height
+   * - guide memory
+     - MX in the north-west corner
+   * - met5 strap pitch
+     - 27.56 um
+   * - ``core_clk`` pin
+     - x = 1,481.9 um on the south edge
+
+Coordinates are from the die's south-west corner. The met5 pitch differs
+from the platform's default of 27.2 um so that one power and one ground
+strap lie along the supply rails of the turned stamp table.
 
 Ports and sides
 ---------------
@@ -80,8 +116,15 @@ use outside the block.
      - shift mode only
 
 The block has 255 signal pins: 88 west, 35 east, 35 north and 97 south.
-``core_clk`` enters on the south edge near x = 1,393 um from the core's west
-edge, below the channel between the sum and min/max columns, because the
+Pins on the west and east edges are on met3, and pins on the north and south
+edges on met2. Cameras 0 and 1 enter on the west edge between the stamp
+table and the guide memory, cameras 2 and 3 below the stamp table. The stamp
+stream is at the middle of the east edge, within 150 um of the band between
+the macro rows. The guide stream is on the north edge between the guide
+memory and the sum column. The register port, ``host_clk``, the resets and
+the scan ports are on the south edge west of the south macro row.
+``core_clk`` enters on the south edge below the channel between the sum and
+min/max columns (x = 1,481.9 um in the first placement run), because the
 root of its tree stands in the middle of the block. The east and north
 outputs come straight from flip-flops, and each ready input feeds only a
 two-entry skid buffer at the edge.
@@ -129,11 +172,22 @@ synchronously inside the block. Each may be asserted alone and in any order
 with the others. A reset must be held for the minimum length given in the
 interface specification, section Resets, with every clock running.
 
-Every flip-flop is cleared as soon as its reset is asserted. The minimum
-length is set by the synchronisers that a reset does not clear, which carry
-values from another domain and must clock the cleared value through before
-the release. Two stages of the slowest clock take 160 ns, and the minimum
-doubles that.
+Every flip-flop with a reset is cleared as soon as its reset is asserted.
+The minimum length is set by the synchronisers that a reset does not clear,
+which carry values from another domain and must clock the cleared value
+through before the release. Two stages of the slowest clock take 160 ns, and
+the minimum doubles that.
+
+The host must keep two rules that follow from the resets:
+
+* After any reset, the host writes ``TABLE_ADDR`` before it uses
+  ``TABLE_DATA``. A table access cut by a core reset is made again at table
+  address 0, and one cut by a host reset can be made twice.
+* After every core reset, power-up and scan test included, the host writes
+  again every stamp-table entry that it uses, with word 0's enable bit set.
+  The core reset clears the record of written entries, and an entry not
+  written since then never starts. The table itself keeps its contents, and
+  unused entries need not be written.
 
 Scan
 ----
@@ -142,8 +196,11 @@ In shift mode the top drives one 25 MHz test clock into ``core_clk``,
 ``host_clk`` and the four camera clocks, holds ``scan_mode`` at 1 and
 controls ``scan_en``. ``scan_mode`` bypasses the reset synchronisers, so the
 resets stay controllable during test. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. With about 11,500 flip-flops the eight chains hold about
-1,440 each, and a load takes about 58 us at 25 MHz.
+``scan_out[i]``, and the chains are stitched in layout. In the first
+placement run 14,443 flip-flops gave chains of at most 1,806, so a load took
+about 72 us at 25 MHz. With ``ROW_WINDOWS`` at 8 there are fewer flip-flops
+and the chains are shorter. The scan shift simulation through every chain
+has not yet been run.
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_in`` are tied
 to 0. A scan test leaves the memories and every register with arbitrary
@@ -154,9 +211,9 @@ Power
 -----
 
 The block has one supply and one ground net, joined to the chip grid on met5
-straps that cross the whole block. The supply is 1.8 V nominal. Static IR
-drop inside the block is at most 3% of each rail, 54 mV at tt_025C_1v80,
-with 3 mW assumed for each of the eight macros. This is the block's part of
+straps at a 27.56 um pitch that cross the whole block. The supply is 1.8 V
+nominal. Static IR drop inside the block is at most 3% of each rail, 54 mV
+at tt_025C_1v80, with 3 mW assumed for each of the eight macros. This is the block's part of
 the limit. The drop in the chip grid up to the block's pins adds to it and
 must be budgeted at the top.
 
@@ -191,7 +248,7 @@ Hand-off views
    * - skew schedule
      - offset and measured arrival of each group at the slow and fast
        corners
-     - offsets planned, no arrival measured
+     - every offset 0, arrivals not yet reported
 
 Views that rest on the macros' timing are estimates, because the kit has a
 typical Liberty model only for the SRAM macros.
@@ -209,9 +266,6 @@ What the top must provide
   frames of the camera, and an attitude-control neighbour that takes a
   frame's guide packets within one frame. A slower sink sets the overrun
   flags of the interface specification, section Registers.
-* A host that keeps the four-phase handshake. After power-up or a scan test
-  the host writes word 0 of every stamp-table entry, with the enable bit
-  clear for unused entries, before it sets ``CONTROL``, because the table
-  holds arbitrary data until then.
+* A host that keeps the four-phase handshake and the reset rules above.
 * The met5 connection of the chip grid, and a clock route to the
   ``core_clk`` pin in the middle of the south edge.

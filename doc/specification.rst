@@ -10,10 +10,12 @@ packet to the downlink compressor. Guide windows are sent to the
 attitude-control neighbour every frame.
 
 The block is built in sky130 with the sky130_fd_sc_hd library at 75 MHz. It
-contains eight SRAM macros and about 37,000 cells. It is one flat level, and
-the top module is ``spu``. A hardened sub-partition would add boundary
-budgets without relieving any path, and a flat layout of this size is routed
-in minutes.
+contains eight SRAM macros, and it synthesizes to 44,679 cells, memories
+included, with ``ROW_WINDOWS`` at 8 (run synth-3-w8), against the plan's
+estimate of about 37,000 (see `Size`_). It
+is one flat level, and the top module is ``spu``. A hardened sub-partition
+would add boundary budgets without relieving any path, and a flat layout of
+this size is routed in minutes.
 
 What is seen at the ports and registers is specified in the interface
 specification. This chapter describes how the block is built and why its
@@ -61,13 +63,19 @@ analysed at tt_025C_1v80.
 Each domain has an active-low reset: ``core_rst_n``, ``host_rst_n`` and
 ``cam_rst_n0`` to ``cam_rst_n3``. A reset is asserted asynchronously and
 released through a ``reset_sync`` in its domain, which ``scan_mode``
-bypasses so that the resets stay controllable in scan test. The FIFO of
-camera N is reset by ``cam_rst_nN`` and ``core_rst_n`` together, through a
-reset synchroniser on each of its two clocks. The host side of the register
-port also receives ``core_rst_n`` through a further synchroniser and does
-not acknowledge while the core is in reset. What each reset does alone, and
-its minimum length, are given in the interface specification, section
-Resets.
+bypasses so that the resets stay controllable in scan test. The host side of
+the register port also receives ``core_rst_n`` through a further
+``reset_sync`` and does not acknowledge while the core is in reset. What
+each reset does alone, and its minimum length, are given in the interface
+specification, section Resets.
+
+The FIFO of camera N has a reset on each side. The write side is reset by
+``cam_rst_nN`` and ``core_rst_n`` together, released through a
+``reset_sync`` on ``cam_clkN``. The read side is cleared at once by
+``core_rst_n``, but sees ``cam_rst_nN`` only through a ``sync_2ff`` on
+``core_clk``. A camera reset therefore reaches the read side at a core clock
+edge, and the matcher never sees a FIFO empty itself between two edges. In
+scan test the read side takes both resets directly.
 
 Units and data flow
 -------------------
@@ -85,8 +93,8 @@ Units and data flow
        FIFO of 21-bit words into ``core_clk``
    * - window loader
      - ``window_loader``
-     - scans the stamp table after each line end of a camera and fills that
-       camera's window set for a later row
+     - scans the stamp table when the matcher asks for a row, and fills one
+       window set of that camera
    * - window matcher
      - ``window_matcher``
      - round-robin pick among the FIFOs, row and column counters, exposure
@@ -109,8 +117,8 @@ Units and data flow
      - space packets on the east and north streams
    * - register port
      - ``reg_port``, ``reg_file``
-     - four-phase handshake on ``host_clk``, registers and table access on
-       ``core_clk``
+     - four-phase handshake on ``host_clk``, registers, entry state and
+       table access on ``core_clk``
    * - wrappers
      - ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``,
        ``reset_sync``
@@ -120,11 +128,24 @@ Units and data flow
 The matcher takes one word from a non-empty FIFO in every core cycle. The
 cameras offer at most 4 x 12.5 = 50 Mpix/s against 75 Mpix/s of pipeline
 capacity. The FIFOs therefore stay nearly empty, and nothing downstream of
-the matcher can stall. The matcher registers one pixel token a cycle. The
-token carries the pixel, its camera, a stamp hit with the stamp word address
-and entry, a guide hit with the guide pixel address, and the exposure state
-that the accumulator and cosmic stage need. The accumulator, cosmic stage
-and guide store all take the same token.
+the matcher can stall.
+
+The matcher has three stages. The pick stage chooses, round robin, a camera
+whose FIFO holds a word and whose current window set is loaded, and pops the
+word. The compare stage compares the pixel's column with every slot of the
+camera's current set and keeps the lowest slot of each kind. The address
+stage forms the stamp word and guide pixel addresses, adds the exposure
+state, and registers the pixel token. The token carries the pixel, its
+camera, a stamp hit with the stamp word address and entry, a guide hit with
+the guide pixel address, and the exposure state that the accumulator and
+cosmic stage need. The accumulator, cosmic stage and guide store all take
+the same token.
+
+The frame end, cadence end and cadence start of a camera are pulsed when its
+frame-marker word leaves the address stage. The camera's frame and cadence
+counts step one cycle later, so the pulse cycle still holds the numbers of
+the period that ended, and the camera is not picked in the cycle after its
+frame end.
 
 Markers and frame checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,37 +164,67 @@ A check that fails, a marker with a parity error, a FIFO overflow or a reset
 stops the frame for that camera. The outcome at the ports is given in the
 interface specification, section Frame checks.
 
-After the release of a camera's reset or of the core reset, the camera's
-ingest writes nothing into its FIFO until it has seen a frame marker, and
-the camera's state in the core restarts from the next frame. Rows are
-therefore always counted from a frame start.
+After the release of a camera's reset or of the core reset, and after a FIFO
+overflow, the ingest drops every pixel until it sees a frame marker. In
+place of that marker it writes a cut notice, a word with the cut, line and
+frame bits set and data 0, which is never a pixel. The matcher ends the
+camera's frame at the notice, in the frame blanking, so the loader fills
+rows 0 and 1 before the next frame starts. A frame that the ingest drops
+from its first pixel therefore still counts as one cut exposure, with no
+samples, and blocks and cadences keep their places. Had the cut been marked
+on the next frame's first pixel instead, the row-0 scan could start only
+when that pixel arrived, the FIFO would overflow within about 96 core cycles
+and every later frame would be lost as well.
+
+The camera inputs pass two flip-flops without reset, as deep as the reset
+synchroniser, before the ingest's input register. A frame marker sampled in
+the first camera clock after a reset ends therefore reaches the ingest as it
+leaves reset, and counts as the marker that it waits for. This adds three
+camera clocks of latency.
 
 Windows and the loader schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stamp table holds 256 entries of two words (the interface specification,
 section Stamp table). Word 0 decides whether an entry is active on a row,
-and word 1 gives its columns and base address. Each camera has
-``ROW_WINDOWS`` comparators and two window sets. The current row is matched
-against one set while the loader fills the other. ``ROW_WINDOWS`` is the
-sizing parameter of the block. It is planned at 16 and may be set from 8 to
-24 after the first synthesis to bring the cell count nearest 37,000.
-Throughput does not depend on it.
+and word 1 gives its columns and base address. Each camera has two window
+sets of ``ROW_WINDOWS`` slots. The current row is matched against one set
+while the loader fills the other. Each slot is a register bank behind its
+own clock gate, which opens only when the loader writes the slot.
+
+The matcher handles one pixel a cycle, so it has one bank of
+``ROW_WINDOWS`` comparators. A select by the pixel's camera and current set
+brings that set's slots to the comparators. ``ROW_WINDOWS`` is the sizing
+parameter of the block, accepted from 8 to 24. It is set to 8, the value
+nearest the planned 37,000 cells (see `Size`_). Throughput does not depend
+on it.
 
 A scan reads word 0 of every entry and word 1 of the entries that are active
-on the requested row, one word a cycle on port 1 of the stamp table. A scan
-therefore takes at most 256 + ``ROW_WINDOWS`` cycles, which is 280 cycles at
-the largest accepted setting. A row with more active windows than
-``ROW_WINDOWS`` keeps the lowest-numbered entries and sets the overflow
-flags.
+on the requested row, one word a cycle on port 1 of the stamp table, and a
+word-1 read goes ahead of the next word-0 read. With 7 cycles of pipeline
+from the first read to the last slot write, a scan takes at most 263 +
+``ROW_WINDOWS`` cycles, 271 at 8. An entry is active when its word 0 is
+enabled, matches the camera and covers the row, and its started flag is set.
+A row with more active windows than ``ROW_WINDOWS`` keeps the
+lowest-numbered entries.
+
+The set and its overflow are taken when the loader scans the row, up to two
+line times ahead of it. A host write that lands after the scan does not
+change that row. The loader reports an overflow at once, and the matcher
+keeps it with the camera and set. The camera's window overflow flag and the
+frame's overflow flag are raised only when the row's first pixel is taken
+while the camera processes, the frame is not stopped and the row lies within
+the programmed height. The stamp's overflow quality flag is set by the
+loader at the scan itself (`Known weaknesses`_).
 
 An ordinary scan is requested at a line end and must be complete before the
 first pixel of the row after next reaches the matcher. A line takes at least
 256 camera clocks, or 256 x 80 / 13.333 = 1,536 core cycles. At a frame end
-the loader makes two scans for the camera: row 0 into the set used next, and
-then row 1 into the other set.
+the matcher asks for two scans for the camera: row 0 into the set used next,
+and then row 1 into the other set.
 
-Scans are served in this order:
+Scans are served in this order, and among equal requests the lowest camera
+first:
 
 1. frame-end scans of row 0,
 2. ordinary next-row scans,
@@ -181,9 +232,9 @@ Scans are served in this order:
 
 A scan that has begun is finished before another starts. The worst cases are
 derived in `Budgets`_. The matcher compares pixels only with a loaded set.
-If a set is late, the matcher waits and leaves the pixel in its FIFO, and an
-assertion checks that no pixel is compared with a set that has not been
-loaded.
+If a set is late, the matcher does not pick that camera and leaves the pixel
+in its FIFO, and an assertion checks that no pixel is compared with a set
+that has not been loaded.
 
 Where windows of one kind overlap, the lowest-numbered entry wins. One pixel
 can update one stamp and one guide window in the same cycle, because they
@@ -207,7 +258,9 @@ stay in the words, and later rows miss that exposure. Only valid samples are
 counted. At the end of a block a word with a count of 3 or more adds sum
 minus minimum minus maximum to its co-add. A word with fewer than 3 valid
 samples adds nothing. Either way a count below the expected 10 (or 20 for a
-binned word) sets the stamp's dropped flag.
+binned word) sets the stamp's dropped flag. A block ends for a word only at
+its last sample of exposure 9, so a word that misses that sample adds
+nothing for the block and sets no flag.
 
 Starting and stopping
 ~~~~~~~~~~~~~~~~~~~~~
@@ -217,11 +270,18 @@ cleared by the core reset, and they gate the loader, the accumulator and
 both framers. The memories hold arbitrary data after power-up or a scan
 test, and none of it is sent before the host has enabled the block.
 
-Each entry has a started flag and a send-pending flag, kept in flip-flops of
-the register file together with a copy of the entry's camera and kind from
-its last word-0 write. A host write to either word of an entry clears its
-started flag. A stamp entry starts at its camera's next cadence start and a
-guide entry at its camera's next frame start. An entry is therefore
+The register file keeps in flip-flops, for each entry, a written, a started
+and a send-pending flag, the quality flags of the current cadence and of the
+cadence being sent, and a copy of the entry's camera and kind. A host write
+to word 0 sets the written flag to the word's enable bit and updates the
+copy. Any accepted write to either word clears the started flag. Only a
+written entry can start, so an entry that the host has not written since
+the core reset, or wrote with its enable clear, is never matched or sent. The core reset clears the written, started, pending and
+quality flags, but not the camera and kind copy, which follows the table.
+
+A stamp entry starts at its camera's next cadence start. A guide entry starts
+at its camera's next frame start. The first frame processed after an enable
+starts a cadence, so both kinds start there too. An entry is therefore
 accumulated and sent only for whole periods.
 
 At a camera's cadence end every started stamp entry of that camera becomes
@@ -229,7 +289,9 @@ pending, before new entries start. At a frame end the same happens to the
 camera's started guide entries. The framers read the geometry of pending
 entries only. Because a host write to a pending entry is refused, the
 geometry cannot change while a packet is built from it (the interface
-specification, section Started entries).
+specification, section Started entries). The quality flags of a cadence are
+copied for the stamp framer 8 cycles after the cadence end, because the
+cosmic stage reports the cadence's last words up to about 6 cycles after it.
 
 Accumulator pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -318,32 +380,40 @@ otherwise. In block 0 of a cadence the old co-add is taken as 0. A saturated
 block sum sets the co-add to 2^32 - 1, which no unsaturated cadence reaches,
 and the co-add saturates there too.
 
-A co-add word is updated once a block, so it needs no forwarding. Note that
-this holds only while no two entries use the same word. A co-add word of two
-entries that is updated twice within five cycles keeps only the later
-update.
+A co-add word is updated once a block, so it needs no forwarding. This holds
+only while no two entries use the same word, and the interface specification
+leaves the outcome for such words open.
 
 Framers
 ~~~~~~~
 
-At a camera's cadence end the stamp framer waits 8 cycles for the pipeline
-to drain, then walks the entries in order. For every started stamp entry of
-the camera it reads words 0 and 1 from port 0 of the stamp table, reads each
-co-add word through port 1 of the co-add bank in a cycle that the cosmic
-stage leaves free, sends it if the entry is pending, and clears it. Cadence
-ends of several cameras are queued in the order in which they occur. The
-framer has until the same camera's next co-add write, ten frames later, and
-sets the stamp overrun flag if the east port holds it beyond that.
+The stamp framer walks a camera's entries at every cadence start of that
+camera. A cadence end always comes with a cadence start, and the first frame
+processed after an enable brings a cadence start alone. The framer waits 8
+cycles for the pipeline to drain, then takes the entries in order. For every
+started stamp entry of the camera it reads words 0 and 1 from port 0 of the
+stamp table, reads each co-add word through port 1 of the co-add bank in a
+cycle that the cosmic stage leaves free, sends it if the entry is pending,
+and clears it. A walk at the first cadence start after an enable sends
+nothing, but clears the co-adds of the entries that have just started.
+Cameras are queued in the order of their cadence starts, and a camera whose
+walk has not finished is not queued again. The framer has until the same
+camera's next co-add write, ten frames later, and sets the stamp overrun flag
+if the east port holds it beyond that.
 
 At a camera's frame end the guide framer sends one packet for each pending
 guide entry of the camera from the half of the guide memory that the frame
 wrote. The camera's next frame writes the other half, and the frame after
-that overruns the half if its readout has not finished.
+that overruns the half if its readout has not finished. A frame end of a
+camera whose readout is still running is not queued, so that frame's guide
+packets are not sent.
 
-Both streams leave the block through a two-entry skid buffer whose outputs
-come straight from flip-flops. ``stamp_ready`` and ``guide_ready`` feed only
-that buffer. The CRC is computed 32 bits a cycle by ``crc16``. The packet
-formats are in the interface specification, section Packets.
+Both framers read port 0 of the stamp table through a capture register
+beside the macro, so the data arrives three cycles after the grant. Both
+streams leave the block through a two-entry skid buffer whose outputs come
+straight from flip-flops. ``stamp_ready`` and ``guide_ready`` feed only that
+buffer. The CRC is computed 32 bits a cycle by ``crc16``. The packet formats
+are in the interface specification, section Packets.
 
 Register port
 ~~~~~~~~~~~~~
@@ -353,9 +423,10 @@ The host side raises a request level one ``host_clk`` cycle after it sees
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` directly from the ports,
 performs the access and raises a done level, which is synchronised back and
 raises ``reg_ack``. The address and data are not synchronised. The host
-holds them from ``reg_req`` to ``reg_ack``, and the synchroniser adds two
-core cycles before the capture. Their paths to the capture flip-flops must
-therefore be bounded to less than one core period.
+holds them from before ``reg_req`` rises until ``reg_ack``, and they are
+captured two core clock edges after the request has passed a ``host_clk``
+register and its synchroniser. Their paths from the ports into ``core_clk``
+are therefore bounded at two core periods, 26.666 ns.
 
 Memories
 --------
@@ -419,8 +490,13 @@ come from reset flip-flops, and the next clock edge during a core reset
 makes the macro idle. An asynchronous clear could otherwise change ``csb0``,
 ``web0`` or an address inside the macro's setup and hold window and write a
 wrong word into the stamp table, which no reset clears. RTL simulation
-cannot show this race. The rule is kept by construction and must be checked
-on the netlist.
+cannot show this race, so the rule is checked on the netlist. The check
+(``make check-memory-pins``) traces every data, address, mask and control
+pin of every macro back through buffers and inverters and fails unless it
+ends on a flip-flop without an asynchronous clear or set, or on a tie cell.
+On the placed netlist it passes with 454 pins on 8 macros. It fails on its
+test case, in which one address bit of the guide memory comes from a
+flip-flop with an asynchronous clear.
 
 The macros come with a typical Liberty model only (tt, 1.8 V, 25 C). Every
 figure below that involves a macro's timing uses that model at the slow
@@ -432,16 +508,21 @@ kit cell can meet.
 Scan and clock gating
 ---------------------
 
-Every flip-flop is a scan flip-flop (``sdfrtp`` with reset, ``sdfxtp``
-without) in eight chains, which are stitched by location after global
-placement. A chain changes clock domain only through a lockup latch, starts
-and ends on ``core_clk`` flip-flops, and does not end on the first stage of
-a synchroniser. Chains are ordered so that a chain leaves each skew group
-once, because a hop out of an early group is hold-critical. ``scan_out`` is
-tied to 0 in the RTL until the chains are stitched.
+The RTL has plain flip-flops and ties ``scan_out`` to 0. After the floorplan
+the flow swaps every flip-flop for its scan twin (``sdfrtp`` with reset,
+``sdfxtp`` without), and after global placement it stitches eight chains by
+location. The ``core_clk`` flip-flops are cut from one serpentine into eight
+chains, and each other clock domain joins the chain nearest to it. A chain
+changes clock domain only through a lockup latch, starts and ends on
+``core_clk`` flip-flops, and does not end on the first stage of a
+synchroniser. ``scan_en`` reaches every scan flip-flop through a tree of
+buffers. The chains are not yet ordered around the skew groups, which
+matters only once a group has an offset, because a scan hop out of an early
+group is hold-critical.
 
 Clock gates are ``sdlclkp`` cells behind ``clock_gate``. They gate the
-window sets and the FIFO storage, and ``scan_en`` enables them in shift.
+window-set slots and the FIFO storage, and ``scan_en`` enables them in
+shift.
 
 Clock tree and skew schedule
 ----------------------------
@@ -452,8 +533,8 @@ that mean: each memory (``clk0`` and ``clk1`` together), and the
 accumulator's capture and result registers. A memory clocked early gains
 read time and costs its write data and read address the same. The offsets
 are chosen from the placed slacks of the read, loop, address and write-data
-paths, and they are all 0 until those slacks have been measured. A negative
-offset is early.
+paths. A negative offset is early. Every offset is 0 until those slacks
+have been measured with a built clock tree.
 
 The flow reads this table. The first column names a memory instance or a
 register group, and the last column gives the offset in picoseconds.
@@ -491,39 +572,37 @@ shift mode, the camera and host trees are balanced to the insertion delay of
 the core tree.
 
 The arrivals of every group at both corners are reported with the routed
-layout. None has been measured yet.
+layout.
 
 Floorplan
 ---------
 
-Utilisation is the area of standard cells and macros over the core area, 45%
-at the first placement. The core is derived as follows.
+The core is sized from the netlist that the flow places. Utilisation, the
+area of standard cells and macros over the core area, is 45% at the
+floorplan, with every flip-flop counted at the area of its scan twin, and the
+core is 1.4 times as wide as it is tall. The figures below come from the
+first placement run, which placed the netlist of run synth-3 (``ROW_WINDOWS``
+at 16). With ``ROW_WINDOWS`` at 8 the cells take less area, so the same
+rules give a somewhat smaller core.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - item
-     - area
-   * - seven 512x32 macros, 683.1 x 416.54 um
-     - 7 x 284,538 = 1,991,769 um2
-   * - one 256x32 macro, 479.78 x 397.5 um
-     - 190,713 um2
-   * - macros
-     - 2.18 mm2
-   * - standard cells, about 37,000 with scan
-     - about 0.50 mm2
+     - first placement run
+   * - seven 512x32 macros (683.1 x 416.54 um) and one 256x32 macro
+       (479.78 x 397.5 um)
+     - 2,182,482 um2
+   * - standard cells with their scan twins
+     - 649,499 um2
    * - core at 45%
-     - (2.18 + 0.50) / 0.45 = 5.96 mm2
-   * - core at 1.4 to 1
-     - 2,889 um wide and 2,063 um tall
-
-The cell area follows from the registers that dominate the design. The
-window sets hold 4 cameras x 2 sets x 16 windows x 46 bits = 5,888 bits, the
-entry state 256 x 13 bits = 3,328, and the FIFOs 4 x 16 x 21 = 1,344. With
-the pipelines, counters and framers this is about 11,500 scan flip-flops at
-26 to 31 um2, or 0.31 mm2, and the remaining 25,000 or so cells at about
-7.5 um2 add 0.19 mm2. The die is sized again from the first synthesis.
+     - (2,182,482 + 649,499) / 0.45 = 6.29 mm2
+   * - core at 1.4 to 1, in whole sites and rows
+     - 2,968.4 um wide and 2,121.6 um tall
+   * - die, with 10.12 um (22 sites) east and west and 10.88 um (4 rows)
+       north and south
+     - 2,988.6 um wide and 2,143.4 um tall
 
 Every macro edge faces a channel of at least 40 um, since the macros block
 met1 to met4 and carry pins on every edge, and macros stand 60 um apart. The
@@ -531,28 +610,30 @@ six accumulator memories stand in two rows of three in the east part of the
 core, 40 um in from the north, south and east core edges. Columns from west
 to east are sum, min/max and co-add, with bank 0 in the north row and bank 1
 in the south row. The north row is mirrored (MX) and the south row is R0, so
-that every read-data edge faces the band between the rows.
+that every read-data edge faces the band between the rows. The columns are
+placed from the east edge and each left edge is rounded down to the 0.46 um
+site grid. Macro top edges lie on a 6.9 um grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 44 56
 
-   * - position on the 2,889 x 2,063 um core
+   * - position in the first placement run (die coordinates)
      - derivation
-   * - co-add column, left edge x = 2,166 um
-     - 2,889 - 40 - 683.1
-   * - min/max column, left edge x = 1,423 um
-     - 2,166 - 60 - 683.1
-   * - sum column, left edge x = 680 um
-     - 1,423 - 60 - 683.1
-   * - south row, y = 40 to 457 um
-     - 40 + 416.54
-   * - north row, y = 1,607 to 2,023 um
-     - 2,063 - 40 - 416.54
-   * - band between the rows, 1,150 um tall
-     - 1,607 - 457
-   * - west strip, 680 um wide
-     - left edge of the sum column
+   * - co-add column, left edge x = 2,255.4 um
+     - core east edge 2,978.5 less 40 and 683.1
+   * - min/max column, left edge x = 1,512.0 um
+     - 60 um west of the co-add column
+   * - sum column, left edge x = 768.7 um
+     - 60 um west of the min/max column
+   * - south row, y = 53.5 to 470.0 um
+     - 40 um above the core's south edge, raised to the top-edge grid
+   * - north row, y = 1,675.0 to 2,091.5 um
+     - 40 um below the core's north edge at 2,132.5
+   * - band between the rows, 1,205 um tall
+     - 1,675.0 - 470.0
+   * - west strip, 758.5 um wide
+     - from the core's west edge at 10.1 to the sum column
 
 The read data, the capture registers, the forwarding loop and the result
 registers sit in the band between the sum and min/max columns. The result
@@ -562,24 +643,37 @@ stamp framer sit at the east end of the band, beside the co-add column and
 the east pins.
 
 The west strip holds the camera ingest along the west edge, the matcher and
-the loader. The stamp table stands in it at mid-height (y = 690 to
-1,373 um), turned a quarter turn to 416.54 um wide, with its read-data edge
-facing the loader (R90 or R270, as the loader's side requires). The guide
-memory and the guide framer stand in the north-west corner (x = 40 to
-520 um, y = 1,626 to 2,023 um) beside the north pin window. The register
-block and the pins of the register port, ``host_clk`` and scan are on the
-south edge, west of the south row.
+the loader. The stamp table stands in it at mid-height, turned R270 to
+416.54 um wide, with its read-data edge facing east to the loader (x = 50.1
+to 466.7 um, y = 732.2 to 1,415.3 um). The guide memory is mirrored (MX), so
+that its read-data edge faces south to the guide framer, and stands in the
+north-west corner (x = 50.1 to 529.9 um, y = 1,694.0 to 2,091.5 um) beside
+the north pin window. The register block and the pins of the register port,
+``host_clk``, the resets and scan are on the south edge, west of the south
+row.
 
-``core_clk`` enters on the south edge below the channel between the sum and
-min/max columns, near x = 1,393 um. Its trunk runs 1.03 mm north through
-that channel to the root in the middle of the band. From a south-west entry
-the farthest clock pins would be about 4 mm away, which leaves no room under
-the insertion limit.
+``core_clk`` enters on the south edge at x = 1,481.9 um, in the middle of
+the 60 um channel between the sum and min/max columns. Its trunk runs about
+1.07 mm north through that channel to the root in the middle of the band.
+From a south-west entry the farthest clock pins would be about 4 mm away,
+which leaves no room under the insertion limit.
 
-Signals are routed on met1 to met4. Power is a met4 and met5 grid. Met5
-straps cross every macro and join its met4 supply pins, and the block's
-supply pins are on met5, where the chip grid joins. Static IR drop is at
-most 3% per rail, 54 mV at tt_025C_1v80, with 3 mW assumed for each macro.
+Signals are routed on met1 to met4. Power is a met4 and met5 grid, with met4
+straps at a 27.14 um pitch and met5 straps at 27.56 um. The met5 pitch is
+chosen so that one power and one ground strap lie along the met4 supply
+rails of the turned stamp table, which run east to west. Met5 straps cross
+every macro and join its met4 supply pins, and the block's supply pins are
+on met5, where the chip grid joins. Static IR drop is at most 3% per rail,
+54 mV at tt_025C_1v80, with 3 mW assumed for each macro.
+
+The floorplan check (``make check-floorplan``) holds the placed layout to
+these rules: utilisation, aspect, macro orientations, read-data edges,
+channels, spacing, column order, the stamp table and guide memory positions,
+keep-outs around the macros, pin sides and layers, the ``core_clk`` entry,
+routing layers, the scan chains and the scan enable. It passed on the first
+placement run. Each of its four test cases (a macro turned back to R0, a
+co-add bank moved into its edge channel, a stream pin on the wrong edge and
+a scan input left open) fails for the reason that it names.
 
 Budgets
 -------
@@ -587,8 +681,9 @@ Budgets
 Each path budget below is the period less 0.4 ns of uncertainty, less what
 the path needs. Cell delays are read from the kit's ss_100C_1v60 Liberty at
 typical loads. Buffered wire is taken at about 0.4 ns/mm at the slow corner.
-Macro delays come from the typical model only. Every figure in this section
-is an estimate until placed timing replaces it.
+Macro delays come from the typical model only. Every timing figure in this
+section is an estimate until placed timing replaces it. The scan figures
+follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
 
 .. list-table::
    :header-rows: 1
@@ -628,29 +723,34 @@ is an estimate until placed timing replaces it.
      - 80 - 32 - 0.4 = 47.6 ns.
      - not critical
    * - register port, inside the block
-     - 20 - 10 - 0.4 = 9.6 ns on each side.
+     - 20 - 10 - 0.4 = 9.6 ns on each side. The held fields into
+       ``core_clk`` have 26.666 ns (`Register port`_).
      - not critical
    * - ordinary row scan
      - A scan in progress, one scan for each other camera and the scan
-       itself, 5 x 280 = 1,400 cycles, against a line of 1,536.
-     - 136 cycles
+       itself, 5 x 271 = 1,355 cycles, against a line of 1,536.
+     - 181 cycles
    * - frame-end row 0
-     - A scan in progress and four row-0 scans, 5 x 280 = 1,400 cycles,
+     - A scan in progress and four row-0 scans, 5 x 271 = 1,355 cycles,
        against a blanking of at least 1,536.
-     - 136 cycles
+     - 181 cycles
    * - frame-end row 1
-     - 1,400 and four row-1 scans, 9 x 280 = 2,520 cycles, against the
-       blanking and row 0, at least 3,072. This holds only while no ordinary
-       scan overtakes them (`Known weaknesses`_).
-     - 552 cycles
+     - The worst case is camera 3 when all four cameras end a frame together
+       and their rows 0 are short. The scan in progress, four row-0 scans,
+       the row-1 scans of cameras 0 to 2 and the three ordinary row-2 scans
+       that their short rows request all come first, 11 x 271 = 2,981
+       cycles, against the blanking and row 0, at least 3,072. With
+       ``ROW_WINDOWS`` at 16 the same case takes 11 x 279 = 3,069 cycles.
+     - 91 cycles (3 at 16). The plan's bound of 2,520 cycles is not met.
    * - clock insertion
-     - 3.4 mm from the south pin through the root to the corners of the west
-       strip at 0.4 ns/mm = 1.4 ns, and four buffer levels at about 0.4 ns
-       = 1.6 ns, 3.0 ns in all, against 3.5 ns.
+     - About 3.6 mm from the south pin through the root to the west
+       corners of the core at 0.4 ns/mm = 1.4 ns, and four buffer levels
+       at about 0.4 ns = 1.6 ns, 3.0 ns in all, against 3.5 ns.
      - 0.5 ns for late offsets
    * - hold buffers
-     - 8% of about 0.50 mm2
-     - about 40,000 um2
+     - 8% of the standard-cell area, 473,449 um2 before the scan swap
+       (run synth-3-w8)
+     - about 37,900 um2, somewhat more with scan flip-flops
    * - throughput
      - 4 x 12.5 Mpix/s from the cameras against 75 Mpix/s
      - 25 Mpix/s
@@ -661,46 +761,119 @@ cycles. The memory read has by far the smallest margin that offsets can
 move, and the write-data and address paths can give it the early offset that
 it needs.
 
+The plan placed every row-1 scan within 2,520 cycles, assuming that no
+ordinary scan overtakes it. Ordinary scans do go first, and the worst case
+above keeps a margin only because the line and blanking rules leave 3,072
+cycles. No bench run makes rows 0 short enough to reach it.
+
+Size
+----
+
+The first sweep of ``ROW_WINDOWS`` over the accepted range gave the figures
+below. Cells include the eight memories, and the report slack is that of the
+netlist with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 20 22 22
+
+   * - run
+     - ``ROW_WINDOWS``
+     - cells
+     - standard-cell area
+     - report slack
+   * - synth-3-w8
+     - 8
+     - 44,679
+     - 473,449 um2
+     - -2.751 ns
+   * - synth-3-w12
+     - 12
+     - 47,432
+     - 515,054 um2
+     - -1.820 ns
+   * - synth-3
+     - 16
+     - 50,760
+     - 559,144 um2
+     - -1.736 ns
+   * - synth-3-w20
+     - 20
+     - 53,954
+     - 602,125 um2
+     - -1.102 ns
+   * - synth-3-w24
+     - 24
+     - 57,381
+     - 644,412 um2
+     - -2.323 ns
+
+Each window adds a comparator and a slot in both sets of the four cameras,
+about 760 cells. ``ROW_WINDOWS`` is set to 8, which comes nearest the
+planned 37,000 cells and still leaves the block about 21% over. The plan's
+estimate did not count the entry state of the register file, which takes
+about 21,000 cells (21,286 in run synth-3, counted with each unit kept). The
+flags of the 256 entries are flip-flops, each with its update logic for
+cadence and frame ends, and they are read through three 256-way lookups.
+
 Not built yet
 -------------
 
-* Every offset in the skew schedule is 0 until the placed slacks have been
-  measured, and no arrival has been measured.
-* The scan chains are not stitched, and ``scan_out`` is tied to 0 in the
-  RTL.
-* The netlist check that no flip-flop with an asynchronous clear drives a
-  macro input has not been written.
-* ``ROW_WINDOWS`` stays at 16 until the first synthesis gives a cell count.
-* The supply pin names and the hand-off views are not yet built.
+* The clock tree with scheduled offsets, routing, the GDS and the hand-off
+  views, and a full sign-off run come next. Every offset in the skew
+  schedule is 0.
+* The scan shift simulation through every chain and the short four-state
+  simulation, in which no control output may be unknown after reset, are
+  not yet written.
+* The scan chains are not yet ordered around the skew groups.
 * A macro's timing at the slow and fast corners is not known, because the
   kit has only its typical model.
 
 Known weaknesses
 ----------------
 
-These were found by working cases through the design. None has a test yet.
-
-* Row-1 scans can be overtaken. An ordinary scan goes ahead of a frame-end
-  row-1 scan, and the line end of row 0 requests the scan of row 2. When all
-  four cameras end a frame together and their rows 0 hold about 24 pixels or
-  fewer, the row-2 scans of cameras 0 to 2 go ahead of the row-1 scan of
-  camera 3. That scan then ends after 11 scans, 3,080 cycles with
-  ``ROW_WINDOWS`` at 24, against its deadline of 3,072. The matcher waits
-  about 8 cycles for the set, which the FIFO absorbs without losing a pixel,
-  but the schedule of `Budgets`_ does not hold. At 16 the same case ends at
-  2,992 cycles. Ranking each camera's first ordinary scan after a frame end
-  with the row-1 scans would keep every row-1 scan within 2,520 cycles.
 * The 6-bit block tag repeats every 64 blocks, and the memories hold
   arbitrary tags after power-up. A word that misses its first sample of
-  exposure 0 and was last written a multiple of 64 blocks earlier, or not
-  since power-up, can have its stale sum counted. A co-add word whose first
-  update of a cadence is missed likewise keeps its old value when the
-  cadence began without a framer pass (after an enable).
-* A word that two entries use does not always get the samples of both. An
-  update from an entry of another camera restarts the word, because the
-  cameras' block tags differ, and a co-add word updated twice within five
-  cycles keeps only the later update.
-* After power-up or a scan test, entries that the host has not written hold
-  arbitrary words, and their copy of camera and kind in the register file is
-  not defined. Such an entry with its enable bit set starts at its camera's
-  first cadence and is matched and sent.
+  exposure 0, and was last written a multiple of 64 blocks earlier or holds
+  a power-up tag that matches (1 in 64), has its stale sum, count, minimum
+  and maximum counted. This is the one case of data crossing a block that
+  the interface specification allows.
+* The outcome for a word that two entries use is unspecified, and the host
+  must lay windows out apart. An update from an entry of another camera
+  restarts the word, because the cameras' block tags differ, and a co-add
+  word updated twice within five cycles keeps only the later update. The
+  sample count stops at 31, so such a word cannot wrap to a fresh count.
+* A word that misses its last sample of exposure 9 (a cut or a window
+  overflow on that row) never ends its block. That block adds nothing to the
+  co-add and sets no dropped flag, so the stamp's packet does not show the
+  loss.
+* The stamp's overflow quality flag is set when the loader leaves the entry
+  out at the scan, even for a row that the frame then never reaches because
+  it was stopped. Deferring it as the camera flag is deferred would need the
+  loader's report routed through the matcher with a list of entries for
+  each set.
+* A guide frame that ends while the guide packets of the camera's previous
+  frame are still being sent gets no packets, and no flag marks the loss.
+  The guide overrun flag is set only when a half is written during its
+  readout.
+* The row-1 scan after a frame end can be overtaken by ordinary scans, and
+  the plan's bound of 2,520 cycles is not met (`Budgets`_).
+* Simulated from a random start state, the RTL stops on assertions of the
+  accumulator and the cosmic stage at the first ``core_clk`` edge, before the
+  reset synchronisers have acted, although ``core_rst_n`` is low from time
+  0. A reset that is already low at time 0 gives the simulator no edge, so
+  the registers keep their random values until that clock edge. This is an
+  artefact of simulation. The bench runs start from zeros, so none of them
+  starts from a random state.
+* The block is about 21% over the plan's estimate of 37,000 cells
+  (`Size`_).
+* The timing report of run synth-3, with ideal clocks, shows three paths
+  that placement must watch. Both framers take ``word_total`` through the
+  packet length into the 32-bit CRC step in one cycle (-1.736 ns), the
+  matcher steps the 32-bit cadence count behind the decode of the event's
+  camera (-1.462 ns), and the cosmic stage adds the sum less the minimum and
+  maximum to the old co-add in one cycle (-1.297 ns). The synthesis
+  estimate, which counts the wires of a rough placement and the buffers
+  that layout adds, meets them by only 0.05 to 0.09 ns.
+  The worst slack of the same report at ``ROW_WINDOWS`` 8 is -2.751 ns
+  (run synth-3-w8), whose paths the synthesis record does not list.
