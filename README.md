@@ -1,0 +1,83 @@
+# SPU: camera science-processing partition
+
+The SPU is the science-processing partition of a space-telescope data-handling
+chip. Four CCD cameras feed it 16-bit pixels through dual-clock FIFOs. A window
+matcher sends each pixel that falls in a stamp or guide window to an exposure
+accumulator, which keeps the sum, minimum and maximum of every stamp pixel over a
+block of ten exposures in SRAM. A cosmic-ray stage adds the sum less the minimum
+and maximum into a 32-bit co-add at every block end, and the framers send stamps
+at each cadence end and guide windows every frame as space packets with CRC-16.
+It is built in sky130 (sky130_fd_sc_hd) at 75 MHz with eight SRAM macros, and it
+is one flat level with the top module `spu`.
+
+![placed layout](doc/layout.png)
+
+The placed layout: the six accumulator memories in two rows over the east of the
+core, the stamp table turned in the west strip and the guide memory in the
+north-west (run place-2, commit 7ad783f).
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | bench run test=throughput, commit 7ad783f |
+| size | about 37,000 cells, ROW_WINDOWS 8 to 24 | 44,699 cells at ROW_WINDOWS 8, 21% over the estimate | synth-4, commit 7ad783f |
+| testbench | every run passes | 7 of 7 runs pass | sign-off sources check, commit 7ad783f |
+| coverage | 90% of lines and branches | passes | sign-off sources check, commit 7ad783f |
+| mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open), 17 of 20 | sign-off sources check, commit 7ad783f |
+| equivalence | placed netlist equal to the RTL | proved | CI, commit 7ad783f |
+| placed setup slack at ss, ideal clocks | no worse than -0.67 ns (5% of the period) | +0.447 ns, no negative slack | place-2, commit 7ad783f |
+| utilisation | 45% at the first placement | 45% at the floorplan, 48.6% placed | place-2 |
+| setup and hold, both modes, ss and ff | no negative slack | not signed off; a trial route had -0.914 ns on the register-port inputs, whose constraint has since changed | layout-1, commit 0d25133 (estimate) |
+| insertion delay | at most 3.5 ns | 2.72 ns mean at ss after the tree | cts-4, commit 0d25133 (estimate) |
+| skew per domain | at most 0.6 ns | 0.19 ns | cts-4 (estimate) |
+| scheduled groups | within 150 ps of their offsets at ss | 213 to 251 ps early after routing: missed | layout-1 (estimate) |
+| hold buffers | under 8% of standard-cell area | 0.20% | layout-1 (estimate) |
+| static IR drop | at most 3% per rail | not measured | |
+| DRC and LVS | clean | router: 0 violations; the kit's decks not run | layout-1 |
+
+Figures marked as estimates rest on the memories' typical-only timing view
+and on parasitics estimated by the layout tool; the sign-off command extracts
+its own, and it has not yet been run on a routed layout.
+
+## Documents
+
+| document | contents |
+|---|---|
+| [doc/specification.rst](doc/specification.rst) | the design, its clocking, floorplan, budgets and known weaknesses |
+| [doc/interface.rst](doc/interface.rst) | ports, registers, table entries, packets, resets and shared resources |
+| [doc/integration.rst](doc/integration.rst) | what the chip's top needs to know |
+| [doc/design_review.rst](doc/design_review.rst) | the review cases and the test or run that covers each |
+| [runs/](runs/) | the table of runs and a record of each run that decided something |
+| [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
+
+## Building
+
+The project needs the sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros`
+in `$PDK_ROOT`, Verilator, Python 3, KLayout and OpenROAD for pictures, the
+tools named in [tools/README.rst](tools/README.rst), and the sign-off command
+`signoff`, which judges every result and is configured in `signoff/spu.toml`
+(its locked limits are `signoff/spu.limits.toml`). Only its verdict SIGNOFF PASS
+signs the block off; until then each miss stands in `signoff/pending` or
+`tb/pending` with its reason.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: runs `.ci/run`, which checks the sources and the bench with the sign-off command, synthesizes, places through global and detailed placement, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout and the project's own floorplan and memory-pin checks |
+| `make bench` | the testbench runs on the RTL, judged by the sign-off command |
+| `make synth` | synthesis into `build/synth` |
+| `make place` | floorplan, power grid, scan and placement into `build/flow` |
+| `make eqcheck` | the placed netlist against the RTL |
+| `make early` | the sign-off command's constraint and tap checks on the placed layout |
+| `make doc/layout.png` | the layout picture above |
+
+`build/` is made afresh by every build; a stage is redone when the content of
+its inputs changes.
+
+## Status
+
+The block is not signed off. The RTL, the testbench and the layout through
+placement are complete at full size; the clock tree, routing and GDS stages run
+(runs/cts.rst) but have not yet been signed off. Open items stand in
+`signoff/pending`. The known weaknesses of the design are listed in the
+specification, section Known weaknesses.
