@@ -327,12 +327,12 @@ module accumulator
   end
 
   // at most one operand source
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0({select_one, select_two, select_three, memory_candidate}));
 
   // a read that meets a write of its address is never used
   for (genvar bank = 0; bank < 2; bank++) begin : g_check
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
       $past(!sum_csb0[bank] && !sum_csb1[bank] && sum_addr0[bank] == sum_addr1[bank], 2) |-> !memory_candidate);
   end
 

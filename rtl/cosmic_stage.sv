@@ -174,13 +174,13 @@ module cosmic_stage
   end
 
   // the co-add held for stage 4 was read for the same word four edges earlier
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     block_end |-> $past(cosmic_read, 4) && $past(token.stamp_address, 4) == result.address);
 
   // a read and a write of one word never reach the macro at the same edge
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(block_end && read_enable && result.address == read_address));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(framer_clear_grant && read_enable && framer_clear_address == read_address));
 
 endmodule
