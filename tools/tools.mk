@@ -77,3 +77,15 @@ equivalence-layout: $(LAYOUT_NETLIST) $(RTL_FILES)
 eqcheck: equivalence-layout
 
 .PHONY: synth synth-units synth-sizes equivalence eqcheck equivalence-layout
+
+# four-state check: no control output is unknown once the resets have acted
+reset-x:
+	bash tools/reset_x.sh . build/reset_x/good
+
+# the same check on a copy of the RTL whose register acknowledge has lost its reset must fail
+reset-x-negative:
+	rm -rf build/reset_x/bad && mkdir -p build/reset_x/bad && cp -r rtl build/reset_x/bad/
+	patch -s -d build/reset_x/bad -p1 < tests/cases/reset_x_unreset_ack.patch
+	! bash tools/reset_x.sh build/reset_x/bad build/reset_x/bad/run
+
+.PHONY: reset-x reset-x-negative
