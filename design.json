@@ -48,7 +48,7 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=throughput", "+test=accumulate", "+test=loader",
-                 "+test=markers", "+test=resets", "+test=registers"]
+                 "+test=markers", "+test=resets", "+test=registers", "+test=entries"]
   },
   "spec": "doc/specification.rst",
   "model": "model/spu_model.sv",

@@ -456,7 +456,9 @@ A frame that was stopped, cut or short still counts as an exposure, so
 blocks and cadences keep their places. So does a frame that the ingest
 drops from its first pixel after a camera reset or a FIFO overflow: it is
 a cut exposure with no samples, and its guide packets are sent with the cut
-flag. Samples that its rows gave before
+flag. A camera reset that lasts across a frame marker joins the frame that
+it cut and the frames that it hides into one cut exposure, so the camera's
+later blocks start that many frames late. Samples that its rows gave before
 the cut stay in the words; later rows miss that exposure. Each stamp word
 that misses a sample ends its block with a low count and sets the stamp's
 dropped flag. A word ends its block only with its last sample of exposure

@@ -201,6 +201,7 @@ module spu_tb;
       "markers": test_markers();
       "resets": test_resets();
       "registers": test_registers();
+      "entries": test_entries();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

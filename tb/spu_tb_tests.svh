@@ -553,6 +553,15 @@ task automatic reprogram_after_core_reset(int skipped = -1);
   enable_cameras(4'hF);
 endtask
 
+// released one nanosecond after the camera clock edge that samples the marker
+task automatic reset_over_marker(int camera);
+  cam_rst_n[camera] = 0;
+  wait (cam_valid[camera] && cam_frame[camera]);
+  @(posedge cam_clk[camera]);
+  #(1.0);
+  cam_rst_n[camera] = 1;
+endtask
+
 // a read of ID raised in the same instant as a reset ends, so the first host clock after it sees it
 task automatic read_at_release();
   @(negedge host_clk);
@@ -694,6 +703,30 @@ task automatic test_resets();
   mid_frame(18);
   check_status();
   wait_queues_empty();
+
+  // a frame marker in the last camera clock of a camera reset is not taken: every camera is reset in the
+  // blanking over a one-pixel frame, so its next frame is dropped whole and counts as a cut exposure. The
+  // wait lets the last frame's marker leave the ingest and FIFO, which the reset would empty
+  #(2000);
+  start = $realtime + 25000;
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    frame_plan tiny;
+    tiny = new(1, 1);
+    tiny.slot = SLOT + 1;
+    tiny.blank = 0;
+    tiny.start = start;
+    frame_queue[camera].push_back(tiny);
+    frame_queue[camera].push_back(frame_at(plan, start + (SLOT + 2) * 81.0 + 1000));
+  end
+  fork
+    reset_over_marker(0);
+    reset_over_marker(1);
+    reset_over_marker(2);
+    reset_over_marker(3);
+  join
+  mid_frame(21);
+  check_status();
+  wait_queues_empty();
 endtask
 
 // register map, read-back and the W1C flags
@@ -775,4 +808,117 @@ task automatic test_registers();
   write_register(REG_STATUS, 32'hFFFF_FFFF);
   check_status();
   wait_queues_empty();
+endtask
+
+// entries: send-pending and quality flags on entries spread over the table, and binned pairs on camera 0,
+// whose clock runs at twice the rate so that the core takes the two pixels of a word three cycles apart
+task automatic test_entries();
+  frame_plan plan;
+  realtime period;
+  realtime start;
+  int frames;
+  int stamps [$];
+  int guides [$];
+  camera_period = '{40.08, 80.0, 80.0, 80.0};
+  run_limit = 2ms;
+  power_up();
+  tiny_frame();
+  setup_block(64, 2, 1);
+
+  // camera 0: binned words on back-to-back pixels, one stamp of odd width
+  write_entry(0, stamp_word0(0, 1, 0, 2), stamp_word1(0, 32, 0));
+  write_entry(1, stamp_word0(0, 1, 0, 2), stamp_word1(32, 31, 33));
+  write_entry(250, guide_word0(0, 0, 2), guide_word1(0, 8, 40));
+
+  // cameras 1 to 3: stamps that collect quality flags, and guide windows
+  write_entry(8, stamp_word0(1, 0, 0, 2), stamp_word1(100, 8, 4));
+  write_entry(4, guide_word0(1, 0, 2), guide_word1(32, 8, 20));
+  write_entry(222, stamp_word0(1, 1, 0, 2), stamp_word1(120, 10, 40));
+  write_entry(93, stamp_word0(2, 0, 0, 2), stamp_word1(200, 8, 8));
+  write_entry(47, guide_word0(2, 0, 2), guide_word1(64, 6, 30));
+  write_entry(131, stamp_word0(2, 0, 0, 1), stamp_word1(220, 4, 50));
+  write_entry(37, stamp_word0(3, 0, 0, 2), stamp_word1(300, 6, 2));
+  write_entry(170, guide_word0(3, 0, 2), guide_word1(96, 8, 16));
+  write_entry(199, stamp_word0(3, 0, 0, 1), stamp_word1(320, 10, 40));
+  write_entry(255, guide_word0(3, 0, 1), guide_word1(128, 4, 60));
+  stamps = '{0, 1, 8, 222, 93, 131, 37, 199};
+  guides = '{250, 4, 47, 170, 255};
+  enable_cameras(4'hF);
+  tiny_frame();
+  stamp_ready_percent = 100;
+  guide_ready_percent = 100;
+
+  // one cadence of ten frames and two more; parity errors in row 0 of every stamp of cameras 1 to 3
+  plan = new(2, 64);
+  period = frame_period(plan);
+  start = first_start();
+  frames = 12;
+  for (int frame = 0; frame < frames; frame++) begin
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      frame_plan copy;
+      copy = frame_at(plan, start + frame * period);
+      if (camera == 0) begin
+        copy.gap_percent = 0;
+      end
+      if (frame == 2 || frame == 6) begin
+        case (camera)
+          1: begin
+            copy.parity_flip[6] = 1;
+            copy.parity_flip[43] = 1;
+          end
+          2: begin
+            copy.parity_flip[9] = 1;
+            copy.parity_flip[52] = 1;
+          end
+          3: begin
+            copy.parity_flip[3] = 1;
+            copy.parity_flip[45] = 1;
+          end
+          default: ;
+        endcase
+      end
+      frame_queue[camera].push_back(copy);
+    end
+  end
+
+  // host work falls in the idle part of row 0, clear of every camera's pixels and frame ends
+  for (int frame = 3; frame < frames + 3; frame++) begin
+    wait_row(1, frame, 0);
+    #(8000);
+    check_status();
+    if (frame == 7 || frame == 11) begin
+      check_and_clear_flags();
+    end
+
+    // guide entries whose packets have gone take host writes again
+    if (frame == 6) begin
+      foreach (guides[index]) begin
+        if (!model.pending[guides[index]]) begin
+          write_entry(guides[index], programmed[guides[index]][63:32], programmed[guides[index]][31:0]);
+          check_register(REG_STATUS);
+        end
+      end
+    end
+
+    // the east port stalls over the cadence end, so every stamp stays pending while guide packets go
+    if (frame == 12) begin
+      stamp_stall = 1;
+    end
+    if (frame == 13) begin
+      foreach (stamps[index]) begin
+        if (!model.pending[stamps[index]]) begin
+          fail($sformatf("stamp entry %0d should be waiting to be sent", stamps[index]));
+        end
+        write_entry(stamps[index], programmed[stamps[index]][63:32], 32'h0000_0000);
+        check_register(REG_STATUS);
+        write_register(REG_STATUS, 1);
+      end
+      write_register(REG_TABLE_ADDR, 2 * 93);
+      check_register(REG_TABLE_DATA);
+      check_register(REG_TABLE_DATA);
+      stamp_stall = 0;
+    end
+  end
+  wait_queues_empty();
+  check_and_clear_flags();
 endtask
