@@ -858,13 +858,16 @@ Known weaknesses
   readout.
 * The row-1 scan after a frame end can be overtaken by ordinary scans, and
   the plan's bound of 2,520 cycles is not met (`Budgets`_).
-* Simulated from a random start state, the RTL stops on assertions of the
-  accumulator and the cosmic stage at the first ``core_clk`` edge, before the
-  reset synchronisers have acted, although ``core_rst_n`` is low from time
-  0. A reset that is already low at time 0 gives the simulator no edge, so
-  the registers keep their random values until that clock edge. This is an
-  artefact of simulation. The bench runs start from zeros, so none of them
-  starts from a random state.
+* The bench runs start from zeros, so none of them starts from a random
+  state. The four-state reset check starts from unknowns and finds no
+  control output unknown after reset; the concurrent checks of the
+  accumulator and the cosmic stage are disabled during reset for it.
+* Three mutants of the sign-off draw survive, and no port shows them: a
+  bound of the guide framer's queue of frame ends that a fifth entry would
+  need (each camera holds at most one), the read-side reset select of a
+  camera FIFO (the write-side reset closes the FIFO for longer than either
+  choice), and the guide framer loading its word count a cycle late (it is
+  read only later).
 * The block is about 21% over the plan's estimate of 37,000 cells
   (`Size`_).
 * The timing report of run synth-3, with ideal clocks, shows three paths

@@ -22,9 +22,9 @@ north-west (run place-2, commit 7ad783f).
 |---|---|---|---|
 | throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | bench run test=throughput, commit 7ad783f |
 | size | about 37,000 cells, ROW_WINDOWS 8 to 24 | 44,699 cells at ROW_WINDOWS 8, 21% over the estimate | synth-4, commit 7ad783f |
-| testbench | every run passes | 7 of 7 runs pass | sign-off sources check, commit 7ad783f |
-| coverage | 90% of lines and branches | passes | sign-off sources check, commit 7ad783f |
-| mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open), 17 of 20 | sign-off sources check, commit 7ad783f |
+| testbench | every run passes | 8 of 8 runs pass | sign-off sources check, commit 069a1b2 |
+| coverage | 90% of lines and branches | 98.9% of lines, 96.4% of branches | sign-off sources check, commit 069a1b2 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | sign-off sources check, commit 069a1b2 |
 | equivalence | placed netlist equal to the RTL | proved | CI, commit 7ad783f |
 | placed setup slack at ss, ideal clocks | no worse than -0.67 ns (5% of the period) | +0.447 ns, no negative slack | place-2, commit 7ad783f |
 | utilisation | 45% at the first placement | 45% at the floorplan, 48.6% placed | place-2 |
