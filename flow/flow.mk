@@ -9,9 +9,11 @@ export FLOW_DIR = flow
 export FLOW_BUILD ?= build/flow
 export NETLIST ?= build/synth/spu.v
 export FUNC_SDC ?= constraints/spu_func.sdc
+export SHIFT_SDC ?= constraints/spu_shift.sdc
 # more than four threads never run here
 export FLOW_THREADS := $(shell t=$(THREADS); [ $$t -gt 4 ] && t=4; echo $$t)
 FLOW_PLACED_DEF = $(FLOW_BUILD)/3_place.def
+FLOW_FINAL_DEF = $(FLOW_BUILD)/6_final.def
 
 # kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
@@ -22,6 +24,7 @@ export SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export MACRO_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
 SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(FLOW_BUILD)/lib/$(name)_TT_1p8V_25C.lib)
 export SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 export DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 
 # floorplan
@@ -52,6 +55,27 @@ export SCAN_ENABLE_FANOUT = 24
 # placement
 export PLACE_DENSITY = 0.55
 
+# clock tree
+export SKEW_SCHEDULE ?= $(FLOW_BUILD)/skew_schedule.txt
+export CAPTURE_REGISTERS = u_accumulator.capture_sum* u_accumulator.capture_minmax*
+export RESULT_REGISTERS = u_accumulator.write_* u_accumulator.previous_* u_accumulator.older_*
+export CLOCK_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+# Strong inverters alone gave the shortest insertion at the slow corner.
+export CLOCK_TREE_BUFFERS = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_1
+export CLOCK_STEP_CELL = sky130_fd_sc_hd__clkbuf_2
+export CLOCK_GROUP_TOLERANCE_PS = 80
+export SETUP_MARGIN = 0.1
+export HOLD_MARGIN = 0.05
+export HOLD_BUFFER_PERCENT = 8
+export ECO_SCHEDULE_ROUNDS = 4
+export ECO_HOLD_MARGIN = 0.1
+# trim cells of the schedule, from the fastest to the slowest
+export CLOCK_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+export ECO_TRIM_THRESHOLD_PS = 100
+export ECO_RETAP_DISTANCE = 200
+
 FLOOR_INPUTS = $(NETLIST) $(FUNC_SDC) $(SRAM_LIBS) \
   $(addprefix $(FLOW_DIR)/,setup.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl power_grid.tcl)
 PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FUNC_SDC) $(SRAM_LIBS) \
@@ -61,7 +85,8 @@ FLOW_SETTINGS = CORE_UTILIZATION CORE_ASPECT MACRO_CHANNEL MACRO_SPACING MACRO_H
   TAP_CELL TAP_DISTANCE POWER_NET GROUND_NET SCAN_CHAINS LOCKUP_CELL SCAN_ENABLE_BUFFER \
   SCAN_ENABLE_FANOUT PLACE_DENSITY DONT_USE
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-negative FORCE
+.PHONY: floorplan place picture check-floorplan check-floorplan-negative FORCE \
+  cts route eco finish layout clock-report hold-share clock-report-negative hold-share-negative
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
@@ -77,7 +102,7 @@ $(FLOW_BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%.lib
 # A stage runs again only when the content of its inputs or settings changes.
 $(FLOW_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ $(foreach name,$(FLOW_SETTINGS),echo '$(name)=$($(name))';) sha256sum $(INPUTS_$*); } > $@.new
+	@{ $(foreach name,$(or $(SETTINGS_$*),$(FLOW_SETTINGS)),echo '$(name)=$($(name))';) sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 INPUTS_2_floorplan = $(FLOOR_INPUTS)
@@ -113,3 +138,191 @@ check-floorplan-negative: $(FLOW_BUILD)/3_place.odb
 	    echo "$$case: failed, but not with 'FAIL $$expected'"; status=1; \
 	  else echo "$$case: fails as expected ($$expected)"; fi; \
 	done; exit $$status
+
+# clock tree, routing and finishing
+# These stages read both corners and keep their settings apart, so that a change
+# here never reruns the floorplan or the placement.
+LATE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS POWER_NET GROUND_NET DONT_USE CAPTURE_REGISTERS RESULT_REGISTERS \
+  CLOCK_ROOT_BUFFER CLOCK_TREE_BUFFERS CLOCK_DELAY_CELL CLOCK_STEP_CELL CLOCK_GROUP_TOLERANCE_PS \
+  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT ECO_SCHEDULE_ROUNDS ECO_HOLD_MARGIN CLOCK_TRIM_CELLS \
+  ECO_TRIM_THRESHOLD_PS ECO_RETAP_DISTANCE EXTRACTION_RULES_SLOW EXTRACTION_RULES_FAST \
+  ROUTE_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_GATE_AREA FILL_CELLS
+SETTINGS_4_cts = $(LATE_SETTINGS)
+SETTINGS_5_route = $(LATE_SETTINGS)
+SETTINGS_5_eco = $(LATE_SETTINGS)
+SETTINGS_6_final = $(LATE_SETTINGS)
+
+# routing
+export EXTRACTION_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export EXTRACTION_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export ROUTE_LAYER_ADJUSTMENTS = met1:0.45 met2:0.35 met3:0.1 met4:0.1
+export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN = 30
+export ANTENNA_GATE_AREA = 0.06
+export ROUTED_MACRO_LEFS = $(foreach name,$(SRAM_NAMES),$(FLOW_BUILD)/lef/$(name).lef)
+
+# finishing
+export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+export KIT_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export MACRO_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export LAYER_MAP = $(PLATFORM_DIR)/sky130hd.lyt
+
+# the skew schedule, read from the table in the specification
+$(FLOW_BUILD)/skew_schedule.txt: doc/specification.rst
+	@mkdir -p $(@D)
+	awk '/^Clock tree and skew schedule$$/ { section = 1; next } \
+	  section && /^=+( +=+)+ *$$/ { rules++; if (rules == 3) exit; next } \
+	  section && rules == 2 && substr($$0, 1, 1) != " " && NF > 0 { \
+	    if ($$NF !~ /^-?[0-9]+$$/) { print "skew schedule: no offset in: " $$0 > "/dev/stderr"; failed = 1; exit } \
+	    print $$1, $$NF; count++ } \
+	  END { if (failed) exit 1; \
+	    if (rules < 3 || !count) { print "skew schedule: no table under its heading" > "/dev/stderr"; exit 1 } }' \
+	  $< > $@.new && mv $@.new $@
+
+# run-time copies of the memory LEFs
+# The memories' LEF gives no antenna figures, so the router would leave their
+# inputs unprotected. Each input pin is given a gate area for the antenna check.
+$(FLOW_BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk -v area=$(ANTENNA_GATE_AREA) '/^ *PIN / { pin = 1 } pin && /DIRECTION INPUT/ { print; print "      ANTENNAGATEAREA " area " ;"; pin = 0; next } /^ *END / { pin = 0 } { print }' $< > $@
+
+CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FUNC_SDC) $(SRAM_LIBS) $(FLOW_BUILD)/skew_schedule.txt \
+  $(addprefix $(FLOW_DIR)/,setup.tcl cts.tcl)
+ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/4_cts.def $(FUNC_SDC) $(SRAM_LIBS) $(ROUTED_MACRO_LEFS) \
+  $(addprefix $(FLOW_DIR)/,setup.tcl route.tcl)
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_LIBS) $(ROUTED_MACRO_LEFS) $(FLOW_BUILD)/skew_schedule.txt \
+  $(addprefix $(FLOW_DIR)/,setup.tcl eco.tcl)
+FINISH_INPUTS = $(FLOW_BUILD)/5_eco.odb $(FUNC_SDC) $(SRAM_LIBS) $(ROUTED_MACRO_LEFS) \
+  $(addprefix $(FLOW_DIR)/,setup.tcl finish.tcl)
+INPUTS_4_cts = $(CTS_INPUTS)
+INPUTS_5_route = $(ROUTE_INPUTS)
+INPUTS_5_eco = $(ECO_INPUTS)
+INPUTS_6_final = $(FINISH_INPUTS)
+$(FLOW_BUILD)/4_cts.inputs: $(CTS_INPUTS)
+$(FLOW_BUILD)/5_route.inputs: $(ROUTE_INPUTS)
+$(FLOW_BUILD)/5_eco.inputs: $(ECO_INPUTS)
+$(FLOW_BUILD)/6_final.inputs: $(FINISH_INPUTS)
+
+define run_stage
+	$(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/$(2).tcl > $(FLOW_BUILD)/$(1).log 2>&1 \
+	  || { tail -n 40 $(FLOW_BUILD)/$(1).log; exit 1; }
+endef
+
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
+finish: $(FLOW_FINAL_DEF) $(FLOW_BUILD)/6_final.gds
+layout: cts route eco finish clock-report hold-share
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.inputs
+	$(call run_stage,4_cts,cts)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.inputs
+	MACRO_LEFS="$(ROUTED_MACRO_LEFS)" $(call run_stage,5_route,route)
+
+# The functional session writes 5_eco_func, and the shift session 5_eco.
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.inputs
+	ECO_MODE=func ECO_FROM=5_route ECO_TO=5_eco_func MACRO_LEFS="$(ROUTED_MACRO_LEFS)" $(call run_stage,5_eco_func,eco)
+	ECO_MODE=shift ECO_FROM=5_eco_func ECO_TO=5_eco MACRO_LEFS="$(ROUTED_MACRO_LEFS)" $(call run_stage,5_eco,eco)
+
+$(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/4_cts.odb
+$(FLOW_FINAL_DEF) $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.inputs
+	MACRO_LEFS="$(ROUTED_MACRO_LEFS)" $(call run_stage,6_final,finish)
+
+# GDS
+# The layout is streamed by the open layout viewer from the final DEF, with the
+# cells and memories taken from their own GDS. Pin shapes of the top cell are
+# copied from the pin datatype (16) to drawing (20), since the chip's wires can
+# otherwise stop short of them.
+define STREAM_SCRIPT
+import pya
+
+technology = pya.Technology()
+technology.load(layer_map)
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = lefs.split()
+lefdef.read_lef_with_def = False
+lefdef.macro_resolution_mode = 2
+lefdef.macro_layout_files = cell_gds.split()
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell() or (cell.cell_index() != top.cell_index() and cell.is_empty())]
+if missing:
+    raise RuntimeError("stream: no layout for " + ", ".join(sorted(set(missing))[:20]))
+
+copied = 0
+for index in list(layout.layer_indexes()):
+    info = layout.get_info(index)
+    if info.datatype != 16:
+        continue
+    drawing = layout.layer(info.layer, 20)
+    for shape in top.shapes(index).each():
+        if shape.is_box() or shape.is_polygon() or shape.is_path():
+            top.shapes(drawing).insert(shape)
+            copied += 1
+print("stream: %d pin shapes copied to datatype 20, %d cells" % (copied, layout.cells()))
+layout.write(gds_file)
+endef
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_FINAL_DEF)
+	$(file >$(FLOW_BUILD)/stream_gds.py,$(STREAM_SCRIPT))
+	klayout -zz -rd layer_map=$(LAYER_MAP) -rd def_file=$(FLOW_FINAL_DEF) -rd gds_file=$@ \
+	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(ROUTED_MACRO_LEFS))" -rd cell_gds="$(KIT_GDS) $(MACRO_GDS)" \
+	  -r $(FLOW_BUILD)/stream_gds.py > $(FLOW_BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/6_final_gds.log; exit 1; }
+
+# clock and hold measurements on the final layout
+export CLOCK_INSERTION_LIMIT_NS = 3.5
+export CLOCK_SKEW_LIMIT_NS = 0.6
+export CLOCK_GROUP_LIMIT_PS = 150
+HOLD_SHARE_LIMIT = 8
+HOLD_BUFFER_NAMES = hold*
+CLOCK_REPORT_INPUTS = $(FLOW_FINAL_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_LIBS) $(ROUTED_MACRO_LEFS) \
+  $(FLOW_BUILD)/skew_schedule.txt $(FLOW_DIR)/clock_report.tcl
+
+define clock_report
+	CLOCK_MODE=$(1) CLOCK_REPORT_SDC=$(2) CLOCK_REPORT_DEF=$(3) CLOCK_REPORT=$(4) SKEW_SCHEDULE=$(5) \
+	  MACRO_LEFS="$(ROUTED_MACRO_LEFS)" $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/clock_report.tcl > $(basename $(4)).log 2>&1
+endef
+
+clock-report: $(CLOCK_REPORT_INPUTS)
+	status=0
+	$(call clock_report,func,$(FUNC_SDC),$(FLOW_FINAL_DEF),$(FLOW_BUILD)/clock_report_func.rst,$(FLOW_BUILD)/skew_schedule.txt) || status=1
+	$(call clock_report,shift,$(SHIFT_SDC),$(FLOW_FINAL_DEF),$(FLOW_BUILD)/clock_report_shift.rst,$(FLOW_BUILD)/skew_schedule.txt) || status=1
+	cat $(FLOW_BUILD)/clock_report_func.rst $(FLOW_BUILD)/clock_report_shift.rst || status=1
+	exit $$status
+
+hold-share: $(FLOW_FINAL_DEF)
+	python3 $(FLOW_DIR)/hold_share.py --def $(FLOW_FINAL_DEF) --lef $(SC_LEF) $(foreach lef,$(ROUTED_MACRO_LEFS),--lef $(lef)) \
+	  --pattern '$(HOLD_BUFFER_NAMES)' --limit $(HOLD_SHARE_LIMIT) | tee $(FLOW_BUILD)/hold_share.txt; exit $${PIPESTATUS[0]}
+
+# Each case must make its check fail, and for the reason that it names.
+clock-report-negative: $(CLOCK_REPORT_INPUTS)
+	status=0
+	for case in tests/cases/clock_*.txt; do
+	  expected=$$(sed -n 's/^# expected: //p' $$case)
+	  report=$(FLOW_BUILD)/$$(basename $$case .txt).rst
+	  grep -v '^#' $$case > $(FLOW_BUILD)/$$(basename $$case)
+	  if $(call clock_report,func,$(FUNC_SDC),$(FLOW_FINAL_DEF),$$report,$(FLOW_BUILD)/$$(basename $$case)); then
+	    echo "$$case: passed, but must fail"; status=1
+	  elif [ -z "$$expected" ] || ! grep -qF "$$expected" $$report; then
+	    echo "$$case: failed, but not with '$$expected'"; status=1
+	  else echo "$$case: fails as expected ($$expected)"; fi
+	done
+	exit $$status
+
+hold-share-negative:
+	status=0
+	for case in tests/cases/hold_*.def; do
+	  expected=$$(sed -n 's/^# expected: //p' $$case)
+	  if python3 $(FLOW_DIR)/hold_share.py --def $$case --lef $(SC_LEF) --limit $(HOLD_SHARE_LIMIT) > $(FLOW_BUILD)/$$(basename $$case .def).txt 2>&1; then
+	    echo "$$case: passed, but must fail"; status=1
+	  elif [ -z "$$expected" ] || ! grep -qF "$$expected" $(FLOW_BUILD)/$$(basename $$case .def).txt; then
+	    echo "$$case: failed, but not with '$$expected'"; status=1
+	  else echo "$$case: fails as expected ($$expected)"; fi
+	done
+	exit $$status

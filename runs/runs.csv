@@ -13,3 +13,12 @@ cts-4,0d25133,cts,-1.058,-38.469,0.053,,,,67011,"tree of clkinv 8/16 only; core 
 layout-1,0d25133,final,-0.914,-34.875,0.059,0,0,721774,67791,"routed and streamed; 5 schedule groups 213 to 251 ps early after routing (limit 150 ps); hold share 0.20 %; misses are the 41 register-port inputs"
 synth-4,7ad783f,synthesis,-2.005,-145.619,,,,476303,44699,"ROW_WINDOWS 8; report with ideal clocks and fan-out wires before repair; the CI synthesis"
 place-2,7ad783f,placement,0.447,0.000,,0.099,,2927495,66598,"scan swapped and stitched, repaired, detailed placement; ideal clocks at ss; worst ends are scan_in at their 10 ns budget; internal worst +0.783 ns"
+cts-5,f599798,cts,0.776,0.000,0.053,,,,,"tree builder's own root in the channel, clkinv 8/16; core mean arrival 2.828 ns at ss; 61 hold buffers"
+layout-2,f599798,final,0.972,0.000,0.077,0,0,,,"forced trunk; trim moved group pins onto other leaves; clock report fails (core insertion 3.513 ns, shift skew 0.797 ns, result group 245 ps)"
+layout-3,f599798,final,0.875,0.000,0.074,0,0,,,"tree builder's own root; trim stepped each leaf once; clock report fails (co-add bank 0 192 ps)"
+layout-4,f599798,final,0.875,0.000,0.074,0,0,727149,67213,"clock report passes; hold share 0.43 %; sign-off slack and electrical fail (1498 slew pins on scan enable nets, shift hold -0.105 ns)"
+layout-5,f599798,final,0.818,0.000,0.057,0,0,,,"kit's extraction rules, scan enable freed for slew repair, shift hold session; sign-off fails (9 slew pins, shift hold -0.078 ns)"
+layout-6,f599798,final,0.816,0.000,0.145,0,0,732608,,"scan mode freed too, hold margin 0.1 ns; sign-off slack and electrical pass (setup 0.741 ns, hold 0.138 ns); hold share 1.44 %"
+layout-7,f599798,final,0.816,0.000,0.145,0,0,732591,69312,"trim resizes its delay buffers; clock report passes (insertion 3.358 ns, skew 0.543 ns, groups within 94 ps); hold share 1.44 %; sign-off slack and electrical pass (setup 0.741 ns, hold 0.138 ns)"
+offset-1,f599798,final,0.410,0.000,0.130,,,,,"schedule test: sum bank 0 -400 ps, co-add bank 1 +200 ps, capture +300 ps; capture group 398 ps off"
+offset-2,f599798,final,0.409,0.000,0.130,0,0,,,"same schedule with the trim of layout-7; every group within 102 ps; core insertion 3.601 ns over the limit because of the +300 ps group"

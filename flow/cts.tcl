@@ -1,0 +1,279 @@
+define_corners ss_100C_1v60 ff_n40C_1v95
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner ss_100C_1v60 $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner ff_n40C_1v95 $lib
+}
+
+# The libraries are read per corner above, so the common setup must read none.
+set ::env(SLOW_LIBS) {}
+source $::env(FLOW_DIR)/setup.tcl
+set_thread_count 6
+load_design 3_place
+read_constraints
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# clock arrival at a pin, midway between early and late, in ns
+proc arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
+    error "clock: no arrival of $clock at [get_full_name $pin]"
+  }
+  if {$rise_early eq "---"} {
+    return [expr {($fall_early + $fall_late) / 2}]
+  }
+  expr {($rise_early + $rise_late) / 2}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# clock pins of the ordinary registers of a clock
+# Memories, clock gates and the scheduled groups are left out.
+proc ordinary_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match sky130_sram_* $master] || [string match *dlclkp* $master]} {
+      continue
+    }
+    if {[dict exists $::group_of_instance [get_full_name $cell]]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc mean_arrival {pins clock corner} {
+  mean [lmap pin $pins {arrival $pin $clock $corner}]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slow ss_100C_1v60
+
+# skew schedule
+# A group is a memory (clk0 and clk1) or one of the accumulator register groups.
+set group_offsets [dict create]
+set group_pins [dict create]
+set group_of_instance [dict create]
+set schedule [open $::env(SKEW_SCHEDULE)]
+while {[gets $schedule line] >= 0} {
+  lassign $line group offset_ps
+  switch -glob -- $group {
+    u_* {
+      set pins [get_pins -quiet [list $group.u_macro/clk0 $group.u_macro/clk1]]
+    }
+    accumulator_capture {
+      set pins [get_pins -quiet [lmap pattern $::env(CAPTURE_REGISTERS) {string cat $pattern /CLK}]]
+    }
+    accumulator_result {
+      set pins [get_pins -quiet [lmap pattern $::env(RESULT_REGISTERS) {string cat $pattern /CLK}]]
+    }
+    default {
+      error "skew schedule: unknown group $group"
+    }
+  }
+  if {![llength $pins]} {
+    error "skew schedule: group $group has no clock pins"
+  }
+  dict set group_offsets $group [expr {$offset_ps / 1000.0}]
+  dict set group_pins $group $pins
+  foreach pin $pins {
+    dict set group_of_instance [get_full_name [get_cells -of_objects $pin]] $group
+  }
+}
+close $schedule
+
+# trees
+# No skew limit is given, since with one the tree builder spends skew on
+# timing and later repairs may change the tree, which would move the schedule.
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_TREE_BUFFERS)
+estimate_parasitics -placement
+
+# core clock root
+# The south pin lies below the channel between the sum and min/max columns.
+# The root must stand in that channel and feed the band above it, since a
+# root off to the side adds the detour to every arrival.
+lassign [memory_box u_sum_bank1] - - sum_right south_top
+lassign [memory_box u_minmax_bank1] minmax_left
+set root [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]]
+if {[llength $root] != 1} {
+  error "clock: core_clk drives [llength $root] cells, not one root"
+}
+lassign [[sta::sta_to_db_inst $root] getLocation] root_x root_y
+set root_x [expr {$root_x / double($dbu)}]
+set root_y [expr {$root_y / double($dbu)}]
+puts [format "clock: core_clk root %s at %.0f, %.0f um" [get_full_name $root] $root_x $root_y]
+if {$root_x < $sum_right || $root_x > $minmax_left || $root_y > $south_top} {
+  error "clock: the core_clk root is not in the channel between the sum and min/max columns"
+}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]] -filter "direction == input"] {
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  puts [format "clock: first level %s at %.0f, %.0f um" [get_full_name [get_cells -of_objects $pin]] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+set core_pins [ordinary_clock_pins core_clk]
+set core_mean [mean_arrival $core_pins core_clk $slow]
+puts [format "clock: core_clk mean arrival %.3f ns at %s" $core_mean $slow]
+
+# group offsets
+# A late group is moved up the tree one level at a time, and an early one gets a
+# delay buffer ahead of its pins on each leaf net, until it lies within the
+# tolerance. Of the two buffers the one that lands nearer is kept, and none
+# where neither comes nearer.
+proc move_loads {loads net} {
+  foreach pin $loads {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $net]
+  }
+}
+
+# the nearest net above with the same clock polarity
+proc upper_net {net} {
+  set inverted 0
+  while 1 {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set master [expr {[llength $driver] ? [get_property [get_cells -of_objects $driver] ref_name] : ""}]
+    if {![string match *clkbuf* $master] && ![string match *clkinv* $master] && ![string match *clkdly* $master]} {
+      error "clock: [get_full_name $net] has no tree buffer above it"
+    }
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    if {[string match *clkinv* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    if {!$inverted} {
+      return $net
+    }
+  }
+}
+
+# largest distance of the pins from the target
+proc distance {pins target} {
+  tcl::mathfunc::max {*}[lmap pin $pins {expr {abs([arrival $pin core_clk $::slow] - $target)}}]
+}
+
+set tolerance [expr {$::env(CLOCK_GROUP_TOLERANCE_PS) / 1000.0}]
+dict for {group pins} $group_pins {
+  set target [expr {$core_mean + [dict get $group_offsets $group]}]
+  for {set round 1} {$round <= 8} {incr round} {
+    set times [lmap pin $pins {arrival $pin core_clk $slow}]
+    set early [expr {[tcl::mathfunc::min {*}$times] - $target}]
+    set late [expr {[tcl::mathfunc::max {*}$times] - $target}]
+    puts [format "clock: %s round %d, %+.3f to %+.3f ns from its offset" $group $round $early $late]
+    if {$early >= -$tolerance && $late <= $tolerance} {
+      break
+    }
+    set nets [dict create]
+    foreach pin $pins {
+      dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set moves 0
+    dict for {net_name loads} $nets {
+      set net [get_nets $net_name]
+      set before [distance $loads $target]
+      set times [lmap pin $loads {arrival $pin core_clk $slow}]
+      if {[tcl::mathfunc::max {*}$times] - $target > $tolerance} {
+        move_loads $loads [upper_net $net]
+        estimate_parasitics -placement
+        if {[distance $loads $target] >= $before} {
+          move_loads $loads $net
+          continue
+        }
+        if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+          set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+          odb::dbInst_destroy [sta::sta_to_db_inst $driver]
+          odb::dbNet_destroy [sta::sta_to_db_net $net]
+        }
+        incr moves
+      } elseif {[tcl::mathfunc::min {*}$times] - $target < -$tolerance} {
+        set best ""
+        set best_distance $before
+        foreach cell [list $::env(CLOCK_STEP_CELL) $::env(CLOCK_DELAY_CELL)] {
+          set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${group}_delay -net_name ${group}_delay]
+          estimate_parasitics -placement
+          set distance [distance $loads $target]
+          set delayed [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+          move_loads $loads $net
+          odb::dbInst_destroy [sta::sta_to_db_inst $buffer]
+          odb::dbNet_destroy [sta::sta_to_db_net $delayed]
+          if {$distance < $best_distance} {
+            set best $cell
+            set best_distance $distance
+          }
+        }
+        if {$best ne ""} {
+          insert_buffer -buffer_cell $best -load_pins $loads -buffer_name ${group}_delay -net_name ${group}_delay
+          incr moves
+        }
+      }
+    }
+    estimate_parasitics -placement
+    if {!$moves} {
+      break
+    }
+  }
+}
+
+# camera and host trees
+# In shift mode one test clock drives every tree, so each small tree gets
+# buffers at its root until its mean arrival comes within the tolerance below
+# that of the core tree. The first of them, which ends up driving the wire to
+# the tree's root, is a strong buffer, since a delay cell there gave 1.1 ns of slew.
+foreach clock {host_clk cam_clk0 cam_clk1 cam_clk2 cam_clk3} {
+  set pins [ordinary_clock_pins $clock]
+  for {set round 1} {$round <= 12} {incr round} {
+    set gap [expr {$core_mean - [mean_arrival $pins $clock $slow]}]
+    puts [format "clock: %s round %d, %.3f ns before core_clk" $clock $round $gap]
+    if {$gap <= $tolerance} {
+      break
+    }
+    set cell [expr {$gap > 0.5 ? $::env(CLOCK_DELAY_CELL) : $::env(CLOCK_STEP_CELL)}]
+    if {$round == 1} {
+      set cell $::env(CLOCK_ROOT_BUFFER)
+    }
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $clock]] \
+      -buffer_name ${clock}_balance -net_name ${clock}_balance
+    estimate_parasitics -placement
+  }
+}
+
+# port budgets against the tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+
+# timing repair at both corners
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# results
+estimate_parasitics -placement
+set report $::env(FLOW_BUILD)/4_cts_timing.rpt
+report_tns > $report
+report_wns >> $report
+foreach corner [list ss_100C_1v60 ff_n40C_1v95] {
+  report_checks -scene $corner -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
+  report_checks -scene $corner -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+foreach corner [list ss_100C_1v60 ff_n40C_1v95] {
+  puts [format "cts %s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+report_design_area
+
+save_stage 4_cts

@@ -1,0 +1,279 @@
+define_corners ss_100C_1v60 ff_n40C_1v95
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner ss_100C_1v60 $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner ff_n40C_1v95 $lib
+}
+
+# The libraries are read per corner above, so the common setup must read none.
+set ::env(SLOW_LIBS) {}
+source $::env(FLOW_DIR)/setup.tcl
+set_thread_count 6
+set mode $::env(ECO_MODE)
+load_design $::env(ECO_FROM)
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  read_constraints
+} else {
+  read_sdc $::env(SHIFT_SDC)
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set slow ss_100C_1v60
+
+# parasitics by the kit's rules, the largest at the slow corner and the
+# smallest at the fast one
+proc extract {} {
+  foreach {corner rules} [list ss_100C_1v60 $::env(EXTRACTION_RULES_SLOW) ff_n40C_1v95 $::env(EXTRACTION_RULES_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(FLOW_BUILD)/$::env(ECO_TO).$corner.spef
+  }
+  foreach corner [list ss_100C_1v60 ff_n40C_1v95] {
+    read_spef -corner $corner $::env(FLOW_BUILD)/$::env(ECO_TO).$corner.spef
+  }
+}
+
+proc slacks {} {
+  set figures {}
+  foreach corner [list ss_100C_1v60 ff_n40C_1v95] {
+    lappend figures [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]
+  }
+  return $figures
+}
+
+proc report_slacks {when} {
+  lassign [slacks] slow_setup slow_hold fast_setup fast_hold
+  puts [format "eco: %s, setup %.3f / %.3f ns, hold %.3f / %.3f ns (slow / fast)" \
+    $when $slow_setup $fast_setup $slow_hold $fast_hold]
+}
+
+proc route_edits {} {
+  global_connect
+  detailed_route -output_drc $::env(FLOW_BUILD)/$::env(ECO_TO)_drc.rpt -verbose 1
+  check_antennas -report_file $::env(FLOW_BUILD)/$::env(ECO_TO)_antenna.rpt
+  extract
+}
+
+# clock arrival at a pin, midway between early and late, in ns
+proc arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
+    error "clock: no arrival of $clock at [get_full_name $pin]"
+  }
+  if {$rise_early eq "---"} {
+    return [expr {($fall_early + $fall_late) / 2}]
+  }
+  expr {($rise_early + $rise_late) / 2}
+}
+
+proc move_loads {loads net} {
+  foreach pin $loads {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $net]
+  }
+}
+
+# the nearest net above with the same clock polarity
+proc upper_net {net} {
+  set inverted 0
+  while 1 {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set master [expr {[llength $driver] ? [get_property [get_cells -of_objects $driver] ref_name] : ""}]
+    if {![string match *clkbuf* $master] && ![string match *clkinv* $master] && ![string match *clkdly* $master]} {
+      error "clock: [get_full_name $net] has no tree buffer above it"
+    }
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    if {[string match *clkinv* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    if {!$inverted} {
+      return $net
+    }
+  }
+}
+
+extract
+report_slacks before
+
+# The functional session trims the schedule and repairs both corners; the
+# shift session repairs only the hold of paths that meet in one test clock,
+# such as the FIFO pointers into their synchronisers.
+if {$mode eq "func"} {
+  # skew schedule and ordinary core registers
+  set group_pins [dict create]
+  set group_offsets [dict create]
+  set grouped [dict create]
+  set schedule [open $::env(SKEW_SCHEDULE)]
+  while {[gets $schedule line] >= 0} {
+    lassign $line group offset_ps
+    switch -glob -- $group {
+      u_* {
+        set pins [get_pins -quiet [list $group.u_macro/clk0 $group.u_macro/clk1]]
+      }
+      accumulator_capture {
+        set pins [get_pins -quiet [lmap pattern $::env(CAPTURE_REGISTERS) {string cat $pattern /CLK}]]
+      }
+      accumulator_result {
+        set pins [get_pins -quiet [lmap pattern $::env(RESULT_REGISTERS) {string cat $pattern /CLK}]]
+      }
+      default {
+        error "skew schedule: unknown group $group"
+      }
+    }
+    if {![llength $pins]} {
+      error "skew schedule: group $group has no clock pins"
+    }
+    dict set group_pins $group $pins
+    dict set group_offsets $group [expr {$offset_ps / 1000.0}]
+    foreach pin $pins {
+      dict set grouped [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  close $schedule
+
+  set core_pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![string match sky130_sram_* $master] && ![string match *dlclkp* $master]
+        && ![dict exists $grouped [get_full_name $cell]]} {
+      lappend core_pins $pin
+    }
+  }
+
+  # schedule trim
+  # Wires estimated before routing put some groups over 200 ps off their
+  # offsets, so the groups are trimmed again on extracted wires. A leaf net of
+  # a group that lies over the threshold and is driven by a delay buffer of
+  # the schedule gets the next faster or slower cell of the trim list. Any
+  # other leaf net is moved to the nearby leaf net of ordinary registers whose
+  # arrival best fits its offset, or else gets a delay buffer (early) or moves
+  # up the tree (late). Each round routes the changed nets again.
+  proc location {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+
+  set ladder $::env(CLOCK_TRIM_CELLS)
+  set threshold [expr {$::env(ECO_TRIM_THRESHOLD_PS) / 1000.0}]
+  set reach [expr {$::env(ECO_RETAP_DISTANCE) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set round 1} {$round <= $::env(ECO_SCHEDULE_ROUNDS)} {incr round} {
+    set leaf_times [dict create]
+    foreach pin $core_pins {
+      dict lappend leaf_times [get_full_name [get_nets -of_objects $pin]] [arrival $pin core_clk $slow]
+    }
+    set core_mean [expr {[tcl::mathop::+ {*}[concat {*}[dict values $leaf_times]]] / [llength $core_pins]}]
+    set leaves [dict create]
+    dict for {net_name times} $leaf_times {
+      set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+      dict set leaves $net_name [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [location $driver]]
+    }
+
+    set edits 0
+    global_route -start_incremental
+    dict for {group pins} $group_pins {
+      set target [expr {$core_mean + [dict get $group_offsets $group]}]
+      set nets [dict create]
+      foreach pin $pins {
+        dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+      dict for {net_name loads} $nets {
+        set times [lmap pin $loads {expr {[arrival $pin core_clk $slow] - $target}}]
+        set early [tcl::mathfunc::min {*}$times]
+        set late [tcl::mathfunc::max {*}$times]
+        set distance [expr {max(-$early, $late)}]
+        if {$distance <= $threshold} {
+          continue
+        }
+        set net [get_nets $net_name]
+        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+        set step -1
+        if {[string match *_delay* [get_full_name $driver]] || [string match *_trim* [get_full_name $driver]]} {
+          set step [lsearch -exact $ladder [get_property $driver ref_name]]
+        }
+        set direction [expr {$late > $threshold ? -1 : 1}]
+
+        lassign [location [lindex $loads 0]] x y
+        set best ""
+        set best_distance [expr {$distance - 0.03}]
+        dict for {leaf figures} $leaves {
+          lassign $figures time place
+          if {$leaf eq $net_name || abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) > $reach} {
+            continue
+          }
+          if {abs($time - $target) < $best_distance} {
+            set best $leaf
+            set best_distance [expr {abs($time - $target)}]
+          }
+        }
+
+        if {$step >= 0 && $step + $direction >= 0 && $step + $direction < [llength $ladder]} {
+          set cell [lindex $ladder [expr {$step + $direction}]]
+          puts [format "eco: round %d, %s on %s (%+.3f to %+.3f ns) resized to %s" $round $group $net_name $early $late $cell]
+          [sta::sta_to_db_inst $driver] swapMaster [[ord::get_db] findMaster $cell]
+        } elseif {$step < 0 && $best ne ""} {
+          puts [format "eco: round %d, %s from %s (%+.3f to %+.3f ns) to %s (%+.3f ns)" \
+            $round $group $net_name $early $late $best [expr {[lindex [dict get $leaves $best] 0] - $target}]]
+          move_loads $loads [get_nets $best]
+        } elseif {$direction < 0} {
+          puts [format "eco: round %d, %s on %s (%+.3f to %+.3f ns) moved up" $round $group $net_name $early $late]
+          move_loads $loads [upper_net $net]
+          if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            odb::dbInst_destroy [sta::sta_to_db_inst $driver]
+            odb::dbNet_destroy [sta::sta_to_db_net $net]
+          }
+        } else {
+          set cell [lindex $ladder 1]
+          puts [format "eco: round %d, %s on %s (%+.3f to %+.3f ns) delayed by %s" $round $group $net_name $early $late $cell]
+          insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${group}_trim -net_name ${group}_trim
+        }
+        incr edits
+      }
+    }
+    if {$edits} {
+      detailed_placement
+    }
+    global_route -end_incremental
+    puts "eco: round $round, $edits leaf nets changed"
+    if {!$edits} {
+      break
+    }
+    route_edits
+  }
+}
+
+# timing repairs
+# Only misses are repaired, and the wires of the nets that the repairs touch
+# are routed again. Hold is repaired to a margin, because sign-off's own
+# extraction read up to 0.08 ns less hold slack on the shift paths. The scan
+# enable and scan mode are constant in each mode, so no repair sees their
+# nets; they are freed for the slew and load repair, since both switch on the
+# tester.
+lassign [slacks] slow_setup slow_hold fast_setup fast_hold
+set repaired 0
+global_route -start_incremental
+if {min($slow_hold, $fast_hold) < $::env(ECO_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set repaired 1
+}
+if {$mode eq "func"} {
+  set repaired 1
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  if {min($slow_setup, $fast_setup) < 0} {
+    repair_timing -setup -setup_margin 0 -skip_cell_moves
+  }
+}
+detailed_placement
+global_route -end_incremental
+if {$repaired} {
+  route_edits
+}
+check_placement -verbose
+check_supplies
+report_slacks after
+
+save_stage $::env(ECO_TO)
