@@ -35,6 +35,6 @@ cosmic stage's four-operand add. Repair and placement close all three here,
 but they are the first to watch once the clock tree is built.
 
 The placed netlist is proved equal to the RTL with scan held off (``make
-eqcheck``), the early sign-off passes its constraint and tap checks on this
+equivalence-layout``), the early sign-off passes its constraint and tap checks on this
 layout, and the floorplan and memory-pin checks pass. Hold is not timed at
 this stage.

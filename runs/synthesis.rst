@@ -124,7 +124,7 @@ in a copy of the synth-2 netlist one NAND2 (``_037709_``) was turned into a
 NOR2, and the job ended after 13 minutes without an answer, naming that gate
 as the suspect. An undecided job fails the target like a difference.
 
-``make eqcheck`` proves the placed netlist with its chains stitched, with
+``make equivalence-layout`` proves the placed netlist with its chains stitched, with
 ``scan_en`` held low and ``scan_out`` taken off both designs. It was tried
 with the synth-3 netlist in place of the placed one and passed. It has not
 yet run on a placement of synth-3.

@@ -67,7 +67,7 @@ signs the block off; until then each miss stands in `signoff/pending` or
 | `make bench` | the testbench runs on the RTL, judged by the sign-off command |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, power grid, scan and placement into `build/flow` |
-| `make eqcheck` | the placed netlist against the RTL |
+| `make equivalence-layout` | the placed netlist against the RTL |
 | `make early` | the sign-off command's constraint and tap checks on the placed layout |
 | `make doc/layout.png` | the layout picture above |
 
