@@ -44,6 +44,15 @@ check-memory-pins-negative:
 ci:
 	bash .ci/run
 
+# the whole block from a clean checkout to GDS, the sign-off command and the
+# project's own checks; a miss stops the target after every check has run
+signoff: layout | $(BUILD)
+	status=0
+	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(BUILD)/signoff/spu || status=1
+	$(MAKE) clock-report hold-share reset-x || status=1
+	python3 flow/check_memory_pins.py $(BUILD)/flow/6_final.v || status=1
+	exit $$status
+
 # the small layout picture in doc/ and the README, made from the placed layout
 doc/layout.png: picture
 	convert $(BUILD)/flow/3_place.png -resize 640x -colors 32 PNG8:$@
@@ -51,4 +60,4 @@ doc/layout.png: picture
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all bench sources mutants coverage early ci clean check-memory-pins check-memory-pins-negative
+.PHONY: all bench sources signoff mutants coverage early ci clean check-memory-pins check-memory-pins-negative

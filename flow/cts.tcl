@@ -13,6 +13,7 @@ set_thread_count 6
 load_design 3_place
 read_constraints
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 # clock arrival at a pin, midway between early and late, in ns
 proc arrival {pin clock corner} {

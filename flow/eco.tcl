@@ -19,6 +19,7 @@ if {$mode eq "func"} {
   read_sdc $::env(SHIFT_SDC)
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set slow ss_100C_1v60
 

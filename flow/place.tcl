@@ -16,6 +16,10 @@ global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 save_stage 3_1_global_place
 
 # repair and legalise
+# conb_1 and and2_0 break the n-implant spacing (npc.2) beside some
+# neighbours, so each keeps one site free on its side
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -25,6 +25,7 @@ check_supplies
 set ::clock_tree_built 1
 read_constraints
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 proc report_stage {stage} {
   foreach corner [list ss_100C_1v60 ff_n40C_1v95] {

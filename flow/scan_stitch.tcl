@@ -260,7 +260,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
       [$latch findITerm D] connect $net
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
-      set net [new_net "scan_lockup_${chain}_$lockups"]
+      set net [new_net "scan_lockup_${chain}_${lockups}_q"]
       [$latch findITerm Q] connect $net
       place_beside $latch $previous
       incr lockups
@@ -306,9 +306,10 @@ while {[llength [$enable getITerms]] > $fanout} {
   set group 0
   for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
     set members [lrange $ordered $first [expr {$first + $fanout - 1}]]
-    set name "scan_enable_${level}_$group"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set branch [new_net $name]
+    # buffer and net names differ, since netlist readers refuse a cell
+    # named like a net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${level}_$group"]
+    set branch [new_net "scan_enable_${level}_$group"]
     foreach inst $members {
       foreach iterm [dict get $pins $inst] {
         $iterm disconnect

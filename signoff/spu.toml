@@ -21,6 +21,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are put in after the floorplan and stitched after global placement"
 
+# lockup latches where a chain changes clock domain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each lockup latch holds the scan data of the launching domain for half a cycle where a chain crosses into another clock domain"
+
 # memories
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -28,17 +28,18 @@ north-west (run place-2, commit 7ad783f).
 | equivalence | placed netlist equal to the RTL | proved | CI, commit 7ad783f |
 | placed setup slack at ss, ideal clocks | no worse than -0.67 ns (5% of the period) | +0.447 ns, no negative slack | place-2, commit 7ad783f |
 | utilisation | 45% at the first placement | 45% at the floorplan, 48.6% placed | place-2 |
-| setup and hold, both modes, ss and ff | no negative slack | not signed off; a trial route had -0.914 ns on the register-port inputs, whose constraint has since changed | layout-1, commit 0d25133 (estimate) |
-| insertion delay | at most 3.5 ns | 2.72 ns mean at ss after the tree | cts-4, commit 0d25133 (estimate) |
-| skew per domain | at most 0.6 ns | 0.19 ns | cts-4 (estimate) |
-| scheduled groups | within 150 ps of their offsets at ss | 213 to 251 ps early after routing: missed | layout-1 (estimate) |
-| hold buffers | under 8% of standard-cell area | 0.20% | layout-1 (estimate) |
+| setup and hold, both modes, ss and ff | no negative slack | setup +0.741 ns at ss, hold +0.138 ns at ff, in both modes, by the sign-off command's slack check on the routed layout (the full run is open) | layout-7, commit f599798 (estimate) |
+| insertion delay | at most 3.5 ns | 3.358 ns at ss | layout-7 (estimate) |
+| skew per domain | at most 0.6 ns | 0.543 ns for core_clk and for test_clk in shift, at ss | layout-7 (estimate) |
+| scheduled groups | within 150 ps of their offsets at ss | every group within 94 ps (all offsets 0) | layout-7 (estimate) |
+| hold buffers | under 8% of standard-cell area | 1.44% (2,580 buffers) | layout-7 |
 | static IR drop | at most 3% per rail | not measured | |
-| DRC and LVS | clean | router: 0 violations; the kit's decks not run | layout-1 |
+| DRC and LVS | clean | router: 0 violations, 0 antenna violations; the kit's decks: see Status | layout-7 |
 
-Figures marked as estimates rest on the memories' typical-only timing view
-and on parasitics estimated by the layout tool; the sign-off command extracts
-its own, and it has not yet been run on a routed layout.
+Figures marked as estimates rest on the memories' typical-only timing view.
+The clock figures come from the project's clock report (`make clock-report`)
+on parasitics extracted with the kit's rules, and the slacks from the
+sign-off command's slack check on the same routed layout.
 
 ## Documents
 
@@ -69,6 +70,9 @@ signs the block off; until then each miss stands in `signoff/pending` or
 | `make place` | floorplan, power grid, scan and placement into `build/flow` |
 | `make equivalence-layout` | the placed netlist against the RTL |
 | `make early` | the sign-off command's constraint and tap checks on the placed layout |
+| `make layout` | clock trees, routing, ECO, fill, the final DEF and GDS, the clock report and the hold-buffer share |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make reset-x` | the four-state reset check: no control output unknown after reset |
 | `make doc/layout.png` | the layout picture above |
 
 `build/` is made afresh by every build; a stage is redone when the content of
@@ -76,8 +80,9 @@ its inputs changes.
 
 ## Status
 
-The block is not signed off. The RTL, the testbench and the layout through
-placement are complete at full size; the clock tree, routing and GDS stages run
-(runs/cts.rst) but have not yet been signed off. Open items stand in
+The block is not signed off. The RTL, the testbench and the layout are complete
+at full size, and the routed layout (run layout-7, runs/layout.rst) passes the
+sign-off command's slack and electrical checks; the full sign-off run has not
+yet passed. Open items stand in
 `signoff/pending`. The known weaknesses of the design are listed in the
 specification, section Known weaknesses.
