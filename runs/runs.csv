@@ -22,3 +22,4 @@ layout-6,f599798,final,0.816,0.000,0.145,0,0,732608,,"scan mode freed too, hold 
 layout-7,f599798,final,0.816,0.000,0.145,0,0,732591,69312,"trim resizes its delay buffers; clock report passes (insertion 3.358 ns, skew 0.543 ns, groups within 94 ps); hold share 1.44 %; sign-off slack and electrical pass (setup 0.741 ns, hold 0.138 ns)"
 offset-1,f599798,final,0.410,0.000,0.130,,,,,"schedule test: sum bank 0 -400 ps, co-add bank 1 +200 ps, capture +300 ps; capture group 398 ps off"
 offset-2,f599798,final,0.409,0.000,0.130,0,0,,,"same schedule with the trim of layout-7; every group within 102 ps; core insertion 3.601 ns over the limit because of the +300 ps group"
+signoff-1,f599798,signoff,0.741,0.000,0.138,0,4,732590,69312,"full sign-off of layout-7: 20 checks pass; final netlist unreadable (buffer and net of one name); 4 npc.2 markers"
