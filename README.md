@@ -28,13 +28,13 @@ north-west (run place-2, commit 7ad783f).
 | equivalence | placed netlist equal to the RTL | proved | CI, commit 7ad783f |
 | placed setup slack at ss, ideal clocks | no worse than -0.67 ns (5% of the period) | +0.447 ns, no negative slack | place-2, commit 7ad783f |
 | utilisation | 45% at the first placement | 45% at the floorplan, 48.6% placed | place-2 |
-| setup and hold, both modes, ss and ff | no negative slack | setup +0.741 ns at ss, hold +0.138 ns at ff, in both modes, by the sign-off command's slack check on the routed layout (the full run is open) | layout-7, commit f599798 (estimate) |
+| setup and hold, both modes, ss and ff | no negative slack | setup +0.741 ns, hold +0.138 ns, both modes at every corner | signoff-1 on layout-7, commit f599798 (estimate) |
 | insertion delay | at most 3.5 ns | 3.358 ns at ss | layout-7 (estimate) |
 | skew per domain | at most 0.6 ns | 0.543 ns for core_clk and for test_clk in shift, at ss | layout-7 (estimate) |
 | scheduled groups | within 150 ps of their offsets at ss | every group within 94 ps (all offsets 0) | layout-7 (estimate) |
 | hold buffers | under 8% of standard-cell area | 1.44% (2,580 buffers) | layout-7 |
-| static IR drop | at most 3% per rail | not measured | |
-| DRC and LVS | clean | router: 0 violations, 0 antenna violations; the kit's decks: see Status | layout-7 |
+| static IR drop | at most 3% per rail | not measured: the first full run could not read the final netlist | signoff-1 |
+| DRC and LVS | clean | LVS clean; DRC 4 npc.2 markers, since fixed in the flow | signoff-1 on layout-7 |
 
 Figures marked as estimates rest on the memories' typical-only timing view.
 The clock figures come from the project's clock report (`make clock-report`)
