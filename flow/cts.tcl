@@ -110,6 +110,14 @@ lassign [[sta::sta_to_db_inst $root] getLocation] root_x root_y
 set root_x [expr {$root_x / double($dbu)}]
 set root_y [expr {$root_y / double($dbu)}]
 puts [format "clock: core_clk root %s at %.0f, %.0f um" [get_full_name $root] $root_x $root_y]
+# the tree builder puts the root beside the pin, which can land a few um under
+# the next memory; it is moved back to the middle of the channel
+if {$root_x < $sum_right || $root_x > $minmax_left} {
+  set root_inst [sta::sta_to_db_inst $root]
+  set root_x [expr {($sum_right + $minmax_left) / 2.0}]
+  $root_inst setLocation [expr {int($root_x * $dbu)}] [expr {int($root_y * $dbu)}]
+  puts [format "clock: core_clk root moved to %.0f, %.0f um" $root_x $root_y]
+}
 if {$root_x < $sum_right || $root_x > $minmax_left || $root_y > $south_top} {
   error "clock: the core_clk root is not in the channel between the sum and min/max columns"
 }
