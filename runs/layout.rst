@@ -191,3 +191,29 @@ Not checked
 * The layouts were built from the netlist of commit f599798. Commit b8b541e
   changed only concurrent assertions of the RTL, which synthesis does not
   map, and the layout was not rebuilt for it.
+
+Run layout-8
+------------
+
+Run layout-8 (commit 5113610) rebuilds the layout after the first full sign-off
+run (signoff-1): the scan-enable buffers and lockup latches are named apart
+from their nets, and2_0 keeps a free site on its left as conb_1 does, and the
+core clock root, which the tree builder this time put 72 um east of the
+channel under the min/max memory, is moved back to the middle of the channel.
+The whole layout, from synthesis to the final DEF, took about 3 minutes.
+
+===========================  =========  =========
+Figure                       layout-7   layout-8
+===========================  =========  =========
+Setup WNS, ss_100C_1v60      +0.816 ns  +0.775 ns
+Hold WNS, ff_n40C_1v95       +0.145 ns  +0.147 ns
+Core insertion, ss           3.358 ns   3.300 ns
+Core skew, ss                0.543 ns   0.306 ns
+Worst group from offset      94 ps      100 ps
+Hold buffers                 1.44 %     1.08 %
+Router violations            0          0
+===========================  =========  =========
+
+An incremental ``make layout`` left the GDS of layout-7 in place although the
+DEF had changed, because make had judged the GDS before the DEF's stage ran;
+``make finish`` then streamed it. A build from a clean folder is not affected.

@@ -23,3 +23,4 @@ layout-7,f599798,final,0.816,0.000,0.145,0,0,732591,69312,"trim resizes its dela
 offset-1,f599798,final,0.410,0.000,0.130,,,,,"schedule test: sum bank 0 -400 ps, co-add bank 1 +200 ps, capture +300 ps; capture group 398 ps off"
 offset-2,f599798,final,0.409,0.000,0.130,0,0,,,"same schedule with the trim of layout-7; every group within 102 ps; core insertion 3.601 ns over the limit because of the +300 ps group"
 signoff-1,f599798,signoff,0.741,0.000,0.138,0,4,732590,69312,"full sign-off of layout-7: 20 checks pass; final netlist unreadable (buffer and net of one name); 4 npc.2 markers"
+layout-8,5113610,final,0.775,0.000,0.147,0,0,727453,,"scan buffers and lockups named apart from their nets, and2_0 padded, core clock root moved into its channel; clock report passes (insertion 3.300 ns, skew 0.306 ns, groups within 100 ps); hold share 1.08 %; router estimate of slack"
