@@ -572,7 +572,35 @@ shift mode, the camera and host trees are balanced to the insertion delay of
 the core tree.
 
 The arrivals of every group at both corners are reported with the routed
-layout.
+layout (``make clock-report``). On run layout-8 every path meets setup at
+ss_100C_1v60 with 0.775 ns to spare, so no read, address or write-data path
+asks for an offset, and every offset stays at 0. An early memory would buy
+read time that no path needs and spend hold margin at ff_n40C_1v95. The
+measured arrivals of run layout-8, against the mean of the ordinary
+``core_clk`` registers, are these (estimates, from the memories' typical
+view and the kit's extraction rules):
+
+=====================  ===========  ======================  ======================
+group                  offset (ps)  ss_100C_1v60 (ps)       ff_n40C_1v95 (ps)
+=====================  ===========  ======================  ======================
+u_stamp_table          0            -27 to -17              -8 to -5
+u_sum_bank0            0            -100 to -28             -32 to -13
+u_sum_bank1            0            -92 to -15              -40 to -3
+u_minmax_bank0         0            25 to 65                8 to 26
+u_minmax_bank1         0            12 to 25                -3 to 13
+u_coadd_bank0          0            42 to 71                18 to 30
+u_coadd_bank1          0            -1 to 1                 -9 to 0
+u_guide                0            -81 to 78               -17 to 32
+accumulator_capture    0            -58 to 22               -14 to 16
+accumulator_result     0            -61 to 20               -10 to 14
+=====================  ===========  ======================  ======================
+
+On the same run the core tree's insertion is 3.300 ns at ss and 1.230 ns at
+ff, its skew 0.306 ns and 0.095 ns, and the camera and host trees lie within
+0.25 ns of the core tree's mean arrival. A test schedule of -400, +200 and
++300 ps (run offset-2) was met within 102 ps, but its +300 ps group pushed
+the insertion to 3.601 ns, so on this tree a group can be scheduled only
+about 0.3 ns late.
 
 Floorplan
 ---------
