@@ -119,6 +119,8 @@ set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 # the host holds reg_write, reg_addr and reg_wdata from before reg_req rises
 # until reg_ack; the core takes them two core_clk edges after the request has
 # passed a host_clk register and its synchroniser, so they get two core periods
-# (the register port rules of the interface specification require the hold)
-set_max_delay -ignore_clock_latency -from [get_ports {reg_write reg_addr[*] reg_wdata[*]}] -to [get_clocks core_clk] 26.666
+# (the register port rules of the interface specification require the hold).
+# The bound names the capturing registers, not the ports, so that the ports
+# stay host_clk inputs whose words the synchronised request qualifies.
+set_max_delay -ignore_clock_latency -from [get_clocks host_clk] -to [get_cells {u_reg_file.access_write* u_reg_file.access_address* u_reg_file.access_wdata*}] 26.666
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]

@@ -262,7 +262,9 @@ if {min($slow_hold, $fast_hold) < $::env(ECO_HOLD_MARGIN)} {
 if {$mode eq "func"} {
   set repaired 1
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design
+  # sign-off's extraction read a few nets 1% over the 0.5 ns slew limit that
+  # this repair had just met, so it works to a 5% margin
+  repair_design -slew_margin 5
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   if {min($slow_setup, $fast_setup) < 0} {
     repair_timing -setup -setup_margin 0 -skip_cell_moves
