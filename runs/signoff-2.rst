@@ -5,11 +5,13 @@ Run signoff-2 is the full ``signoff run signoff/spu.toml`` on the routed
 layout of run layout-8 (commit 5113610), after the fixes that signoff-1 asked
 for. Every check that could not read the final netlist in signoff-1 now runs.
 
-Passed: lock, design, size, structure, equiv, rtl, placement, antenna, grid,
-bench (16 items), coverage, gatesim (16 items: the synthesized and the final
-netlist from three random starts and from all ones), power, ir, macros,
-corners, slack, constrained, clocks, exceptions, sdc, routing, mutants and
-lvs.
+It took 36 minutes at 12 cores and ended SIGNOFF FAIL with 27 checks
+passed. Passed: lock, design, size, structure, equiv, rtl, placement,
+antenna, grid, bench (16 items), coverage, gatesim (16 items: the synthesized
+and the final netlist from three random starts and from all ones), power,
+ir, macros, corners, slack (setup +0.741 ns, hold +0.138 ns), constrained,
+clocks, exceptions, sdc, routing, mutants, goals, lvs and drc (the kit's deck,
+with the memories as its black boxes; density was not asked for).
 
 Failed::
 

@@ -28,13 +28,13 @@ north-west (run place-2, commit 7ad783f).
 | equivalence | placed netlist equal to the RTL | proved | CI, commit 7ad783f |
 | placed setup slack at ss, ideal clocks | no worse than -0.67 ns (5% of the period) | +0.447 ns, no negative slack | place-2, commit 7ad783f |
 | utilisation | 45% at the first placement | 45% at the floorplan, 48.6% placed | place-2 |
-| setup and hold, both modes, ss and ff | no negative slack | setup +0.741 ns, hold +0.138 ns, both modes at every corner | signoff-1 on layout-7, commit f599798 (estimate) |
-| insertion delay | at most 3.5 ns | 3.358 ns at ss | layout-7 (estimate) |
-| skew per domain | at most 0.6 ns | 0.543 ns for core_clk and for test_clk in shift, at ss | layout-7 (estimate) |
-| scheduled groups | within 150 ps of their offsets at ss | every group within 94 ps (all offsets 0) | layout-7 (estimate) |
-| hold buffers | under 8% of standard-cell area | 1.44% (2,580 buffers) | layout-7 |
-| static IR drop | at most 3% per rail | not measured: the first full run could not read the final netlist | signoff-1 |
-| DRC and LVS | clean | LVS clean; DRC 4 npc.2 markers, since fixed in the flow | signoff-1 on layout-7 |
+| setup and hold, both modes, ss and ff | no negative slack | setup +0.764 ns, hold +0.142 ns, both modes at every corner | sign-off slack check on layout-9, commit 8a5b95e (estimate) |
+| insertion delay | at most 3.5 ns | 3.294 ns at ss, 1.230 ns at ff | layout-9 (estimate) |
+| skew per domain | at most 0.6 ns | 0.300 ns for core_clk at ss, camera and host trees under 0.13 ns | layout-9 (estimate) |
+| scheduled groups | within 150 ps of their offsets at ss | every group within 100 ps (all offsets 0) | layout-9 (estimate) |
+| hold buffers | under 8% of standard-cell area | 1.08% (1,943 buffers) | layout-9 |
+| static IR drop | at most 3% per rail | passes the sign-off command's IR check at 3% | signoff-2 on layout-8 |
+| DRC and LVS | clean | LVS clean; DRC clean (the kit's deck, memories as black boxes, density not checked) | signoff-2 on layout-8 |
 
 Figures marked as estimates rest on the memories' typical-only timing view.
 The clock figures come from the project's clock report (`make clock-report`)
@@ -81,8 +81,8 @@ its inputs changes.
 ## Status
 
 The block is not signed off. The RTL, the testbench and the layout are complete
-at full size, and the routed layout (run layout-7, runs/layout.rst) passes the
-sign-off command's slack and electrical checks; the full sign-off run has not
-yet passed. Open items stand in
+at full size. The second full sign-off run (runs/signoff-2.rst) passed every
+check but crossings, electrical and the record; their fixes pass those checks
+on the next layout (run layout-9), on which no full run has been made yet. Open items stand in
 `signoff/pending`. The known weaknesses of the design are listed in the
 specification, section Known weaknesses.
