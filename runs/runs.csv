@@ -25,4 +25,4 @@ offset-2,f599798,final,0.409,0.000,0.130,0,0,,,"same schedule with the trim of l
 signoff-1,f599798,signoff,0.741,0.000,0.138,0,4,732590,69312,"full sign-off of layout-7: 20 checks pass; final netlist unreadable (buffer and net of one name); 4 npc.2 markers"
 layout-8,5113610,final,0.775,0.000,0.147,0,0,727453,,"scan buffers and lockups named apart from their nets, and2_0 padded, core clock root moved into its channel; clock report passes (insertion 3.300 ns, skew 0.306 ns, groups within 100 ps); hold share 1.08 %; router estimate of slack"
 layout-9,8a5b95e,final,0.764,0.000,0.142,0,,727550,,"register-port words bounded at their registers; ECO slew repair to a 5% margin; sign-off crossings, electrical, parasitics and slack pass (setup 0.764 ns, hold 0.142 ns); insertion 3.294 ns, skew 0.300 ns; hold share 1.08 %"
-signoff-2,5113610,signoff,0.741,0.000,0.138,0,0,727453,,"full sign-off of layout-8: 27 checks pass (DRC, LVS, IR, power, gatesim, equiv, rtl among them); crossings (register-port words), electrical (5 pins 1% over slew) and record fail"
+signoff-2,5113610,signoff,0.762,0.000,0.142,0,0,727453,,"full sign-off of layout-8: 27 checks pass (DRC, LVS, IR, power, gatesim, equiv, rtl among them); crossings (register-port words), electrical (5 pins 1% over slew) and record fail"

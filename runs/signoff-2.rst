@@ -9,7 +9,7 @@ It took 36 minutes at 12 cores and ended SIGNOFF FAIL with 27 checks
 passed. Passed: lock, design, size, structure, equiv, rtl, placement,
 antenna, grid, bench (16 items), coverage, gatesim (16 items: the synthesized
 and the final netlist from three random starts and from all ones), power,
-ir, macros, corners, slack (setup +0.741 ns, hold +0.138 ns), constrained,
+ir, macros, corners, slack (setup +0.762 ns, hold +0.142 ns), constrained,
 clocks, exceptions, sdc, routing, mutants, goals, lvs and drc (the kit's deck,
 with the memories as its black boxes; density was not asked for).
 

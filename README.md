@@ -33,7 +33,7 @@ north-west (run place-2, commit 7ad783f).
 | skew per domain | at most 0.6 ns | 0.300 ns for core_clk at ss, camera and host trees under 0.13 ns | layout-9 (estimate) |
 | scheduled groups | within 150 ps of their offsets at ss | every group within 100 ps (all offsets 0) | layout-9 (estimate) |
 | hold buffers | under 8% of standard-cell area | 1.08% (1,943 buffers) | layout-9 |
-| static IR drop | at most 3% per rail | passes the sign-off command's IR check at 3% | signoff-2 on layout-8 |
+| static IR drop | at most 3% per rail | 0.04% (0.64 mV) at 98.5 mW of workload power, fed over every met5 strap because the chip's feed points are not yet known | signoff-2 on layout-8 |
 | DRC and LVS | clean | LVS clean; DRC clean (the kit's deck, memories as black boxes, density not checked) | signoff-2 on layout-8 |
 
 Figures marked as estimates rest on the memories' typical-only timing view.
