@@ -125,8 +125,10 @@ checked in every bench run.
      - minor
      - The pin description is corrected, and the stage-0 address path is in
        the budgets.
-     - Not yet run. Every offset is still 0, so placed timing of these
-       paths with the scheduled offsets does not exist.
+     - Runs layout-9 and signoff-2: every path, the stage-0 address and
+       result-to-``din0`` paths included, meets setup at ss_100C_1v60 with
+       all offsets at 0 (worst +0.762 ns in signoff-2), so no memory needs an
+       early offset.
    * - D9
      - After power-up the stamp table holds random words. The loader acts on
        them, and guide packets go north every frame.
@@ -136,9 +138,9 @@ checked in every bench run.
        entries written since the core reset with their enable bit set can
        start (V2).
      - Bench run ``test=workload``: a frame with the windows in place and
-       nothing enabled sends no packet. The runs start from zeros, and a
-       random start state is not yet run (the specification, section Known
-       weaknesses).
+       nothing enabled sends no packet. The bench runs start from zeros; the
+       sign-off gate simulation of signoff-2 runs every bench run on both
+       netlists from three random starts and from all ones, and passes.
    * - D10
      - From a south-west entry the farthest clock pins are 3.8 to 4.1 mm
        away. At about 0.4 ns/mm at the slow corner, insertion delay is 3.0
@@ -147,16 +149,17 @@ checked in every bench run.
      - ``core_clk`` enters mid-south, below the channel between the sum and
        min/max columns, and the root stands in the band.
      - Floorplan check: the ``core_clk`` pin lies in that channel (x =
-       1,481.9 um in the first placement run). The insertion report of a
-       clock tree with scheduled offsets is not yet run.
+       1,481.9 um in the first placement run). Clock report of run
+       layout-9: core insertion 3.294 ns at ss, with the root in that
+       channel.
    * - D11
      - A full adder's carry arc takes about 0.81 ns at ss_100C_1v60, and a
        20-bit ripple adder takes about 16 ns against a 13.3 ns loop stage.
      - minor
      - The sum adder is a parallel-prefix adder.
      - Run synth-3: no path of the accumulator loop is among the five
-       latest of the timing report. Placed timing of the loop at the slow
-       corner is not yet recorded.
+       latest of the timing report. Run signoff-2: no path at the slow
+       corner has less than +0.762 ns of slack, the loop included.
    * - S1
      - At a camera's cadence end, entry 5, written mid-cadence, starts in
        the cycle in which the stamp framer begins its walk. The framer sends

@@ -847,13 +847,14 @@ cadence and frame ends, and they are read through three 256-way lookups.
 Not built yet
 -------------
 
-* The clock tree with scheduled offsets, routing, the GDS and the hand-off
-  views, and a full sign-off run come next. Every offset in the skew
-  schedule is 0.
-* The scan shift simulation through every chain and the short four-state
-  simulation, in which no control output may be unknown after reset, are
-  not yet written.
-* The scan chains are not yet ordered around the skew groups.
+* The clock trees, routing, the ECO stage and the GDS are built (runs
+  layout-8 and layout-9), and two full sign-off runs have been made
+  (signoff-1 and signoff-2); the block is not yet signed off. Every offset
+  in the skew schedule is 0, because no path needs one.
+* The scan shift simulation through every chain and the hand-off views
+  (LEF, Liberty for each corner, SPEF, SDC) are not yet written.
+* The scan chains are not yet ordered around the skew groups, which matters
+  only once an offset is not 0.
 * A macro's timing at the slow and fast corners is not known, because the
   kit has only its typical model.
 
