@@ -167,6 +167,47 @@ dict for {domain flops} $domains {
 # chains cut from one serpentine over the core domain
 set band [expr {100 * $dbu}]
 set core_flops [serpentine [dict get $domains $main] $band]
+
+# The accumulator's scheduled register groups each stand together in the
+# order, at the place of their first member, so that a chain's scan hops leave
+# a group at most once and a group's offset never sits between many hops.
+set scan_groups [dict create accumulator_capture $::env(CAPTURE_REGISTERS) \
+  accumulator_result $::env(RESULT_REGISTERS)]
+proc group_of {inst} {
+  dict for {group patterns} $::scan_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+set members [dict create]
+foreach flop $core_flops {
+  set group [group_of $flop]
+  if {$group ne ""} {
+    dict lappend members $group $flop
+  }
+}
+dict for {group patterns} $scan_groups {
+  if {![dict exists $members $group]} {
+    error "scan: no flip-flop of group $group"
+  }
+  puts "scan: group $group has [llength [dict get $members $group]] flip-flops"
+}
+set grouped {}
+set placed [dict create]
+foreach flop $core_flops {
+  set group [group_of $flop]
+  if {$group eq ""} {
+    lappend grouped $flop
+  } elseif {![dict exists $placed $group]} {
+    dict set placed $group 1
+    lappend grouped {*}[dict get $members $group]
+  }
+}
+set core_flops $grouped
 set total 0
 dict for {domain flops} $domains {
   incr total [llength $flops]
@@ -238,7 +279,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order {}
   if {[dict exists $guests $chain]} {
     set guest [dict get $guests $chain]
+    # the other domain goes between two flip-flops that share no group
     set middle [expr {[llength $core_part] / 2}]
+    while {$middle < [llength $core_part] - 1 && [group_of [lindex $core_part $middle]] ne ""
+           && [group_of [lindex $core_part $middle]] eq [group_of [lindex $core_part [expr {$middle - 1}]]]} {
+      incr middle
+    }
     set order [concat [lrange $core_part 0 [expr {$middle - 1}]] \
       [serpentine [dict get $domains $guest] $band] [lrange $core_part $middle end]]
   } else {
@@ -283,6 +329,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   remove_dead $old
 
   puts "scan: chain $chain has [llength $order] flip-flops and $lockups lockup latches"
+
+  # scan hops that leave a group, counted over the chain as stitched
+  set exits [dict create]
+  set previous_group ""
+  foreach flop $order {
+    set group [group_of $flop]
+    if {$previous_group ne "" && $group ne $previous_group} {
+      dict incr exits $previous_group
+    }
+    set previous_group $group
+  }
+  dict for {group count} $exits {
+    puts "scan: chain $chain leaves $group $count times"
+    if {$count > 1} {
+      error "scan: chain $chain leaves group $group $count times"
+    }
+  }
 }
 
 # scan enable tree
