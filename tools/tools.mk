@@ -89,3 +89,23 @@ reset-x-negative:
 	! bash tools/reset_x.sh build/reset_x/bad build/reset_x/bad/run
 
 .PHONY: reset-x reset-x-negative
+
+# scan shift through every chain of a gate-level netlist: the chains are traced
+# in the netlist's structure, then shifted in the simulator
+SCAN_NETLIST ?= $(BUILD)/flow/6_final.v
+
+scan-shift: $(SCAN_NETLIST)
+	rm -rf $(BUILD)/scan/good && mkdir -p $(BUILD)/scan/good && \
+	python3 flow/scan_chains.py $(SCAN_NETLIST) --include $(BUILD)/scan/good/scan_chains.svh && \
+	bash tools/scan_shift.sh $(SCAN_NETLIST) $(BUILD)/scan/good
+
+# the same netlist with the middle flip-flop of chain 3 cut off its chain: both
+# the trace and the shift must fail
+scan-shift-negative: $(SCAN_NETLIST)
+	rm -rf $(BUILD)/scan/cut && mkdir -p $(BUILD)/scan/cut && \
+	python3 flow/scan_chains.py $(SCAN_NETLIST) --include $(BUILD)/scan/cut/scan_chains.svh \
+	  --cut 3 --out $(BUILD)/scan/cut/spu_cut.v && \
+	! python3 flow/scan_chains.py $(BUILD)/scan/cut/spu_cut.v && \
+	! bash tools/scan_shift.sh $(BUILD)/scan/cut/spu_cut.v $(BUILD)/scan/cut
+
+.PHONY: scan-shift scan-shift-negative
