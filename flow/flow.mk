@@ -107,6 +107,7 @@ $(FLOW_BUILD)/%.inputs: FORCE
 
 INPUTS_2_floorplan = $(FLOOR_INPUTS)
 INPUTS_3_place = $(PLACE_INPUTS)
+SETTINGS_3_place = $(FLOW_SETTINGS) CAPTURE_REGISTERS RESULT_REGISTERS
 $(FLOW_BUILD)/2_floorplan.inputs: $(FLOOR_INPUTS)
 $(FLOW_BUILD)/3_place.inputs: $(PLACE_INPUTS)
 
@@ -326,3 +327,38 @@ hold-share-negative:
 	  else echo "$$case: fails as expected ($$expected)"; fi
 	done
 	exit $$status
+
+# hand-off views
+# GDS and DEF, an abstract LEF, the netlist with and without supplies, and for
+# each corner a Liberty view and a SPEF, each corner in a session of its own,
+# with the constraints that they were written under (func and shift, without
+# driving cells)
+VIEW_DIR = $(FLOW_BUILD)/views
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+EXTRACTION_RULES_ss_100C_1v60 = $(EXTRACTION_RULES_SLOW)
+EXTRACTION_RULES_tt_025C_1v80 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+EXTRACTION_RULES_ff_n40C_1v95 = $(EXTRACTION_RULES_FAST)
+VIEW_RUN = MACRO_LEFS="$(ROUTED_MACRO_LEFS)" VIEW_DIR=$(VIEW_DIR)
+
+views: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR) && \
+	cp $(FLOW_BUILD)/6_final.gds $(VIEW_DIR)/spu.gds && cp $(FLOW_FINAL_DEF) $(VIEW_DIR)/spu.def && \
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(VIEW_DIR)/block_func.sdc && \
+	grep -v '^ *set_driving_cell' $(SHIFT_SDC) > $(VIEW_DIR)/block_shift.sdc && \
+	$(VIEW_RUN) VIEW_CORNER=none $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/none.log 2>&1 && \
+	for mode in func shift; do \
+	  $(VIEW_RUN) VIEW_CORNER=tt_025C_1v80 VIEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)" \
+	    VIEW_SDC=$(VIEW_DIR)/block_$$mode.sdc VIEW_SDC_OUT=$(VIEW_DIR)/spu_$$mode.sdc \
+	    $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(VIEW_DIR)/sdc_$$mode.log; exit 1; }; \
+	done && \
+	$(foreach corner,$(VIEW_CORNERS),\
+	  $(VIEW_RUN) VIEW_CORNER=$(corner) VIEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" \
+	    VIEW_SDC=$(VIEW_DIR)/block_func.sdc VIEW_RULES=$(EXTRACTION_RULES_$(corner)) \
+	    $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/$(corner).log 2>&1 \
+	    || { tail -n 20 $(VIEW_DIR)/$(corner).log; exit 1; }; ) \
+	rm $(VIEW_DIR)/block_func.sdc $(VIEW_DIR)/block_shift.sdc && \
+	grep -h '^views ' $(VIEW_DIR)/*.log && ls -l $(VIEW_DIR)
+
+.PHONY: views
