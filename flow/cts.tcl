@@ -93,15 +93,24 @@ close $schedule
 # trees
 # No skew limit is given, since with one the tree builder spends skew on
 # timing and later repairs may change the tree, which would move the schedule.
-clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_TREE_BUFFERS)
+# The gated branches were the latest of the tree: a weak gate, then a buffer
+# and two more levels under it. The gates are made strong, and the builder may
+# copy them, so that each copy stands by its own cluster of registers.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"] {
+  [sta::sta_to_db_inst $gate] swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+}
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_TREE_BUFFERS) -clone_clock_gates
 estimate_parasitics -placement
 
 # core clock root
 # The south pin lies below the channel between the sum and min/max columns.
-# The root must stand in that channel and feed the band above it, since a
-# root off to the side adds the detour to every arrival.
+# The root must stand in that channel, between the pin and the middle of the
+# band between the memory rows, since a root off to the side adds the detour
+# to every arrival.
 lassign [memory_box u_sum_bank1] - - sum_right south_top
 lassign [memory_box u_minmax_bank1] minmax_left
+lassign [memory_box u_sum_bank0] - north_bottom
+set band_middle [expr {($south_top + $north_bottom) / 2.0}]
 set root [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]]
 if {[llength $root] != 1} {
   error "clock: core_clk drives [llength $root] cells, not one root"
@@ -109,17 +118,21 @@ if {[llength $root] != 1} {
 lassign [[sta::sta_to_db_inst $root] getLocation] root_x root_y
 set root_x [expr {$root_x / double($dbu)}]
 set root_y [expr {$root_y / double($dbu)}]
-puts [format "clock: core_clk root %s at %.0f, %.0f um" [get_full_name $root] $root_x $root_y]
-# the tree builder puts the root beside the pin, which can land a few um under
-# the next memory; it is moved back to the middle of the channel
+puts [format "clock: core_clk root %s at %.0f, %.0f um; the band runs from %.0f to %.0f um" \
+  [get_full_name $root] $root_x $root_y $south_top $north_bottom]
+# the tree builder may put the root a few um under the next memory; it is
+# moved back to the middle of the channel
 if {$root_x < $sum_right || $root_x > $minmax_left} {
   set root_inst [sta::sta_to_db_inst $root]
   set root_x [expr {($sum_right + $minmax_left) / 2.0}]
   $root_inst setLocation [expr {int($root_x * $dbu)}] [expr {int($root_y * $dbu)}]
   puts [format "clock: core_clk root moved to %.0f, %.0f um" $root_x $root_y]
 }
-if {$root_x < $sum_right || $root_x > $minmax_left || $root_y > $south_top} {
+if {$root_x < $sum_right || $root_x > $minmax_left || $root_y > $north_bottom} {
   error "clock: the core_clk root is not in the channel between the sum and min/max columns"
+}
+if {$root_y > $band_middle + ($north_bottom - $south_top) / 4.0} {
+  error "clock: the core_clk root lies in the north quarter of the band"
 }
 foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]] -filter "direction == input"] {
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
