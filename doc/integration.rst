@@ -16,11 +16,9 @@ Outline
 -------
 
 The flow sizes the core from the synthesized netlist at 45% utilisation and
-1.4 to 1, so the outline follows the netlist. The figures below come from the
-first placement run, which placed the netlist of run synth-3 with
-``ROW_WINDOWS`` at 16. At 8 the cells take less area and the outline comes
-out somewhat smaller, and the top must take the outline from the LEF view of
-the delivered block. The derivation is in the specification, section
+1.4 to 1, so the outline follows the netlist. The figures below are those of
+the routed layout of run layout-11 (``ROW_WINDOWS`` 8), whose LEF view
+``make views`` writes. The derivation is in the specification, section
 Floorplan.
 
 .. list-table::
@@ -28,21 +26,21 @@ Floorplan.
    :widths: 50 50
 
    * - item
-     - first placement run
+     - run layout-11
    * - core
-     - 2,968.4 x 2,121.6 um
+     - 2,915.0 x 2,050.9 um, from 10.12, 10.88 um
    * - die
-     - 2,988.6 x 2,143.4 um
+     - 2,935.3 x 2,105.3 um
    * - left edges of the sum, min/max and co-add columns
-     - x = 768.7, 1,512.0 and 2,255.4 um
+     - x = 715.3, 1,458.7 and 2,202.0 um
    * - stamp table
-     - R270 in the west strip at mid-height
+     - R270 in the west strip at mid-height (x = 50.1 um, y = 711.5 um)
    * - guide memory
-     - MX in the north-west corner
+     - MX in the north-west corner (x = 50.1 um, y = 1,652.6 um)
    * - met5 strap pitch
      - 27.56 um
    * - ``core_clk`` pin
-     - x = 1,481.9 um on the south edge
+     - x = 1,428.5 um on the south edge
 
 Coordinates are from the die's south-west corner. The met5 pitch differs
 from the platform's default of 27.2 um so that one power and one ground
@@ -196,11 +194,13 @@ In shift mode the top drives one 25 MHz test clock into ``core_clk``,
 ``host_clk`` and the four camera clocks, holds ``scan_mode`` at 1 and
 controls ``scan_en``. ``scan_mode`` bypasses the reset synchronisers, so the
 resets stay controllable during test. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``, and the chains are stitched in layout. In the first
-placement run 14,443 flip-flops gave chains of at most 1,806, so a load took
-about 72 us at 25 MHz. With ``ROW_WINDOWS`` at 8 there are fewer flip-flops
-and the chains are shorter. The scan shift simulation through every chain
-has not yet been run.
+``scan_out[i]``, and the chains are stitched in layout. On run layout-11,
+11,599 scan flip-flops form chains of 1,449 and 1,450 flip-flops, with a
+lockup latch at each of the ten changes of clock domain, so a load takes 1,450 test
+clocks, 58 us at 25 MHz. No chain inverts. The scan shift check
+(``make scan-shift``) shifts a pseudo-random stream through every chain of
+the final netlist and finds each ``scan_out`` repeating it after the chain's
+length (run scan-2).
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_in`` are tied
 to 0. A scan test leaves the memories and every register with arbitrary
@@ -220,38 +220,56 @@ must be budgeted at the top.
 Hand-off views
 --------------
 
+``make views`` writes the views into ``build/flow/views`` from the final
+database. Each corner's Liberty view and SPEF come from a session that loads
+only that corner's cells, since with several corners loaded a timing view
+takes the slow corner's clock-to-output at the fast corner too and hides
+hold misses at the top. The views are written from constraints without the
+block's own driving cells, whose delay the model would otherwise count into
+every arc from a port.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 52 24
 
    * - view
      - contents
-     - status
+     - file
    * - GDS
-     - the routed block with the macros merged
-     - not yet built
+     - the routed block with the cells and macros merged, pin shapes also on
+       the drawing datatype
+     - ``spu.gds``
+   * - DEF
+     - the routed block
+     - ``spu.def``
    * - LEF
-     - outline, pins and obstructions
-     - not yet built
+     - abstract: outline, pins, and each used layer blocked over the block
+     - ``spu.lef``
    * - Liberty
-     - port timing at ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80
-     - not yet built
+     - one cell ``spu`` with port checks, arcs and the clock tree's delays at
+       ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - ``spu_<corner>.lib``
    * - netlist
-     - Verilog of the routed block, with scan stitched
-     - not yet built
+     - Verilog of the routed block, with scan stitched, without and with
+       supply pins
+     - ``spu.v``, ``spu_power.v``
    * - SPEF
-     - parasitics of the routed block
-     - not yet built
+     - parasitics of the routed block at each corner (the kit's largest,
+       nominal and smallest extraction rules)
+     - ``spu_<corner>.spef``
    * - SDC
-     - constraints of the functional and shift modes
-     - not yet built
+     - constraints of the functional and shift modes, flat and resolved
+     - ``spu_func.sdc``, ``spu_shift.sdc``
    * - skew schedule
      - offset and measured arrival of each group at the slow and fast
        corners
-     - every offset 0, arrivals not yet reported
+     - the specification, section Clock tree and skew schedule
 
 Views that rest on the macros' timing are estimates, because the kit has a
-typical Liberty model only for the SRAM macros.
+typical Liberty model only for the SRAM macros. The timing model leaves out
+path exceptions given with ``-through`` or ``-to`` (the crossing bounds of
+the functional constraints), so its arcs on those paths may be tighter than
+the block's own constraints.
 
 What the top must provide
 -------------------------

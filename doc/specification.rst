@@ -516,19 +516,43 @@ chains, and each other clock domain joins the chain nearest to it. A chain
 changes clock domain only through a lockup latch, starts and ends on
 ``core_clk`` flip-flops, and does not end on the first stage of a
 synchroniser. ``scan_en`` reaches every scan flip-flop through a tree of
-buffers. The chains are not yet ordered around the skew groups, which
-matters only once a group has an offset, because a scan hop out of an early
-group is hold-critical.
+buffers. The accumulator's capture and result groups each stand together in
+the order, at the place of their first register, so that a chain leaves
+each scheduled group at most once: a scan hop out of an early group is
+hold-critical once the group has an offset. The stitch stops if a chain
+leaves a group twice.
+
+A scan shift check (``make scan-shift``) traces the eight chains in a
+gate-level netlist, from ``scan_in`` through each flip-flop's scan input and
+output, lockup latches and repair buffers to ``scan_out``, and fails on a
+chain that ends early, branches or leaves a scan flip-flop out. It then
+shifts a pseudo-random stream through every chain in the simulator, with
+one test clock on all six clock ports, ``scan_mode`` and ``scan_en`` high
+and every reset released, for twice the longest chain, and fails unless each
+``scan_out`` repeats its stream after the chain's length with no unknown.
+``make scan-shift-negative`` ties the scan input of the middle flip-flop of
+chain 3 low and must see both the trace and the shift fail. CI runs both on
+the placed netlist, and ``make signoff`` on the final one.
 
 Clock gates are ``sdlclkp`` cells behind ``clock_gate``. They gate the
 window-set slots and the FIFO storage, and ``scan_en`` enables them in
-shift.
+shift. The clock tree stage makes every gate ``sdlclkp_4`` and lets the tree
+builder copy gates, so that each copy stands beside its own cluster of
+registers; the copies share the gate's enable and clock.
 
 Clock tree and skew schedule
 ----------------------------
 
-The tree of ``core_clk`` is built to a common mean arrival at the ordinary
-registers. The groups in the table below are scheduled at an offset from
+``core_clk`` enters on the south edge below the channel between the sum and
+min/max columns, and the root of its tree stands in that channel, in the
+band between the memory rows (run layout-11: 1,429 um, 1,257 um, with the
+band from 470 to 1,634 um). The clock tree stage stops if the root is outside
+the channel or in the north quarter of the band. The tree is built to a
+common mean arrival at the ordinary registers. The gated branches (window
+slots and FIFO storage) set the tree's insertion, since the builder balances
+every other branch to them; with strong gates copied beside their registers
+they no longer need levels of their own under each gate (runs cts-6 to cts-12).
+The groups in the table below are scheduled at an offset from
 that mean: each memory (``clk0`` and ``clk1`` together), and the
 accumulator's capture and result registers. A memory clocked early gains
 read time and costs its write data and read address the same. The offsets
@@ -572,35 +596,38 @@ shift mode, the camera and host trees are balanced to the insertion delay of
 the core tree.
 
 The arrivals of every group at both corners are reported with the routed
-layout (``make clock-report``). On run layout-8 every path meets setup at
-ss_100C_1v60 with 0.775 ns to spare, so no read, address or write-data path
-asks for an offset, and every offset stays at 0. An early memory would buy
-read time that no path needs and spend hold margin at ff_n40C_1v95. The
-measured arrivals of run layout-8, against the mean of the ordinary
-``core_clk`` registers, are these (estimates, from the memories' typical
-view and the kit's extraction rules):
+layout (``make clock-report``). On run layout-11 every path meets setup at
+ss_100C_1v60 with 0.815 ns to spare by the router's estimate, so no read,
+address or write-data path asks for an offset, and every offset stays at 0.
+An early memory would buy read time that no path needs and spend hold
+margin at ff_n40C_1v95. The measured arrivals of run layout-11, against the
+mean of the ordinary ``core_clk`` registers, are these (estimates, from the
+memories' typical view and the kit's extraction rules):
 
 =====================  ===========  ======================  ======================
 group                  offset (ps)  ss_100C_1v60 (ps)       ff_n40C_1v95 (ps)
 =====================  ===========  ======================  ======================
-u_stamp_table          0            -27 to -17              -8 to -5
-u_sum_bank0            0            -100 to -28             -32 to -13
-u_sum_bank1            0            -92 to -15              -40 to -3
-u_minmax_bank0         0            25 to 65                8 to 26
-u_minmax_bank1         0            12 to 25                -3 to 13
-u_coadd_bank0          0            42 to 71                18 to 30
-u_coadd_bank1          0            -1 to 1                 -9 to 0
-u_guide                0            -81 to 78               -17 to 32
-accumulator_capture    0            -58 to 22               -14 to 16
-accumulator_result     0            -61 to 20               -10 to 14
+u_stamp_table          0            -75 to 1                -13 to -11
+u_sum_bank0            0            -85 to 91               -23 to 39
+u_sum_bank1            0            -98 to 50               -36 to 5
+u_minmax_bank0         0            -85 to -44              -21 to -6
+u_minmax_bank1         0            -18 to 24               -2 to 12
+u_coadd_bank0          0            -65 to 65               -14 to 30
+u_coadd_bank1          0            -29 to 31               0 to 13
+u_guide                0            -79 to 69               -12 to 51
+accumulator_capture    0            -67 to 16               -13 to 19
+accumulator_result     0            -69 to 61               -13 to 25
 =====================  ===========  ======================  ======================
 
-On the same run the core tree's insertion is 3.300 ns at ss and 1.230 ns at
-ff, its skew 0.306 ns and 0.095 ns, and the camera and host trees lie within
-0.25 ns of the core tree's mean arrival. A test schedule of -400, +200 and
-+300 ps (run offset-2) was met within 102 ps, but its +300 ps group pushed
-the insertion to 3.601 ns, so on this tree a group can be scheduled only
-about 0.3 ns late.
+On the same run the core tree's insertion is 3.350 ns at ss and 1.252 ns at
+ff, its skew outside the groups 0.467 ns and 0.167 ns, and the camera and
+host trees lie within 0.26 ns of the core tree's mean arrival at ss. The
+insertion of these trees moved by up to 0.55 ns from one placement to the
+next with the same settings (layout-9: 3.294 ns; layout-10: 3.839 ns), so
+each layout's clock report is what counts. A test schedule of -400, +200
+and +300 ps on layout-8 (run offset-2) was met within 102 ps, but its
++300 ps group pushed the insertion to 3.601 ns, so a group can be scheduled
+only a little late.
 
 Floorplan
 ---------

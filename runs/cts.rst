@@ -70,3 +70,65 @@ setup at both corners.
 
 Hold met at both corners after 54 hold buffers in cts-4 (worst 0.053 ns at
 ff_n40C_1v95), and after 61 in cts-5 (worst 0.053 ns).
+
+Gated branches
+--------------
+
+Layout-10 (commit 77ba91f, the scan order kept the accumulator groups
+together, which moved the placement) missed the insertion limit: core_clk
+reached 3.839 ns at ss_100C_1v60, with every domain over 3.5 ns, since the
+camera and host trees are balanced to the core tree. The clock latency report
+of that layout names the latest register::
+
+  3.169   3.839 latency (rise)
+          3.839 network latency u_matcher.g_camera[1].g_set[1].g_slot[5].slot_register[39]$_DFF_P_/CLK
+
+The same kind of register was the latest on the layout before it (3.300 ns),
+where its clock ran through seven levels to the window slot's clock gate
+(1.70 ns), the gate, a sky130_fd_sc_hd__sdlclkp_1 (0.43 ns), and three more
+levels that the builder put under the gate for about 60 registers (0.85 ns).
+The builder balances every other branch to these, so the gated branches set
+the insertion of the whole tree.
+
+Runs cts-6 to cts-12 start from the placement of layout-10 (the same
+placement in each, identical databases) and change only the clock tree
+stage, in scripts outside the repository; the mean arrival is that of the
+ordinary core_clk registers at ss_100C_1v60 on placement wires, and the
+latency is the tree builder's own estimate over the core tree.
+
+=======  ===================================================  ============  ==================
+Run      Tree                                                 Mean arrival  Builder's latency
+=======  ===================================================  ============  ==================
+layout   layout-10's own: builder's root, weak gates          3.366 ns      --
+cts-6    trunk of three buffers to the middle of the band,    3.944 ns      --
+         gated nets listed
+cts-7    gates made sdlclkp_4, otherwise as layout-10         3.366 ns      3.309 - 3.465 ns
+cts-8    cts-6 with strong gates                              4.341 ns      2.820 - 2.956 ns
+cts-9    strong gates, only the six port nets listed          3.239 ns      3.122 - 3.371 ns
+cts-10   cts-9 below a one-buffer trunk                       3.616 ns      2.680 - 2.954 ns
+cts-11   strong gates, the builder may copy gates             stopped       2.628 - 3.020 ns
+cts-12   cts-9 with gate copies allowed                       3.239 ns      3.122 - 3.371 ns
+=======  ===================================================  ============  ==================
+
+* A trunk of our own costs more than it saves (cts-6, cts-8, cts-10): its
+  buffers take 0.26 to 0.36 ns each, and with the gated nets listed the
+  builder leaves their trees unbalanced against the rest (the windows' slot
+  registers were 0.44 ns early against the memories in cts-8).
+* A strong gate alone changes nothing while the builder still puts its own
+  levels under it (cts-7). With only the port nets listed the gate drives its
+  registers directly, and 1.58 ns of gate delay and 2.2 ns of slew at the
+  registers replace the levels under it (cts-9, cts-12).
+* Letting the builder copy the gates (cts-11) put 273 copies beside their
+  registers and gave the lowest latency. The builder then placed the core
+  root at 1,381 um, 1,257 um: in the band between the memory rows, which
+  ran from 470 to 1,634 um, and the stage stopped on its own check that the
+  root stands at the south edge. That check was written for the builder's
+  earlier habit of rooting beside the pin; the plan asks for the root in the
+  middle of the band. Commit 048a3e2 accepts a root in the channel between
+  the pin and the lower three quarters of the band, still moved back to the
+  middle of the channel if it strays sideways, and keeps the strong gates
+  with copies.
+
+Layout-11 (commit 048a3e2) rebuilds the layout with that tree: 273 gate
+copies, root at 1,429 um, 1,257 um, mean arrival 2.847 ns after the stage,
+and 3.350 ns of core insertion at ss on the routed layout (clock report).

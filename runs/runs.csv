@@ -26,3 +26,12 @@ signoff-1,f599798,signoff,0.741,0.000,0.138,0,4,732590,69312,"full sign-off of l
 layout-8,5113610,final,0.775,0.000,0.147,0,0,727453,,"scan buffers and lockups named apart from their nets, and2_0 padded, core clock root moved into its channel; clock report passes (insertion 3.300 ns, skew 0.306 ns, groups within 100 ps); hold share 1.08 %; router estimate of slack"
 layout-9,8a5b95e,final,0.764,0.000,0.142,0,,727550,,"register-port words bounded at their registers; ECO slew repair to a 5% margin; sign-off crossings, electrical, parasitics and slack pass (setup 0.764 ns, hold 0.142 ns); insertion 3.294 ns, skew 0.300 ns; hold share 1.08 %"
 signoff-2,5113610,signoff,0.762,0.000,0.142,0,0,727453,,"full sign-off of layout-8: 27 checks pass (DRC, LVS, IR, power, gatesim, equiv, rtl among them); crossings (register-port words), electrical (5 pins 1% over slew) and record fail"
+layout-10,77ba91f,final,,,,,,,,"scan order keeps each accumulator register group together (each chain leaves a group at most once); clock report fails: core insertion 3.839 ns at ss, over 3.5 ns in every domain; latest register behind a window-slot clock gate"
+cts-6,uncommitted,cts,-0.081,-0.081,0.053,,,,,"placement of layout-10; trunk of three clkbuf_16 to the middle of the band with all gated nets listed; core mean arrival 3.944 ns at ss"
+cts-7,uncommitted,cts,0.586,0.000,0.052,,,,,"placement of layout-10; clock gates made sdlclkp_4; core mean arrival 3.366 ns, unchanged"
+cts-8,uncommitted,cts,-0.071,-0.071,0.050,,,,,"cts-6 with strong gates; gated trees unbalanced; core mean arrival 4.341 ns"
+cts-9,uncommitted,cts,0.336,0.000,0.058,,,,,"strong gates, only the six port nets listed; gates drive their registers directly: 1.58 ns gate delay, 2.2 ns slew; core mean arrival 3.239 ns"
+cts-10,uncommitted,cts,0.397,0.000,0.064,,,,,"cts-9 below a one-buffer trunk; core mean arrival 3.616 ns"
+cts-11,uncommitted,cts,,,,,,,,"strong gates and gate copies (273); builder latency 2.628-3.020 ns; stopped on the root check (root in the band at 1381, 1257 um)"
+cts-12,uncommitted,cts,0.336,0.000,0.058,,,,,"cts-9 with gate copies allowed: no copies, the same tree as cts-9"
+layout-11,048a3e2,final,0.815,0.000,0.147,0,0,,,"strong clock gates with 273 copies, core root in the band; clock report passes: core insertion 3.350 ns at ss and 1.252 ns at ff, skew 0.467 / 0.167 ns, groups within 98 ps; hold share 1.24 % (2,166 buffers); router estimate of slack"
