@@ -12,6 +12,7 @@ source $::env(FLOW_DIR)/setup.tcl
 set_thread_count 6
 load_design 3_place
 read_constraints
+set gated_before [gates_of_registers]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
@@ -104,13 +105,15 @@ estimate_parasitics -placement
 
 # core clock root
 # The south pin lies below the channel between the sum and min/max columns.
-# The root must stand in that channel, between the pin and the middle of the
-# band between the memory rows, since a root off to the side adds the detour
-# to every arrival.
+# The root must stand in that channel, since a root off to the side adds the
+# detour to every arrival. The builder may put the root in the band between
+# the memory rows; the wire from the pin then runs 1.2 mm on the port's own
+# drive (0.65 ns of slew at ss on layout-11, over the 0.5 ns limit). The
+# root is therefore moved to the south end of the channel, beside the pin, so
+# that it drives that wire itself, and its loads stay in the band, where the
+# tree spreads.
 lassign [memory_box u_sum_bank1] - - sum_right south_top
 lassign [memory_box u_minmax_bank1] minmax_left
-lassign [memory_box u_sum_bank0] - north_bottom
-set band_middle [expr {($south_top + $north_bottom) / 2.0}]
 set root [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]]
 if {[llength $root] != 1} {
   error "clock: core_clk drives [llength $root] cells, not one root"
@@ -118,21 +121,16 @@ if {[llength $root] != 1} {
 lassign [[sta::sta_to_db_inst $root] getLocation] root_x root_y
 set root_x [expr {$root_x / double($dbu)}]
 set root_y [expr {$root_y / double($dbu)}]
-puts [format "clock: core_clk root %s at %.0f, %.0f um; the band runs from %.0f to %.0f um" \
-  [get_full_name $root] $root_x $root_y $south_top $north_bottom]
-# the tree builder may put the root a few um under the next memory; it is
-# moved back to the middle of the channel
-if {$root_x < $sum_right || $root_x > $minmax_left} {
+puts [format "clock: core_clk root %s at %.0f, %.0f um" [get_full_name $root] $root_x $root_y]
+if {$root_x < $sum_right || $root_x > $minmax_left || $root_y > $south_top} {
   set root_inst [sta::sta_to_db_inst $root]
   set root_x [expr {($sum_right + $minmax_left) / 2.0}]
+  set root_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
   $root_inst setLocation [expr {int($root_x * $dbu)}] [expr {int($root_y * $dbu)}]
   puts [format "clock: core_clk root moved to %.0f, %.0f um" $root_x $root_y]
 }
-if {$root_x < $sum_right || $root_x > $minmax_left || $root_y > $north_bottom} {
-  error "clock: the core_clk root is not in the channel between the sum and min/max columns"
-}
-if {$root_y > $band_middle + ($north_bottom - $south_top) / 4.0} {
-  error "clock: the core_clk root lies in the north quarter of the band"
+if {$root_x < $sum_right || $root_x > $minmax_left || $root_y > $south_top} {
+  error "clock: the core_clk root is not at the south end of the channel between the sum and min/max columns"
 }
 foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]] -filter "direction == input"] {
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
@@ -298,4 +296,5 @@ foreach corner [list ss_100C_1v60 ff_n40C_1v95] {
 }
 report_design_area
 
+check_clock_gates $gated_before cts
 save_stage 4_cts

@@ -95,6 +95,8 @@ proc upper_net {net} {
   }
 }
 
+set gated_before [gates_of_registers]
+
 extract
 report_slacks before
 
@@ -167,7 +169,14 @@ if {$mode eq "func"} {
     }
     set core_mean [expr {[tcl::mathop::+ {*}[concat {*}[dict values $leaf_times]]] / [llength $core_pins]}]
     set leaves [dict create]
+    # only leaf nets without a clock gate above them may take a group's pins
     dict for {net_name times} $leaf_times {
+      if {![dict exists $::gate_of_net $net_name]} {
+        dict set ::gate_of_net $net_name [clock_gate_of [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] 0]]
+      }
+      if {[dict get $::gate_of_net $net_name] ne ""} {
+        continue
+      }
       set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
       dict set leaves $net_name [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [location $driver]]
     }
@@ -278,5 +287,7 @@ if {$repaired} {
 check_placement -verbose
 check_supplies
 report_slacks after
+
+check_clock_gates $gated_before eco
 
 save_stage $::env(ECO_TO)

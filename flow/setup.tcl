@@ -110,3 +110,54 @@ proc save_stage {stage} {
   write_db $::env(FLOW_BUILD)/$stage.odb
   write_def $::env(FLOW_BUILD)/$stage.def
 }
+
+# clock gate on the clock path of a pin, or nothing for an ungated pin; no
+# stage may move a register between a gated and an ungated clock
+proc clock_gate_of {pin} {
+  set net [get_nets -of_objects $pin]
+  while 1 {
+    if {[dict exists $::gate_of_net [get_full_name $net]]} {
+      return [dict get $::gate_of_net [get_full_name $net]]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match *dlclkp* [get_property $cell ref_name]]} {
+      return [get_full_name $cell]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+}
+set gate_of_net [dict create]
+proc gates_of_registers {} {
+  set gates [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $::gate_of_net $net]} {
+      dict set ::gate_of_net $net [clock_gate_of $pin]
+    }
+    dict set gates [get_full_name $pin] [expr {[dict get $::gate_of_net $net] ne ""}]
+  }
+  return $gates
+}
+
+# fails if a register gained or lost a clock gate above it since 'before'
+proc check_clock_gates {before stage} {
+  set ::gate_of_net [dict create]
+  set after [gates_of_registers]
+  set changed 0
+  dict for {pin gated} $before {
+    if {![dict exists $after $pin] || [dict get $after $pin] != $gated} {
+      incr changed
+      if {$changed <= 10} {
+        puts "$stage: $pin [expr {$gated ? {lost} : {gained}}] a clock gate"
+      }
+    }
+  }
+  if {$changed} {
+    error "$stage: $changed registers changed between gated and ungated clocks"
+  }
+  puts "$stage: [dict size $after] register clock pins keep their clock gates"
+}
