@@ -51,7 +51,7 @@ signoff: layout | $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(BUILD)/signoff/spu || status=1
 	$(MAKE) clock-report hold-share reset-x || status=1
 	python3 flow/check_memory_pins.py $(BUILD)/flow/6_final.v || status=1
-	$(MAKE) scan-shift || status=1
+	$(MAKE) scan-shift check-clock-gates || status=1
 	$(MAKE) views || status=1
 	exit $$status
 

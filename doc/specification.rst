@@ -544,10 +544,15 @@ Clock tree and skew schedule
 ----------------------------
 
 ``core_clk`` enters on the south edge below the channel between the sum and
-min/max columns, and the root of its tree stands in that channel, in the
-band between the memory rows (run layout-11: 1,429 um, 1,257 um, with the
-band from 470 to 1,634 um). The clock tree stage stops if the root is outside
-the channel or in the north quarter of the band. The tree is built to a
+min/max columns. The tree spreads from the middle of the band between the
+memory rows, where the builder puts its first level (run layout-12: two
+buffers at 1,375 and 1,465 um, 1,257 and 1,265 um, with the band from 470 to
+1,634 um), and its root buffer stands at the south end of that channel,
+beside the pin, so that it drives the 1.2 mm wire up to the band itself: on
+the port's own drive that wire gave 0.65 ns of slew at ss (run layout-11,
+run signoff-3), and moving the root there took the mean arrival from 2.847
+to 2.653 ns after the tree stage. The clock tree stage stops if the root is
+not at the south end of the channel. The tree is built to a
 common mean arrival at the ordinary registers. The gated branches (window
 slots and FIFO storage) set the tree's insertion, since the builder balances
 every other branch to them; with strong gates copied beside their registers
@@ -596,32 +601,32 @@ shift mode, the camera and host trees are balanced to the insertion delay of
 the core tree.
 
 The arrivals of every group at both corners are reported with the routed
-layout (``make clock-report``). On run layout-11 every path meets setup at
-ss_100C_1v60 with 0.815 ns to spare by the router's estimate, so no read,
+layout (``make clock-report``). On run layout-12 every path meets setup at
+ss_100C_1v60 with 0.826 ns to spare by the router's estimate, so no read,
 address or write-data path asks for an offset, and every offset stays at 0.
 An early memory would buy read time that no path needs and spend hold
-margin at ff_n40C_1v95. The measured arrivals of run layout-11, against the
+margin at ff_n40C_1v95. The measured arrivals of run layout-12, against the
 mean of the ordinary ``core_clk`` registers, are these (estimates, from the
 memories' typical view and the kit's extraction rules):
 
 =====================  ===========  ======================  ======================
 group                  offset (ps)  ss_100C_1v60 (ps)       ff_n40C_1v95 (ps)
 =====================  ===========  ======================  ======================
-u_stamp_table          0            -75 to 1                -13 to -11
-u_sum_bank0            0            -85 to 91               -23 to 39
-u_sum_bank1            0            -98 to 50               -36 to 5
-u_minmax_bank0         0            -85 to -44              -21 to -6
-u_minmax_bank1         0            -18 to 24               -2 to 12
-u_coadd_bank0          0            -65 to 65               -14 to 30
-u_coadd_bank1          0            -29 to 31               0 to 13
-u_guide                0            -79 to 69               -12 to 51
-accumulator_capture    0            -67 to 16               -13 to 19
-accumulator_result     0            -69 to 61               -13 to 25
+u_stamp_table          0            -88 to -8               -19 to -14
+u_sum_bank0            0            -95 to -93              -28 to -27
+u_sum_bank1            0            -92 to 36               -33 to 6
+u_minmax_bank0         0            -72 to -31              -15 to 1
+u_minmax_bank1         0            -13 to 28               1 to 15
+u_coadd_bank0          0            -46 to 63               -5 to 27
+u_coadd_bank1          0            -30 to 35               -2 to 15
+u_guide                0            -91 to 53               -19 to 42
+accumulator_capture    0            -69 to 66               -17 to 41
+accumulator_result     0            -72 to 61               -17 to 37
 =====================  ===========  ======================  ======================
 
-On the same run the core tree's insertion is 3.350 ns at ss and 1.252 ns at
-ff, its skew outside the groups 0.467 ns and 0.167 ns, and the camera and
-host trees lie within 0.26 ns of the core tree's mean arrival at ss. The
+On the same run the core tree's insertion is 3.121 ns at ss and 1.184 ns at
+ff, its skew outside the groups 0.478 ns and 0.168 ns, and the camera and
+host trees lie within 0.23 ns of the core tree's mean arrival at ss. The
 insertion of these trees moved by up to 0.55 ns from one placement to the
 next with the same settings (layout-9: 3.294 ns; layout-10: 3.839 ns), so
 each layout's clock report is what counts. A test schedule of -400, +200

@@ -364,3 +364,24 @@ views: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 	grep -h '^views ' $(VIEW_DIR)/*.log && ls -l $(VIEW_DIR)
 
 .PHONY: views
+
+# No register may change between a gated and an ungated clock after placement:
+# the final layout's clock pins are compared with the placed layout's.
+GATES_RUN = MACRO_LEFS="$(ROUTED_MACRO_LEFS)" $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/clock_gates.tcl
+
+check-clock-gates: $(FLOW_BUILD)/6_final.odb
+	GATES_STAGE=3_place GATES_OUT=$(FLOW_BUILD)/gates_3_place.txt $(GATES_RUN) > $(FLOW_BUILD)/gates_3_place.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/gates_3_place.log; exit 1; }
+	GATES_STAGE=6_final GATES_OUT=$(FLOW_BUILD)/gates_6_final.txt $(GATES_RUN) > $(FLOW_BUILD)/gates_6_final.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/gates_6_final.log; exit 1; }
+	python3 $(FLOW_DIR)/compare_gates.py $(FLOW_BUILD)/gates_3_place.txt $(FLOW_BUILD)/gates_6_final.txt
+
+# the final layout with one ungated register moved below a clock gate must fail
+check-clock-gates-negative: $(FLOW_BUILD)/6_final.odb
+	GATES_STAGE=3_place GATES_OUT=$(FLOW_BUILD)/gates_3_place.txt $(GATES_RUN) > $(FLOW_BUILD)/gates_3_place.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/gates_3_place.log; exit 1; }
+	GATES_STAGE=6_final GATES_CASE=tests/cases/clock_gate_moved.tcl GATES_OUT=$(FLOW_BUILD)/gates_moved.txt $(GATES_RUN) \
+	  > $(FLOW_BUILD)/gates_moved.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/gates_moved.log; exit 1; }
+	! python3 $(FLOW_DIR)/compare_gates.py $(FLOW_BUILD)/gates_3_place.txt $(FLOW_BUILD)/gates_moved.txt
+
+.PHONY: check-clock-gates check-clock-gates-negative
