@@ -217,3 +217,51 @@ Router violations            0          0
 An incremental ``make layout`` left the GDS of layout-7 in place although the
 DEF had changed, because make had judged the GDS before the DEF's stage ran;
 ``make finish`` then streamed it. A build from a clean folder is not affected.
+
+Runs layout-10 to layout-12
+---------------------------
+
+Layout-10 (commit 77ba91f) keeps the accumulator's register groups together
+in the scan order. The placement moved, and the clock report failed with the
+core insertion at 3.839 ns at ss; runs cts-6 to cts-12 (runs/cts.rst) trace
+it to the gated branches and lead to strong clock gates that the builder may
+copy. Layout-11 (commit 048a3e2) met the clock limits, but the full sign-off
+run on it (signoff-3) found five registers moved below a clock gate by the
+ECO's trim and 0.65 ns of slew on the wire from the clock pin to a root in
+the band. Layout-12 (commit 281467b) mends both.
+
+=============================  ==========  ==========  ==========
+Figure                         layout-10   layout-11   layout-12
+=============================  ==========  ==========  ==========
+Setup WNS, ss_100C_1v60        --          +0.815 ns   +0.826 ns
+Hold WNS, ff_n40C_1v95         --          +0.147 ns   +0.152 ns
+Core insertion, ss             3.839 ns    3.350 ns    3.121 ns
+Core insertion, ff             1.450 ns    1.252 ns    1.184 ns
+Core skew, ss                  0.320 ns    0.467 ns    0.478 ns
+Worst group from offset, ss    98 ps       98 ps       95 ps
+Hold buffers                   --          1.24 %      1.39 %
+Router violations              --          0           0
+Clock gates and their copies   128         401         401
+=============================  ==========  ==========  ==========
+
+Slacks are the router's estimate on the kit's extraction rules; "--" marks a
+figure whose report was overwritten before it was recorded. Global routing
+again ended with every gcell edge over its reduced capacity still holding
+free tracks (GRT-9010: 2,146 edges over by 2,767 tracks on layout-11).
+
+On layout-12 the ECO's trim moved group pins only onto ungated leaf nets::
+
+  eco: round 1, accumulator_capture from clknet_leaf_198_core_clk (-0.270 to -0.269 ns) to clknet_leaf_555_core_clk (-0.012 ns)
+  eco: round 3, 0 leaf nets changed
+  eco: 11625 register clock pins keep their clock gates
+
+and ``make check-clock-gates`` passes against the placed layout::
+
+  11625 register clock pins, 4291 gated: 0 missing, 0 changed
+  PASS clock gates
+
+Its failing case moves ``u_accumulator.previous_valid`` below a gate::
+
+  gained a clock gate: u_accumulator.previous_valid$_DFF_PP0_/CLK
+  11625 register clock pins, 4291 gated: 0 missing, 1 changed
+  FAIL clock gates
