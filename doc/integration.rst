@@ -17,7 +17,7 @@ Outline
 
 The flow sizes the core from the synthesized netlist at 45% utilisation and
 1.4 to 1, so the outline follows the netlist. The figures below are those of
-the routed layout of run layout-11 (``ROW_WINDOWS`` 8), whose LEF view
+the routed layout of run layout-12 (``ROW_WINDOWS`` 8), whose LEF view
 ``make views`` writes. The derivation is in the specification, section
 Floorplan.
 
@@ -26,7 +26,7 @@ Floorplan.
    :widths: 50 50
 
    * - item
-     - run layout-11
+     - run layout-12
    * - core
      - 2,915.0 x 2,050.9 um, from 10.12, 10.88 um
    * - die
@@ -194,13 +194,13 @@ In shift mode the top drives one 25 MHz test clock into ``core_clk``,
 ``host_clk`` and the four camera clocks, holds ``scan_mode`` at 1 and
 controls ``scan_en``. ``scan_mode`` bypasses the reset synchronisers, so the
 resets stay controllable during test. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``, and the chains are stitched in layout. On run layout-11,
+``scan_out[i]``, and the chains are stitched in layout. On run layout-12,
 11,599 scan flip-flops form chains of 1,449 and 1,450 flip-flops, with a
 lockup latch at each of the ten changes of clock domain, so a load takes 1,450 test
 clocks, 58 us at 25 MHz. No chain inverts. The scan shift check
 (``make scan-shift``) shifts a pseudo-random stream through every chain of
 the final netlist and finds each ``scan_out`` repeating it after the chain's
-length (run scan-2).
+length (run scan-4).
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_in`` are tied
 to 0. A scan test leaves the memories and every register with arbitrary
@@ -221,10 +221,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/flow/views`` from the final
-database. Each corner's Liberty view and SPEF come from a session that loads
-only that corner's cells, since with several corners loaded a timing view
-takes the slow corner's clock-to-output at the fast corner too and hides
-hold misses at the top. The views are written from constraints without the
+database (run views-3, on layout-12). Each corner's Liberty view and SPEF
+come from a session that loads only that corner's cells, since with several
+corners loaded a timing view takes the slow corner's clock-to-output at the
+fast corner too and hides hold misses at the top. The views are written from constraints without the
 block's own driving cells, whose delay the model would otherwise count into
 every arc from a port.
 

@@ -21,6 +21,7 @@ Run      Commit   Netlist                                      Result
 scan-1   c18d5fa  final netlist of layout-10 (77ba91f)         pass; cut chain 3 fails
 scan-2   048a3e2  final netlist of layout-11                   pass
 scan-3   048a3e2  placed netlist of layout-11 (as CI runs it)  pass; cut chain 3 fails
+scan-4   2c9e610  final netlist of layout-12                   pass
 =======  =======  ===========================================  ==========================
 
 The first trace, of the final netlist of an earlier layout, found every
@@ -30,7 +31,7 @@ did not yet follow. With those cells followed as inverting, and the output
 port reached through the netlist's ``assign`` statements counted once, all
 eight chains trace whole. Eight chains on layout-11: seven of 1,450
 flip-flops and one of 1,449, ten lockup latches in five chains, none
-inverting.
+inverting; layout-12 has the same placement (identical database) and chains.
 
 Excerpt of scan-2::
 

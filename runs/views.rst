@@ -1,0 +1,45 @@
+Hand-off views
+==============
+
+``make views`` writes the hand-off views of the final database into
+``build/flow/views`` (the list is in the integration notes, section Hand-off
+views). Each corner's Liberty view and SPEF come from a session that loads
+only that corner's cells and memory views, with the functional constraints
+less their driving cells.
+
+Runs
+----
+
+=======  =======  ===========================  ==============================
+Run      Commit   Layout                       Result
+=======  =======  ===========================  ==============================
+views-1  7a3b516  layout-10 database, partly   stopped: the views target
+                  rebuilt                      reran stages whose scripts had
+                                               changed, and one stage's input
+                                               list failed to write
+views-2  7a3b516  an earlier routed database   every view written, 41 s
+views-3  2c9e610  layout-12                    every view written, 49 s
+=======  =======  ===========================  ==============================
+
+Views-1 showed that ``make views`` rebuilds the layout first when a stage's
+inputs have changed, as every target of the flow does. It then stopped when
+the list of the ECO stage's inputs could not be moved into place
+(``mv: cannot stat 'build/flow/5_eco.inputs.new'``). The cause was not
+found; later runs did not repeat it.
+
+Each session's own timing on its corner (views-3)::
+
+  views ss_100C_1v60: setup wns 0.907 ns, hold wns 0.507 ns
+  views tt_025C_1v80: setup wns 1.837 ns, hold wns 0.222 ns
+  views ff_n40C_1v95: setup wns 2.218 ns, hold wns 0.095 ns
+
+These sessions time one corner without the other corners' derates and with
+each corner's own extraction rules, so they differ from sign-off's slacks.
+The fast view's clock-to-output of ``stamp_valid`` (first table entry
+1.739 ns at ff against 4.805 ns at ss on views-2) shows that no slow delay
+entered the fast view. The timing model leaves out path exceptions with
+``-through`` or ``-to`` (a warning of the session), which are the
+crossing bounds of the functional constraints.
+
+Not checked: the views were not read back into a top-level design, and the
+LEF abstract was not compared with the GDS.
