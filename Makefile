@@ -59,6 +59,10 @@ signoff: layout | $(BUILD)
 doc/layout.png: picture
 	convert $(BUILD)/flow/3_place.png -resize 640x -colors 32 PNG8:$@
 
+# the routed layout, from the final DEF
+doc/layout_routed.png: picture-routed
+	convert $(BUILD)/flow/6_final.png -resize 640x -colors 32 PNG8:$@
+
 clean:
 	rm -rf $(BUILD)/*
 

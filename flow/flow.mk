@@ -87,12 +87,16 @@ FLOW_SETTINGS = CORE_UTILIZATION CORE_ASPECT MACRO_CHANNEL MACRO_SPACING MACRO_H
   TAP_CELL TAP_DISTANCE POWER_NET GROUND_NET SCAN_CHAINS LOCKUP_CELL SCAN_ENABLE_BUFFER \
   SCAN_ENABLE_FANOUT PLACE_DENSITY DONT_USE
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-negative FORCE \
+.PHONY: floorplan place picture picture-routed check-floorplan check-floorplan-negative FORCE \
   cts route eco finish layout clock-report hold-share clock-report-negative hold-share-negative
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
+# Files that a stage writes beside its database: the recipe only checks them,
+# so that make looks at them again after the stage has run, and a target made
+# from them in the same call sees their new dates.
 $(FLOW_PLACED_DEF) $(FLOW_BUILD)/3_place.v: $(FLOW_BUILD)/3_place.odb
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 # run-time copies of the memory views
 # The memories' Liberty sets a 0.04 ns limit on input slew that no cell of the kit
@@ -125,6 +129,10 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.inputs
 picture: $(FLOW_BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+picture-routed: $(FLOW_BUILD)/6_final.odb
+	PICTURE_STAGE=6_final MACRO_LEFS="$(ROUTED_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) $(FLOW_DIR)/picture.tcl \
+	  > $(FLOW_BUILD)/picture_routed.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/picture_routed.log; exit 1; }
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	$(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/check_floorplan.tcl
@@ -229,7 +237,9 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.inputs
 	ECO_MODE=shift ECO_FROM=5_eco_func ECO_TO=5_eco MACRO_LEFS="$(ROUTED_MACRO_LEFS)" $(call run_stage,5_eco,eco)
 
 $(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/4_cts.odb
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
 $(FLOW_FINAL_DEF) $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.inputs
 	MACRO_LEFS="$(ROUTED_MACRO_LEFS)" $(call run_stage,6_final,finish)
 
@@ -271,7 +281,9 @@ print("stream: %d pin shapes copied to datatype 20, %d cells" % (copied, layout.
 layout.write(gds_file)
 endef
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_FINAL_DEF)
+# The GDS follows the final database directly as well, since a GDS judged
+# against the DEF alone was once left from an earlier layout.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_FINAL_DEF)
 	$(file >$(FLOW_BUILD)/stream_gds.py,$(STREAM_SCRIPT))
 	klayout -zz -rd layer_map=$(LAYER_MAP) -rd def_file=$(FLOW_FINAL_DEF) -rd gds_file=$@ \
 	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(ROUTED_MACRO_LEFS))" -rd cell_gds="$(KIT_GDS) $(MACRO_GDS)" \
