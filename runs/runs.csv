@@ -37,3 +37,5 @@ cts-12,uncommitted,cts,0.336,0.000,0.058,,,,,"cts-9 with gate copies allowed: no
 layout-11,048a3e2,final,0.815,0.000,0.147,0,0,,,"strong clock gates with 273 copies, core root in the band; clock report passes: core insertion 3.350 ns at ss and 1.252 ns at ff, skew 0.467 / 0.167 ns, groups within 98 ps; hold share 1.24 % (2,166 buffers); router estimate of slack"
 signoff-3,048a3e2,signoff,0.734,0.000,0.111,0,0,729880,,"full sign-off of layout-11: 25 checks pass (DRC, LVS, slack, power 99.8 mW, IR among them); equiv and rtl (5 accumulator result registers moved below a window gate's copy by the ECO trim), gatesim (final test=entries) and electrical (0.65 ns slew on the 1.2 mm wire from the core_clk pin to a root in the band) fail"
 layout-12,281467b,final,0.826,0.000,0.152,0,0,730533,,"ECO trim keeps to ungated leaf nets; stages fail if a register changes between gated and ungated clocks; core root at the south end of its channel; clock report passes: core insertion 3.121 ns at ss and 1.184 ns at ff, skew 0.478 / 0.168 ns, groups within 95 ps; hold share 1.39 % (2,414 buffers); router estimate of slack"
+signoff-4,281467b,signoff,0.752,0.000,0.124,0,,730533,,"full sign-off of layout-12 with --record: 27 checks pass (equiv, rtl, gatesim, electrical, slack, crossings, power 99.8 mW, IR, routing among them); DRC and LVS fail on a GDS left from layout-11 (make judged it against the DEF's old date); runs/signoff.csv written"
+signoff-5,7352c2e,signoff,0.752,0.000,0.124,0,0,730533,44431,"full sign-off of layout-12 with the GDS streamed again: SIGNOFF PASS, 30 checks pass; power 99.85 mW; IR 0.036 %; DRC 0, LVS clean; record within 2 %"
