@@ -125,9 +125,9 @@ checked in every bench run.
      - minor
      - The pin description is corrected, and the stage-0 address path is in
        the budgets.
-     - Runs layout-9 and signoff-2: every path, the stage-0 address and
+     - Runs layout-12 and signoff-5: every path, the stage-0 address and
        result-to-``din0`` paths included, meets setup at ss_100C_1v60 with
-       all offsets at 0 (worst +0.762 ns in signoff-2), so no memory needs an
+       all offsets at 0 (worst +0.752 ns in signoff-5), so no memory needs an
        early offset.
    * - D9
      - After power-up the stamp table holds random words. The loader acts on
@@ -139,7 +139,7 @@ checked in every bench run.
        start (V2).
      - Bench run ``test=workload``: a frame with the windows in place and
        nothing enabled sends no packet. The bench runs start from zeros; the
-       sign-off gate simulation of signoff-2 runs every bench run on both
+       sign-off gate simulation of signoff-5 runs every bench run on both
        netlists from three random starts and from all ones, and passes.
    * - D10
      - From a south-west entry the farthest clock pins are 3.8 to 4.1 mm
@@ -147,19 +147,20 @@ checked in every bench run.
        to 3.4 ns before any offset.
      - minor
      - ``core_clk`` enters mid-south, below the channel between the sum and
-       min/max columns, and the root stands in the band.
+       min/max columns; the tree's first level stands in the middle of the
+       band, and its root buffer at the south end of that channel.
      - Floorplan check: the ``core_clk`` pin lies in that channel (x =
-       1,481.9 um in the first placement run). Clock report of run
-       layout-9: core insertion 3.294 ns at ss, with the root in that
-       channel.
+       1,428.5 um on layout-12). Clock report of run layout-12: core
+       insertion 3.121 ns at ss, with the root at 1,429 um, 11 um and the
+       first level at about 1,257 um in the band.
    * - D11
      - A full adder's carry arc takes about 0.81 ns at ss_100C_1v60, and a
        20-bit ripple adder takes about 16 ns against a 13.3 ns loop stage.
      - minor
      - The sum adder is a parallel-prefix adder.
      - Run synth-3: no path of the accumulator loop is among the five
-       latest of the timing report. Run signoff-2: no path at the slow
-       corner has less than +0.762 ns of slack, the loop included.
+       latest of the timing report. Run signoff-5: no path at the slow
+       corner has less than +0.752 ns of slack, the loop included.
    * - S1
      - At a camera's cadence end, entry 5, written mid-cadence, starts in
        the cycle in which the stamp framer begins its walk. The framer sends

@@ -630,7 +630,7 @@ host trees lie within 0.23 ns of the core tree's mean arrival at ss. The
 insertion of these trees moved by up to 0.55 ns from one placement to the
 next with the same settings (layout-9: 3.294 ns; layout-10: 3.839 ns), so
 each layout's clock report is what counts. A test schedule of -400, +200
-and +300 ps on layout-8 (run offset-2) was met within 102 ps, but its
+and +300 ps on the placement of layout-5 (run offset-2) was met within 102 ps, but its
 +300 ps group pushed the insertion to 3.601 ns, so a group can be scheduled
 only a little late.
 
@@ -876,19 +876,27 @@ about 21,000 cells (21,286 in run synth-3, counted with each unit kept). The
 flags of the 256 entries are flip-flops, each with its update logic for
 cadence and frame ends, and they are read through three 256-way lookups.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit b8b541e, the last change to ``rtl/``. The layout
+runs after it (layout-8 to layout-12) and the full sign-off runs signoff-2
+to signoff-5 called for no change to the RTL: each miss that they found lay
+in the flow or the constraints. A later change to the RTL needs a reason
+from a report, a review case or a failing test, named in its commit, and
+then a new synthesis, layout and full sign-off run.
+
 Not built yet
 -------------
 
-* The clock trees, routing, the ECO stage and the GDS are built (runs
-  layout-8 and layout-9), and two full sign-off runs have been made
-  (signoff-1 and signoff-2); the block is not yet signed off. Every offset
-  in the skew schedule is 0, because no path needs one.
-* The scan shift simulation through every chain and the hand-off views
-  (LEF, Liberty for each corner, SPEF, SDC) are not yet written.
-* The scan chains are not yet ordered around the skew groups, which matters
-  only once an offset is not 0.
+* Every offset in the skew schedule is 0, because no path needs one
+  (`Clock tree and skew schedule`_).
 * A macro's timing at the slow and fast corners is not known, because the
   kit has only its typical model.
+* No test pattern set exists. The scan shift check shows that every chain
+  shifts; capture and stuck-at coverage are not tested.
+* The chip's supply feed points are not known, so the IR drop is computed
+  over every met5 strap of the block.
 
 Known weaknesses
 ----------------
@@ -923,6 +931,12 @@ Known weaknesses
   state. The four-state reset check starts from unknowns and finds no
   control output unknown after reset; the concurrent checks of the
   accumulator and the cosmic stage are disabled during reset for it.
+* On the final netlist of layout-11, where five of the accumulator's
+  forwarding registers (``previous_address`` and ``previous_valid``) were
+  clocked below a window gate and so held their values while the window was
+  idle, seven of the eight bench runs still passed; only test=entries failed
+  (run signoff-3). The equivalence checks found the fault directly. Why
+  the other runs miss it was not analysed.
 * Three mutants of the sign-off draw survive, and no port shows them: a
   bound of the guide framer's queue of frame ends that a fifth entry would
   need (each camera holds at most one), the read-side reset select of a

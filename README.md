@@ -10,36 +10,40 @@ at each cadence end and guide windows every frame as space packets with CRC-16.
 It is built in sky130 (sky130_fd_sc_hd) at 75 MHz with eight SRAM macros, and it
 is one flat level with the top module `spu`.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout_routed.png)
 
-The placed layout: the six accumulator memories in two rows over the east of the
-core, the stamp table turned in the west strip and the guide memory in the
-north-west (run place-2, commit 7ad783f).
+The routed layout of run layout-12: the six accumulator memories in two rows
+over the east of the core, the stamp table turned in the west strip and the
+guide memory in the north-west, with the logic between them
+(`doc/layout.png` shows the same layout placed, before routing).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | bench run test=throughput, commit 7ad783f |
-| size | about 37,000 cells, ROW_WINDOWS 8 to 24 | 44,699 cells at ROW_WINDOWS 8, 21% over the estimate | synth-4, commit 7ad783f |
-| testbench | every run passes | 8 of 8 runs pass | sign-off sources check, commit 069a1b2 |
-| coverage | 90% of lines and branches | 98.9% of lines, 96.4% of branches | sign-off sources check, commit 069a1b2 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | sign-off sources check, commit 069a1b2 |
-| equivalence | placed netlist equal to the RTL | proved | CI, commit 7ad783f |
-| placed setup slack at ss, ideal clocks | no worse than -0.67 ns (5% of the period) | +0.447 ns, no negative slack | place-2, commit 7ad783f |
-| utilisation | 45% at the first placement | 45% at the floorplan, 48.6% placed | place-2 |
-| setup and hold, both modes, ss and ff | no negative slack | setup +0.764 ns, hold +0.142 ns, both modes at every corner | sign-off slack check on layout-9, commit 8a5b95e (estimate) |
-| insertion delay | at most 3.5 ns | 3.294 ns at ss, 1.230 ns at ff | layout-9 (estimate) |
-| skew per domain | at most 0.6 ns | 0.300 ns for core_clk at ss, camera and host trees under 0.13 ns | layout-9 (estimate) |
-| scheduled groups | within 150 ps of their offsets at ss | every group within 100 ps (all offsets 0) | layout-9 (estimate) |
-| hold buffers | under 8% of standard-cell area | 1.08% (1,943 buffers) | layout-9 |
-| static IR drop | at most 3% per rail | 0.04% (0.64 mV) at 98.5 mW of workload power, fed over every met5 strap because the chip's feed points are not yet known | signoff-2 on layout-8 |
-| DRC and LVS | clean | LVS clean; DRC clean (the kit's deck, memories as black boxes, density not checked) | signoff-2 on layout-8 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | signoff-5 on layout-12 |
+| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | bench run test=throughput, signoff-5 |
+| size | about 37,000 cells, ROW_WINDOWS 8 to 24 | 44,431 cells at ROW_WINDOWS 8 (43,670 without buffers and ties), 20% over the estimate | signoff-5 |
+| testbench | every run passes | 8 of 8 runs pass, and on both netlists from random starts | signoff-5 |
+| coverage | 90% of lines and branches | 98.9% of lines, 96.4% of branches | signoff-5 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff-5 |
+| equivalence | final netlist equal to the synthesized netlist and the RTL | proved | signoff-5 |
+| utilisation | 45% at the first placement | 43.8% at the floorplan, 48.6% placed, 49% final (2.975 mm2 of cells and memories) | layout-12 |
+| setup and hold, both modes, ss, tt and ff | no negative slack | setup +0.752 ns, hold +0.124 ns, worst over both modes and all corners | signoff-5 (estimate) |
+| insertion delay | at most 3.5 ns | 3.121 ns at ss, 1.184 ns at ff | layout-12 (estimate) |
+| skew per domain, outside the groups | at most 0.6 ns | 0.478 ns for core_clk at ss, camera and host trees at most 0.177 ns | layout-12 (estimate) |
+| scheduled groups | within 150 ps of their offsets at ss | every group within 95 ps (all offsets 0) | layout-12 (estimate) |
+| hold buffers | under 8% of standard-cell area | 1.39% (2,414 buffers) | layout-12 |
+| scan | eight chains, each shifting | 8 chains of 1,449 to 1,450 flip-flops shift a stream end to end | scan-4 on layout-12 |
+| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 99.85 mW of workload power, fed over every met5 strap because the chip's feed points are not known | signoff-5 |
+| DRC and LVS | clean | DRC 0 violations (the kit's deck, memories as black boxes, density not checked); LVS clean | signoff-5 |
+| die | | 2,935.3 x 2,105.3 um | layout-12 |
 
 Figures marked as estimates rest on the memories' typical-only timing view.
 The clock figures come from the project's clock report (`make clock-report`)
 on parasitics extracted with the kit's rules, and the slacks from the
-sign-off command's slack check on the same routed layout.
+sign-off command's slack check on the same routed layout. The per-corner
+slacks are in runs/signoff-5.rst.
 
 ## Documents
 
@@ -64,7 +68,7 @@ signs the block off; until then each miss stands in `signoff/pending` or
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: runs `.ci/run`, which checks the sources and the bench with the sign-off command, synthesizes, places through global and detailed placement, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout and the project's own floorplan and memory-pin checks |
+| `make ci` | the test command: runs `.ci/run`, which checks the sources and the bench with the sign-off command, synthesizes, places through global and detailed placement, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout and the project's own floorplan, reset, memory-pin and scan shift checks, each with its failing case |
 | `make bench` | the testbench runs on the RTL, judged by the sign-off command |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, power grid, scan and placement into `build/flow` |
@@ -73,16 +77,23 @@ signs the block off; until then each miss stands in `signoff/pending` or
 | `make layout` | clock trees, routing, ECO, fill, the final DEF and GDS, the clock report and the hold-buffer share |
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
 | `make reset-x` | the four-state reset check: no control output unknown after reset |
-| `make doc/layout.png` | the layout picture above |
+| `make scan-shift` | the scan shift check: traces the eight chains of the final netlist and shifts a stream through each in the simulator |
+| `make check-clock-gates` | every register of the final layout keeps the clock gate (or none) that it had when placed |
+| `make clock-report`, `make hold-share` | the project's clock and hold-buffer measurements of the final layout |
+| `make views` | the hand-off views: GDS, DEF, LEF, netlists, Liberty and SPEF per corner, SDC (integration notes, section Hand-off views) |
+| `make doc/layout.png`, `make doc/layout_routed.png` | the layout pictures |
 
 `build/` is made afresh by every build; a stage is redone when the content of
 its inputs changes.
 
 ## Status
 
-The block is not signed off. The RTL, the testbench and the layout are complete
-at full size. The second full sign-off run (runs/signoff-2.rst) passed every
-check but crossings, electrical and the record; their fixes pass those checks
-on the next layout (run layout-9), on which no full run has been made yet. Open items stand in
-`signoff/pending`. The known weaknesses of the design are listed in the
-specification, section Known weaknesses.
+The block is signed off: the full sign-off run signoff-5 on layout-12 ends
+SIGNOFF PASS (runs/signoff-5.rst). The RTL is frozen at commit b8b541e
+(specification, section RTL freeze); a later RTL change needs a reason from a
+report, a review case or a failing test. One item stands in
+`signoff/pending`: the locked limits give 74,000 cells as the planned size,
+while the requirements plan about 37,000, and the block has 44,431, which
+the size check does not flag. The known weaknesses of the design are listed
+in the specification, section Known weaknesses, and what is not built yet in
+its section Not built yet.
