@@ -628,11 +628,12 @@ On the same run the core tree's insertion is 3.121 ns at ss and 1.184 ns at
 ff, its skew outside the groups 0.478 ns and 0.168 ns, and the camera and
 host trees lie within 0.23 ns of the core tree's mean arrival at ss. The
 insertion of these trees moved by up to 0.55 ns from one placement to the
-next with the same settings (layout-9: 3.294 ns; layout-10: 3.839 ns), so
-each layout's clock report is what counts. A test schedule of -400, +200
-and +300 ps on the placement of layout-5 (run offset-2) was met within 102 ps, but its
-+300 ps group pushed the insertion to 3.601 ns, so a group can be scheduled
-only a little late.
+next with the same tree settings (layout-9: 3.294 ns; layout-10, whose
+placement moved with the scan order: 3.839 ns), so each layout's clock
+report is what counts. A test schedule of -400, +200 and +300 ps on the
+placement of layout-5 (run offset-2) was met within 102 ps, but its +300 ps
+group pushed the insertion to 3.601 ns, so a group can be scheduled only a
+little late.
 
 Floorplan
 ---------

@@ -46,12 +46,12 @@ Excerpts of the report:
 
 Setup and hold slack per mode and corner (ns):
 
-  =====  ==============  ==============  ==============
-  Mode   ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
-  =====  ==============  ==============  ==============
-  func   +0.752 / +0.531 +1.748 / +0.269 +2.164 / +0.149
-  shift  +4.967 / +0.525 +6.297 / +0.236 +6.763 / +0.124
-  =====  ==============  ==============  ==============
+  =====  ================  ================  ================
+  Mode   ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
+  =====  ================  ================  ================
+  func   +0.752 / +0.531   +1.748 / +0.269   +2.164 / +0.149
+  shift  +4.967 / +0.525   +6.297 / +0.236   +6.763 / +0.124
+  =====  ================  ================  ================
 
 Each cell gives setup / hold. Every path through a memory rests on its
 typical view, so these figures are estimates, as the report notes.
