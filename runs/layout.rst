@@ -247,7 +247,8 @@ Clock gates and their copies   128         401         401
 Slacks are the router's estimate on the kit's extraction rules; "--" marks a
 figure whose report was overwritten before it was recorded. Global routing
 again ended with every gcell edge over its reduced capacity still holding
-free tracks (GRT-9010: 2,146 edges over by 2,767 tracks on layout-11).
+free tracks (GRT-9010: 2,146 edges over by 2,767 tracks on layout-11, 2,208 by
+2,687 on layout-12).
 
 On layout-12 the ECO's trim moved group pins only onto ungated leaf nets::
 
