@@ -5,6 +5,12 @@ LAYOUT_FLAGS ?= -no_init -no_splash -exit
 SIMULATOR ?= poppy
 EQUIVALENCE_TOOL ?= eqcheck
 
+# options of the layout tool's own that the flow's scripts take from these
+# variables: the clock tree builder may copy clock gates beside their
+# registers, and the ECO's setup repair resizes cells without moving them
+export CLOCK_TREE_TOOL_ARGS ?= -clone_clock_gates
+export ECO_SETUP_TOOL_ARGS ?= -skip_cell_moves
+
 # inputs
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
