@@ -95,12 +95,13 @@ close $schedule
 # No skew limit is given, since with one the tree builder spends skew on
 # timing and later repairs may change the tree, which would move the schedule.
 # The gated branches were the latest of the tree: a weak gate, then a buffer
-# and two more levels under it. The gates are made strong, and the builder may
-# copy them, so that each copy stands by its own cluster of registers.
+# and two more levels under it. The gates are made strong, and where the tree
+# builder can copy gates (CLOCK_TREE_TOOL_ARGS), each copy stands by its own
+# cluster of registers.
 foreach gate [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"] {
   [sta::sta_to_db_inst $gate] swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 }
-clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_TREE_BUFFERS) -clone_clock_gates
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_TREE_BUFFERS) {*}$::env(CLOCK_TREE_TOOL_ARGS)
 estimate_parasitics -placement
 
 # core clock root

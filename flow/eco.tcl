@@ -276,7 +276,7 @@ if {$mode eq "func"} {
   repair_design -slew_margin 5
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   if {min($slow_setup, $fast_setup) < 0} {
-    repair_timing -setup -setup_margin 0 -skip_cell_moves
+    repair_timing -setup -setup_margin 0 {*}$::env(ECO_SETUP_TOOL_ARGS)
   }
 }
 detailed_placement

@@ -62,6 +62,10 @@ export RESULT_REGISTERS = u_accumulator.write_* u_accumulator.previous_* u_accum
 export CLOCK_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # strong clock gates, which drive their registers without a buffer under them
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+# options of a particular layout tool, set by its make include (none for the
+# open tool)
+export CLOCK_TREE_TOOL_ARGS ?=
+export ECO_SETUP_TOOL_ARGS ?=
 # Strong inverters alone gave the shortest insertion at the slow corner.
 export CLOCK_TREE_BUFFERS = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_1
@@ -153,7 +157,7 @@ check-floorplan-negative: $(FLOW_BUILD)/3_place.odb
 # clock tree, routing and finishing
 # These stages read both corners and keep their settings apart, so that a change
 # here never reruns the floorplan or the placement.
-LATE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS CLOCK_GATE_CELL POWER_NET GROUND_NET DONT_USE CAPTURE_REGISTERS RESULT_REGISTERS \
+LATE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS CLOCK_GATE_CELL CLOCK_TREE_TOOL_ARGS ECO_SETUP_TOOL_ARGS POWER_NET GROUND_NET DONT_USE CAPTURE_REGISTERS RESULT_REGISTERS \
   CLOCK_ROOT_BUFFER CLOCK_TREE_BUFFERS CLOCK_DELAY_CELL CLOCK_STEP_CELL CLOCK_GROUP_TOLERANCE_PS \
   SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT ECO_SCHEDULE_ROUNDS ECO_HOLD_MARGIN CLOCK_TRIM_CELLS \
   ECO_TRIM_THRESHOLD_PS ECO_RETAP_DISTANCE EXTRACTION_RULES_SLOW EXTRACTION_RULES_FAST \
