@@ -40,3 +40,4 @@ layout-12,281467b,final,0.826,0.000,0.152,0,0,730533,,"ECO trim keeps to ungated
 signoff-4,281467b,signoff,0.752,0.000,0.124,0,,730533,,"full sign-off of layout-12 with --record: 27 checks pass (equiv, rtl, gatesim, electrical, slack, crossings, power 99.8 mW, IR, routing among them); DRC and LVS fail on a GDS left from layout-11 (make judged it against the DEF's old date); runs/signoff.csv written"
 signoff-5,7352c2e,signoff,0.752,0.000,0.124,0,0,730533,44431,"full sign-off of layout-12 with the GDS streamed again: SIGNOFF PASS, 30 checks pass; power 99.85 mW; IR 0.036 %; DRC 0, LVS clean; record within 2 %"
 layout-13,88615ee,final,0.826,0.000,0.152,0,0,730533,,"layout-12 rebuilt after the layout tool's own options moved into variables of the tools include: identical final DEF, netlist and clock-tree database (md5), GDS equal by a stream compare (only timestamps differ), so signoff-5 holds for it"
+signoff-6,586d319,signoff,0.752,0.000,0.124,0,0,730533,44431,"make signoff on a clean clone with an empty HOME: layout rebuilt (final DEF and netlist equal to layout-12), SIGNOFF PASS, clock report, hold share, reset, memory-pin, scan shift and clock-gate checks pass, views written; 39 minutes"

@@ -60,3 +60,24 @@ The clocks check gives 0.593 ns as the core tree's skew over all its clock
 pins, memories and scheduled groups included; the project's clock report,
 which the specification's 0.6 ns limit is about, gives 0.478 ns among the
 ordinary registers outside the groups.
+
+Run signoff-6: make signoff from a clean clone
+----------------------------------------------
+
+``make signoff`` on a clean clone of commit 586d319, with an empty HOME and
+CI's synthesis and placement in the clone's own build folder, rebuilt the
+layout and ran the sign-off command and the project's own checks in 39
+minutes. The final DEF and netlist equal those of layout-12 byte for byte,
+and the run ends::
+
+  SIGNOFF PASS spu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  Every figure is within its limit.                 (clock report, func)
+  Every figure is within its limit.                 (clock report, shift)
+  share             1.39 % against a limit under 8 %: met
+  reset check: 1500 core cycles after reset, no unknown control output
+  memory input pins: 454 checked on 8 macros, 0 failing
+  SCAN PASS: 8 chains, 2964 shift cycles
+  PASS clock gates
+  views ff_n40C_1v95: setup wns 2.218 ns, hold wns 0.095 ns
+
+with the same slacks as signoff-5.
