@@ -89,7 +89,9 @@ its inputs changes.
 ## Status
 
 The block is signed off: the full sign-off run signoff-5 on layout-12 ends
-SIGNOFF PASS (runs/signoff-5.rst). The RTL is frozen at commit b8b541e
+SIGNOFF PASS (runs/signoff-5.rst), and `make signoff` on a clean clone
+rebuilds the same layout and passes again with every own check (run
+signoff-6). The RTL is frozen at commit b8b541e
 (specification, section RTL freeze); a later RTL change needs a reason from a
 report, a review case or a failing test. One item stands in
 `signoff/pending`: the locked limits give 74,000 cells as the planned size,
