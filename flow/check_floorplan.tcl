@@ -43,8 +43,53 @@ judge "setting pin layers" [expr {$::env(PIN_LAYER_HORIZONTAL) eq "met3" && $::e
   "$::env(PIN_LAYER_HORIZONTAL) and $::env(PIN_LAYER_VERTICAL)"
 judge "setting chains" [expr {$::env(SCAN_CHAINS) == 8}] "SCAN_CHAINS $::env(SCAN_CHAINS)"
 
-# core and utilisation
+# outline against the fixed settings
+# The rows may end below the core's top, where memories stand at its edge.
+proc microns {values} {
+  lmap value $values {expr {round($value * $::dbu)}}
+}
+set die [$block getDieArea]
+set die_wanted [microns $::env(DIE_AREA)]
+judge "outline die" [expr {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] eq $die_wanted}] \
+  [format "die %.3f %.3f %.3f %.3f um, setting %s" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] $::env(DIE_AREA)]
 set core [$block getCoreArea]
+lassign [microns $::env(CORE_AREA)] wanted_left wanted_bottom wanted_right wanted_top
+judge "outline core" [expr {[$core xMin] == $wanted_left && [$core yMin] == $wanted_bottom \
+  && [$core xMax] == $wanted_right && [$core yMax] <= $wanted_top}] \
+  [format "rows %.3f %.3f %.3f %.3f um, core setting %s" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] $::env(CORE_AREA)]
+
+# starting utilisation, from the floorplan's own cells
+set start_def [expr {[info exists ::env(FLOORPLAN_START_DEF)] ? $::env(FLOORPLAN_START_DEF) : "$::env(FLOW_BUILD)/2_floorplan.def"}]
+set start_area 0.0
+set start_cells 0
+set section ""
+set file [open $start_def]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(COMPONENTS|END COMPONENTS)} $line -> section]} {
+    continue
+  }
+  if {$section ne "COMPONENTS" || ![regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    judge "starting utilisation" 0 "no master $name in $start_def"
+    continue
+  }
+  if {[string match *__tap* $name]} {
+    continue
+  }
+  set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr start_cells
+}
+close $file
+set core_setting_area [expr {([um $wanted_right] - [um $wanted_left]) * ([um $wanted_top] - [um $wanted_bottom])}]
+set start_utilisation [expr {100 * $start_area / $core_setting_area}]
+judge "starting utilisation" [expr {$start_cells > 0 && abs($start_utilisation - $::env(CORE_UTILIZATION)) <= 1.0}] \
+  [format "%.1f%% of the core (%d cells and memories, %.0f um2), target %s%%" \
+    $start_utilisation $start_cells $start_area $::env(CORE_UTILIZATION)]
+
+# core and utilisation
 set core_left [um [$core xMin]]
 set core_bottom [um [$core yMin]]
 set core_right [um [$core xMax]]

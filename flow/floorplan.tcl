@@ -6,8 +6,10 @@ check_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core at the starting utilisation
-# Flip-flops count at the area of their scan twins, since the swap follows the floorplan.
+# outline
+# The outline is fixed, as the chip top has it. The starting utilisation is
+# only reported, with flip-flops at the area of their scan twins, since the
+# swap follows the floorplan.
 set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
@@ -24,19 +26,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set site_width 0.46
-set row_height 2.72
-set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set margin_x [expr {22 * $site_width}]
-set margin_y [expr {4 * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilisation %.1f%%" \
+  $cell_area $macro_area [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
-initialize_floorplan -site unithd \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-  -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
+initialize_floorplan -site unithd -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 # macros

@@ -28,6 +28,10 @@ export FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc
 export DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 
 # floorplan
+# The outline is fixed at the chip top's figures, which give 45% starting
+# utilisation at an aspect of about 1.4.
+export DIE_AREA = 0 0 2935.26 2105.28
+export CORE_AREA = 10.12 10.88 2925.14 2094.40
 export CORE_UTILIZATION = 45
 export CORE_ASPECT = 1.4
 export MACRO_CHANNEL = 40
@@ -86,7 +90,7 @@ FLOOR_INPUTS = $(NETLIST) $(FUNC_SDC) $(SRAM_LIBS) \
   $(addprefix $(FLOW_DIR)/,setup.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl power_grid.tcl)
 PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FUNC_SDC) $(SRAM_LIBS) \
   $(addprefix $(FLOW_DIR)/,setup.tcl place.tcl pins.tcl scan_stitch.tcl)
-FLOW_SETTINGS = CORE_UTILIZATION CORE_ASPECT MACRO_CHANNEL MACRO_SPACING MACRO_HALO \
+FLOW_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT MACRO_CHANNEL MACRO_SPACING MACRO_HALO \
   MACRO_TOP_GRID MACRO_TOP_OFFSET PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SIGNAL_LAYERS CLOCK_LAYERS \
   TAP_CELL TAP_DISTANCE POWER_NET GROUND_NET SCAN_CHAINS LOCKUP_CELL SCAN_ENABLE_BUFFER \
   SCAN_ENABLE_FANOUT PLACE_DENSITY DONT_USE

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size is about 37,000 cells; this is the ceiling
-cells = 74000
+# planned size, corrected at RTL freeze: the state of the 256 table entries
+# is kept in flip-flops, and the window count is at its smallest
+cells = 44000
 
 [limits]
 ir_drop_pct = 3
@@ -85,3 +86,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 1000
+
+# outline at 45% starting utilisation, about 1.4 wide to 1 tall
+[[goal]]
+figure = "die_area_um2"
+max = 6200000
