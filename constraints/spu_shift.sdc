@@ -15,9 +15,32 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the memories have a typical view only, so their delays take twice the derate
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+# memory corner factors
+# The memories have a typical view only. Their delays and their setup and hold
+# checks are scaled to the corner by factors derived from the kit's standard
+# cells (flow/memory_factors.py; specification, section Memories), with the
+# 10% of a typical-only view at the typical corner and on the side that the
+# corner cannot reach. Sign-off names the corner; a session with both corners
+# loaded takes the slow corner's late and the fast corner's early factors.
+if {[info exists ::SIGNOFF_CORNER]} {
+  set memory_corner $::SIGNOFF_CORNER
+} elseif {[info exists ::env(TIMING_CORNER)]} {
+  set memory_corner $::env(TIMING_CORNER)
+} else {
+  set memory_corner both
+}
+set memory_factors {
+  ss_100C_1v60 {2.24 0.90 2.69 0.90}
+  tt_025C_1v80 {1.10 0.90 1.10 0.90}
+  ff_n40C_1v95 {1.10 0.57 1.10 0.50}
+  both {2.24 0.57 2.69 0.50}
+}
+lassign [dict get $memory_factors $memory_corner] late early late_check early_check
+set memories [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay $late $memories
+set_timing_derate -early -cell_delay $early $memories
+set_timing_derate -late -cell_check $late_check $memories
+set_timing_derate -early -cell_check $early_check $memories
 
 # shift
 # scan_mode bypasses the reset synchronisers and scan_en selects the scan

@@ -498,12 +498,93 @@ On the placed netlist it passes with 454 pins on 8 macros. It fails on its
 test case, in which one address bit of the guide memory comes from a
 flip-flop with an asynchronous clear.
 
-The macros come with a typical Liberty model only (tt, 1.8 V, 25 C). Every
-figure below that involves a macro's timing uses that model at the slow
-corner and is an estimate. Because the model allows only 0.028 pF on
-``dout0`` and ``dout1``, each read-data bit is buffered next to its pin. It
-also sets a 0.04 ns transition limit on the address and mask pins, which no
-kit cell can meet.
+The macros come with a typical Liberty model only (tt, 1.8 V, 25 C). Because
+the model allows only 0.028 pF on ``dout0`` and ``dout1``, each read-data bit
+is buffered next to its pin. It also sets a 0.04 ns transition limit on the
+address and mask pins, which no kit cell can meet.
+
+Corner factors
+~~~~~~~~~~~~~~
+
+The constraints scale the typical model to each corner. The macros'
+periphery (address registers, decoders, word-line drivers and output
+drivers) is built from the same devices as the standard cells, so the ratio
+of a standard cell's delay at a corner to its delay at tt_025C_1v80 stands
+in for the macro's own. ``flow/memory_factors.py`` reads the ratios from the
+kit's Liberty files. Each combinational cell is read at 13 fF, the middle of
+the typical tables, with the input slew that the same cell gives at that
+corner, as in a chain of like stages. Rise and fall are added, because the
+edges alternate along such a chain. The flip-flop's clock-to-output, setup
+and hold are read with clock and data at the slew of a buffer chain. Setup
+and hold are taken per edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - cells
+     - kind
+     - ss_100C_1v60 / tt
+     - ff_n40C_1v95 / tt
+   * - inv_2, inv_4, nand2_2, nand3_2, nor2_2, buf_4, buf_8
+     - delay
+     - 1.75 to 2.04
+     - 0.64 to 0.69
+   * - dfxtp_1, clock to output
+     - delay
+     - 1.99
+     - 0.64
+   * - dfxtp_1, setup (rise, fall)
+     - check
+     - 2.39, 2.45
+     - 0.54, 0.64
+   * - dfxtp_1, hold (rise, fall)
+     - check
+     - 2.32, 1.98
+     - 0.56, 0.75
+
+At the slow corner the macro takes the largest ratio and at the fast corner
+the smallest, each widened by the 10% that sign-off asks of a typical-only
+view. On the side that a corner cannot reach, the typical model with that
+10% stands. A negative hold time is scaled by the same factor, so a smaller
+factor demands more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - corner
+     - late delay
+     - early delay
+     - setup check
+     - hold check
+   * - ss_100C_1v60
+     - 2.24
+     - 0.90
+     - 2.69
+     - 0.90
+   * - tt_025C_1v80
+     - 1.10
+     - 0.90
+     - 1.10
+     - 0.90
+   * - ff_n40C_1v95
+     - 1.10
+     - 0.57
+     - 1.10
+     - 0.50
+
+The read delay of 0.34 to 0.48 ns thus becomes 0.76 to 1.08 ns at the slow
+corner, the setup time of 0.103 ns becomes 0.277 ns, and the hold time of
+-0.056 ns becomes -0.028 ns at the fast corner. Sign-off names the corner
+when it reads the constraints. The layout stages load both corners in one
+session, and there the memories take the slow corner's late factors and the
+fast corner's early ones.
+
+The factors leave out what no standard cell shows: the bit cells' read
+current, the sense amplifiers' timing, the long bit and word lines inside
+the array, and any self-timed delay in the macro's control. These may scale
+differently from logic, so every slack through a memory remains an estimate.
 
 Scan and clock gating
 ---------------------

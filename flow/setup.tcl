@@ -32,7 +32,9 @@ proc read_constraints {} {
     if {$failed} {
       error "constraints: $sdc did not read: $message"
     }
-    if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $log]} {
+    # The memories' late factor at the slow corner is over 2, which the timer
+    # warns of (STA-0469) although it applies it.
+    if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} [regsub -all {\[WARNING STA-0469\][^\n]*} $log {}]]} {
       error "constraints: $sdc gave warnings, see above"
     }
   }

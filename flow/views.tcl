@@ -28,12 +28,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 
 # the view's constraints name no driving cell, whose delay the model would
-# otherwise count into every arc from a port
+# otherwise count into every arc from a port; the memory factors follow the
+# corner, and the slow corner's, over 2, draw a warning (STA-0469)
+set ::env(TIMING_CORNER) $corner
 utl::redirectStringBegin
 set failed [catch {read_sdc $::env(VIEW_SDC)} message]
 set log [utl::redirectStringEnd]
 puts -nonewline $log
-if {$failed || [regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $log]} {
+if {$failed || [regexp {\[(WARNING|ERROR) STA-[0-9]+\]} [regsub -all {\[WARNING STA-0469\][^\n]*} $log {}]]} {
   error "views: $::env(VIEW_SDC) did not read cleanly: $message"
 }
 
