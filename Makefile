@@ -16,6 +16,8 @@ $(BUILD):
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/check_views.mk
+include flow/timing_classes.mk
 
 # sign-off checks of the sources
 bench: | $(BUILD)
@@ -53,6 +55,8 @@ signoff: layout | $(BUILD)
 	python3 flow/check_memory_pins.py $(BUILD)/flow/6_final.v || status=1
 	$(MAKE) scan-shift check-clock-gates || status=1
 	$(MAKE) views || status=1
+	$(MAKE) check-views || status=1
+	$(MAKE) timing-classes || status=1
 	exit $$status
 
 # the small layout picture in doc/ and the README, made from the placed layout
