@@ -187,10 +187,62 @@ if {$mode eq "func"} {
     }
     lappend rows $row
   }
+  # the same table as plain columns, for the hand-off views
+  set plain [open [file rootname $::env(CLOCK_REPORT)]_schedule.txt w]
+  puts $plain "# skew schedule of [file tail $::env(CLOCK_REPORT_DEF)]: offset and measured arrival of each group against the mean of the ordinary core_clk registers, in ps"
+  puts $plain [format "# core_clk mean arrival: %.3f ns at %s, %.3f ns at %s" \
+    [dict get $mean_arrival core_clk $slow] $slow [dict get $mean_arrival core_clk [lindex $corners 1]] [lindex $corners 1]]
+  puts $plain [format "%-20s %9s %10s %10s %10s %10s" group offset_ps ss_low_ps ss_high_ps ff_low_ps ff_high_ps]
+  foreach row $rows {
+    lassign $row group offset slow_range - - fast_range
+    lassign [split [string map {" to " " "} $slow_range]] slow_low slow_high
+    lassign [split [string map {" to " " "} $fast_range]] fast_low fast_high
+    puts $plain [format "%-20s %9s %10s %10s %10s %10s" $group $offset $slow_low $slow_high $fast_low $fast_high]
+  }
+  close $plain
   puts $output "Scheduled groups, arrival against the mean of the ordinary core_clk registers, in ps."
   puts $output ""
   write_table $output [list group offset_ps "arrival at $slow" distance_ps \
     "limit [format %.0f [expr {$group_limit * 1000}]]" "arrival at [lindex $corners 1]"] $rows
+}
+
+# latest sinks of the core tree at the slow corner, with the gate above each
+# and the cells between it and the port
+proc clock_path {pin} {
+  set cells {}
+  set gate ""
+  set net [get_nets -of_objects $pin]
+  while 1 {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    lappend cells $cell
+    if {[string match *dlclkp* [get_property $cell ref_name]] && $gate eq ""} {
+      set gate [get_full_name $cell]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input && lib_pin_name != GATE && lib_pin_name != SCE"]]
+  }
+  list [llength $cells] $gate
+}
+if {$mode eq "func"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [lindex [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]] 0]
+  lassign [[sta::sta_to_db_inst $root] getLocation] root_x root_y
+  set latest [lsort -real -decreasing -index 0 [lmap pin [dict get $sinks core_clk] {list [lindex [arrival $pin core_clk $slow] 1] $pin}]]
+  set rows {}
+  foreach entry [lrange $latest 0 9] {
+    lassign $entry time pin
+    lassign [clock_path $pin] levels gate
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend rows [list [get_full_name $pin] [format %.3f $time] $levels [expr {$gate eq "" ? "none" : $gate}] \
+      [format %.0f [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]]]
+  }
+  puts $output "Latest core_clk sinks at $slow (late arrival), with the cells between each and the port, the clock gate above it and its distance from the root."
+  puts $output ""
+  write_table $output [list sink late_ns cells gate distance_um] $rows
 }
 
 if {[llength $failures]} {

@@ -101,7 +101,113 @@ close $schedule
 foreach gate [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"] {
   [sta::sta_to_db_inst $gate] swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 }
+
+# gate copies by register cluster
+# A window slot's registers are spread by the placement over up to 400 um, and
+# the tree builder then puts up to five levels under the slot's gate. Those
+# branches were the latest of the tree, and every other branch was padded to
+# them. Each core gate is therefore copied once for each cluster of its
+# registers, placed at the cluster's centre, so that each copy drives its
+# registers directly.
+proc location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc clusters {points count} {
+  set step [expr {max(1, [llength $points] / $count)}]
+  set centres {}
+  for {set centre 0} {$centre < $count} {incr centre} {
+    lappend centres [lindex $points [expr {$centre * $step}]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    set index 0
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance inf
+      for {set centre 0} {$centre < $count} {incr centre} {
+        lassign [lindex $centres $centre] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $centre
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] $index]
+      incr index
+    }
+    set centres [lmap group $members centre $centres {
+      if {![llength $group]} {
+        set centre
+      } else {
+        list [expr {[tcl::mathop::+ {*}[lmap index $group {lindex $points $index 0}]] / double([llength $group])}] \
+          [expr {[tcl::mathop::+ {*}[lmap index $group {lindex $points $index 1}]] / double([llength $group])}]
+      }
+    }]
+  }
+  list $centres $members
+}
+
+set copies 0
+set core_net [get_nets -of_objects [get_ports core_clk]]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"] {
+  set inst [sta::sta_to_db_inst $gate]
+  if {[[$inst findITerm CLK] getNet] ne [sta::sta_to_db_net $core_net]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set count [expr {int(ceil([llength $loads] / double($::env(CLOCK_GATE_FANOUT))))}]
+  if {$count < 2} {
+    continue
+  }
+  set points [lmap iterm $loads {location [$iterm getInst]}]
+  lassign [clusters $points $count] centres members
+  set number 0
+  foreach centre $centres group $members {
+    if {![llength $group]} {
+      continue
+    }
+    lassign $centre x y
+    if {$number == 0} {
+      set copy $inst
+      set net $gated_net
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$number"]
+      foreach name {CLK GATE SCE} {
+        [$copy findITerm $name] connect [[$inst findITerm $name] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy$number"]
+      [$copy findITerm GCLK] connect $net
+      foreach index $group {
+        set iterm [lindex $loads $index]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    $copy setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    incr number
+  }
+}
+puts "clock: $copies gate copies made by register cluster"
+detailed_placement
+
+# The builder's own gate copies (CLOCK_TREE_TOOL_ARGS) serve the core tree.
+# Copying the camera FIFOs' gates stopped the builder on one placement
+# (CTS-0900), and their trees are balanced to the core tree afterwards anyway.
+set camera_gates [get_cells -hierarchical -filter "ref_name =~ *dlclkp*" g_camera*]
+set_dont_touch $camera_gates
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_TREE_BUFFERS) {*}$::env(CLOCK_TREE_TOOL_ARGS)
+unset_dont_touch $camera_gates
 estimate_parasitics -placement
 
 # core clock root

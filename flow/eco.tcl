@@ -162,6 +162,10 @@ if {$mode eq "func"} {
   set ladder $::env(CLOCK_TRIM_CELLS)
   set threshold [expr {$::env(ECO_TRIM_THRESHOLD_PS) / 1000.0}]
   set reach [expr {$::env(ECO_RETAP_DISTANCE) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  # A net that an earlier round moved and that has since crossed to the other
+  # side of its offset is left alone, since a trim step is larger than the
+  # threshold and the next rounds would only swing it back.
+  set moved_side [dict create]
   for {set round 1} {$round <= $::env(ECO_SCHEDULE_ROUNDS)} {incr round} {
     set leaf_times [dict create]
     foreach pin $core_pins {
@@ -178,8 +182,14 @@ if {$mode eq "func"} {
         continue
       }
       set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
-      dict set leaves $net_name [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [location $driver]]
+      dict set leaves $net_name [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [location $driver] [llength $times]]
     }
+
+    # A leaf net takes the pins of at most one net in a round, and no more
+    # pins than it already drives, since its arrival was read before the move.
+    # Several nets of a group once moved onto one leaf net made it 0.4 ns
+    # late, and the next rounds only moved the pile between two such nets.
+    set taken [dict create]
 
     set edits 0
     global_route -start_incremental
@@ -204,13 +214,20 @@ if {$mode eq "func"} {
           set step [lsearch -exact $ladder [get_property $driver ref_name]]
         }
         set direction [expr {$late > $threshold ? -1 : 1}]
+        set key [get_full_name [lindex $loads 0]]
+        if {[dict exists $moved_side $key] && [dict get $moved_side $key] != $direction} {
+          puts [format "eco: round %d, %s on %s (%+.3f to %+.3f ns) left, it crossed its offset" $round $group $net_name $early $late]
+          continue
+        }
+        dict set moved_side $key $direction
 
         lassign [location [lindex $loads 0]] x y
         set best ""
         set best_distance [expr {$distance - 0.03}]
         dict for {leaf figures} $leaves {
-          lassign $figures time place
-          if {$leaf eq $net_name || abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) > $reach} {
+          lassign $figures time place size
+          if {$leaf eq $net_name || [dict exists $taken $leaf] || $size < [llength $loads]
+              || abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) > $reach} {
             continue
           }
           if {abs($time - $target) < $best_distance} {
@@ -227,6 +244,12 @@ if {$mode eq "func"} {
           puts [format "eco: round %d, %s from %s (%+.3f to %+.3f ns) to %s (%+.3f ns)" \
             $round $group $net_name $early $late $best [expr {[lindex [dict get $leaves $best] 0] - $target}]]
           move_loads $loads [get_nets $best]
+          dict set taken $best 1
+        } elseif {$direction < 0 && $step == 0} {
+          puts [format "eco: round %d, %s on %s (%+.3f to %+.3f ns) trim cell removed" $round $group $net_name $early $late]
+          move_loads $loads [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+          odb::dbInst_destroy [sta::sta_to_db_inst $driver]
+          odb::dbNet_destroy [sta::sta_to_db_net $net]
         } elseif {$direction < 0} {
           puts [format "eco: round %d, %s on %s (%+.3f to %+.3f ns) moved up" $round $group $net_name $early $late]
           move_loads $loads [upper_net $net]
@@ -235,9 +258,62 @@ if {$mode eq "func"} {
             odb::dbNet_destroy [sta::sta_to_db_net $net]
           }
         } else {
-          set cell [lindex $ladder 1]
-          puts [format "eco: round %d, %s on %s (%+.3f to %+.3f ns) delayed by %s" $round $group $net_name $early $late $cell]
-          insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${group}_trim -net_name ${group}_trim
+          # Each of the three fastest trim cells is tried beside the loads, on
+          # the timer's estimate for the new nets, and the nearer is kept if it
+          # comes nearer than the net stands. A trim cell at the driver once
+          # took 0.56 ns over a 0.7 mm wire to a memory's clock pins.
+          set points [lmap pin $loads {location $pin}]
+          set place [list [expr {int([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}] \
+            [expr {int([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]]
+          set best_cell ""
+          set best_distance [expr {$distance - 0.03}]
+          foreach cell [lrange $ladder 0 2] {
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${group}_try -net_name ${group}_try]
+            [sta::sta_to_db_inst $buffer] setLocation {*}$place
+            set trial [tcl::mathfunc::max {*}[lmap pin $loads {expr {abs([arrival $pin core_clk $slow] - $target)}}]]
+            set delayed [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+            move_loads $loads $net
+            odb::dbInst_destroy [sta::sta_to_db_inst $buffer]
+            odb::dbNet_destroy [sta::sta_to_db_net $delayed]
+            if {$trial < $best_distance} {
+              set best_cell $cell
+              set best_distance $trial
+            }
+          }
+          # A tree cell that drives the group's pins alone may instead be
+          # made weaker, which slows the edge on its own wire.
+          set best_size ""
+          set sinks [get_pins -of_objects $net -filter "direction == input"]
+          set master [get_property $driver ref_name]
+          if {$best_cell eq "" && [llength $sinks] == [llength $loads] && [regexp {^(.*clkinv_)([0-9]+)$} $master -> family drive]} {
+            foreach size {4 2 1} {
+              if {$size >= $drive} {
+                continue
+              }
+              [sta::sta_to_db_inst $driver] swapMaster [[ord::get_db] findMaster $family$size]
+              set trial [tcl::mathfunc::max {*}[lmap pin $loads {expr {abs([arrival $pin core_clk $slow] - $target)}}]]
+              if {$trial < $best_distance} {
+                set best_size $family$size
+                set best_distance $trial
+              }
+            }
+            [sta::sta_to_db_inst $driver] swapMaster [[ord::get_db] findMaster $master]
+          }
+          if {$best_size ne ""} {
+            puts [format "eco: round %d, %s on %s (%+.3f to %+.3f ns) driver made %s (%.3f ns estimated)" \
+              $round $group $net_name $early $late $best_size $best_distance]
+            [sta::sta_to_db_inst $driver] swapMaster [[ord::get_db] findMaster $best_size]
+            incr edits
+            continue
+          }
+          if {$best_cell eq ""} {
+            puts [format "eco: round %d, %s on %s (%+.3f to %+.3f ns) left, no trim cell comes nearer" $round $group $net_name $early $late]
+            continue
+          }
+          puts [format "eco: round %d, %s on %s (%+.3f to %+.3f ns) delayed by %s (%.3f ns estimated)" \
+            $round $group $net_name $early $late $best_cell $best_distance]
+          set buffer [insert_buffer -buffer_cell $best_cell -load_pins $loads -buffer_name ${group}_trim -net_name ${group}_trim]
+          [sta::sta_to_db_inst $buffer] setLocation {*}$place
         }
         incr edits
       }

@@ -66,6 +66,7 @@ export RESULT_REGISTERS = u_accumulator.write_* u_accumulator.previous_* u_accum
 export CLOCK_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # strong clock gates, which drive their registers without a buffer under them
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_GATE_FANOUT = 12
 # options of a particular layout tool, set by its make include (none for the
 # open tool)
 export CLOCK_TREE_TOOL_ARGS ?=
@@ -81,9 +82,9 @@ export HOLD_BUFFER_PERCENT = 8
 export ECO_SCHEDULE_ROUNDS = 4
 export ECO_HOLD_MARGIN = 0.1
 # trim cells of the schedule, from the fastest to the slowest
-export CLOCK_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+export CLOCK_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
   sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
-export ECO_TRIM_THRESHOLD_PS = 100
+export ECO_TRIM_THRESHOLD_PS = 120
 export ECO_RETAP_DISTANCE = 200
 
 FLOOR_INPUTS = $(NETLIST) $(FUNC_SDC) $(SRAM_LIBS) \
@@ -161,7 +162,7 @@ check-floorplan-negative: $(FLOW_BUILD)/3_place.odb
 # clock tree, routing and finishing
 # These stages read both corners and keep their settings apart, so that a change
 # here never reruns the floorplan or the placement.
-LATE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS CLOCK_GATE_CELL CLOCK_TREE_TOOL_ARGS ECO_SETUP_TOOL_ARGS POWER_NET GROUND_NET DONT_USE CAPTURE_REGISTERS RESULT_REGISTERS \
+LATE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS CLOCK_GATE_CELL CLOCK_GATE_FANOUT CLOCK_TREE_TOOL_ARGS ECO_SETUP_TOOL_ARGS POWER_NET GROUND_NET DONT_USE CAPTURE_REGISTERS RESULT_REGISTERS \
   CLOCK_ROOT_BUFFER CLOCK_TREE_BUFFERS CLOCK_DELAY_CELL CLOCK_STEP_CELL CLOCK_GROUP_TOLERANCE_PS \
   SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT ECO_SCHEDULE_ROUNDS ECO_HOLD_MARGIN CLOCK_TRIM_CELLS \
   ECO_TRIM_THRESHOLD_PS ECO_RETAP_DISTANCE EXTRACTION_RULES_SLOW EXTRACTION_RULES_FAST \
@@ -319,6 +320,10 @@ clock-report: $(CLOCK_REPORT_INPUTS)
 	cat $(FLOW_BUILD)/clock_report_func.rst $(FLOW_BUILD)/clock_report_shift.rst || status=1
 	exit $$status
 
+# the plain schedule table beside the clock report, for the hand-off views
+$(FLOW_BUILD)/clock_report_func_schedule.txt: $(CLOCK_REPORT_INPUTS)
+	$(MAKE) clock-report
+
 hold-share: $(FLOW_FINAL_DEF)
 	python3 $(FLOW_DIR)/hold_share.py --def $(FLOW_FINAL_DEF) --lef $(SC_LEF) $(foreach lef,$(ROUTED_MACRO_LEFS),--lef $(lef)) \
 	  --pattern '$(HOLD_BUFFER_NAMES)' --limit $(HOLD_SHARE_LIMIT) | tee $(FLOW_BUILD)/hold_share.txt; exit $${PIPESTATUS[0]}
@@ -363,9 +368,10 @@ EXTRACTION_RULES_tt_025C_1v80 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.ope
 EXTRACTION_RULES_ff_n40C_1v95 = $(EXTRACTION_RULES_FAST)
 VIEW_RUN = MACRO_LEFS="$(ROUTED_MACRO_LEFS)" VIEW_DIR=$(VIEW_DIR)
 
-views: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+views: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/clock_report_func_schedule.txt
 	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR) && \
 	cp $(FLOW_BUILD)/6_final.gds $(VIEW_DIR)/spu.gds && cp $(FLOW_FINAL_DEF) $(VIEW_DIR)/spu.def && \
+	cp $(FLOW_BUILD)/clock_report_func_schedule.txt $(VIEW_DIR)/spu_schedule.txt && \
 	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(VIEW_DIR)/block_func.sdc && \
 	grep -v '^ *set_driving_cell' $(SHIFT_SDC) > $(VIEW_DIR)/block_shift.sdc && \
 	$(VIEW_RUN) VIEW_CORNER=none $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/none.log 2>&1 && \

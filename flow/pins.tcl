@@ -76,3 +76,34 @@ if {[llength $loose]} {
 }
 
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+
+# pin shapes inside the outline
+# The pin placer centres each pin on the die edge, half outside the block.
+# Each shape is moved inward to end at the edge, so that neither the abstract
+# view nor the chip top sees anything outside the outline.
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set shapes {}
+    set moved 0
+    foreach box [$bpin getBoxes] {
+      set dx [expr {max(0, [$die xMin] - [$box xMin]) - max(0, [$box xMax] - [$die xMax])}]
+      set dy [expr {max(0, [$die yMin] - [$box yMin]) - max(0, [$box yMax] - [$die yMax])}]
+      if {$dx || $dy} {
+        set moved 1
+      }
+      lappend shapes [list [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+    if {!$moved} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus $status
+  }
+}
