@@ -48,9 +48,11 @@ ci:
 
 # the whole block from a clean checkout to GDS, the sign-off command and the
 # project's own checks; a miss stops the target after every check has run
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv, --release runs the release bars)
+SIGNOFF_ARGS ?=
 signoff: layout | $(BUILD)
 	status=0
-	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(BUILD)/signoff/spu || status=1
+	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spu || status=1
 	$(MAKE) clock-report hold-share reset-x || status=1
 	python3 flow/check_memory_pins.py $(BUILD)/flow/6_final.v || status=1
 	$(MAKE) scan-shift check-clock-gates || status=1
