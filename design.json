@@ -47,8 +47,19 @@
     "data": [],
     "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=throughput", "+test=accumulate", "+test=loader",
-                 "+test=markers", "+test=resets", "+test=registers", "+test=entries"]
+    "plusargs": [
+      {"name": "test=workload", "plusargs": "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1"},
+      {"name": "test=throughput", "plusargs": "+test=throughput +seed=2 +verilator+rand+reset+2 +verilator+seed+2"},
+      {"name": "test=accumulate", "plusargs": "+test=accumulate +seed=3 +verilator+rand+reset+2 +verilator+seed+3"},
+      {"name": "test=loader", "plusargs": "+test=loader +seed=4 +verilator+rand+reset+2 +verilator+seed+4"},
+      {"name": "test=markers", "plusargs": "+test=markers +seed=5 +verilator+rand+reset+2 +verilator+seed+5"},
+      {"name": "test=resets", "plusargs": "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6"},
+      {"name": "test=registers", "plusargs": "+test=registers +seed=7 +verilator+rand+reset+2 +verilator+seed+7"},
+      {"name": "test=entries", "plusargs": "+test=entries +seed=8 +verilator+rand+reset+2 +verilator+seed+8"},
+      {"name": "test=reset_transfer", "plusargs": "+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9"},
+      {"name": "test=reset_handshake", "plusargs": "+test=reset_handshake +seed=10 +verilator+rand+reset+2 +verilator+seed+10"},
+      {"name": "test=reset_length", "plusargs": "+test=reset_length +seed=11 +verilator+rand+reset+2 +verilator+seed+11"}
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/spu_model.sv",

@@ -69,9 +69,14 @@ checked in every bench run.
        frame. The cut frame counts as an exposure (S4).
      - Bench run ``test=resets``: each camera reset alone in mid-frame at
        eight phases of the camera clock, a camera reset in the blanking,
-       core and host resets in mid-traffic, each for the minimum 320 ns, and
-       all resets together, then the later frames against the model. The
-       resets fall at eight phases, not in every cycle of a FIFO transfer.
+       core and host resets in mid-traffic, and all resets together, then
+       the later frames against the model. Bench run
+       ``test=reset_transfer`` asserts camera and core resets over every
+       core cycle of one FIFO word's transfer, ``test=reset_handshake``
+       host and core resets over every cycle of one register handshake,
+       and ``test=reset_length`` each reset at the minimum length and one
+       core period shorter, with an access in its first cycle. Every run
+       starts from a random state.
    * - D4
      - ``cam_line0`` reads 0 on the last pixel of row 99. Rows 99 and 100
        merge, and every later row of the frame is numbered one low. A
@@ -138,9 +143,9 @@ checked in every bench run.
        entries written since the core reset with their enable bit set can
        start (V2).
      - Bench run ``test=workload``: a frame with the windows in place and
-       nothing enabled sends no packet. The bench runs start from zeros; the
-       sign-off gate simulation of signoff-5 runs every bench run on both
-       netlists from three random starts and from all ones, and passes.
+       nothing enabled sends no packet. Every bench run starts from a random
+       state of its own seed (tb/README.rst), and the sign-off gate
+       simulation runs every bench run on both netlists from random starts.
    * - D10
      - From a south-west entry the farthest clock pins are 3.8 to 4.1 mm
        away. At about 0.4 ns/mm at the slow corner, insertion delay is 3.0

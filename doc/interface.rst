@@ -570,10 +570,17 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously within its
-own domain. Each must be held low for at least 320 ns (four periods of the
-slowest clock), with every clock running. A reset that is shorter, or that
-is applied with clocks stopped, leaves the block in an unspecified state
-until the next proper reset.
+own domain. Every flip-flop that a reset clears is cleared as soon as the
+reset is asserted, and the reset synchroniser of each domain holds that
+domain in reset for two more of its own clock cycles after the release. The
+synchronisers that carry values from another domain are either cleared with
+it or flushed in those two cycles, so no clear waits for the slowest clock.
+The one reset that a clock samples is ``cam_rst_nN`` on its way to the read
+side of the camera's FIFO, which takes it through a two-stage synchroniser
+on ``core_clk``. Each reset must therefore be held low for at least 26.7 ns
+(two periods of ``core_clk``), with every clock running. A reset that is
+shorter, or that is applied with clocks stopped, leaves the block in an
+unspecified state until the next proper reset.
 
 .. list-table::
    :header-rows: 1
@@ -614,7 +621,15 @@ therefore writes ``TABLE_ADDR`` before it uses ``TABLE_DATA``.
 
 A frame marker seen in the first cycle after a reset ends counts as the
 frame marker that the ingest waits for. A register request seen in the
-first cycle after a reset ends is served.
+first cycle after a reset ends is served. Neither stream offers a word in
+the first cycles after the core reset ends, because the reset clears
+``CONTROL``. A word that waited in an output register when the reset was
+asserted is dropped with its packet.
+
+Pixels of camera N that are still in the ingest's three input stages or in
+the FIFO when a camera or core reset is asserted are dropped. They were
+presented in the last few camera cycles before the reset, and which of
+those pixels are processed is not specified.
 
 Shared resources
 ----------------

@@ -105,6 +105,7 @@ module spu_tb;
   `include "spu_tb_checks.svh"
   `include "spu_tb_host.svh"
   `include "spu_tb_tests.svh"
+  `include "spu_tb_resets.svh"
 
   // clocks
   initial begin
@@ -186,6 +187,11 @@ module spu_tb;
       core_period = 13.333;
     end
     void'($urandom(seed));
+    if ($test$plusargs("verilator+rand+reset+2")) begin
+      $display("run %s, seed %0d, random start state", test_name, seed);
+    end else begin
+      $display("run %s, seed %0d, start state as the simulator sets it", test_name, seed);
+    end
     host_period = 20.0;
     camera_period = '{80.0, 80.0, 80.0, 80.0};
     camera_phase = '{0.0, 23.7, 41.3, 66.9};
@@ -202,6 +208,9 @@ module spu_tb;
       "resets": test_resets();
       "registers": test_registers();
       "entries": test_entries();
+      "reset_transfer": test_reset_transfer();
+      "reset_handshake": test_reset_handshake();
+      "reset_length": test_reset_length();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

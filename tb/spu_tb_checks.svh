@@ -174,11 +174,26 @@ always @(posedge core_clk) begin
   end
 end
 
+// a reset shorter than a core cycle sees no clock edge, so the words held at it are forgotten here
 always @(negedge core_rst_n) begin
+  stamp_held = 0;
+  guide_held = 0;
   if (armed) begin
     #0.5;
     if (stamp_valid || guide_valid) begin
       fail("stream valid still high after the core reset was asserted");
+    end
+  end
+end
+
+// the core reset clears CONTROL, so no packet can start in the first cycles after it
+always @(posedge core_rst_n) begin
+  if (armed) begin
+    repeat (4) begin
+      @(posedge core_clk);
+      if (stamp_valid || guide_valid) begin
+        fail("stream valid in the first cycles after the core reset");
+      end
     end
   end
 end

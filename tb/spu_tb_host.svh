@@ -1,11 +1,14 @@
 int row_windows = 16;
 
 // one four-phase access; the model acts when the acknowledge is seen
+// at_once raises the request in the current instant rather than at the next falling host clock edge
 task automatic host_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] read_data,
-                           input logic [31:0] read_mask = 32'hFFFF_FFFF);
+                           input logic [31:0] read_mask = 32'hFFFF_FFFF, input bit at_once = 0);
   int waited;
   logic [31:0] expected;
-  @(negedge host_clk);
+  if (!at_once) begin
+    @(negedge host_clk);
+  end
   reg_write = write;
   reg_addr = address;
   reg_wdata = data;
@@ -104,9 +107,16 @@ task automatic enable_cameras(logic [3:0] cameras);
   write_register(REG_CONTROL, {24'h0, cameras, 4'h1});
 endtask
 
-// every reset low from the start, released one by one with all clocks running
+// every reset asserted before the clocks start, released one by one with all clocks running
 task automatic power_up();
   logic [31:0] capability;
+
+  // the resets rise and fall before the first clock edge, because a flip-flop that starts random sees
+  // no falling edge on a reset that starts low
+  core_rst_n = 1;
+  host_rst_n = 1;
+  cam_rst_n = '{1, 1, 1, 1};
+  #(1.0);
   core_rst_n = 0;
   host_rst_n = 0;
   cam_rst_n = '{0, 0, 0, 0};
