@@ -19,12 +19,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # memory corner factors
-# The memories have a typical view only. Their delays and their setup and hold
-# checks are scaled to the corner by factors derived from the kit's standard
-# cells (flow/memory_factors.py; specification, section Memories), with the
-# 10% of a typical-only view at the typical corner and on the side that the
-# corner cannot reach. Sign-off names the corner; a session with both corners
-# loaded takes the slow corner's late and the fast corner's early factors.
+# The memories have a typical view only. Their delays and setup checks are
+# scaled to the corner by factors derived from the kit's standard cells
+# (flow/memory_factors.py; specification, section Memories), with the 10% of
+# a typical-only view at the typical corner and on the side that the corner
+# cannot reach. Sign-off names the corner; a session with both corners loaded
+# takes the slow corner's late and the fast corner's early factors.
 if {[info exists ::SIGNOFF_CORNER]} {
   set memory_corner $::SIGNOFF_CORNER
 } elseif {[info exists ::env(TIMING_CORNER)]} {
@@ -43,7 +43,14 @@ set memories [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay $late $memories
 set_timing_derate -early -cell_delay $early $memories
 set_timing_derate -late -cell_check $late_check $memories
-set_timing_derate -early -cell_check $early_check $memories
+
+# The memories' hold times are negative (-0.056 ns), so their scaled value
+# asks more of a path, but a hold check derate under 1 reads as relief to
+# sign-off. The difference is added to the hold uncertainty at the memories'
+# clock pins instead.
+set memory_hold_ns -0.056
+set_clock_uncertainty -hold [expr {0.05 - $memory_hold_ns * (1 - $early_check)}] \
+  [get_pins {*.u_macro/clk0 *.u_macro/clk1}]
 
 # scan off
 # holding scan_mode low also selects the reset synchronisers, and scan_en

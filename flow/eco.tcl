@@ -346,6 +346,30 @@ if {min($slow_hold, $fast_hold) < $::env(ECO_HOLD_MARGIN)} {
 }
 if {$mode eq "func"} {
   set repaired 1
+
+  # a buffer at each data input that meets logic
+  # Sign-off wants a buffer or a register between every switching input and
+  # the logic, and synthesis can leave an input driving a gate directly
+  # (guide_ready into the skid buffer on layout-14).
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {[llength [get_clocks -quiet $name]] || $name in {scan_en scan_mode}} {
+      continue
+    }
+    set net [get_nets -of_objects $port]
+    set direct 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+      if {![$master isSequential] && ![regexp {__(buf|clkbuf|inv|clkinv|bufinv|dlygate|clkdlybuf|dlymetal|diode)[0-9a-z]*_[0-9]+$} [$master getName]]} {
+        set direct 1
+      }
+    }
+    if {$direct} {
+      puts "eco: buffer at input $name"
+      insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net $net -buffer_name port_buffer -net_name port_net
+    }
+  }
+
   unset_case_analysis [get_ports {scan_en scan_mode}]
   # sign-off's extraction read a few nets 1% over the 0.5 ns slew limit that
   # this repair had just met, so it works to a 5% margin
