@@ -11,8 +11,9 @@ attitude-control neighbour every frame.
 
 The block is built in sky130 with the sky130_fd_sc_hd library at 75 MHz. It
 contains eight SRAM macros, and it synthesizes to 44,679 cells, memories
-included, with ``ROW_WINDOWS`` at 8 (run synth-3-w8), against the plan's
-estimate of about 37,000 (see `Size`_). It
+included, with ``ROW_WINDOWS`` at 8 (run synth-3-w8). The plan's first
+estimate was about 37,000, and its size was corrected at RTL freeze to
+44,000 (see `Size`_). It
 is one flat level, and the top module is ``spu``. A hardened sub-partition
 would add boundary budgets without relieving any path, and a flat layout of
 this size is routed in minutes.
@@ -73,9 +74,10 @@ The FIFO of camera N has a reset on each side. The write side is reset by
 ``cam_rst_nN`` and ``core_rst_n`` together, released through a
 ``reset_sync`` on ``cam_clkN``. The read side is cleared at once by
 ``core_rst_n``, but sees ``cam_rst_nN`` only through a ``sync_2ff`` on
-``core_clk``. A camera reset therefore reaches the read side at a core clock
-edge, and the matcher never sees a FIFO empty itself between two edges. In
-scan test the read side takes both resets directly.
+``core_clk``. The read side's open flag, however, is cleared at once by
+either side's reset, so a camera reset can make the FIFO empty between two
+core clock edges (`Known weaknesses`_). In scan test the read side takes both
+resets directly.
 
 Units and data flow
 -------------------
@@ -196,7 +198,7 @@ The matcher handles one pixel a cycle, so it has one bank of
 ``ROW_WINDOWS`` comparators. A select by the pixel's camera and current set
 brings that set's slots to the comparators. ``ROW_WINDOWS`` is the sizing
 parameter of the block, accepted from 8 to 24. It is set to 8, the value
-nearest the planned 37,000 cells (see `Size`_). Throughput does not depend
+nearest the first estimate of 37,000 cells (see `Size`_). Throughput does not depend
 on it.
 
 A scan reads word 0 of every entry and word 1 of the entries that are active
@@ -547,7 +549,10 @@ At the slow corner the macro takes the largest ratio and at the fast corner
 the smallest, each widened by the 10% that sign-off asks of a typical-only
 view. On the side that a corner cannot reach, the typical model with that
 10% stands. A negative hold time is scaled by the same factor, so a smaller
-factor demands more.
+factor demands more. Sign-off reads a hold check derate under 1 as relief,
+so the constraints add the difference to the hold uncertainty at the
+memories' clock pins instead: 0.028 ns at ff_n40C_1v95 and 0.006 ns at the
+other corners, on top of the 0.05 ns of every clock.
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +581,7 @@ factor demands more.
 
 The read delay of 0.34 to 0.48 ns thus becomes 0.76 to 1.08 ns at the slow
 corner, the setup time of 0.103 ns becomes 0.277 ns, and the hold time of
--0.056 ns becomes -0.028 ns at the fast corner. Sign-off names the corner
+-0.056 ns counts as -0.028 ns at the fast corner. Sign-off names the corner
 when it reads the constraints. The layout stages load both corners in one
 session, and there the memories take the slow corner's late factors and the
 fast corner's early ones.
@@ -626,25 +631,30 @@ Clock tree and skew schedule
 
 ``core_clk`` enters on the south edge below the channel between the sum and
 min/max columns. The tree spreads from the middle of the band between the
-memory rows, where the builder puts its first level (run layout-12: two
-buffers at 1,375 and 1,465 um, 1,257 and 1,265 um, with the band from 470 to
-1,634 um), and its root buffer stands at the south end of that channel,
-beside the pin, so that it drives the 1.2 mm wire up to the band itself: on
-the port's own drive that wire gave 0.65 ns of slew at ss (run layout-11,
-run signoff-3), and moving the root there took the mean arrival from 2.847
-to 2.653 ns after the tree stage. The clock tree stage stops if the root is
-not at the south end of the channel. The tree is built to a
-common mean arrival at the ordinary registers. The gated branches (window
-slots and FIFO storage) set the tree's insertion, since the builder balances
-every other branch to them; with strong gates copied beside their registers
-they no longer need levels of their own under each gate (runs cts-6 to cts-12).
-The groups in the table below are scheduled at an offset from
-that mean: each memory (``clk0`` and ``clk1`` together), and the
-accumulator's capture and result registers. A memory clocked early gains
-read time and costs its write data and read address the same. The offsets
-are chosen from the placed slacks of the read, loop, address and write-data
-paths. A negative offset is early. Every offset is 0 until those slacks
-have been measured with a built clock tree.
+memory rows, where the builder puts its first level (run layout-16: 1,203 um,
+1,243 um, with the band from 470 to 1,634 um), and its root buffer stands at
+the south end of that channel, so that it drives the 1.2 mm wire up to the
+band itself. On the port's own drive that wire gave 0.65 ns of slew at ss
+(run layout-11). The clock tree stage stops if the root is not in that
+channel below the band.
+
+The tree is built to a common mean arrival at the ordinary registers, and
+the builder balances every branch to the latest one. Behind each window
+slot's clock gate the placement spreads the slot's 46 registers over up to
+400 um, and the builder then put up to five levels under the gate, which set
+the insertion of the whole tree (runs/closure.rst). Before the tree is
+built, each core clock gate is therefore copied once for each cluster of up
+to twelve of its registers, and each copy stands at its cluster's centre and
+drives it directly. The builder may copy gates further (273 copies in
+layout-12, 693 in layout-16). On layout-16 the latest sinks are ordinary
+matcher registers 2.1 mm from the root, not gated ones.
+
+The groups in the table below are scheduled at an offset from that mean:
+each memory (``clk0`` and ``clk1`` together), and the accumulator's capture
+and result registers. A memory clocked early gains read time and costs its
+write data and read address the same, and an early group makes its short
+paths into ordinary registers, and the scan hops out of it, hold-critical at
+ff_n40C_1v95. A negative offset is early.
 
 The flow reads this table. The first column names a memory instance or a
 register group, and the last column gives the offset in picoseconds.
@@ -673,48 +683,93 @@ The clock limits are these:
   0.6 ns.
 * Hold buffers take under 8% of the standard-cell area.
 
-No offset can help the one-cycle accumulator loop, which starts and ends in
-the result group. An early group makes its short paths into ordinary
-registers, and the scan hops out of it, hold-critical at ff_n40C_1v95.
 Registers on port paths stay at the mean arrival, because the port budgets
 are counted from it. Because every tree runs from the one test clock in
 shift mode, the camera and host trees are balanced to the insertion delay of
 the core tree.
 
-The arrivals of every group at both corners are reported with the routed
-layout (``make clock-report``). On run layout-12 every path meets setup at
-ss_100C_1v60 with 0.826 ns to spare by the router's estimate, so no read,
-address or write-data path asks for an offset, and every offset stays at 0.
-An early memory would buy read time that no path needs and spend hold
-margin at ff_n40C_1v95. The measured arrivals of run layout-12, against the
-mean of the ordinary ``core_clk`` registers, are these (estimates, from the
-memories' typical view and the kit's extraction rules):
+Schedule
+~~~~~~~~
+
+Each offset is chosen from the slacks of the group's own paths on the routed
+layout, with the memories at their corner factors (`Memories`_): read paths
+from the falling edge to the capture register, read-address and write-data
+paths into the memory at ss_100C_1v60, and hold into the memory at
+ff_n40C_1v95. A group moves early only where a read path needs margin and its
+address and write-data paths can pay for it, and stays at 0 where no path
+gains. The slacks below are those of layout-16 with the parasitics of run
+signoff-8, in ns, from ``make timing-classes`` (run classes-1). Write data
+is port 0 (``addr0``, ``din0``, ``wmask0``, ``csb0``, ``web0``).
+
+==============  ==========  ============  ==========  ==========  ======
+group           read setup  read address  write data  hold into   offset
+==============  ==========  ============  ==========  ==========  ======
+u_stamp_table   2.112       11.033        10.229      0.207       0
+u_sum_bank0     3.611       11.004        9.249       0.262       0
+u_sum_bank1     3.008       10.386        8.345       0.328       0
+u_minmax_bank0  3.939       9.851         10.211      0.255       0
+u_minmax_bank1  3.388       9.226         9.241       0.337       0
+u_coadd_bank0   3.538       11.226        9.398       0.258       0
+u_coadd_bank1   3.137       10.806        9.161       0.332       0
+u_guide         3.053       9.937         10.253      0.276       0
+==============  ==========  ============  ==========  ==========  ======
+
+For the accumulator groups the paths are the capture of the sum and min/max
+reads into ``accumulator_capture`` (3.008 ns), the loop into
+``accumulator_result`` (2.312 ns) and the write-back from it to port 0 of the
+memories (8.345 ns), with hold at ff of 0.166 and 0.156 ns.
+
+The reasons for each group's offset are these:
+
+* The eight memories stay at 0. Their read paths keep at least 2.112 ns at
+  ss after the read delay has been scaled by 2.24, so a read up to about
+  three times the scaled one would still be met, and the block's worst
+  setup paths (0.524 ns from ``scan_in`` and 0.564 ns inside the guide
+  framer) lie outside every group. An early memory would add read margin
+  that no path needs, and it would take the same time from the address and
+  write-data paths, which do not need it either. The hold into the memories
+  at ff (0.207 ns at worst) would gain from an early clock, but it is met.
+* ``accumulator_capture`` stays at 0. Its registers capture the sum and
+  min/max reads (3.008 ns) and feed the result stage. Moving it early
+  would shorten the memory read that it captures, and moving it late would
+  shorten the loop into the result group. Neither path needs the other's
+  time.
+* ``accumulator_result`` stays at 0. The one-cycle loop (2.312 ns) starts
+  and ends in this group, so no offset can change it, and its write-back to
+  port 0 of the memories has 8.345 ns.
+
+No group moves, so no short path into an ordinary register and no scan hop
+out of a group changes its hold from the unscheduled tree.
+
+The arrivals of every group at both corners are measured on the routed
+layout (``make clock-report``), against the mean arrival of the ordinary
+``core_clk`` registers, and written beside the hand-off views as
+``spu_schedule.txt``. These are the arrivals of run layout-16 (estimates,
+from the memories' scaled typical view and the kit's extraction rules):
 
 =====================  ===========  ======================  ======================
 group                  offset (ps)  ss_100C_1v60 (ps)       ff_n40C_1v95 (ps)
 =====================  ===========  ======================  ======================
-u_stamp_table          0            -88 to -8               -19 to -14
-u_sum_bank0            0            -95 to -93              -28 to -27
-u_sum_bank1            0            -92 to 36               -33 to 6
-u_minmax_bank0         0            -72 to -31              -15 to 1
-u_minmax_bank1         0            -13 to 28               1 to 15
-u_coadd_bank0          0            -46 to 63               -5 to 27
-u_coadd_bank1          0            -30 to 35               -2 to 15
-u_guide                0            -91 to 53               -19 to 42
-accumulator_capture    0            -69 to 66               -17 to 41
-accumulator_result     0            -72 to 61               -17 to 37
+u_stamp_table          0            -56 to -22              -12 to 4
+u_sum_bank0            0            -32 to 88               -5 to 17
+u_sum_bank1            0            1 to 43                 10 to 12
+u_minmax_bank0         0            -93 to -10              -20 to 6
+u_minmax_bank1         0            85 to 92                30 to 44
+u_coadd_bank0          0            48 to 68                9 to 18
+u_coadd_bank1          0            -19 to -11              -8 to -4
+u_guide                0            -78 to 96               -21 to 21
+accumulator_capture    0            -105 to 82              -30 to 37
+accumulator_result     0            -101 to 62              -26 to 31
 =====================  ===========  ======================  ======================
 
-On the same run the core tree's insertion is 3.121 ns at ss and 1.184 ns at
-ff, its skew outside the groups 0.478 ns and 0.168 ns, and the camera and
-host trees lie within 0.23 ns of the core tree's mean arrival at ss. The
-insertion of these trees moved by up to 0.55 ns from one placement to the
-next with the same tree settings (layout-9: 3.294 ns; layout-10, whose
-placement moved with the scan order: 3.839 ns), so each layout's clock
-report is what counts. A test schedule of -400, +200 and +300 ps on the
-placement of layout-5 (run offset-2) was met within 102 ps, but its +300 ps
-group pushed the insertion to 3.601 ns, so a group can be scheduled only a
-little late.
+Every group lies within 105 ps of its offset at ss. The core tree's mean
+arrival is 3.002 ns at ss and 1.143 ns at ff, its insertion 3.397 ns and
+1.267 ns, and its skew outside the groups 0.489 ns and 0.163 ns. The camera
+and host trees lie within 0.2 ns of the core tree's mean arrival at ss. On
+layout-12's placement the same tree stage gave 3.295 ns of insertion (run
+layout-15). A test schedule of -400, +200 and +300 ps on the placement of
+layout-5 (run offset-2) was met within 102 ps, but its +300 ps group pushed
+the insertion to 3.601 ns, so a group can be scheduled only a little late.
 
 Floorplan
 ---------
@@ -952,11 +1007,14 @@ netlist with ideal clocks.
 
 Each window adds a comparator and a slot in both sets of the four cameras,
 about 760 cells. ``ROW_WINDOWS`` is set to 8, which comes nearest the
-planned 37,000 cells and still leaves the block about 21% over. The plan's
-estimate did not count the entry state of the register file, which takes
+first estimate of 37,000 cells and still leaves the block about 21% over
+it. That estimate did not count the entry state of the register file, which takes
 about 21,000 cells (21,286 in run synth-3, counted with each unit kept). The
 flags of the 256 entries are flip-flops, each with its update logic for
 cadence and frame ends, and they are read through three 256-way lookups.
+The plan's size was corrected at RTL freeze to 44,000 cells for that state,
+with ``ROW_WINDOWS`` at 8. The routed block has 43,604 cells, buffers and
+ties aside (44,394 in the synthesized netlist; run signoff-8).
 
 RTL freeze
 ----------
@@ -971,10 +1029,9 @@ then a new synthesis, layout and full sign-off run.
 Not built yet
 -------------
 
-* Every offset in the skew schedule is 0, because no path needs one
-  (`Clock tree and skew schedule`_).
-* A macro's timing at the slow and fast corners is not known, because the
-  kit has only its typical model.
+* A macro's timing at the slow and fast corners is not characterised. The
+  typical model is scaled by factors from the kit's standard cells
+  (`Memories`_), so every slack through a memory is an estimate.
 * No test pattern set exists. The scan shift check shows that every chain
   shifts; capture and stuck-at coverage are not tested.
 * The chip's supply feed points are not known, so the IR drop is computed
@@ -1009,10 +1066,24 @@ Known weaknesses
   readout.
 * The row-1 scan after a frame end can be overtaken by ordinary scans, and
   the plan's bound of 2,520 cycles is not met (`Budgets`_).
-* The bench runs start from zeros, so none of them starts from a random
-  state. The four-state reset check starts from unknowns and finds no
-  control output unknown after reset; the concurrent checks of the
-  accumulator and the cosmic stage are disabled during reset for it.
+* The write-side reset of a camera FIFO also clears the read side's open
+  flag at once (``u_read_open`` in ``cdc_fifo``), so the FIFO's empty output
+  can rise between two edges of ``core_clk`` while the matcher picks. The
+  read side's own view of the camera reset, through its synchroniser, comes
+  at a clock edge, but this clear does not. Simulation without delays cannot
+  show the race, and no run covers it. A pick that meets it can go
+  metastable or take a word that the reset is discarding. The pointers are
+  cleared while the FIFO stays closed, so the FIFO itself recovers. Found by
+  reasoning, not by a failing test; a fix would take the clear of the read
+  side's open flag from the synchronised camera reset only, and needs a new
+  proof that the FIFO then stays empty while either side is in reset.
+* No run shows that the minimum reset length (interface specification,
+  section Resets) is needed. A camera reset that the read side's
+  synchroniser misses still empties and closes the FIFO from the write side,
+  so every shorter reset tried (down to 1 ns) passed.
+* The four-state reset check starts from unknowns and finds no control
+  output unknown after reset; the concurrent checks of the accumulator and
+  the cosmic stage are disabled during reset for it.
 * On the final netlist of layout-11, where five of the accumulator's
   forwarding registers (``previous_address`` and ``previous_valid``) were
   clocked below a window gate and so held their values while the window was
@@ -1025,8 +1096,13 @@ Known weaknesses
   camera FIFO (the write-side reset closes the FIFO for longer than either
   choice), and the guide framer loading its word count a cycle late (it is
   read only later).
-* The block is about 21% over the plan's estimate of 37,000 cells
-  (`Size`_).
+* The core tree's insertion is 3.397 ns at ss on layout-16, 0.10 ns under
+  the limit. Its latest sinks are ordinary registers 2.1 mm from the root,
+  behind cells that the tree builder adds to balance the nearer branches,
+  and the stage does not bound that padding (runs/closure.rst).
+* ``make check-clock-gates`` compares whether each register is gated, not
+  which copy of a gate drives it. A register moved to another gate's copy is
+  caught only by the equivalence checks of sign-off.
 * The timing report of run synth-3, with ideal clocks, shows three paths
   that placement must watch. Both framers take ``word_total`` through the
   packet length into the 32-bit CRC step in one cycle (-1.736 ns), the

@@ -213,7 +213,7 @@ proc read_quietly {what command} {
   # The memories' corner factors can exceed 2, which the timer warns about,
   # because a typical view is scaled to the slow corner. That warning alone
   # is let pass.
-  regsub -all -line {^\[WARNING STA-0469\] set_timing_derate: .*$} $log {} checked
+  regsub -all -line {^\[WARNING STA-0469\] .*$} $log {} checked
   if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $checked]} {
     error "timing classes: $what gave warnings, see above"
   }

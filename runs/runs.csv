@@ -41,3 +41,12 @@ signoff-4,281467b,signoff,0.752,0.000,0.124,0,,730533,,"full sign-off of layout-
 signoff-5,7352c2e,signoff,0.752,0.000,0.124,0,0,730533,44431,"full sign-off of layout-12 with the GDS streamed again: SIGNOFF PASS, 30 checks pass; power 99.85 mW; IR 0.036 %; DRC 0, LVS clean; record within 2 %"
 layout-13,88615ee,final,0.826,0.000,0.152,0,0,730533,,"layout-12 rebuilt after the layout tool's own options moved into variables of the tools include: identical final DEF, netlist and clock-tree database (md5), GDS equal by a stream compare (only timestamps differ), so signoff-5 holds for it"
 signoff-6,586d319,signoff,0.752,0.000,0.124,0,0,730533,44431,"make signoff on a clean clone with an empty HOME: layout rebuilt (final DEF and netlist equal to layout-12), SIGNOFF PASS, clock report, hold share, reset, memory-pin, scan shift and clock-gate checks pass, views written; 39 minutes"
+memory-1,94ba3ba,signoff,0.752,0.000,0.143,,,730533,,"layout-12 timed with the memory corner factors (signoff --only slack and make timing-classes): every slack item passes; worst memory read setup 2.623 ns at ss (3.094 before), worst hold into a memory 0.143 ns at ff (0.171 before)"
+cts-13,uncommitted,cts,,,,,,,,"first placement of the netlist that moved with the memory factors; copying the camera FIFO gates stopped the tree builder (CTS-0900), and with them held its core latency was 3.33-3.47 ns: window-slot registers five levels under their gate"
+cts-14,uncommitted,cts,,,,,,,,"the same placement with each core gate copied once per cluster of up to 12 registers (192 copies): builder's core latency 2.55-2.92 ns"
+layout-14,8f2d7bb,final,0.345,0.000,0.137,0,0,733871,,"fixed outline, memory factors, gate copies by cluster, ECO trim fixes, pins inside the outline; clock report passes: core insertion 3.397 ns at ss and 1.267 ns at ff, skew 0.489 / 0.163 ns, groups within 105 ps; hold share 1.04 %; router estimate of slack"
+layout-15,8f2d7bb,final,0.201,0.000,0.140,0,0,731224,,"layout-14's tree, route and ECO stages on layout-12's placement: core insertion 3.295 ns at ss and 1.256 ns at ff, skew 0.372 / 0.139 ns, groups within 118 ps; hold share 0.72 %"
+signoff-7,2e97a1b,signoff,0.524,0.000,0.137,0,0,733871,43604,"make signoff on a clean clone (layout-14): SIGNOFF FAIL on electrical (guide_ready met logic without a buffer) and sdc (an early check derate under 1 read as relief); 27 checks pass, DRC 0, LVS clean; clock report, hold share, reset, memory-pin, scan shift, clock-gate and view checks pass; timing-classes stopped on the timer's wording of STA-0469"
+layout-16,c9e7f1c,final,0.346,0.000,0.137,0,0,733875,,"layout-14 with a buffer on guide_ready and the memories' scaled hold as clock-pin uncertainty: same placement and trees, clock report unchanged; hold share 1.04 %"
+signoff-8,c9e7f1c,signoff,0.524,0.000,0.137,0,0,733875,43604,"full sign-off of layout-16 with --record: SIGNOFF PASS, 29 checks; 11 bench runs from random starts, gatesim 22 of 22; coverage 99.4 / 97.4 %; mutants 28 of 30 and 19 of 20; power 104.8 mW; IR 0.036 %; DRC 0, LVS clean; runs/signoff.csv renewed"
+classes-1,c9e7f1c,timing,0.524,,0.137,,,,,"make timing-classes on layout-16 with signoff-8's parasitics: every class met; worst setup scan ports 0.524 ns and internal core_clk 0.564 ns, memory read 2.112 ns; worst hold 0.137 ns; its three failing cases fail as named"

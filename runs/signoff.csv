@@ -1,15 +1,15 @@
 name,figure,value
 spu,bench_pixels_per_kcycle,1000
-spu,cell_area_um2,730533
+spu,cell_area_um2,733875
 spu,core_area_um2,6.0735e+06
 spu,die_area_um2,6.17954e+06
 spu,excepted_endpoints,1109
 spu,exceptions,16
-spu,hold_slack_ns,0.124131
+spu,hold_slack_ns,0.136506
 spu,max_delays_ns,39.999
 spu,period_ns,13.333
-spu,power_mw,99.8455
-spu,setup_slack_ns,0.751808
-spu,synth_cells,44431
-spu,timed_endpoints,53547
-spu,wire_length_um,4.23328e+06
+spu,power_mw,104.809
+spu,setup_slack_ns,0.523655
+spu,synth_cells,44394
+spu,timed_endpoints,54771
+spu,wire_length_um,4.18389e+06

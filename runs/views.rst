@@ -43,3 +43,26 @@ crossing bounds of the functional constraints.
 
 Not checked: the views were not read back into a top-level design, and the
 LEF abstract was not compared with the GDS.
+
+Reading the views back
+----------------------
+
+``make check-views`` reads the views as the chip top will: the abstract LEF
+and each corner's Liberty view in a fresh session with the block as a black
+box, against the final DEF, both netlists and flat timing of the routed
+block at the same corner (integration notes, section Hand-off views).
+
+Run check-views-1 read the views of views-3 (layout-12). Every one of the
+257 pins agreed between the LEF, the DEF, both netlists and the three
+Liberty views, and every timing arc agreed with flat timing within 5.6 ps
+(limit 20 ps). The check still failed, on a real fault: the LEF's
+obstructions on every layer began at y = -1 um, 1 um below the outline,
+because the pin placer had centred each pin on the die edge and the
+abstract covers the pins' extent. The pin shapes now end on the die edge
+(runs/closure.rst). ``make check-views-negative`` passed: a LEF pin of
+``stamp_valid`` moved to the west edge failed with ``pin stamp_valid: side
+west in the LEF, east in the DEF``, and a setup arc of ``stamp_ready``
+raised by 100 ps failed with a difference of +100.0 ps.
+
+The check leaves out the LEF against the GDS, the shift mode, the Liberty's
+pulse-width, period and clock-tree arcs, and the written SDC views.
