@@ -130,10 +130,12 @@ checked in every bench run.
      - minor
      - The pin description is corrected, and the stage-0 address path is in
        the budgets.
-     - Runs layout-12 and signoff-5: every path, the stage-0 address and
-       result-to-``din0`` paths included, meets setup at ss_100C_1v60 with
-       all offsets at 0 (worst +0.752 ns in signoff-5), so no memory needs an
-       early offset.
+     - Runs layout-16, signoff-8 and classes-1: with the memories scaled to
+       the slow corner, every path meets setup at ss_100C_1v60 with all
+       offsets at 0 (worst +0.524 ns, outside every group). The stage-0
+       read address keeps at least 9.2 ns and the write data 8.3 ns, and
+       the worst read 2.1 ns, so no memory needs an early offset
+       (specification, section Clock tree and skew schedule).
    * - D9
      - After power-up the stamp table holds random words. The loader acts on
        them, and guide packets go north every frame.
@@ -155,17 +157,18 @@ checked in every bench run.
        min/max columns; the tree's first level stands in the middle of the
        band, and its root buffer at the south end of that channel.
      - Floorplan check: the ``core_clk`` pin lies in that channel (x =
-       1,428.5 um on layout-12). Clock report of run layout-12: core
-       insertion 3.121 ns at ss, with the root at 1,429 um, 11 um and the
-       first level at about 1,257 um in the band.
+       1,428.5 um). Clock report of run layout-16: core insertion 3.397 ns
+       at ss, with the root at 1,423 um, 223 um and the first level at
+       1,203 um, 1,243 um in the band; 3.295 ns on layout-12's placement
+       (run layout-15).
    * - D11
      - A full adder's carry arc takes about 0.81 ns at ss_100C_1v60, and a
        20-bit ripple adder takes about 16 ns against a 13.3 ns loop stage.
      - minor
      - The sum adder is a parallel-prefix adder.
      - Run synth-3: no path of the accumulator loop is among the five
-       latest of the timing report. Run signoff-5: no path at the slow
-       corner has less than +0.752 ns of slack, the loop included.
+       latest of the timing report. Run classes-1: the loop keeps 2.312 ns
+       at the slow corner.
    * - S1
      - At a camera's cadence end, entry 5, written mid-cadence, starts in
        the cycle in which the stamp framer begins its walk. The framer sends

@@ -4,33 +4,35 @@ SPU integration notes
 The SPU is the chip's camera science-processing partition, delivered as a
 hard block. It is one flat level, ``spu``, with eight SRAM macros inside and
 pins on all four sides. ``ROW_WINDOWS``, the number of windows compared on a
-row of each camera, is 8 (register ``CAPABILITY``). Because its signals use
-met1 to met4 and its power grid met4 and met5, the top routes no signals
-across it. Its supply pins are on met5, where the chip grid joins.
+row of each camera, is 8 (register ``CAPABILITY``). Its signals use met1 to
+met4 and its power grid met4 and met5, so the top routes no signals across
+it. Its supply pins are on met5, where the chip grid joins.
 
 The behaviour at the ports and registers is given in the interface
 specification. These notes give what the chip team needs to place, clock,
-power and test the block.
+power and test the block. Every figure names the run that measured it. The
+released layout is that of run layout-16, signed off by run signoff-9, which
+rebuilt it with ``make signoff`` from a clean clone.
 
 Outline
 -------
 
-The flow sizes the core from the synthesized netlist at 45% utilisation and
-1.4 to 1, so the outline follows the netlist. The figures below are those of
-the routed layout of run layout-12 (``ROW_WINDOWS`` 8), whose LEF view
-``make views`` writes. The derivation is in the specification, section
-Floorplan.
+The outline is fixed at the chip top's figures and is a setting of the flow
+(``DIE_AREA`` and ``CORE_AREA``). The floorplan check fails if the layout
+leaves it. At the first placement the cells, with every flip-flop at the
+area of its scan twin, and the macros fill 45.0% of the core (run
+layout-16).
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - item
-     - run layout-12
-   * - core
-     - 2,915.0 x 2,050.9 um, from 10.12, 10.88 um
+     - value (run layout-16)
    * - die
-     - 2,935.3 x 2,105.3 um
+     - 2,935.26 x 2,105.28 um (6.18 mm2), from 0, 0
+   * - core
+     - 10.12, 10.88 to 2,925.14, 2,094.40 um
    * - left edges of the sum, min/max and co-add columns
      - x = 715.3, 1,458.7 and 2,202.0 um
    * - stamp table
@@ -39,91 +41,81 @@ Floorplan.
      - MX in the north-west corner (x = 50.1 um, y = 1,652.6 um)
    * - met5 strap pitch
      - 27.56 um
-   * - ``core_clk`` pin
-     - x = 1,428.5 um on the south edge
 
 Coordinates are from the die's south-west corner. The met5 pitch differs
 from the platform's default of 27.2 um so that one power and one ground
-strap lie along the supply rails of the turned stamp table.
+strap lie along the supply rails of the turned stamp table. Every pin shape
+lies inside the die and ends on its edge.
 
-Ports and sides
----------------
+Pins
+----
 
-Budgets are the part of each clock period that the top and the neighbour may
-use outside the block.
+Pins on the west and east edges are on met3 (0.8 x 0.3 um), and pins on the
+north and south edges on met2 (0.28 x 2.0 um). Positions are the pin
+centres along the edge, in um from the south-west corner, in run layout-16.
+The block has 255 signal pins: 88 west, 35 east, 35 north and 97 south.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 44 7 13 28
+   :widths: 10 48 12 30
 
    * - side
      - ports
-     - pins
-     - clock
-     - outside the block
+     - layer
+     - position
    * - west
-     - ``cam_clk0`` .. ``cam_clk3``, ``cam_rst_n0`` .. ``cam_rst_n3``
-     - 8
-     -
-     - clocks, asynchronous resets
+     - camera 0: ``cam_clk0``, ``cam_rst_n0``, ``cam_data0[15:0]``,
+       ``cam_valid0``, ``cam_line0``, ``cam_frame0``, ``cam_parity0``
+     - met3
+     - y = 1,524.9 to 1,553.5
    * - west
-     - ``cam_dataN[15:0]``, ``cam_validN``, ``cam_lineN``, ``cam_frameN``,
-       ``cam_parityN`` for N = 0 to 3
-     - 80
-     - ``cam_clkN``
-     - 32 ns input delay of 80 ns
+     - camera 1, the same ports
+     - met3
+     - y = 1,414.7 to 1,443.3
+   * - west
+     - camera 2, the same ports
+     - met3
+     - y = 662.7 to 691.2
+   * - west
+     - camera 3, the same ports
+     - met3
+     - y = 341.7 to 370.3
    * - east
-     - ``stamp_data[31:0]``, ``stamp_valid``, ``stamp_last``
-     - 34
-     - ``core_clk``
-     - 8.7 ns output delay
-   * - east
-     - ``stamp_ready``
-     - 1
-     - ``core_clk``
-     - 8.7 ns input delay
+     - ``stamp_data[31:0]``, ``stamp_valid``, ``stamp_last``,
+       ``stamp_ready``
+     - met3
+     - y = 1,141.4 to 1,197.1
    * - north
-     - ``guide_data[31:0]``, ``guide_valid``, ``guide_last``
-     - 34
+     - ``guide_data[31:0]``, ``guide_valid``, ``guide_last``,
+       ``guide_ready``
+     - met2
+     - x = 673.7 to 705.0
+   * - south
+     - ``scan_in[7:0]``
+     - met2
+     - x = 30.6 to 37.0
+   * - south
+     - ``scan_en``, ``scan_mode``, ``core_rst_n``
+     - met2
+     - x = 74.8, 486.9 and 512.7
+   * - south
+     - ``scan_out[7:0]``, ``host_clk``, ``host_rst_n``, ``reg_req``,
+       ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - met2
+     - x = 615.7 to 694.8
+   * - south
      - ``core_clk``
-     - 6.0 ns output delay
-   * - north
-     - ``guide_ready``
-     - 1
-     - ``core_clk``
-     - 6.0 ns input delay
-   * - south
-     - ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``
-     - 42
-     - ``host_clk``
-     - 10 ns input delay
-   * - south
-     - ``reg_ack``, ``reg_rdata[31:0]``
-     - 33
-     - ``host_clk``
-     - 10 ns output delay
-   * - south
-     - ``core_clk``, ``host_clk``, ``core_rst_n``, ``host_rst_n``
-     - 4
-     -
-     - clocks, asynchronous resets
-   * - south
-     - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 18
-     - ``test_clk``
-     - shift mode only
+     - met2
+     - x = 1,428.5
+   * - all
+     - ``vccd1``, ``vssd1``: 76 met5 straps each, across the block
+     - met5
+     - 27.56 um pitch
 
-The block has 255 signal pins: 88 west, 35 east, 35 north and 97 south.
-Pins on the west and east edges are on met3, and pins on the north and south
-edges on met2. Cameras 0 and 1 enter on the west edge between the stamp
-table and the guide memory, cameras 2 and 3 below the stamp table. The stamp
-stream is at the middle of the east edge, within 150 um of the band between
-the macro rows. The guide stream is on the north edge between the guide
-memory and the sum column. The register port, ``host_clk``, the resets and
-the scan ports are on the south edge west of the south macro row.
-``core_clk`` enters on the south edge below the channel between the sum and
-min/max columns (x = 1,481.9 um in the first placement run), because the
-root of its tree stands in the middle of the block. The east and north
+``core_clk`` enters below the channel between the sum and min/max columns,
+because the root of its tree stands in that channel and the tree spreads
+from the middle of the band between the macro rows. The east and north
 outputs come straight from flip-flops, and each ready input feeds only a
 two-entry skid buffer at the edge.
 
@@ -132,51 +124,117 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 66
+   :widths: 18 12 20 25 25
 
    * - clock
      - period
      - source
+     - insertion, ss / ff (run layout-16)
+     - skew inside, ss / ff
    * - ``core_clk``
      - 13.333 ns
      - chip clock generator
-   * - ``cam_clk0`` .. ``cam_clk3``
-     - 80 ns
-     - each forwarded by its camera deserializer
+     - 3.397 / 1.267 ns (mean 3.002 / 1.143 ns)
+     - 0.489 / 0.163 ns
    * - ``host_clk``
      - 20 ns
      - data-handling processor
+     - 3.116 / 1.137 ns (mean 2.959 / 1.076 ns)
+     - 0.032 / 0.024 ns
+   * - ``cam_clk0`` .. ``cam_clk3``
+     - 80 ns
+     - each forwarded by its camera deserializer
+     - 3.013 to 3.091 / 1.123 to 1.186 ns (means 2.804 to 2.901 / 1.035 to
+       1.067 ns)
+     - at most 0.142 / 0.093 ns
    * - ``test_clk``
      - 40 ns
      - tester, into all six clock ports in shift mode
+     - 3.397 / 1.267 ns (mean 2.981 / 1.129 ns)
+     - 0.508 / 0.194 ns
 
-The functional clocks may be asynchronous to each other, and every crossing
-between them is synchronised inside the block. Uncertainty is taken as
-0.4 ns for setup and 0.05 ns for hold.
+Insertion is the latest arrival at any register, memory or gate of the
+clock after its pin, and the mean is that over the ordinary registers
+(``make clock-report``). The functional clocks may be asynchronous to each
+other, and every crossing between them is synchronised inside the block.
+Uncertainty is taken as 0.4 ns for setup and 0.05 ns for hold.
 
 The port budgets count from the mean arrival of the clock at the block's
-registers, not from its clock pin. That arrival is the block's insertion
-delay after the pin, at most 3.5 ns, and the Liberty view gives it at each
-corner. The top must balance the neighbours' clocks to it. The memory clocks
-and two register groups of the accumulator are scheduled at offsets from the
-mean arrival (the specification, section Clock tree and skew schedule). The
-offsets stay inside the block and do not change the port budgets.
+registers, not from its clock pin. The top must therefore balance the
+neighbours of each port to that mean arrival at each corner, which the
+Liberty views give. The camera and host trees are delayed at their roots to
+within 0.2 ns of the core tree's mean, so that one test clock can drive all
+six pins in shift mode. The memory clocks and two register groups of the
+accumulator are scheduled groups (specification, section Clock tree and
+skew schedule). Every offset is 0 in this release, and the measured
+arrivals of each group are written with the views (``spu_schedule.txt``).
+The groups stay inside the block and change no port budget.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that the top and the neighbour
+may use outside the block, counted from the mean arrival above. The block
+assumes that the chip drives each input from a ``sky130_fd_sc_hd__buf_4`` at
+the block edge and each clock from a ``sky130_fd_sc_hd__clkbuf_8``, and that
+each output drives one buffer input and a short stub, 10 fF in all. Every
+input slew is held to 0.5 ns inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - ports
+     - clock
+     - input delay, max / min
+     - output delay, max / min
+   * - ``cam_dataN``, ``cam_validN``, ``cam_lineN``, ``cam_frameN``,
+       ``cam_parityN``
+     - ``cam_clkN``
+     - 32.0 / 0 ns
+     -
+   * - ``stamp_ready``; ``stamp_data``, ``stamp_valid``, ``stamp_last``
+     - ``core_clk``
+     - 8.7 / 0 ns
+     - 8.7 / 0 ns
+   * - ``guide_ready``; ``guide_data``, ``guide_valid``, ``guide_last``
+     - ``core_clk``
+     - 6.0 / 0 ns
+     - 6.0 / 0 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``; ``reg_ack``,
+       ``reg_rdata``
+     - ``host_clk``
+     - 10.0 / 0 ns
+     - 10.0 / 0 ns
+   * - ``scan_in``; ``scan_out``
+     - ``core_clk`` (``test_clk`` in shift)
+     - 10.0 / 0 ns
+     - 10.0 / 0 ns
+   * - ``core_rst_n``, ``host_rst_n``, ``cam_rst_nN``
+     - none
+     - reach every synchroniser within 13.333 ns
+     -
+
+The host holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` from before
+``reg_req`` rises until ``reg_ack``, so the core samples them two core
+periods after the request is synchronised. In shift mode the functional
+ports keep their budgets against ``test_clk``.
 
 Resets
 ------
 
 The six resets are active low, asserted asynchronously and released
 synchronously inside the block. Each may be asserted alone and in any order
-with the others. A reset must be held for the minimum length given in the
-interface specification, section Resets, with every clock running.
+with the others, and released in any order. A reset must be held for the
+minimum length given in the interface specification, section Resets
+(26.7 ns, two ``core_clk`` periods), with every clock running.
 
-Every flip-flop with a reset is cleared as soon as its reset is asserted.
-The minimum length is set by the synchronisers that a reset does not clear,
-which carry values from another domain and must clock the cleared value
-through before the release. Two stages of the slowest clock take 160 ns, and
-the minimum doubles that.
-
-The host must keep two rules that follow from the resets:
+Every flip-flop with a reset is cleared as soon as its reset is asserted,
+and each domain's reset synchroniser holds the domain in reset for two of
+its own clock cycles after the release. A camera FIFO reopens only after
+both of its sides have seen both of their resets released, and the
+register port acknowledges only when both the host and the core are out of
+reset. The host must keep two rules that follow from the resets:
 
 * After any reset, the host writes ``TABLE_ADDR`` before it uses
   ``TABLE_DATA``. A table access cut by a core reset is made again at table
@@ -194,60 +252,65 @@ In shift mode the top drives one 25 MHz test clock into ``core_clk``,
 ``host_clk`` and the four camera clocks, holds ``scan_mode`` at 1 and
 controls ``scan_en``. ``scan_mode`` bypasses the reset synchronisers, so the
 resets stay controllable during test. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``, and the chains are stitched in layout. On run layout-12,
+``scan_out[i]``, and the chains are stitched in layout. In run layout-16,
 11,599 scan flip-flops form chains of 1,449 and 1,450 flip-flops, with a
-lockup latch at each of the ten changes of clock domain, so a load takes 1,450 test
+lockup latch at each change of clock domain, so a load takes 1,450 test
 clocks, 58 us at 25 MHz. No chain inverts. The scan shift check
 (``make scan-shift``) shifts a pseudo-random stream through every chain of
 the final netlist and finds each ``scan_out`` repeating it after the chain's
-length (run scan-4).
+length (run signoff-9).
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_in`` are tied
 to 0. A scan test leaves the memories and every register with arbitrary
 contents. Before functional use the top must apply the core reset, and the
-host must program the block again.
+host must program the block again. No test patterns are delivered.
 
 Power
 -----
 
-The block has one supply and one ground net, joined to the chip grid on met5
-straps at a 27.56 um pitch that cross the whole block. The supply is 1.8 V
-nominal. Static IR drop inside the block is at most 3% of each rail, 54 mV
-at tt_025C_1v80, with 3 mW assumed for each of the eight macros. This is the block's part of
-the limit. The drop in the chip grid up to the block's pins adds to it and
-must be budgeted at the top.
+The block has one supply, ``vccd1`` at 1.8 V nominal, and one ground,
+``vssd1``, joined to the chip grid on 76 met5 straps each at a 27.56 um
+pitch that cross the whole block. The workload bench run (``test=workload``)
+draws 104.8 mW at tt_025C_1v80 (56.0 mW in the macros, 21.8 mW in the clock trees, 0.13 mW of leakage) with 3 mW assumed for each of the eight
+macros (run signoff-9). Fed over every met5 strap, the static IR drop inside
+the block is 0.036% (0.644 mV) on ``vccd1`` and 0.036% (0.639 mV) on
+``vssd1`` (run signoff-9), against the block's budget of 3% of each
+rail (54 mV). The drop in the chip grid up to the straps adds to it and must
+be budgeted at the top; the chip's feed points were not known, so the
+block's figure assumes an ideal source on every strap.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/flow/views`` from the final
-database (run views-3, on layout-12). Each corner's Liberty view and SPEF
-come from a session that loads only that corner's cells, since with several
-corners loaded a timing view takes the slow corner's clock-to-output at the
-fast corner too and hides hold misses at the top. The views are written from constraints without the
+database. Each corner's Liberty view and SPEF come from a session that loads
+only that corner's cells, since with several corners loaded a timing view
+takes the slow corner's clock-to-output at the fast corner too and hides
+hold misses at the top. The views are written from constraints without the
 block's own driving cells, whose delay the model would otherwise count into
-every arc from a port.
+every arc from a port, and with the memory corner factors of that corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 52 24
+   :widths: 22 54 24
 
    * - view
-     - contents
+     - contents and how it is made
      - file
    * - GDS
-     - the routed block with the cells and macros merged, pin shapes also on
-       the drawing datatype
+     - the routed block streamed from the final DEF with the kit's cell and
+       macro layouts, pin shapes also on the drawing datatype
      - ``spu.gds``
    * - DEF
      - the routed block
      - ``spu.def``
    * - LEF
-     - abstract: outline, pins, and each used layer blocked over the block
+     - abstract written by the layout tool: outline, pins, and each used
+       layer blocked over the block
      - ``spu.lef``
    * - Liberty
-     - one cell ``spu`` with port checks, arcs and the clock tree's delays at
-       ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - one cell ``spu`` with port checks, arcs and the clock tree's delays,
+       written by the timer at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
      - ``spu_<corner>.lib``
    * - netlist
      - Verilog of the routed block, with scan stitched, without and with
@@ -258,18 +321,118 @@ every arc from a port.
        nominal and smallest extraction rules)
      - ``spu_<corner>.spef``
    * - SDC
-     - constraints of the functional and shift modes, flat and resolved
+     - constraints of the functional and shift modes, flat and resolved, at
+       tt_025C_1v80
      - ``spu_func.sdc``, ``spu_shift.sdc``
    * - skew schedule
-     - offset and measured arrival of each group at the slow and fast
-       corners
-     - the specification, section Clock tree and skew schedule
+     - offset and measured arrival of each group at ss_100C_1v60 and
+       ff_n40C_1v95, from the clock report of the final layout
+     - ``spu_schedule.txt``
+
+``make check-views`` reads the written views back without touching the
+layout. The abstract LEF is compared pin by pin with the views' DEF, which
+must be the final DEF byte for byte. Every signal and supply pin must have
+the same name, direction, use, layers and die side in both, each of its
+rectangles must lie within 0.005 um (the manufacturing grid) of one in the
+DEF, and no obstruction may reach outside the outline. The same pins and
+directions must be the ports of ``spu.v``, of ``spu_power.v`` (which alone
+adds ``vccd1`` and ``vssd1``) and of the cell in each Liberty view.
+
+For timing, each corner's Liberty view is linked as the only cell of a small
+top, with the block's clocks propagated and the block's 5% on-chip variation
+derate on cell and net delays. Its port figures are compared with flat
+timing of the routed block from the views' DEF and that corner's SPEF, cell
+Liberty and memory views, under the functional constraints without driving
+cells. Every figure counts from zero at the port. An input's setup is its
+late data delay to the capturing register, less the early clock latency
+there, plus the register's setup or recovery time. Its hold is the late
+clock latency less the early data delay, plus the hold time. Clock to
+output is the late or early arrival at the output from the clock port's
+edge, into the block's 10 fF load. Every port, clock and check must exist
+on both sides, and the figures must agree within 20 ps. Inputs are compared
+without slew, as the views were written, and again at 0.079 ns, an index of
+the Liberty's tables. At zero slew the setup and hold figures are table
+entries and agree to 0.1 ps. The clock-to-output arcs are interpolated in
+load and differ by a few ps, so 20 ps leaves room for interpolation while a
+100 ps error fails.
+
+The view's delay arcs (clock to output, and the clock tree's own delays)
+carry no on-chip variation derate, while its setup and hold figures already
+include it. The top must therefore derate the view's delays by the block's
+5% and must not add a check derate. Without that derate the clock-to-output
+arcs read 271 ps short of flat timing at ss_100C_1v60, 145 ps at
+tt_025C_1v80 and 93 ps at ff_n40C_1v95 (views of layout-12).
+
+On the views of run signoff-9 each corner and slew compares 147 setup arcs
+(ten of them recovery checks of the reset synchronisers), 132 hold arcs and
+109 clock-to-output arcs of each kind, and all 257 pins agree exactly:
+
+.. list-table:: Liberty against flat timing, worst difference (ps), run signoff-9
+   :header-rows: 1
+
+   * - corner
+     - input slew (ns)
+     - setup
+     - hold
+     - clock to output, late
+     - clock to output, early
+   * - ss_100C_1v60
+     - 0
+     - 0.0 (``cam_data0[12]``)
+     - 0.0 (``cam_data0[9]``)
+     - +3.8 (``guide_data[26]``)
+     - -5.4 (``reg_rdata[25]``)
+   * - ss_100C_1v60
+     - 0.079
+     - -4.7 (``cam_data2[8]``)
+     - 0.0 (``reg_wdata[26]``)
+     - +5.0 (``reg_rdata[16]``)
+     - -3.8 (``guide_data[26]``)
+   * - tt_025C_1v80
+     - 0
+     - 0.0 (``cam_data0[9]``)
+     - 0.0 (``cam_parity2``)
+     - +2.3 (``scan_out[1]``)
+     - -3.4 (``stamp_data[2]``)
+   * - tt_025C_1v80
+     - 0.079
+     - -3.3 (``cam_data2[8]``)
+     - +0.4 (``cam_data2[8]``)
+     - +2.4 (``scan_out[1]``)
+     - -3.3 (``stamp_data[2]``)
+   * - ff_n40C_1v95
+     - 0
+     - +0.2 (``guide_ready``)
+     - 0.0 (``reg_addr[0]``)
+     - +1.9 (``guide_data[31]``)
+     - -1.5 (``scan_out[6]``)
+   * - ff_n40C_1v95
+     - 0.079
+     - -2.5 (``cam_data2[8]``)
+     - +0.3 (``cam_data2[8]``)
+     - +1.5 (``guide_data[31]``)
+     - -1.9 (``scan_out[6]``)
+
+A positive difference is a Liberty figure larger than the flat one.
+``make check-views-negative`` runs two failing cases on edited copies of the
+views: with the LEF pin of ``stamp_valid`` moved to the west edge the check
+fails with ``pin stamp_valid: side west in the LEF, east in the DEF``, and
+with the slow corner's setup of ``stamp_ready`` raised by 100 ps it fails
+with a difference of +100.0 ps. The first run of the check, on the views of
+layout-12, failed on the LEF's obstructions, which reached 1 um below the
+outline because the pins then straddled the die edge (runs/views.rst).
+
+Not checked: the LEF against the GDS, the shift mode (the Liberty views are
+functional only), the Liberty's pulse-width, period and clock-tree arcs,
+table entries other than the two input slews and the block's own output
+load, and the written SDC views.
 
 Views that rest on the macros' timing are estimates, because the kit has a
-typical Liberty model only for the SRAM macros. The timing model leaves out
-path exceptions given with ``-through`` or ``-to`` (the crossing bounds of
-the functional constraints), so its arcs on those paths may be tighter than
-the block's own constraints.
+typical Liberty model only for the SRAM macros, scaled to each corner by
+factors from the standard cells (specification, section Memories). The
+timing model leaves out path exceptions given with ``-through`` or ``-to``
+(the crossing bounds of the functional constraints), so its arcs on those
+paths may be tighter than the block's own constraints.
 
 What the top must provide
 -------------------------
@@ -277,6 +440,8 @@ What the top must provide
 * The four functional clocks at the periods above, and the test clock on all
   six clock ports in shift mode.
 * Each reset for at least its minimum length, with its clocks running.
+* Drivers and loads at the ports as assumed above, and neighbours balanced
+  to the block's mean clock arrival.
 * Cameras that keep the line and blanking rules of the interface
   specification, section Camera input. The window loader is timed to those
   rules.
@@ -285,5 +450,6 @@ What the top must provide
   frame's guide packets within one frame. A slower sink sets the overrun
   flags of the interface specification, section Registers.
 * A host that keeps the four-phase handshake and the reset rules above.
-* The met5 connection of the chip grid, and a clock route to the
-  ``core_clk`` pin in the middle of the south edge.
+* The met5 connection of the chip grid, a share of the IR budget for its
+  own grid, and a clock route to the ``core_clk`` pin in the middle of the
+  south edge.

@@ -1020,9 +1020,11 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit b8b541e, the last change to ``rtl/``. The layout
-runs after it (layout-8 to layout-12) and the full sign-off runs signoff-2
-to signoff-5 called for no change to the RTL: each miss that they found lay
-in the flow or the constraints. A later change to the RTL needs a reason
+runs after it (layout-8 to layout-16) and the full sign-off runs signoff-2
+to signoff-9 called for no change to the RTL: each miss that they found lay
+in the flow or the constraints. The reset tests found no failing run; the
+FIFO reset weakness that reasoning found is listed under `Known weaknesses`_
+and was not taken as a reason to change the frozen RTL. A later change to the RTL needs a reason
 from a report, a review case or a failing test, named in its commit, and
 then a new synthesis, layout and full sign-off run.
 

@@ -49,4 +49,5 @@ layout-15,8f2d7bb,final,0.201,0.000,0.140,0,0,731224,,"layout-14's tree, route a
 signoff-7,2e97a1b,signoff,0.524,0.000,0.137,0,0,733871,43604,"make signoff on a clean clone (layout-14): SIGNOFF FAIL on electrical (guide_ready met logic without a buffer) and sdc (an early check derate under 1 read as relief); 27 checks pass, DRC 0, LVS clean; clock report, hold share, reset, memory-pin, scan shift, clock-gate and view checks pass; timing-classes stopped on the timer's wording of STA-0469"
 layout-16,c9e7f1c,final,0.346,0.000,0.137,0,0,733875,,"layout-14 with a buffer on guide_ready and the memories' scaled hold as clock-pin uncertainty: same placement and trees, clock report unchanged; hold share 1.04 %"
 signoff-8,c9e7f1c,signoff,0.524,0.000,0.137,0,0,733875,43604,"full sign-off of layout-16 with --record: SIGNOFF PASS, 29 checks; 11 bench runs from random starts, gatesim 22 of 22; coverage 99.4 / 97.4 %; mutants 28 of 30 and 19 of 20; power 104.8 mW; IR 0.036 %; DRC 0, LVS clean; runs/signoff.csv renewed"
-classes-1,c9e7f1c,timing,0.524,,0.137,,,,,"make timing-classes on layout-16 with signoff-8's parasitics: every class met; worst setup scan ports 0.524 ns and internal core_clk 0.564 ns, memory read 2.112 ns; worst hold 0.137 ns; its three failing cases fail as named"
+classes-1,2302d3d,timing,0.524,,0.137,,,,,"make timing-classes on layout-16 with signoff-8's parasitics: every class met; worst setup scan ports 0.524 ns and internal core_clk 0.564 ns, memory read 2.112 ns; worst hold 0.137 ns; its three failing cases fail as named"
+signoff-9,2302d3d,signoff,0.524,0.000,0.137,0,0,733875,43604,"release run: make signoff SIGNOFF_ARGS=--release on a clean clone with an empty HOME; layout-16 rebuilt byte-identical; SIGNOFF PASS, 30 checks with the record; clock report, hold share, reset, memory-pin, scan shift, clock-gate, view (check-views: 257 pins, arcs within 5.4 ps) and timing-class checks pass; 62 minutes"

@@ -1,0 +1,93 @@
+Release 1.0
+===========
+
+Run signoff-9 is the release run. ``make signoff SIGNOFF_ARGS=--release``
+ran on a clean clone of commit 2302d3d with an empty HOME and an empty build
+folder. It synthesized the block, rebuilt the layout (layout-16: its final
+DEF is byte-identical to the one that signoff-8 signed off), ran the sign-off
+command with the release bars, and then every own check of the project.
+
+Sign-off command
+----------------
+
+::
+
+  PASS  drc          3 of 3 items passed, 2698 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS spu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals signoff-8's but the simulator's run time, so the record
+check, which compares them with runs/signoff.csv, passed. Nothing stands in
+``signoff/pending`` or ``tb/pending``.
+
+==========================  ==============  ==============  ==============
+figure                      ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+==========================  ==============  ==============  ==============
+setup WNS, func             +0.524 ns       +1.646 ns       +2.128 ns
+hold WNS, func              +0.498 ns       +0.240 ns       +0.137 ns
+setup WNS, shift            +4.871 ns       +6.227 ns       +6.708 ns
+hold WNS, shift             +0.595 ns       +0.256 ns       +0.137 ns
+==========================  ==============  ==============  ==============
+
+* throughput 1,000 pixels per 1,000 core cycles; bench 11 of 11 runs from
+  random starts, gatesim 22 of 22 on both netlists;
+* coverage 99.4% of lines and 97.4% of branches; mutants 28 of 30, and 19 of
+  20 in control logic;
+* 43,604 cells, buffers and ties aside, against the planned 44,000; die
+  2,935.26 x 2,105.28 um (6,179,544 um2, goal at most 6,200,000);
+* power 104.8 mW on test=workload at tt_025C_1v80; IR drop 0.036%
+  (0.644 mV) on vccd1 and 0.036% (0.639 mV) on vssd1;
+* DRC 0 violations on 236 rules (memories as black boxes, density not
+  checked), LVS clean.
+
+Own checks
+----------
+
+========================  ==========================================================
+check                     result
+========================  ==========================================================
+clock report              core_clk insertion 3.397 ns at ss and 1.267 ns at ff, skew
+                          0.489 and 0.163 ns; camera and host trees at most 3.116 ns
+                          and 0.142 ns of skew at ss; test_clk 3.397 ns and 0.508 ns;
+                          every group within 105 ps of its offset at ss
+hold-buffer share         1.04% (limit under 8%)
+reset unknowns            no control output unknown 1,500 core cycles after reset
+memory pins               every macro input from a flip-flop without a clear
+scan shift                8 chains, 2,964 shift cycles, every stream repeated
+clock gates               every register keeps its gate or stays ungated
+views                     written for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+                          with the schedule table
+check-views               all 257 pins agree; every Liberty port arc within 5.4 ps of
+                          flat timing (limit 20 ps); no obstruction outside the outline
+timing classes            every class found and met; equal to run classes-1: worst setup
+                          0.524 ns (scan ports), worst hold 0.137 ns
+========================  ==========================================================
+
+The group arrivals against the mean of the ordinary ``core_clk`` registers,
+in ps (every offset 0):
+
+=====================  =============  =============
+group                  ss_100C_1v60   ff_n40C_1v95
+=====================  =============  =============
+u_stamp_table          -56 to -22     -12 to 4
+u_sum_bank0            -32 to 88      -5 to 17
+u_sum_bank1            1 to 43        10 to 12
+u_minmax_bank0         -93 to -10     -20 to 6
+u_minmax_bank1         85 to 92       30 to 44
+u_coadd_bank0          48 to 68       9 to 18
+u_coadd_bank1          -19 to -11     -8 to -4
+u_guide                -78 to 96      -21 to 21
+accumulator_capture    -105 to 82     -30 to 37
+accumulator_result     -101 to 62     -26 to 31
+=====================  =============  =============
+
+What is open
+------------
+
+The release holds the weaknesses and the unbuilt items of the specification
+(sections Known weaknesses and Not built yet): no test patterns, memory
+timing on typical views scaled by standard-cell factors, IR drop with every
+strap as a feed point, 0.10 ns of insertion margin, the camera FIFO's open
+flag cleared asynchronously by the camera reset, and no run that shows the
+minimum reset length to be needed. Slacks and clock figures that involve a
+memory are estimates.

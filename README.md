@@ -1,5 +1,17 @@
 # SPU: camera science-processing partition
 
+Release 1.0. The figures below come from commit 2302d3d, whose layout
+(layout-16) `make signoff` rebuilt from a clean clone and the sign-off
+command passed with the release bars (run signoff-9, SIGNOFF PASS). Closed
+in this release: timing closure with the memories scaled to each corner,
+the skew schedule and its reasons, the clock insertion on two placements,
+the fixed outline, the reset tests from random start states, and the
+hand-off views read back. Still open: the items of the specification's
+sections Not built yet and Known weaknesses, among them no test patterns,
+memory timing that rests on scaled typical views, an insertion margin of
+0.10 ns, and a camera FIFO whose empty output a camera reset can change
+between two core clock edges.
+
 The SPU is the science-processing partition of a space-telescope data-handling
 chip. Four CCD cameras feed it 16-bit pixels through dual-clock FIFOs. A window
 matcher sends each pixel that falls in a stamp or guide window to an exposure
@@ -12,38 +24,47 @@ is one flat level with the top module `spu`.
 
 ![routed layout](doc/layout_routed.png)
 
-The routed layout of run layout-12: the six accumulator memories in two rows
+The routed layout of run layout-16: the six accumulator memories in two rows
 over the east of the core, the stamp table turned in the west strip and the
 guide memory in the north-west, with the logic between them
 (`doc/layout.png` shows the same layout placed, before routing).
 
 ## Targets and results
 
+Figures come from commit 2302d3d: the sign-off command's release run
+signoff-9 and the project's own checks in the same `make signoff` run, on
+layout-16.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | signoff-5 on layout-12 |
-| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | bench run test=throughput, signoff-5 |
-| size | 44,000 cells planned at RTL freeze (first estimate about 37,000, which left out the entry state of the 256 table entries in flip-flops) | 44,431 cells at ROW_WINDOWS 8 (43,670 without buffers and ties), 1% over the plan | signoff-5 |
-| testbench | every run passes | 8 of 8 runs pass, and on both netlists from random starts | signoff-5 |
-| coverage | 90% of lines and branches | 98.9% of lines, 96.4% of branches | signoff-5 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff-5 |
-| equivalence | final netlist equal to the synthesized netlist and the RTL | proved | signoff-5 |
-| utilisation | 45% at the first placement | 43.8% at the floorplan, 48.6% placed, 49% final (2.975 mm2 of cells and memories) | layout-12 |
-| setup and hold, both modes, ss, tt and ff | no negative slack | setup +0.752 ns, hold +0.124 ns, worst over both modes and all corners | signoff-5 (estimate) |
-| insertion delay | at most 3.5 ns | 3.121 ns at ss, 1.184 ns at ff | layout-12 (estimate) |
-| skew per domain, outside the groups | at most 0.6 ns | 0.478 ns for core_clk at ss, camera and host trees at most 0.177 ns | layout-12 (estimate) |
-| scheduled groups | within 150 ps of their offsets at ss | every group within 95 ps (all offsets 0) | layout-12 (estimate) |
-| hold buffers | under 8% of standard-cell area | 1.39% (2,414 buffers) | layout-12 |
-| scan | eight chains, each shifting | 8 chains of 1,449 to 1,450 flip-flops shift a stream end to end | scan-4 on layout-12 |
-| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 99.85 mW of workload power, fed over every met5 strap because the chip's feed points are not known | signoff-5 |
-| DRC and LVS | clean | DRC 0 violations (the kit's deck, memories as black boxes, density not checked); LVS clean | signoff-5 |
-| die | | 2,935.3 x 2,105.3 um | layout-12 |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks passed, `--release` | signoff-9 |
+| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | bench run test=throughput, signoff-9 |
+| size | 44,000 cells planned at RTL freeze (first estimate about 37,000, which left out the entry state of the 256 table entries in flip-flops) | 43,604 cells, buffers and ties aside (44,394 synthesized), at ROW_WINDOWS 8 | signoff-9 |
+| testbench | every run passes, from a random start | 11 of 11 runs pass, each from a random start of its own seed; 22 of 22 gate-level runs on both netlists | signoff-9 |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.4% of branches | signoff-9 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff-9 |
+| equivalence | final netlist equal to the synthesized netlist and the RTL | proved | signoff-9 |
+| die area | at most 6,200,000 um2, fixed outline | 2,935.26 x 2,105.28 um, 6,179,544 um2 | layout-16 |
+| utilisation | 45% at the first placement | 45.0% at the floorplan (scan twins counted), 49.0% final | layout-16, signoff-9 |
+| setup, func | no negative slack at any corner | +0.524 ns at ss, +1.646 ns at tt, +2.128 ns at ff | signoff-9 (estimate) |
+| hold, func | no negative slack at any corner | +0.498 ns at ss, +0.240 ns at tt, +0.137 ns at ff | signoff-9 (estimate) |
+| setup, shift | no negative slack at any corner | +4.871 ns at ss, +6.227 ns at tt, +6.708 ns at ff | signoff-9 (estimate) |
+| hold, shift | no negative slack at any corner | +0.595 ns at ss, +0.256 ns at tt, +0.137 ns at ff | signoff-9 (estimate) |
+| insertion delay | at most 3.5 ns | core_clk 3.397 ns at ss, 1.267 ns at ff; 3.295 ns at ss on layout-12's placement | layout-16, layout-15 (estimate) |
+| skew per domain, outside the groups | at most 0.6 ns | core_clk 0.489 ns at ss, 0.163 ns at ff; camera and host trees at most 0.142 ns at ss | layout-16 (estimate) |
+| scheduled groups | within 150 ps of their offsets at ss | every group within 105 ps (all offsets 0, with the reasons in the specification) | layout-16 (estimate) |
+| hold buffers | under 8% of standard-cell area | 1.04% | layout-16 |
+| scan | eight chains, each shifting | 8 chains of 1,449 to 1,450 flip-flops shift a stream end to end | signoff-9 |
+| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 104.8 mW of workload power, fed over every met5 strap because the chip's feed points are not known | signoff-9 |
+| DRC and LVS | clean | DRC 0 violations (the kit's deck, 236 rules, memories as the kit's black boxes, density not checked); LVS clean | signoff-9 |
+| hand-off views | read back as the top will read them | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.4 ps of flat timing (limit 20 ps) at the three corners | signoff-9 |
 
-Figures marked as estimates rest on the memories' typical-only timing view.
-The clock figures come from the project's clock report (`make clock-report`)
-on parasitics extracted with the kit's rules, and the slacks from the
-sign-off command's slack check on the same routed layout. The per-corner
-slacks are in runs/signoff-5.rst.
+Figures marked as estimates rest on the memories' typical timing view,
+scaled to each corner by factors from the kit's standard cells
+(specification, section Memories). The clock figures come from the
+project's clock report (`make clock-report`) on parasitics extracted with the
+kit's rules, and the slacks from the sign-off command. The worst paths of
+each class are in runs/closure.rst.
 
 ## Documents
 
@@ -63,7 +84,7 @@ in `$PDK_ROOT`, Verilator, Python 3, KLayout and OpenROAD for pictures, the
 tools named in [tools/README.rst](tools/README.rst), and the sign-off command
 `signoff`, which judges every result and is configured in `signoff/spu.toml`
 (its locked limits are `signoff/spu.limits.toml`). Only its verdict SIGNOFF PASS
-signs the block off; until then each miss stands in `signoff/pending` or
+signs the block off; a miss that is not fixed stands in `signoff/pending` or
 `tb/pending` with its reason.
 
 | command | what it does |
@@ -80,7 +101,10 @@ signs the block off; until then each miss stands in `signoff/pending` or
 | `make scan-shift` | the scan shift check: traces the eight chains of the final netlist and shifts a stream through each in the simulator |
 | `make check-clock-gates` | every register of the final layout keeps the clock gate (or none) that it had when placed |
 | `make clock-report`, `make hold-share` | the project's clock and hold-buffer measurements of the final layout |
-| `make views` | the hand-off views: GDS, DEF, LEF, netlists, Liberty and SPEF per corner, SDC (integration notes, section Hand-off views) |
+| `make views` | the hand-off views: GDS, DEF, LEF, netlists, Liberty and SPEF per corner, SDC and the skew schedule (integration notes, section Hand-off views) |
+| `make check-views` | reads the LEF and each corner's Liberty back with the block as a black box and compares them with the final DEF, the netlists and flat timing |
+| `make timing-classes` | the worst setup and hold endpoints of each class of path, and the slacks of each memory's paths |
+| `make check-floorplan` | the outline, starting utilisation, macro, pin and chain rules of the placed layout |
 | `make doc/layout.png`, `make doc/layout_routed.png` | the layout pictures |
 
 `build/` is made afresh by every build; a stage is redone when the content of
@@ -88,11 +112,11 @@ its inputs changes.
 
 ## Status
 
-The block is signed off: the full sign-off run signoff-5 on layout-12 ends
-SIGNOFF PASS (runs/signoff-5.rst), and `make signoff` on a clean clone
-rebuilds the same layout and passes again with every own check (run
-signoff-6). The RTL is frozen at commit b8b541e
-(specification, section RTL freeze); a later RTL change needs a reason from a
-report, a review case or a failing test. The known weaknesses of the design are listed
-in the specification, section Known weaknesses, and what is not built yet in
-its section Not built yet.
+This is release 1.0. The sign-off command's release run signoff-9 ends
+SIGNOFF PASS on layout-16, which `make signoff` rebuilt from a clean clone of
+commit 2302d3d with an empty HOME, and every own check of that run passed
+(runs/release.rst). Nothing stands in `signoff/pending` or `tb/pending`. The
+RTL is frozen at commit b8b541e (specification, section RTL freeze); a later
+RTL change needs a reason from a report, a review case or a failing test.
+The known weaknesses of the design are listed in the specification, section
+Known weaknesses, and what is not built yet in its section Not built yet.
