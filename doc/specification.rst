@@ -878,7 +878,7 @@ Budgets
 Each path budget below is the period less 0.4 ns of uncertainty, less what
 the path needs. Cell delays are read from the kit's ss_100C_1v60 Liberty at
 typical loads. Buffered wire is taken at about 0.4 ns/mm at the slow corner.
-Macro delays come from the typical model only. Every timing figure in this
+Macro delays come from the typical model scaled by the corner factors. Every timing figure in this
 section is an estimate until placed timing replaces it. The scan figures
 follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
 
@@ -890,10 +890,12 @@ follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
      - arithmetic
      - margin
    * - memory read, falling edge to capture
-     - 6.667 - 0.4 = 6.27 ns available. Read 0.53, buffer at the pin 0.25,
-       1 mm across the band 0.40, bank select 0.70, setup 0.50 = 2.38 ns.
-     - 3.9 ns, plus the memory's early offset. It must cover the macro's
-       unknown slow-corner read delay.
+     - 6.667 - 0.4 = 6.27 ns available. Read 0.48 ns typical, 1.08 ns with
+       the slow corner's factor of 2.24 (`Memories`_), buffer at the pin
+       0.25, 1 mm across the band 0.40, bank select 0.70, setup 0.50 =
+       2.93 ns.
+     - 3.3 ns, plus the memory's early offset. Measured on layout-16: 2.1 to
+       3.9 ns (`Clock tree and skew schedule`_).
    * - accumulator loop, result to result
      - 12.93 ns available. Clock to Q 0.75, operand select 0.60, 20-bit
        prefix add in five carry levels 2.60, saturation 0.50, setup 0.50,
