@@ -144,7 +144,7 @@ Clocks
    * - ``cam_clk0`` .. ``cam_clk3``
      - 80 ns
      - each forwarded by its camera deserializer
-     - 3.013 to 3.091 / 1.123 to 1.186 ns (means 2.804 to 2.901 / 1.035 to
+     - 3.013 to 3.090 / 1.123 to 1.186 ns (means 2.804 to 2.901 / 1.035 to
        1.067 ns)
      - at most 0.142 / 0.093 ns
    * - ``test_clk``
