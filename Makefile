@@ -25,7 +25,7 @@ bench: | $(BUILD)
 
 # the sources' checks that CI runs: the bench, its mutants and coverage
 sources: | $(BUILD)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 12 --out $(BUILD)/signoff/sources
 
 mutants: | $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
