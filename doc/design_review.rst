@@ -300,3 +300,107 @@ memory read and loop budgets, the east port's time inside the block, the
 loader's ordinary schedule, and hold on the memory outputs, which launch on
 the falling edge. The budgets are derived again in the specification,
 section Budgets.
+
+Release 1.1
+-----------
+
+The change of release 1.1 (specification, section Release 1.1) was reviewed
+before its RTL was written, by a reviewer who had no part in it and had only
+the requirements, the specification and the change. The cases worked were a
+camera reset asserted and released at each point of a ``core_clk`` cycle and
+of a FIFO word's transfer, with either outcome of each synchroniser; each
+side's reset alone and both together; a guide frame that ends at each point
+of the previous frame's readout, and two in a row; a stamp word that misses
+its last sample of exposure 9 by a cut, a stopped frame and a row overflow,
+in each bank; and the hold and scan of the new logic at ff_n40C_1v95. R1 to
+R6 are its findings. The fixes are in the specification and the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A camera reset of 10 ns that falls between two ``core_clk`` edges is
+       missed by the read side's synchroniser. The write side clears its
+       pointer, the read side keeps its own at 6, and three edges later
+       the FIFO reads as 26 stale words, old markers included. The
+       documents still said that such resets pass, that the read-side
+       reset select mutant cannot be killed, and that every reset clears
+       its flip-flops at once.
+     - minor
+     - The weakness now says that the minimum reset length is needed and
+       why. The mutant's excuse and the stale RTL-freeze pointer are gone.
+       The interface specification, section Resets, says that the FIFO's
+       read side clears two or three ``core_clk`` edges after the camera
+       reset falls.
+     - Bench run ``test=reset_transfer``, whose last sweep resets a camera
+       for the minimum length at eight offsets in a core cycle and around
+       a word's write while the FIFO holds words, with the FIFO's
+       empty-at-edge assertion; ``test=reset_length``. A reset below the
+       minimum is not run, since its outcome is unspecified.
+   * - R2
+     - Frame F of camera 0 waits behind a stalled camera 1, and frame F+1
+       is lost. Read as written, F's packets would carry the lost flag and
+       F+2's would not.
+     - minor
+     - The lost flag is copied with the frame's other flags when the frame
+       end is taken, so F keeps its own flags and F+2 carries the loss.
+       Both documents now say so.
+     - Bench run ``test=guide_lost``.
+   * - R3
+     - The cycle at which a frame end counts as lost was given two ways
+       ("still being sent" against "readout still running"), frame ends of
+       a camera that is not processing were not covered, and the register
+       described the count as frames that got no packets.
+     - minor
+     - The busy window is defined to the cycle (from the cycle after a
+       frame end is taken to the cycle after its walk passes entry 255;
+       words in the output buffer do not count). Frame ends are counted
+       whether or not the camera processes. ``GUIDE_LOST`` counts frame
+       ends that the framer did not take.
+     - Bench run ``test=guide_lost``; the reference model follows the
+       same window.
+   * - R4
+     - A short frame and a disabled camera also leave a word without its
+       last exposure-9 sample, the interface did not name the stopped
+       frame, and a row overflow does show in the packet by its overflow
+       flag.
+     - minor
+     - One list of causes in both documents, with the overflow flag named
+       as the only mark.
+     - None: the behaviour is unchanged from release 1.0, whose bench runs
+       ``test=markers`` and ``test=accumulate`` cover cut, stopped, short
+       frames and overflow.
+   * - R5
+     - The reason given for not fixing the missed block end claimed that no
+       word has room to record a block end, but the count can be written
+       as 0 at each word's last sample of exposure 9, and a stale tag with a
+       count other than 0 at the next block's first sample then marks the
+       words that missed it.
+     - minor
+     - Not taken, and the reason restated: the co-add would still lose the
+       block, the flag would miss the last block of every cadence and a
+       word that also misses its next first sample, and it changes the
+       accumulator's result word and forwarding loop, the block's tightest
+       logic, for a partial mark. The weakness stays listed.
+     - None (not built).
+   * - R6
+     - The new weakness text cited a run record by its file name.
+     - minor
+     - Cited by its title.
+     - None.
+
+The review also found these to hold: a camera reset at every phase with each
+synchroniser outcome (the read side is closed no later than the cleared
+pointer can arrive), a reset of exactly the minimum length, each reset alone
+and both together in every release order, guide losses while queued, during
+the drain delay, mid-walk and twice in a row, and hold on the new scan paths.
+It named two conditions that the FIFO fix rests on, now stated in the
+specification, and assumed that no new flip-flop joins a scheduled group,
+which the ECO's scan threading now excludes.

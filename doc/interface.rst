@@ -226,6 +226,11 @@ are cleared by writing 1 to them.
      - ``CAPABILITY``
      - RO
      - [7:0] ``ROW_WINDOWS``; [15:8] stamp-table entries less one (255)
+   * - 0x11
+     - ``GUIDE_LOST``
+     - RO
+     - [8N+7:8N] frame ends of camera N that the guide framer did not take,
+       modulo 256 (see `Guide packets`_)
 
 The stamp table is an SRAM. It is not cleared by any reset, and it holds
 arbitrary data after power-up or a scan test. ``TABLE_ADDR`` and
@@ -462,10 +467,12 @@ later blocks start that many frames late. Samples that its rows gave before
 the cut stay in the words; later rows miss that exposure. Each stamp word
 that misses a sample ends its block with a low count and sets the stamp's
 dropped flag. A word ends its block only with its last sample of exposure
-9. A word that misses that sample (a cut or a window overflow in exposure 9
-on its row) does not end the block: its samples of that block are not added
-to the co-add, no quality flag is set for it, and the next block starts it
-afresh.
+9. A word that misses that sample (exposure 9 cut, stopped or short before
+its row, a window overflow on its row in exposure 9, or the camera disabled
+before exposure 9) does not end the block: its samples of that block are
+not added to the co-add, no dropped flag is set for it, and the next block
+starts it afresh. Of these causes only the window overflow shows in the
+stamp's packet, by the overflow flag.
 
 Quality flags
 ~~~~~~~~~~~~~
@@ -522,7 +529,7 @@ the primary header through the spare bytes.
        count
    * - 1
      - [31:16] packet data length = 4 x words + 13; [15:8] entry; [7:4]
-       frame flags (0, cut, parity, overflow); [3:2] camera; [1] kind 1;
+       frame flags (lost, cut, parity, overflow); [3:2] camera; [1] kind 1;
        [0] 0
    * - 2
      - frames processed by the camera before this one, since the core reset
@@ -540,7 +547,9 @@ error is sent as 0. Guide pixels that the frame did not write (a cut frame)
 hold what was written two frames earlier; the cut flag marks them. The
 frame flags are those of the frame just ended: cut (stopped, cut or short),
 parity (a pixel of the frame had a parity error), overflow (a row of the
-frame had a window overflow).
+frame had a window overflow). The lost flag is set when one or more earlier
+frames of the camera got no packets since the last frame that was taken
+(see `Guide packets`_).
 
 Stamp packets
 ~~~~~~~~~~~~~
@@ -562,9 +571,22 @@ At a camera's frame end the guide framer sends one packet for each pending
 guide entry of the camera, in entry order, from the half of the guide
 memory that the frame wrote. Each camera alternates halves by its frame
 count. If the next-but-one frame of the camera writes that half before the
-packets have been sent, the guide overrun flag is set. A frame of the camera
-that ends while the packets of the frame before are still being sent gets no
-packets.
+packets have been sent, the guide overrun flag is set. A frame end of the
+camera that comes while the framer is still busy with the camera's previous
+frame end is not taken, and that frame gets no packets. The framer is busy
+from the cycle after a frame end is taken up to and including the cycle
+after its walk has passed entry 255, whether the walk waits behind another
+camera's or sends packets, and whether or not the camera is processing.
+Words that still wait in the stream's output buffer do not keep it busy.
+Such a frame is lost: it is counted in the camera's byte of ``GUIDE_LOST``,
+and the camera's lost flag is set. The flag is taken with the frame flags
+of the camera's next frame end that is taken, so the packets of that frame
+carry it, and it clears. While the camera processes, their frame count
+(word 2) then steps by one more than the number of frames lost. A frame is
+counted as lost whether or not the camera has guide entries, and the count
+wraps from 255 to 0. The core reset clears the counts and the lost flags. A
+camera reset or a host reset alone changes neither, although a frame that a
+camera reset cuts can itself be lost.
 
 Resets
 ------
@@ -575,9 +597,9 @@ reset is asserted, and the reset synchroniser of each domain holds that
 domain in reset for two more of its own clock cycles after the release. The
 synchronisers that carry values from another domain are either cleared with
 it or flushed in those two cycles, so no clear waits for the slowest clock.
-The one reset that a clock samples is ``cam_rst_nN`` on its way to the read
-side of the camera's FIFO, which takes it through a two-stage synchroniser
-on ``core_clk``. Each reset must therefore be held low for at least 26.7 ns
+The one exception is the read side of each camera's FIFO, which takes
+``cam_rst_nN`` through a two-stage synchroniser on ``core_clk`` and is
+cleared two or three ``core_clk`` edges after ``cam_rst_nN`` falls. Each reset must therefore be held low for at least 26.7 ns
 (two periods of ``core_clk``), with every clock running. A reset that is
 shorter, or that is applied with clocks stopped, leaves the block in an
 unspecified state until the next proper reset.

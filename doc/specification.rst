@@ -74,10 +74,20 @@ The FIFO of camera N has a reset on each side. The write side is reset by
 ``cam_rst_nN`` and ``core_rst_n`` together, released through a
 ``reset_sync`` on ``cam_clkN``. The read side is cleared at once by
 ``core_rst_n``, but sees ``cam_rst_nN`` only through a ``sync_2ff`` on
-``core_clk``. The read side's open flag, however, is cleared at once by
-either side's reset, so a camera reset can make the FIFO empty between two
-core clock edges (`Known weaknesses`_). In scan test the read side takes both
+``core_clk``. Everything on the read side, its open flag included, takes
+the camera reset only from that synchroniser, so the FIFO's empty output
+changes only at a ``core_clk`` edge or with the core reset. The write side
+clears its pointer as soon as the camera reset is asserted, and that
+pointer reaches the read side through three stages, one more than the
+camera reset itself. The read side is therefore closed, at the latest, at
+the edge at which the cleared pointer could first arrive, and never takes
+the cleared pointer for new words. In scan test the read side takes both
 resets directly.
+
+Release 1.0 cleared the read side's open flag at once from either side's
+reset, so a camera reset could make the FIFO empty between two core clock
+edges while the matcher picked that camera. Release 1.1 changes this as a
+functional ECO (`Release 1.1`_).
 
 Units and data flow
 -------------------
@@ -408,7 +418,22 @@ guide entry of the camera from the half of the guide memory that the frame
 wrote. The camera's next frame writes the other half, and the frame after
 that overruns the half if its readout has not finished. A frame end of a
 camera whose readout is still running is not queued, so that frame's guide
-packets are not sent.
+packets are not sent. Such a frame is a lost guide frame. A camera's frame
+end is taken unless the framer is still busy with the camera's previous
+frame end, from the cycle after that one was taken up to and including the
+cycle after its walk has passed the last entry. Words that still wait in
+the output buffer then no longer count. The guide framer counts lost
+frames for each camera in an 8-bit count, which the host reads in
+``GUIDE_LOST``, and sets a lost flag for the camera. When the camera's next
+frame end is taken, the flag is copied with that frame's other flags, so it
+reaches bit 7 of the frame flags of that frame's packets, where the
+attitude-control neighbour sees it, and the flag clears. A frame that is
+waiting or being read out when a later one is lost therefore keeps its own
+flags. Frame ends are taken, and counted as lost, whether or not the camera
+is processing and whether or not it has guide entries, because the framer
+learns of pending entries only by its walk. The count wraps from 255 to 0,
+and the core reset clears the counts and flags. A camera reset alone
+changes neither.
 
 Both framers read port 0 of the stamp table through a capture register
 beside the macro, so the data arrives three cycles after the grant. Both
@@ -1024,11 +1049,55 @@ RTL freeze
 The RTL is frozen at commit b8b541e, the last change to ``rtl/``. The layout
 runs after it (layout-8 to layout-16) and the full sign-off runs signoff-2
 to signoff-9 called for no change to the RTL: each miss that they found lay
-in the flow or the constraints. The reset tests found no failing run; the
-FIFO reset weakness that reasoning found is listed under `Known weaknesses`_
-and was not taken as a reason to change the frozen RTL. A later change to the RTL needs a reason
-from a report, a review case or a failing test, named in its commit, and
-then a new synthesis, layout and full sign-off run.
+in the flow or the constraints. The reset tests found no failing run, and
+the FIFO reset weakness that reasoning found was not taken as a reason to
+change the frozen RTL. It is fixed in release 1.1, whose RTL changes stand
+apart as a patch (`Release 1.1`_). The RTL of release 1.0 stays frozen.
+
+Release 1.1
+-----------
+
+Release 1.1 changes two things that the block does, as a functional ECO on
+the layout of release 1.0 (layout-16):
+
+* The camera FIFO's read side takes the camera reset only through its own
+  synchroniser, and the write pointer reaches it through three stages
+  (`Clocks, resets and modes`_). The matcher therefore never sees a FIFO
+  become empty between two core clock edges.
+* A guide frame that gets no packets is counted in ``GUIDE_LOST`` and
+  flagged in the packets of the camera's next frame (`Framers`_).
+
+The RTL, testbench and flow of release 1.0 stay as they are, so that make
+still rebuilds layout-16. The changes to the RTL, the reference model and
+the testbench are a patch in eco/, which make applies to a copy of the
+sources. The ECO stage resynthesizes that copy and carries the logic of the
+registers that changed into layout-16's final database. Registers keep
+their names. Gates that no longer drive anything are removed, and the new
+cells are placed with every other cell locked, repaired, routed
+incrementally and filled. Pins, outline, memories, power grid and clock
+tree stay as they are, apart from the new flip-flops' clock connections.
+
+The new flip-flops are the FIFOs' third write-pointer stages (5 a camera)
+and the guide framer's lost counts and lost flags (9 a camera), 56 in all,
+every one on ``core_clk`` without a clock gate. The frame flag that carries
+the lost flag into the packets was already a register of the guide framer,
+loaded with 0. Bit 3 of the matcher's frame flags, which fed it, is no
+longer read, and its four flip-flops are removed. Each is taken on the clock net of the
+nearest ungated ``core_clk`` scan flip-flop outside the accumulator's
+scheduled groups, and is put into that flip-flop's scan chain right behind
+it. Each removed flip-flop leaves its chain, which is joined around it. The
+chains grow by 52 bits in all. The new flip-flop shares its
+neighbour's clock net, so the new scan paths have next to no skew, and hold
+at ff_n40C_1v95 is repaired on them like any other.
+
+The FIFO fix rests on two conditions. The read side acts on its reset
+synchroniser's output with no further register, and the camera reset
+reaches that synchroniser and, through the write side's reset, the write
+pointer well within one ``core_clk`` period of each other. Both are short
+paths inside the block's west strip (`Budgets`_).
+
+The third fault that release 1.0 lists, a word that misses its last sample
+of exposure 9, is not changed (`Known weaknesses`_).
 
 Not built yet
 -------------
@@ -1055,36 +1124,44 @@ Known weaknesses
   restarts the word, because the cameras' block tags differ, and a co-add
   word updated twice within five cycles keeps only the later update. The
   sample count stops at 31, so such a word cannot wrap to a fresh count.
-* A word that misses its last sample of exposure 9 (a cut or a window
-  overflow on that row) never ends its block. That block adds nothing to the
-  co-add and sets no dropped flag, so the stamp's packet does not show the
-  loss.
+* A word that misses its last sample of exposure 9 never ends its block.
+  This happens when exposure 9 is cut, stopped or short before the word's
+  last row, when a window overflow leaves the entry out of that row, and
+  when the camera is disabled before its exposure 9. That block adds
+  nothing to the co-add and sets no dropped flag. Only the window overflow
+  shows in the stamp's packet, by its overflow flag. Release 1.1 leaves
+  this as it is, because the fix is not a functional ECO. To end the block
+  the design must find, at the camera's last frame end of the block, the
+  words that did not end it, and no memory word has a spare bit to record a
+  block end (the sum word holds tag, saturated flag, count and sum in its 32
+  bits). Either the block ends are recorded in new storage, one flag per
+  stamp word (1,024 flip-flops with their set and clear logic, about 4,000
+  cells), or a walk at that frame end reads each started entry's words from
+  the sum and min/max banks and the co-add bank and writes the co-add, with
+  port arbitration on all six of those memories (a sequencer of the stamp
+  framer's size, about 2,000 cells). Either is a new unit to be laid out.
+  A flag alone was also considered. The accumulator would write the count
+  as 0 with each word's last sample of exposure 9, and a word found at its
+  next block's first sample with the previous tag and a count other than 0
+  would set the dropped flag. It was not taken, because the co-add would
+  still lose the block, the flag would miss the last block of every cadence
+  (whose packet has gone by then) and a word that also misses its next
+  first sample, and it changes the result word and the forwarding loop of
+  the accumulator, the block's tightest logic, for a partial mark. The
+  attempt is described in the run record Release 1.1 ECO.
 * The stamp's overflow quality flag is set when the loader leaves the entry
   out at the scan, even for a row that the frame then never reaches because
   it was stopped. Deferring it as the camera flag is deferred would need the
   loader's report routed through the matcher with a list of entries for
   each set.
-* A guide frame that ends while the guide packets of the camera's previous
-  frame are still being sent gets no packets, and no flag marks the loss.
-  The guide overrun flag is set only when a half is written during its
-  readout.
 * The row-1 scan after a frame end can be overtaken by ordinary scans, and
   the plan's bound of 2,520 cycles is not met (`Budgets`_).
-* The write-side reset of a camera FIFO also clears the read side's open
-  flag at once (``u_read_open`` in ``cdc_fifo``), so the FIFO's empty output
-  can rise between two edges of ``core_clk`` while the matcher picks. The
-  read side's own view of the camera reset, through its synchroniser, comes
-  at a clock edge, but this clear does not. Simulation without delays cannot
-  show the race, and no run covers it. A pick that meets it can go
-  metastable or take a word that the reset is discarding. The pointers are
-  cleared while the FIFO stays closed, so the FIFO itself recovers. Found by
-  reasoning, not by a failing test; a fix would take the clear of the read
-  side's open flag from the synchronised camera reset only, and needs a new
-  proof that the FIFO then stays empty while either side is in reset.
-* No run shows that the minimum reset length (interface specification,
-  section Resets) is needed. A camera reset that the read side's
-  synchroniser misses still empties and closes the FIFO from the write side,
-  so every shorter reset tried (down to 1 ns) passed.
+* A camera reset shorter than the minimum length of the interface
+  specification (section Resets) that the read side's synchroniser misses
+  now leaves the read side open with its old pointer while the write side
+  clears its own. The read side then sees up to 31 stale words and passes
+  them, old markers included. The minimum length is therefore needed. No
+  run applies such a reset, because its outcome is unspecified.
 * The four-state reset check starts from unknowns and finds no control
   output unknown after reset; the concurrent checks of the accumulator and
   the cosmic stage are disabled during reset for it.
@@ -1097,9 +1174,10 @@ Known weaknesses
 * Three mutants of the sign-off draw survive, and no port shows them: a
   bound of the guide framer's queue of frame ends that a fifth entry would
   need (each camera holds at most one), the read-side reset select of a
-  camera FIFO (the write-side reset closes the FIFO for longer than either
-  choice), and the guide framer loading its word count a cycle late (it is
-  read only later).
+  camera FIFO, and the guide framer loading its word count a cycle late (it
+  is read only later). The reason given in release 1.0 for the reset select,
+  that the write-side reset closes the FIFO for longer than either choice,
+  no longer holds in release 1.1.
 * The core tree's insertion is 3.397 ns at ss on layout-16, 0.10 ns under
   the limit. Its latest sinks are ordinary registers 2.1 mm from the root,
   behind cells that the tree builder adds to balance the nearer branches,
