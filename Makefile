@@ -18,6 +18,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/check_views.mk
 include flow/timing_classes.mk
+include eco/eco.mk
 
 # sign-off checks of the sources
 bench: | $(BUILD)
@@ -46,11 +47,16 @@ check-memory-pins-negative:
 ci:
 	bash .ci/run
 
-# the whole block from a clean checkout to GDS, the sign-off command and the
-# project's own checks; a miss stops the target after every check has run
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv, --release runs the release bars)
+# release 1.1 from a clean checkout: release 1.0's layout rebuilt and checked
+# against its checksums, the ECO, the sign-off command with the ECO's
+# configuration and the project's own checks of the ECO's layout; a miss stops
+# the target after every check has run (SIGNOFF_ARGS=--record renews
+# runs/signoff.csv, --release runs the release bars)
 SIGNOFF_ARGS ?=
-signoff: layout | $(BUILD)
+signoff: eco-signoff
+
+# release 1.0: its configuration and own checks on layout-16
+signoff-1.0: layout | $(BUILD)
 	status=0
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spu || status=1
 	$(MAKE) clock-report hold-share reset-x || status=1
@@ -72,4 +78,4 @@ doc/layout_routed.png: picture-routed
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all bench sources signoff mutants coverage early ci clean check-memory-pins check-memory-pins-negative
+.PHONY: all bench sources signoff signoff-1.0 mutants coverage early ci clean check-memory-pins check-memory-pins-negative

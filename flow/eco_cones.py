@@ -11,13 +11,14 @@ memory pins, and are written as a list of edits for the layout script.
 """
 
 import argparse
+import fnmatch
 import hashlib
 import random
 import re
 import sys
 from collections import defaultdict
 
-PATTERNS = 4096
+PATTERNS = 16384
 MASK = (1 << PATTERNS) - 1
 
 
@@ -127,6 +128,7 @@ class Netlist:
         self.inputs = set()
         self.outputs = set()
         self.instances = {}
+        self.aliases = {}
         self.cells = cells
         module = re.search(r'\bmodule\s+(\S+)\s*\((.*?)\);(.*)\bendmodule', text, re.S)
         body = module.group(3)
@@ -151,7 +153,11 @@ class Netlist:
                         self.outputs.update(names)
                 continue
             if statement.startswith('assign'):
-                raise SystemExit('eco_cones: assign statements are not read: ' + statement[:80])
+                alias = re.match(r'assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*$', statement)
+                if not alias:
+                    raise SystemExit('eco_cones: assign statement not read: ' + statement[:80])
+                self.aliases[clean(alias.group(1))] = clean(alias.group(2))
+                continue
             instance = re.match(r'(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$', statement, re.S)
             if not instance:
                 raise SystemExit('eco_cones: statement not read: ' + statement[:120])
@@ -314,7 +320,7 @@ def endpoints(netlist):
                 continue
             points['%s/%s' % (name, pin)] = net
     for port in netlist.outputs:
-        points['port:' + port] = port
+        points['port:' + port] = netlist.aliases.get(port, port)
     return points
 
 
@@ -326,16 +332,18 @@ def main():
     parser.add_argument('--layout', required=True, help='netlist of the layout, for the nets it has')
     parser.add_argument('--out', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--inserted', action='append', default=[], help='output ports that the layout adds, such as scan_out*')
     arguments = parser.parse_args()
 
+    # The patched netlist is compared with the layout's own netlist, not
+    # with the released synthesis: the layout's repairs rebuilt some logic,
+    # so a net of the synthesized netlist can carry another function there.
     cells = read_liberty(arguments.liberty)
-    released = Netlist(arguments.released, cells)
+    released_synthesis = Netlist(arguments.released, cells)
+    released = Netlist(arguments.layout, cells)
     patched = Netlist(arguments.patched, cells)
     renamed = patched.take_names(released)
-    layout_nets = set()
-    for line in open(arguments.layout):
-        for match in re.finditer(r'\.\w+\((\\\S+ |[^(),{}\s]+)\)', line):
-            layout_nets.add(clean(match.group(1)))
+    layout_nets = set(released.driver)
 
     evaluate_released, values_released, _ = simulate(released)
     evaluate_patched, values_patched, _ = simulate(patched)
@@ -344,8 +352,10 @@ def main():
     for net in list(patched.driver) + list(patched.loads):
         evaluate_patched(net)
 
+    # Ports that scan insertion drives are the layout's own, and not compared.
     points_released = endpoints(released)
-    points_patched = endpoints(patched)
+    points_patched = {point: net for point, net in endpoints(patched).items()
+                      if not any(fnmatch.fnmatch(point, 'port:' + pattern) for pattern in arguments.inserted)}
 
     changed = []
     for point, net in sorted(points_patched.items()):
@@ -401,19 +411,50 @@ def main():
         changed = [(point, kind) for point, kind in changed if kind == 'new' or point in differing]
         values_released = values_trial if len(substitutions) else values_released
 
-    removed = sorted(point for point in points_released if point not in points_patched)
+    # An input whose patched logic reads a new register (other than one that
+    # took over a signal) has changed, even where the patterns did not show
+    # it: a decode of a new register address, for example, is rarely hit.
+    taken = {register for _, _, register in substitutions}
+    reached = set()
+    work = [pins['Q'] for name, (master, pins) in patched.instances.items()
+            if name in new_names and name not in taken and 'Q' in pins]
+    while work:
+        net = work.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for instance, pin in patched.loads.get(net, []):
+            if patched.is_leaf_driver(instance):
+                continue
+            master, pins = patched.instances[instance]
+            for output_pin, output_net in pins.items():
+                if patched.direction(master, output_pin) == 'output':
+                    work.append(output_net)
+    kinds = dict(changed)
+    for point, net in points_patched.items():
+        if net in reached and point not in kinds:
+            changed.append((point, 'changed'))
+            kinds[point] = 'changed'
+    changed.sort()
+
     registers_new = sorted({point.split('/')[0] for point, kind in changed if kind == 'new'}
                            - {point.split('/')[0] for point in points_released})
-    registers_removed = sorted({point.split('/')[0] for point in removed}
-                               - {point.split('/')[0] for point in points_patched})
+    # registers of the released synthesis that the patched one no longer has
+    registers_removed = sorted(name for name in released_synthesis.instances
+                               if released_synthesis.is_leaf_driver(name)
+                               and name not in patched.instances
+                               and released_synthesis.instances[name][0] in cells)
 
     # nets of the released netlist that the layout still has, by signature
     # A signature that is all zeros or all ones is not taken, because a wide
     # term can look constant over the patterns.
+    # Every net of the layout with the signature is listed, so that the
+    # layout script can take the one nearest each new load: a buffer tree's
+    # root would otherwise take them all.
     by_signature = {}
     for net, value in values_released.items():
         if net in layout_nets and value not in (0, MASK) and not net.startswith("1'b"):
-            by_signature.setdefault(value, net)
+            by_signature.setdefault(value, []).append(net)
 
     edits = []
     copied = {}
@@ -438,8 +479,8 @@ def main():
             copied[net] = 'pin:%s/%s' % (instance, pin)
             return copied[net]
         value = values_patched[net]
-        if value in by_signature:
-            copied[net] = 'net:' + by_signature[value]
+        if value in by_signature and net not in reached:
+            copied[net] = 'net:' + '|'.join(sorted(by_signature[value])[:200])
             return copied[net]
         master, pins = patched.instances[instance]
         counter[0] += 1
@@ -474,8 +515,11 @@ def main():
     for register in sorted(set(patched.instances) & set(released.instances)):
         if not patched.is_leaf_driver(register) or register not in released.instances:
             continue
-        # a register of another drive strength is left as the layout sized it
-        if patched.instances[register][0].rsplit('_', 1)[0] != released.instances[register][0].rsplit('_', 1)[0]:
+        # a register of another drive strength is left as the layout sized it,
+        # and the layout's scan flip-flops stand for the plain ones
+        def kind(master):
+            return master.rsplit('_', 1)[0].replace('__sdf', '__df')
+        if kind(patched.instances[register][0]) != kind(released.instances[register][0]):
             edits.append(('master', register, patched.instances[register][0]))
     for register in registers_removed:
         edits.append(('remove', register))

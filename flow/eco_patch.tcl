@@ -77,6 +77,30 @@ proc location {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The database keeps the brackets of a hierarchical name escaped, as the
+# netlist's reader made them; a name from the edit list may come either way.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
+}
+
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [db_name $name]]
+  }
+  return $net
+}
+
 # net that a reference of the edit list stands for
 proc resolve {reference} {
   set block [ord::get_db_block]
@@ -87,7 +111,7 @@ proc resolve {reference} {
       return [dict get $::new_nets $name]
     }
     net {
-      set net [$block findNet $name]
+      set net [find_net [lindex [split $name |] 0]]
       if {$net eq "NULL"} {
         error "eco: the layout has no net $name"
       }
@@ -95,7 +119,7 @@ proc resolve {reference} {
     }
     pin {
       set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      set inst [find_inst [string range $name 0 [expr {$slash - 1}]]]
       if {$inst eq "NULL"} {
         error "eco: the layout has no cell [string range $name 0 [expr {$slash - 1}]]"
       }
@@ -312,7 +336,11 @@ proc centroid {inst} {
   set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] in {CLK SCE SCD}} {
+      continue
+    }
+    # a net of many loads (a reset, a select) says little about the place
+    if {[llength [$net getITerms]] > 40} {
       continue
     }
     foreach other [$net getITerms] {
@@ -336,6 +364,200 @@ proc centroid {inst} {
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
+# A gate whose output no longer reaches any pin is removed, and so, in turn,
+# are the gates that fed only it.
+proc sweep {work} {
+  # A gate whose output no longer reaches any pin is removed, and so, in
+  # turn, are the gates that fed only it.
+  while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[catch {$net getName}]} {
+      continue
+    }
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} {
+      continue
+    }
+    if {$driver eq ""} {
+      dict unset ::touched [$net getName]
+      odb::dbNet_destroy $net
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set others 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            incr others
+          }
+        }
+      }
+    }
+    if {$others} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {$input ne "NULL" && [$iterm isInputSignal]} {
+        lappend work $input
+        dict set ::touched [$input getName] $input
+      }
+    }
+    lappend ::removed_cells [list [$inst getName] [$master getName]]
+    odb::dbInst_destroy $inst
+    dict unset ::touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+
+# A copied gate keeps the drive that synthesis gave it, and a weak one with
+# a tall transistor stack can miss the slew limit at its own output however
+# short its wire, where buffering does not help: it is made stronger, one
+# size at a time.
+proc upsize_slow_cells {target} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set upsized 0
+  foreach name [dict keys $::eco_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+      while {[llength $pin]} {
+        set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+        if {$slew <= $target || ![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> family drive]} {
+          break
+        }
+        set next ""
+        foreach size {1 2 4 6 8 12 16} {
+          if {$size > $drive && [$db findMaster $family$size] ne "NULL"} {
+            set next $family$size
+            break
+          }
+        }
+        if {$next eq ""} {
+          break
+        }
+        $inst swapMaster [$db findMaster $next]
+        incr upsized
+      }
+    }
+  }
+  puts "eco: $upsized size steps on new cells whose own output missed $target ns of slew"
+}
+
+# One round of repairs: only misses are repaired, with every other cell held
+# in its place, and the nets that the repairs touch are routed again.
+proc repair_round {round slew_margin} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Only nets of the ECO's cells and the nets that the patch changed are
+  # repaired; the start's own nets met sign-off and stay as they are.
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] || [dict exists $::eco_nets [$net getName]]} {
+      continue
+    }
+    set ours 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $::eco_cells [[$iterm getInst] getName]]} {
+        set ours 1
+        break
+      }
+    }
+    if {!$ours} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "eco: round $round, [llength $held_nets] nets held, the others may be repaired"
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  repair_design -slew_margin $slew_margin
+  upsize_slow_cells [expr {0.5 * (1 - $slew_margin / 100.0)}]
+  if {[sta::worst_slack -max] < $::env(SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning {*}$::env(ECO_SETUP_TOOL_ARGS)
+  }
+  if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      dict set ::eco_cells $name 1
+      $inst setPlacementStatus PLACED
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "eco: round $round, [llength $changed] cells added or resized by the repairs"
+
+  set cells [llength [$block getInsts]]
+  global_route -start_incremental
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  global_connect
+  check_supplies
+  expr {[llength $changed] + [llength [$block getInsts]] - $cells}
+}
+
 switch $stage {
   patch {
     read_db $::env(ECO_START)
@@ -353,6 +575,7 @@ switch $stage {
     set removed_registers {}
     set new_registers {}
     set counter 0
+    set repick {}
     set plan [open $::env(ECO_PLAN)]
     while {[gets $plan line] >= 0} {
       if {[string match #* $line] || ![llength $line]} {
@@ -362,13 +585,13 @@ switch $stage {
       switch [lindex $words 0] {
         register {
           lassign $words - name master
-          set inst [odb::dbInst_create $block [$block_db findMaster [scan_twin $master]] $name]
-          dict set new_cells $name $inst
+          set inst [odb::dbInst_create $block [$block_db findMaster [scan_twin $master]] [db_name $name]]
+          dict set new_cells [$inst getName] $inst
           lappend new_registers $inst
         }
         master {
           lassign $words - name master
-          set inst [$block findInst $name]
+          set inst [find_inst $name]
           set twin [scan_twin $master]
           if {[[$inst getMaster] getName] ne $twin} {
             puts "eco: $name becomes $twin"
@@ -383,7 +606,7 @@ switch $stage {
           # scan path stays on the old register
           lassign $words - source name
           set net [resolve pin:$source]
-          set register [$block findInst $name]
+          set register [find_inst $name]
           set target [resolve pin:$name/Q]
           set moved [take_loads $net $target $register]
           puts "eco: $name takes $moved loads of $source"
@@ -391,7 +614,7 @@ switch $stage {
         cell {
           lassign $words - name master
           set inst [odb::dbInst_create $block [$block_db findMaster $master] $name]
-          dict set new_cells $name $inst
+          dict set new_cells [$inst getName] $inst
         }
         net {
           set net [odb::dbNet_create $block [lindex $words 1]]
@@ -399,11 +622,14 @@ switch $stage {
         }
         connect {
           lassign $words - name pin reference
-          connect [$block findInst $name] $pin [resolve $reference]
+          connect [find_inst $name] $pin [resolve $reference]
+          if {[string match net:*|* $reference]} {
+            lappend repick [list $name $pin [split [string range $reference 4 end] |]]
+          }
         }
         endpoint {
           lassign $words - name pin reference
-          set inst [$block findInst $name]
+          set inst [find_inst $name]
           if {$inst eq "NULL"} {
             error "eco: the layout has no register $name"
           }
@@ -411,6 +637,9 @@ switch $stage {
             error "eco: the enable of clock gate $name changed, and its copies would keep the old one"
           }
           connect $inst $pin [resolve $reference]
+          if {[string match net:*|* $reference]} {
+            lappend repick [list $name $pin [split [string range $reference 4 end] |]]
+          }
         }
         default {
           error "eco: edit not understood: $line"
@@ -419,79 +648,44 @@ switch $stage {
     }
     close $plan
 
+    # dead logic, before and after the removed registers leave
+    set removed_cells {}
+    sweep [dict values $old_nets]
+    set old_nets [dict create]
+    # A removed register leaves its scan chain: what its output fed in the
+    # chain takes its scan input instead, once the logic that only it read
+    # has gone. Its other loads must be gone by then.
+    set joins {}
     foreach name $removed_registers {
-      set inst [$block findInst $name]
+      set inst [find_inst $name]
+      lappend joins [list $name [[$inst findITerm SCD] getNet] [[$inst findITerm Q] getNet]]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL"} {
+        if {$net ne "NULL" && [[$iterm getMTerm] getName] ni {SCD SCE CLK}} {
           dict set old_nets [$net getName] $net
           dict set touched [$net getName] $net
         }
       }
       odb::dbInst_destroy $inst
     }
-
-    # dead logic
-    # A gate whose output no longer reaches any pin is removed, and so, in
-    # turn, are the gates that fed only it.
-    set removed_cells {}
-    set work [dict values $old_nets]
-    while {[llength $work]} {
-      set net [lindex $work end]
-      set work [lrange $work 0 end-1]
-      if {[catch {$net getName}]} {
-        continue
+    sweep [dict values $old_nets]
+    set old_nets [dict create]
+    foreach join $joins {
+      lassign $join name scan_in output
+      if {[llength [$output getBTerms]]} {
+        error "eco: removed register $name ends a scan chain at a port"
       }
-      if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} {
-        continue
-      }
-      set loads 0
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        } else {
-          incr loads
+      foreach iterm [$output getITerms] {
+        if {![scan_only $iterm]} {
+          error "eco: removed register $name still drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
+        connect [$iterm getInst] [[$iterm getMTerm] getName] $scan_in
       }
-      if {$loads} {
-        continue
-      }
-      if {$driver eq ""} {
-        dict unset touched [$net getName]
-        odb::dbNet_destroy $net
-        continue
-      }
-      set inst [$driver getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
-        continue
-      }
-      set others 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
-          foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} {
-              incr others
-            }
-          }
-        }
-      }
-      if {$others} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set input [$iterm getNet]
-        if {$input ne "NULL" && [$iterm isInputSignal]} {
-          lappend work $input
-          dict set touched [$input getName] $input
-        }
-      }
-      lappend removed_cells [list [$inst getName] [$master getName]]
-      odb::dbInst_destroy $inst
-      dict unset touched [$net getName]
-      odb::dbNet_destroy $net
+      dict set old_nets [$output getName] $output
+      puts "eco: $name removed, its chain joined around it"
     }
+    sweep [dict values $old_nets]
+
     set report [open $out/eco_removed.txt w]
     foreach cell $removed_cells {
       puts $report $cell
@@ -513,7 +707,7 @@ switch $stage {
         set point [centroid $inst]
         if {$point ne "" || $pass == 19} {
           if {$point eq ""} {
-            set point [location [[$block findInst [lindex [dict keys $new_cells] 0]]]]
+            set point [location [lindex [dict values $new_cells] 0]]
           }
           $inst setLocation {*}$point
           $inst setPlacementStatus PLACED
@@ -559,11 +753,58 @@ switch $stage {
 
     global_connect
     place_new $new_cells
+
+    # Where the layout has several nets of one function (a buffer tree), each
+    # new load takes the nearest, and the cells are placed again for it.
+    set picked 0
+    foreach entry $repick {
+      lassign $entry name pin candidates
+      set inst [find_inst $name]
+      lassign [location $inst] x y
+      set best ""
+      set best_distance 1e18
+      foreach candidate $candidates {
+        set net [find_net $candidate]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            continue
+          }
+          set driver [$iterm getInst]
+          if {[regexp {__(dlygate|dlymetal|clkdlybuf|clkbuf|clkinv)} [[$driver getMaster] getName]]} {
+            continue
+          }
+          lassign [location $driver] dx dy
+          set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+          if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+          }
+        }
+      }
+      set iterm [$inst findITerm $pin]
+      if {$best ne "" && $best ne [$iterm getNet]} {
+        connect $inst $pin $best
+        incr picked
+      }
+    }
+    puts "eco: [llength $repick] new loads on nets of several copies, $picked moved to a nearer copy"
+    if {$picked} {
+      dict for {name inst} $new_cells {
+        set point [centroid $inst]
+        if {$point ne ""} {
+          $inst setLocation {*}$point
+        }
+      }
+      place_new $new_cells
+    }
     check_placement -verbose
 
     # the patched nets lose their old wires and are routed again
     foreach name [dict keys $new_cells] {
-      foreach iterm [[$block findInst $name] getITerms] {
+      foreach iterm [[dict get $new_cells $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
           dict set touched [$net getName] $net
@@ -581,8 +822,7 @@ switch $stage {
     puts "eco: $rerouted nets routed again"
 
     set report [open $out/eco_added.txt w]
-    foreach name [dict keys $new_cells] {
-      set inst [$block findInst $name]
+    dict for {name inst} $new_cells {
       puts $report [list $name [[$inst getMaster] getName]]
     }
     close $report
@@ -603,74 +843,37 @@ switch $stage {
     save 7_2_route
   }
   repair {
-    # Only misses are repaired, with every start cell held in its place, and
-    # the nets that the repairs touch are routed again.
     read_db $out/7_2_route.odb
     layout_setup
     set block [ord::get_db_block]
     foreach corner [list ss_100C_1v60 ff_n40C_1v95] {
       read_spef -corner $corner $out/7_2_route.$corner.spef
     }
+    set eco_cells [dict create]
+    set list [open $out/eco_added.txt]
+    while {[gets $list line] >= 0} {
+      dict set eco_cells [lindex $line 0] 1
+    }
+    close $list
+    set eco_nets [dict create]
+    set list [open $out/eco_nets.txt]
+    while {[gets $list line] >= 0} {
+      dict set eco_nets $line 1
+    }
+    close $list
     report_slacks "patched, routed"
-    set before [dict create]
-    foreach inst [$block getInsts] {
-      dict set before [$inst getName] [[$inst getMaster] getName]
-    }
-    global_route -start_incremental
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
-    repair_design -slew_margin 5
-    if {[sta::worst_slack -max] < $::env(SETUP_MARGIN)} {
-      repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning {*}$::env(ECO_SETUP_TOOL_ARGS)
-    }
-    if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
-      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-    }
-    foreach inst $held {
-      $inst setPlacementStatus PLACED
-    }
-    set changed {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-        $inst setPlacementStatus PLACED
-      } else {
-        $inst setPlacementStatus LOCKED
-      }
-    }
-    detailed_placement
-    foreach inst $held {
-      if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-      }
-    }
-    foreach inst $changed {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-    global_route -end_incremental
-    puts "eco: [llength $changed] cells added or resized by the repairs"
-
-    global_route -start_incremental
-    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_placement
-    global_route -end_incremental
-    check_placement -verbose
-    global_connect
-    check_supplies
-
+    repair_round 1 $::env(ECO_SLEW_MARGIN)
     detailed_route -output_drc $out/7_3_route_drc.rpt -verbose 1
     check_antennas -report_file $out/7_3_route_antenna.rpt
+    extract 7_3_route
+    report_slacks "repaired, routed"
+
+    # A second round on the extracted wires mends what the estimates of the
+    # first missed (slews of new buffers' nets, seen only after routing).
+    if {[repair_round 2 $::env(ECO_SECOND_SLEW_MARGIN)]} {
+      detailed_route -output_drc $out/7_4_route_drc.rpt -verbose 1
+      check_antennas -report_file $out/7_4_route_antenna.rpt
+    }
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
