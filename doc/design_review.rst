@@ -384,12 +384,15 @@ specification.
        count other than 0 at the next block's first sample then marks the
        words that missed it.
      - minor
-     - Not taken, and the reason restated: the co-add would still lose the
-       block, the flag would miss the last block of every cadence and a
-       word that also misses its next first sample, and it changes the
-       accumulator's result word and forwarding loop, the block's tightest
-       logic, for a partial mark. The weakness stays listed.
-     - None (not built).
+     - Attempted in a copy and not taken, and the reason restated. As an
+       ECO it adds two flip-flops and 32 copied cells and changes the count
+       bits of both sum memories' write data. The co-add would still lose
+       the block, the flag misses the last block of every cadence and a
+       word that also misses its next first sample, marks about 1 in 64
+       stale words falsely, and a fresh synthesis of it misses the
+       accumulator's stage 3 by 0.34 ns. The weakness stays listed.
+     - Run eco-flag (synthesis and cone count of the attempt; the eleven
+       release 1.0 bench runs pass on it, and none makes the flag fire).
    * - R6
      - The new weakness text cited a run record by its file name.
      - minor

@@ -1140,15 +1140,16 @@ Known weaknesses
   the sum and min/max banks and the co-add bank and writes the co-add, with
   port arbitration on all six of those memories (a sequencer of the stamp
   framer's size, about 2,000 cells). Either is a new unit to be laid out.
-  A flag alone was also considered. The accumulator would write the count
-  as 0 with each word's last sample of exposure 9, and a word found at its
-  next block's first sample with the previous tag and a count other than 0
-  would set the dropped flag. It was not taken, because the co-add would
-  still lose the block, the flag would miss the last block of every cadence
-  (whose packet has gone by then) and a word that also misses its next
-  first sample, and it changes the result word and the forwarding loop of
-  the accumulator, the block's tightest logic, for a partial mark. The
-  attempt is described in the run record Release 1.1 ECO.
+  A flag alone was attempted and is not taken. The count is written as 0
+  with each word's last sample of exposure 9, and a word found at its next
+  block's first sample with the previous tag and a count other than 0 sets
+  the dropped flag. As an ECO it would copy 32 more cells, add two
+  flip-flops and change the count bits of ``din0`` on both sum memories
+  (run eco-flag). It leaves the co-add without the block, never marks the
+  last block of a cadence (whose packet has gone) or a word that also
+  misses its next first sample, marks about 1 in 64 words with stale
+  contents falsely, and a fresh synthesis of it misses the accumulator's
+  stage 3 by 0.34 ns with ideal clocks (0.63 ns worse than release 1.1).
 * The stamp's overflow quality flag is set when the loader leaves the entry
   out at the scan, even for a row that the frame then never reaches because
   it was stopped. Deferring it as the camera flag is deferred would need the
