@@ -102,7 +102,8 @@ eco-frozen: $(ECO_FLOW)/7_final.odb
 # that nothing of release 1.0's flow is built in that folder.
 ECO_FINAL_NAMES = 6_final.odb 6_final.def 6_final.v 6_final.gds
 ECO_OLD = $(foreach name,$(ECO_FINAL_NAMES) 3_place.odb,-o $(ECO_FLOW)/$(name))
-ECO_CHECK = $(MAKE) FLOW_BUILD=$(ECO_FLOW) $(ECO_OLD) TIMING_CLASSES_SPEF_DIR=$(BUILD)/signoff/spu_eco/parasitics
+ECO_CHECK = $(MAKE) FLOW_BUILD=$(ECO_FLOW) $(ECO_OLD) TIMING_CLASSES_SPEF_DIR=$(BUILD)/signoff/spu_eco/parasitics \
+  GATES_COMPARE_ARGS="--eco $(ECO_FLOW)/eco_removed.txt --eco $(ECO_FLOW)/eco_added.txt"
 
 eco-final: eco-layout
 	for name in odb def v gds; do ln -f $(ECO_FLOW)/7_final.$$name $(ECO_FLOW)/6_final.$$name; done
@@ -125,6 +126,13 @@ eco-checks: eco-final $(ECO_DESIGN)
 	$(ECO_CHECK) timing-classes || status=1
 	exit $$status
 
+# the clock-gate comparison with the ECO's added cells left unlisted must fail
+eco-clock-gates-negative: eco-final
+	: > $(ECO_BUILD)/nothing_added.txt
+	$(ECO_CHECK) GATES_COMPARE_ARGS="--eco $(ECO_FLOW)/eco_removed.txt --eco $(ECO_BUILD)/nothing_added.txt" \
+	  check-clock-gates > $(ECO_BUILD)/clock_gates_negative.log 2>&1; \
+	status=$$?; grep -q 'unlisted new register' $(ECO_BUILD)/clock_gates_negative.log && [ $$status -ne 0 ]
+
 # the ECO's sign-off: the release's layout first, then the ECO and its checks
 eco-signoff: check-release-1.0 eco-final $(ECO_DESIGN) | $(BUILD)
 	status=0
@@ -132,4 +140,4 @@ eco-signoff: check-release-1.0 eco-final $(ECO_DESIGN) | $(BUILD)
 	$(MAKE) eco-checks || status=1
 	exit $$status
 
-.PHONY: eco-sources eco-tests eco-reset-x check-release-1.0 check-release-1.0-negative eco-frozen eco-layout eco-final eco-checks eco-signoff
+.PHONY: eco-sources eco-tests eco-reset-x eco-clock-gates-negative check-release-1.0 check-release-1.0-negative eco-frozen eco-layout eco-final eco-checks eco-signoff

@@ -393,7 +393,9 @@ views: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/clock_r
 .PHONY: views
 
 # No register may change between a gated and an ungated clock after placement:
-# the final layout's clock pins are compared with the placed layout's.
+# the final layout's clock pins are compared with the placed layout's (after
+# an ECO, GATES_COMPARE_ARGS names the cells that it removed and added).
+GATES_COMPARE_ARGS ?=
 GATES_RUN = MACRO_LEFS="$(ROUTED_MACRO_LEFS)" $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/clock_gates.tcl
 
 check-clock-gates: $(FLOW_BUILD)/6_final.odb
@@ -401,7 +403,7 @@ check-clock-gates: $(FLOW_BUILD)/6_final.odb
 	  || { tail -n 20 $(FLOW_BUILD)/gates_3_place.log; exit 1; }
 	GATES_STAGE=6_final GATES_OUT=$(FLOW_BUILD)/gates_6_final.txt $(GATES_RUN) > $(FLOW_BUILD)/gates_6_final.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/gates_6_final.log; exit 1; }
-	python3 $(FLOW_DIR)/compare_gates.py $(FLOW_BUILD)/gates_3_place.txt $(FLOW_BUILD)/gates_6_final.txt
+	python3 $(FLOW_DIR)/compare_gates.py $(FLOW_BUILD)/gates_3_place.txt $(FLOW_BUILD)/gates_6_final.txt $(GATES_COMPARE_ARGS)
 
 # the final layout with one ungated register moved below a clock gate must fail
 check-clock-gates-negative: $(FLOW_BUILD)/6_final.odb
