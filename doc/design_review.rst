@@ -361,9 +361,9 @@ specification.
      - minor
      - The busy window is defined to the cycle (from the cycle after a
        frame end is taken to the cycle after its walk passes entry 255;
-       words in the output buffer do not count). Frame ends are counted
-       whether or not the camera processes. ``GUIDE_LOST`` counts frame
-       ends that the framer did not take.
+       words in the output buffer do not count). Only the frame ends of a
+       processing camera reach the framer, so only those are counted.
+       ``GUIDE_LOST`` counts frame ends that the framer did not take.
      - Bench run ``test=guide_lost``; the reference model follows the
        same window.
    * - R4

@@ -576,7 +576,8 @@ camera that comes while the framer is still busy with the camera's previous
 frame end is not taken, and that frame gets no packets. The framer is busy
 from the cycle after a frame end is taken up to and including the cycle
 after its walk has passed entry 255, whether the walk waits behind another
-camera's or sends packets, and whether or not the camera is processing.
+camera's or sends packets. Only the frame ends of a processing camera reach
+the framer.
 Words that still wait in the stream's output buffer do not keep it busy.
 Such a frame is lost: it is counted in the camera's byte of ``GUIDE_LOST``,
 and the camera's lost flag is set. The flag is taken with the frame flags

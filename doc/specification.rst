@@ -400,8 +400,9 @@ Framers
 ~~~~~~~
 
 The stamp framer walks a camera's entries at every cadence start of that
-camera. A cadence end always comes with a cadence start, and the first frame
-processed after an enable brings a cadence start alone. The framer waits 8
+camera. A cadence end comes with a cadence start, except when the camera is
+disabled in the frame that ends its cadence (`Known weaknesses`_), and the
+first frame processed after an enable brings a cadence start alone. The framer waits 8
 cycles for the pipeline to drain, then takes the entries in order. For every
 started stamp entry of the camera it reads words 0 and 1 from port 0 of the
 stamp table, reads each co-add word through port 1 of the co-add bank in a
@@ -429,9 +430,10 @@ frame end is taken, the flag is copied with that frame's other flags, so it
 reaches bit 7 of the frame flags of that frame's packets, where the
 attitude-control neighbour sees it, and the flag clears. A frame that is
 waiting or being read out when a later one is lost therefore keeps its own
-flags. Frame ends are taken, and counted as lost, whether or not the camera
-is processing and whether or not it has guide entries, because the framer
-learns of pending entries only by its walk. The count wraps from 255 to 0,
+flags. The matcher reports the frame ends of a processing camera only, so
+only those are taken or counted. A frame end is counted as lost whether or
+not the camera has guide entries, because the framer learns of pending
+entries only by its walk. The count wraps from 255 to 0,
 and the core reset clears the counts and flags. A camera reset alone
 changes neither.
 
@@ -1159,10 +1161,22 @@ Known weaknesses
   the plan's bound of 2,520 cycles is not met (`Budgets`_).
 * A camera reset shorter than the minimum length of the interface
   specification (section Resets) that the read side's synchroniser misses
-  now leaves the read side open with its old pointer while the write side
-  clears its own. The read side then sees up to 31 stale words and passes
-  them, old markers included. The minimum length is therefore needed. No
-  run applies such a reset, because its outcome is unspecified.
+  leaves the read side open with its old pointer while the write side
+  clears its own. The read side then sees stale words and passes them, old
+  markers included, so the minimum length is needed. Runs by hand of
+  ``test=reset_length`` with resets of 320 ns down to 1 ns passed at the
+  ports, although with 1 ns resets the read side passed two or three stale
+  words at every camera reset; they fell in no window. The sign-off runs
+  apply no shorter reset, since its outcome is unspecified.
+* A camera that is disabled in the frame that ends its cadence gets a
+  cadence end without a cadence start from the matcher. The stamp framer
+  walks only at a cadence start, so the cadence's packets wait, pending,
+  until the camera is enabled again, and then carry the next cadence's count
+  in word 2, and the framer's assertion ``a_end_with_start`` fires. This is
+  in releases 1.0 and 1.1. It was found by the testbench, and the run that
+  shows it (``test=disable_at_cadence_end``) is run by hand as a listed
+  miss, because a failing run among the sign-off runs would also stop the
+  mutant check. A fix would walk at a cadence end as well.
 * The four-state reset check starts from unknowns and finds no control
   output unknown after reset; the concurrent checks of the accumulator and
   the cosmic stage are disabled during reset for it.
@@ -1172,13 +1186,15 @@ Known weaknesses
   idle, seven of the eight bench runs still passed; only test=entries failed
   (run signoff-3). The equivalence checks found the fault directly. Why
   the other runs miss it was not analysed.
-* Three mutants of the sign-off draw survive, and no port shows them: a
-  bound of the guide framer's queue of frame ends that a fifth entry would
-  need (each camera holds at most one), the read-side reset select of a
-  camera FIFO, and the guide framer loading its word count a cycle late (it
-  is read only later). The reason given in release 1.0 for the reset select,
-  that the write-side reset closes the FIFO for longer than either choice,
-  no longer holds in release 1.1.
+* Three mutants of the sign-off draw survive on the release 1.1 RTL, and no
+  port shows them: a bound of the guide framer's queue of frame ends that a
+  fifth entry would need (each camera holds at most one), the guide
+  framer's word count, which holds the right value in every cycle that a
+  packet uses it, and camera 3's read-side reset taken straight from the
+  ports. The last brings back the asynchronous empty that release 1.1
+  removes, but at the ports it only drops words whose fate the interface
+  leaves open. The simulation assertion ``a_read_reset_at_edge`` catches it
+  in the bench runs, but sign-off's mutant runs leave assertions out.
 * The core tree's insertion is 3.397 ns at ss on layout-16, 0.10 ns under
   the limit. Its latest sinks are ordinary registers 2.1 mm from the root,
   behind cells that the tree builder adds to balance the nearer branches,
