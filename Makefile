@@ -19,6 +19,7 @@ include flow/flow.mk
 include flow/check_views.mk
 include flow/timing_classes.mk
 include eco/eco.mk
+include eco/formal/formal.mk
 
 # sign-off checks of the sources
 bench: | $(BUILD)

@@ -133,11 +133,15 @@ eco-clock-gates-negative: eco-final
 	  check-clock-gates > $(ECO_BUILD)/clock_gates_negative.log 2>&1; \
 	status=$$?; grep -q 'unlisted new register' $(ECO_BUILD)/clock_gates_negative.log && [ $$status -ne 0 ]
 
+# the proof of the camera FIFO's resets runs on the patched copy
+fifo-proof fifo-proof-negative: $(ECO_DESIGN)
+
 # the ECO's sign-off: the release's layout first, then the ECO and its checks
 eco-signoff: check-release-1.0 eco-final $(ECO_DESIGN) | $(BUILD)
 	status=0
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spu_eco || status=1
 	$(MAKE) eco-checks || status=1
+	$(MAKE) fifo-proof || status=1
 	exit $$status
 
 .PHONY: eco-sources eco-tests eco-reset-x eco-clock-gates-negative check-release-1.0 check-release-1.0-negative eco-frozen eco-layout eco-final eco-checks eco-signoff
