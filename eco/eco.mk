@@ -137,8 +137,9 @@ eco-clock-gates-negative: eco-final
 fifo-proof fifo-proof-negative: $(ECO_DESIGN)
 
 # the ECO's sign-off: the release's layout first, then the ECO and its checks
-eco-signoff: check-release-1.0 eco-final $(ECO_DESIGN) | $(BUILD)
+eco-signoff: eco-final $(ECO_DESIGN) | $(BUILD)
 	status=0
+	$(MAKE) check-release-1.0 || status=1
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spu_eco || status=1
 	$(MAKE) eco-checks || status=1
 	$(MAKE) fifo-proof || status=1

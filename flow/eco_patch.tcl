@@ -505,7 +505,12 @@ proc repair_round {round slew_margin} {
       lappend held $inst
     }
   }
+  # The scan enable and scan mode are constant in the functional constraints,
+  # so no repair would see their nets; they are freed for the slew and load
+  # repair, since both switch on the tester.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   upsize_slow_cells [expr {0.5 * (1 - $slew_margin / 100.0)}]
   if {[sta::worst_slack -max] < $::env(SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning {*}$::env(ECO_SETUP_TOOL_ARGS)
