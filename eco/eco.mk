@@ -92,6 +92,23 @@ $(ECO_FLOW)/7_final.gds: $(ECO_FLOW)/7_final.odb $(ECO_FLOW)/7_final.def
 
 eco-layout: $(ECO_FLOW)/7_final.def $(ECO_FLOW)/7_final.v $(ECO_FLOW)/7_final.gds
 
+# the ECO's final netlist against the patched synthesis, by simulation with
+# shared random leaves; the released layout's netlist must fail it
+ECO_COMPARE = python3 $(FLOW_DIR)/eco_compare.py --liberty $(word 1,$(SLOW_LIBS)) --reference $(ECO_SYNTH_DIR)/spu.v --inserted 'scan_out*'
+
+eco-compare: $(ECO_FLOW)/7_final.v $(ECO_SYNTH_DIR)/spu.v
+	$(ECO_COMPARE) --netlist $(ECO_FLOW)/7_final.v
+
+eco-compare-negative: $(FLOW_BUILD)/6_final.v $(ECO_SYNTH_DIR)/spu.v
+	! $(ECO_COMPARE) --netlist $(FLOW_BUILD)/6_final.v
+
+# the picture of release 1.1: release 1.0's routed picture, faded, with each
+# cell that the ECO added marked
+doc/layout_eco.png: $(ECO_FLOW)/7_final.def $(FLOW_FINAL_DEF) doc/layout_routed.png
+	python3 $(FLOW_DIR)/eco_picture.py $(FLOW_FINAL_DEF) $(ECO_FLOW)/7_final.def 640 471 > $(ECO_BUILD)/picture_marks.txt
+	convert doc/layout_routed.png -modulate 100,40 -fill cyan -stroke black -strokewidth 0.5 \
+	  -draw "$$(cat $(ECO_BUILD)/picture_marks.txt)" -colors 32 PNG8:$@
+
 # the frozen table of the ECO's configuration, from the ECO's own lists
 eco-frozen: $(ECO_FLOW)/7_final.odb
 	python3 $(FLOW_DIR)/eco_frozen.py $(ECO_FLOW)/eco_removed.txt $(ECO_FLOW)/eco_added.txt $(FLOW_FINAL_DEF) signoff/spu_eco_frozen.toml
@@ -118,6 +135,7 @@ eco-checks: eco-final $(ECO_DESIGN)
 	status=0
 	$(ECO_CHECK) clock-report hold-share || status=1
 	$(MAKE) eco-reset-x || status=1
+	$(MAKE) eco-compare || status=1
 	python3 $(FLOW_DIR)/check_memory_pins.py $(ECO_FLOW)/7_final.v || status=1
 	$(MAKE) SCAN_NETLIST=$(ECO_FLOW)/7_final.v scan-shift || status=1
 	$(ECO_CHECK) check-clock-gates || status=1
@@ -145,4 +163,4 @@ eco-signoff: eco-final $(ECO_DESIGN) | $(BUILD)
 	$(MAKE) fifo-proof || status=1
 	exit $$status
 
-.PHONY: eco-sources eco-tests eco-reset-x eco-clock-gates-negative check-release-1.0 check-release-1.0-negative eco-frozen eco-layout eco-final eco-checks eco-signoff
+.PHONY: eco-sources eco-tests eco-reset-x eco-compare eco-compare-negative eco-clock-gates-negative check-release-1.0 check-release-1.0-negative eco-frozen eco-layout eco-final eco-checks eco-signoff
