@@ -1092,6 +1092,14 @@ chains grow by 52 bits in all. The new flip-flop shares its
 neighbour's clock net, so the new scan paths have next to no skew, and hold
 at ff_n40C_1v95 is repaired on them like any other.
 
+The ECO (run eco-7) changes 44 register inputs, carries 342 gates of the
+patched netlist into the layout, and lets 20 of the new flip-flops take over
+the loads of the synchronisers that they follow. With its repairs it adds
+1,102 cells and removes 399, moves none and reroutes 3,246 nets. Setup at
+ss_100C_1v60 is +0.520 ns and hold at ff_n40C_1v95 +0.121 ns (run
+signoff-15), and ``core_clk`` insertion 3.398 ns (run record Release 1.1
+ECO).
+
 The FIFO fix rests on two conditions. The read side acts on its reset
 synchroniser's output with no further register, and the camera reset
 reaches that synchroniser and, through the write side's reset, the write

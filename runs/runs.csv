@@ -51,3 +51,18 @@ layout-16,c9e7f1c,final,0.346,0.000,0.137,0,0,733875,,"layout-14 with a buffer o
 signoff-8,c9e7f1c,signoff,0.524,0.000,0.137,0,0,733875,43604,"full sign-off of layout-16 with --record: SIGNOFF PASS, 29 checks; 11 bench runs from random starts, gatesim 22 of 22; coverage 99.4 / 97.4 %; mutants 28 of 30 and 19 of 20; power 104.8 mW; IR 0.036 %; DRC 0, LVS clean; runs/signoff.csv renewed"
 classes-1,2302d3d,timing,0.524,,0.137,,,,,"make timing-classes on layout-16 with signoff-8's parasitics: every class met; worst setup scan ports 0.524 ns and internal core_clk 0.564 ns, memory read 2.112 ns; worst hold 0.137 ns; its three failing cases fail as named"
 signoff-9,2302d3d,signoff,0.524,0.000,0.137,0,0,733875,43604,"release run: make signoff SIGNOFF_ARGS=--release on a clean clone with an empty HOME; layout-16 rebuilt byte-identical; SIGNOFF PASS, 30 checks with the record; clock report, hold share, reset, memory-pin, scan shift, clock-gate, view (check-views: 257 pins, arcs within 5.4 ps) and timing-class checks pass; 62 minutes"
+eco-trial,uncommitted,eco,,,,,,,,"the layout tool's netlist update on layout-16 with a patch of the FIFO alone: every scan flip-flop turned plain (11,701 cells changed master), 4,820 cells removed, wires of 29,001 nets dropped; not used"
+eco-1,uncommitted,eco,-9.921,-1860.811,0.477,,,,,"FIFO patch alone, cones copied from the synthesized netlist: 354 register inputs, 1,128 copied gates with synthesis's sizes on long wires; setup after routing at ss"
+eco-2,uncommitted,eco,0.345,0.000,0.118,,0,,,"FIFO patch alone: 20 new registers take over the synchronisers' loads, nothing copied; 20 cells added, 4 removed; final setup at ss, hold at ff"
+eco-3,uncommitted,eco,0.185,0.000,0.113,,0,,,"whole patch, 361 copied gates: a removed scan flip-flop had left its chain open (the equivalence checker stopped on u_matcher.frame_flags[15]); chains now joined around removed registers; scan shift passes"
+eco-4,uncommitted,eco,0.182,0.000,0.112,,0,,,"the project's comparison with the patched synthesis found 7 host_rdata bits and 2 lost flags wrong (nets reused by the released synthesis's names); reference changed to the layout's own netlist: no difference"
+eco-5,uncommitted,eco,0.345,0.000,0.137,,0,,,"new loads take the nearest copy of a buffered net (189 of 383 moved); setup before repair -3.507 ns (was -5.294)"
+eco-6,uncommitted,eco,0.345,0.000,0.137,,0,,,"two repair rounds, the second on extracted wires at a 20 % slew margin, weak copied gates upsized (16 steps), scan enable freed for slew repair, new names escaped; own timer: no slew miss"
+eco-flag,uncommitted,synthesis,-0.343,,,,,,,"study: the flag-only fix of a missed exposure-9 block end on top of the 1.1 patch; 55 changed inputs (44), 58 new registers, 374 copied cells; stage-3 slack with ideal clocks +0.288 to -0.343 ns; not taken"
+signoff-10,uncommitted,signoff,0.520,,0.109,,,,,"ECO configuration on eco-3's layout, logic and timing groups: crossings (an old reset entry), frozen (except list) and electrical (slew 0.718 ns on a copied gate) fail; equiv and slack pass"
+signoff-11,uncommitted,signoff,0.520,,0.129,,,,,"on eco-5's layout: electrical fails, 4 pins at up to 0.527 ns of slew (a copied a221oi_1); equiv, crossings and slack pass"
+signoff-12,uncommitted,signoff,,,,,,,,"on eco-6's layout before the names were escaped: 194 nets without parasitics; electrical passes; stopped"
+signoff-13,uncommitted,signoff,,,,,,,,"on eco-6's layout: electrical fails on 95 scan-enable pins of the new flip-flops (0.542 ns); stopped"
+eco-7,d4f06f0,eco,0.520,0.000,0.121,0,0,739265,43727,"final ECO layout of the release 1.1 patch on layout-16: 44 register inputs changed, 56 registers added, 4 removed, 342 gates copied, 20 signals taken over; repair rounds 413 and 220 cells; sign-off figures of signoff-15 (setup at ss, hold at ff in shift mode); core_clk insertion 3.398 / 1.281 ns, skew 0.489 / 0.175 ns; hold share 1.04 %"
+signoff-14,uncommitted,signoff,0.520,0.000,0.121,0,0,739265,43727,"ECO configuration on the layout of eco-7, every group but function: 24 checks pass, DRC 0, LVS clean, frozen 7 of 7; cells added 1,102, removed 399, moved 0, nets rerouted 3,246"
+signoff-15,d4f06f0,signoff,0.520,0.000,0.121,0,0,739265,43727,"make signoff SIGNOFF_ARGS=--record in the working build: SIGNOFF PASS spu-eco, 30 checks, goals 6 of 6; 12 bench runs (20 items), gatesim 24 of 24, coverage 99.42 / 97.67 %, mutants 28 of 30 and 19 of 20; layout-16 equal to release 1.0's checksums; every own check and the FIFO proof pass; 46 minutes"
