@@ -1,3 +1,57 @@
+Release 1.1
+===========
+
+Run signoff-16 is the release run of release 1.1.
+``make signoff SIGNOFF_ARGS=--release`` ran on a clean clone of commit
+d4f06f0 with an empty HOME and an empty build folder, in 44 minutes. It
+synthesized the released RTL, rebuilt layout-16 and checked it against
+release 1.0's checksums, applied the patch to a copy of the sources, ran the
+ECO stages, the sign-off command with ``signoff/spu_eco.toml`` and the
+release bars, and then every own check on the ECO's layout. The ECO's final
+DEF is byte-identical to the one of the working build (runs eco-7 and
+signoff-15).
+
+::
+
+  PASS def: b01b92b3de0bce0927373024b45b4a666593dc2512f2f4170e068d9350ce43e5
+  PASS gds: a2626d82d63557d3e9bc481b2167110b396977a6e1edae5b0bfd7b60f4d9ef1e
+  PASS  frozen       7 of 7 items passed, 337 s
+  PASS  equiv        6 of 6 items passed, 594 s
+  PASS  slack        42 of 42 items passed, 724 s
+  PASS  gatesim      24 of 24 items passed, 948 s
+  PASS  drc          3 of 3 items passed, 1816 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS spu-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check found every main figure within its tolerance of those
+that signoff-15 wrote. Nothing stands in
+``signoff/pending`` or ``tb/pending``. The figures against release 1.0 are
+in the run record Release 1.1 ECO.
+
+========================  ==========================================================
+own check                 result
+========================  ==========================================================
+release 1.0 layout        DEF and date-free GDS of layout-16 equal to the checksums
+clock report              core_clk insertion 3.398 ns at ss and 1.281 ns at ff, skew
+                          0.489 and 0.175 ns; test_clk 3.398 ns and 0.509 ns; every
+                          group within 108 ps of its offset at ss
+hold-buffer share         1.04% (limit under 8%)
+reset unknowns            patched RTL: no control output unknown 1,500 core cycles
+                          after reset
+ECO netlist               17,812 register, memory and port inputs agree with the
+                          patched synthesis by simulation
+memory pins               454 macro inputs, each from a flip-flop without a clear
+scan shift                8 chains, 3,016 shift cycles, every stream repeated
+clock gates               every register keeps its gate; 4 removed by the ECO, 56
+                          new ones, all listed and ungated
+views, check-views        257 pins agree; every Liberty port arc within 5.4 ps of
+                          flat timing
+timing classes            every class met; worst setup 0.520 ns (scan ports), worst
+                          hold 0.121 ns (shift, test clock)
+FIFO reset proof          the three properties proved unbounded at depth 16
+========================  ==========================================================
+
 Release 1.0
 ===========
 

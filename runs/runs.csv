@@ -66,3 +66,4 @@ signoff-13,uncommitted,signoff,,,,,,,,"on eco-6's layout: electrical fails on 95
 eco-7,d4f06f0,eco,0.520,0.000,0.121,0,0,739265,43727,"final ECO layout of the release 1.1 patch on layout-16: 44 register inputs changed, 56 registers added, 4 removed, 342 gates copied, 20 signals taken over; repair rounds 413 and 220 cells; sign-off figures of signoff-15 (setup at ss, hold at ff in shift mode); core_clk insertion 3.398 / 1.281 ns, skew 0.489 / 0.175 ns; hold share 1.04 %"
 signoff-14,uncommitted,signoff,0.520,0.000,0.121,0,0,739265,43727,"ECO configuration on the layout of eco-7, every group but function: 24 checks pass, DRC 0, LVS clean, frozen 7 of 7; cells added 1,102, removed 399, moved 0, nets rerouted 3,246"
 signoff-15,d4f06f0,signoff,0.520,0.000,0.121,0,0,739265,43727,"make signoff SIGNOFF_ARGS=--record in the working build: SIGNOFF PASS spu-eco, 30 checks, goals 6 of 6; 12 bench runs (20 items), gatesim 24 of 24, coverage 99.42 / 97.67 %, mutants 28 of 30 and 19 of 20; layout-16 equal to release 1.0's checksums; every own check and the FIFO proof pass; 46 minutes"
+signoff-16,d4f06f0,signoff,0.520,0.000,0.121,0,0,739265,43727,"release run of 1.1: make signoff SIGNOFF_ARGS=--release on a clean clone with an empty HOME; layout-16 rebuilt and equal to release 1.0's checksums (DEF and GDS); the ECO's DEF byte-identical to eco-7's; SIGNOFF PASS spu-eco, 31 checks with the record; every own check and the FIFO proof pass; 44 minutes"
