@@ -400,6 +400,14 @@ after the camera was disabled starts a cadence at exposure 0 of block 0.
 While a camera is not processing, its pixels are counted (so that frames
 stay in step) and discarded, and its flags 0 to 5 are not set.
 
+The frame end at which a processing camera's enables are found clear ends
+its block and its cadence, whatever its exposure. The cadence's stamp
+packets are then sent as at any cadence end, with that cadence's number in
+word 2, and the words that the stop cut short are flagged as dropped (see
+`Accumulation`_). A camera that is disabled in the frame that ends its
+cadence therefore sends exactly the packets that it would have sent had it
+gone on.
+
 The global enable also gates both framers: a packet starts only while
 ``CONTROL[0]`` is set. A packet that has started is finished.
 
@@ -420,25 +428,79 @@ stamp covers; a binned word has two samples an exposure.
   current block of its camera, and never in exposure 0 at the word's first
   sample. Otherwise the word starts afresh. No clearing pass is needed for
   sums.
-* On the last sample of a word in exposure 9 (the second pixel of a binned
-  pair, or the single pixel of a binned stamp's odd last column), the block
-  ends for that word. With a count of 3 or more, sum minus minimum minus
-  maximum is added to the word's co-add. With a count below 3, nothing is
-  added and the stamp's dropped quality flag is set. With a count below the
-  expected one (10, or 20 for a full binned word), the dropped quality flag
-  is set too.
+* A camera's block ends at the frame end of its exposure 9, and at the
+  frame end at which the camera stops processing. The block then ends for
+  every word of the camera's stamp entries that took part in it, whether or
+  not the word had its last sample. A word with a count of 3 or more adds
+  sum minus minimum minus maximum to its co-add. A word with a count below
+  3 adds nothing. A count below the expected one (10, or 20 for a binned
+  word that covers two columns) sets the stamp's dropped quality flag, and a
+  word without a sample in the block counts as 0.
 * A saturated sum sets the co-add to 2^32 - 1. The co-add also saturates at
   2^32 - 1 and then stays there for the cadence.
-* In block 0 of a cadence the old co-add does not count. The stamp framer
-  also clears every co-add word of each started stamp at the cadence end.
+* In block 0 of a cadence the old co-add does not count.
+
+The block's words are ended within the frame blanking that follows the
+block end, before the camera's next frame reaches them. If a word is
+reached by the next frame first, which needs more stamp words than the
+memories hold (the specification's Budgets), that word loses the ended
+block and sets the dropped flag. A stale block, or the samples of another
+block, never reach a co-add in that case.
 
 A word that misses samples (a cut frame, a window overflow, a late start)
 therefore holds only samples of the current block and co-adds of the
 current cadence. The block is recognised by a 6-bit block sequence number
-kept in the sum word. A word that misses its first sample of a block, and
-was last written a multiple of 64 blocks earlier, is taken as current: its
-old sum, count, minimum and maximum then count. This is the one case in
-which data can cross a block.
+kept in the sum word, and a word's block end clears its count. After
+power-up or a scan test, a word that no block end has yet reached holds an
+arbitrary sequence number: if it misses its first sample of a block and
+that number matches (1 in 64), its arbitrary contents count for that block.
+This is the one case in which data can cross a block.
+
+The outcome of each way in which a word can miss samples of a block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - cause
+     - added to the co-add
+     - stamp packet
+     - what else the host sees
+   * - exposure 9 cut by a camera reset or a FIFO overflow before the
+       word's row
+     - the block's samples of exposures 0 to 8
+     - dropped
+     - ``FLAGS`` bit 3 for an overflow; the guide packets' cut flag
+   * - exposure 9 stopped before the word's row (a line length, frame
+       height or marker parity error)
+     - the block's samples up to the stop
+     - dropped
+     - ``FLAGS`` bit 0, 1 or 2
+   * - exposure 9 short (too few rows)
+     - the block's samples of the rows that came
+     - dropped
+     - ``FLAGS`` bit 1
+   * - a window overflow leaves the entry out of the word's row in any
+       exposure
+     - the block's other samples
+     - dropped and overflow
+     - ``FLAGS`` bit 4
+   * - camera disabled before its exposure 9
+     - the block's samples up to the stop, and the cadence ends there
+     - dropped, sent at the stop with the cadence's number
+     - ``STATUS`` bit 4+N clear
+   * - the last block of a cadence
+     - added before the packets are read
+     - as for any block
+     -
+   * - a word with no sample in the block
+     - nothing
+     - dropped
+     -
+   * - fewer than 3 valid samples (parity errors included)
+     - nothing
+     - dropped, and parity for a parity error
+     - ``FLAGS`` bit 5 for a parity error
 
 Frame checks
 ~~~~~~~~~~~~
@@ -466,20 +528,14 @@ it cut and the frames that it hides into one cut exposure, so the camera's
 later blocks start that many frames late. Samples that its rows gave before
 the cut stay in the words; later rows miss that exposure. Each stamp word
 that misses a sample ends its block with a low count and sets the stamp's
-dropped flag. A word ends its block only with its last sample of exposure
-9. A word that misses that sample (exposure 9 cut, stopped or short before
-its row, a window overflow on its row in exposure 9, or the camera disabled
-before exposure 9) does not end the block: its samples of that block are
-not added to the co-add, no dropped flag is set for it, and the next block
-starts it afresh. Of these causes only the window overflow shows in the
-stamp's packet, by the overflow flag.
+dropped flag (see `Accumulation`_).
 
 Quality flags
 ~~~~~~~~~~~~~
 
 Each stamp entry collects four quality flags over a cadence: saturated (a
 word's block sum saturated), dropped (a word ended a block with a count
-below the expected one), parity (a pixel with a parity error hit the
+below the expected one, or without a sample of the block), parity (a pixel with a parity error hit the
 stamp), and overflow (the entry was left out of a row by window overflow).
 They are sent in the stamp's packet for that cadence and start clear in the
 next.
@@ -554,14 +610,14 @@ frames of the camera got no packets since the last frame that was taken
 Stamp packets
 ~~~~~~~~~~~~~
 
-At a camera's cadence end, once that camera's last pixel has been written,
-the stamp framer sends one packet for each pending stamp entry of the
-camera, in entry order, and clears the co-adds of every started stamp entry
-of the camera. At the first cadence start after the camera is enabled it
-clears the co-adds of every started stamp entry in the same way and sends
-nothing. Cadence ends of several cameras are served in the order in
-which they occur. If the co-adds of that camera are written again before
-the framer has finished (ten frames later at the earliest), the stamp
+At a camera's cadence end, once the cadence's last block has ended for
+every word of the camera, the stamp framer sends one packet for each
+pending stamp entry of the camera, in entry order. A cadence ends at the
+frame end of exposure 9 of its last block, or at the frame end at which the
+camera stops processing. Cadence ends of several cameras are served in the
+order in which their last blocks have ended. If the co-adds of that camera
+are written again before the framer has finished (at the end of the next
+cadence's block 0, ten processed frames later at the earliest), the stamp
 overrun flag is set; the packets are still sent, with the values read.
 
 Guide packets
@@ -615,13 +671,16 @@ unspecified state until the next proper reset.
      - Clears every register, both streams (``valid`` low at once; a packet
        that was cut is not resumed), the sequence counts, every camera's
        counters, the started, pending and quality flags, and all four FIFOs.
-       Each camera's ingest then waits for a frame marker. The memories keep
-       their contents. A register request that was raised before or during
+       A block-end walk in progress stops, and the walks that were queued
+       are dropped; since the reset also clears the started flags and
+       ``CONTROL``, none of those co-adds is sent. Each camera's ingest then
+       waits for a frame marker. The memories keep their contents. A register request that was raised before or during
        the reset is served once the reset has ended.
    * - ``cam_rst_nN``
      - Empties camera N's FIFO and resets its ingest, which then waits for a
        frame marker. A frame of camera N in progress is cut, counts as an
-       exposure, and the camera's next frame is processed as usual. Nothing
+       exposure, and the camera's next frame is processed as usual. A
+       block-end walk of any camera, camera N's included, goes on. Nothing
        else changes.
    * - ``host_rst_n``
      - Resets the host side of the register port: ``reg_ack`` and
@@ -668,13 +727,24 @@ Shared resources
        loader reads the old word. A host write clears the entry's started
        flag, so the new word takes effect only when the entry starts again.
    * - stamp table port 0
-     - Host accesses go first, then the stamp framer's reads, then the guide
-       framer's. A framer that waits loses only time.
-   * - co-add memory, cosmic-stage and framer reads
-     - The cosmic stage goes first; the framer reads in free cycles.
-   * - co-add memory, cosmic-stage write and framer clear
-     - The cosmic-stage write goes first. The framer clears a word only
-       after sending it, so the order matters only in an overrun.
+     - Host accesses go first, then the reads of the block-end walk, then
+       the stamp framer's, then the guide framer's. A walk or framer that
+       waits loses only time.
+   * - stamp table, host write to an entry that a block-end walk reads
+     - A write to a pending entry is refused. A write to another entry
+       clears its started flag, and a walk that reads the entry takes its
+       geometry only if the entry is still started after both words have
+       been read; otherwise it skips the entry, whose cadence is not sent.
+   * - co-add memory, block-end walk and framer reads
+     - The walk goes first; the framer reads in free cycles. The framer
+       reads a camera's co-adds only after the walk of its cadence's last
+       block is done.
+   * - sum and min/max words, the block-end walk and pixels of the same
+       word
+     - The walk takes only memory slots that no pixel uses. A pixel of the
+       same word within three cycles of the walk's read makes the walk
+       drop the word's block with the dropped flag; the pixel's update is
+       kept.
    * - sum and min/max words, pixels of one word in flight
      - Every pixel sees the result of every earlier pixel of the same word,
        however close (binned pairs back to back, or the same word again one,
@@ -683,7 +753,7 @@ Shared resources
      - Each frame of a camera writes one half and the framer reads the other.
    * - one pixel in a stamp and a guide window
      - Both are updated; they use different memories.
-   * - several cameras' cadence or frame ends in one cycle
+   * - several cameras' block, cadence or frame ends in one cycle
      - Served in camera order, lowest first.
    * - host write to an entry's word and the framer reading it
      - The write is refused while the entry is pending (``STATUS[0]``).

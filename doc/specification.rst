@@ -117,9 +117,10 @@ Units and data flow
      - read-modify-write of each stamp word's sum and minimum and maximum,
        with forwarding, in two banks
    * - cosmic-ray stage
-     - ``cosmic_stage``
-     - adds sum minus minimum minus maximum into the co-add at the end of
-       each block
+     - ``block_walk``, ``cosmic_stage``
+     - at each block end of a camera, walks the words of the camera's stamp
+       entries and adds each word's sum minus minimum minus maximum into its
+       co-add
    * - guide store
      - ``guide_store``
      - writes guide pixels into one half of the guide memory, chosen by
@@ -149,11 +150,12 @@ camera's current set and keeps the lowest slot of each kind. The address
 stage forms the stamp word and guide pixel addresses, adds the exposure
 state, and registers the pixel token. The token carries the pixel, its
 camera, a stamp hit with the stamp word address and entry, a guide hit with
-the guide pixel address, and the exposure state that the accumulator and
-cosmic stage need. The accumulator, cosmic stage and guide store all take
-the same token.
+the guide pixel address, and the exposure state that the accumulator needs.
+The accumulator and the guide store take the same token, and the cosmic
+stage compares its stamp word address with the word that it walks.
 
-The frame end, cadence end and cadence start of a camera are pulsed when its
+The frame end, block end, cadence end and cadence start of a camera are
+pulsed when its
 frame-marker word leaves the address stage. The camera's frame and cadence
 counts step one cycle later, so the pulse cycle still holds the numbers of
 the period that ended, and the camera is not picked in the cycle after its
@@ -267,12 +269,22 @@ cadence. No pass is needed to clear the sums between blocks.
 A frame that is stopped, cut or short still counts as an exposure, so blocks
 and cadences keep their places. Samples that the frame gave before the cut
 stay in the words, and later rows miss that exposure. Only valid samples are
-counted. At the end of a block a word with a count of 3 or more adds sum
-minus minimum minus maximum to its co-add. A word with fewer than 3 valid
-samples adds nothing. Either way a count below the expected 10 (or 20 for a
-binned word) sets the stamp's dropped flag. A block ends for a word only at
-its last sample of exposure 9, so a word that misses that sample adds
-nothing for the block and sets no flag.
+counted.
+
+A camera's block ends at the frame end of its exposure 9, and at the frame
+end at which the camera stops processing (`Starting and stopping`_),
+whatever its exposure. The block end is a matcher event of the camera, like
+the frame end that carries it, and it holds the ended block's tag, whether
+it was block 0 of its cadence, and whether the cadence ends with it. At the
+block end the cosmic stage walks every word of the camera's stamp entries
+(`Cosmic-ray stage`_). A word that holds samples of the ended block adds sum
+minus minimum minus maximum to its co-add when its count is 3 or more, and
+nothing with fewer. A word that holds no sample of the ended block adds
+nothing. A count below the expected one (10, or 20 for a binned word that
+covers two columns) sets the stamp's dropped flag, and a word without a
+sample of the block counts as 0. The block therefore ends for every word of
+the camera at the same frame end, whether or not the word had its last
+sample.
 
 Starting and stopping
 ~~~~~~~~~~~~~~~~~~~~~
@@ -296,14 +308,26 @@ at its camera's next frame start. The first frame processed after an enable
 starts a cadence, so both kinds start there too. An entry is therefore
 accumulated and sent only for whole periods.
 
+A camera stops processing at a frame end at which its enables are found
+clear. That frame end ends the camera's block and its cadence, with no
+cadence start, whatever the exposure. The partial block is walked into the
+co-adds like any other, and the cadence's packets are sent with that
+cadence's number and its quality flags. A camera that is disabled in the
+frame that ends its cadence therefore sends that cadence's packets as if it
+had gone on. Release 1.1 and earlier left the cadence of a stopped camera
+unsent, and a stop at the cadence's last frame gave a cadence end without
+a start, whose packets waited until the next enable.
+
 At a camera's cadence end every started stamp entry of that camera becomes
 pending, before new entries start. At a frame end the same happens to the
 camera's started guide entries. The framers read the geometry of pending
 entries only. Because a host write to a pending entry is refused, the
 geometry cannot change while a packet is built from it (the interface
 specification, section Started entries). The quality flags of a cadence are
-copied for the stamp framer 8 cycles after the cadence end, because the
-cosmic stage reports the cadence's last words up to about 6 cycles after it.
+copied for the stamp framer 8 cycles after the cadence end, as before the
+loader's scans of the next frame can set an overflow flag. The walk of a
+cadence's last block runs after that copy, and sets its dropped and
+saturated flags in the copy, not in the flags of the new cadence.
 
 Accumulator pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -352,6 +376,16 @@ holds only the result register, the operand selection, the 20-bit adder and
 the saturation and min/max selection. Binned stamps send two consecutive
 pixels to one word, which this forwarding serves back to back.
 
+The cosmic stage's walk uses the pipeline in slots that no token uses. At
+an edge at which the incoming token does not read a bank, stage 0 may
+register the walk's address for that bank instead. Stage 2 captures the
+walk's sum and min/max words like a token's, and stage 3 takes no operand
+from them and forwards nothing from the slot. The walk's write-back of the
+sum word reaches port 0 of the sum bank at E4 of its slot, through the
+stage-3 registers or a select beside them, and the min/max word is not
+written. A token never waits for the walk, so the loop and its forwarding
+are those of a pipeline without it.
+
 The adder is a parallel-prefix adder, because a ripple carry chain of 20
 full adders takes about 16 ns at the slow corner (`Budgets`_). A sum that
 carries out of 20 bits saturates at 0xFFFFF and sets the saturated bit.
@@ -383,36 +417,87 @@ from its tag, and marks the stamp's parity flag.
 Cosmic-ray stage
 ~~~~~~~~~~~~~~~~
 
-On the last sample of a word in exposure 9, the cosmic stage registers the
-co-add read address at E0, in parallel with stage 0, and captures the old
-co-add at E2. At E4 it takes the accumulator's result, forms the update and
-registers it into ``din0`` of the co-add bank, which writes it at E5. The
-update is sum minus minimum minus maximum when the count is 3 or more, and 0
-otherwise. In block 0 of a cadence the old co-add is taken as 0. A saturated
-block sum sets the co-add to 2^32 - 1, which no unsaturated cadence reaches,
-and the co-add saturates there too.
+The cosmic stage ends blocks. At each block end of a camera it walks the
+camera's stamp entries in entry order, and for each entry every word from
+``base`` to ``base`` + height x words per row - 1, modulo 1,024. The
+sequencer is ``block_walk``, and ``cosmic_stage`` holds the co-add arithmetic
+and the co-add ports. At a block end that ends the cadence the walk takes
+the camera's started stamp entries that are pending, which are the entries
+of the cadence that ended. At any other block end it takes the camera's
+started stamp entries. Entries that start with the next cadence are
+therefore never walked for a block that they did not see.
 
-A co-add word is updated once a block, so it needs no forwarding. This holds
+Block ends are queued by camera in the order in which they occur, lowest
+camera first among those of one cycle. A walk starts 8 cycles after its
+block end, when the accumulator has written the frame's last samples. The
+register file gives the walk the next entry to take from a search over
+sixteen entries a cycle. The walk reads word 0 and word 1 of that entry on
+port 0 of the stamp table while it walks the words of the entry before, so
+an entry costs the larger of its word count and two cycles. The entry's
+geometry counts only if the entry is still started when both words have
+arrived, since a host write between the two reads clears the flag.
+
+Each word is read from its bank's sum, min/max and co-add memories in one
+cycle, in a slot that the accumulator leaves free (`Accumulator pipeline`_):
+the walk registers its address into stage 0 only when the incoming token
+does not read that bank. The sum and min/max words are captured by the
+accumulator's stage 2 registers and the co-add by the cosmic stage's own.
+The word holds a sample of the ended block if its tag equals the ended
+block's tag and its count is not zero. Its update is then sum minus minimum
+minus maximum with a count of 3 or more, and 0 with fewer. A saturated sum
+sets the co-add to 2^32 - 1, which no unsaturated cadence reaches, and the
+co-add saturates there too. In block 0 of a cadence the old co-add is taken
+as 0, so the co-add memory needs no clearing pass. Counting from E0, the
+edge at which the walk's address enters stage 0, the update is formed from
+the captured words in the cycle after E2 and registered at E3, and the
+co-add bank writes it at E4. The walk is the only writer of that port.
+
+The walk also writes the sum word back with its count, sum and saturated
+bit cleared and the ended block's tag, registered at E3 and written at E4
+on port 0 of the sum bank. That is the slot of the token that the walk's
+read displaced, so it is always free. A word that the walk has ended then
+never counts again, however many blocks later its tag comes round. The
+write-back is left out when the tag shows that the next block has already
+begun in the word.
+
+The walk's read and write-back must not meet a token of the same word. If a
+token with the same word address enters stage 0 at any edge from E-3 to
+E3, the word's result is
+discarded: nothing is added, the co-add and the sum word are not written,
+and the dropped flag is set. This happens only when the walk is late and
+the camera's next frame has reached the word, or when two entries share a
+word. A walk that is late in that way loses the word's block and flags it,
+but never adds a stale block or another block's samples.
+
+A word's expected count is 10, or 20 for a binned word that covers two
+columns. The last word of a row of a binned stamp with an odd width covers
+one column and expects 10. The walk sets the entry's dropped flag for a
+count below the expected one, with a word that holds no sample of the block
+counted as 0, and the saturated flag for a saturated sum. After the last
+entry the walk reports the camera's block end as done. At a cadence end the
+stamp framer waits for that report (`Framers`_).
+
+A co-add word is written once a block, so it needs no forwarding. This holds
 only while no two entries use the same word, and the interface specification
 leaves the outcome for such words open.
 
 Framers
 ~~~~~~~
 
-The stamp framer walks a camera's entries at every cadence start of that
-camera. A cadence end comes with a cadence start, except when the camera is
-disabled in the frame that ends its cadence (`Known weaknesses`_), and the
-first frame processed after an enable brings a cadence start alone. The framer waits 8
-cycles for the pipeline to drain, then takes the entries in order. For every
-started stamp entry of the camera it reads words 0 and 1 from port 0 of the
-stamp table, reads each co-add word through port 1 of the co-add bank in a
-cycle that the cosmic stage leaves free, sends it if the entry is pending,
-and clears it. A walk at the first cadence start after an enable sends
-nothing, but clears the co-adds of the entries that have just started.
-Cameras are queued in the order of their cadence starts, and a camera whose
-walk has not finished is not queued again. The framer has until the same
-camera's next co-add write, ten frames later, and sets the stamp overrun flag
-if the east port holds it beyond that.
+The stamp framer sends a camera's packets at each cadence end of the
+camera, once the cosmic stage has reported the walk of the cadence's last
+block as done. It takes the camera's pending stamp entries in entry order.
+For each it reads words 0 and 1 from port 0 of the stamp table, sends the
+headers, reads each co-add word through port 1 of the co-add bank in a
+cycle that the cosmic stage leaves free, and sends it. Word 2 carries the
+cadence number that the matcher held at the cadence end. The framer no
+longer clears co-adds, because the walk of block 0 writes every word
+without reading it, and a cadence start alone (the first after an enable)
+needs no walk of the framer. Cameras are queued in the order in which their
+walks finish, and a camera whose packets have not all been sent is not
+queued again. The framer has until the same camera's next co-add write,
+the walk of the next cadence's block 0 ten processed frames later, and sets
+the stamp overrun flag if the east port holds it beyond that.
 
 At a camera's frame end the guide framer sends one packet for each pending
 guide entry of the camera from the half of the guide memory that the frame
@@ -437,8 +522,9 @@ entries only by its walk. The count wraps from 255 to 0,
 and the core reset clears the counts and flags. A camera reset alone
 changes neither.
 
-Both framers read port 0 of the stamp table through a capture register
-beside the macro, so the data arrives three cycles after the grant. Both
+The cosmic stage's walk and both framers read port 0 of the stamp table
+through a capture register beside the macro, so the data arrives three
+cycles after the grant. Both
 streams leave the block through a two-entry skid buffer whose outputs come
 straight from flip-flops. ``stamp_ready`` and ``guide_ready`` feed only that
 buffer. The CRC is computed 32 bits a cycle by ``crc16``. The packet formats
@@ -477,22 +563,23 @@ and one read port (port 1). Both ports of every macro are clocked by
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - 256 entries of two words
      - loader
-     - host access, then stamp framer, then guide framer
+     - host access, then the cosmic stage's walk, then stamp framer, then
+       guide framer
    * - ``u_sum_bank0``, ``u_sum_bank1``
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - sum words
-     - accumulator read
-     - accumulator write
+     - accumulator read, then the walk's read
+     - accumulator write, and the walk's write-back in its own slot
    * - ``u_minmax_bank0``, ``u_minmax_bank1``
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - min/max words
-     - accumulator read
+     - accumulator read, then the walk's read
      - accumulator write
    * - ``u_coadd_bank0``, ``u_coadd_bank1``
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - co-adds
-     - cosmic stage, then stamp framer
-     - cosmic-stage write, then framer clear
+     - the walk's read, then stamp framer
+     - the walk's write
    * - ``u_guide``
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - two halves of 256 pixels
@@ -980,6 +1067,34 @@ follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
    * - throughput
      - 4 x 12.5 Mpix/s from the cameras against 75 Mpix/s
      - 25 Mpix/s
+   * - block-end walk, four cameras together
+     - All four cameras end a block in one cycle, and the walks run one
+       after another. The cameras are all in their frame blanking, so every
+       memory slot is free. Drain 8, entry searches 4 x 16 = 64, pipeline
+       fill 4 x 6 = 24, and the entries' words. An entry takes the larger of
+       its word count and 2, so 1,024 words in 256 entries take at most
+       1,024 + 255 = 1,279 cycles (255 single-word entries and one of 769
+       words). Host table writes take at most one port-0 cycle in 12 (one
+       access of the four-phase handshake), about 25 more. In all 1,400
+       cycles, against a blanking of at least 1,536 for the last camera.
+     - 136 cycles
+   * - block-end walk, one camera while three stream
+     - Each streaming camera gives at most one pixel every 6 core cycles,
+       so the three take at most half of a bank's read slots, and the walk
+       gets the other half. To keep a bank busy for T cycles they need
+       about T / 12 binned words each, so the walked camera has at most
+       1,024 - T / 4 words. T = 2 x (1,024 - T / 4) + 100 gives T = 1,430
+       cycles.
+     - 106 cycles
+
+The walk reads the stamp table on port 0 and the loader on port 1, so the
+loader's scans in the same blanking do not slow it. Its figures are
+therefore the same with ``ROW_WINDOWS`` at 8 and at 16; the loader's own
+budgets above are what changes (271 and 279 cycles a scan). A walk that
+overruns the blanking is safe: the words that the camera's next frame
+reaches first lose the ended block with the dropped flag set (`Cosmic-ray
+stage`_). The walk could take both banks at once to halve its word term,
+which the margins above do not call for.
 
 A FIFO fills only while the matcher waits for a window set. At one word
 every six core cycles per camera, 16 entries cover a wait of about 96 core
@@ -1045,6 +1160,19 @@ The plan's size was corrected at RTL freeze to 44,000 cells for that state,
 with ``ROW_WINDOWS`` at 8. The routed block has 43,604 cells, buffers and
 ties aside (44,394 in the synthesized netlist; run signoff-8).
 
+Release 2.0 adds the block-end walk. Its size was estimated before the RTL
+at about 2,000 cells: the queue, drain and done reports about 150, the
+search over sixteen entries a cycle with the 256 entries' filter about 700,
+the geometry, row, column and word counters about 400, the slot selects into
+stage 0 and the write-back select about 250, the address comparisons of E-3
+to E3 about 100, and the co-add update with its capture register about 400,
+which it takes over from the cosmic stage's former update at the last
+sample. The framer's clearing of co-adds and the cosmic stage's own read
+port logic go, about 300 cells. The plan's size moves by about 1,700 to
+about 45,500 cells with ``ROW_WINDOWS`` at 8. With ``ROW_WINDOWS`` at 16
+the walk is the same, and the block grows by the 760 cells a window given
+above.
+
 RTL freeze
 ----------
 
@@ -1107,7 +1235,29 @@ pointer well within one ``core_clk`` period of each other. Both are short
 paths inside the block's west strip (`Budgets`_).
 
 The third fault that release 1.0 lists, a word that misses its last sample
-of exposure 9, is not changed (`Known weaknesses`_).
+of exposure 9, is not changed in release 1.1. Release 2.0 fixes it
+(`Release 2.0`_).
+
+Release 2.0
+-----------
+
+Release 2.0 ends every block of a stamp word. A camera's block ends for
+all its words at the frame end of exposure 9, and at the frame end at
+which the camera stops processing, by a walk of the cosmic stage over the
+camera's stamp words (`Cosmic-ray stage`_). Release 1.1 ended a block only
+at a word's last sample of exposure 9, so a word that missed that sample
+lost the block without a flag, and a camera disabled in the frame that
+ended its cadence held that cadence's packets until it was enabled again,
+then sent them with the next cadence's number. The walk replaces the cosmic
+stage's update at the last sample, and the stamp framer no longer clears
+co-adds. The ports and the register map are unchanged. In the packets the
+dropped flag now also marks a word that had no sample in a block, and a
+camera that stops sends the cadence that it stopped in.
+
+Release 2.0 also takes in release 1.1's changes to the FIFO and the guide
+framer, which ``rtl/`` now holds directly, and it is laid out again from
+synthesis in the same outline, pins, pin order, memory placement and power
+grid.
 
 Not built yet
 -------------
@@ -1123,43 +1273,21 @@ Not built yet
 Known weaknesses
 ----------------
 
-* The 6-bit block tag repeats every 64 blocks, and the memories hold
-  arbitrary tags after power-up. A word that misses its first sample of
-  exposure 0, and was last written a multiple of 64 blocks earlier or holds
-  a power-up tag that matches (1 in 64), has its stale sum, count, minimum
-  and maximum counted. This is the one case of data crossing a block that
-  the interface specification allows.
+* The memories hold arbitrary words after power-up or a scan test, and a
+  word that an entry has not yet had ended by a walk can hold any tag. If
+  such a word misses its first sample of exposure 0 and its tag matches the
+  block's (1 in 64), its arbitrary sum, count, minimum and maximum are
+  counted, and if it has no sample in the block at all, the walk adds them.
+  The same holds for a word that the host took from an entry that it
+  rewrote in mid-block, which is the only other way a word escapes the
+  walk. The walk's write-back removes the 64-block repeat of release 1.1
+  for every word that it ends. This is the one case of data crossing a block
+  that the interface specification allows.
 * The outcome for a word that two entries use is unspecified, and the host
   must lay windows out apart. An update from an entry of another camera
   restarts the word, because the cameras' block tags differ, and a co-add
   word updated twice within five cycles keeps only the later update. The
   sample count stops at 31, so such a word cannot wrap to a fresh count.
-* A word that misses its last sample of exposure 9 never ends its block.
-  This happens when exposure 9 is cut, stopped or short before the word's
-  last row, when a window overflow leaves the entry out of that row, and
-  when the camera is disabled before its exposure 9. That block adds
-  nothing to the co-add and sets no dropped flag. Only the window overflow
-  shows in the stamp's packet, by its overflow flag. Release 1.1 leaves
-  this as it is, because the fix is not a functional ECO. To end the block
-  the design must find, at the camera's last frame end of the block, the
-  words that did not end it, and no memory word has a spare bit to record a
-  block end (the sum word holds tag, saturated flag, count and sum in its 32
-  bits). Either the block ends are recorded in new storage, one flag per
-  stamp word (1,024 flip-flops with their set and clear logic, about 4,000
-  cells), or a walk at that frame end reads each started entry's words from
-  the sum and min/max banks and the co-add bank and writes the co-add, with
-  port arbitration on all six of those memories (a sequencer of the stamp
-  framer's size, about 2,000 cells). Either is a new unit to be laid out.
-  A flag alone was attempted and is not taken. The count is written as 0
-  with each word's last sample of exposure 9, and a word found at its next
-  block's first sample with the previous tag and a count other than 0 sets
-  the dropped flag. As an ECO it would copy 32 more cells, add two
-  flip-flops and change the count bits of ``din0`` on both sum memories
-  (run eco-flag). It leaves the co-add without the block, never marks the
-  last block of a cadence (whose packet has gone) or a word that also
-  misses its next first sample, marks about 1 in 64 words with stale
-  contents falsely, and a fresh synthesis of it misses the accumulator's
-  stage 3 by 0.34 ns with ideal clocks (0.63 ns worse than release 1.1).
 * The stamp's overflow quality flag is set when the loader leaves the entry
   out at the scan, even for a row that the frame then never reaches because
   it was stopped. Deferring it as the camera flag is deferred would need the
@@ -1176,15 +1304,6 @@ Known weaknesses
   ports, although with 1 ns resets the read side passed two or three stale
   words at every camera reset; they fell in no window. The sign-off runs
   apply no shorter reset, since its outcome is unspecified.
-* A camera that is disabled in the frame that ends its cadence gets a
-  cadence end without a cadence start from the matcher. The stamp framer
-  walks only at a cadence start, so the cadence's packets wait, pending,
-  until the camera is enabled again, and then carry the next cadence's count
-  in word 2, and the framer's assertion ``a_end_with_start`` fires. This is
-  in releases 1.0 and 1.1. It was found by the testbench, and the run that
-  shows it (``test=disable_at_cadence_end``) is run by hand as a listed
-  miss, because a failing run among the sign-off runs would also stop the
-  mutant check. A fix would walk at a cadence end as well.
 * The four-state reset check starts from unknowns and finds no control
   output unknown after reset; the concurrent checks of the accumulator and
   the cosmic stage are disabled during reset for it.
