@@ -58,7 +58,8 @@
       {"name": "test=entries", "plusargs": "+test=entries +seed=8 +verilator+rand+reset+2 +verilator+seed+8"},
       {"name": "test=reset_transfer", "plusargs": "+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9"},
       {"name": "test=reset_handshake", "plusargs": "+test=reset_handshake +seed=10 +verilator+rand+reset+2 +verilator+seed+10"},
-      {"name": "test=reset_length", "plusargs": "+test=reset_length +seed=11 +verilator+rand+reset+2 +verilator+seed+11"}
+      {"name": "test=reset_length", "plusargs": "+test=reset_length +seed=11 +verilator+rand+reset+2 +verilator+seed+11"},
+      {"name": "test=guide_lost", "plusargs": "+test=guide_lost +seed=12 +verilator+rand+reset+2 +verilator+seed+12"}
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,7 @@ package spu_model_pkg;
   localparam logic [7:0] REG_TABLE_DATA = 8'h0B;
   localparam logic [7:0] REG_CAMERA = 8'h0C;
   localparam logic [7:0] REG_CAPABILITY = 8'h10;
+  localparam logic [7:0] REG_GUIDE_LOST = 8'h11;
 
   // camera flag bits
   localparam int FLAG_LINE = 0;
@@ -155,6 +156,13 @@ package spu_model_pkg;
     spu_packet stamp_queue [CAMERAS][$];
     spu_packet guide_queue [CAMERAS][$];
 
+    // guide walks in the order of their frame ends with the last packet of each, and the frames that found
+    // their camera's walk running
+    int guide_walks [$];
+    spu_packet guide_walk_last [$];
+    logic [7:0] guide_lost [CAMERAS];
+    bit guide_lost_flag [CAMERAS];
+
     // counters for the bench's summary
     int stamp_samples;
     int guide_samples;
@@ -246,7 +254,11 @@ package spu_model_pkg;
         end
         stamp_queue[camera].delete();
         guide_queue[camera].delete();
+        guide_lost[camera] = 0;
+        guide_lost_flag[camera] = 0;
       end
+      guide_walks.delete();
+      guide_walk_last.delete();
       for (int entry = 0; entry < ENTRIES; entry++) begin
         written[entry] = 0;
         started[entry] = 0;
@@ -267,7 +279,7 @@ package spu_model_pkg;
 
     function void camera_reset(int camera);
       if (in_frame[camera]) begin
-        end_frame(camera, 1);
+        end_frame(camera, 1, 0);
       end else begin
         dropped_whole[camera] = 1;
       end
@@ -306,6 +318,7 @@ package spu_model_pkg;
           value[31:16] = 16'(cadence_count[address - REG_CAMERA]);
         end
         REG_CAPABILITY: value = {16'h0, 8'd255, 8'(row_windows)};
+        REG_GUIDE_LOST: value = {guide_lost[3], guide_lost[2], guide_lost[1], guide_lost[0]};
         default: value = 0;
       endcase
       return value;
@@ -672,8 +685,33 @@ package spu_model_pkg;
       guide_samples++;
     endfunction
 
-    // frame end, from the frame marker or a camera reset that cuts the frame
-    function void end_frame(int camera, bit reset_cut);
+    // a walk ends once its packets and those of every walk ahead of it have been sent; the rest of the walk
+    // over the table is taken as instant, so a frame end must not fall within a walk of its last packet
+    function void retire_guide_walks();
+      while (guide_walks.size() > 0) begin
+        foreach (guide_queue[guide_walks[0]][index]) begin
+          if (guide_queue[guide_walks[0]][index] == guide_walk_last[0]) begin
+            return;
+          end
+        end
+        void'(guide_walks.pop_front());
+        void'(guide_walk_last.pop_front());
+      end
+    endfunction
+
+    function bit guide_walk_running(int camera);
+      retire_guide_walks();
+      foreach (guide_walks[index]) begin
+        if (guide_walks[index] == camera) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // frame end, from the frame marker or a camera reset that cuts the frame. A frame cut by a camera reset
+    // ends in the design only at the next marker, so the model takes it as sent and keeps no walk for it
+    function void end_frame(int camera, bit reset_cut, bit at_marker = 1);
       in_frame[camera] = 0;
       dropped_whole[camera] = 0;
       kept[camera].delete();
@@ -682,10 +720,29 @@ package spu_model_pkg;
         if (reset_cut) begin
           frame_cut[camera] = 1;
         end
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          if (entry_of(entry, camera, 1) && started[entry]) begin
-            pending[entry] = 1;
-            guide_queue[camera].push_back(guide_packet(camera, entry));
+        // a lost frame leaves its entries pending until the next frame taken sends them
+        if (at_marker && guide_walk_running(camera)) begin
+          guide_lost[camera]++;
+          guide_lost_flag[camera] = 1;
+          for (int entry = 0; entry < ENTRIES; entry++) begin
+            if (entry_of(entry, camera, 1) && started[entry]) begin
+              pending[entry] = 1;
+            end
+          end
+        end else begin
+          spu_packet last;
+          last = null;
+          for (int entry = 0; entry < ENTRIES; entry++) begin
+            if (entry_of(entry, camera, 1) && started[entry]) begin
+              pending[entry] = 1;
+              last = guide_packet(camera, entry);
+              guide_queue[camera].push_back(last);
+            end
+          end
+          guide_lost_flag[camera] = 0;
+          if (at_marker) begin
+            guide_walks.push_back(camera);
+            guide_walk_last.push_back(last);
           end
         end
         frame_count[camera]++;
@@ -799,7 +856,7 @@ package spu_model_pkg;
       half = frame_count[camera] & 1;
       packet.add({3'b000, 1'b0, 1'b1, apid[26:16], 2'b11, 14'h0}, 32'hFFFF_C000);
       packet.add({16'(4*((pixels + 1) / 2) + 13), 8'(entry),
-                  1'b0, frame_cut[camera], frame_parity[camera], frame_overflow[camera],
+                  guide_lost_flag[camera], frame_cut[camera], frame_parity[camera], frame_overflow[camera],
                   2'(camera), 1'b1, 1'b0}, 32'hFFFF_FFFF);
       packet.add(32'(frame_count[camera]), 32'hFFFF_FFFF);
       packet.add({word0[23:12], word1[11:0], word1[19:12]}, 32'hFFFF_FFFF);

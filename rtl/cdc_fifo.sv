@@ -26,6 +26,7 @@ module cdc_fifo #(
   logic [POINTER_BITS-1:0] read_binary;
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] read_binary_next;
+  logic [POINTER_BITS-1:0] write_gray_crossed;
   logic [POINTER_BITS-1:0] write_gray_synced;
   logic                    read_open;
   logic                    push;
@@ -40,9 +41,11 @@ module cdc_fifo #(
     .q     (write_open)
   );
 
+  // the read side sees a write-side reset only through its own reset, so that
+  // the empty flag never changes between two read clock edges
   sync_2ff u_read_open (
     .clk   (read_clk),
-    .rst_n (read_rst_n & write_rst_n),
+    .rst_n (read_rst_n),
     .d     (1'b1),
     .q     (read_open)
   );
@@ -118,8 +121,18 @@ module cdc_fifo #(
     .clk   (read_clk),
     .rst_n (read_rst_n),
     .d     (write_gray),
-    .q     (write_gray_synced)
+    .q     (write_gray_crossed)
   );
+
+  // a third stage, so that a pointer cleared by the camera reset arrives no
+  // earlier than that reset through the read side's own synchroniser
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      write_gray_synced <= '0;
+    end else begin
+      write_gray_synced <= write_gray_crossed;
+    end
+  end
 
   // the entry under the read pointer was written at least two read clocks ago
   assign read_data = storage[read_binary[INDEX_BITS-1:0]];
@@ -130,5 +143,20 @@ module cdc_fifo #(
       assert (!(read_enable && read_empty));
     end
   end
+
+`ifdef VERILATOR
+  // the empty flag moves only in the time step of a read clock edge, or with the read reset
+  event read_edge;
+
+  always @(posedge read_clk) begin
+    -> read_edge;
+  end
+
+  always @(read_empty) begin
+    if (read_rst_n) begin
+      a_empty_at_edge : assert ($realtime == 0 || read_edge.triggered);
+    end
+  end
+`endif
 
 endmodule

@@ -27,6 +27,7 @@ module guide_framer
   output logic [7:0]  guide_addr1,
   input  logic [31:0] guide_dout1,
   output logic [1:0]  readout_busy [CAMERAS],
+  output logic [7:0]  lost_count [CAMERAS],
 
   // north stream
   output logic [31:0] guide_data,
@@ -56,6 +57,8 @@ module guide_framer
   // frame ends
   logic [3:0]  busy;
   logic [3:0]  accepted;
+  logic [3:0]  lost;
+  logic [3:0]  lost_flag;
   logic [3:0]  drain_delay [DRAIN_CYCLES];
   logic [3:0]  queue_push;
   logic [31:0] frame_number [CAMERAS];
@@ -111,6 +114,7 @@ module guide_framer
 
   // frame ends are taken once per camera until its walk is done
   assign accepted = frame_end & ~busy;
+  assign lost = frame_end & busy;
   assign queue_push = drain_delay[DRAIN_CYCLES-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,6 +124,8 @@ module guide_framer
       flags <= '{default: '0};
       half <= '0;
       busy <= '0;
+      lost_count <= '{default: '0};
+      lost_flag <= '0;
     end else begin
       drain_delay[0] <= accepted;
       for (int stage = 1; stage < DRAIN_CYCLES; stage++) begin
@@ -129,12 +135,18 @@ module guide_framer
       for (int camera = 0; camera < CAMERAS; camera++) begin
         if (accepted[camera]) begin
           frame_number[camera] <= frame_count[camera];
-          flags[camera] <= frame_flags[camera];
+          flags[camera] <= {lost_flag[camera], frame_flags[camera][2:0]};
           half[camera] <= frame_count[camera][0];
+        end
+        if (lost[camera]) begin
+          lost_count[camera] <= lost_count[camera] + 8'd1;
         end
       end
 
       busy <= (busy | accepted) & ~walk_done;
+
+      // a lost frame is flagged in the packets of the next frame taken
+      lost_flag <= (lost_flag | lost) & ~accepted;
     end
   end
 

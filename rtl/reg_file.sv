@@ -34,6 +34,7 @@ module reg_file
   input  logic [3:0]  frame_end,
   input  logic [3:0]  cadence_end,
   input  logic [3:0]  cadence_start,
+  input  logic [7:0]  guide_lost [CAMERAS],
 
   // entry state
   input  logic [7:0]  loader_lookup,
@@ -83,6 +84,7 @@ module reg_file
   localparam logic [7:0] ADDRESS_TABLE_ADDR = 8'h0A;
   localparam logic [7:0] ADDRESS_TABLE_DATA = 8'h0B;
   localparam logic [7:0] ADDRESS_CAPABILITY = 8'h10;
+  localparam logic [7:0] ADDRESS_GUIDE_LOST = 8'h11;
   localparam logic [31:0] IDENTITY = 32'h53505531;
 
   // take the quality snapshot this many cycles after a cadence end, because the
@@ -185,6 +187,7 @@ module reg_file
                           exposure[access_address[1:0]]};
       end
       ADDRESS_CAPABILITY: register_rdata = {16'h0, 8'(ENTRIES - 1), 8'(ROW_WINDOWS)};
+      ADDRESS_GUIDE_LOST: register_rdata = {guide_lost[3], guide_lost[2], guide_lost[1], guide_lost[0]};
       default: register_rdata = '0;
     endcase
   end

@@ -146,6 +146,21 @@ module spu
 
     assign read_reset_n = scan_mode ? path_rst_n : camera_reset_seen_n;
 
+`ifdef VERILATOR
+    // the read side's reset moves only at a core_clk edge, or with the core reset
+    event core_edge;
+
+    always @(posedge core_clk) begin
+      -> core_edge;
+    end
+
+    always @(read_reset_n) begin
+      if (core_rst_n) begin
+        a_read_reset_at_edge : assert ($realtime == 0 || core_edge.triggered);
+      end
+    end
+`endif
+
     cam_ingest u_ingest (
       .clk        (cam_clk[camera]),
       .rst_n      (write_reset_n),
@@ -238,6 +253,7 @@ module spu
   logic [7:0]  stamp_sent_entry;
   logic        guide_sent;
   logic [7:0]  guide_sent_entry;
+  logic [7:0]  guide_lost [CAMERAS];
   logic        quality_parity_set;
   logic [7:0]  quality_parity_entry;
   logic        quality_saturated_set;
@@ -494,6 +510,7 @@ module spu
     .guide_addr1      (guide_addr1),
     .guide_dout1      (guide_dout1),
     .readout_busy     (readout_busy),
+    .lost_count       (guide_lost),
     .guide_data       (guide_data),
     .guide_valid      (guide_valid),
     .guide_last       (guide_last),
@@ -540,6 +557,7 @@ module spu
     .frame_end              (frame_end),
     .cadence_end            (cadence_end),
     .cadence_start          (cadence_start),
+    .guide_lost             (guide_lost),
     .loader_lookup          (loader_lookup),
     .loader_info            (loader_info),
     .stamp_lookup           (stamp_lookup),

@@ -211,6 +211,9 @@ module spu_tb;
       "reset_transfer": test_reset_transfer();
       "reset_handshake": test_reset_handshake();
       "reset_length": test_reset_length();
+      "reset_edge": test_reset_edge();
+      "guide_lost": test_guide_lost();
+      "disable_at_cadence_end": test_disable_at_cadence_end();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

@@ -28,6 +28,12 @@ int packets_checked [2];
 int packets_ignored [2];
 bit ignore_camera [2][CAMERAS];
 
+// frame count and lost flag of the last guide frame received from each camera, and the count's last step
+logic [31:0] guide_frame [CAMERAS];
+bit guide_frame_seen [CAMERAS];
+int guide_frame_step [CAMERAS];
+bit guide_frame_lost [CAMERAS];
+
 logic stamp_held;
 logic [32:0] stamp_held_word;
 logic guide_held;
@@ -37,6 +43,7 @@ function automatic void flush_streams();
   stamp_words.delete();
   guide_words.delete();
   sequence_count = '{0, 0};
+  guide_frame_seen = '{default: 0};
 endfunction
 
 initial begin
@@ -82,6 +89,12 @@ function automatic void check_packet(bit guide, logic [31:0] words [$]);
     fail($sformatf("%s packet sequence count %0d, expected %0d", name, words[0][13:0], sequence_count[guide]));
   end
   sequence_count[guide] = (sequence_count[guide] + 1) % 16384;
+  if (guide && (!guide_frame_seen[camera] || words[2] != guide_frame[camera])) begin
+    guide_frame_step[camera] = guide_frame_seen[camera] ? int'(words[2] - guide_frame[camera]) : 0;
+    guide_frame[camera] = words[2];
+    guide_frame_seen[camera] = 1;
+    guide_frame_lost[camera] = words[1][7];
+  end
 
   if (ignore_camera[guide][camera]) begin
     packets_ignored[guide]++;

@@ -112,20 +112,24 @@ task automatic test_reset_transfer();
   int rows;
   rows = 3;
   run_limit = 4ms;
-  start_reset_traffic(rows, 27);
+  start_reset_traffic(rows, 31);
 
   // camera resets, two a frame on the last words of rows 0 and 1
   for (int point = 0; point < 8; point++) begin
     wait_row(point % 4, 4 + point / 2, point % 2);
     reset_in_transfer(point % 4, point - 1, 6'(1 << (point % 4)));
   end
-  mid_frame(9);
+  mid_frame(8);
   check_status();
+
+  // camera resets while a FIFO holds a word that the matcher may not take yet, behind the markers of
+  // frames 8, 10, 12 and 14
+  held_word_sweep(rows, 7);
 
   // core resets after the first cadence end, each followed by a frame that is processed whole
   for (int point = 0; point < 8; point++) begin
     int frame;
-    frame = 13 + 2 * point;
+    frame = 17 + 2 * point;
     wait_row(point % 4, frame, 0);
     reset_in_transfer(point % 4, point - 1, RESET_CORE);
     restore_after_core_reset(rows);
@@ -304,6 +308,87 @@ task automatic test_reset_length();
     check_status();
     frame += 3;
   end
+  wait_queues_empty();
+  check_and_clear_flags();
+endtask
+
+// the first pixel of the next frame goes right behind the marker of the current frame, so that the FIFO
+// holds it while the loader scans row 0 and the matcher may not take it. Points 0 to 7 assert the camera
+// reset at eight offsets within one core cycle, about 1 us after the word was written. Points 8 to 13
+// assert it 5 ns before the write, 1 ns after it, and 1 ns after each of the next four core clock edges,
+// while the write pointer crosses
+task automatic reset_behind_marker(int camera, int frame, int rows, int point);
+  int index;
+  cycle_t cycle;
+  wait_row(camera, frame, rows - 1);
+  index = -1;
+  for (int position = 0; position < cycle_queue[camera].size(); position++) begin
+    if (cycle_queue[camera][position].valid && cycle_queue[camera][position].frame) begin
+      index = position;
+      break;
+    end
+  end
+  if (index < 0) begin
+    fail($sformatf("no frame marker of camera %0d in sight", camera));
+    return;
+  end
+  cycle.valid = 1;
+  cycle.data = 16'($urandom);
+  cycle.line = 0;
+  cycle.frame = 0;
+  cycle.parity = ^cycle.data;
+  cycle.progress = -2;
+  cycle_queue[camera].insert(index + 1, cycle);
+
+  // marker, then the pixel at edge 0, written at edge 3
+  do begin
+    @(posedge cam_clk[camera]);
+  end while (!(cam_valid[camera] && cam_frame[camera]));
+  repeat (3) @(posedge cam_clk[camera]);
+  if (point == 8) begin
+    #(camera_period[camera] - 5.0);
+  end else begin
+    @(posedge cam_clk[camera]);
+    if (point < 8) begin
+      #(1000.0);
+      @(posedge core_clk);
+      #(0.4 + 1.6 * point);
+    end else begin
+      repeat (point - 9) @(posedge core_clk);
+      #(1.0);
+    end
+  end
+  note($sformatf("camera %0d reset at point %0d behind its marker", camera, point));
+  drive_resets(6'(1 << camera), 0);
+  #(RESET_LENGTH);
+  drive_resets(6'(1 << camera), 1);
+endtask
+
+// camera resets that meet a word the read side can see, in four rounds over the cameras, from the frame
+// after first_frame on. The FIFO's own assertion fails if its empty flag moves between two core clock
+// edges. The frame after each reset is dropped up to its marker, and the one after that is processed
+// whole and checked
+task automatic held_word_sweep(int rows, int first_frame);
+  for (int round = 0; round < 4; round++) begin
+    int frame;
+    frame = first_frame + 1 + 2 * round;
+    fork
+      reset_behind_marker(0, frame, rows, 4 * round);
+      reset_behind_marker(1, frame, rows, 1 + 4 * round);
+      if (round < 3) reset_behind_marker(2, frame, rows, 2 + 4 * round);
+      if (round < 3) reset_behind_marker(3, frame, rows, 3 + 4 * round);
+    join
+    mid_frame(frame + 2);
+    check_status();
+  end
+endtask
+
+task automatic test_reset_edge();
+  int rows;
+  rows = 2;
+  run_limit = 2ms;
+  start_reset_traffic(rows, 11);
+  held_word_sweep(rows, 3);
   wait_queues_empty();
   check_and_clear_flags();
 endtask

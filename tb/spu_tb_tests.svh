@@ -922,3 +922,156 @@ task automatic test_entries();
   wait_queues_empty();
   check_and_clear_flags();
 endtask
+
+// guide frames lost behind a stalled north stream. Camera N has two guide windows on row 1 of two-row
+// frames, and camera M, with none, runs half a frame later. The first stall holds N's readout of frame 4
+// past the end of frame 5, the second holds that of frame 7 past the ends of frames 8 and 9, and M's
+// frame end in the second stall finds M's walk queued behind N's. Frame 9 stops at row 0, so that it
+// writes no guide pixel into the half that the stalled readout still has to read. From frame 12 the
+// other two cameras take the places of N and M, and a third stall makes each of them lose one frame, so
+// that every camera's count steps. The swap is made at frame 11's end, clear of the cadence end at
+// frame 12
+task automatic wait_frame_end(int camera);
+  int count;
+  count = model.frame_count[camera];
+  while (model.frame_count[camera] == count) begin
+    @(posedge cam_clk[camera]);
+  end
+endtask
+
+task automatic check_guide_step(int camera, int step, bit lost);
+  if (guide_frame_step[camera] != step || guide_frame_lost[camera] != lost) begin
+    fail($sformatf("camera %0d guide frame %0d: count stepped by %0d with lost flag %0d, expected %0d and %0d",
+                   camera, guide_frame[camera], guide_frame_step[camera], guide_frame_lost[camera], step, lost));
+  end
+endtask
+
+task automatic test_guide_lost();
+  frame_plan plan;
+  realtime period;
+  realtime start;
+  int rows;
+  int guide_camera;
+  int other_camera;
+  int second_guide_camera;
+  int second_other_camera;
+  rows = 2;
+  run_limit = 2ms;
+  guide_camera = 1 + seed % 3;
+  other_camera = (guide_camera + 1) % CAMERAS;
+  second_guide_camera = (guide_camera + 2) % CAMERAS;
+  second_other_camera = (guide_camera + 3) % CAMERAS;
+  power_up();
+  tiny_frame();
+  setup_block(64, rows, 1);
+  write_entry(8, guide_word0(guide_camera, 1, 1), guide_word1(0, 6, 8));
+  write_entry(9, guide_word0(guide_camera, 1, 1), guide_word1(16, 5, 30));
+  write_entry(10, guide_word0(second_guide_camera, 1, 1), guide_word1(32, 6, 12));
+  write_entry(11, guide_word0(second_guide_camera, 1, 1), guide_word1(48, 4, 40));
+  enable_cameras(4'(1 << guide_camera) | 4'(1 << other_camera));
+  tiny_frame();
+  guide_ready_percent = 80;
+
+  // frames 3 to 15 of each camera; the second pair runs in step with the first
+  plan = new(rows, 64);
+  period = frame_period(plan);
+  start = first_start();
+  for (int frame = 0; frame < 13; frame++) begin
+    frame_plan copy;
+    copy = frame_at(plan, start + frame * period);
+    if (frame == 6) begin
+      copy.length[0] = 30;
+    end
+    frame_queue[guide_camera].push_back(copy);
+    frame_queue[other_camera].push_back(frame_at(plan, start + (frame + 0.5) * period));
+    frame_queue[second_guide_camera].push_back(frame_at(plan, start + frame * period));
+    frame_queue[second_other_camera].push_back(frame_at(plan, start + (frame + 0.5) * period));
+  end
+  wait_row(guide_camera, 4, 0);
+  #(2000);
+  check_register(REG_GUIDE_LOST);
+
+  // one frame lost
+  wait_row(guide_camera, 4, rows - 1);
+  guide_stall = 1;
+  wait_frame_end(guide_camera);
+  wait_frame_end(guide_camera);
+  #(2000);
+  guide_stall = 0;
+  wait_row(guide_camera, 7, 0);
+  #(2000);
+  check_register(REG_GUIDE_LOST);
+  check_guide_step(guide_camera, 2, 1);
+
+  // two frames lost in a row, and one of camera M
+  wait_row(guide_camera, 7, rows - 1);
+  guide_stall = 1;
+  wait_frame_end(guide_camera);
+  wait_frame_end(guide_camera);
+  #(2000);
+  check_register(REG_GUIDE_LOST);
+  wait_frame_end(guide_camera);
+  #(2000);
+  guide_stall = 0;
+  wait_row(guide_camera, 11, 0);
+  #(2000);
+  check_register(REG_GUIDE_LOST);
+  check_guide_step(guide_camera, 3, 1);
+
+  // the register ignores writes, and the next frame carries no flag
+  write_register(REG_GUIDE_LOST, 32'hFFFF_FFFF);
+  check_register(REG_GUIDE_LOST);
+  enable_cameras(4'(1 << second_guide_camera) | 4'(1 << second_other_camera));
+  wait_row(guide_camera, 12, 0);
+  #(2000);
+  check_guide_step(guide_camera, 1, 0);
+  check_register(REG_GUIDE_LOST);
+
+  // the second pair from frame 12, with one frame lost each
+  wait_row(second_guide_camera, 12, rows - 1);
+  guide_stall = 1;
+  wait_frame_end(second_guide_camera);
+  wait_frame_end(second_guide_camera);
+  wait_frame_end(second_other_camera);
+  #(2000);
+  guide_stall = 0;
+  wait_row(second_guide_camera, 15, 0);
+  #(2000);
+  check_register(REG_GUIDE_LOST);
+  check_guide_step(second_guide_camera, 2, 1);
+  wait_queues_empty();
+endtask
+
+// a camera disabled in the frame that ends its cadence; the framer still owes that cadence's packets
+task automatic test_disable_at_cadence_end();
+  frame_plan plan;
+  realtime period;
+  realtime start;
+  int rows;
+  rows = 2;
+  run_limit = 2ms;
+  power_up();
+  tiny_frame();
+  setup_block(64, rows, 1);
+  write_entry(3, stamp_word0(0, 0, 0, 2), stamp_word1(0, 8, 4));
+  write_entry(4, guide_word0(0, 1, 1), guide_word1(0, 6, 20));
+  enable_cameras(4'b0001);
+  tiny_frame();
+
+  // frames 3 to 12 are the cadence, and 15 starts another after the enable
+  plan = new(rows, 64);
+  period = frame_period(plan);
+  start = first_start();
+  for (int frame = 0; frame < 16; frame++) begin
+    frame_queue[0].push_back(frame_at(plan, start + frame * period));
+  end
+  mid_frame(12);
+  write_register(REG_CONTROL, 0);
+  mid_frame(14);
+  check_status();
+  check_register(REG_STATUS);
+  enable_cameras(4'b0001);
+  mid_frame(16);
+  check_status();
+  wait_queues_empty();
+endtask
