@@ -105,7 +105,7 @@ eco-compare-negative: $(FLOW_BUILD)/6_final.v $(ECO_SYNTH_DIR)/spu.v
 # the picture of release 1.1: release 1.0's routed picture as committed,
 # faded, with each cell that the ECO added marked
 doc/layout_eco.png: $(ECO_FLOW)/7_final.def $(FLOW_FINAL_DEF)
-	python3 $(FLOW_DIR)/eco_picture.py $(FLOW_FINAL_DEF) $(ECO_FLOW)/7_final.def 640 471 > $(ECO_BUILD)/picture_marks.txt
+	python3 $(FLOW_DIR)/eco_picture.py $(FLOW_FINAL_DEF) $(ECO_FLOW)/7_final.def $$(identify -format '%w %h' doc/layout_routed.png) > $(ECO_BUILD)/picture_marks.txt
 	convert doc/layout_routed.png -modulate 100,40 -fill cyan -stroke black -strokewidth 0.5 \
 	  -draw "$$(cat $(ECO_BUILD)/picture_marks.txt)" -colors 32 PNG8:$@
 
