@@ -18,8 +18,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/check_views.mk
 include flow/timing_classes.mk
-include eco/eco.mk
-include eco/formal/formal.mk
+include formal/formal.mk
 
 # sign-off checks of the sources
 bench: | $(BUILD)
@@ -48,16 +47,12 @@ check-memory-pins-negative:
 ci:
 	bash .ci/run
 
-# release 1.1 from a clean checkout: release 1.0's layout rebuilt and checked
-# against its checksums, the ECO, the sign-off command with the ECO's
-# configuration and the project's own checks of the ECO's layout; a miss stops
-# the target after every check has run (SIGNOFF_ARGS=--record renews
-# runs/signoff.csv, --release runs the release bars)
+# the release: the layout from synthesis, the sign-off command and the project's
+# own checks of the final layout; a miss stops the target after every check has
+# run (SIGNOFF_ARGS=--record renews runs/signoff.csv, --release runs the release
+# bars)
 SIGNOFF_ARGS ?=
-signoff: eco-signoff
-
-# release 1.0: its configuration and own checks on layout-16
-signoff-1.0: layout | $(BUILD)
+signoff: layout | $(BUILD)
 	status=0
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spu || status=1
 	$(MAKE) clock-report hold-share reset-x || status=1
@@ -66,6 +61,7 @@ signoff-1.0: layout | $(BUILD)
 	$(MAKE) views || status=1
 	$(MAKE) check-views || status=1
 	$(MAKE) timing-classes || status=1
+	$(MAKE) fifo-proof || status=1
 	exit $$status
 
 # the small layout picture in doc/ and the README, made from the placed layout
@@ -76,7 +72,24 @@ doc/layout.png: picture
 doc/layout_routed.png: picture-routed
 	convert $(BUILD)/flow/6_final.png -resize 640x -colors 32 PNG8:$@
 
+# Release 1.1's picture, from a build of its commit (README, section Earlier
+# releases) in RELEASE_1_1_BUILD: release 1.0's routed layout, faded, with each
+# cell that the ECO added marked.
+RELEASE_1_1_BUILD ?=
+RELEASE_1_1_PICTURE = $(BUILD)/release-1.1
+release-1.1-picture:
+	test -n "$(RELEASE_1_1_BUILD)" && test -s $(RELEASE_1_1_BUILD)/flow/6_final.def && test -s $(RELEASE_1_1_BUILD)/eco/flow/7_final.def
+	mkdir -p $(RELEASE_1_1_PICTURE)
+	cp $(RELEASE_1_1_BUILD)/flow/6_final.def $(RELEASE_1_1_PICTURE)/6_final.def
+	FLOW_BUILD=$(RELEASE_1_1_PICTURE) PICTURE_STAGE=6_final MACRO_LEFS="$(wildcard $(RELEASE_1_1_BUILD)/flow/lef/*.lef)" QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) $(FLOW_DIR)/picture.tcl > $(RELEASE_1_1_PICTURE)/picture.log 2>&1
+	convert $(RELEASE_1_1_PICTURE)/6_final.png -resize 640x -colors 32 PNG8:$(RELEASE_1_1_PICTURE)/routed.png
+	python3 $(FLOW_DIR)/eco_picture.py $(RELEASE_1_1_PICTURE)/6_final.def $(RELEASE_1_1_BUILD)/eco/flow/7_final.def \
+	  $$(identify -format '%w %h' $(RELEASE_1_1_PICTURE)/routed.png) > $(RELEASE_1_1_PICTURE)/marks.txt
+	convert $(RELEASE_1_1_PICTURE)/routed.png -modulate 100,40 -fill cyan -stroke black -strokewidth 0.5 \
+	  -draw "$$(cat $(RELEASE_1_1_PICTURE)/marks.txt)" -colors 32 PNG8:doc/layout_eco.png
+
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all bench sources signoff signoff-1.0 mutants coverage early ci clean check-memory-pins check-memory-pins-negative
+.PHONY: all bench sources signoff release-1.1-picture mutants coverage early ci clean check-memory-pins check-memory-pins-negative

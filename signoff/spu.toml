@@ -106,10 +106,10 @@ reason = "asynchronous reset inputs, each reaching a domain only through a two-s
 
 [[crossing]]
 scheme = "reset"
-from = ["g_camera[*].u_read_reset.*", "g_camera[*].u_write_reset.*"]
-to = ["g_camera[*].u_fifo.u_write_open.*", "g_camera[*].u_fifo.u_read_open.*"]
+from = ["g_camera[*].u_read_reset.*"]
+to = ["g_camera[*].u_fifo.u_write_open.*"]
 modes = ["func"]
-reason = "the reset of each FIFO side clears the open flag of the other side at once, and its release reaches that side through two stages"
+reason = "the read side's reset clears the write side's open flag at once, and its release reaches the write side through two stages; the read side's open flag takes only the read side's own reset, so the write side's reset crosses to it no more"
 
 [[crossing]]
 scheme = "qualified"

@@ -105,5 +105,5 @@ rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/clock_gate.sv
 cdc_fifo.sv ${FORMAL_FIFO}
-eco/formal/sync_2ff_settling.sv
-eco/formal/fifo_reset_check.sv
+formal/sync_2ff_settling.sv
+formal/fifo_reset_check.sv

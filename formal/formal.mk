@@ -1,7 +1,7 @@
 # camera FIFO reset proof
-FORMAL_FIFO ?= build/eco/src/rtl/cdc_fifo.sv
-FORMAL_BUILD := build/eco/formal
-FORMAL_SBY := eco/formal/fifo_reset.sby
+FORMAL_FIFO ?= rtl/cdc_fifo.sv
+FORMAL_BUILD := build/formal
+FORMAL_SBY := formal/fifo_reset.sby
 
 # every task runs, and the target fails if any of them is not proved
 fifo-proof:
@@ -12,14 +12,16 @@ fifo-proof:
 	done && \
 	exit $$status
 
-# The released FIFO must fail the empty flag's timing. The patched FIFO with
-# its empty compare taken from the second pointer stage must fail property 1
-# or 2, so the third stage is checked to be there and the edit to hit exactly
-# one line.
+# Release 1.0's FIFO, whose read-side open flag took the camera reset at once,
+# must fail the empty flag's timing. The FIFO with its empty compare taken
+# from the second pointer stage must fail property 1 or 2. Each edit is
+# checked to hit exactly one line.
 fifo-proof-negative:
-	mkdir -p $(FORMAL_BUILD)/bypassed && \
-	FORMAL_FIFO=rtl/cdc_fifo.sv sby -f -d $(FORMAL_BUILD)/released $(FORMAL_SBY) empty_timing && \
-	grep -q 'failed assertion fifo_reset_check.empty_at_read_edge ' $(FORMAL_BUILD)/released/logfile.txt && \
+	mkdir -p $(FORMAL_BUILD)/open_flag $(FORMAL_BUILD)/bypassed && \
+	test "$$(sed -n '/u_read_open (/,/);/p' $(FORMAL_FIFO) | grep -c '.rst_n (read_rst_n),')" = 1 && \
+	sed '/u_read_open (/,/);/s/.rst_n (read_rst_n),/.rst_n (read_rst_n \& write_rst_n),/' $(FORMAL_FIFO) > $(FORMAL_BUILD)/open_flag/cdc_fifo.sv && \
+	FORMAL_FIFO=$(FORMAL_BUILD)/open_flag/cdc_fifo.sv sby -f -d $(FORMAL_BUILD)/open_flag/run $(FORMAL_SBY) empty_timing && \
+	grep -q 'failed assertion fifo_reset_check.empty_at_read_edge ' $(FORMAL_BUILD)/open_flag/run/logfile.txt && \
 	grep -q 'write_gray_synced <= write_gray_crossed;' $(FORMAL_FIFO) && \
 	test "$$(grep -c 'read_gray == write_gray_synced' $(FORMAL_FIFO))" = 1 && \
 	sed 's/read_gray == write_gray_synced/read_gray == write_gray_crossed/' $(FORMAL_FIFO) > $(FORMAL_BUILD)/bypassed/cdc_fifo.sv && \
