@@ -115,37 +115,3 @@ scan-shift-negative: $(SCAN_NETLIST)
 	! bash tools/scan_shift.sh $(BUILD)/scan/cut/spu_cut.v $(BUILD)/scan/cut
 
 .PHONY: scan-shift scan-shift-negative
-
-# release 1.1: the released RTL is synthesized again with a record of how each
-# operator was built, which must give the released netlist, and the patched
-# copy is synthesized after that record, so that logic the patch leaves alone
-# keeps its gates
-ECO_SYNTH_DIR := build/eco/synth
-
-$(ECO_SYNTH_DIR)/released/spu.v: $(SYNTH_INPUTS) tools/eco_synth.tcl $(SYNTH_DIR)/spu.v
-	mkdir -p $(ECO_SYNTH_DIR)/released && rm -rf $(ECO_SYNTH_DIR)/released/stages && \
-	$(SYNTH_TOOL) --run-record $(ECO_SYNTH_DIR)/released/run.json tools/eco_synth.tcl $(ECO_SYNTH_DIR)/released none $(RTL_FILES) \
-	  2> $(ECO_SYNTH_DIR)/released/synth.log || { tail -n 40 $(ECO_SYNTH_DIR)/released/synth.log; exit 1; }
-	cmp $@ $(SYNTH_DIR)/spu.v || { echo "the released RTL no longer gives the released netlist"; exit 1; }
-
-$(ECO_SYNTH_DIR)/spu.v: $(ECO_SYNTH_DIR)/released/spu.v build/eco/design.json constraints/spu_func.sdc tools/eco_synth.tcl
-	rm -rf $(ECO_SYNTH_DIR)/stages && \
-	$(SYNTH_TOOL) --run-record $(ECO_SYNTH_DIR)/run.json tools/eco_synth.tcl $(ECO_SYNTH_DIR) $(ECO_SYNTH_DIR)/released/choices.txt \
-	  $(ECO_RTL_FILES) 2> $(ECO_SYNTH_DIR)/synth.log || { tail -n 40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-
-eco-synth: $(ECO_SYNTH_DIR)/spu.v
-
-# the ECO's final netlist against the patched RTL, scan held off
-ECO_LAYOUT_NETLIST ?= build/eco/flow/7_final.v
-
-eco-equivalence: $(ECO_LAYOUT_NETLIST) build/eco/design.json
-	job=$$(mkdir -p build/eco && cd build/eco && pwd -P)/equivalence && \
-	rm -rf $$job && mkdir -p $$job/in && \
-	$(SYNTH_TOOL) ref --top spu --lib $(KIT_SLOW_LIB) $(foreach lib,$(KIT_SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
-	  -o $$job/in/reference.v $(ECO_RTL_FILES) 2> $$job/reference.log && \
-	python3 tools/eqcheck/strip_ports.py scan_out < $(ECO_LAYOUT_NETLIST) > $$job/in/netlist.v && \
-	python3 tools/eqcheck/job.py -o $$job/job.yaml --reference in/reference.v --netlist in/netlist.v \
-	  --constant scan_en=0 $(EQUIVALENCE_ARGS) && \
-	cd $$job && $(EQUIVALENCE_TOOL) --config job.yaml
-
-.PHONY: eco-synth eco-equivalence
