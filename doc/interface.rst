@@ -268,7 +268,7 @@ Camera flags, bit k of the byte of camera N in ``FLAGS``:
    * - 6
      - stamp overrun
      - the co-adds of a camera's cadence were written again before the stamp
-       framer had sent and cleared them
+       framer had sent them
    * - 7
      - guide overrun
      - a half of the guide memory was written before its readout had ended
@@ -408,8 +408,17 @@ word 2, and the words that the stop cut short are flagged as dropped (see
 cadence therefore sends exactly the packets that it would have sent had it
 gone on.
 
-The global enable also gates both framers: a packet starts only while
-``CONTROL[0]`` is set. A packet that has started is finished.
+The global enable also gates the guide framer: a guide packet starts only
+while ``CONTROL[0]`` is set. A packet that has started is finished. The
+stamp packets of a cadence that has ended are sent whatever the enables
+are, so a stop by ``CONTROL[0]`` also sends the cadences that it ends, and
+leaves no stamp entry pending. Only entries that the host has written and
+that have started since the core reset can be pending, so nothing from
+power-up or a scan test is sent.
+
+A stop that comes while the camera's previous cadence is still being sent
+is ended only once that cadence has been sent, and the camera cannot start
+again before then.
 
 The core reset clears ``CONTROL``, so nothing is accumulated or sent after a
 reset, or after a scan test, until the host enables it.
@@ -440,21 +449,30 @@ stamp covers; a binned word has two samples an exposure.
   2^32 - 1 and then stays there for the cadence.
 * In block 0 of a cadence the old co-add does not count.
 
-The block's words are ended within the frame blanking that follows the
-block end, before the camera's next frame reaches them. If a word is
-reached by the next frame first, which needs more stamp words than the
-memories hold (the specification's Budgets), that word loses the ended
-block and sets the dropped flag. A stale block, or the samples of another
-block, never reach a co-add in that case.
+The block's words are ended in the frame blanking that follows the block
+end, and the camera's next frame is held in its FIFO until they are. For
+every layout of stamps in which no enabled stamp is empty (height or width
+0) and the other cameras do not stream stamp pixels through that blanking
+at full rate, this fits the blanking. In the worst layouts it takes up to
+about 190 cycles more than the blanking, the FIFO overflows, and the
+camera's first frame after the block end is cut with the FIFO overflow
+flag (see `Frame checks`_).
 
 A word that misses samples (a cut frame, a window overflow, a late start)
 therefore holds only samples of the current block and co-adds of the
 current cadence. The block is recognised by a 6-bit block sequence number
-kept in the sum word, and a word's block end clears its count. After
-power-up or a scan test, a word that no block end has yet reached holds an
-arbitrary sequence number: if it misses its first sample of a block and
-that number matches (1 in 64), its arbitrary contents count for that block.
-This is the one case in which data can cross a block.
+kept in the sum word, and a word's block end clears its count, as does
+every core reset for all words. A word that the host takes from an entry
+that it rewrote in mid-block keeps that block's count until a block end of
+the new entry reaches it. If its sequence number matches the new entry's
+block and it misses its first sample of exposure 0 (or has none in that
+block), its old samples count for that block. This is the one case in which
+data can cross a block.
+
+A stamp word that never gets a sample, because a lower-numbered stamp
+covers its pixel or it lies outside the programmed geometry, ends every
+block with a count of 0, so the stamp's packets carry the dropped flag in
+every cadence.
 
 The outcome of each way in which a word can miss samples of a block:
 
@@ -618,7 +636,9 @@ camera stops processing. Cadence ends of several cameras are served in the
 order in which their last blocks have ended. If the co-adds of that camera
 are written again before the framer has finished (at the end of the next
 cadence's block 0, ten processed frames later at the earliest), the stamp
-overrun flag is set; the packets are still sent, with the values read.
+overrun flag is set; the packets are still sent, with the values read. A
+stop ends its cadence only once the previous cadence has been sent (see
+`Enables`_), so it causes no overrun.
 
 Guide packets
 ~~~~~~~~~~~~~
@@ -673,8 +693,11 @@ unspecified state until the next proper reset.
        counters, the started, pending and quality flags, and all four FIFOs.
        A block-end walk in progress stops, and the walks that were queued
        are dropped; since the reset also clears the started flags and
-       ``CONTROL``, none of those co-adds is sent. Each camera's ingest then
-       waits for a frame marker. The memories keep their contents. A register request that was raised before or during
+       ``CONTROL``, none of those co-adds is sent. After the reset the
+       block clears the count of every stamp word, in 1,024 core cycles,
+       and no camera starts processing before that is done. Each camera's
+       ingest waits for a frame marker. The memories keep their contents
+       otherwise. A register request that was raised before or during
        the reset is served once the reset has ended.
    * - ``cam_rst_nN``
      - Empties camera N's FIFO and resets its ingest, which then waits for a
@@ -739,12 +762,10 @@ Shared resources
      - The walk goes first; the framer reads in free cycles. The framer
        reads a camera's co-adds only after the walk of its cadence's last
        block is done.
-   * - sum and min/max words, the block-end walk and pixels of the same
-       word
-     - The walk takes only memory slots that no pixel uses. A pixel of the
-       same word within three cycles of the walk's read makes the walk
-       drop the word's block with the dropped flag; the pixel's update is
-       kept.
+   * - sum and min/max words, the block-end walk and pixels
+     - The walk takes only the cycles in which no stamp pixel enters the
+       accumulator, and a camera's pixels wait in its FIFO while its own
+       block end is walked, so the walk never meets a pixel of its camera.
    * - sum and min/max words, pixels of one word in flight
      - Every pixel sees the result of every earlier pixel of the same word,
        however close (binned pairs back to back, or the same word again one,
@@ -753,7 +774,8 @@ Shared resources
      - Each frame of a camera writes one half and the framer reads the other.
    * - one pixel in a stamp and a guide window
      - Both are updated; they use different memories.
-   * - several cameras' block, cadence or frame ends in one cycle
-     - Served in camera order, lowest first.
+   * - several cameras' block, cadence or frame ends
+     - They come a cycle or more apart, one with each frame-marker word, and
+       are served in the order in which they come.
    * - host write to an entry's word and the framer reading it
      - The write is refused while the entry is pending (``STATUS[0]``).

@@ -291,8 +291,11 @@ Starting and stopping
 
 ``CONTROL`` holds a global enable and one enable for each camera. Both are
 cleared by the core reset, and they gate the loader, the accumulator and
-both framers. The memories hold arbitrary data after power-up or a scan
-test, and none of it is sent before the host has enabled the block.
+the guide framer. The memories hold arbitrary data after power-up or a scan
+test, and none of it is sent before the host has enabled the block. The
+block-end walk and the stamp framer finish a cadence that has ended
+whatever the enables are, since only entries that the host has written and
+that have started since the core reset can be pending.
 
 The register file keeps in flip-flops, for each entry, a written, a started
 and a send-pending flag, the quality flags of the current cadence and of the
@@ -327,7 +330,10 @@ specification, section Started entries). The quality flags of a cadence are
 copied for the stamp framer 8 cycles after the cadence end, as before the
 loader's scans of the next frame can set an overflow flag. The walk of a
 cadence's last block runs after that copy, and sets its dropped and
-saturated flags in the copy, not in the flags of the new cadence.
+saturated flags in the copy, not in the flags of the new cadence. A stop's
+cadence end that waits for the framer (`Cosmic-ray stage`_) sets its
+entries pending and copies their flags only when it is queued, so the
+cadence being sent keeps its own.
 
 Accumulator pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -377,14 +383,14 @@ the saturation and min/max selection. Binned stamps send two consecutive
 pixels to one word, which this forwarding serves back to back.
 
 The cosmic stage's walk uses the pipeline in slots that no token uses. At
-an edge at which the incoming token does not read a bank, stage 0 may
-register the walk's address for that bank instead. Stage 2 captures the
-walk's sum and min/max words like a token's, and stage 3 takes no operand
-from them and forwards nothing from the slot. The walk's write-back of the
-sum word reaches port 0 of the sum bank at E4 of its slot, through the
-stage-3 registers or a select beside them, and the min/max word is not
-written. A token never waits for the walk, so the loop and its forwarding
-are those of a pipeline without it.
+an edge at which no stamp token enters stage 0, stage 0 may register the
+walk's address instead. Stage 2 captures the walk's sum and min/max words
+like a token's. Stage 3 takes no operand from them and forwards nothing from
+the slot, and registers the walk's cleared sum word, which the sum bank
+writes at E4. The min/max word is not written. The stage-3 registers keep
+driving the memory pins directly, and the walk's bits are part of the
+``accumulator_result`` group. A token never waits for the walk, so the loop
+and its forwarding are those of a pipeline without it.
 
 The adder is a parallel-prefix adder, because a ripple carry chain of 20
 full adders takes about 16 ns at the slow corner (`Budgets`_). A sum that
@@ -419,55 +425,62 @@ Cosmic-ray stage
 
 The cosmic stage ends blocks. At each block end of a camera it walks the
 camera's stamp entries in entry order, and for each entry every word from
-``base`` to ``base`` + height x words per row - 1, modulo 1,024. The
-sequencer is ``block_walk``, and ``cosmic_stage`` holds the co-add arithmetic
-and the co-add ports. At a block end that ends the cadence the walk takes
-the camera's started stamp entries that are pending, which are the entries
-of the cadence that ended. At any other block end it takes the camera's
-started stamp entries. Entries that start with the next cadence are
-therefore never walked for a block that they did not see.
+``base`` to ``base`` + height x words per row - 1, modulo 1,024. An entry
+with a height or width of 0 has no words. The sequencer is ``block_walk``,
+and ``cosmic_stage`` holds the co-add arithmetic and the co-add ports. At a
+block end that ends the cadence the walk takes the camera's started stamp
+entries that are pending, which are the entries of the cadence that ended.
+At any other block end it takes the camera's started stamp entries. Entries
+that start with the next cadence are therefore never walked for a block
+that they did not see. The walk runs whatever the enables are.
 
-Block ends are queued by camera in the order in which they occur, lowest
-camera first among those of one cycle. A walk starts 8 cycles after its
-block end, when the accumulator has written the frame's last samples. The
-register file gives the walk the next entry to take from a search over
-sixteen entries a cycle. The walk reads word 0 and word 1 of that entry on
-port 0 of the stamp table while it walks the words of the entry before, so
-an entry costs the larger of its word count and two cycles. The entry's
-geometry counts only if the entry is still started when both words have
-arrived, since a host write between the two reads clears the flag.
+Block ends are queued by camera in the order in which they occur. They come
+with the frame-marker word as it leaves the matcher's address stage, one in
+a cycle, so block ends of several cameras are a cycle or more apart. A walk
+starts 8 cycles after its block end, when the accumulator has written the
+frame's last samples. The register file gives the walk the next entry to
+take from a search over sixteen entries a cycle. The walk reads word 0 and
+word 1 of that entry on port 0 of the stamp table while it walks the words
+of the entry before, so an entry costs the larger of its word count and two
+cycles. The entry's geometry counts only if the entry is still started when
+both words have arrived, since a host write between the two reads clears
+the flag.
+
+The matcher does not pick a camera whose block end is queued or being
+walked, and leaves its words in the FIFO, as it does while a window set is
+late. No pixel of the camera's next frame therefore reaches a word before
+the walk has ended it, and the walk never meets a token of its own
+camera. A walk that outlasts the frame blanking (`Budgets`_) delays the
+frame's first pixels, and after 16 words, about 96 cycles, the FIFO
+overflows and the frame is cut with the FIFO overflow flag.
 
 Each word is read from its bank's sum, min/max and co-add memories in one
-cycle, in a slot that the accumulator leaves free (`Accumulator pipeline`_):
-the walk registers its address into stage 0 only when the incoming token
-does not read that bank. The sum and min/max words are captured by the
-accumulator's stage 2 registers and the co-add by the cosmic stage's own.
-The word holds a sample of the ended block if its tag equals the ended
-block's tag and its count is not zero. Its update is then sum minus minimum
-minus maximum with a count of 3 or more, and 0 with fewer. A saturated sum
-sets the co-add to 2^32 - 1, which no unsaturated cadence reaches, and the
-co-add saturates there too. In block 0 of a cadence the old co-add is taken
-as 0, so the co-add memory needs no clearing pass. Counting from E0, the
-edge at which the walk's address enters stage 0, the update is formed from
-the captured words in the cycle after E2 and registered at E3, and the
-co-add bank writes it at E4. The walk is the only writer of that port.
+cycle, at an edge at which no stamp token enters the accumulator's stage 0
+(`Accumulator pipeline`_). The walk's address takes stage 0 at that edge,
+the sum and min/max words are captured by the accumulator's stage 2
+registers, and the co-add by the cosmic stage's own capture register. The
+word holds a sample of the ended block if its tag equals the ended block's
+tag and its count is not zero. Its update is then sum minus minimum minus
+maximum with a count of 3 or more, and 0 with fewer. A saturated sum sets
+the co-add to 2^32 - 1, which no unsaturated cadence reaches, and the
+co-add saturates there too. In block 0 of a cadence the old co-add is
+taken as 0, so the co-add memory needs no clearing pass. Counting from E0,
+the edge at which the walk's address enters stage 0, sum minus minimum
+minus maximum is registered at E3 and the new co-add at E4, and the co-add
+bank writes it at E5. The walk is the only writer of that port.
 
-The walk also writes the sum word back with its count, sum and saturated
-bit cleared and the ended block's tag, registered at E3 and written at E4
-on port 0 of the sum bank. That is the slot of the token that the walk's
-read displaced, so it is always free. A word that the walk has ended then
-never counts again, however many blocks later its tag comes round. The
-write-back is left out when the tag shows that the next block has already
-begun in the word.
+The walk writes every word that it walks back to the sum memory with count,
+sum and saturated bit cleared, through the stage-3 registers at E3, so the
+sum bank writes it at E4. No token uses stage 3 in that slot, because none
+entered stage 0 at E0. A word that a walk has ended never counts again,
+however many blocks later its tag comes round, and a word that holds
+another block's samples, or nothing, is cleared at its first walk.
 
-The walk's read and write-back must not meet a token of the same word. If a
-token with the same word address enters stage 0 at any edge from E-3 to
-E3, the word's result is
-discarded: nothing is added, the co-add and the sum word are not written,
-and the dropped flag is set. This happens only when the walk is late and
-the camera's next frame has reached the word, or when two entries share a
-word. A walk that is late in that way loses the word's block and flags it,
-but never adds a stale block or another block's samples.
+After every core reset the walk clears all 1,024 sum words in the same way,
+one a cycle, and the matcher takes every camera's enables as clear until
+that is done. The accumulator is idle then, since no camera can be
+processing. No word of a started entry therefore holds a count from before
+the reset, from power-up or from a scan test.
 
 A word's expected count is 10, or 20 for a binned word that covers two
 columns. The last word of a row of a binned stamp with an odd width covers
@@ -476,6 +489,14 @@ count below the expected one, with a word that holds no sample of the block
 counted as 0, and the saturated flag for a saturated sum. After the last
 entry the walk reports the camera's block end as done. At a cadence end the
 stamp framer waits for that report (`Framers`_).
+
+A stop (`Starting and stopping`_) can come one frame after a cadence end,
+while the framer is still sending that cadence from the same co-adds. A
+block end from a stop is therefore held aside until the framer has sent the
+camera's previous cadence, and only then queued. The camera is not
+processing, so the wait loses nothing, and the matcher takes its enables as
+clear until that walk is done. A normal block end comes ten processed
+frames after the cadence end and is queued at once (`Framers`_).
 
 A co-add word is written once a block, so it needs no forwarding. This holds
 only while no two entries use the same word, and the interface specification
@@ -1067,34 +1088,55 @@ follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
    * - throughput
      - 4 x 12.5 Mpix/s from the cameras against 75 Mpix/s
      - 25 Mpix/s
-   * - block-end walk, four cameras together
-     - All four cameras end a block in one cycle, and the walks run one
-       after another. The cameras are all in their frame blanking, so every
-       memory slot is free. Drain 8, entry searches 4 x 16 = 64, pipeline
-       fill 4 x 6 = 24, and the entries' words. An entry takes the larger of
-       its word count and 2, so 1,024 words in 256 entries take at most
+   * - block-end walk, four cameras ending blocks together
+     - Block ends come a cycle or more apart, and the walks run one after
+       another. The cameras are in their frame blanking, so no token takes
+       a slot. Drain 8, entry searches 4 x 16 = 64, pipeline fill 4 x 6 =
+       24, and the entries. An entry takes the larger of its word count and
+       2, so 1,024 words in 256 entries of one word or more take at most
        1,024 + 255 = 1,279 cycles (255 single-word entries and one of 769
-       words). Host table writes take at most one port-0 cycle in 12 (one
-       access of the four-phase handshake), about 25 more. In all 1,400
-       cycles, against a blanking of at least 1,536 for the last camera.
-     - 136 cycles
+       words). A host access takes at least 18 cycles of the four-phase
+       handshake and one port-0 cycle, about 75 more. In all 1,450 cycles.
+     - 86 cycles against the blanking of 1,536, and 96 more while the
+       FIFOs hold the first pixels
    * - block-end walk, one camera while three stream
-     - Each streaming camera gives at most one pixel every 6 core cycles,
-       so the three take at most half of a bank's read slots, and the walk
-       gets the other half. To keep a bank busy for T cycles they need
-       about T / 12 binned words each, so the walked camera has at most
-       1,024 - T / 4 words. T = 2 x (1,024 - T / 4) + 100 gives T = 1,430
-       cycles.
-     - 106 cycles
+     - The three streaming cameras give at most one stamp token every 2
+       cycles together, so the walk gets at least every other slot. Camera
+       0 has one entry of 512 words and 255 single-word entries, and the
+       others stream binned stamps of 256 words in all through the 1,024
+       cycles of the large entry. Drain 8, search 16, fill 6, 2 x 512 =
+       1,024 for the large entry, 2 x 255 = 510 for the rest (two table
+       reads each), and 90 of host accesses, 1,654 cycles.
+     - 22 cycles over the 1,632 that the blanking and the FIFO give
+   * - block-end walk, empty entries
+     - An enabled stamp of height or width 0 has no words but costs its two
+       table reads. With 255 such entries and one of 1,024 words the four
+       camera case takes 8 + 64 + 24 + 1,024 + 2 x 255 + 90 = 1,720 cycles.
+     - 88 cycles over
+   * - co-add update, E2 to E4
+     - 12.93 ns for each of two cycles. E2 to E3: clock to Q 0.75, up to
+       1.4 mm from the capture registers to the cosmic stage 0.56, sum less
+       minimum less maximum in carry-save rows and a 22-bit prefix add 3.2,
+       setup 0.5 = 5.0 ns. E3 to E4: the 34-bit add of the old co-add, 3.8,
+       saturation 0.5, clock to Q and setup 1.25 = 5.55 ns.
+     - 7.4 ns
 
-The walk reads the stamp table on port 0 and the loader on port 1, so the
-loader's scans in the same blanking do not slow it. Its figures are
-therefore the same with ``ROW_WINDOWS`` at 8 and at 16; the loader's own
-budgets above are what changes (271 and 279 cycles a scan). A walk that
-overruns the blanking is safe: the words that the camera's next frame
-reaches first lose the ended block with the dropped flag set (`Cosmic-ray
-stage`_). The walk could take both banks at once to halve its word term,
-which the margins above do not call for.
+The walk ends within the frame blanking for every layout of stamps in which
+no enabled stamp is empty and no other camera streams stamp pixels at full
+rate through it. The last two rows above are the worst legal layouts. In
+them the walked camera's first pixels wait in its FIFO, which overflows
+after about 96 cycles, so the camera's first frame after the block end is
+cut with the FIFO overflow flag, and its words end the next block with the
+dropped flag. No block is lost or mislabelled without a flag. The walk
+reads the stamp table on port 0 and the loader on port 1, so the loader's
+scans in the same blanking do not slow it. Its figures are therefore the
+same with ``ROW_WINDOWS`` at 8 and at 16, and the loader's own budgets
+above are what changes (271 and 279 cycles a scan).
+
+After a core reset the walk clears the 1,024 sum words in 1,024 cycles
+while the cameras cannot start. The ingest waits for a frame marker after
+the reset in any case, and the first frame that a camera can process then
+starts after that marker.
 
 A FIFO fills only while the matcher waits for a window set. At one word
 every six core cycles per camera, 16 entries cover a wait of about 96 core
@@ -1161,17 +1203,20 @@ with ``ROW_WINDOWS`` at 8. The routed block has 43,604 cells, buffers and
 ties aside (44,394 in the synthesized netlist; run signoff-8).
 
 Release 2.0 adds the block-end walk. Its size was estimated before the RTL
-at about 2,000 cells: the queue, drain and done reports about 150, the
-search over sixteen entries a cycle with the 256 entries' filter about 700,
-the geometry, row, column and word counters about 400, the slot selects into
-stage 0 and the write-back select about 250, the address comparisons of E-3
-to E3 about 100, and the co-add update with its capture register about 400,
-which it takes over from the cosmic stage's former update at the last
-sample. The framer's clearing of co-adds and the cosmic stage's own read
-port logic go, about 300 cells. The plan's size moves by about 1,700 to
-about 45,500 cells with ``ROW_WINDOWS`` at 8. With ``ROW_WINDOWS`` at 16
-the walk is the same, and the block grows by the 760 cells a window given
-above.
+at about 2,100 cells: the queue, the held stop, the drain and the done
+reports about 200, the search over sixteen entries a cycle with the 256
+entries' filter about 700, the geometry, row, column and word counters about
+400, the slot select into stage 0 and the write-back into stage 3 about 250,
+the reset sweep's counter about 50, the stall of a walked camera in the
+matcher about 50, and the co-add update over two cycles with its capture
+register about 450, which it takes over from the cosmic stage's former
+update at the last sample. The framer's clearing of co-adds and the cosmic
+stage's own read port logic go, about 300 cells. From the synthesized
+netlist of release 1.0 (44,394 cells, run signoff-8), with release 1.1's
+logic (56 flip-flops and about 340 gates, run eco-7) and this, the plan's
+size comes to about 46,200 cells with ``ROW_WINDOWS`` at 8. With
+``ROW_WINDOWS`` at 16 the walk is the same, and the block grows by the 760
+cells a window given above.
 
 RTL freeze
 ----------
@@ -1273,21 +1318,22 @@ Not built yet
 Known weaknesses
 ----------------
 
-* The memories hold arbitrary words after power-up or a scan test, and a
-  word that an entry has not yet had ended by a walk can hold any tag. If
-  such a word misses its first sample of exposure 0 and its tag matches the
-  block's (1 in 64), its arbitrary sum, count, minimum and maximum are
-  counted, and if it has no sample in the block at all, the walk adds them.
-  The same holds for a word that the host took from an entry that it
-  rewrote in mid-block, which is the only other way a word escapes the
-  walk. The walk's write-back removes the 64-block repeat of release 1.1
-  for every word that it ends. This is the one case of data crossing a block
-  that the interface specification allows.
+* A word that the host takes from an entry that it rewrote in mid-block
+  keeps that block's samples, because the rewritten entry is no longer
+  started and no walk reaches its words. If a new entry uses the word and
+  the word's tag equals the tag of the new entry's block (for an entry of
+  another camera 1 in 64, for the same camera only a multiple of 64 blocks
+  later), and the word misses its first sample of exposure 0 or has no
+  sample in that block, the old samples count. Its first walk clears it.
+  This is the one case of data crossing a block that the interface
+  specification allows. The reset sweep and the walk's write-back remove
+  the cases of release 1.1 (power-up and scan contents, and the 64-block
+  repeat).
 * The outcome for a word that two entries use is unspecified, and the host
   must lay windows out apart. An update from an entry of another camera
-  restarts the word, because the cameras' block tags differ, and a co-add
-  word updated twice within five cycles keeps only the later update. The
-  sample count stops at 31, so such a word cannot wrap to a fresh count.
+  restarts the word, because the cameras' block tags differ, and the walk
+  of either entry clears the word at its own block end. The sample count
+  stops at 31, so such a word cannot wrap to a fresh count.
 * The stamp's overflow quality flag is set when the loader leaves the entry
   out at the scan, even for a row that the frame then never reaches because
   it was stopped. Deferring it as the camera flag is deferred would need the
@@ -1333,8 +1379,9 @@ Known weaknesses
   that placement must watch. Both framers take ``word_total`` through the
   packet length into the 32-bit CRC step in one cycle (-1.736 ns), the
   matcher steps the 32-bit cadence count behind the decode of the event's
-  camera (-1.462 ns), and the cosmic stage adds the sum less the minimum and
-  maximum to the old co-add in one cycle (-1.297 ns). The synthesis
+  camera (-1.462 ns), and the cosmic stage of release 1.x added the sum less
+  the minimum and maximum to the old co-add in one cycle (-1.297 ns), which
+  release 2.0 spreads over two (`Budgets`_). The synthesis
   estimate, which counts the wires of a rough placement and the buffers
   that layout adds, meets them by only 0.05 to 0.09 ns.
   The worst slack of the same report at ``ROW_WINDOWS`` 8 is -2.751 ns
