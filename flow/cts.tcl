@@ -9,7 +9,6 @@ foreach lib $::env(FAST_LIBS) {
 # The libraries are read per corner above, so the common setup must read none.
 set ::env(SLOW_LIBS) {}
 source $::env(FLOW_DIR)/setup.tcl
-set_thread_count 6
 load_design 3_place
 read_constraints
 set gated_before [gates_of_registers]
@@ -247,6 +246,29 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $r
 set core_pins [ordinary_clock_pins core_clk]
 set core_mean [mean_arrival $core_pins core_clk $slow]
 puts [format "clock: core_clk mean arrival %.3f ns at %s" $core_mean $slow]
+
+# latest core register
+proc late_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  if {![regexp "\\($clock \\^\\) r \\S+:(\\S+) f \\S+:(\\S+)" $text -> rise_late fall_late]} {
+    error "clock: no arrival of $clock at [get_full_name $pin]"
+  }
+  expr {$rise_late eq "---" ? $fall_late : $rise_late}
+}
+
+lassign [lindex [lsort -real -decreasing -index 0 [lmap pin $core_pins {list [late_arrival $pin core_clk $slow] $pin}]] 0] latest_time latest_pin
+set cells 0
+set single 0
+set net [get_nets -of_objects $latest_pin]
+while {[llength [set driver [get_pins -quiet -of_objects $net -filter "direction == output"]]]} {
+  incr cells
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
+    incr single
+  }
+  set net [get_nets -of_objects [lindex [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input && lib_pin_name != GATE && lib_pin_name != SCE"] 0]]
+}
+puts [format "clock: latest core_clk register %s, %.3f ns late at %s, behind %d cells, %d of them with one load" \
+  [get_full_name $latest_pin] $latest_time $slow $cells $single]
 
 # group offsets
 # A late group is moved up the tree one level at a time, and an early one gets a

@@ -251,8 +251,19 @@ if {$mode eq "func"} {
           odb::dbInst_destroy [sta::sta_to_db_inst $driver]
           odb::dbNet_destroy [sta::sta_to_db_net $net]
         } elseif {$direction < 0} {
-          puts [format "eco: round %d, %s on %s (%+.3f to %+.3f ns) moved up" $round $group $net_name $early $late]
-          move_loads $loads [upper_net $net]
+          # A level of the tree can be worth 0.4 ns, so a move up is kept only
+          # if the timer's estimate puts the pins nearer their offset. One
+          # move took two memories from +0.13 to -0.42 ns (run layout-18).
+          set upper [upper_net $net]
+          move_loads $loads $upper
+          set trial [tcl::mathfunc::max {*}[lmap pin $loads {expr {abs([arrival $pin core_clk $slow] - $target)}}]]
+          if {$trial >= $distance - 0.03} {
+            move_loads $loads $net
+            puts [format "eco: round %d, %s on %s (%+.3f to %+.3f ns) left, a move up would put it %.3f ns off" \
+              $round $group $net_name $early $late $trial]
+            continue
+          }
+          puts [format "eco: round %d, %s on %s (%+.3f to %+.3f ns) moved up (%.3f ns estimated)" $round $group $net_name $early $late $trial]
           if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             odb::dbInst_destroy [sta::sta_to_db_inst $driver]
             odb::dbNet_destroy [sta::sta_to_db_net $net]
@@ -328,6 +339,40 @@ if {$mode eq "func"} {
     }
     route_edits
   }
+
+  # camera and host trees against the core tree
+  # The tree stage balances the small trees on placement estimates, which
+  # read the long core branches low, so after routing a small tree came up to
+  # 0.22 ns early and the test clock's skew in shift mode went over 0.6 ns
+  # (run layout-18). A tree more than the threshold early gets one more step
+  # cell at its port, as the tree stage gives it.
+  set core_mean [expr {[tcl::mathop::+ {*}[lmap pin $core_pins {arrival $pin core_clk $slow}]] / [llength $core_pins]}]
+  set edits 0
+  global_route -start_incremental
+  foreach clock {host_clk cam_clk0 cam_clk1 cam_clk2 cam_clk3} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend pins $pin
+      }
+    }
+    set gap [expr {$core_mean - [tcl::mathop::+ {*}[lmap pin $pins {arrival $pin $clock $slow}]] / [llength $pins]}]
+    if {$gap > $threshold} {
+      puts [format "eco: %s %.3f ns before core_clk, one step cell added" $clock $gap]
+      insert_buffer -buffer_cell $::env(CLOCK_STEP_CELL) -net [get_nets -of_objects [get_ports $clock]] \
+        -buffer_name ${clock}_balance -net_name ${clock}_balance
+      incr edits
+    } else {
+      puts [format "eco: %s %.3f ns before core_clk" $clock $gap]
+    }
+  }
+  if {$edits} {
+    detailed_placement
+  }
+  global_route -end_incremental
+  if {$edits} {
+    route_edits
+  }
 }
 
 # timing repairs
@@ -382,6 +427,28 @@ if {$mode eq "func"} {
 detailed_placement
 global_route -end_incremental
 if {$repaired} {
+  route_edits
+}
+
+# A net that the reroute lengthens can break the slew limit that the repair
+# had met (0.85 ns on a pixel net of run cts-16), so the repair runs again on
+# the extracted wires while any pin is over.
+for {set round 1} {$round <= 2} {incr round} {
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {!$misses} {
+    break
+  }
+  puts "eco: $misses slew and load misses after routing, repair round $round"
+  global_route -start_incremental
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
+  repair_design -slew_margin 5
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  }
+  detailed_placement
+  global_route -end_incremental
   route_edits
 }
 check_placement -verbose

@@ -71,8 +71,10 @@ export CLOCK_GATE_FANOUT = 12
 # open tool)
 export CLOCK_TREE_TOOL_ARGS ?=
 export ECO_SETUP_TOOL_ARGS ?=
-# Strong inverters alone gave the shortest insertion at the slow corner.
-export CLOCK_TREE_BUFFERS = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+# The strongest inverter alone: with clkinv_8 too, the tree builder padded
+# the nearer branches with chains of weak inverters that drive one load each,
+# and routing slowed those most, so they set the insertion (runs/closure.rst).
+export CLOCK_TREE_BUFFERS = sky130_fd_sc_hd__clkinv_16
 export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_1
 export CLOCK_STEP_CELL = sky130_fd_sc_hd__clkbuf_2
 export CLOCK_GROUP_TOLERANCE_PS = 80
