@@ -132,3 +132,93 @@ cts-12   cts-9 with gate copies allowed                       3.239 ns      3.12
 Layout-11 (commit 048a3e2) rebuilds the layout with that tree: 273 gate
 copies, root at 1,429 um, 1,257 um, mean arrival 2.847 ns after the stage,
 and 3.350 ns of core insertion at ss on the routed layout (clock report).
+
+Insertion margin
+----------------
+
+Layout-16's core tree reached 3.397 ns at ss, 0.10 ns under the limit, and a
+late offset could use no more than that. Its latest register,
+``u_matcher.address_guide_hit``, sat behind the root and 12 inverters, ten of
+them clkinv_8. Five of the twelve drove a single load, three in a row, and
+took 0.79 ns together. The builder pads the nearer branches with such chains
+to balance them against the farthest, and routing then slowed the padded
+clkinv_8 branches most: up to 0.27 ns against 0.10 ns on average for the
+others, in the lowest stages where a clkinv_8 drove up to 155 fF with 0.29 ns
+of slew.
+
+Run cts-15 repeated the tree stage on layout-16's placement and stopped after
+the builder, reading arrivals on a forecast of extraction from the kit's
+rules (41 ps high against layout-16's routed arrivals, 15 ps of spread):
+
+==========================================  ==============  =====  ===========
+change to layout-16's tree                  builder (ns)    depth  latest (ns)
+==========================================  ==============  =====  ===========
+none                                        2.709 - 3.063   9-14   3.382
+skew limit of 0.25 ns                       3.610 - 3.835   15-18  3.898
+tree built on the forecast                  3.609 - 3.796   16-19  3.932
+no timing-driven skew                       2.676 - 3.031   8-12   3.354
+first level made clkinv_16                  unchanged       9-14   3.290
+clkinv_16 alone                             2.520 - 2.851   8-13   3.140
+==========================================  ==============  =====  ===========
+
+A skew limit and a tree built on the forecast only made the builder balance
+with more levels. The strength of the tree's cells moved the whole tree: with
+clkinv_16 alone the core tree has 680 cells instead of 1,096. The builder then
+warns that it cannot keep its slew and load aims in a tree of fair size and
+builds for 1.6 times them (CTS-0914), and its leaves drive 19 to 24 registers
+instead of 11 to 14. Its first level stands at the south end of the channel
+and reaches the band at 0.63 ns, as layout-16's root did, so a trunk of our
+own would gain nothing (cts-6 to cts-10 above found the same). On two other
+placements, layout-12's and an earlier one, clkinv_16 alone took the latest
+register from 3.324 to 3.184 ns and from 3.321 to 3.169 ns (run cts-17, tree
+stage only).
+
+Run cts-16 routed layout-16's placement with that tree: core insertion
+3.187 ns at ss and 1.219 ns at ff, skew 0.514 and 0.146 ns, every group within
+90 ps, hold share 0.92%. It left two slew misses (0.85 ns) on a pixel net
+whose wire the ECO's reroute had stretched from 0.040 to 0.270 pF after its
+slew repair.
+
+Run layout-17 laid release 1.1's RTL out from synthesis with the old tree
+settings and found how far a new placement can move the tree: core insertion
+4.601 ns at ss, with the builder's own latency at 4.03 to 4.24 ns and 23 cells
+above the latest window-slot registers. With clkinv_16 alone on the same
+placement, the core tree came to 3.240 ns, but two faults of the ECO stage
+showed:
+
+* The trim moved a late memory pin (+0.131 ns) one level up the tree without
+  checking the result, onto a leaf whose arrival was 0.42 ns early; both bank
+  1 memories then lay 0.42 ns early, with 0.51 ns of slew on their clock pins.
+  A move up is now kept only if the timer's estimate puts the pins nearer
+  their offset.
+* The tree stage balances the camera and host trees on placement estimates,
+  which read the long core branches low. After routing cam_clk3 was 0.220 ns
+  early, cam_clk1 0.165 and host_clk 0.155, and test_clk's skew in shift mode
+  was 0.622 ns. The ECO stage now gives a small tree that is more than the
+  trim threshold early on extracted wires one more step cell at its port.
+
+The ECO stage also repeats its slew and load repair on extracted wires after
+its reroute while any pin is over. Run layout-18 is layout-17's placement
+with these changes:
+
+===============================  =========  =========  =========
+figure                           layout-17  layout-18  cts-16
+===============================  =========  =========  =========
+core insertion, ss / ff (ns)     4.601 /    3.239 /    3.187 /
+                                 1.797      1.204      1.219
+core mean, ss (ns)               4.225      2.797      2.774
+core skew, ss / ff (ns)          0.321 /    0.482 /    0.514 /
+                                 0.141      0.145      0.146
+test_clk skew, ss (ns)           0.35       0.482      0.526
+worst group at ss (ps)           113        133        90
+camera and host mean, ss (ns)    4.16-4.39  2.71-2.82  2.82-2.91
+hold-buffer share                          1.66%      0.92%
+final setup / hold, ss (ns)      +0.386 /   +0.327 /   +0.636 /
+                                 +0.502     +0.507     +0.527
+final hold, ff (ns)              +0.075     +0.137     +0.141
+===============================  =========  =========  =========
+
+The slacks are the flow's own on the router's extraction; the sign-off
+command was not run on layouts 17 and 18, nor on cts-16. Layout-18's latest
+sinks are scan lockup latches and window-slot registers behind gate copies,
+8 to 10 cells from the port.

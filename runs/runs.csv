@@ -67,3 +67,9 @@ eco-7,d4f06f0,eco,0.520,0.000,0.121,0,0,739265,43727,"final ECO layout of the re
 signoff-14,uncommitted,signoff,0.520,0.000,0.121,0,0,739265,43727,"ECO configuration on the layout of eco-7, every group but function: 24 checks pass, DRC 0, LVS clean, frozen 7 of 7; cells added 1,102, removed 399, moved 0, nets rerouted 3,246"
 signoff-15,d4f06f0,signoff,0.520,0.000,0.121,0,0,739265,43727,"make signoff SIGNOFF_ARGS=--record in the working build: SIGNOFF PASS spu-eco, 30 checks, goals 6 of 6; 12 bench runs (20 items), gatesim 24 of 24, coverage 99.42 / 97.67 %, mutants 28 of 30 and 19 of 20; layout-16 equal to release 1.0's checksums; every own check and the FIFO proof pass; 46 minutes"
 signoff-16,d4f06f0,signoff,0.520,0.000,0.121,0,0,739265,43727,"release run of 1.1: make signoff SIGNOFF_ARGS=--release on a clean clone with an empty HOME; layout-16 rebuilt and equal to release 1.0's checksums (DEF and GDS); the ECO's DEF byte-identical to eco-7's; SIGNOFF PASS spu-eco, 31 checks with the record; every own check and the FIFO proof pass; 44 minutes"
+rebuild-1,d4f06f0,final,,,,,,,,"release 1.0 rebuilt from release 1.1's commit in a worktree (make check-release-1.0 with an empty build folder): synthesis to GDS in 3.5 minutes, final DEF and date-free GDS equal to release 1.0's checksums"
+layout-17,2e941a9,final,0.386,0.000,0.075,0,,,,"release 1.1's RTL laid out from synthesis with release 1.0's flow (no ECO): core_clk insertion 4.601 ns at ss (limit 3.5), mean 4.225, skew 0.321 ns; builder's core latency 4.03 to 4.24 ns (layout-16: 2.71 to 3.06) with 23 cells to the latest window-slot registers; the tree stage needs a fix that holds for any placement; router's estimate of slack"
+cts-15,uncommitted,cts,,,,,,,,"layout-16's placement, tree stage only, on a forecast of extraction: padded clkinv_8 branches reach 0.21 ns past the latest unpadded one; a skew limit or a tree built on the forecast is 0.5 to 0.9 ns later; clkinv_16 alone: builder 2.520-2.851 ns, latest register 3.140 ns (3.382 before)"
+cts-16,uncommitted,final,0.636,0.000,0.141,0,0,733814,,"layout-16's placement with a core tree of clkinv_16 alone: core insertion 3.187 ns at ss and 1.219 ns at ff, skew 0.514 / 0.146 ns, groups within 90 ps; hold share 0.92 %; two slew misses (0.85 ns) on a pixel net that the ECO's reroute stretched"
+cts-17,uncommitted,cts,,,,,,,,"clkinv_16 alone on layout-12's placement and on an earlier one, tree stage only: latest register 3.184 and 3.169 ns on the forecast (3.324 and 3.321 with clkinv_8)"
+layout-18,be42b4c,final,0.327,0.000,0.137,0,,,,"layout-17's placement with clkinv_16 alone, the checked move up and the small trees rebalanced on extracted wires: core insertion 3.239 ns at ss, 1.204 at ff, skew 0.482 ns, test_clk skew 0.482 ns, groups within 133 ps, hold share 1.66 %; router's estimate of slack"
