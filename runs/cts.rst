@@ -209,7 +209,7 @@ core insertion, ss / ff (ns)     4.601 /    3.239 /    3.187 /
 core mean, ss (ns)               4.225      2.797      2.774
 core skew, ss / ff (ns)          0.321 /    0.482 /    0.514 /
                                  0.141      0.145      0.146
-test_clk skew, ss (ns)           0.35       0.482      0.526
+test_clk skew, ss (ns)           0.332      0.482      0.526
 worst group at ss (ps)           113        133        90
 camera and host mean, ss (ns)    4.16-4.39  2.71-2.82  2.82-2.91
 hold-buffer share                          1.66%      0.92%
