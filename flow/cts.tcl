@@ -214,10 +214,12 @@ estimate_parasitics -placement
 # The root must stand in that channel, since a root off to the side adds the
 # detour to every arrival. The builder may put the root in the band between
 # the memory rows; the wire from the pin then runs 1.2 mm on the port's own
-# drive (0.65 ns of slew at ss on layout-11, over the 0.5 ns limit). The
-# root is therefore moved to the south end of the channel, beside the pin, so
-# that it drives that wire itself, and its loads stay in the band, where the
-# tree spreads.
+# drive (0.65 ns of slew at ss on layout-11, over the 0.5 ns limit). A root
+# beside the pin drove the whole wire itself, and with the first level as two
+# inverters 0.3 mm apart in the band that gave 0.54 ns (run layout-19). The
+# root is therefore moved to the north end of the channel, 20 um below the
+# band, so that the port drives the wire's first 0.45 mm and the root the
+# rest, and its loads stay in the band, where the tree spreads.
 lassign [memory_box u_sum_bank1] - - sum_right south_top
 lassign [memory_box u_minmax_bank1] minmax_left
 set root [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]]
@@ -231,12 +233,12 @@ puts [format "clock: core_clk root %s at %.0f, %.0f um" [get_full_name $root] $r
 if {$root_x < $sum_right || $root_x > $minmax_left || $root_y > $south_top} {
   set root_inst [sta::sta_to_db_inst $root]
   set root_x [expr {($sum_right + $minmax_left) / 2.0}]
-  set root_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+  set root_y [expr {$south_top - 20}]
   $root_inst setLocation [expr {int($root_x * $dbu)}] [expr {int($root_y * $dbu)}]
   puts [format "clock: core_clk root moved to %.0f, %.0f um" $root_x $root_y]
 }
 if {$root_x < $sum_right || $root_x > $minmax_left || $root_y > $south_top} {
-  error "clock: the core_clk root is not at the south end of the channel between the sum and min/max columns"
+  error "clock: the core_clk root is not in the channel between the sum and min/max columns below the band"
 }
 foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]] -filter "direction == input"] {
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
