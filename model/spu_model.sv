@@ -129,7 +129,6 @@ package spu_model_pkg;
     bit guide_known [2*GUIDE_PIXELS];
 
     // per camera
-    int epoch;
     bit waiting [CAMERAS];
     bit in_frame [CAMERAS];
     int row [CAMERAS];
@@ -145,6 +144,8 @@ package spu_model_pkg;
     int frame_count [CAMERAS];
     longint block_serial [CAMERAS];
     bit dropped_whole [CAMERAS];
+    bit overflow_drop [CAMERAS];
+    bit counters_known [CAMERAS];
     window_t kept [CAMERAS][$];
 
     // the loader's two row sets of each camera, by row parity
@@ -162,6 +163,13 @@ package spu_model_pkg;
     spu_packet guide_walk_last [$];
     logic [7:0] guide_lost [CAMERAS];
     bit guide_lost_flag [CAMERAS];
+
+    // a stop waits for the camera's previous cadence to be sent, and the cameras cannot start during the
+    // sweep after a core reset; a test that enables a camera within either is reported here
+    spu_packet held_behind [CAMERAS];
+    realtime sweep_first;
+    realtime sweep_end;
+    string problems [$];
 
     // counters for the bench's summary
     int stamp_samples;
@@ -182,7 +190,6 @@ package spu_model_pkg;
       for (int index = 0; index < 2*GUIDE_PIXELS; index++) begin
         guide_known[index] = 0;
       end
-      epoch = 0;
       core_reset();
     endfunction
 
@@ -222,7 +229,13 @@ package spu_model_pkg;
     endfunction
 
     function automatic longint current_tag(int camera);
-      return (longint'(epoch) << 40) | (longint'(camera) << 32) | block_serial[camera];
+      return (longint'(camera) << 32) | block_serial[camera];
+    endfunction
+
+    // the design keeps a 6-bit block tag for each camera, so samples left in a word by another camera, or by
+    // the same camera 64 blocks or more before, may pass for current
+    function automatic bit may_alias(longint word_tag, int camera);
+      return (word_tag >> 32) != camera || current_tag(camera) - word_tag >= 64;
     endfunction
 
     // resets
@@ -247,6 +260,8 @@ package spu_model_pkg;
         frame_count[camera] = 0;
         block_serial[camera] = 0;
         dropped_whole[camera] = 0;
+        overflow_drop[camera] = 0;
+        counters_known[camera] = 1;
         kept[camera].delete();
         for (int slot = 0; slot < 2; slot++) begin
           row_set[camera][slot].delete();
@@ -254,6 +269,7 @@ package spu_model_pkg;
         end
         stamp_queue[camera].delete();
         guide_queue[camera].delete();
+        held_behind[camera] = null;
         guide_lost[camera] = 0;
         guide_lost_flag[camera] = 0;
       end
@@ -267,14 +283,25 @@ package spu_model_pkg;
         quality_known[entry] = 4'hF;
       end
 
-      // writes in flight at the reset may or may not land
+      // writes in flight at the reset may or may not land, and the sweep after it clears every sum word
       for (int index = 0; index < STAMP_WORDS; index++) begin
         coadd_known[index] = 0;
+        tag[index] = -1;
+        sum[index] = 0;
+        count[index] = 0;
+        saturated[index] = 0;
+        sum_known[index] = 1;
       end
       for (int index = 0; index < 2*GUIDE_PIXELS; index++) begin
         guide_known[index] = 0;
       end
-      epoch++;
+    endfunction
+
+    // the sweep of the sum words takes 1,024 cycles after the reset synchroniser's; the design sees a frame
+    // end up to about 0.7 us after the model does, so a frame end near the sweep's end is left undecided
+    function void core_released(real period);
+      sweep_first = $realtime + 1024 * period - 700.0;
+      sweep_end = $realtime + 1040 * period;
     endfunction
 
     function void camera_reset(int camera);
@@ -316,6 +343,7 @@ package spu_model_pkg;
           value[3:0] = 4'(exposure[address - REG_CAMERA]);
           value[15:4] = 12'(block[address - REG_CAMERA]);
           value[31:16] = 16'(cadence_count[address - REG_CAMERA]);
+          read_mask = counters_known[address - REG_CAMERA] ? 32'hFFFF_FFFF : 32'h0;
         end
         REG_CAPABILITY: value = {16'h0, 8'd255, 8'(row_windows)};
         REG_GUIDE_LOST: value = {guide_lost[3], guide_lost[2], guide_lost[1], guide_lost[0]};
@@ -391,6 +419,14 @@ package spu_model_pkg;
         return;
       end
 
+      // after a FIFO overflow the ingest drops the frame up to its marker, where the matcher ends it as cut
+      if (overflow_drop[camera]) begin
+        if (frame) begin
+          end_frame(camera, 1);
+        end
+        return;
+      end
+
       if (!in_frame[camera]) begin
         start_frame(camera);
       end
@@ -459,6 +495,19 @@ package spu_model_pkg;
     function void stop(int camera);
       stopped[camera] = 1;
       frame_cut[camera] = 1;
+    endfunction
+
+    // the bench calls this at a pixel by which the camera's FIFO has surely overflowed; the pixels before it
+    // must lie in no window, because the ports do not show where the overflow fell
+    function void fifo_overflow(int camera);
+      if (waiting[camera] || !in_frame[camera] || overflow_drop[camera]) begin
+        return;
+      end
+      if (processing[camera]) begin
+        flags[camera][FLAG_FIFO_OVERFLOW] = 1;
+      end
+      frame_cut[camera] = 1;
+      overflow_drop[camera] = 1;
     endfunction
 
     function void start_frame(int camera);
@@ -577,36 +626,29 @@ package spu_model_pkg;
 
     function void stamp_sample(int camera, window_t window, logic [15:0] data, bit parity_error);
       bit binned;
-      int width;
       int offset;
       int word_index;
       int address;
       bit first_sample;
-      bit last_sample;
-      int expected;
       bit fresh;
       int unsigned new_sum;
 
       binned = window.word0[27];
-      width = int'(window.word1[19:12]);
       offset = column[camera] - int'(window.word1[11:0]);
       word_index = binned ? offset / 2 : offset;
       address = (int'(window.word1[31:22]) +
                  (row[camera] - int'(window.word0[23:12])) * words_per_row(window.word0, window.word1) +
                  word_index) % STAMP_WORDS;
       first_sample = !binned || offset % 2 == 0;
-      last_sample = !binned || offset % 2 == 1 || offset == width - 1;
-      expected = (binned && !(width % 2 == 1 && offset == width - 1)) ? 20 : 10;
-      // a tag from before power-up or a core reset may alias with the current one
       if (stale(window)) begin
         sum_known[address] = 0;
         coadd_known[address] = 0;
         return;
       end
-      fresh = (exposure[camera] == 0 && first_sample) || tag[address] != current_tag(camera);
+      fresh = (exposure[camera] == 0 && first_sample) || tag[address] != current_tag(camera) || count[address] == 0;
       if (exposure[camera] == 0 && first_sample) begin
         sum_known[address] = 1;
-      end else if (tag[address] < 0 || (tag[address] >> 40) != epoch) begin
+      end else if (fresh && count[address] > 0 && may_alias(tag[address], camera)) begin
         sum_known[address] = 0;
       end
       stamp_samples++;
@@ -630,7 +672,9 @@ package spu_model_pkg;
         end else begin
           sum[address] = new_sum;
         end
-        count[address]++;
+        if (count[address] < 31) begin
+          count[address]++;
+        end
         if (int'(data) < minimum[address]) begin
           minimum[address] = int'(data);
         end
@@ -638,39 +682,82 @@ package spu_model_pkg;
           maximum[address] = int'(data);
         end
       end
+    endfunction
 
-      // block end for this word
-      if (exposure[camera] == 9 && last_sample) begin
-        longint unsigned total;
-        block_ends++;
-        if (!sum_known[address]) begin
-          if (!quality[window.entry][QUALITY_DROPPED]) begin
-            quality_known[window.entry][QUALITY_DROPPED] = 0;
-          end
-          if (!quality[window.entry][QUALITY_SATURATED]) begin
-            quality_known[window.entry][QUALITY_SATURATED] = 0;
-          end
-        end else if (count[address] < 3 || count[address] < expected) begin
-          quality[window.entry][QUALITY_DROPPED] = 1;
-          quality_known[window.entry][QUALITY_DROPPED] = 1;
+    // block-end walk over every word of the camera's started stamp entries, which at a cadence end are the
+    // entries that become pending. The design walks in the frame blanking and the model takes the walk as
+    // instant, which holds while the walk ends before the camera's next frame reaches its words and no host
+    // write to the camera's entries falls within it; the bench keeps to both
+    function void end_block(int camera);
+      longint ended;
+      bit first_block;
+      ended = current_tag(camera);
+      first_block = block[camera] == 0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        logic [31:0] word0;
+        logic [31:0] word1;
+        int per_row;
+        int width;
+        int base;
+        if (!entry_of(entry, camera, 0) || !started[entry]) begin
+          continue;
         end
-        if (saturated[address]) begin
-          if (sum_known[address]) begin
-            quality[window.entry][QUALITY_SATURATED] = 1;
-            quality_known[window.entry][QUALITY_SATURATED] = 1;
-          end
+        word0 = table_word[2*entry];
+        word1 = table_word[2*entry+1];
+        per_row = words_per_row(word0, word1);
+        width = int'(word1[19:12]);
+        base = int'(word1[31:22]);
+        for (int index = 0; index < stamp_word_count(entry); index++) begin
+          int expected;
+          expected = (word0[27] && !(width % 2 == 1 && index % per_row == per_row - 1)) ? 20 : 10;
+          end_word(entry, (base + index) % STAMP_WORDS, ended, first_block, expected);
+        end
+      end
+    endfunction
+
+    // a word that a stale window may have written, or that holds another block's samples under a tag that
+    // may pass for the ended block's, adds what the model cannot know
+    function void end_word(int entry, int address, longint ended, bit first_block, int expected);
+      bit known;
+      bit sampled;
+      longint unsigned total;
+      block_ends++;
+      sampled = tag[address] == ended && count[address] > 0;
+      known = sum_known[address] && (sampled || count[address] == 0 || !may_alias(tag[address], ended >> 32));
+      if (!known) begin
+        if (!quality[entry][QUALITY_DROPPED]) begin
+          quality_known[entry][QUALITY_DROPPED] = 0;
+        end
+        if (!quality[entry][QUALITY_SATURATED]) begin
+          quality_known[entry][QUALITY_SATURATED] = 0;
+        end
+        coadd_known[address] = 0;
+      end else begin
+        if (!sampled || count[address] < expected) begin
+          quality[entry][QUALITY_DROPPED] = 1;
+          quality_known[entry][QUALITY_DROPPED] = 1;
+        end
+        if (sampled && saturated[address]) begin
+          quality[entry][QUALITY_SATURATED] = 1;
+          quality_known[entry][QUALITY_SATURATED] = 1;
           coadd[address] = 32'hFFFF_FFFF;
           coadd_known[address] = 1;
         end else begin
-          total = (block[camera] == 0) ? 0 : coadd[address];
-          if (count[address] >= 3) begin
+          total = first_block ? 0 : coadd[address];
+          if (sampled && count[address] >= 3) begin
             total += sum[address] - minimum[address] - maximum[address];
           end
           coadd[address] = total > 32'hFFFF_FFFF ? 32'hFFFF_FFFF : total;
-          coadd_known[address] = (block[camera] == 0) || coadd_known[address];
+          coadd_known[address] = first_block || coadd_known[address];
         end
-        coadd_known[address] &= sum_known[address];
       end
+
+      // the write-back clears every walked word
+      tag[address] = ended;
+      sum[address] = 0;
+      count[address] = 0;
+      saturated[address] = 0;
+      sum_known[address] = 1;
     endfunction
 
     function void guide_sample(int camera, window_t window, logic [15:0] data, bit parity_error);
@@ -712,8 +799,11 @@ package spu_model_pkg;
     // frame end, from the frame marker or a camera reset that cuts the frame. A frame cut by a camera reset
     // ends in the design only at the next marker, so the model takes it as sent and keeps no walk for it
     function void end_frame(int camera, bit reset_cut, bit at_marker = 1);
+      bit stopping;
+      bit cadence_done;
       in_frame[camera] = 0;
       dropped_whole[camera] = 0;
+      overflow_drop[camera] = 0;
       kept[camera].delete();
 
       if (processing[camera]) begin
@@ -747,16 +837,32 @@ package spu_model_pkg;
         end
         frame_count[camera]++;
         exposure[camera]++;
-        if (exposure[camera] == 10) begin
-          exposure[camera] = 0;
-          block[camera]++;
+
+        // block end at exposure 9, and at a stop, which also ends the cadence without starting one
+        stopping = !(control[0] && control[4+camera]);
+        if (exposure[camera] == 10 || stopping) begin
+          cadence_done = exposure[camera] == 10 && block[camera] + 1 >= cadence_blocks();
+          if (stopping && stamp_queue[camera].size() > 0) begin
+            held_behind[camera] = stamp_queue[camera][$];
+          end
+          end_block(camera);
           block_serial[camera]++;
-          if (block[camera] >= cadence_blocks()) begin
-            block[camera] = 0;
+          if (cadence_done || stopping) begin
             end_cadence(camera);
+          end
+          if (cadence_done) begin
+            exposure[camera] = 0;
+            block[camera] = 0;
             cadence_count[camera]++;
+          end else if (!stopping) begin
+            exposure[camera] = 0;
+            block[camera]++;
+          end else begin
+            // the counters of a camera stopped within a cadence are not specified until it is enabled again
+            counters_known[camera] = 0;
+          end
+          if (cadence_done && !stopping) begin
             start_cadence(camera);
-            clear_coadds(camera);
           end
         end
       end
@@ -769,13 +875,27 @@ package spu_model_pkg;
     function void sample_enables(int camera);
       bit enable;
       enable = control[0] && control[4+camera];
+      if (enable && !processing[camera] && $realtime < sweep_end) begin
+        if ($realtime >= sweep_first) begin
+          problems.push_back($sformatf("camera %0d enabled at a frame end close to the end of the sweep", camera));
+        end
+        enable = 0;
+      end
+      if (enable && !processing[camera] && held_behind[camera] != null) begin
+        foreach (stamp_queue[camera][index]) begin
+          if (stamp_queue[camera][index] == held_behind[camera]) begin
+            problems.push_back($sformatf("camera %0d enabled while its stop waits for the framer", camera));
+          end
+        end
+        held_behind[camera] = null;
+      end
       if (enable && !processing[camera]) begin
         exposure[camera] = 0;
         block[camera] = 0;
         cadence_count[camera] = 0;
+        counters_known[camera] = 1;
         block_serial[camera]++;
         start_cadence(camera);
-        clear_coadds(camera);
       end
       processing[camera] = enable;
     endfunction
@@ -796,20 +916,6 @@ package spu_model_pkg;
           started[entry] = 1;
           quality[entry] = 0;
           quality_known[entry] = 4'hF;
-        end
-      end
-    endfunction
-
-    // the framer clears the co-adds of every started stamp of the camera
-    function void clear_coadds(int camera);
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (entry_of(entry, camera, 0) && started[entry]) begin
-          int base;
-          base = int'(table_word[2*entry+1][31:22]);
-          for (int index = 0; index < stamp_word_count(entry); index++) begin
-            coadd[(base + index) % STAMP_WORDS] = 0;
-            coadd_known[(base + index) % STAMP_WORDS] = 1;
-          end
         end
       end
     endfunction
