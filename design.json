@@ -49,12 +49,12 @@
     "seconds": 40,
     "plusargs": [
       {"name": "test=workload", "plusargs": "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1"},
-      {"name": "test=throughput", "plusargs": "+test=throughput +seed=2 +verilator+rand+reset+2 +verilator+seed+2"},
+      {"name": "test=throughput,registers", "plusargs": "+test=throughput,registers +seed=2 +verilator+rand+reset+2 +verilator+seed+2"},
       {"name": "test=accumulate", "plusargs": "+test=accumulate +seed=3 +verilator+rand+reset+2 +verilator+seed+3"},
       {"name": "test=loader", "plusargs": "+test=loader +seed=4 +verilator+rand+reset+2 +verilator+seed+4"},
       {"name": "test=markers", "plusargs": "+test=markers +seed=5 +verilator+rand+reset+2 +verilator+seed+5"},
       {"name": "test=resets", "plusargs": "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6"},
-      {"name": "test=registers", "plusargs": "+test=registers +seed=7 +verilator+rand+reset+2 +verilator+seed+7"},
+      {"name": "test=block_ends,disable_at_cadence_end", "plusargs": "+test=block_ends,disable_at_cadence_end +seed=7 +verilator+rand+reset+2 +verilator+seed+7"},
       {"name": "test=entries", "plusargs": "+test=entries +seed=8 +verilator+rand+reset+2 +verilator+seed+8"},
       {"name": "test=reset_transfer", "plusargs": "+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9"},
       {"name": "test=reset_handshake", "plusargs": "+test=reset_handshake +seed=10 +verilator+rand+reset+2 +verilator+seed+10"},

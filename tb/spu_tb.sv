@@ -3,6 +3,8 @@
 module spu_tb;
   import spu_model_pkg::*;
 
+  typedef string string_list_t [$];
+
   localparam int SLOT = 256;
   localparam int ROW_KEY = 4096;
 
@@ -15,6 +17,8 @@ module spu_tb;
   real camera_phase [CAMERAS];
   bit clocks_running;
   realtime run_limit;
+  realtime scenario_start;
+  string scenarios [$];
 
   // clocks, resets and ports
   logic core_clk;
@@ -154,7 +158,11 @@ module spu_tb;
     always @(posedge cam_clk[camera]) begin
       if (model_ready && cam_valid[camera]) begin
         if (cam_rst_n[camera] && core_rst_n) begin
+          if (overflow_due[camera]) begin
+            model.fifo_overflow(camera);
+          end
           model.pixel(camera, cam_data[camera], cam_line[camera], cam_frame[camera], cam_parity[camera]);
+          report_model_problems();
           offered[camera]++;
         end
       end
@@ -163,6 +171,7 @@ module spu_tb;
     always @(negedge cam_rst_n[camera]) begin
       if (model_ready) begin
         model.camera_reset(camera);
+        report_model_problems();
       end
     end
   end
@@ -171,6 +180,12 @@ module spu_tb;
     if (model_ready) begin
       model.core_reset();
       flush_streams();
+    end
+  end
+
+  always @(posedge core_rst_n) begin
+    if (model_ready) begin
+      model.core_released(core_period);
     end
   end
 
@@ -199,7 +214,47 @@ module spu_tb;
     model = new(16);
     model_ready = 1;
 
-    case (test_name)
+    // a run plays the tests of a comma-separated list one after another
+    scenarios = split_list(test_name);
+    foreach (scenarios[index]) begin
+      if (!known_test(scenarios[index])) begin
+        $display("BENCH FAIL unknown test %s", scenarios[index]);
+        $finish;
+      end
+    end
+    foreach (scenarios[index]) begin
+      if (index > 0) begin
+        next_scenario();
+      end
+      run_test(scenarios[index]);
+    end
+    finish_run();
+  end
+
+  function automatic string_list_t split_list(string text);
+    string_list_t parts;
+    int first;
+    first = 0;
+    for (int position = 0; position <= text.len(); position++) begin
+      if (position == text.len() || text[position] == ",") begin
+        parts.push_back(text.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+    return parts;
+  endfunction
+
+  function automatic bit known_test(string name);
+    case (name)
+      "workload", "throughput", "accumulate", "loader", "markers", "resets", "registers", "entries",
+      "reset_transfer", "reset_handshake", "reset_length", "reset_edge", "guide_lost", "block_ends",
+      "disable_at_cadence_end": return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "throughput": test_throughput();
       "accumulate": test_accumulate();
@@ -213,20 +268,19 @@ module spu_tb;
       "reset_length": test_reset_length();
       "reset_edge": test_reset_edge();
       "guide_lost": test_guide_lost();
+      "block_ends": test_block_ends();
       "disable_at_cadence_end": test_disable_at_cadence_end();
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
-        $finish;
-      end
+      default: ;
     endcase
-    finish_run();
-  end
+  endtask
 
-  // watchdog
+  // watchdog; each test of a run sets its own limit, counted from its start
   initial begin
     #1;
     wait (clocks_running);
-    #(run_limit);
+    while ($realtime < scenario_start + run_limit) begin
+      #(scenario_start + run_limit - $realtime);
+    end
     fail($sformatf("watchdog: run %s still going at %0.1f us", test_name, $realtime / 1000.0));
     $display("BENCH FAIL watchdog");
     $finish;

@@ -1,4 +1,5 @@
 int error_count;
+int faults_shown;
 bit armed;
 bit verbose;
 
@@ -10,8 +11,15 @@ endfunction
 
 function automatic void fail(string message);
   error_count++;
-  if (error_count <= 40) begin
+  if (faults_shown < 40) begin
     $display("BENCH MISMATCH at %0.3f us: %s", $realtime / 1000.0, message);
+    faults_shown++;
+  end
+endfunction
+
+function automatic void report_model_problems();
+  while (model.problems.size() > 0) begin
+    fail($sformatf("test outside the model's reach: %s", model.problems.pop_front()));
   end
 endfunction
 

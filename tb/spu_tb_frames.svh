@@ -11,6 +11,9 @@ class frame_plan;
   int data_high;
   bit frame_marker;
 
+  // pixel, as row * ROW_KEY + column, by which the camera's FIFO has surely overflowed
+  int overflow_key;
+
   // departures from a clean frame, keyed by row or by row * ROW_KEY + column
   int length [int];
   bit parity_flip [int];
@@ -30,6 +33,7 @@ class frame_plan;
     data_low = 0;
     data_high = 40000;
     frame_marker = 1;
+    overflow_key = -1;
   endfunction
 
   function frame_plan copy();
@@ -44,6 +48,7 @@ class frame_plan;
     other.data_low = data_low;
     other.data_high = data_high;
     other.frame_marker = frame_marker;
+    other.overflow_key = overflow_key;
     other.length = length;
     other.parity_flip = parity_flip;
     other.line_extra = line_extra;
@@ -74,6 +79,7 @@ typedef struct {
   logic frame;
   logic parity;
   int progress;
+  bit overflow;
 } cycle_t;
 
 frame_plan frame_queue [CAMERAS][$];
@@ -82,6 +88,7 @@ int progress [CAMERAS];
 int frames_started [CAMERAS];
 int frames_done [CAMERAS];
 longint offered [CAMERAS];
+bit overflow_due [CAMERAS];
 event progress_changed;
 
 spu_model model;
@@ -90,7 +97,7 @@ bit model_ready;
 // a frame becomes one record per camera clock; progress is row + frame * ROW_KEY, -1 at the frame's end
 // and -2 where it does not change
 function automatic void add_cycle(int camera, bit valid, logic [15:0] data, bit line, bit frame, bit parity,
-                                  int progress_value);
+                                  int progress_value, bit overflow = 0);
   cycle_t cycle;
   cycle.valid = valid;
   cycle.data = data;
@@ -98,6 +105,7 @@ function automatic void add_cycle(int camera, bit valid, logic [15:0] data, bit 
   cycle.frame = frame;
   cycle.parity = parity;
   cycle.progress = progress_value;
+  cycle.overflow = overflow;
   cycle_queue[camera].push_back(cycle);
 endfunction
 
@@ -159,7 +167,7 @@ function automatic void expand_frame(int camera, frame_plan plan, int number);
       if (plan.parity_flip.exists(key)) begin
         parity = ~parity;
       end
-      add_cycle(camera, 1, data, line, frame, parity, marker);
+      add_cycle(camera, 1, data, line, frame, parity, marker, key == plan.overflow_key);
       marker = -2;
     end
     if (length == 0) begin
@@ -185,9 +193,11 @@ function automatic void step_camera(int camera);
   end
   if (cycle_queue[camera].size() == 0) begin
     cam_valid[camera] = 0;
+    overflow_due[camera] = 0;
     return;
   end
   cycle = cycle_queue[camera].pop_front();
+  overflow_due[camera] = cycle.overflow;
   cam_valid[camera] = cycle.valid;
   cam_data[camera] = cycle.data;
   cam_line[camera] = cycle.line;

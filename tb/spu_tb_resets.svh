@@ -215,13 +215,9 @@ task automatic test_reset_handshake();
   check_and_clear_flags();
 endtask
 
-// the selected resets end 1 ns before the camera edge that samples the frame marker of the current frame,
-// so that the marker falls in the first camera cycle after them. A register request is raised in the
-// instant they end when the host or core reset is among them
-task automatic reset_until_marker(int camera, real length, logic [5:0] resets);
+// time of the camera edge that samples the frame marker of the current frame, or 0 if none is queued
+task automatic find_marker(int camera, output realtime marker);
   int index;
-  realtime marker;
-  logic [31:0] value;
   @(negedge cam_clk[camera]);
   #(1.0);
   index = -1;
@@ -233,9 +229,22 @@ task automatic reset_until_marker(int camera, real length, logic [5:0] resets);
   end
   if (index < 0) begin
     fail($sformatf("no frame marker of camera %0d in sight", camera));
+    marker = 0;
     return;
   end
   marker = $realtime - 1.0 + (index + 1.5) * camera_period[camera];
+endtask
+
+// the selected resets end 1 ns before the camera edge that samples the frame marker of the current frame,
+// so that the marker falls in the first camera cycle after them. A register request is raised in the
+// instant they end when the host or core reset is among them, or when access is set
+task automatic reset_until_marker(int camera, real length, logic [5:0] resets, bit access = 0);
+  realtime marker;
+  logic [31:0] value;
+  find_marker(camera, marker);
+  if (marker == 0) begin
+    return;
+  end
   if (marker - 1.0 - length < $realtime) begin
     fail($sformatf("frame marker of camera %0d too close for a reset of %0.1f ns", camera, length));
     return;
@@ -250,7 +259,7 @@ task automatic reset_until_marker(int camera, real length, logic [5:0] resets);
   drive_resets(resets, 0);
   #(length);
   drive_resets(resets, 1);
-  if (resets[5] || resets[4]) begin
+  if (resets[5] || resets[4] || access) begin
     host_access(0, REG_ID, 0, value, 32'hFFFF_FFFF, 1);
   end
 endtask
@@ -309,6 +318,102 @@ task automatic test_reset_length();
     frame += 3;
   end
   wait_queues_empty();
+  check_and_clear_flags();
+  walk_resets(lengths[0]);
+endtask
+
+// one reset at a given time, with a register request raised in the instant it ends: a TABLE_ADDR write
+// after the host reset alone, else a read of ID
+task automatic reset_at(realtime when, real length, logic [5:0] resets);
+  logic [31:0] value;
+  if (when < $realtime) begin
+    fail($sformatf("resets %b due at %0.3f us, which has passed", resets, when / 1000.0));
+    return;
+  end
+  #(when - $realtime);
+  note($sformatf("resets %b low for %0.1f ns", resets, length));
+  drive_resets(resets, 0);
+  #(length);
+  drive_resets(resets, 1);
+  if (resets == RESET_HOST) begin
+    host_access(1, REG_TABLE_ADDR, $urandom_range(511), value, 32'hFFFF_FFFF, 1);
+    check_register(REG_TABLE_ADDR);
+  end else begin
+    host_access(0, REG_ID, 0, value, 32'hFFFF_FFFF, 1);
+  end
+endtask
+
+// resets within block-end walks. The cameras run 256-pixel frames 2.5 us apart, camera 0 first, with 218
+// stamp words each, and all stop at the end of one frame. Their walks then run back to back in the
+// blanking, about 3.3 us each, from about 0.6 us after the first camera's frame end. In the first round a
+// core reset ends just before camera 3's marker. From then on camera 0 runs 10 us later, last, and in the
+// second round camera 1 is reset in its own walk, cameras 2, 3 and 0 just before their markers, which end
+// their frames in the first cycle after, the host between, and cameras 3 and 0 in their own walks. Every
+// reset lasts the given length and is followed by a register request in the instant it ends
+task automatic walk_resets(real length);
+  frame_plan plan;
+  realtime period;
+  realtime start;
+  realtime marker;
+  realtime offset [CAMERAS];
+  int first;
+
+  // one more frame of the old size, processed and stopped at its end
+  enable_cameras(4'h0);
+  plan = new(2, 64);
+  start = $realtime + 2000;
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    frame_queue[camera].push_back(frame_at(plan, start));
+  end
+  wait_queues_empty();
+
+  // cameras stopped: the new size and one long stamp a camera on row 1
+  set_geometry(256, 2);
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    write_entry(64 + camera, stamp_word0(camera, 0, 1, 1), stamp_word1(256 + 192 * camera, 192, 0));
+  end
+
+  // the first frame starts after the last one's blanking, so that every camera keeps its offset
+  plan = new(2, 256);
+  period = frame_period(plan);
+  start = $realtime + SLOT * camera_period[0] + 5000;
+  first = frames_started[0] + 1;
+  offset = '{0.0, 2500.0, 5000.0, 7500.0};
+  for (int frame = 0; frame < 7; frame++) begin
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      frame_queue[camera].push_back(frame_at(plan, start + frame * period + offset[camera] +
+                                             (camera == 0 && frame >= 3 ? 10000.0 : 0.0)));
+    end
+  end
+
+  // frame first is not processed and first + 1 is, then stops with a core reset in its walks
+  mid_frame(first);
+  enable_cameras(4'hF);
+  mid_frame(first + 1);
+  check_status();
+  enable_cameras(4'h0);
+  reset_until_marker(3, length, RESET_CORE);
+  rewrite_programmed();
+  setup_block(256, 2, 1);
+  enable_cameras(4'hF);
+
+  // frames first + 3 to first + 5 are processed, and stop with the second round
+  mid_frame(first + 3);
+  check_status();
+  mid_frame(first + 5);
+  check_status();
+  enable_cameras(4'h0);
+  find_marker(1, marker);
+  reset_at(marker + 1200, length, 6'b00_0010);
+  reset_until_marker(2, length, 6'b00_0100, 1);
+  reset_until_marker(3, length, 6'b00_1000, 1);
+  reset_at(marker + 5800, length, RESET_HOST);
+  reset_until_marker(0, length, 6'b00_0001, 1);
+  reset_at(marker + 9000, length, 6'b00_1000);
+  reset_at(marker + 12000, length, 6'b00_0001);
+  wait_queues_empty();
+  #(5000);
+  check_status();
   check_and_clear_flags();
 endtask
 

@@ -4,14 +4,36 @@ always @(posedge core_clk) begin
   core_cycles++;
 end
 
+// between two tests of one run every packet is collected and the bench's own settings return to their
+// defaults; the next test's power-up then resets the design, which keeps only its memories
+task automatic next_scenario();
+  stamp_stall = 0;
+  guide_stall = 0;
+  expect_all_sent(200us);
+  stamp_ready_percent = 100;
+  guide_ready_percent = 100;
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    ignore_camera[0][camera] = 0;
+    ignore_camera[1][camera] = 0;
+    frames_started[camera] = 0;
+    frames_done[camera] = 0;
+    progress[camera] = 0;
+  end
+  programmed.delete();
+  camera_period = '{80.0, 80.0, 80.0, 80.0};
+  scenario_start = $realtime;
+endtask
+
 // one-pixel frames: the first gives each ingest its frame marker, the second samples the enables
-task automatic tiny_frame();
+task automatic tiny_frame(logic [3:0] cameras = 4'hF);
   frame_plan plan;
   plan = new(1, 1);
   plan.slot = SLOT + 1;
   plan.blank = 0;
   for (int camera = 0; camera < CAMERAS; camera++) begin
-    frame_queue[camera].push_back(plan.copy());
+    if (cameras[camera]) begin
+      frame_queue[camera].push_back(plan.copy());
+    end
   end
 endtask
 
@@ -241,6 +263,10 @@ task automatic test_throughput();
     write_entry(camera * 4 + 2, guide_word0(camera, 5, 6), guide_word1(camera * 64, 10, 200 + 7 * camera));
   end
   enable_cameras(4'hF);
+
+  // at twice the camera rate the second one-pixel frame ends within the sweep of the sum words after the
+  // core reset, which takes the enables as clear, so a third one starts the processing
+  tiny_frame();
   tiny_frame();
   stamp_ready_percent = 90;
   guide_ready_percent = 90;
@@ -255,10 +281,10 @@ task automatic test_throughput();
     frame_queue[camera].push_back(frame_at(plan, start));
   end
 
-  wait_row(0, 3, 4);
+  wait_row(0, 4, 4);
   offered_before = offered[0] + offered[1] + offered[2] + offered[3];
   cycles_before = core_cycles;
-  wait_frames_done(0, 3);
+  wait_frames_done(0, 4);
   offered_after = offered[0] + offered[1] + offered[2] + offered[3];
   cycles_after = core_cycles;
   #(3000);
@@ -288,7 +314,7 @@ task automatic test_throughput();
   for (int camera = 0; camera < CAMERAS; camera++) begin
     frame_queue[camera].push_back(frame_at(flood, start));
   end
-  wait_frames_done(0, 4);
+  wait_frames_done(0, 5);
   #(3000);
   read_register(REG_FLAGS, flags_value);
   for (int camera = 0; camera < CAMERAS; camera++) begin
@@ -844,7 +870,10 @@ task automatic test_entries();
   stamps = '{0, 1, 8, 222, 93, 131, 37, 199};
   guides = '{250, 4, 47, 170, 255};
   enable_cameras(4'hF);
+
+  // camera 0's second one-pixel frame ends within the sweep after the core reset, and a third starts it
   tiny_frame();
+  tiny_frame(4'b0001);
   stamp_ready_percent = 100;
   guide_ready_percent = 100;
 
@@ -1042,7 +1071,124 @@ task automatic test_guide_lost();
   wait_queues_empty();
 endtask
 
-// a camera disabled in the frame that ends its cadence; the framer still owes that cadence's packets
+// block ends: 256-pixel two-row frames on four cameras whose clocks run in phase, a one-block cadence and
+// 984 stamp words. The stamps on row 1 of each camera lie in both banks. Exposure 9 (frame 12) ends for all
+// four cameras at the same camera clock edge: camera 0 cut by a camera reset in row 0, camera 1 by a FIFO
+// overflow in row 0, camera 2 stopped by a short line in row 0 and camera 3 by a marker parity error at the
+// end of row 0. Guide windows written in frame 7 take row 1 of camera 2 from exposure 5 on and leave its
+// entries 120 and 121 out of that row. Entry 5 lies partly under the lower entry 3, and entry 37 partly
+// beyond the last column, so those words never get a sample
+task automatic write_block_layout();
+  write_entry(1, stamp_word0(0, 0, 1, 1), stamp_word1(0, 100, 0));
+  write_entry(2, stamp_word0(0, 1, 1, 1), stamp_word1(512, 120, 128));
+  write_entry(3, stamp_word0(0, 0, 0, 1), stamp_word1(100, 64, 0));
+  write_entry(4, guide_word0(0, 1, 1), guide_word1(0, 8, 0));
+  write_entry(5, stamp_word0(0, 0, 0, 1), stamp_word1(944, 40, 40));
+
+  // camera 1 has no window on row 0, where its FIFO overflows at a column that the ports do not show
+  write_entry(17, stamp_word0(1, 0, 1, 1), stamp_word1(164, 120, 0));
+  write_entry(18, stamp_word0(1, 1, 1, 1), stamp_word1(572, 119, 130));
+  write_entry(19, guide_word0(1, 1, 1), guide_word1(16, 8, 10));
+
+  write_entry(33, stamp_word0(2, 0, 1, 1), stamp_word1(284, 64, 0));
+  write_entry(34, stamp_word0(2, 0, 1, 1), stamp_word1(632, 64, 64));
+  write_entry(35, stamp_word0(2, 0, 0, 1), stamp_word1(412, 30, 0));
+  write_entry(36, stamp_word0(2, 0, 0, 1), stamp_word1(744, 40, 40));
+  write_entry(37, stamp_word0(2, 0, 0, 1), stamp_word1(932, 12, 250));
+  write_entry(120, stamp_word0(2, 0, 0, 2), stamp_word1(348, 32, 128));
+  write_entry(121, stamp_word0(2, 0, 0, 2), stamp_word1(696, 24, 192));
+
+  // binned stamps of odd width on row 0 of camera 3 keep every sample
+  write_entry(49, stamp_word0(3, 0, 1, 1), stamp_word1(784, 100, 0));
+  write_entry(50, stamp_word0(3, 0, 1, 1), stamp_word1(449, 63, 100));
+  write_entry(51, stamp_word0(3, 1, 0, 1), stamp_word1(442, 13, 0));
+  write_entry(52, stamp_word0(3, 1, 0, 1), stamp_word1(884, 15, 14));
+  write_entry(53, stamp_word0(3, 1, 1, 1), stamp_word1(892, 80, 170));
+endtask
+
+task automatic test_block_ends();
+  frame_plan plan;
+  realtime period;
+  realtime start;
+  int frames;
+  camera_phase = '{0.0, 0.0, 0.0, 0.0};
+  run_limit = 2ms;
+  power_up();
+  tiny_frame();
+  setup_block(256, 2, 1);
+  write_block_layout();
+  enable_cameras(4'hF);
+  tiny_frame();
+  stamp_ready_percent = 80;
+  guide_ready_percent = 80;
+
+  // frames 3 to 12 are the block
+  plan = new(2, 256);
+  period = frame_period(plan);
+  start = first_start();
+  frames = 10;
+  for (int frame = 0; frame < frames; frame++) begin
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      frame_plan copy;
+      copy = frame_at(plan, start + frame * period);
+
+      // camera 1's exposure 9 follows exposure 8 with no blanking and an extra row, so that its marker
+      // meets the others' and its row 0 fills the FIFO while the loader still scans that row
+      if (camera == 1 && frame == 8) begin
+        copy.blank = 0;
+      end
+      if (frame == 9) begin
+        case (camera)
+          1: begin
+            copy.rows = 3;
+            copy.start = start + 8 * period + 2 * SLOT * camera_period[1] + 1000;
+            copy.overflow_key = 100;
+          end
+          2: copy.length[0] = 30;
+          3: copy.parity_flip[255] = 1;
+          default: ;
+        endcase
+      end
+      frame_queue[camera].push_back(copy);
+    end
+  end
+
+  for (int frame = 3; frame < frames + 3; frame++) begin
+    if (frame == 12) begin
+      wait_row(0, frame, 0);
+      #(200 * camera_period[0]);
+      cam_rst_n[0] = 0;
+      #(320);
+      cam_rst_n[0] = 1;
+    end
+
+    // the model ends camera 0's frame 12 at the reset and the design at its marker, so the counters wait
+    mid_frame(frame);
+    if (frame != 12) begin
+      check_status();
+    end
+    if (frame % 4 == 1) begin
+      check_and_clear_flags();
+    end
+
+    // guide windows on row 1 of camera 2 start at the end of frame 7
+    if (frame == 7) begin
+      for (int index = 0; index < row_windows - 2; index++) begin
+        write_entry(40 + index, guide_word0(2, 1, 1), guide_word1(64 + 4 * index, 2, 230 + 2 * index));
+      end
+    end
+  end
+  wait_queues_empty();
+  #(5000);
+  check_status();
+  check_and_clear_flags();
+endtask
+
+// stops: every camera is disabled in frame 12 and enabled again in frame 14. That ends the one-block
+// cadence of cameras 0, 2 and 3, whose exposure 9 runs a row past the height on camera 2 and is a row short
+// on camera 3, and cuts camera 1's short. Camera 1 also stops in its exposure 4 (frame 7) and is enabled
+// again in frame 9, and all four stop in exposure 2 (frame 17). Every stamp entry has a twin in the other
+// bank
 task automatic test_disable_at_cadence_end();
   frame_plan plan;
   realtime period;
@@ -1055,23 +1201,49 @@ task automatic test_disable_at_cadence_end();
   setup_block(64, rows, 1);
   write_entry(3, stamp_word0(0, 0, 0, 2), stamp_word1(0, 8, 4));
   write_entry(4, guide_word0(0, 1, 1), guide_word1(0, 6, 20));
-  enable_cameras(4'b0001);
+  write_entry(5, stamp_word0(0, 0, 0, 2), stamp_word1(512, 8, 20));
+  write_entry(16, stamp_word0(1, 0, 0, 2), stamp_word1(100, 8, 4));
+  write_entry(17, stamp_word0(1, 1, 0, 2), stamp_word1(600, 12, 20));
+  write_entry(18, guide_word0(1, 1, 1), guide_word1(16, 6, 40));
+  write_entry(32, stamp_word0(2, 0, 0, 2), stamp_word1(200, 8, 4));
+  write_entry(33, stamp_word0(2, 0, 0, 2), stamp_word1(700, 8, 20));
+  write_entry(48, stamp_word0(3, 0, 0, 2), stamp_word1(300, 8, 4));
+  write_entry(49, stamp_word0(3, 1, 0, 2), stamp_word1(800, 9, 20));
+  enable_cameras(4'hF);
   tiny_frame();
 
-  // frames 3 to 12 are the cadence, and 15 starts another after the enable
+  // frames 3 to 18; CONTROL is written in the middle of a frame, and its end samples it
   plan = new(rows, 64);
   period = frame_period(plan);
   start = first_start();
   for (int frame = 0; frame < 16; frame++) begin
-    frame_queue[0].push_back(frame_at(plan, start + frame * period));
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      frame_plan copy;
+      copy = frame_at(plan, start + frame * period);
+      if (frame == 9 && camera == 2) begin
+        copy.rows = 3;
+      end
+      if (frame == 9 && camera == 3) begin
+        copy.rows = 1;
+      end
+      frame_queue[camera].push_back(copy);
+    end
   end
-  mid_frame(12);
-  write_register(REG_CONTROL, 0);
-  mid_frame(14);
-  check_status();
-  check_register(REG_STATUS);
-  enable_cameras(4'b0001);
-  mid_frame(16);
-  check_status();
+  for (int frame = 3; frame <= 18; frame++) begin
+    mid_frame(frame);
+    check_status();
+    case (frame)
+      7: enable_cameras(4'b1101);
+      9: enable_cameras(4'hF);
+      12: write_register(REG_CONTROL, 0);
+      14: begin
+        check_register(REG_STATUS);
+        enable_cameras(4'hF);
+      end
+      17: enable_cameras(4'h0);
+      default: ;
+    endcase
+  end
   wait_queues_empty();
+  check_and_clear_flags();
 endtask
