@@ -13,6 +13,7 @@
     "rtl/window_matcher.sv",
     "rtl/prefix_adder.sv",
     "rtl/accumulator.sv",
+    "rtl/block_walk.sv",
     "rtl/cosmic_stage.sv",
     "rtl/guide_store.sv",
     "rtl/crc16.sv",

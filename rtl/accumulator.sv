@@ -4,6 +4,11 @@ module accumulator
   input  logic               clk,
   input  logic               rst_n,
   input  pixel_token_t       token,
+  input  logic               walk_request,
+  input  logic               walk_sweep,
+  input  logic [9:0]         walk_address,
+  input  logic [5:0]         walk_tag,
+  output logic               walk_grant,
   output logic               sum_csb0 [2],
   output logic [8:0]         sum_addr0 [2],
   output logic [31:0]        sum_din0 [2],
@@ -16,7 +21,8 @@ module accumulator
   output logic               minmax_csb1 [2],
   output logic [8:0]         minmax_addr1 [2],
   input  logic [31:0]        minmax_dout1 [2],
-  output accumulate_result_t result,
+  output sum_word_t          capture_sum,
+  output logic [31:0]        capture_minmax,
   output logic               quality_parity_set,
   output logic [7:0]         quality_parity_entry
 );
@@ -24,11 +30,7 @@ module accumulator
   typedef struct packed {
     logic [9:0]  address;
     logic [7:0]  entry;
-    logic [1:0]  camera;
-    logic        last;
-    logic [4:0]  expected;
     logic [5:0]  tag;
-    logic        first_block;
     logic        parity_error;
     logic [15:0] data;
   } pixel_t;
@@ -57,12 +59,13 @@ module accumulator
   logic        stage0_fresh;
   logic        stage1_fresh;
   logic        stage2_valid;
+  logic        stage0_walk;
+  logic        stage1_walk;
+  logic        stage2_walk;
   logic        token_hit;
 
   logic [8:0]  read_address [2];
   logic        read_idle [2];
-  sum_word_t   capture_sum;
-  logic [31:0] capture_minmax;
 
   logic        hit_one;
   logic        hit_two;
@@ -92,12 +95,8 @@ module accumulator
   logic [5:0]  write_tag;
   logic [9:0]  write_address;
   logic        write_idle [2];
+  logic        write_minmax_idle [2];
   logic        result_valid;
-  logic        result_last;
-  logic [1:0]  result_camera;
-  logic [7:0]  result_entry;
-  logic [4:0]  result_expected;
-  logic        result_first_block;
 
   logic        previous_valid;
   word_state_t previous_state;
@@ -105,14 +104,17 @@ module accumulator
   logic [9:0]  previous_address;
   word_state_t older_state;
 
-  // stage 0: read address
+  // stage 0: read address; the walk takes an edge at which no token enters
   assign token_hit = token.valid & token.stamp_hit;
+  assign walk_grant = walk_request & !token_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage0_valid <= 1'b0;
+      stage0_walk <= 1'b0;
     end else begin
       stage0_valid <= token_hit;
+      stage0_walk <= walk_grant;
     end
   end
 
@@ -120,26 +122,30 @@ module accumulator
     if (token_hit) begin
       stage0.address <= token.stamp_address;
       stage0.entry <= token.stamp_entry;
-      stage0.camera <= token.camera;
       stage0_fresh <= token.stamp_fresh;
-      stage0.last <= token.stamp_last;
-      stage0.expected <= token.stamp_expected;
       stage0.tag <= token.block_tag;
-      stage0.first_block <= token.first_block;
       stage0.parity_error <= token.parity_error;
       stage0.data <= token.data;
+    end else if (walk_grant) begin
+      stage0.address <= walk_address;
+      stage0.tag <= walk_tag;
     end
   end
 
+  // the reset sweep writes without reading
   for (genvar bank = 0; bank < 2; bank++) begin : g_read
-    logic select;
+    logic token_select;
+    logic walk_select;
 
-    assign select = token_hit & (token.stamp_address[9] == 1'(bank));
+    assign token_select = token_hit & (token.stamp_address[9] == 1'(bank));
+    assign walk_select = walk_grant & !walk_sweep & (walk_address[9] == 1'(bank));
 
     always_ff @(posedge clk) begin
-      read_idle[bank] <= !select;
-      if (select) begin
+      read_idle[bank] <= !(token_select | walk_select);
+      if (token_select) begin
         read_address[bank] <= token.stamp_address[8:0];
+      end else if (walk_select) begin
+        read_address[bank] <= walk_address[8:0];
       end
     end
 
@@ -153,8 +159,10 @@ module accumulator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
+      stage1_walk <= 1'b0;
     end else begin
       stage1_valid <= stage0_valid;
+      stage1_walk <= stage0_walk;
     end
   end
 
@@ -174,12 +182,14 @@ module accumulator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
+      stage2_walk <= 1'b0;
       select_one <= 1'b0;
       select_two <= 1'b0;
       select_three <= 1'b0;
       memory_candidate <= 1'b0;
     end else begin
       stage2_valid <= stage1_valid;
+      stage2_walk <= stage1_walk;
       select_one <= stage1_valid & hit_one & !restart_one;
       select_two <= stage1_valid & !hit_one & hit_two & !restart_two;
       select_three <= stage1_valid & !hit_one & !hit_two & hit_three & !restart_three;
@@ -210,7 +220,9 @@ module accumulator
                  | ({$bits(word_state_t){memory_select}} & memory_state)
                  | ({$bits(word_state_t){restart}} & FRESH_STATE);
 
-  assign sample = !stage2.parity_error;
+  // a walk word takes no sample, and its fresh operand leaves the sum word
+  // cleared; the min/max half is not written
+  assign sample = !stage2.parity_error & !stage2_walk;
 
   prefix_adder #(
     .WIDTH (20)
@@ -257,6 +269,7 @@ module accumulator
     end
   end
 
+  // stage 3: the result, or the walk's cleared sum word under the ended block's tag
   always_ff @(posedge clk) begin
     write_state <= next_state;
     write_tag <= stage2.tag;
@@ -265,50 +278,31 @@ module accumulator
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_write
     always_ff @(posedge clk) begin
-      write_idle[bank] <= !(stage2_valid & (stage2.address[9] == 1'(bank)));
+      write_idle[bank] <= !((stage2_valid | stage2_walk) & (stage2.address[9] == 1'(bank)));
+      write_minmax_idle[bank] <= !(stage2_valid & (stage2.address[9] == 1'(bank)));
     end
 
     assign sum_csb0[bank] = write_idle[bank];
     assign sum_addr0[bank] = write_address[8:0];
     assign sum_din0[bank] = {write_tag, write_state.saturated, write_state.count, write_state.sum};
-    assign minmax_csb0[bank] = write_idle[bank];
+    assign minmax_csb0[bank] = write_minmax_idle[bank];
     assign minmax_addr0[bank] = write_address[8:0];
     assign minmax_din0[bank] = {write_state.maximum, write_state.minimum};
   end
 
-  // result for the cosmic stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
-      result_last <= 1'b0;
       quality_parity_set <= 1'b0;
     end else begin
       result_valid <= stage2_valid;
-      result_last <= stage2_valid & stage2.last;
       quality_parity_set <= stage2_valid & stage2.parity_error;
     end
   end
 
   always_ff @(posedge clk) begin
-    result_camera <= stage2.camera;
-    result_entry <= stage2.entry;
-    result_expected <= stage2.expected;
-    result_first_block <= stage2.first_block;
     quality_parity_entry <= stage2.entry;
   end
-
-  assign result.valid = result_valid;
-  assign result.last = result_last;
-  assign result.camera = result_camera;
-  assign result.address = write_address;
-  assign result.entry = result_entry;
-  assign result.expected = result_expected;
-  assign result.first_block = result_first_block;
-  assign result.saturated = write_state.saturated;
-  assign result.count = write_state.count;
-  assign result.sum = write_state.sum;
-  assign result.minimum = write_state.minimum;
-  assign result.maximum = write_state.maximum;
 
   // results two and three pixels back
   always_ff @(posedge clk or negedge rst_n) begin
@@ -325,6 +319,24 @@ module accumulator
     previous_address <= write_address;
     older_state <= previous_state;
   end
+
+  // a walk word never shares an edge of stage 0 with a token, and no token
+  // of its word is within three edges of it
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(stage0_valid && stage0_walk));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !((stage0_walk && stage1_valid) || (stage0_valid && stage1_walk)) || stage0.address != stage1.address);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !((stage0_walk && stage2_valid) || (stage0_valid && stage2_walk)) || stage0.address != stage2.address);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !((stage1_walk && stage2_valid) || (stage1_valid && stage2_walk)) || stage1.address != stage2.address);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !((stage0_walk && result_valid) || (stage0_valid && $past(stage2_walk))) || stage0.address != write_address);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !((stage1_walk && result_valid) || (stage1_valid && $past(stage2_walk))) || stage1.address != write_address);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !((stage2_walk && result_valid) || (stage2_valid && $past(stage2_walk))) || stage2.address != write_address);
 
   // at most one operand source
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -1,33 +1,52 @@
 module cosmic_stage
   import spu_pkg::*;
 (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  pixel_token_t       token,
-  input  accumulate_result_t result,
-  output logic               coadd_csb0 [2],
-  output logic [8:0]         coadd_addr0 [2],
-  output logic [31:0]        coadd_din0 [2],
-  output logic               coadd_csb1 [2],
-  output logic [8:0]         coadd_addr1 [2],
-  input  logic [31:0]        coadd_dout1 [2],
-  input  logic               framer_read_request,
-  input  logic [9:0]         framer_read_address,
-  output logic               framer_read_grant,
-  output logic               framer_read_valid,
-  output logic [31:0]        framer_read_data,
-  input  logic               framer_clear_request,
-  input  logic [9:0]         framer_clear_address,
-  output logic               framer_clear_grant,
-  output logic               quality_saturated_set,
-  output logic               quality_dropped_set,
-  output logic [7:0]         quality_entry,
-  output logic               coadd_write,
-  output logic [1:0]         coadd_write_camera
+  input  logic        clk,
+  input  logic        rst_n,
+  input  walk_slot_t  walk,
+  input  logic        walk_grant,
+  input  sum_word_t   capture_sum,
+  input  logic [31:0] capture_minmax,
+  output logic        coadd_csb0 [2],
+  output logic [8:0]  coadd_addr0 [2],
+  output logic [31:0] coadd_din0 [2],
+  output logic        coadd_csb1 [2],
+  output logic [8:0]  coadd_addr1 [2],
+  input  logic [31:0] coadd_dout1 [2],
+  input  logic        framer_read_request,
+  input  logic [9:0]  framer_read_address,
+  output logic        framer_read_grant,
+  output logic        framer_read_valid,
+  output logic [31:0] framer_read_data,
+  output logic        quality_saturated_set,
+  output logic        quality_dropped_set,
+  output logic [7:0]  quality_entry,
+  output logic        quality_copy,
+  output logic        coadd_write,
+  output logic [1:0]  coadd_write_camera,
+  output logic        walk_busy
 );
 
-  logic        cosmic_read;
-  logic        block_end;
+  typedef struct packed {
+    logic [9:0] address;
+    logic [5:0] tag;
+    logic [7:0] entry;
+    logic       pair;
+    logic       first_block;
+    logic       copy;
+    logic [1:0] camera;
+  } walk_word_t;
+
+  // walk words from E0 to E2
+  logic        walk_read;
+  logic        walk0_valid;
+  logic        walk1_valid;
+  logic        walk2_valid;
+  walk_word_t  walk0;
+  walk_word_t  walk1;
+  walk_word_t  walk2;
+
+  // port 1
   logic        read_enable;
   logic [9:0]  read_address;
   logic [8:0]  port_address [2];
@@ -37,35 +56,46 @@ module cosmic_stage
   logic        framer_read;
   logic        framer_read_delayed;
   logic [31:0] capture;
-  logic [31:0] coadd_old;
 
+  // E2 to E3: sum less minimum and maximum
+  logic        holds_sample;
   logic        enough;
-  logic [33:0] block_sum;
-  logic [33:0] minimum_negated;
-  logic [33:0] maximum_negated;
-  logic [33:0] old_total;
-  logic [33:0] first_sum;
-  logic [33:0] first_carry;
-  logic [33:0] second_sum;
-  logic [33:0] second_carry;
-  logic [33:0] total;
-  logic        unused_total_carry;
+  logic [4:0]  expected;
+  logic [21:0] block_sum;
+  logic [21:0] minimum_negated;
+  logic [21:0] maximum_negated;
+  logic [21:0] row_sum;
+  logic [21:0] row_carry;
+  logic [21:0] difference;
+  logic        unused_difference_carry;
+
+  logic        update_valid;
+  logic [21:0] update_difference;
+  logic        update_saturated;
+  logic        update_dropped;
+  logic [31:0] coadd_old;
+  logic [9:0]  update_address;
+  logic [7:0]  update_entry;
+  logic        update_copy;
+  logic [1:0]  update_camera;
+
+  // E3 to E4: the new co-add
+  logic [31:0] total;
+  logic        total_carry;
+  logic        total_outside;
   logic [31:0] coadd_new;
 
-  logic        write_enable;
   logic [8:0]  write_address;
   logic [31:0] write_data;
   logic        write_idle [2];
 
-  // port 1 arbitration, cosmic reads first
-  assign cosmic_read = token.valid & token.stamp_hit & token.stamp_last;
-  assign block_end = result.valid & result.last;
+  // port 1, the walk first; a framer read waits while a write of its word
+  // reaches the macro at the same edge
+  assign walk_read = walk_grant & walk.valid & !walk.sweep;
+  assign framer_read_grant = framer_read_request & !walk_read & !(update_valid & (update_address == framer_read_address));
 
-  // a framer read waits while a co-add write of its word reaches the macro at the same edge
-  assign framer_read_grant = framer_read_request & !cosmic_read & !(block_end & (result.address == framer_read_address));
-
-  assign read_enable = cosmic_read | framer_read_grant;
-  assign read_address = cosmic_read ? token.stamp_address : framer_read_address;
+  assign read_enable = walk_read | framer_read_grant;
+  assign read_address = walk_read ? walk.address : framer_read_address;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_read
     logic select;
@@ -83,13 +113,19 @@ module cosmic_stage
     assign coadd_addr1[bank] = port_address[bank];
   end
 
-  // read data capture
+  // walk words in step with the accumulator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      walk0_valid <= 1'b0;
+      walk1_valid <= 1'b0;
+      walk2_valid <= 1'b0;
       framer_read <= 1'b0;
       framer_read_delayed <= 1'b0;
       framer_read_valid <= 1'b0;
     end else begin
+      walk0_valid <= walk_read;
+      walk1_valid <= walk0_valid;
+      walk2_valid <= walk1_valid;
       framer_read <= framer_read_grant;
       framer_read_delayed <= framer_read;
       framer_read_valid <= framer_read_delayed;
@@ -97,57 +133,96 @@ module cosmic_stage
   end
 
   always_ff @(posedge clk) begin
+    if (walk_read) begin
+      walk0.address <= walk.address;
+      walk0.tag <= walk.tag;
+      walk0.entry <= walk.entry;
+      walk0.pair <= walk.pair;
+      walk0.first_block <= walk.first_block;
+      walk0.copy <= walk.copy;
+      walk0.camera <= walk.camera;
+    end
+    walk1 <= walk0;
+    walk2 <= walk1;
+  end
+
+  // read data capture
+  always_ff @(posedge clk) begin
     read_bank <= read_address[9];
     read_bank_delayed <= read_bank;
     capture <= coadd_dout1[read_bank_delayed];
-    coadd_old <= capture;
   end
 
   assign framer_read_data = capture;
 
-  // stage 4: old + sum - minimum - maximum in 34 bits
-  assign enough = result.count >= 5'd3;
-  assign block_sum = {14'd0, result.sum & {20{enough}}};
-  assign minimum_negated = ~{18'd0, result.minimum & {16{enough}}};
-  assign maximum_negated = ~{18'd0, result.maximum & {16{enough}}};
-  assign old_total = {2'd0, coadd_old & {32{!result.first_block}}};
+  // a word holds a sample of the ended block when its tag is that block's and
+  // its count is not zero
+  assign holds_sample = (capture_sum.tag == walk2.tag) & (capture_sum.count != 5'd0);
+  assign enough = holds_sample & (capture_sum.count >= 5'd3);
+  assign expected = walk2.pair ? 5'd20 : 5'd10;
 
-  // carry-save rows, the two negations add their ones at bit 0
-  assign first_sum = old_total ^ block_sum ^ minimum_negated;
-  assign first_carry = {(old_total[32:0] & block_sum[32:0]) | (old_total[32:0] & minimum_negated[32:0]) | (block_sum[32:0] & minimum_negated[32:0]), 1'b1};
-  assign second_sum = first_sum ^ first_carry ^ maximum_negated;
-  assign second_carry = {(first_sum[32:0] & first_carry[32:0]) | (first_sum[32:0] & maximum_negated[32:0]) | (first_carry[32:0] & maximum_negated[32:0]), 1'b0};
+  // carry-save row, the two negations add their ones at bit 0 and the carry in
+  assign block_sum = {2'd0, capture_sum.sum & {20{enough}}};
+  assign minimum_negated = ~{6'd0, capture_minmax[15:0] & {16{enough}}};
+  assign maximum_negated = ~{6'd0, capture_minmax[31:16] & {16{enough}}};
+  assign row_sum = block_sum ^ minimum_negated ^ maximum_negated;
+  assign row_carry = {(block_sum[20:0] & minimum_negated[20:0]) | (block_sum[20:0] & maximum_negated[20:0]) | (minimum_negated[20:0] & maximum_negated[20:0]), 1'b1};
 
   prefix_adder #(
-    .WIDTH (34)
-  ) u_coadd_adder (
-    .a         (second_sum),
-    .b         (second_carry),
+    .WIDTH (22)
+  ) u_difference_adder (
+    .a         (row_sum),
+    .b         (row_carry),
     .carry_in  (1'b1),
-    .sum       (total),
-    .carry_out (unused_total_carry)
+    .sum       (difference),
+    .carry_out (unused_difference_carry)
   );
 
-  assign coadd_new = (result.saturated || total[33:32] != 2'd0) ? 32'hFFFF_FFFF : total[31:0];
-
-  // port 0, cosmic writes first, then framer clears
-  assign framer_clear_grant = framer_clear_request & !block_end & !(read_enable & (read_address == framer_clear_address));
-  assign write_enable = block_end | framer_clear_grant;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= walk2_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (write_enable) begin
-      write_address <= block_end ? result.address[8:0] : framer_clear_address[8:0];
-      write_data <= block_end ? coadd_new : 32'd0;
+    update_difference <= difference;
+    update_saturated <= holds_sample & capture_sum.saturated;
+    update_dropped <= !holds_sample | (capture_sum.count < expected);
+    coadd_old <= capture & {32{!walk2.first_block}};
+    update_address <= walk2.address;
+    update_entry <= walk2.entry;
+    update_copy <= walk2.copy;
+    update_camera <= walk2.camera;
+  end
+
+  // old co-add, 0 in block 0, plus the signed difference; the carry differs
+  // from the sign exactly when the total leaves 0 to 2^32 - 1
+  prefix_adder #(
+    .WIDTH (32)
+  ) u_coadd_adder (
+    .a         (coadd_old),
+    .b         ({{10{update_difference[21]}}, update_difference}),
+    .carry_in  (1'b0),
+    .sum       (total),
+    .carry_out (total_carry)
+  );
+
+  assign total_outside = total_carry ^ update_difference[21];
+  assign coadd_new = (update_saturated || total_outside) ? 32'hFFFF_FFFF : total;
+
+  // port 0, written by the walk alone
+  always_ff @(posedge clk) begin
+    if (update_valid) begin
+      write_address <= update_address[8:0];
+      write_data <= coadd_new;
     end
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_write
-    logic select;
-
-    assign select = (block_end & (result.address[9] == 1'(bank))) | (framer_clear_grant & (framer_clear_address[9] == 1'(bank)));
-
     always_ff @(posedge clk) begin
-      write_idle[bank] <= !select;
+      write_idle[bank] <= !(update_valid & (update_address[9] == 1'(bank)));
     end
 
     assign coadd_csb0[bank] = write_idle[bank];
@@ -155,32 +230,34 @@ module cosmic_stage
     assign coadd_din0[bank] = write_data;
   end
 
-  // block-end pulses
+  // quality flags and co-add writes of the walk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coadd_write <= 1'b0;
       quality_saturated_set <= 1'b0;
       quality_dropped_set <= 1'b0;
     end else begin
-      coadd_write <= block_end;
-      quality_saturated_set <= block_end & result.saturated;
-      quality_dropped_set <= block_end & (!enough | (result.count < result.expected));
+      coadd_write <= update_valid;
+      quality_saturated_set <= update_valid & update_saturated;
+      quality_dropped_set <= update_valid & update_dropped;
     end
   end
 
   always_ff @(posedge clk) begin
-    coadd_write_camera <= result.camera;
-    quality_entry <= result.entry;
+    coadd_write_camera <= update_camera;
+    quality_entry <= update_entry;
+    quality_copy <= update_copy;
   end
 
-  // the co-add held for stage 4 was read for the same word four edges earlier
+  // a walk word is in flight until its co-add write has reached the macro
+  assign walk_busy = walk0_valid | walk1_valid | walk2_valid | update_valid | coadd_write;
+
+  // the co-add updated at E4 was read for the same word at E0
   assert property (@(posedge clk) disable iff (!rst_n)
-    block_end |-> $past(cosmic_read, 4) && $past(token.stamp_address, 4) == result.address);
+    update_valid |-> $past(walk_read, 4) && $past(walk.address, 4) == update_address);
 
   // a read and a write of one word never reach the macro at the same edge
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(block_end && read_enable && result.address == read_address));
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !(framer_clear_grant && read_enable && framer_clear_address == read_address));
+    !(update_valid && read_enable && update_address == read_address));
 
 endmodule

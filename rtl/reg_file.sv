@@ -32,7 +32,8 @@ module reg_file
   input  logic [3:0]  stamp_overrun_set,
   input  logic [3:0]  guide_overrun_set,
   input  logic [3:0]  frame_end,
-  input  logic [3:0]  cadence_end,
+  input  logic [3:0]  cadence_close,
+  input  logic [3:0]  cadence_copy,
   input  logic [3:0]  cadence_start,
   input  logic [7:0]  guide_lost [CAMERAS],
 
@@ -53,8 +54,17 @@ module reg_file
   input  logic        quality_saturated_set,
   input  logic        quality_dropped_set,
   input  logic [7:0]  quality_cosmic_entry,
+  input  logic        quality_cosmic_copy,
   input  logic        quality_overflow_set,
   input  logic [7:0]  quality_overflow_entry,
+
+  // entry search of the block-end walk
+  input  logic [1:0]  search_camera,
+  input  logic        search_pending,
+  input  logic [3:0]  search_group,
+  output logic [15:0] search_hits,
+  input  logic [7:0]  walk_lookup,
+  output logic        walk_started,
 
   // stamp table port 0
   output logic        table_csb0,
@@ -64,6 +74,10 @@ module reg_file
   input  logic [31:0] table_dout0,
   input  logic        loader_next_read,
   input  logic [8:0]  loader_next_address,
+  input  logic        walk_table_request,
+  input  logic [8:0]  walk_table_address,
+  output logic        walk_table_grant,
+  output logic        walk_table_valid,
   input  logic        stamp_table_request,
   input  logic [8:0]  stamp_table_address,
   output logic        stamp_table_grant,
@@ -87,8 +101,9 @@ module reg_file
   localparam logic [7:0] ADDRESS_GUIDE_LOST = 8'h11;
   localparam logic [31:0] IDENTITY = 32'h53505531;
 
-  // take the quality snapshot this many cycles after a cadence end, because the
-  // pulses for the last pixels of the cadence arrive a few cycles after it
+  // clear the current quality flags this many cycles after a cadence start,
+  // as the copy of the ended cadence is taken, because the pulses for the last
+  // pixels of that cadence arrive a few cycles after it
   localparam int DRAIN_CYCLES = 8;
 
   typedef enum logic [1:0] {
@@ -129,8 +144,8 @@ module reg_file
   // port 0
   logic        port_read;
   logic [8:0]  port_address;
-  logic [2:0]  owner_pins;
-  logic [2:0]  owner_data;
+  logic [3:0]  owner_pins;
+  logic [3:0]  owner_data;
   logic        loader_read_pins;
   logic [8:0]  loader_address_pins;
 
@@ -143,16 +158,16 @@ module reg_file
   logic [3:0]         quality_current [ENTRIES];
   logic [3:0]         quality_snapshot [ENTRIES];
   logic [3:0]         quality_set [ENTRIES];
+  logic [3:0]         quality_copy_set [ENTRIES];
   logic [ENTRIES-1:0] entry_cadence_end;
   logic [ENTRIES-1:0] entry_cadence_start;
   logic [ENTRIES-1:0] entry_frame_end;
   logic [ENTRIES-1:0] entry_frame_start;
   logic [ENTRIES-1:0] entry_snapshot;
   logic [ENTRIES-1:0] entry_quality_clear;
+  logic [ENTRIES-1:0] search_candidate;
   logic [ENTRIES-1:0] write_blocked;
-  logic [3:0]         cadence_end_delay [DRAIN_CYCLES];
   logic [3:0]         cadence_start_delay [DRAIN_CYCLES];
-  logic [3:0]         cadence_end_late;
   logic [3:0]         cadence_start_late;
   logic [7:0]         write_entry;
 
@@ -198,6 +213,7 @@ module reg_file
   assign host_port = (host_state == HOST_ACCESS) && table_access;
   assign write_collision = loader_next_read && (loader_next_address == table_address);
   assign write_refused = write_blocked[write_entry];
+
   assign host_table_read = host_port && !access_write;
   assign host_table_write = host_port && access_write && !write_collision && !write_refused;
 
@@ -340,14 +356,17 @@ module reg_file
     end
   end
 
-  // port 0 arbitration, host first
-  assign stamp_table_grant = stamp_table_request && !host_port;
-  assign guide_table_grant = guide_table_request && !host_port && !stamp_table_request;
-  assign port_read = host_table_read || stamp_table_grant || guide_table_grant;
+  // port 0 arbitration: host, walk, stamp framer, guide framer
+  assign walk_table_grant = walk_table_request && !host_port;
+  assign stamp_table_grant = stamp_table_request && !host_port && !walk_table_request;
+  assign guide_table_grant = guide_table_request && !host_port && !walk_table_request && !stamp_table_request;
+  assign port_read = host_table_read || walk_table_grant || stamp_table_grant || guide_table_grant;
 
   always_comb begin
     if (host_port) begin
       port_address = table_address;
+    end else if (walk_table_request) begin
+      port_address = walk_table_address;
     end else if (stamp_table_request) begin
       port_address = stamp_table_address;
     end else begin
@@ -372,52 +391,57 @@ module reg_file
       owner_pins <= '0;
       owner_data <= '0;
       host_read_valid <= 1'b0;
+      walk_table_valid <= 1'b0;
       stamp_table_valid <= 1'b0;
       guide_table_valid <= 1'b0;
       table_read_data <= '0;
     end else begin
-      owner_pins <= {guide_table_grant, stamp_table_grant, host_table_read};
+      owner_pins <= {guide_table_grant, stamp_table_grant, walk_table_grant, host_table_read};
       owner_data <= owner_pins;
       host_read_valid <= owner_data[0];
-      stamp_table_valid <= owner_data[1];
-      guide_table_valid <= owner_data[2];
+      walk_table_valid <= owner_data[1];
+      stamp_table_valid <= owner_data[2];
+      guide_table_valid <= owner_data[3];
       if (|owner_data) begin
         table_read_data <= table_dout0;
       end
     end
   end
 
-  // event delay for the quality snapshot
+  // cadence starts delayed for the quality clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cadence_end_delay <= '{default: '0};
       cadence_start_delay <= '{default: '0};
     end else begin
-      cadence_end_delay[0] <= cadence_end;
       cadence_start_delay[0] <= cadence_start;
       for (int stage = 1; stage < DRAIN_CYCLES; stage++) begin
-        cadence_end_delay[stage] <= cadence_end_delay[stage-1];
         cadence_start_delay[stage] <= cadence_start_delay[stage-1];
       end
     end
   end
 
-  assign cadence_end_late = cadence_end_delay[DRAIN_CYCLES-1];
   assign cadence_start_late = cadence_start_delay[DRAIN_CYCLES-1];
 
   // events seen by each entry
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_cadence_end[entry] = (kind[entry] == KIND_STAMP) && cadence_end[camera[entry]];
+      entry_cadence_end[entry] = (kind[entry] == KIND_STAMP) && cadence_close[camera[entry]];
       entry_cadence_start[entry] = (kind[entry] == KIND_STAMP) && cadence_start[camera[entry]];
       entry_frame_end[entry] = (kind[entry] == KIND_GUIDE) && frame_end[camera[entry]];
       entry_frame_start[entry] = (kind[entry] == KIND_GUIDE) && (frame_end[camera[entry]] || cadence_start[camera[entry]]);
-      entry_snapshot[entry] = (kind[entry] == KIND_STAMP) && cadence_end_late[camera[entry]];
+      entry_snapshot[entry] = (kind[entry] == KIND_STAMP) && cadence_copy[camera[entry]];
       entry_quality_clear[entry] = (kind[entry] == KIND_STAMP) && cadence_start_late[camera[entry]];
 
+      // the walk of a cadence's last block flags the copy of that cadence
       quality_set[entry] = '0;
-      quality_set[entry][QUALITY_SATURATED] = quality_saturated_set && quality_cosmic_entry == 8'(entry);
-      quality_set[entry][QUALITY_DROPPED] = quality_dropped_set && quality_cosmic_entry == 8'(entry);
+      quality_copy_set[entry] = '0;
+      if (quality_cosmic_copy) begin
+        quality_copy_set[entry][QUALITY_SATURATED] = quality_saturated_set && quality_cosmic_entry == 8'(entry);
+        quality_copy_set[entry][QUALITY_DROPPED] = quality_dropped_set && quality_cosmic_entry == 8'(entry);
+      end else begin
+        quality_set[entry][QUALITY_SATURATED] = quality_saturated_set && quality_cosmic_entry == 8'(entry);
+        quality_set[entry][QUALITY_DROPPED] = quality_dropped_set && quality_cosmic_entry == 8'(entry);
+      end
       quality_set[entry][QUALITY_PARITY] = quality_parity_set && quality_parity_entry == 8'(entry);
       quality_set[entry][QUALITY_OVERFLOW] = quality_overflow_set && quality_overflow_entry == 8'(entry);
 
@@ -474,7 +498,9 @@ module reg_file
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (entry_snapshot[entry]) begin
-          quality_snapshot[entry] <= quality_current[entry];
+          quality_snapshot[entry] <= quality_current[entry] | quality_copy_set[entry];
+        end else begin
+          quality_snapshot[entry] <= quality_snapshot[entry] | quality_copy_set[entry];
         end
         if (entry_quality_clear[entry]) begin
           quality_current[entry] <= quality_set[entry];
@@ -493,6 +519,18 @@ module reg_file
   assign guide_info = '{started: started[guide_lookup], pending: pending[guide_lookup],
                         camera: camera[guide_lookup], kind: kind[guide_lookup]};
   assign stamp_quality = quality_snapshot[stamp_lookup];
+  assign walk_started = started[walk_lookup];
+
+  // the walk's search, sixteen entries a cycle: started stamp entries of the
+  // camera, only the pending ones at a cadence end
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      search_candidate[entry] = started[entry] && kind[entry] == KIND_STAMP && camera[entry] == search_camera &&
+                                (pending[entry] || !search_pending);
+    end
+  end
+
+  assign search_hits = search_candidate[16*search_group +: 16];
 
   // copy of the loader's port 1 flops for the check below
   always_ff @(posedge clk) begin
@@ -505,7 +543,7 @@ module reg_file
     if (rst_n) begin
       a_no_write_under_read : assert (table_csb0 || table_web0 || !loader_read_pins ||
                                       table_addr0 != loader_address_pins);
-      a_one_port_user : assert ($onehot0({host_table_read, host_table_write, stamp_table_grant, guide_table_grant}));
+      a_one_port_user : assert ($onehot0({host_table_read, host_table_write, walk_table_grant, stamp_table_grant, guide_table_grant}));
     end
   end
 

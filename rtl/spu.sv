@@ -205,7 +205,7 @@ module spu
 
   // camera state from the matcher
   logic [3:0]  frame_end;
-  logic [3:0]  cadence_end;
+  block_end_t  block_end;
   logic [3:0]  cadence_start;
   logic [3:0]  processing;
   logic [3:0]  exposure [CAMERAS];
@@ -259,10 +259,39 @@ module spu
   logic        quality_saturated_set;
   logic        quality_dropped_set;
   logic [7:0]  quality_cosmic_entry;
+  logic        quality_cosmic_copy;
   logic        quality_overflow_set;
   logic [7:0]  quality_overflow_entry;
 
-  // framer access to the stamp table
+  // block-end walk
+  logic [3:0]  walk_hold;
+  logic [3:0]  walk_pending;
+  logic [3:0]  enable_block;
+  logic [3:0]  hold_start;
+  logic [3:0]  cadence_close;
+  logic [3:0]  close_held;
+  logic [3:0]  cadence_copy;
+  logic        block_done;
+  logic [1:0]  block_done_camera;
+  logic        block_done_cadence;
+  logic [3:0]  framer_busy;
+  logic [1:0]  search_camera;
+  logic        search_pending;
+  logic [3:0]  search_group;
+  logic [15:0] search_hits;
+  logic [7:0]  walk_lookup;
+  logic        walk_started;
+  walk_slot_t  walk_slot;
+  logic        walk_grant;
+  logic        walk_busy;
+  sum_word_t   capture_sum;
+  logic [31:0] capture_minmax;
+
+  // walk and framer access to the stamp table
+  logic        walk_table_request;
+  logic [8:0]  walk_table_address;
+  logic        walk_table_grant;
+  logic        walk_table_valid;
   logic        stamp_table_request;
   logic [8:0]  stamp_table_address;
   logic        stamp_table_grant;
@@ -274,8 +303,7 @@ module spu
   logic [31:0] table_read_data;
 
   // pixel path
-  pixel_token_t       token;
-  accumulate_result_t result;
+  pixel_token_t token;
 
   // accumulator memories
   logic        sum_csb0 [2];
@@ -303,9 +331,6 @@ module spu
   logic        framer_read_grant;
   logic        framer_read_valid;
   logic [31:0] framer_read_data;
-  logic        framer_clear_request;
-  logic [9:0]  framer_clear_address;
-  logic        framer_clear_grant;
   logic        coadd_write;
   logic [1:0]  coadd_write_camera;
   logic [3:0]  stamp_overrun_set;
@@ -369,6 +394,9 @@ module spu
     .line_width      (line_width),
     .frame_height    (frame_height),
     .cadence_blocks  (cadence_blocks),
+    .walk_hold       (walk_hold),
+    .enable_block    (enable_block),
+    .framer_busy     (framer_busy),
     .load_request    (load_request),
     .load_row        (load_row),
     .load_set        (load_set),
@@ -383,7 +411,7 @@ module spu
     .window_overflow (window_overflow),
     .token           (token),
     .frame_end       (frame_end),
-    .cadence_end     (cadence_end),
+    .block_end       (block_end),
     .cadence_start   (cadence_start),
     .processing      (processing),
     .exposure        (exposure),
@@ -394,10 +422,46 @@ module spu
     .camera_flag_set (camera_flag_set)
   );
 
+  block_walk u_block_walk (
+    .clk               (core_clk),
+    .rst_n             (core_reset_n),
+    .block_end         (block_end),
+    .framer_busy       (framer_busy),
+    .walk_hold         (walk_hold),
+    .walk_pending      (walk_pending),
+    .enable_block      (enable_block),
+    .hold_start        (hold_start),
+    .cadence_close     (cadence_close),
+    .close_held        (close_held),
+    .cadence_copy      (cadence_copy),
+    .walk_done         (block_done),
+    .walk_done_camera  (block_done_camera),
+    .walk_done_cadence (block_done_cadence),
+    .search_camera     (search_camera),
+    .search_pending    (search_pending),
+    .search_group      (search_group),
+    .search_hits       (search_hits),
+    .entry_lookup      (walk_lookup),
+    .entry_started     (walk_started),
+    .table_request     (walk_table_request),
+    .table_address     (walk_table_address),
+    .table_grant       (walk_table_grant),
+    .table_valid       (walk_table_valid),
+    .table_data        (table_read_data),
+    .slot              (walk_slot),
+    .slot_grant        (walk_grant),
+    .slot_busy         (walk_busy)
+  );
+
   accumulator u_accumulator (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .token                (token),
+    .walk_request         (walk_slot.valid),
+    .walk_sweep           (walk_slot.sweep),
+    .walk_address         (walk_slot.address),
+    .walk_tag             (walk_slot.tag),
+    .walk_grant           (walk_grant),
     .sum_csb0             (sum_csb0),
     .sum_addr0            (sum_addr0),
     .sum_din0             (sum_din0),
@@ -410,7 +474,8 @@ module spu
     .minmax_csb1          (minmax_csb1),
     .minmax_addr1         (minmax_addr1),
     .minmax_dout1         (minmax_dout1),
-    .result               (result),
+    .capture_sum          (capture_sum),
+    .capture_minmax       (capture_minmax),
     .quality_parity_set   (quality_parity_set),
     .quality_parity_entry (quality_parity_entry)
   );
@@ -418,8 +483,10 @@ module spu
   cosmic_stage u_cosmic (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
-    .token                 (token),
-    .result                (result),
+    .walk                  (walk_slot),
+    .walk_grant            (walk_grant),
+    .capture_sum           (capture_sum),
+    .capture_minmax        (capture_minmax),
     .coadd_csb0            (coadd_csb0),
     .coadd_addr0           (coadd_addr0),
     .coadd_din0            (coadd_din0),
@@ -431,14 +498,13 @@ module spu
     .framer_read_grant     (framer_read_grant),
     .framer_read_valid     (framer_read_valid),
     .framer_read_data      (framer_read_data),
-    .framer_clear_request  (framer_clear_request),
-    .framer_clear_address  (framer_clear_address),
-    .framer_clear_grant    (framer_clear_grant),
     .quality_saturated_set (quality_saturated_set),
     .quality_dropped_set   (quality_dropped_set),
     .quality_entry         (quality_cosmic_entry),
+    .quality_copy          (quality_cosmic_copy),
     .coadd_write           (coadd_write),
-    .coadd_write_camera    (coadd_write_camera)
+    .coadd_write_camera    (coadd_write_camera),
+    .walk_busy             (walk_busy)
   );
 
   guide_store u_guide_store (
@@ -457,11 +523,16 @@ module spu
   stamp_framer u_stamp_framer (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
-    .global_enable        (global_enable),
     .apid                 (apid_stamp),
-    .cadence_end          (cadence_end),
-    .cadence_start        (cadence_start),
     .cadence_count        (cadence_count),
+    .hold_start           (hold_start),
+    .cadence_close        (cadence_close),
+    .close_held           (close_held),
+    .block_done           (block_done),
+    .block_done_camera    (block_done_camera),
+    .block_done_cadence   (block_done_cadence),
+    .walk_pending         (walk_pending),
+    .busy                 (framer_busy),
     .entry_lookup         (stamp_lookup),
     .entry_info           (stamp_info),
     .entry_quality        (stamp_quality),
@@ -477,9 +548,6 @@ module spu
     .coadd_read_grant     (framer_read_grant),
     .coadd_read_valid     (framer_read_valid),
     .coadd_read_data      (framer_read_data),
-    .coadd_clear_request  (framer_clear_request),
-    .coadd_clear_address  (framer_clear_address),
-    .coadd_clear_grant    (framer_clear_grant),
     .coadd_write          (coadd_write),
     .coadd_write_camera   (coadd_write_camera),
     .overrun_set          (stamp_overrun_set),
@@ -555,7 +623,8 @@ module spu
     .stamp_overrun_set      (stamp_overrun_set),
     .guide_overrun_set      (guide_overrun_set),
     .frame_end              (frame_end),
-    .cadence_end            (cadence_end),
+    .cadence_close          (cadence_close),
+    .cadence_copy           (cadence_copy),
     .cadence_start          (cadence_start),
     .guide_lost             (guide_lost),
     .loader_lookup          (loader_lookup),
@@ -574,8 +643,15 @@ module spu
     .quality_saturated_set  (quality_saturated_set),
     .quality_dropped_set    (quality_dropped_set),
     .quality_cosmic_entry   (quality_cosmic_entry),
+    .quality_cosmic_copy    (quality_cosmic_copy),
     .quality_overflow_set   (quality_overflow_set),
     .quality_overflow_entry (quality_overflow_entry),
+    .search_camera          (search_camera),
+    .search_pending         (search_pending),
+    .search_group           (search_group),
+    .search_hits            (search_hits),
+    .walk_lookup            (walk_lookup),
+    .walk_started           (walk_started),
     .table_csb0             (table_csb0),
     .table_web0             (table_web0),
     .table_addr0            (table_addr0),
@@ -583,6 +659,10 @@ module spu
     .table_dout0            (table_dout0),
     .loader_next_read       (loader_next_read),
     .loader_next_address    (loader_next_address),
+    .walk_table_request     (walk_table_request),
+    .walk_table_address     (walk_table_address),
+    .walk_table_grant       (walk_table_grant),
+    .walk_table_valid       (walk_table_valid),
     .stamp_table_request    (stamp_table_request),
     .stamp_table_address    (stamp_table_address),
     .stamp_table_grant      (stamp_table_grant),

@@ -14,7 +14,7 @@ package spu_pkg;
     logic [15:0] data;
   } fifo_word_t;
 
-  // one pixel from the matcher to the accumulator, cosmic stage and guide store
+  // one pixel from the matcher to the accumulator and guide store
   typedef struct packed {
     logic        valid;
     logic [1:0]  camera;
@@ -24,10 +24,7 @@ package spu_pkg;
     logic [9:0]  stamp_address;
     logic [7:0]  stamp_entry;
     logic        stamp_fresh;
-    logic        stamp_last;
-    logic [4:0]  stamp_expected;
     logic [5:0]  block_tag;
-    logic        first_block;
     logic        guide_hit;
     logic [8:0]  guide_address;
   } pixel_token_t;
@@ -40,21 +37,30 @@ package spu_pkg;
     logic [19:0] sum;
   } sum_word_t;
 
-  // accumulator stage-3 result for the cosmic stage
+  // block end of a camera, from the matcher, one bit of ended for each camera;
+  // closed marks a cadence end whose entries become pending at once
   typedef struct packed {
-    logic        valid;
-    logic        last;
-    logic [1:0]  camera;
-    logic [9:0]  address;
-    logic [7:0]  entry;
-    logic [4:0]  expected;
-    logic        first_block;
-    logic        saturated;
-    logic [4:0]  count;
-    logic [19:0] sum;
-    logic [15:0] minimum;
-    logic [15:0] maximum;
-  } accumulate_result_t;
+    logic [3:0] ended;
+    logic [3:0] closed;
+    logic [5:0] tag;
+    logic       first_block;
+    logic       cadence;
+    logic       stop;
+    logic       held;
+  } block_end_t;
+
+  // one word of the block-end walk, offered to the accumulator's stage 0
+  typedef struct packed {
+    logic       valid;
+    logic       sweep;
+    logic [9:0] address;
+    logic [5:0] tag;
+    logic [7:0] entry;
+    logic       pair;
+    logic       first_block;
+    logic       copy;
+    logic [1:0] camera;
+  } walk_slot_t;
 
   // stamp-table entry as the block keeps it beside the memory
   typedef struct packed {
@@ -68,7 +74,6 @@ package spu_pkg;
   typedef struct packed {
     logic        kind;
     logic        binned;
-    logic        odd_width;
     logic [11:0] first_column;
     logic [12:0] end_column;
     logic [9:0]  row_base;

@@ -3,11 +3,18 @@ module stamp_framer
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        global_enable,
   input  logic [10:0] apid,
-  input  logic [3:0]  cadence_end,
-  input  logic [3:0]  cadence_start,
   input  logic [31:0] cadence_count [CAMERAS],
+
+  // cadence ends and the block-end walk
+  input  logic [3:0]  hold_start,
+  input  logic [3:0]  cadence_close,
+  input  logic [3:0]  close_held,
+  input  logic        block_done,
+  input  logic [1:0]  block_done_camera,
+  input  logic        block_done_cadence,
+  input  logic [3:0]  walk_pending,
+  output logic [3:0]  busy,
 
   // entry state
   output logic [7:0]  entry_lookup,
@@ -29,9 +36,6 @@ module stamp_framer
   input  logic        coadd_read_grant,
   input  logic        coadd_read_valid,
   input  logic [31:0] coadd_read_data,
-  output logic        coadd_clear_request,
-  output logic [9:0]  coadd_clear_address,
-  input  logic        coadd_clear_grant,
   input  logic        coadd_write,
   input  logic [1:0]  coadd_write_camera,
   output logic [3:0]  overrun_set,
@@ -42,9 +46,6 @@ module stamp_framer
   output logic        stamp_last,
   input  logic        stamp_ready
 );
-
-  // memories are read this many cycles after the cadence start, when the pipeline has drained
-  localparam int DRAIN_CYCLES = 8;
 
   typedef enum logic [3:0] {
     WALK_IDLE,
@@ -57,18 +58,17 @@ module stamp_framer
     WALK_HEADER,
     WALK_READ,
     WALK_READ_WAIT,
-    WALK_CLEAR,
     WALK_TRAILER,
     WALK_NEXT
   } walk_state_t;
 
-  // cadence starts
-  logic [3:0]  busy;
+  // cadence ends
   logic [3:0]  armed;
-  logic [3:0]  accepted;
-  logic [3:0]  drain_delay [DRAIN_CYCLES];
+  logic [3:0]  skipped;
+  logic [3:0]  cadence_walked;
   logic [3:0]  queue_push;
   logic [31:0] cadence_number [CAMERAS];
+  logic [31:0] stop_number [CAMERAS];
   logic [1:0]  queue [CAMERAS];
   logic [2:0]  queue_count;
   logic [1:0]  queue_next [CAMERAS];
@@ -81,7 +81,7 @@ module stamp_framer
   logic [1:0]  walk_camera;
   logic [7:0]  entry;
   logic        match;
-  logic        entry_pending;
+  logic        unused_started;
   logic [3:0]  quality;
   logic [1:0]  words_received;
   logic [11:0] first_row;
@@ -112,39 +112,46 @@ module stamp_framer
   logic [15:0] crc_next;
   logic [15:0] crc_final;
 
-  // every cadence start walks the camera's entries, so that newly started entries
-  // get their co-adds cleared even at the first cadence after an enable; a camera
-  // is taken once until its walk is done
-  assign accepted = cadence_start & ~busy;
-  assign queue_push = drain_delay[DRAIN_CYCLES-1];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_delay <= '{default: '0};
-      cadence_number <= '{default: '0};
-      busy <= '0;
-      armed <= '0;
-      overrun_set <= '0;
-    end else begin
-      drain_delay[0] <= accepted;
-      for (int stage = 1; stage < DRAIN_CYCLES; stage++) begin
-        drain_delay[stage] <= drain_delay[stage-1];
-      end
-
-      for (int camera = 0; camera < CAMERAS; camera++) begin
-        if (accepted[camera]) begin
-          cadence_number[camera] <= cadence_count[camera];
-        end
-        overrun_set[camera] <= (cadence_start[camera] && busy[camera]) ||
-                               (coadd_write && coadd_write_camera == 2'(camera) && armed[camera]);
-      end
-
-      busy <= (busy | accepted) & ~walk_done;
-      armed <= (armed | queue_push) & ~walk_done;
+  // a cadence is queued when the walk of its last block is done; a cadence
+  // that ends while the camera's previous one is still being sent is not
+  // queued, and raises the overrun flag like its co-add writes
+  always_comb begin
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      cadence_walked[camera] = block_done && block_done_cadence && block_done_camera == 2'(camera);
     end
   end
 
-  // queue of cameras in order of their cadence starts, lowest camera first in one cycle
+  assign queue_push = cadence_walked & ~armed & ~skipped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cadence_number <= '{default: '0};
+      stop_number <= '{default: '0};
+      busy <= '0;
+      armed <= '0;
+      skipped <= '0;
+      overrun_set <= '0;
+    end else begin
+      for (int camera = 0; camera < CAMERAS; camera++) begin
+        // a stop that waits for the framer keeps its number until it is closed,
+        // because the camera's counts step after its frame end
+        if (hold_start[camera]) begin
+          stop_number[camera] <= cadence_count[camera];
+        end
+        if (cadence_close[camera] && !armed[camera]) begin
+          cadence_number[camera] <= close_held[camera] ? stop_number[camera] : cadence_count[camera];
+        end
+        overrun_set[camera] <= (cadence_close[camera] && armed[camera]) ||
+                               (coadd_write && coadd_write_camera == 2'(camera) && armed[camera]);
+      end
+
+      busy <= (busy | cadence_close) & ~walk_done;
+      armed <= (armed | queue_push) & ~walk_done;
+      skipped <= (skipped | (cadence_close & armed)) & ~cadence_walked;
+    end
+  end
+
+  // queue of cameras in the order in which their walks are done
   always_comb begin
     queue_next = queue;
     queue_count_next = queue_count;
@@ -187,6 +194,9 @@ module stamp_framer
     endcase
   end
 
+  // a pending entry is always started
+  assign unused_started = entry_info.started;
+
   // requests
   assign entry_lookup = entry;
   assign queue_pop = (state == WALK_IDLE) && (queue_count != 3'd0);
@@ -194,8 +204,6 @@ module stamp_framer
   assign table_address = {entry, state == WALK_TABLE1};
   assign coadd_read_request = (state == WALK_READ) && push_ready;
   assign coadd_read_address = coadd_address;
-  assign coadd_clear_request = (state == WALK_CLEAR);
-  assign coadd_clear_address = coadd_address;
 
   // words into the output buffer
   always_comb begin
@@ -205,7 +213,7 @@ module stamp_framer
     crc_start = crc;
     case (state)
       WALK_HEADER: begin
-        push = push_ready && (header_index != 2'd0 || global_enable);
+        push = push_ready;
         if (header_index == 2'd0) begin
           crc_start = 16'hFFFF;
         end
@@ -249,7 +257,6 @@ module stamp_framer
       walk_done <= '0;
       entry <= '0;
       match <= 1'b0;
-      entry_pending <= 1'b0;
       quality <= '0;
       words_received <= '0;
       first_row <= '0;
@@ -297,8 +304,7 @@ module stamp_framer
           end
         end
         WALK_LOOKUP: begin
-          match <= entry_info.started && entry_info.kind == KIND_STAMP && entry_info.camera == walk_camera;
-          entry_pending <= entry_info.pending;
+          match <= entry_info.pending && entry_info.kind == KIND_STAMP && entry_info.camera == walk_camera;
           quality <= entry_quality;
           state <= WALK_CHECK;
         end
@@ -334,13 +340,7 @@ module stamp_framer
           end else begin
             word_index <= '0;
             header_index <= '0;
-            if (entry_pending) begin
-              state <= WALK_HEADER;
-            end else if (word_total == 20'd0) begin
-              state <= WALK_NEXT;
-            end else begin
-              state <= WALK_CLEAR;
-            end
+            state <= WALK_HEADER;
           end
         end
         WALK_HEADER: begin
@@ -361,17 +361,8 @@ module stamp_framer
         end
         WALK_READ_WAIT: begin
           if (coadd_read_valid) begin
-            state <= WALK_CLEAR;
-          end
-        end
-        WALK_CLEAR: begin
-          if (coadd_clear_grant) begin
             word_index <= word_index + 20'd1;
-            if (!word_final) begin
-              state <= entry_pending ? WALK_READ : WALK_CLEAR;
-            end else begin
-              state <= entry_pending ? WALK_TRAILER : WALK_NEXT;
-            end
+            state <= word_final ? WALK_TRAILER : WALK_READ;
           end
         end
         WALK_TRAILER: begin
@@ -414,8 +405,11 @@ module stamp_framer
   always_ff @(posedge clk) begin
     if (rst_n) begin
       a_read_expected : assert (!coadd_read_valid || state == WALK_READ_WAIT);
-      a_end_with_start : assert ((cadence_end & ~cadence_start) == 4'b0000);
       a_table_expected : assert (!table_valid || words_received != 2'd2);
+
+      // co-adds are read only after the walk of the cadence's last block is done
+      a_queued_after_walk : assert ((queue_push & walk_pending) == 4'b0000);
+      a_read_after_walk : assert (!coadd_read_request || armed[walk_camera]);
     end
   end
 

@@ -98,7 +98,6 @@ module window_loader
   logic [12:0]          slot_end_column;
   logic                 slot_kind;
   logic                 slot_binned;
-  logic                 slot_odd_width;
   logic [7:0]           slot_entry;
   logic [9:0]           row_base;
 
@@ -263,7 +262,6 @@ module window_loader
     slot_end_column <= {1'b0, captured_data[11:0]} + {5'd0, width};
     slot_kind <= captured.kind;
     slot_binned <= captured.binned;
-    slot_odd_width <= captured.binned && width[0];
     slot_entry <= captured.entry;
     if (captured.kind == KIND_GUIDE) begin
       slot_base <= {2'b00, captured_data[29:23], 1'b0};
@@ -316,7 +314,6 @@ module window_loader
   always_ff @(posedge clk) begin
     set_slot_data.kind <= slot_kind;
     set_slot_data.binned <= slot_binned;
-    set_slot_data.odd_width <= slot_odd_width;
     set_slot_data.first_column <= slot_first_column;
     set_slot_data.end_column <= slot_end_column;
     set_slot_data.row_base <= row_base;

@@ -14,6 +14,9 @@ module window_matcher
   input  logic [11:0]                    line_width [CAMERAS],
   input  logic [11:0]                    frame_height [CAMERAS],
   input  logic [11:0]                    cadence_blocks,
+  input  logic [3:0]                     walk_hold,
+  input  logic [3:0]                     enable_block,
+  input  logic [3:0]                     framer_busy,
   output logic [3:0]                     load_request,
   output logic [11:0]                    load_row [CAMERAS],
   output logic [3:0]                     load_set,
@@ -28,7 +31,7 @@ module window_matcher
   input  logic [3:0]                     window_overflow,
   output pixel_token_t                   token,
   output logic [3:0]                     frame_end,
-  output logic [3:0]                     cadence_end,
+  output block_end_t                     block_end,
   output logic [3:0]                     cadence_start,
   output logic [3:0]                     processing,
   output logic [3:0]                     exposure [CAMERAS],
@@ -87,7 +90,6 @@ module window_matcher
   logic [1:0]  compare_camera;
   logic        compare_set;
   logic [11:0] compare_column;
-  logic [12:0] compare_column_next;
   logic [15:0] compare_data;
   logic        compare_parity;
   logic        compare_active;
@@ -112,15 +114,12 @@ module window_matcher
   logic        address_pixel;
   logic [1:0]  address_camera;
   logic [7:0]  address_column;
-  logic [12:0] address_column_next;
   logic [15:0] address_data;
   logic        address_parity;
   logic        address_stamp_hit;
   logic        address_guide_hit;
   logic        address_binned;
-  logic        address_odd_width;
   logic [7:0]  address_stamp_first_column;
-  logic [12:0] address_stamp_end_column;
   logic [9:0]  address_stamp_row_base;
   logic [7:0]  address_stamp_entry;
   logic [7:0]  address_guide_first_column;
@@ -133,12 +132,12 @@ module window_matcher
 
   logic [7:0]  stamp_offset;
   logic [7:0]  guide_offset;
-  logic        last_column;
-  logic        single_pixel;
   logic [11:0] blocks_per_cadence;
   logic        block_is_last;
   logic        cadence_complete;
   logic        address_ending;
+  logic        address_stop;
+  logic        address_block_end;
   pixel_token_t token_next;
 
   // event register, one cycle behind the pulses
@@ -157,6 +156,12 @@ module window_matcher
       // counters step one cycle after a frame-end pulse, so a camera pauses for
       // the cycle after its frame end
       if (compare_valid && compare_frame_done && compare_camera == 2'(camera)) begin
+        eligible[camera] = 1'b0;
+      end
+
+      // the next frame waits in the FIFO from its block end until the walk has
+      // ended every word of the camera
+      if (walk_hold[camera] || (block_end.ended[camera] && !block_end.stop) || (address_block_end && address_camera == 2'(camera))) begin
         eligible[camera] = 1'b0;
       end
     end
@@ -196,7 +201,8 @@ module window_matcher
       pop_height_error[camera] = pop_pixel[camera] && (past_height[camera] || (fifo_word[camera].frame && row[camera] + 12'd1 != frame_height[camera]));
       pop_marker_parity[camera] = pop_line_end[camera] && fifo_word[camera].parity_error;
       pop_stop[camera] = pop_line_error[camera] || (pop_pixel[camera] && past_height[camera]) || pop_marker_parity[camera];
-      next_processing[camera] = global_enable && camera_enable[camera];
+      next_processing[camera] = global_enable && camera_enable[camera] && !enable_block[camera] &&
+                                !(block_end.ended[camera] && block_end.stop);
       next_request_allowed[camera] = processing[camera] && !stopped[camera] && !pop_stop[camera] && {1'b0, row[camera]} + 13'd2 < {1'b0, frame_height[camera]};
       row_overflow[camera] = pop_pixel[camera] && column[camera] == 12'd0 && needs_set[camera] && set_overflow[camera][current_set[camera]];
     end
@@ -358,7 +364,6 @@ module window_matcher
     compare_camera <= grant_camera;
     compare_set <= current_set[grant_camera];
     compare_column <= column[grant_camera];
-    compare_column_next <= {1'b0, column[grant_camera]} + 13'd1;
     compare_data <= pop_data;
     compare_parity <= pop_parity;
     compare_active <= processing[grant_camera] && !stopped[grant_camera] && !pop_outside[grant_camera];
@@ -433,12 +438,15 @@ module window_matcher
       address_valid <= 1'b0;
       address_pixel <= 1'b0;
       address_frame_done <= 1'b0;
+      address_block_end <= 1'b0;
       address_stamp_hit <= 1'b0;
       address_guide_hit <= 1'b0;
     end else begin
       address_valid <= compare_valid;
       address_pixel <= compare_valid && compare_pixel;
       address_frame_done <= compare_valid && compare_frame_done;
+      address_block_end <= compare_valid && compare_frame_done && compare_was_processing &&
+                           (exposure[compare_camera] == 4'd9 || !compare_next_processing);
       address_stamp_hit <= compare_valid && compare_pixel && compare_active && |stamp_candidates;
       address_guide_hit <= compare_valid && compare_pixel && compare_active && |guide_candidates;
     end
@@ -447,13 +455,10 @@ module window_matcher
   always_ff @(posedge clk) begin
     address_camera <= compare_camera;
     address_column <= compare_column[7:0];
-    address_column_next <= compare_column_next;
     address_data <= compare_data;
     address_parity <= compare_parity;
     address_binned <= stamp_window.binned;
-    address_odd_width <= stamp_window.odd_width;
     address_stamp_first_column <= stamp_window.first_column[7:0];
-    address_stamp_end_column <= stamp_window.end_column;
     address_stamp_row_base <= stamp_window.row_base;
     address_stamp_entry <= stamp_window.entry;
     address_guide_first_column <= guide_window.first_column[7:0];
@@ -467,14 +472,16 @@ module window_matcher
   // a hit lies less than 256 columns from the window start, so eight bits of offset suffice
   assign stamp_offset = address_column - address_stamp_first_column;
   assign guide_offset = address_column - address_guide_first_column;
-  assign last_column = address_column_next == address_stamp_end_column;
-  assign single_pixel = address_odd_width && last_column;
 
   // cadence position of the pixel's camera
   assign blocks_per_cadence = cadence_blocks == 12'd0 ? 12'd1 : cadence_blocks;
   assign block_is_last = {1'b0, block[address_camera]} + 13'd1 >= {1'b0, blocks_per_cadence};
   assign cadence_complete = address_was_processing && exposure[address_camera] == 4'd9 && block_is_last;
   assign address_ending = address_valid && address_frame_done;
+
+  // a processing camera's block ends at exposure 9 and where it stops; a stop
+  // also ends the cadence
+  assign address_stop = address_was_processing && !address_next_processing;
 
   // pixel token
   always_comb begin
@@ -486,19 +493,14 @@ module window_matcher
     token_next.stamp_hit = address_stamp_hit;
     token_next.guide_hit = address_guide_hit;
     token_next.block_tag = block_tag[address_camera];
-    token_next.first_block = block[address_camera] == 12'd0;
     if (address_stamp_hit) begin
       token_next.stamp_entry = address_stamp_entry;
       if (address_binned) begin
         token_next.stamp_address = address_stamp_row_base + {3'd0, stamp_offset[7:1]};
         token_next.stamp_fresh = exposure[address_camera] == 4'd0 && !stamp_offset[0];
-        token_next.stamp_last = exposure[address_camera] == 4'd9 && (stamp_offset[0] || single_pixel);
-        token_next.stamp_expected = single_pixel ? 5'd10 : 5'd20;
       end else begin
         token_next.stamp_address = address_stamp_row_base + {2'd0, stamp_offset};
         token_next.stamp_fresh = exposure[address_camera] == 4'd0;
-        token_next.stamp_last = exposure[address_camera] == 4'd9;
-        token_next.stamp_expected = 5'd10;
       end
     end
     if (address_guide_hit) begin
@@ -511,7 +513,7 @@ module window_matcher
     if (!rst_n) begin
       token <= '0;
       frame_end <= 4'd0;
-      cadence_end <= 4'd0;
+      block_end <= '0;
       cadence_start <= 4'd0;
       event_valid <= 1'b0;
       event_camera <= 2'd0;
@@ -521,13 +523,19 @@ module window_matcher
     end else begin
       token <= token_next;
       frame_end <= 4'd0;
-      cadence_end <= 4'd0;
       cadence_start <= 4'd0;
       if (address_ending) begin
         frame_end[address_camera] <= address_was_processing;
-        cadence_end[address_camera] <= cadence_complete;
         cadence_start[address_camera] <= address_next_processing && (cadence_complete || !address_was_processing);
       end
+      block_end.ended <= address_block_end ? 4'b0001 << address_camera : 4'b0000;
+      block_end.closed <= address_block_end && (cadence_complete || address_stop) && !(address_stop && framer_busy[address_camera]) ?
+                          4'b0001 << address_camera : 4'b0000;
+      block_end.tag <= block_tag[address_camera];
+      block_end.first_block <= block[address_camera] == 12'd0;
+      block_end.cadence <= cadence_complete || address_stop;
+      block_end.stop <= address_stop;
+      block_end.held <= address_stop && framer_busy[address_camera];
       event_valid <= address_ending;
       event_camera <= address_camera;
       event_was_processing <= address_was_processing;
@@ -625,6 +633,13 @@ module window_matcher
       for (int camera = 0; camera < CAMERAS; camera++) begin
         assert (!(fifo_read[camera] && needs_set[camera]) || set_ready[camera][current_set[camera]]);
       end
+    end
+  end
+
+  // a camera whose block end waits for its walk is never picked
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      a_no_pick_while_walked : assert ((fifo_read & (walk_hold | (block_end.stop ? 4'b0000 : block_end.ended))) == 4'b0000);
     end
   end
 
