@@ -55,7 +55,7 @@ SIGNOFF_ARGS ?=
 signoff: layout | $(BUILD)
 	status=0
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spu || status=1
-	$(MAKE) clock-report hold-share reset-x || status=1
+	$(MAKE) check-pins clock-report hold-share reset-x || status=1
 	python3 flow/check_memory_pins.py $(BUILD)/flow/6_final.v || status=1
 	$(MAKE) scan-shift check-clock-gates || status=1
 	$(MAKE) views || status=1

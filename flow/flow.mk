@@ -90,16 +90,19 @@ export CLOCK_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 s
 export ECO_TRIM_THRESHOLD_PS = 120
 export ECO_RETAP_DISTANCE = 200
 
-FLOOR_INPUTS = $(NETLIST) $(FUNC_SDC) $(SRAM_LIBS) \
+# pins, at the chip top's positions (flow/pins.txt, written by make pin-table)
+export PIN_TABLE = $(FLOW_DIR)/pins.txt
+
+FLOOR_INPUTS = $(NETLIST) $(FUNC_SDC) $(SRAM_LIBS) $(PIN_TABLE) \
   $(addprefix $(FLOW_DIR)/,setup.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl power_grid.tcl)
-PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FUNC_SDC) $(SRAM_LIBS) \
+PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FUNC_SDC) $(SRAM_LIBS) $(PIN_TABLE) \
   $(addprefix $(FLOW_DIR)/,setup.tcl place.tcl pins.tcl scan_stitch.tcl)
 FLOW_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT MACRO_CHANNEL MACRO_SPACING MACRO_HALO \
   MACRO_TOP_GRID MACRO_TOP_OFFSET PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SIGNAL_LAYERS CLOCK_LAYERS \
   TAP_CELL TAP_DISTANCE POWER_NET GROUND_NET SCAN_CHAINS LOCKUP_CELL SCAN_ENABLE_BUFFER \
   SCAN_ENABLE_FANOUT PLACE_DENSITY DONT_USE
 
-.PHONY: floorplan place picture picture-routed check-floorplan check-floorplan-negative FORCE \
+.PHONY: floorplan place picture picture-routed check-floorplan check-floorplan-negative pin-table check-pins check-pins-negative FORCE \
   cts route eco finish layout clock-report hold-share clock-report-negative hold-share-negative
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -145,6 +148,28 @@ picture: $(FLOW_BUILD)/3_place.odb
 picture-routed: $(FLOW_BUILD)/6_final.odb
 	PICTURE_STAGE=6_final MACRO_LEFS="$(ROUTED_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) $(FLOW_DIR)/picture.tcl \
 	  > $(FLOW_BUILD)/picture_routed.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/picture_routed.log; exit 1; }
+
+# The pin table is written once from release 1.0's final DEF, which make
+# rebuilds at release 1.1's commit (README, section Earlier releases).
+PIN_TABLE_DEF ?=
+pin-table:
+	test -s "$(PIN_TABLE_DEF)"
+	python3 $(FLOW_DIR)/pin_table.py $(PIN_TABLE_DEF) "release 1.0's final DEF (layout-16, commit 2302d3d), as make rebuilds it at commit d4f06f0" > $(PIN_TABLE)
+
+# every pin of a layout where the pin table puts it
+PIN_CHECK_DEF ?= $(FLOW_FINAL_DEF)
+check-pins: $(PIN_CHECK_DEF)
+	@mkdir -p $(FLOW_BUILD)
+	python3 $(FLOW_DIR)/pin_table.py $(PIN_CHECK_DEF) check | grep -v '^#' > $(FLOW_BUILD)/pins_found.txt
+	grep -v '^#' $(PIN_TABLE) | diff - $(FLOW_BUILD)/pins_found.txt
+
+# a DEF with one pin moved must fail
+check-pins-negative: $(PIN_CHECK_DEF)
+	@mkdir -p $(FLOW_BUILD)
+	sed '0,/PLACED ( 400 1524900 )/s//PLACED ( 400 1525900 )/' $(PIN_CHECK_DEF) > $(FLOW_BUILD)/pins_moved.def
+	! cmp -s $(PIN_CHECK_DEF) $(FLOW_BUILD)/pins_moved.def
+	python3 $(FLOW_DIR)/pin_table.py $(FLOW_BUILD)/pins_moved.def check | grep -v '^#' > $(FLOW_BUILD)/pins_moved.txt
+	! grep -v '^#' $(PIN_TABLE) | diff -q - $(FLOW_BUILD)/pins_moved.txt
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	$(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/check_floorplan.tcl
