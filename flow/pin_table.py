@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the pin table of a layout: for every signal pin of a DEF, its
-layer and its shape's box in um, in the DEF's order.
+layer and its shape's box in um, in the DEF's order. Supply pins, which the
+power grid makes, are left out.
 
 usage: pin_table.py DEF SOURCE > TABLE
 SOURCE is a short note of where the DEF came from, written into the header.
@@ -32,6 +33,12 @@ def main():
         match = re.match(r'\s*- (\S+) \+ NET', line)
         if match:
             name, layer, box = match.group(1), None, None
+            # supply pins come from the power grid
+            if re.search(r'USE (POWER|GROUND)', line):
+                name = None
+            continue
+        if name is None:
+            continue
         match = re.search(r'\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', line)
         if match:
             layer = match.group(1)
