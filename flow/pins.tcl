@@ -1,4 +1,6 @@
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
 
 # pins from the chip top's table
 # Every signal pin stands where the chip top routes to it: the table holds
@@ -15,11 +17,18 @@ while {[gets $table line] >= 0} {
     continue
   }
   lassign $line name layer x_low y_low x_high y_high
-  if {[$block findBTerm $name] eq "NULL"} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
     error "pins: $name of the pin table is not a pin of the netlist"
   }
-  place_pin -pin_name $name -layer $layer -location [list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]] \
-    -pin_size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+  # the shape is made as the table gives it, since a pin placed by its
+  # centre came out 5 nm taller on a half-grid height
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x_low $y_low $x_high $y_high] {expr {round($value * $dbu)}}]
+  $bpin setPlacementStatus FIRM
   lappend placed $name
 }
 close $table
