@@ -166,7 +166,7 @@ check-pins: $(PIN_CHECK_DEF)
 # a DEF with one pin moved must fail
 check-pins-negative: $(PIN_CHECK_DEF)
 	@mkdir -p $(FLOW_BUILD)
-	sed '0,/PLACED ( 400 1524900 )/s//PLACED ( 400 1525900 )/' $(PIN_CHECK_DEF) > $(FLOW_BUILD)/pins_moved.def
+	sed '0,/ ( 400 1524900 ) N/s// ( 400 1525900 ) N/' $(PIN_CHECK_DEF) > $(FLOW_BUILD)/pins_moved.def
 	! cmp -s $(PIN_CHECK_DEF) $(FLOW_BUILD)/pins_moved.def
 	python3 $(FLOW_DIR)/pin_table.py $(FLOW_BUILD)/pins_moved.def check | grep -v '^#' > $(FLOW_BUILD)/pins_moved.txt
 	! grep -v '^#' $(PIN_TABLE) | diff -q - $(FLOW_BUILD)/pins_moved.txt
