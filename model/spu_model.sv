@@ -165,7 +165,8 @@ package spu_model_pkg;
     bit guide_lost_flag [CAMERAS];
 
     // a stop waits for the camera's previous cadence to be sent, and the cameras cannot start during the
-    // sweep after a core reset; a test that enables a camera within either is reported here
+    // sweep after a core reset; a test that enables a camera within either, or makes the stamp framer
+    // overrun, which the model does not follow, is reported here
     spu_packet held_behind [CAMERAS];
     realtime sweep_first;
     realtime sweep_end;
@@ -844,6 +845,10 @@ package spu_model_pkg;
           cadence_done = exposure[camera] == 10 && block[camera] + 1 >= cadence_blocks();
           if (stopping && stamp_queue[camera].size() > 0) begin
             held_behind[camera] = stamp_queue[camera][$];
+          end
+          if (!stopping && stamp_queue[camera].size() > 0) begin
+            problems.push_back($sformatf("camera %0d ended a block while its last cadence was still being sent",
+                                         camera));
           end
           end_block(camera);
           block_serial[camera]++;

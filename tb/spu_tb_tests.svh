@@ -1098,12 +1098,13 @@ task automatic write_block_layout();
   write_entry(120, stamp_word0(2, 0, 0, 2), stamp_word1(348, 32, 128));
   write_entry(121, stamp_word0(2, 0, 0, 2), stamp_word1(696, 24, 192));
 
-  // binned stamps of odd width on row 0 of camera 3 keep every sample
   write_entry(49, stamp_word0(3, 0, 1, 1), stamp_word1(784, 100, 0));
   write_entry(50, stamp_word0(3, 0, 1, 1), stamp_word1(449, 63, 100));
+  write_entry(53, stamp_word0(3, 1, 1, 1), stamp_word1(892, 80, 170));
+
+  // binned stamps of odd width on row 0 of camera 3 keep every sample
   write_entry(51, stamp_word0(3, 1, 0, 1), stamp_word1(442, 13, 0));
   write_entry(52, stamp_word0(3, 1, 0, 1), stamp_word1(884, 15, 14));
-  write_entry(53, stamp_word0(3, 1, 1, 1), stamp_word1(892, 80, 170));
 endtask
 
 task automatic test_block_ends();
