@@ -407,3 +407,115 @@ the drain delay, mid-walk and twice in a row, and hold on the new scan paths.
 It named two conditions that the FIFO fix rests on, now stated in the
 specification, and assumed that no new flip-flop joins a scheduled group,
 which the ECO's scan threading now excludes.
+
+Release 2.0
+-----------
+
+The change of release 2.0 (specification, sections Cosmic-ray stage and
+Release 2.0) was reviewed before its RTL was written, by a reviewer who had
+no part in it and had only the requirements, the specification and the
+interface specification with the change. The cases worked were each cause
+of a missed sample in each bank, a binned stamp of odd width, the last block
+of a cadence, two and four cameras ending blocks together, a block end that
+meets the next frame's first pixels, a camera disabled and enabled again
+across a block end, each domain's reset alone during a walk, the
+accumulator's four cycles and its back-to-back forwarding with the walk's
+slots, the walk's budget against the blanking with ``ROW_WINDOWS`` at 8 and
+16, and hold and scan of the new logic at ff_n40C_1v95. W1 to W11 are its
+findings. The fixes are in both specifications.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - W1
+     - The walk reads bank 0 at an edge at which a camera-1 token reads
+       bank 1. Both need the one set of stage-2 capture and stage-3 result
+       registers; if the token keeps them, camera 1's sums go into the
+       walked word's co-add.
+     - serious
+     - The walk takes stage 0 only at an edge at which no stamp token
+       enters it, in either bank. The budgets count the streaming cameras
+       against all slots.
+     - Bench run ``test=block_ends,disable_at_cadence_end`` (four cameras ending blocks while others stream); the accumulator's assertion that the walk never shares a stage-0 edge with a token, in every bench run
+   * - W2
+     - With 250 enabled stamps of height 0 the walk reaches its last word
+       1,536 cycles after the block end, when the next frame does. With
+       three cameras streaming, one layout takes 1,564 cycles before any
+       host access. The budgets had assumed a word in every entry and
+       charged the host one cycle in twelve as 25 cycles.
+     - serious
+     - The matcher holds a walked camera's words in its FIFO until its walk
+       is done, so the walk never meets its own camera's pixels. The
+       budgets are derived again (1,450 cycles for four cameras without
+       empty stamps, 1,654 and 1,720 in the worst legal layouts, where the
+       FIFO overflows and the frame is cut with its flag).
+     - Bench run ``test=block_ends,disable_at_cadence_end`` (984 words in 22 entries ended within one blanking); the matcher's assertion that a walked camera is never picked. The hold itself is not exercised by a sign-off run (specification, Known weaknesses)
+   * - W3
+     - A word discarded by a late walk in block 0 keeps the previous
+       cadence's co-add, which the next block's walk then adds to.
+     - serious
+     - The hold of W2 leaves no late walk, and the discard is gone.
+     - None needed: no word is discarded any more
+   * - W4
+     - A core reset restarts the block tags at 0, so a word left by a walk
+       that the reset cut holds tag 0 and count 10 and counts at once in the
+       first block after the next enable.
+     - serious
+     - After every core reset the walk clears all 1,024 sum words, and no
+       camera starts until that is done. Every walked word is cleared too.
+     - Bench runs ``test=reset_length`` (every reset alone at the minimum length within block-end walks) and ``test=throughput,registers`` (a camera's frame end within the sweep)
+   * - W5
+     - A stop one frame after a cadence end, while the framer still sends
+       that cadence, made the stop's walk overwrite the co-adds and flags
+       being sent, and the stopped cadence was never sent.
+     - serious
+     - A stop's block end is held until the framer has sent the camera's
+       previous cadence, and the camera cannot start again before its walk.
+     - Bench run ``test=block_ends,disable_at_cadence_end`` (stops at a cadence end, within a cadence and after a lone cadence start); the framer's assertion that it queues a camera only after its walk
+   * - W6
+     - A stop by ``CONTROL[0]`` made the entries pending, but no stamp
+       packet could start with the global enable clear, so the entries
+       stayed locked against host writes.
+     - serious
+     - The walk and the stamp framer finish a cadence that has ended
+       whatever the enables are.
+     - Bench run ``test=block_ends,disable_at_cadence_end``, which stops every camera by clearing ``CONTROL``
+   * - W7
+     - A select between the stage-3 registers and the sum memory's pins
+       breaks the memory-pin rule.
+     - minor
+     - The write-back goes through the stage-3 registers only.
+     - ``make check-memory-pins`` on the placed and final netlists
+   * - W8
+     - The co-add update had no budget; the same arithmetic missed by
+       1.297 ns with ideal clocks in run synth-3.
+     - minor
+     - The update takes two cycles (E3 and E4, written at E5), with a
+       budget row.
+     - Sign-off's slack check on the final layout; the update paths lie in the internal class of run classes-2 (1.040 ns at worst)
+   * - W9
+     - A stamp overlapped by a lower-numbered one, or outside the
+       programmed geometry, reports dropped in every packet, and the
+       documents did not say so.
+     - minor
+     - The interface specification says so.
+     - documents only
+   * - W10
+     - Stale text: the overrun flag still said the framer clears co-adds,
+       a weakness used the old five-cycle update, and block ends "in one
+       cycle" cannot happen.
+     - minor
+     - Reworded.
+     - documents only
+   * - W11
+     - The size estimate named no base and left out release 1.1's logic.
+     - minor
+     - The estimate counts from release 1.0's synthesized netlist with
+       release 1.1's logic (about 46,200 cells).
+     - First synthesis of the RTL, 50,083 cells (run layout-19); the specification's section Size corrects the plan to about 50,000 with the reason

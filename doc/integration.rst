@@ -11,32 +11,41 @@ it. Its supply pins are on met5, where the chip grid joins.
 The behaviour at the ports and registers is given in the interface
 specification. These notes give what the chip team needs to place, clock,
 power and test the block. Every figure names the run that measured it. The
-released layout is that of release 1.1: layout-16, the layout of release
-1.0, with the functional ECO of run eco-7, signed off by the release run
-signoff-16 with ``make signoff`` from a clean clone.
+released layout is that of release 2.0, run layout-20, laid out from
+synthesis and signed off by ``make signoff`` from a clean clone (runs/release.rst).
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 changes no pin, outline, power pin or clock pin, and the block's
-placement and clock trees stay those of release 1.0 (the ECO's frozen check).
-What the top must take from it:
+Release 2.0 changes no pin, pin position, pin order, outline, power pin or
+clock pin, and no register address or packet format. It is a new layout,
+so every hand-off view must be taken anew. What the top must take from it:
 
-* Register ``GUIDE_LOST`` at address 0x11 counts, for each camera, the
-  guide frames that got no packets (interface specification, section
-  Registers). Software that read 0x11 as an unused address now reads the
-  counts.
-* Bit 7 of word 1 of a guide packet, which was 0, is the lost flag: one or
-  more earlier frames of the camera got no packets (interface
-  specification, section Packets). The attitude-control neighbour must
-  accept it.
-* The read side of each camera FIFO now takes a camera reset two or three
-  ``core_clk`` edges after ``cam_rst_nN`` falls, so each camera reset must
-  be held for its minimum length (section Resets); a shorter one can pass
-  stale words.
-* The hand-off views must be taken anew from release 1.1: the block's
-  timing changed where the ECO placed and repaired its cells (section
-  Hand-off views).
+* The stamp packets' dropped flag now also marks a stamp word that missed
+  its last sample of exposure 9 or had no sample in a block, and such a
+  word's samples reach the co-add (interface specification, section
+  Accumulation). Ground software that read the flag as a low count only
+  must read it as "some word of the stamp missed samples in this cadence".
+* A camera that stops processing, by ``CONTROL[0]`` or its own enable, ends
+  its cadence at that frame end, and that cadence's stamp packets are sent,
+  with its own cadence number, whatever the enables are (section Enables).
+  Release 1.1 sent nothing for such a cadence, or held it until the next
+  enable.
+* After a core reset the block clears its 1,024 stamp sum words in 1,024
+  core cycles (77 us) and starts no camera before then (section Resets).
+  A host that enables the cameras at once loses at most one frame of each.
+* At a block end a camera's first pixels may wait in its FIFO until the
+  block's words have been ended. In the worst legal layouts of stamps this
+  overruns the frame blanking, and the camera's first frame after the block
+  end is cut with the FIFO overflow flag (specification, section Budgets).
+* The timing views, the clock figures below and the skew schedule are those
+  of layout-20. The core tree is 0.15 ns shorter than release 1.1's, so the
+  top's clock balancing to the block's mean arrival changes.
+
+Release 1.1 (commit d4f06f0) added register ``GUIDE_LOST`` at 0x11 and the
+lost flag in bit 7 of word 1 of a guide packet, and made the FIFO's read
+side take a camera reset two or three ``core_clk`` edges after
+``cam_rst_nN`` falls; release 2.0 keeps all three.
 
 Outline
 -------
@@ -153,34 +162,33 @@ Clocks
    * - clock
      - period
      - source
-     - insertion, ss / ff (run eco-7)
+     - insertion, ss / ff (run layout-20)
      - skew inside, ss / ff
    * - ``core_clk``
      - 13.333 ns
      - chip clock generator
-     - 3.398 / 1.281 ns (mean 3.010 / 1.145 ns)
-     - 0.489 / 0.175 ns
+     - 3.247 / 1.240 ns (mean 2.877 / 1.104 ns)
+     - 0.466 / 0.183 ns
    * - ``host_clk``
      - 20 ns
      - data-handling processor
-     - 3.115 / 1.137 ns (mean 2.959 / 1.076 ns)
-     - 0.032 / 0.024 ns
+     - 2.984 / 1.095 ns (mean 2.838 / 1.040 ns)
+     - 0.063 / 0.032 ns
    * - ``cam_clk0`` .. ``cam_clk3``
      - 80 ns
      - each forwarded by its camera deserializer
-     - 3.017 to 3.107 / 1.123 to 1.190 ns (means 2.805 to 2.917 / 1.035 to
-       1.072 ns)
-     - at most 0.146 / 0.093 ns
+     - 2.980 to 3.152 / 1.097 to 1.194 ns (means 2.777 to 2.882 / 1.027 to
+       1.101 ns)
+     - at most 0.185 / 0.058 ns
    * - ``test_clk``
      - 40 ns
      - tester, into all six clock ports in shift mode
-     - 3.398 / 1.281 ns (mean 2.989 / 1.132 ns)
-     - 0.509 / 0.207 ns
+     - 3.247 / 1.240 ns (mean 2.869 / 1.098 ns)
+     - 0.466 / 0.183 ns
 
 Insertion is the latest arrival at any register, memory or gate of the
 clock after its pin, and the mean is that over the ordinary registers
-(``make clock-report`` on the ECO's layout; release 1.0's figures on
-layout-16 differ by at most 0.017 ns). The functional clocks may be asynchronous to each
+(``make clock-report`` on layout-20). The functional clocks may be asynchronous to each
 other, and every crossing between them is synchronised inside the block.
 Uncertainty is taken as 0.4 ns for setup and 0.05 ns for hold.
 
@@ -188,8 +196,8 @@ The port budgets count from the mean arrival of the clock at the block's
 registers, not from its clock pin. The top must therefore balance the
 neighbours of each port to that mean arrival at each corner, which the
 Liberty views give. The camera and host trees are delayed at their roots to
-within 0.2 ns of the core tree's mean, so that one test clock can drive all
-six pins in shift mode. The memory clocks and two register groups of the
+within 0.12 ns of the core tree's mean on the routed layout, so that one
+test clock can drive all six pins in shift mode. The memory clocks and two register groups of the
 accumulator are scheduled groups (specification, section Clock tree and
 skew schedule). Every offset is 0 in this release, and the measured
 arrivals of each group are written with the views (``spu_schedule.txt``).
@@ -277,15 +285,13 @@ In shift mode the top drives one 25 MHz test clock into ``core_clk``,
 ``host_clk`` and the four camera clocks, holds ``scan_mode`` at 1 and
 controls ``scan_en``. ``scan_mode`` bypasses the reset synchronisers, so the
 resets stay controllable during test. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``, and the chains are stitched in layout. In release 1.1
-(run eco-7), 11,651 scan flip-flops form chains of 1,446 to 1,476
+``scan_out[i]``, and the chains are stitched in layout. In release 2.0
+(run layout-22), 12,149 scan flip-flops form chains of 1,516 to 1,519
 flip-flops, with a lockup latch at each change of clock domain, so a load
-takes 1,476 test clocks, 59 us at 25 MHz. The ECO put each of its 56 new
-flip-flops into the chain of a neighbour on the same clock net, and joined
-each chain around the 4 flip-flops that it removed. No chain inverts. The scan shift check
-(``make scan-shift``) shifts a pseudo-random stream through every chain of
-the final netlist and finds each ``scan_out`` repeating it after the chain's
-length (run signoff-15).
+takes 1,519 test clocks, 61 us at 25 MHz. No chain inverts. The scan shift
+check (``make scan-shift``) shifts a pseudo-random stream through every
+chain of the final netlist and finds each ``scan_out`` repeating it after
+the chain's length (run signoff-18, 3,102 shift cycles).
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_in`` are tied
 to 0. A scan test leaves the memories and every register with arbitrary
@@ -298,11 +304,11 @@ Power
 The block has one supply, ``vccd1`` at 1.8 V nominal, and one ground,
 ``vssd1``, joined to the chip grid on 76 met5 straps each at a 27.56 um
 pitch that cross the whole block. The workload bench run (``test=workload``)
-draws 105.1 mW at tt_025C_1v80 (56.0 mW in the macros, 21.9 mW in the clock
+draws 105.9 mW at tt_025C_1v80 (56.0 mW in the macros, 21.0 mW in the clock
 trees, 0.13 mW of leakage) with 3 mW assumed for each of the eight macros
-(run signoff-15; 104.8 mW in release 1.0). Fed over every met5 strap, the
+(run signoff-18; 105.1 mW in release 1.1). Fed over every met5 strap, the
 static IR drop inside the block is 0.036% (0.644 mV) on the worse of
-``vccd1`` and ``vssd1`` (run signoff-15), against the block's budget of 3% of each
+``vccd1`` and ``vssd1`` (run signoff-18), against the block's budget of 3% of each
 rail (54 mV). The drop in the chip grid up to the straps adds to it and must
 be budgeted at the top; the chip's feed points were not known, so the
 block's figure assumes an ideal source on every strap.
@@ -310,9 +316,8 @@ block's figure assumes an ideal source on every strap.
 Hand-off views
 --------------
 
-The views of release 1.1 are written by ``make signoff`` into
-``build/eco/flow/views`` from the ECO's final database (``make views`` writes
-release 1.0's into ``build/flow/views``). Each corner's Liberty view and SPEF come from a session that loads
+The views of release 2.0 are written by ``make signoff`` (or ``make
+views``) into ``build/flow/views`` from the final database. Each corner's Liberty view and SPEF come from a session that loads
 only that corner's cells, since with several corners loaded a timing view
 takes the slow corner's clock-to-output at the fast corner too and hides
 hold misses at the top. The views are written from constraints without the
@@ -392,13 +397,13 @@ include it. The top must therefore derate the view's delays by the block's
 arcs read 271 ps short of flat timing at ss_100C_1v60, 145 ps at
 tt_025C_1v80 and 93 ps at ff_n40C_1v95 (views of layout-12).
 
-On the views of release 1.1 (run signoff-15) each corner and slew compares
+On the views of release 2.0 (run signoff-18) each corner and slew compares
 147 setup arcs (ten of them recovery checks of the reset synchronisers), 132
 hold arcs and 109 clock-to-output arcs of each kind, and all 257 pins agree
-exactly. Release 1.0's views (run signoff-9) differed from flat timing by
-the same amounts to within 0.1 ps.
+exactly. Release 1.1's views (run signoff-15) differed from flat timing by
+at most 5.4 ps.
 
-.. list-table:: Liberty against flat timing, worst difference (ps), run signoff-15
+.. list-table:: Liberty against flat timing, worst difference (ps), run signoff-18
    :header-rows: 1
 
    * - corner
@@ -409,40 +414,40 @@ the same amounts to within 0.1 ps.
      - clock to output, early
    * - ss_100C_1v60
      - 0
-     - 0.0 (``cam_data0[8]``)
-     - 0.0 (``cam_data0[0]``)
-     - +3.7 (``guide_data[26]``)
-     - -5.4 (``reg_rdata[25]``)
+     - 0.0 (``cam_data0[1]``)
+     - 0.0 (``cam_data1[3]``)
+     - +3.7 (``guide_data[14]``)
+     - -5.0 (``reg_rdata[2]``)
    * - ss_100C_1v60
      - 0.079
-     - -4.7 (``cam_data2[8]``)
-     - 0.0 (``cam_data0[9]``)
-     - +5.0 (``reg_rdata[16]``)
-     - -3.8 (``guide_data[26]``)
+     - -3.6 (``cam_data2[14]``)
+     - 0.0 (``reg_addr[2]``)
+     - +4.7 (``reg_rdata[4]``)
+     - -3.8 (``guide_data[14]``)
    * - tt_025C_1v80
      - 0
-     - 0.0 (``cam_data1[12]``)
-     - 0.0 (``scan_in[7]``)
-     - +2.3 (``scan_out[1]``)
-     - -3.4 (``stamp_data[2]``)
+     - 0.0 (``cam_data0[12]``)
+     - 0.0 (``cam_data2[7]``)
+     - +2.0 (``stamp_data[29]``)
+     - -2.3 (``guide_data[18]``)
    * - tt_025C_1v80
      - 0.079
-     - -3.3 (``cam_data2[8]``)
-     - +0.4 (``cam_data2[8]``)
-     - +2.4 (``scan_out[1]``)
-     - -3.3 (``stamp_data[2]``)
+     - -2.5 (``cam_data2[14]``)
+     - +0.4 (``reg_wdata[12]``)
+     - +2.0 (``stamp_data[1]``)
+     - -2.3 (``guide_data[18]``)
    * - ff_n40C_1v95
      - 0
-     - +0.2 (``guide_ready``)
+     - 0.0 (``cam_rst_n2``)
      - 0.0 (``cam_data0[0]``)
-     - +1.9 (``guide_data[31]``)
-     - -1.6 (``scan_out[6]``)
+     - +2.3 (``stamp_data[11]``)
+     - -1.5 (``reg_rdata[18]``)
    * - ff_n40C_1v95
      - 0.079
-     - -2.5 (``cam_data2[8]``)
-     - +0.3 (``cam_data2[8]``)
-     - +1.6 (``guide_data[31]``)
-     - -1.9 (``scan_out[6]``)
+     - -1.9 (``cam_data2[14]``)
+     - -0.3 (``scan_in[5]``)
+     - +1.7 (``stamp_data[11]``)
+     - -2.0 (``guide_data[9]``)
 
 A positive difference is a Liberty figure larger than the flat one.
 ``make check-views-negative`` runs two failing cases on edited copies of the

@@ -637,8 +637,11 @@ order in which their last blocks have ended. If the co-adds of that camera
 are written again before the framer has finished (at the end of the next
 cadence's block 0, ten processed frames later at the earliest), the stamp
 overrun flag is set; the packets are still sent, with the values read. A
-stop ends its cadence only once the previous cadence has been sent (see
-`Enables`_), so it causes no overrun.
+cadence that ends while the camera's previous cadence is still being sent
+sets the overrun flag too and gets no packets of its own: its entries stay
+pending and are sent at the camera's next cadence end, with that cadence's
+number and co-adds. A stop ends its cadence only once the previous cadence
+has been sent (see `Enables`_), so it causes no overrun.
 
 Guide packets
 ~~~~~~~~~~~~~

@@ -10,10 +10,10 @@ packet to the downlink compressor. Guide windows are sent to the
 attitude-control neighbour every frame.
 
 The block is built in sky130 with the sky130_fd_sc_hd library at 75 MHz. It
-contains eight SRAM macros, and it synthesizes to 44,679 cells, memories
-included, with ``ROW_WINDOWS`` at 8 (run synth-3-w8). The plan's first
-estimate was about 37,000, and its size was corrected at RTL freeze to
-44,000 (see `Size`_). It
+contains eight SRAM macros, and release 2.0 synthesizes to 50,083 cells,
+memories included, with ``ROW_WINDOWS`` at 8 (run synth-20). The plan's
+first estimate was about 37,000, its size was corrected at RTL freeze to
+44,000 and for release 2.0 to about 50,000 (see `Size`_). It
 is one flat level, and the top module is ``spu``. A hardened sub-partition
 would add boundary budgets without relieving any path, and a flat layout of
 this size is routed in minutes.
@@ -765,24 +765,32 @@ Clock tree and skew schedule
 ----------------------------
 
 ``core_clk`` enters on the south edge below the channel between the sum and
-min/max columns. The tree spreads from the middle of the band between the
-memory rows, where the builder puts its first level (run layout-16: 1,203 um,
-1,243 um, with the band from 470 to 1,634 um), and its root buffer stands at
-the south end of that channel, so that it drives the 1.2 mm wire up to the
-band itself. On the port's own drive that wire gave 0.65 ns of slew at ss
-(run layout-11). The clock tree stage stops if the root is not in that
-channel below the band.
+min/max columns. The tree spreads from the band between the memory rows,
+where the builder puts its first level (run layout-22: 1,054 um, 1,137 um
+and 1,315 um, 1,102 um, with the band from 470 to 1,675 um). Its root
+buffer stands at the north end of that channel, 20 um below the band, so
+that the port drives the first 0.45 mm of the wire from the pin and the
+root the rest. On the port's own drive the whole wire gave 0.65 ns of slew
+at ss (run layout-11), and a root beside the pin that drove all of it to
+two first-level inverters gave 0.54 ns (run layout-19). The clock tree stage
+stops if the root is not in that channel below the band.
 
-The tree is built to a common mean arrival at the ordinary registers, and
-the builder balances every branch to the latest one. Behind each window
-slot's clock gate the placement spreads the slot's 46 registers over up to
-400 um, and the builder then put up to five levels under the gate, which set
-the insertion of the whole tree (runs/closure.rst). Before the tree is
-built, each core clock gate is therefore copied once for each cluster of up
-to twelve of its registers, and each copy stands at its cluster's centre and
-drives it directly. The builder may copy gates further (273 copies in
-layout-12, 693 in layout-16). On layout-16 the latest sinks are ordinary
-matcher registers 2.1 mm from the root, not gated ones.
+The tree is built of clkinv_16 alone, to a common mean arrival at the
+ordinary registers, and the builder balances every branch to the latest
+one. With clkinv_8 as well, the builder padded the nearer branches with
+chains of weak inverters that each drove one load, and routing slowed those
+most, so they set the insertion: 3.397 ns at ss on layout-16 against
+3.187 ns on the same placement with clkinv_16 alone (runs/cts.rst, section
+Insertion margin). Behind each window slot's clock gate the placement
+spreads the slot's 46 registers over up to 400 um, and before the tree is
+built each core clock gate is copied once for each cluster of up to twelve
+of its registers, and each copy stands at its cluster's centre and drives
+it directly (runs/closure.rst). Clusters of eight gave a later tree on
+layout-22's placement (3.443 ns, run cts-18). The camera and host trees get
+delay at their roots until their mean arrival is within the tolerance of
+the core tree's, first on the tree stage's estimate and again on extracted
+wires in the ECO stage, because the estimate reads the long core branches
+low and left the small trees up to 0.22 ns early (run layout-18).
 
 The groups in the table below are scheduled at an offset from that mean:
 each memory (``clk0`` and ``clk1`` together), and the accumulator's capture
@@ -832,46 +840,53 @@ from the falling edge to the capture register, read-address and write-data
 paths into the memory at ss_100C_1v60, and hold into the memory at
 ff_n40C_1v95. A group moves early only where a read path needs margin and its
 address and write-data paths can pay for it, and stays at 0 where no path
-gains. The slacks below are those of layout-16 with the parasitics of run
-signoff-8, in ns, from ``make timing-classes`` (run classes-1). Write data
-is port 0 (``addr0``, ``din0``, ``wmask0``, ``csb0``, ``web0``).
+gains. The slacks below are those of release 2.0's layout (run layout-22)
+with the parasitics of run signoff-18, in ns, from ``make timing-classes``
+(run classes-3). Write data is port 0 (``addr0``, ``din0``, ``wmask0``,
+``csb0``, ``web0``).
 
 ==============  ==========  ============  ==========  ==========  ======
 group           read setup  read address  write data  hold into   offset
 ==============  ==========  ============  ==========  ==========  ======
-u_stamp_table   2.112       11.033        10.229      0.207       0
-u_sum_bank0     3.611       11.004        9.249       0.262       0
-u_sum_bank1     3.008       10.386        8.345       0.328       0
-u_minmax_bank0  3.939       9.851         10.211      0.255       0
-u_minmax_bank1  3.388       9.226         9.241       0.337       0
-u_coadd_bank0   3.538       11.226        9.398       0.258       0
-u_coadd_bank1   3.137       10.806        9.161       0.332       0
-u_guide         3.053       9.937         10.253      0.276       0
+u_stamp_table   2.352       10.436        9.299       0.259       0
+u_sum_bank0     2.690       10.036        8.404       0.421       0
+u_sum_bank1     3.918       10.670        9.603       0.351       0
+u_minmax_bank0  3.603       8.987         9.300       0.490       0
+u_minmax_bank1  3.998       9.770         10.127      0.258       0
+u_coadd_bank0   3.456       10.391        9.751       0.280       0
+u_coadd_bank1   3.716       10.897        10.388      0.332       0
+u_guide         3.356       10.814        9.633       0.178       0
 ==============  ==========  ============  ==========  ==========  ======
 
-For the accumulator groups the paths are the capture of the sum and min/max
-reads into ``accumulator_capture`` (3.008 ns), the loop into
-``accumulator_result`` (2.312 ns) and the write-back from it to port 0 of the
-memories (8.345 ns), with hold at ff of 0.166 and 0.156 ns.
+The block-end walk adds paths to four of these groups, and each lies in its
+row above. Its reads of the sum and min/max memories are the accumulator's
+own, through stage 0 and the capture registers. Its write-back of the sum
+word is the accumulator's write from the result registers. The cosmic
+stage's co-add reads (3.456 and 3.716 ns) and its co-add writes (9.751 and
+10.388 ns) are the co-add rows, and the walk's table reads are port 0 of the
+stamp table (9.299 ns). For the accumulator groups the paths are the capture
+of the sum and min/max reads into ``accumulator_capture`` (2.690 ns), the
+loop into ``accumulator_result`` (2.086 ns) and the write-back from it to
+port 0 of the memories (8.404 ns), with hold at ff of 0.182 and 0.181 ns.
 
 The reasons for each group's offset are these:
 
-* The eight memories stay at 0. Their read paths keep at least 2.112 ns at
+* The eight memories stay at 0. Their read paths keep at least 2.352 ns at
   ss after the read delay has been scaled by 2.24, so a read up to about
   three times the scaled one would still be met, and the block's worst
-  setup paths (0.524 ns from ``scan_in`` and 0.564 ns inside the guide
-  framer) lie outside every group. An early memory would add read margin
+  setup paths (0.459 ns inside the matcher and 0.702 ns from ``scan_in``)
+  lie outside every group. An early memory would add read margin
   that no path needs, and it would take the same time from the address and
   write-data paths, which do not need it either. The hold into the memories
-  at ff (0.207 ns at worst) would gain from an early clock, but it is met.
+  at ff (0.178 ns at worst) would gain from an early clock, but it is met.
 * ``accumulator_capture`` stays at 0. Its registers capture the sum and
-  min/max reads (3.008 ns) and feed the result stage. Moving it early
-  would shorten the memory read that it captures, and moving it late would
-  shorten the loop into the result group. Neither path needs the other's
-  time.
-* ``accumulator_result`` stays at 0. The one-cycle loop (2.312 ns) starts
+  min/max reads of tokens and of the walk (2.690 ns) and feed the result
+  stage and the cosmic stage. Moving it early would shorten the memory read
+  that it captures, and moving it late would shorten the loop into the
+  result group. Neither path needs the other's time.
+* ``accumulator_result`` stays at 0. The one-cycle loop (2.086 ns) starts
   and ends in this group, so no offset can change it, and its write-back to
-  port 0 of the memories has 8.345 ns.
+  port 0 of the memories, the walk's included, has 8.404 ns.
 
 No group moves, so no short path into an ordinary register and no scan hop
 out of a group changes its hold from the unscheduled tree.
@@ -879,32 +894,33 @@ out of a group changes its hold from the unscheduled tree.
 The arrivals of every group at both corners are measured on the routed
 layout (``make clock-report``), against the mean arrival of the ordinary
 ``core_clk`` registers, and written beside the hand-off views as
-``spu_schedule.txt``. These are the arrivals of run layout-16 (estimates,
+``spu_schedule.txt``. These are the arrivals of run layout-22 (estimates,
 from the memories' scaled typical view and the kit's extraction rules):
 
 =====================  ===========  ======================  ======================
 group                  offset (ps)  ss_100C_1v60 (ps)       ff_n40C_1v95 (ps)
 =====================  ===========  ======================  ======================
-u_stamp_table          0            -56 to -22              -12 to 4
-u_sum_bank0            0            -32 to 88               -5 to 17
-u_sum_bank1            0            1 to 43                 10 to 12
-u_minmax_bank0         0            -93 to -10              -20 to 6
-u_minmax_bank1         0            85 to 92                30 to 44
-u_coadd_bank0          0            48 to 68                9 to 18
-u_coadd_bank1          0            -19 to -11              -8 to -4
-u_guide                0            -78 to 96               -21 to 21
-accumulator_capture    0            -105 to 82              -30 to 37
-accumulator_result     0            -101 to 62              -26 to 31
+u_stamp_table          0            -45 to -27              -14 to -4
+u_sum_bank0            0            -19 to -12              -18 to 6
+u_sum_bank1            0            -105 to 18              -43 to 2
+u_minmax_bank0         0            0 to 17                 -10 to 0
+u_minmax_bank1         0            -68 to 76               -28 to 27
+u_coadd_bank0          0            59 to 93                18 to 31
+u_coadd_bank1          0            -92 to 72               -31 to 27
+u_guide                0            -110 to -6              -25 to 10
+accumulator_capture    0            -73 to 58               -21 to 26
+accumulator_result     0            -54 to 66               -14 to 31
 =====================  ===========  ======================  ======================
 
-Every group lies within 105 ps of its offset at ss. The core tree's mean
-arrival is 3.002 ns at ss and 1.143 ns at ff, its insertion 3.397 ns and
-1.267 ns, and its skew outside the groups 0.489 ns and 0.163 ns. The camera
-and host trees lie within 0.2 ns of the core tree's mean arrival at ss. On
-layout-12's placement the same tree stage gave 3.295 ns of insertion (run
-layout-15). A test schedule of -400, +200 and +300 ps on the placement of
-layout-5 (run offset-2) was met within 102 ps, but its +300 ps group pushed
-the insertion to 3.601 ns, so a group can be scheduled only a little late.
+Every group lies within 110 ps of its offset at ss. The core tree's mean
+arrival is 2.984 ns at ss and 1.141 ns at ff, its insertion 3.323 ns and
+1.252 ns, and its skew outside the groups 0.360 ns and 0.161 ns. The camera
+and host trees lie within 0.12 ns of the core tree's mean arrival at ss.
+Release 1.0's tree reached 3.397 ns on layout-16 (runs/cts.rst, section
+Insertion margin). A test schedule of -400, +200 and +300 ps on the
+placement of layout-5 (run offset-2) was met within 102 ps, but its +300 ps
+group pushed the insertion to 3.601 ns, so a group can be scheduled only a
+little late.
 
 Floorplan
 ---------
@@ -984,11 +1000,21 @@ the north pin window. The register block and the pins of the register port,
 ``host_clk``, the resets and scan are on the south edge, west of the south
 row.
 
-``core_clk`` enters on the south edge at x = 1,481.9 um, in the middle of
-the 60 um channel between the sum and min/max columns. Its trunk runs about
-1.07 mm north through that channel to the root in the middle of the band.
-From a south-west entry the farthest clock pins would be about 4 mm away,
-which leaves no room under the insertion limit.
+``core_clk`` enters on the south edge in the middle of the 60 um channel
+between the sum and min/max columns (x = 1,428.5 um on the fixed outline).
+Its wire runs about 1.1 mm north through that channel to the tree in the
+band, driven by the port for its first 0.45 mm and by the root buffer, at
+the channel's north end, for the rest. From a south-west entry the farthest
+clock pins would be about 4 mm away, which leaves no room under the
+insertion limit.
+
+Release 1.0 placed the pins by side in these windows, each where its first
+placement put the logic behind it. The chip top routes to those positions,
+so from release 2.0 on every signal pin is placed from a table of release
+1.0's pins (``flow/pins.txt``, written by ``make pin-table`` from release
+1.0's final DEF), and ``make check-pins`` compares a layout's pins with the
+table. Release 2.0's first layout (run layout-20) had let the pin placer
+move 187 of the 255 pins with the new placement.
 
 Signals are routed on met1 to met4. Power is a met4 and met5 grid, with met4
 straps at a 27.14 um pitch and met5 straps at 27.56 um. The met5 pitch is
@@ -1203,20 +1229,23 @@ with ``ROW_WINDOWS`` at 8. The routed block has 43,604 cells, buffers and
 ties aside (44,394 in the synthesized netlist; run signoff-8).
 
 Release 2.0 adds the block-end walk. Its size was estimated before the RTL
-at about 2,100 cells: the queue, the held stop, the drain and the done
-reports about 200, the search over sixteen entries a cycle with the 256
-entries' filter about 700, the geometry, row, column and word counters about
-400, the slot select into stage 0 and the write-back into stage 3 about 250,
-the reset sweep's counter about 50, the stall of a walked camera in the
-matcher about 50, and the co-add update over two cycles with its capture
-register about 450, which it takes over from the cosmic stage's former
-update at the last sample. The framer's clearing of co-adds and the cosmic
-stage's own read port logic go, about 300 cells. From the synthesized
-netlist of release 1.0 (44,394 cells, run signoff-8), with release 1.1's
-logic (56 flip-flops and about 340 gates, run eco-7) and this, the plan's
-size comes to about 46,200 cells with ``ROW_WINDOWS`` at 8. With
-``ROW_WINDOWS`` at 16 the walk is the same, and the block grows by the 760
-cells a window given above.
+at about 2,100 cells, which with release 1.0's synthesized netlist (44,394
+cells, run signoff-8) and release 1.1's logic gave about 46,200. The first
+synthesis of release 2.0's RTL gave 50,083 cells, against 44,582 for release
+1.1's RTL with the same script (run synth-20). The walk's sequencer takes
+about 1,550 cells, near its estimate. The register file grew by 3,000 to
+4,000, against about 700 estimated: the search reads the started, kind,
+camera and pending flags of all 256 entries into a filter for each group of
+sixteen, the quality flags of the cadence being sent take a second set
+input from the walk on every bit, and the still-started check adds a
+256-way lookup. The plan's size is therefore corrected to about 50,000 cells
+with ``ROW_WINDOWS`` at 8. The signed-off limit of 44,000 planned cells
+stays as it was set at RTL freeze; sign-off allows synthesis up to 1.5
+times it. A cheaper form of the flag copy (the walk's dropped and saturated
+flags read from the current flags, which stay unchanged until the next
+cadence's block-0 walk) was measured at about 900 cells less and not taken,
+because it changes the documented mechanism. With ``ROW_WINDOWS`` at 16 the
+walk is the same, and the block grows by the 760 cells a window given above.
 
 RTL freeze
 ----------
@@ -1302,7 +1331,15 @@ camera that stops sends the cadence that it stopped in.
 Release 2.0 also takes in release 1.1's changes to the FIFO and the guide
 framer, which ``rtl/`` now holds directly, and it is laid out again from
 synthesis in the same outline, pins, pin order, memory placement and power
-grid.
+grid. Its layout is run layout-22: 49,232 cells, buffers and ties aside
+(50,075 synthesized), setup +0.459 ns at ss_100C_1v60 and hold +0.138 ns at
+ff_n40C_1v95 (run signoff-18), ``core_clk`` insertion 3.323 ns at ss. The
+new logic is placed where its data flow puts it: the walk's sequencer
+between the register file, whose flags it searches, and the accumulator,
+whose slots it uses, and the cosmic stage between the capture registers and
+the co-add column. Holding the cosmic stage beside the co-add column, in
+the nearly empty east of the band, pulled the placement apart and put the
+tree over the insertion limit (run place-1), so it was not kept.
 
 Not built yet
 -------------
@@ -1334,6 +1371,18 @@ Known weaknesses
   restarts the word, because the cameras' block tags differ, and the walk
   of either entry clears the word at its own block end. The sample count
   stops at 31, so such a word cannot wrap to a fresh count.
+* The matcher's hold of a walked camera is not exercised by any sign-off
+  run: with the hold removed every run still passes, because every run's
+  walks end within the blanking. In a run by hand in which a camera's next
+  frame followed its exposure 9 at once, the design held the camera and cut
+  the frame with the FIFO overflow flag, as specified, while the reference
+  model, which takes every walk as ending in time, did not follow it.
+* An entry whose words run past 1,024, and so share words with themselves,
+  is walked in full, up to about a million cycles, and its camera is held
+  for all of it. The outcome for shared words is unspecified in any case.
+* The twelve sign-off bench runs take 48 s together (run signoff-18),
+  over the sign-off command's aim of 40 s, which makes its gate-level and
+  mutant checks slower (41 to 48 s in release 1.1).
 * The stamp's overflow quality flag is set when the loader leaves the entry
   out at the scan, even for a row that the frame then never reaches because
   it was stopped. Deferring it as the camera flag is deferred would need the
@@ -1359,19 +1408,30 @@ Known weaknesses
   idle, seven of the eight bench runs still passed; only test=entries failed
   (run signoff-3). The equivalence checks found the fault directly. Why
   the other runs miss it was not analysed.
-* Three mutants of the sign-off draw survive on the release 1.1 RTL, and no
-  port shows them: a bound of the guide framer's queue of frame ends that a
-  fifth entry would need (each camera holds at most one), the guide
-  framer's word count, which holds the right value in every cycle that a
-  packet uses it, and camera 3's read-side reset taken straight from the
-  ports. The last brings back the asynchronous empty that release 1.1
-  removes, but at the ports it only drops words whose fate the interface
-  leaves open. The simulation assertion ``a_read_reset_at_edge`` catches it
-  in the bench runs, but sign-off's mutant runs leave assertions out.
-* The core tree's insertion is 3.397 ns at ss on layout-16, 0.10 ns under
-  the limit. Its latest sinks are ordinary registers 2.1 mm from the root,
-  behind cells that the tree builder adds to balance the nearer branches,
-  and the stage does not bound that padding (runs/closure.rst).
+* Four mutants of the sign-off draw over all modules and two in control
+  logic survive on release 2.0's RTL (run signoff-18: 26 of 30 and 18 of
+  20 caught, at and above the bars). Three were known from release 1.1 and
+  no port shows them: a bound of the guide framer's queue of frame ends that
+  a fifth entry would need, the guide framer's word count, which holds the
+  right value in every cycle that a packet uses it, and camera 3's
+  read-side reset taken straight from the ports, which the simulation
+  assertion ``a_read_reset_at_edge`` catches but sign-off's mutant runs
+  leave out. The walk's queue bound is the same kind as the guide framer's.
+  Two are new and have no better test yet: the cosmic stage's co-add write
+  pulse left without its reset (it feeds only the stamp overrun flag, whose
+  arming the reset clears), and the register file's stamp-kind test
+  inverted in the pending flags of a cadence end, which no run told apart
+  and which needs a run with guide and stamp entries of one camera whose
+  pending flags the host then tests by a refused write.
+* The core tree's insertion on release 2.0's layout is 3.323 ns at ss
+  (run layout-22), under the 3.5 ns limit but 23 ps over the 3.3 ns that
+  this release aims at, so that a late offset keeps 0.2 ns. The tree stage
+  estimated 3.157 ns. Its latest sinks are window-slot registers behind a
+  gate copy 1.7 mm from the root, on branches that routing slows by about
+  0.17 ns more than the placement estimate reads. The same stage gave 3.187
+  to 3.247 ns on five other placements (run cts-16, layouts 18 to 21), and
+  clusters of eight registers a gate copy gave 3.443 ns on this one (run
+  cts-18). The tree is not balanced on extracted wires.
 * ``make check-clock-gates`` compares whether each register is gated, not
   which copy of a gate drives it. A register moved to another gate's copy is
   caught only by the equivalence checks of sign-off.

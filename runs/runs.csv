@@ -73,3 +73,14 @@ cts-15,uncommitted,cts,,,,,,,,"layout-16's placement, tree stage only, on a fore
 cts-16,uncommitted,final,0.636,0.000,0.141,0,0,733814,,"layout-16's placement with a core tree of clkinv_16 alone: core insertion 3.187 ns at ss and 1.219 ns at ff, skew 0.514 / 0.146 ns, groups within 90 ps; hold share 0.92 %; two slew misses (0.85 ns) on a pixel net that the ECO's reroute stretched"
 cts-17,uncommitted,cts,,,,,,,,"clkinv_16 alone on layout-12's placement and on an earlier one, tree stage only: latest register 3.184 and 3.169 ns on the forecast (3.324 and 3.321 with clkinv_8)"
 layout-18,be42b4c,final,0.327,0.000,0.137,0,,,,"layout-17's placement with clkinv_16 alone, the checked move up and the small trees rebalanced on extracted wires: core insertion 3.239 ns at ss, 1.204 at ff, skew 0.482 ns, test_clk skew 0.482 ns, groups within 133 ps, hold share 1.66 %; router's estimate of slack"
+synth-20,24d56f9,synthesis,,,,,,2699012,50083,"first synthesis of release 2.0's RTL (in run layout-19): 50,083 cells against 44,582 for release 1.1's RTL with the same script; the register file grew by 3,000 to 4,000 cells (the walk's search filter, flag copy and started lookup), the walk itself about 1,550"
+layout-19,24d56f9,final,0.732,0.000,0.134,0,,,,"release 2.0's RTL from synthesis: core_clk insertion 3.186 ns at ss, skew 0.477 ns, groups within 102 ps, hold share 0.96 %; the root beside the pin drove the 1.1 mm wire to two first-level inverters with 0.54 ns of slew (three clock pins over 0.5 ns)"
+layout-20,fda86c3,final,0.785,0.000,0.136,0,0,813949,49232,"layout-19's placement with the root at the north end of the channel: no slew miss, insertion 3.247 ns, skew 0.466 ns, groups within 116 ps, hold share 0.91 %; 187 of 255 pins had moved from release 1.0's positions with the new placement"
+place-1,uncommitted,final,0.579,0.000,0.136,,,,,"layout-19's floorplan with the cosmic stage's registers held in the band beside the co-add column: the placement spread the matcher further from the root, core insertion 3.548 ns (over the limit) and setup 0.21 ns worse; not taken"
+signoff-17,fda86c3,signoff,0.786,0.000,0.127,0,0,813949,49232,"sign-off command on layout-20, every check but the function group and the record: 23 checks pass, DRC 0, LVS clean, power 105.7 mW, IR 0.036 %; rtl proof rests on random cycles for 4 of 36,991 points (the loader's multiplier)"
+classes-2,fda86c3,timing,0.786,,0.141,,,,,"make timing-classes on layout-20 with signoff-17's parasitics: every class met; memory read 2.617 ns at worst, the accumulator loop 2.195 ns, co-add reads 3.408 ns and writes 9.534 ns; the skew schedule stays at 0"
+layout-21,1be5de3,final,0.649,0.000,0.134,0,,,,"pins placed from release 1.0's table: insertion 3.193 ns, skew 0.383 ns, hold share 0.70 %; 131 vertical pins 5 nm taller than the table (placed by their centres)"
+layout-22,339ec43,final,0.290,0.000,0.145,0,,,,"pins made exactly as the table gives them: core_clk insertion 3.323 ns at ss (23 ps over the 3.3 ns aim, 1.252 at ff), skew 0.360 ns, test_clk skew 0.383 ns, groups within 110 ps, hold share 0.80 %; router's estimate of slack"
+cts-18,uncommitted,final,0.352,0.000,0.147,,,,,"layout-22's placement with a gate copy per eight registers in place of twelve: insertion 3.443 ns, accumulator_result 0.197 ns off its offset; not taken"
+signoff-18,04d7251,signoff,0.459,0.000,0.138,0,0,804783,49232,"make signoff SIGNOFF_ARGS=--record on layout-22 in the working build: SIGNOFF PASS, 29 checks; 12 bench runs, gatesim 24 of 24, coverage 99.51 / 98.15 %, mutants 26 of 30 and 18 of 20 (survivors 6, 10, 17, 26, 102, 106); power 105.9 mW, IR 0.036 %, DRC 0, LVS clean; every own check passed (pins, clock report, hold share 0.80 %, reset unknowns, memory pins, scan shift 8 chains of 1,516 to 1,519, clock gates, views and read-back within 5.0 ps, timing classes, FIFO proof); 62 minutes"
+classes-3,04d7251,timing,0.459,,0.138,,,,,"make timing-classes on layout-22 with signoff-18's parasitics: every class met; memory read 2.352 ns at worst (stamp table), the accumulator loop 2.086 ns, co-add reads 3.456 ns and writes 9.751 ns, hold into the memories 0.178 ns; the skew schedule stays at 0"
