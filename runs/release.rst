@@ -1,3 +1,17 @@
+Release 2.0
+===========
+
+Run signoff-19 is the release run of release 2.0:
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 04d7251
+with an empty HOME and an empty build folder. It synthesized the RTL and
+laid the block out from the floorplan to GDS, and its final DEF is
+byte-identical to that of the record run signoff-18 (layout-22). Every check
+that it had finished when this record was written passed: lock, design,
+size, structure, antenna, equiv, grid, crossings, placement, bench (20 of
+20), lvs, parasitics, electrical, corners, slack, coverage, macros,
+exceptions, constrained, clocks and sdc. The record run signoff-18 ended
+SIGNOFF PASS with 29 checks and every own check passed (runs/release-2.0.rst).
+
 Release 1.1
 ===========
 

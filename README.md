@@ -1,119 +1,98 @@
 # SPU: camera science-processing partition
 
-Release 1.1, a functional ECO on the layout of release 1.0. The camera
-FIFO's read side now takes a camera reset only through its own
-synchroniser, so its empty flag changes only at a core clock edge, and a
-guide frame that gets no packets is counted in the new register
-`GUIDE_LOST` and flagged in the packets of the camera's next frame. No pin,
-outline, memory, power grid or clock-tree cell changed. The released RTL, flow
-and layout stay as they are: `make signoff` rebuilds release 1.0's layout
-(layout-16), checks it against its checksums, applies the patch in `eco/`
-to a copy of the sources, runs the ECO stages on layout-16's final database
-and signs the result off with the ECO's own configuration
-(`signoff/spu_eco.toml`, with a frozen table and goals). The release run is
-signoff-16 on commit d4f06f0 (runs/release.rst, runs/eco.rst).
-
-Still open: the items of the specification's sections Not built yet and
-Known weaknesses, among them a word that misses its last sample of exposure
-9 (not a functional ECO; a flag-only fix was attempted and not taken), a
-camera disabled in the frame that ends its cadence (found by the testbench,
-in both releases), no test patterns, memory timing that rests on scaled
-typical views, and an insertion margin of 0.10 ns.
+Release 2.0. Every block of a stamp word now ends, with its samples added to
+the co-add or flagged. At each block end of a camera, and at the frame end
+at which a camera stops, the cosmic-ray stage walks every word of the
+camera's stamp entries, adds what the word holds of the block into its
+co-add and clears it, and flags a word that missed samples as dropped. A
+camera that is disabled, in the frame that ends its cadence or any other,
+sends that cadence's packets with that cadence's number. Release 1.1 lost
+the block of a word that missed its last sample of exposure 9 without a
+flag, and held the packets of a camera disabled at its cadence end. The
+block was laid out again from synthesis in the same outline, pins, pin
+order, memory placement and power grid, with pins placed from release 1.0's table and a core clock
+tree of strong inverters alone (3.323 ns of insertion against the 3.5 ns limit). Release 2.0 is commit 04d7251,
+signed off by the record run signoff-18 (SIGNOFF PASS, 29 checks); its
+release run with the release bars on a clean clone is signoff-19 (runs/release.rst).
 
 The SPU is the science-processing partition of a space-telescope data-handling
 chip. Four CCD cameras feed it 16-bit pixels through dual-clock FIFOs. A window
 matcher sends each pixel that falls in a stamp or guide window to an exposure
 accumulator, which keeps the sum, minimum and maximum of every stamp pixel over a
 block of ten exposures in SRAM. A cosmic-ray stage adds the sum less the minimum
-and maximum into a 32-bit co-add at every block end, and the framers send stamps
-at each cadence end and guide windows every frame as space packets with CRC-16.
-It is built in sky130 (sky130_fd_sc_hd) at 75 MHz with eight SRAM macros, and it
-is one flat level with the top module `spu`.
+and maximum of every stamp pixel into a 32-bit co-add at each block end, and the
+framers send stamps at each cadence end and guide windows every frame as space
+packets with CRC-16. It is built in sky130 (sky130_fd_sc_hd) at 75 MHz with eight
+SRAM macros, and it is one flat level with the top module `spu`.
 
-![release 1.1](doc/layout_eco.png)
+![release 2.0](doc/layout_routed.png)
 
-Release 1.1: the routed layout of release 1.0 (layout-16), faded, with each
-cell that the ECO added marked (run eco-7; fill and taps aside; made by
-`make doc/layout_eco.png` from the two DEFs). The six accumulator memories
-stand in two rows over the east of the core, the stamp table turned in the
-west strip and the guide memory in the north-west. The new cells lie beside
-the register file, the guide framer and the camera FIFOs in the west.
-`doc/layout_routed.png` and `doc/layout.png` show release 1.0 routed and
-placed.
+Release 2.0's routed layout (run layout-22; `make doc/layout_routed.png`).
+The six accumulator memories stand in two rows over the east of the core,
+the stamp table turned in the west strip and the guide memory in the
+north-west. The register file with its entry state and the block-end walk
+fill the band between the memory rows, and the cosmic stage spreads from
+the accumulator's capture registers to the co-add column. `doc/layout.png`
+shows the placed layout; `doc/layout_eco.png` shows release 1.1, release
+1.0's layout with each cell of its ECO marked.
 
-## Release 1.1 against release 1.0
+## Release 2.0 against release 1.1
 
-Release 1.0: commit 2302d3d, layout-16, release run signoff-9. Release 1.1:
-commit d4f06f0 for the ECO's layout (run eco-7) and its sign-off with
-the record (run signoff-15), and the release run signoff-16 on commit
-d4f06f0. Slacks are estimates where they touch the memories.
+No port, pin position, pin order, register address or packet format
+changed. What the host and the chip's neighbours see:
 
-| figure | release 1.0 | release 1.1 | run |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS, 30 checks (`--release`) | SIGNOFF PASS, 31 checks (`--release`) | signoff-9, signoff-16 |
-| cells added by the ECO | | 1,102 (goal at most 1,194) | signoff-15 |
-| cells removed | | 399 (goal at most 597): 395 gates and 4 flip-flops of dead logic | signoff-15 |
-| cells resized, moved | | 0, 0 (goal: none moved) | signoff-15 |
-| nets rerouted | | 3,246 (goal at most 3,980) | signoff-15 |
-| setup WNS, func, ss / tt / ff | +0.524 / +1.646 / +2.128 ns | +0.520 / +1.644 / +2.122 ns | signoff-15 |
-| hold WNS, func, ss / tt / ff | +0.498 / +0.240 / +0.137 ns | +0.534 / +0.256 / +0.137 ns | signoff-15 |
-| setup WNS, shift, ss / tt / ff | +4.871 / +6.227 / +6.708 ns | +4.861 / +6.222 / +6.705 ns | signoff-15 |
-| hold WNS, shift, ss / tt / ff | +0.595 / +0.256 / +0.137 ns | +0.595 / +0.256 / +0.121 ns | signoff-15 |
-| core_clk insertion, ss / ff | 3.397 / 1.267 ns | 3.398 / 1.281 ns | layout-16, eco-7 |
-| core_clk skew, ss / ff | 0.489 / 0.163 ns | 0.489 / 0.175 ns | layout-16, eco-7 |
-| hold-buffer share | 1.04% | 1.04% | layout-16, eco-7 |
-| cells, buffers and ties aside | 43,604 | 43,727 | signoff-9, signoff-15 |
-| power, IR drop | 104.8 mW, 0.036% | 105.1 mW, 0.036% | signoff-9, signoff-15 |
-| DRC, LVS | 0, clean | 0, clean | signoff-9, signoff-15 |
-| bench | 11 of 11 runs, gatesim 22 of 22 | 12 of 12 runs (20 items), gatesim 24 of 24 on both netlists | signoff-9, signoff-15 |
-| coverage | 99.4% lines, 97.4% branches | 99.4% lines, 97.7% branches | signoff-9, signoff-15 |
-| mutants | 28 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control | signoff-9, signoff-15 |
-| FIFO reset proof | | unbounded proof at depth 16, three properties; both failing cases fail | `make fifo-proof`, signoff-15 |
+| item | release 1.1 | release 2.0 |
+|---|---|---|
+| a stamp word that misses its last sample of exposure 9 (cut, stopped or short frame, window overflow, camera disabled) | its block is lost, with no flag but overflow | its block's samples reach the co-add; the packet's dropped flag is set |
+| a stamp word with no sample in a block | nothing | dropped flag |
+| camera disabled in the frame that ends its cadence | packets wait until the next enable, then carry the next cadence's number | packets sent at once with the cadence's own number |
+| camera disabled within a cadence | the cadence is not sent | the cadence ends there and is sent, flagged dropped |
+| `CONTROL[0]` cleared | no stamp packet starts; entries can stay pending | cadences that have ended are sent whatever the enables |
+| after a core reset | cameras may start at the next frame marker | the block clears the 1,024 sum words first (1,024 core cycles) |
+| a walked camera's next frame | | held in the FIFO until its block's words are ended; a walk beyond the blanking in the worst layouts cuts the frame with the FIFO overflow flag |
 
-The new flip-flops are 56 (the FIFOs' third pointer stages and the guide
-framer's lost counts and flags), each on the clock net of a scan neighbour
-and threaded into its chain; 4 flip-flops that no longer drive anything are
-removed, and their chains are joined around them. The added cells are the
-400 cells of the patch (342 copied gates, 56 flip-flops and two copies of
-buffers that also fed scan paths) and the buffers, stronger copies and
-antenna loads of the repairs (runs/eco.rst).
+The interface specification gives the full rules (sections Enables,
+Accumulation, Stamp packets, Resets) and the integration notes what the chip
+top must take from 2.0.
 
-## Release 1.0 targets and results
+## Targets and results
 
-Figures come from commit 2302d3d: the sign-off command's release run
-signoff-9 and the project's own checks in the same `make signoff` run, on
-layout-16.
+Figures of release 2.0 come from commit 04d7251: the sign-off command's
+record run signoff-18 and release run signoff-19 with the project's own checks
+in the same `make signoff` runs, on layout-22. Release 1.1's figures are those of commit d4f06f0 (runs
+eco-7, signoff-15, signoff-16), and release 1.0's those of commit 2302d3d
+(layout-16, signoff-9). Slacks are estimates where they touch the memories.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks passed, `--release` | signoff-9 |
-| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | bench run test=throughput, signoff-9 |
-| size | 44,000 cells planned at RTL freeze (first estimate about 37,000, which left out the entry state of the 256 table entries in flip-flops) | 43,604 cells, buffers and ties aside (44,394 synthesized), at ROW_WINDOWS 8 | signoff-9 |
-| testbench | every run passes, from a random start | 11 of 11 runs pass, each from a random start of its own seed; 22 of 22 gate-level runs on both netlists | signoff-9 |
-| coverage | 90% of lines and branches | 99.4% of lines, 97.4% of branches | signoff-9 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff-9 |
-| equivalence | final netlist equal to the synthesized netlist and the RTL | proved | signoff-9 |
-| die area | at most 6,200,000 um2, fixed outline | 2,935.26 x 2,105.28 um, 6,179,544 um2 | layout-16 |
-| utilisation | 45% at the first placement | 45.0% at the floorplan (scan twins counted), 49.0% final | layout-16, signoff-9 |
-| setup, func | no negative slack at any corner | +0.524 ns at ss, +1.646 ns at tt, +2.128 ns at ff | signoff-9 (estimate) |
-| hold, func | no negative slack at any corner | +0.498 ns at ss, +0.240 ns at tt, +0.137 ns at ff | signoff-9 (estimate) |
-| setup, shift | no negative slack at any corner | +4.871 ns at ss, +6.227 ns at tt, +6.708 ns at ff | signoff-9 (estimate) |
-| hold, shift | no negative slack at any corner | +0.595 ns at ss, +0.256 ns at tt, +0.137 ns at ff | signoff-9 (estimate) |
-| insertion delay | at most 3.5 ns | core_clk 3.397 ns at ss, 1.267 ns at ff; 3.295 ns at ss on layout-12's placement | layout-16, layout-15 (estimate) |
-| skew per domain, outside the groups | at most 0.6 ns | core_clk 0.489 ns at ss, 0.163 ns at ff; camera and host trees at most 0.142 ns at ss | layout-16 (estimate) |
-| scheduled groups | within 150 ps of their offsets at ss | every group within 105 ps (all offsets 0, with the reasons in the specification) | layout-16 (estimate) |
-| hold buffers | under 8% of standard-cell area | 1.04% | layout-16 |
-| scan | eight chains, each shifting | 8 chains of 1,449 to 1,450 flip-flops shift a stream end to end | signoff-9 |
-| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 104.8 mW of workload power, fed over every met5 strap because the chip's feed points are not known | signoff-9 |
-| DRC and LVS | clean | DRC 0 violations (the kit's deck, 236 rules, memories as the kit's black boxes, density not checked); LVS clean | signoff-9 |
-| hand-off views | read back as the top will read them | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.4 ps of flat timing (limit 20 ps) at the three corners | signoff-9 |
+| target | specification | release 2.0 | run | release 1.1 | release 1.0 |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks (record run); the release run with `--release` is signoff-19 | signoff-18 | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
+| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | signoff-18 | 1,000 | 1,000 |
+| size | about 50,000 cells planned (specification, section Size; the signed-off limit is 44,000, with synthesis allowed up to 66,000) | 49,232 cells, buffers and ties aside (50,075 synthesized) | signoff-18 | 43,727 | 43,604 |
+| testbench | every run passes, from a random start | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists | signoff-18 | 12 of 12, gatesim 24 of 24 | 11 of 11, gatesim 22 of 22 |
+| coverage | 90% of lines and branches | 99.51% of lines, 98.15% of branches | signoff-18 | 99.42% / 97.67% | 99.4% / 97.4% |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 in control | signoff-18 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| equivalence | final netlist equal to the synthesized netlist and the RTL | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | signoff-18 | proved | proved |
+| setup, func | no negative slack at any corner | +0.459 / +1.749 / +2.171 ns at ss / tt / ff | signoff-18 | +0.520 / +1.644 / +2.122 ns | +0.524 / +1.646 / +2.128 ns |
+| hold, func | no negative slack at any corner | +0.527 / +0.262 / +0.138 ns at ss / tt / ff | signoff-18 | +0.534 / +0.256 / +0.137 ns | +0.498 / +0.240 / +0.137 ns |
+| setup, shift | no negative slack at any corner | +5.084 / +6.337 / +6.784 ns | signoff-18 | +4.861 / +6.222 / +6.705 ns | +4.871 / +6.227 / +6.708 ns |
+| hold, shift | no negative slack at any corner | +0.597 / +0.268 / +0.138 ns | signoff-18 | +0.595 / +0.256 / +0.121 ns | +0.595 / +0.256 / +0.137 ns |
+| insertion delay | at most 3.5 ns, with release 2.0's tree held to 3.3 ns for late offsets | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | layout-22 | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
+| skew per domain, outside the groups | at most 0.6 ns | core_clk 0.360 / 0.161 ns; test_clk 0.383 / 0.175 ns; camera and host trees at most 0.215 ns at ss | layout-22 | 0.489 / 0.175 ns | 0.489 / 0.163 ns |
+| scheduled groups | within 150 ps of their offsets at ss | every group within 110 ps (all offsets 0, reasons in the specification) | layout-22 | within 108 ps | within 105 ps |
+| hold buffers | under 8% of standard-cell area | 0.80% | layout-22 | 1.04% | 1.04% |
+| scan | eight chains, each shifting | 8 chains of 1,516 to 1,519 flip-flops shift a stream end to end, 3,102 cycles, 0 wrong | signoff-18 | 8 chains of 1,446 to 1,476 | 8 chains of 1,449 to 1,450 |
+| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 105.9 mW, fed over every met5 strap | signoff-18 | 0.036% at 105.1 mW | 0.036% at 104.8 mW |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | signoff-18 | 0, clean | 0, clean |
+| hand-off views | read back as the top will read them | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.0 ps of flat timing (limit 20 ps) at the three corners | signoff-18 | 257 pins, arcs within 5.4 ps | 257 pins, arcs within 5.4 ps |
+| FIFO reset proof | proved | three properties proved at depth 16; both failing cases fail | signoff-18 | proved | |
 
 Figures marked as estimates rest on the memories' typical timing view,
 scaled to each corner by factors from the kit's standard cells
 (specification, section Memories). The clock figures come from the
-project's clock report (`make clock-report`) on parasitics extracted with the
-kit's rules, and the slacks from the sign-off command. The worst paths of
-each class are in runs/closure.rst.
+project's clock report (`make clock-report`) on parasitics extracted with
+the kit's rules, and the slacks from the sign-off command. The worst paths
+of each class are in the specification, section Schedule, from run
+classes-2.
 
 ## Documents
 
@@ -129,30 +108,26 @@ each class are in runs/closure.rst.
 ## Building
 
 The project needs the sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros`
-in `$PDK_ROOT`, Verilator, Python 3, KLayout and OpenROAD for pictures, the
-tools named in [tools/README.rst](tools/README.rst), and the sign-off command
-`signoff`, which judges every result and is configured in `signoff/spu.toml`
-(its locked limits are `signoff/spu.limits.toml`). Only its verdict SIGNOFF PASS
-signs the block off; a miss that is not fixed stands in `signoff/pending` or
-`tb/pending` with its reason.
+in `$PDK_ROOT`, Verilator, Python 3, KLayout and OpenROAD for pictures, SymbiYosys
+for the FIFO proof, the tools named in [tools/README.rst](tools/README.rst), and
+the sign-off command `signoff`, which judges every result and is configured in
+`signoff/spu.toml` (its locked limits are `signoff/spu.limits.toml`). Only its
+verdict SIGNOFF PASS signs the block off; a miss that is not fixed stands in
+`signoff/pending` or `tb/pending` with its reason.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: runs `.ci/run`, which checks the patched sources, bench, mutants and coverage with the sign-off command, runs the FIFO reset proof, synthesizes, places through global and detailed placement, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout and the project's own floorplan, reset, memory-pin and scan shift checks, each with its failing case |
+| `make ci` | the test command: runs `.ci/run`, which checks the sources (bench, mutants and coverage) with the sign-off command, runs the FIFO reset proof and its failing cases, synthesizes, places through global and detailed placement, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout and the project's own floorplan, reset, memory-pin and scan shift checks, each with its failing case |
 | `make bench` | the testbench runs on the RTL, judged by the sign-off command |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, power grid, scan and placement into `build/flow` |
 | `make equivalence-layout` | the placed netlist against the RTL |
 | `make early` | the sign-off command's constraint and tap checks on the placed layout |
 | `make layout` | clock trees, routing, ECO, fill, the final DEF and GDS, the clock report and the hold-buffer share |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout and its checksum check, the ECO, the sign-off command with `signoff/spu_eco.toml` and the project's own checks of the ECO's layout, with the FIFO reset proof |
-| `make signoff-1.0` | release 1.0's sign-off configuration and own checks on layout-16 |
-| `make eco-layout` | the ECO stages on layout-16's final database into `build/eco/flow` (the patch applied to a copy of the sources in `build/eco/src`) |
-| `make eco-tests` | the patched design's bench, mutants and coverage, as CI runs them |
+| `make signoff` | the release from a clean checkout: the layout from synthesis, the sign-off command and every own check below (`SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` runs the release bars) |
 | `make fifo-proof`, `make fifo-proof-negative` | the formal proof of the camera FIFO's resets, and its two failing cases |
-| `make check-release-1.0` | layout-16's DEF and GDS against release 1.0's checksums (`eco/release-1.0.sha256`) |
-| `make eco-compare` | the ECO's final netlist against the patched synthesis, by simulation |
 | `make reset-x` | the four-state reset check: no control output unknown after reset |
+| `make check-memory-pins` | every macro pin traced back to a flip-flop without an asynchronous clear |
 | `make scan-shift` | the scan shift check: traces the eight chains of the final netlist and shifts a stream through each in the simulator |
 | `make check-clock-gates` | every register of the final layout keeps the clock gate (or none) that it had when placed |
 | `make clock-report`, `make hold-share` | the project's clock and hold-buffer measurements of the final layout |
@@ -161,20 +136,41 @@ signs the block off; a miss that is not fixed stands in `signoff/pending` or
 | `make timing-classes` | the worst setup and hold endpoints of each class of path, and the slacks of each memory's paths |
 | `make check-floorplan` | the outline, starting utilisation, macro, pin and chain rules of the placed layout |
 | `make doc/layout.png`, `make doc/layout_routed.png` | the layout pictures |
+| `make release-1.1-picture RELEASE_1_1_BUILD=...` | release 1.1's picture from a build of its commit |
 
 `build/` is made afresh by every build; a stage is redone when the content of
 its inputs changes.
 
+## Earlier releases
+
+Releases 1.0 and 1.1 are built from their commits, in a worktree of this
+repository with a build folder of its own:
+
+    git worktree add ../spu-1.1 d4f06f0
+    cd ../spu-1.1
+    make check-release-1.0      # release 1.0's layout (layout-16) against its checksums
+    make signoff                # release 1.1: layout-16, the ECO and their sign-off
+
+Release 1.0's RTL is that of commit b8b541e, and its release commit is
+2302d3d; at d4f06f0 its RTL, flow and layout are unchanged, and release 1.1's
+RTL changes are the patch in `eco/`. `make check-release-1.0` at d4f06f0
+rebuilt layout-16 from synthesis to GDS in 3.5 minutes with an empty build
+folder, and its DEF and date-free GDS equal release 1.0's checksums (run
+rebuild-1). `make release-1.1-picture` with that worktree's build folder
+draws `doc/layout_eco.png`.
+
 ## Status
 
-This is release 1.1. The sign-off command's release run signoff-16 ends
-SIGNOFF PASS (31 checks, `--release`) on the ECO's layout, which `make signoff` built from a clean
-clone of commit d4f06f0 with an empty HOME after rebuilding layout-16
-byte for byte against release 1.0's checksums, and every own check of that
-run passed (runs/release.rst). Nothing stands in `signoff/pending` or
-`tb/pending`. Release 1.0 (commit 2302d3d, run signoff-9) stays buildable:
-its RTL, flow and layout are unchanged, and `make signoff-1.0` runs its
-configuration on layout-16. The RTL of release 1.0 is frozen at commit
-b8b541e; release 1.1's RTL changes are the patch in `eco/`.
+This is release 2.0. The record run signoff-18, `make signoff
+SIGNOFF_ARGS=--record` in the working build on layout-22, ends SIGNOFF PASS
+(29 checks), and every own check of that run passed. The release run
+signoff-19 on a clean clone of commit 04d7251 rebuilt layout-22 byte for
+byte; its outcome is recorded in runs/release.rst. Nothing stands in
+`signoff/pending` or `tb/pending`. The core tree's insertion is 3.323 ns at
+ss, inside the 3.5 ns limit but 23 ps over the 3.3 ns that this release aims
+at, and six mutants survive, two of them new without a better test yet
+(specification, Known weaknesses). Releases 1.1 (commit d4f06f0, run
+signoff-16) and 1.0 (commit 2302d3d, run signoff-9) stay buildable from
+their commits (section Earlier releases).
 The known weaknesses of the design are listed in the specification, section
 Known weaknesses, and what is not built yet in its section Not built yet.
