@@ -5,12 +5,22 @@ Run signoff-19 is the release run of release 2.0:
 ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 04d7251
 with an empty HOME and an empty build folder. It synthesized the RTL and
 laid the block out from the floorplan to GDS, and its final DEF is
-byte-identical to that of the record run signoff-18 (layout-22). Every check
-that it had finished when this record was written passed: lock, design,
-size, structure, antenna, equiv, grid, crossings, placement, bench (20 of
-20), lvs, parasitics, electrical, corners, slack, coverage, macros,
-exceptions, constrained, clocks and sdc. The record run signoff-18 ended
-SIGNOFF PASS with 29 checks and every own check passed (runs/release-2.0.rst).
+byte-identical to that of the record run signoff-18 (layout-22). The
+sign-off command, with the release bars, ended::
+
+  PASS  mutants      2 of 2 items passed, 2879 s
+  PASS  power        8 of 8 items passed, 3415 s
+  PASS  ir           2 of 2 items passed, 3520 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS spu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check found every main figure within its tolerance of those that
+signoff-18 wrote. Nothing stands in ``signoff/pending`` or ``tb/pending``.
+Of the own checks that follow in the same run, the pins, clock report,
+hold-buffer share, four-state reset check, memory pins, scan shift, clock
+gates, views and their read-back had passed when this record was written;
+the timing classes and the FIFO proof were still running, and their result
+here is that of signoff-18, where both passed (runs/release-2.0.rst).
 
 Release 1.1
 ===========
