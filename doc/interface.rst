@@ -306,7 +306,8 @@ The table holds 256 entries of two words. Entry E is at word addresses 2E
      - row of the window's first line
    * - [11:0]
      - height
-     - rows in the window, 1 or more (0 matches no row)
+     - rows in the window, 1 or more (0 matches no row, and a stamp of
+       height 0 never starts)
 
 .. list-table:: word 1
    :header-rows: 1
@@ -322,7 +323,8 @@ The table holds 256 entries of two words. Entry E is at word addresses 2E
        ignored, bit 22 taken as 0)
    * - [19:12]
      - width
-     - pixels in a row of the window, 1 to 255 (0 matches no column)
+     - pixels in a row of the window, 1 to 255 (0 matches no column, and a
+       stamp of width 0 never starts)
    * - [11:0]
      - first column
      - column of the window's first pixel
@@ -366,7 +368,15 @@ clears it. A stamp entry starts at its camera's next cadence start. A guide
 entry starts at its camera's next frame start. Only an entry whose word 0
 the host has written with the enable bit set since the core reset can
 start, so the arbitrary contents of the
-table after power-up, a scan test or a core reset are never used. The
+table after power-up, a scan test or a core reset are never used. A stamp
+entry also starts only if it has at least one word and at most 1,024: a
+height and a width of 1 or more, and height x words per row of 1,024 or
+less. The block applies this rule to both words as they stand after each
+accepted write to either word, so the host may write them in either order.
+A stamp that breaks it is written to the table as usual and is never
+matched or sent. The host sees nothing else: no flag, no refused write and
+no packet. Such an entry would cost the block-end walk time for no word, or
+walk words that it shares with itself. The
 started flags, and the record of written entries, are cleared by the core
 reset: after a core reset the host writes every entry that it uses again.
 
@@ -451,12 +461,12 @@ stamp covers; a binned word has two samples an exposure.
 
 The block's words are ended in the frame blanking that follows the block
 end, and the camera's next frame is held in its FIFO until they are. For
-every layout of stamps in which no enabled stamp is empty (height or width
-0) and the other cameras do not stream stamp pixels through that blanking
-at full rate, this fits the blanking. In the worst layouts it takes up to
-about 190 cycles more than the blanking, the FIFO overflows, and the
-camera's first frame after the block end is cut with the FIFO overflow
-flag (see `Frame checks`_).
+every layout of stamps in which no two entries share a word this ends in
+time, whatever the other cameras and the host do meanwhile: at worst the
+first pixels of the camera's next frame wait in its FIFO for a while, and no
+frame is cut. Where entries share words it can take longer, and the frame
+that follows may then be cut with the FIFO overflow flag (see `Frame
+checks`_).
 
 A word that misses samples (a cut frame, a window overflow, a late start)
 therefore holds only samples of the current block and co-adds of the
@@ -489,11 +499,11 @@ The outcome of each way in which a word can miss samples of a block:
      - the block's samples of exposures 0 to 8
      - dropped
      - ``FLAGS`` bit 3 for an overflow; the guide packets' cut flag
-   * - exposure 9 stopped before the word's row (a line length, frame
-       height or marker parity error)
+   * - exposure 9 stopped before the word's row (a line length or marker
+       parity error)
      - the block's samples up to the stop
      - dropped
-     - ``FLAGS`` bit 0, 1 or 2
+     - ``FLAGS`` bit 0 or 2
    * - exposure 9 short (too few rows)
      - the block's samples of the rows that came
      - dropped
@@ -535,7 +545,9 @@ core cuts it (see `Resets`_).
 The pixel that reveals a line-length or marker-parity error still updates
 its windows; only later pixels do not. A pixel outside the programmed
 geometry (a column at or beyond the pixels per line, or a row at or beyond
-the lines per frame) never updates a window.
+the lines per frame) never updates a window. A frame that runs past the
+height is stopped only after its last programmed row, so it costs no stamp
+inside the programmed height a sample.
 
 A frame that was stopped, cut or short still counts as an exposure, so
 blocks and cadences keep their places. So does a frame that the ingest
@@ -753,9 +765,10 @@ Shared resources
        loader reads the old word. A host write clears the entry's started
        flag, so the new word takes effect only when the entry starts again.
    * - stamp table port 0
-     - Host accesses go first, then the reads of the block-end walk, then
-       the stamp framer's, then the guide framer's. A walk or framer that
-       waits loses only time.
+     - Host accesses go first, each table write with its read of the
+       entry's other word, then the reads of the block-end walk, then the
+       stamp framer's, then the guide framer's. A walk or framer that waits
+       loses only time.
    * - stamp table, host write to an entry that a block-end walk reads
      - A write to a pending entry is refused. A write to another entry
        clears its started flag, and a walk that reads the entry takes its

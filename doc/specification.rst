@@ -101,7 +101,7 @@ Units and data flow
      - function
    * - camera ingest (four)
      - ``cam_ingest``, ``cdc_fifo``
-     - parity check and markers on ``cam_clkN``, then a 16-entry dual-clock
+     - parity check and markers on ``cam_clkN``, then a 32-entry dual-clock
        FIFO of 21-bit words into ``core_clk``
    * - window loader
      - ``window_loader``
@@ -187,7 +187,7 @@ rows 0 and 1 before the next frame starts. A frame that the ingest drops
 from its first pixel therefore still counts as one cut exposure, with no
 samples, and blocks and cadences keep their places. Had the cut been marked
 on the next frame's first pixel instead, the row-0 scan could start only
-when that pixel arrived, the FIFO would overflow within about 96 core cycles
+when that pixel arrived, the FIFO would overflow within about 190 core cycles
 and every later frame would be lost as well.
 
 The camera inputs pass two flip-flops without reset, as deep as the reset
@@ -300,8 +300,15 @@ that have started since the core reset can be pending.
 The register file keeps in flip-flops, for each entry, a written, a started
 and a send-pending flag, the quality flags of the current cadence and of the
 cadence being sent, and a copy of the entry's camera and kind. A host write
-to word 0 sets the written flag to the word's enable bit and updates the
-copy. Any accepted write to either word clears the started flag. Only a
+to word 0 updates the copy. After every accepted write to the table the
+register file reads the entry's other word on port 0 of the stamp table
+before it acknowledges the access, and sets the written flag from both
+words. For a guide entry the flag takes the enable bit of word 0. A stamp
+entry is written only if it is enabled and has at least one word and at
+most 1,024, that is a height and a width of 1 or more and height x words
+per row of 1,024 or less. The flag is clear from the write until the read
+has returned, so the entry cannot start in between. Any accepted write to
+either word clears the started flag. Only a
 written entry can start, so an entry that the host has not written since
 the core reset, or wrote with its enable clear, is never matched or sent. The core reset clears the written, started, pending and
 quality flags, but not the camera and kind copy, which follows the table.
@@ -425,8 +432,11 @@ Cosmic-ray stage
 
 The cosmic stage ends blocks. At each block end of a camera it walks the
 camera's stamp entries in entry order, and for each entry every word from
-``base`` to ``base`` + height x words per row - 1, modulo 1,024. An entry
-with a height or width of 0 has no words. The sequencer is ``block_walk``,
+``base`` to ``base`` + height x words per row - 1, modulo 1,024. A started
+stamp has 1 to 1,024 words (`Starting and stopping`_), so a walk meets no
+word of an entry twice. Without that rule an enabled stamp of height or
+width 0 cost the walk two table reads for no word, and an entry of more
+than 1,024 words was walked in full, up to about a million cycles. The sequencer is ``block_walk``,
 and ``cosmic_stage`` holds the co-add arithmetic and the co-add ports. At a
 block end that ends the cadence the walk takes the camera's started stamp
 entries that are pending, which are the entries of the cadence that ended.
@@ -450,9 +460,12 @@ The matcher does not pick a camera whose block end is queued or being
 walked, and leaves its words in the FIFO, as it does while a window set is
 late. No pixel of the camera's next frame therefore reaches a word before
 the walk has ended it, and the walk never meets a token of its own
-camera. A walk that outlasts the frame blanking (`Budgets`_) delays the
-frame's first pixels, and after 16 words, about 96 cycles, the FIFO
-overflows and the frame is cut with the FIFO overflow flag.
+camera. A walk can outlast the frame blanking. The camera's first pixels
+then wait in its FIFO, whose 32 words cover 174 cycles more, and the matcher
+takes them when the walk ends. Every walk of a layout that the interface
+allows ends within that (`Budgets`_), so no frame is cut. Only entries that
+share words can need longer, and the frame is then cut with the FIFO
+overflow flag.
 
 Each word is read from its bank's sum, min/max and co-add memories in one
 cycle, at an edge at which no stamp token enters the accumulator's stage 0
@@ -1122,23 +1135,31 @@ follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
        2, so 1,024 words in 256 entries of one word or more take at most
        1,024 + 255 = 1,279 cycles (255 single-word entries and one of 769
        words). A host access takes at least 18 cycles of the four-phase
-       handshake and one port-0 cycle, about 75 more. In all 1,450 cycles.
-     - 86 cycles against the blanking of 1,536, and 96 more while the
-       FIFOs hold the first pixels
+       handshake and at most two port-0 cycles (a table write and its check
+       read), which go ahead of the walk's table reads. They delay the walk
+       only while it waits for table reads, through the 510 cycles of
+       single-word entries: 2 x 510 / 16 = 64 cycles. In all 1,439 cycles.
+     - 97 cycles against the blanking of 1,536, and 174 more while the
+       FIFO holds the first pixels
    * - block-end walk, one camera while three stream
      - The three streaming cameras give at most one stamp token every 2
-       cycles together, so the walk gets at least every other slot. Camera
-       0 has one entry of 512 words and 255 single-word entries, and the
-       others stream binned stamps of 256 words in all through the 1,024
-       cycles of the large entry. Drain 8, search 16, fill 6, 2 x 512 =
-       1,024 for the large entry, 2 x 255 = 510 for the rest (two table
-       reads each), and 90 of host accesses, 1,654 cycles.
-     - 22 cycles over the 1,632 that the blanking and the FIFO give
-   * - block-end walk, empty entries
-     - An enabled stamp of height or width 0 has no words but costs its two
-       table reads. With 255 such entries and one of 1,024 words the four
-       camera case takes 8 + 64 + 24 + 1,024 + 2 x 255 + 90 = 1,720 cycles.
-     - 88 cycles over
+       cycles together, so the walk gets at least every other slot. A
+       camera that streams for T cycles fills T / 12 binned words, so the
+       three take T / 4 words. Camera 0 has one entry of L words and 255
+       single-word entries, and the others stream through the large entry's
+       2L cycles: 255 + L + L / 2 words of 1,024 give L = 512. Drain 8,
+       search 16, fill 6, 2 x 512 = 1,024 for the large entry, 2 x 255 =
+       510 for the rest (two table reads each), and 64 of host accesses,
+       1,628 cycles. Fewer single-word entries leave more words to the large
+       entry but save more: 1,395 + 0.92 cycles a single-word entry.
+     - 82 cycles against the 1,710 that the blanking and the FIFO give
+   * - block-end walk, empty and over-long entries
+     - A stamp entry of height or width 0, or of more than 1,024 words,
+       never starts (`Starting and stopping`_). The search passes it like a
+       disabled entry, in the same 16 cycles, and it costs the walk no
+       table read. Release 2.0 took 1,720 cycles with 255 empty entries and
+       one of 1,024 words.
+     - as in the rows above
    * - co-add update, E2 to E4
      - 12.93 ns for each of two cycles. E2 to E3: clock to Q 0.75, up to
        1.4 mm from the capture registers to the cosmic stage 0.56, sum less
@@ -1147,26 +1168,33 @@ follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
        saturation 0.5, clock to Q and setup 1.25 = 5.55 ns.
      - 7.4 ns
 
-The walk ends within the frame blanking for every layout of stamps in which
-no enabled stamp is empty and no other camera streams stamp pixels at full
-rate through it. The last two rows above are the worst legal layouts. In
-them the walked camera's first pixels wait in its FIFO, which overflows
-after about 96 cycles, so the camera's first frame after the block end is
-cut with the FIFO overflow flag, and its words end the next block with the
-dropped flag. No block is lost or mislabelled without a flag. The walk
-reads the stamp table on port 0 and the loader on port 1, so the loader's
-scans in the same blanking do not slow it. Its figures are therefore the
-same with ``ROW_WINDOWS`` at 8 and at 16, and the loader's own budgets
-above are what changes (271 and 279 cycles a scan).
+Every walk of a layout that the interface allows, with no word in two
+entries, ends within the 1,710 cycles that the frame blanking and the FIFO
+give. The blanking is at least 1,536 cycles. A FIFO of 32 words fills in
+192 cycles from the frame's first pixel, and the write side sees the read
+pointer up to three camera cycles late, so 174 cycles count. The worst
+layout is the one of the second row, with 82 cycles to spare. There the
+camera's first pixels wait in its FIFO and are taken when the walk ends, so
+no frame is cut and no flag is raised. The walk reads the stamp table on
+port 0 and the loader on port 1, so the loader's scans in the same blanking
+do not slow it. Its figures are therefore the same with ``ROW_WINDOWS`` at 8
+and at 16, and the loader's own budgets above are what changes (271 and 279
+cycles a scan). Release 2.0's FIFO of 16 words gave 1,632 cycles, and its
+worst layouts cut the next frame.
+
+The FIFO overflow flag keeps its meaning. A FIFO overflows while the matcher
+waits too long for a window set, as before release 2.0, or behind a walk of
+a layout in which entries share words, whose outcome the interface leaves
+unspecified.
 
 After a core reset the walk clears the 1,024 sum words in 1,024 cycles
 while the cameras cannot start. The ingest waits for a frame marker after
 the reset in any case, and the first frame that a camera can process then
 starts after that marker.
 
-A FIFO fills only while the matcher waits for a window set. At one word
-every six core cycles per camera, 16 entries cover a wait of about 96 core
-cycles. The memory read has by far the smallest margin that offsets can
+A FIFO fills while the matcher waits for a window set or holds the camera
+behind a walk. At one word every six core cycles per camera, 32 entries
+cover a wait of 192 core cycles. The memory read has by far the smallest margin that offsets can
 move, and the write-data and address paths can give it the early offset that
 it needs.
 
@@ -1340,6 +1368,33 @@ whose slots it uses, and the cosmic stage between the capture registers and
 the co-add column. Holding the cosmic stage beside the co-add column, in
 the nearly empty east of the band, pulled the placement apart and put the
 tree over the insertion limit (run place-1), so it was not kept.
+
+Release 2.1
+-----------
+
+Release 2.1 makes the block-end walk of every layout of stamps that the
+interface allows end before the walked camera's FIFO overflows, so that no
+such layout cuts a frame. Release 2.0's worst layouts needed 1,654 cycles
+(one camera walking while the three others stream stamp pixels at full rate)
+and 1,720 cycles (enabled stamps of height or width 0) against the 1,632
+that the blanking and a FIFO of 16 words gave, and an entry of more than
+1,024 words was walked in full. Two changes close this (`Budgets`_):
+
+* A stamp entry of height or width 0, or of more than 1,024 words, never
+  starts. The register file decides it from both words of the entry, read
+  again after every accepted table write (`Starting and stopping`_), and
+  the walk's search passes such an entry in the cycles that it takes for
+  any other. This bounds every walk by the 1,024 words of the sum memories
+  and one entry search a camera.
+* The camera FIFOs hold 32 words in place of 16, which covers the 1,628
+  cycles of the worst remaining layout with 82 to spare. A walk that costs
+  fewer cycles a word was not chosen: its slots are those that other
+  cameras' stamp pixels leave, and its table reads are bound by port 0 of
+  the stamp table, whose port 1 the loader needs.
+
+The ports and the register map are unchanged. A table write is
+acknowledged a few cycles later, after the check read. A stamp of height or
+width 0 or of more than 1,024 words is never matched or sent.
 
 Not built yet
 -------------
