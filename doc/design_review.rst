@@ -519,3 +519,126 @@ findings. The fixes are in both specifications.
      - The estimate counts from release 1.0's synthesized netlist with
        release 1.1's logic (about 46,200 cells).
      - First synthesis of the RTL, 50,083 cells (run layout-19); the specification's section Size corrects the plan to about 50,000 with the reason
+
+Release 2.1
+-----------
+
+The change of release 2.1 (specification, sections Budgets and Release
+2.1) was reviewed before its RTL was written, by a reviewer who had no part
+in it and had only the requirements, both specifications and the change.
+The cases worked were each worst layout of the walk's budgets in each bank
+and at ``ROW_WINDOWS`` 8 and 16, a walk that meets the next frame's first
+pixels of its camera, a host write to the entry being walked and to another
+entry of that camera, register reads during a walk, a held stop followed by
+a re-enable, a stamp overrun, empty and over-long entries enabled and
+disabled across a block end, entries that wrap modulo 1,024, a binned stamp
+of odd width, each domain's reset alone during a held walk, and table
+writes cut by a reset during the check read. No legal layout was found that
+needs more than 1,700 cycles. R1 to R12 are its findings. The fixes are in
+both specifications.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Camera 0 stops while the framer still sends its last cadence, and is
+       enabled again. The stop's block end waits for the framer and is
+       then walked for about 1,600 cycles while three cameras stream. The
+       matcher holds the stopped camera, so its next frame end, and with it
+       the row-0 scan of the first frame after the re-enable, comes only
+       after the walk. The scan ends after the FIFO has overflowed, and
+       that frame is cut.
+     - serious
+     - A camera that is not processing is not held. It makes no tokens, so
+       the walk still meets none of its pixels, and the matcher keeps its
+       enables taken as clear until the walk is done.
+     - TBD
+   * - R2
+     - The host rewrites an entry, word 0 then word 1, and a cadence start
+       of its camera falls between the two writes. The entry starts with
+       the new word 0 and the old word 1, the rows loaded at once keep that
+       geometry, and its pixels go to another entry's words with no flag.
+     - serious
+     - The write to word 0 stops the entry, and only the write to word 1
+       arms it, from both words after a read of word 0. An entry that the
+       host has not written in that order since the core reset never
+       starts.
+     - TBD
+   * - R3
+     - A write to word 1 of entry 7 is cut by a core reset. After the reset
+       it is made again at table address 0, word 0 of entry 0, with base
+       bits as enable, camera and kind, and entry 0 can start with that
+       geometry although the host never uses it.
+     - serious
+     - Fixed by R2: a write to word 0 stops entry 0, and it can start only
+       after the host writes its word 1.
+     - TBD
+   * - R4
+     - A table write cut by a host reset is made twice. A cut write to word
+       0 puts its data into word 1 of the same entry, which is then armed
+       with a word 1 that the host did not mean.
+     - minor
+     - The interface specification (section Resets) states what each cut
+       write leaves and that the host writes those entries again.
+     - Not tested; the outcome follows from R2's arming rule
+   * - R5
+     - The 1,710 cycles of the blanking and the FIFO were counted from the
+       frame marker's arrival in the FIFO, while the walk counts from the
+       block end, up to 10 cycles later.
+     - minor
+     - Budgets counts 1,700 cycles from the block end; the worst margin is
+       75 cycles.
+     - TBD
+   * - R6
+     - The worst layout gave all 256 entries to the walked camera, so the
+       streaming cameras had none.
+     - minor
+     - The layout has 252 single-word entries and one entry for each
+       streaming camera: 1,625 cycles.
+     - TBD
+   * - R7
+     - 256 entries of 1,024 words on the same words are all armed, and the
+       walk takes about 262,000 cycles, holding every camera whose block end
+       comes meanwhile.
+     - minor
+     - Shared words stay unspecified; both specifications state this
+       outcome.
+     - None: shared words are outside the interface
+   * - R8
+     - Known weaknesses still listed over-long entries as walked in full,
+       and the matcher's hold as exercised by no run.
+     - minor
+     - The items are removed once the runs exist.
+     - TBD
+   * - R9
+     - The deeper FIFO adds about 1,344 flip-flops, but the size and the
+       reset text were not updated.
+     - minor
+     - Size is corrected at the first synthesis. The interface
+       specification's Resets says that up to 32 waiting words are
+       dropped by a reset.
+     - TBD
+   * - R10
+     - ``CAMERA``\ N after a stop inside a cadence is unspecified.
+     - minor
+     - TBD
+     - TBD
+   * - R11
+     - Known weaknesses said both that the cameras' block tags differ and
+       that another camera's tag matches 1 in 64.
+     - minor
+     - The sum word keeps only the tag, each camera steps its own, and two
+       cameras' tags can be equal; the item says so.
+     - TBD
+   * - R12
+     - With ``cadence_blocks`` at 1 the two sentences on the stamp overrun
+       describe one event ambiguously.
+     - minor
+     - TBD
+     - TBD

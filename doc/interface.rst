@@ -368,15 +368,23 @@ clears it. A stamp entry starts at its camera's next cadence start. A guide
 entry starts at its camera's next frame start. Only an entry whose word 0
 the host has written with the enable bit set since the core reset can
 start, so the arbitrary contents of the
-table after power-up, a scan test or a core reset are never used. A stamp
-entry also starts only if it has at least one word and at most 1,024: a
-height and a width of 1 or more, and height x words per row of 1,024 or
-less. The block applies this rule to both words as they stand after each
-accepted write to either word, so the host may write them in either order.
-A stamp that breaks it is written to the table as usual and is never
-matched or sent. The host sees nothing else: no flag, no refused write and
-no packet. Such an entry would cost the block-end walk time for no word, or
-walk words that it shares with itself. The
+table after power-up, a scan test or a core reset are never used.
+
+The host writes an entry's word 0 and then its word 1, as ``TABLE_ADDR``
+steps from one to the other. The write to word 0 stops the entry, and the
+write to word 1 lets it start again from both words as they stand in the
+table then. An entry whose word 1 has not been written since its word 0
+never starts, so a changed entry is never matched with one new word and one
+old. A host that changes only word 1 writes only word 1; one that changes
+word 0 writes word 1 again after it.
+
+A stamp entry also starts only if it has at least one word and at most
+1,024: a height and a width of 1 or more, and height x words per row of
+1,024 or less. The block applies this rule at the write to word 1. A stamp
+that breaks it is written to the table as usual and is never matched or
+sent. The host sees nothing else: no flag, no refused write and no packet.
+Such an entry would cost the block-end walk time for no word, or walk
+words that it shares with itself. The
 started flags, and the record of written entries, are cleared by the core
 reset: after a core reset the host writes every entry that it uses again.
 
@@ -464,9 +472,10 @@ end, and the camera's next frame is held in its FIFO until they are. For
 every layout of stamps in which no two entries share a word this ends in
 time, whatever the other cameras and the host do meanwhile: at worst the
 first pixels of the camera's next frame wait in its FIFO for a while, and no
-frame is cut. Where entries share words it can take longer, and the frame
-that follows may then be cut with the FIFO overflow flag (see `Frame
-checks`_).
+frame is cut. Where entries share words it can take much longer, up to
+about 262,000 cycles for 256 entries of 1,024 words on the same words, and
+the frames of that camera and of every camera whose block end comes in that
+time can then be cut with the FIFO overflow flag (see `Frame checks`_).
 
 A word that misses samples (a cut frame, a window overflow, a late start)
 therefore holds only samples of the current block and co-adds of the
@@ -734,10 +743,18 @@ while either is asserted is served once both have been released. A write
 that a core reset cut is performed again after the reset: writes to
 ``CONTROL`` and the other registers take effect then. Because the core
 reset clears ``TABLE_ADDR``, a cut ``TABLE_DATA`` access is made again at
-table address 0. A request that a host reset cut, and that the host still
-holds after the reset, is served again, so a ``TABLE_DATA`` access can be
-made twice and step ``TABLE_ADDR`` by two. After either reset the host
-therefore writes ``TABLE_ADDR`` before it uses ``TABLE_DATA``.
+table address 0. That is word 0 of entry 0, so the write stops entry 0 and
+the entry cannot start before the host writes its word 1. A request that a
+host reset cut, and that the host still holds after the reset, is served
+again, so a ``TABLE_DATA`` access can be made twice and step
+``TABLE_ADDR`` by two. The second write puts the same data into the next
+word. If the cut write was to word 0, that is word 1 of the same entry,
+which then starts from a word 1 that the host did not mean, so the host
+rewrites the entry, word 0 first. If it was to word 1, the next entry's
+word 0 is written and that entry stops until the host writes its word 1.
+After either reset the host therefore writes ``TABLE_ADDR`` before it uses
+``TABLE_DATA``, and after a host reset it writes again the entries whose
+words a cut access reached.
 
 A frame marker seen in the first cycle after a reset ends counts as the
 frame marker that the ingest waits for. A register request seen in the
@@ -748,7 +765,8 @@ asserted is dropped with its packet.
 
 Pixels of camera N that are still in the ingest's three input stages or in
 the FIFO when a camera or core reset is asserted are dropped. They were
-presented in the last few camera cycles before the reset, and which of
+presented in the last few camera cycles before the reset, or, while the
+camera waits behind a block-end walk, in up to the last 32, and which of
 those pixels are processed is not specified.
 
 Shared resources

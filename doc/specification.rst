@@ -187,7 +187,7 @@ rows 0 and 1 before the next frame starts. A frame that the ingest drops
 from its first pixel therefore still counts as one cut exposure, with no
 samples, and blocks and cadences keep their places. Had the cut been marked
 on the next frame's first pixel instead, the row-0 scan could start only
-when that pixel arrived, the FIFO would overflow within about 190 core cycles
+when that pixel arrived, the FIFO would overflow within 174 core cycles
 and every later frame would be lost as well.
 
 The camera inputs pass two flip-flops without reset, as deep as the reset
@@ -297,21 +297,29 @@ block-end walk and the stamp framer finish a cadence that has ended
 whatever the enables are, since only entries that the host has written and
 that have started since the core reset can be pending.
 
-The register file keeps in flip-flops, for each entry, a written, a started
-and a send-pending flag, the quality flags of the current cadence and of the
-cadence being sent, and a copy of the entry's camera and kind. A host write
-to word 0 updates the copy. After every accepted write to the table the
-register file reads the entry's other word on port 0 of the stamp table
-before it acknowledges the access, and sets the written flag from both
-words. For a guide entry the flag takes the enable bit of word 0. A stamp
-entry is written only if it is enabled and has at least one word and at
-most 1,024, that is a height and a width of 1 or more and height x words
-per row of 1,024 or less. The flag is clear from the write until the read
-has returned, so the entry cannot start in between. Any accepted write to
-either word clears the started flag. Only a
-written entry can start, so an entry that the host has not written since
-the core reset, or wrote with its enable clear, is never matched or sent. The core reset clears the written, started, pending and
-quality flags, but not the camera and kind copy, which follows the table.
+The register file keeps in flip-flops, for each entry, a written, an
+armed, a started and a send-pending flag, the quality flags of the current
+cadence and of the cadence being sent, and a copy of the entry's camera and
+kind. A host write to word 0 sets the written flag to the word's enable bit
+and updates the copy. Any accepted write to either word clears the armed
+and started flags. After an accepted write to word 1 the register file
+reads word 0 of the entry on port 0 of the stamp table before it
+acknowledges the access, and arms the entry from both words. A guide entry
+is armed if it is written. A stamp entry is armed only if it is written
+and has at least one word and at most 1,024, that is a height and a width
+of 1 or more and height x words per row of 1,024 or less. Only an armed
+entry can start. An entry is therefore matched with both of the words that
+the host wrote last, in that order, and never with one new word and one
+old: the write to word 0 disarms it, and the write to word 1 arms it from
+the table as it then stands. An entry that the host has not written since
+the core reset, or wrote with its enable clear, is never matched or sent.
+The core reset clears the written, armed, started, pending and quality
+flags, but not the camera and kind copy, which follows the table.
+
+Arming from both words costs a flag for each entry and one port-0 cycle
+for each write to word 1. Release 2.0 armed an entry at the write to word 0
+alone, so a cadence start between the host's two writes could start the
+entry with the new word 0 and the old word 1.
 
 A stamp entry starts at its camera's next cadence start. A guide entry starts
 at its camera's next frame start. The first frame processed after an enable
@@ -456,16 +464,21 @@ cycles. The entry's geometry counts only if the entry is still started when
 both words have arrived, since a host write between the two reads clears
 the flag.
 
-The matcher does not pick a camera whose block end is queued or being
-walked, and leaves its words in the FIFO, as it does while a window set is
-late. No pixel of the camera's next frame therefore reaches a word before
+The matcher does not pick a processing camera whose block end is queued
+or being walked, and leaves its words in the FIFO, as it does while a
+window set is late. A camera whose block end came from a stop is not
+processing, makes no tokens and is not held: its frame ends must come on
+time, since the row-0 scan of the first frame after a re-enable is asked for
+at the frame end before it. No pixel of the camera's next frame therefore reaches a word before
 the walk has ended it, and the walk never meets a token of its own
 camera. A walk can outlast the frame blanking. The camera's first pixels
 then wait in its FIFO, whose 32 words cover 174 cycles more, and the matcher
 takes them when the walk ends. Every walk of a layout that the interface
-allows ends within that (`Budgets`_), so no frame is cut. Only entries that
-share words can need longer, and the frame is then cut with the FIFO
-overflow flag.
+allows ends within that (`Budgets`_), so no frame is cut. Entries that
+share words can make a walk much longer: 256 entries of 1,024 words each
+on the same words are all armed and take about 262,000 cycles, which hold
+that camera and every camera whose block end is queued behind it, and
+their frames are cut with the FIFO overflow flag.
 
 Each word is read from its bank's sum, min/max and co-add memories in one
 cycle, at an edge at which no stamp token enters the accumulator's stage 0
@@ -1135,24 +1148,25 @@ follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
        2, so 1,024 words in 256 entries of one word or more take at most
        1,024 + 255 = 1,279 cycles (255 single-word entries and one of 769
        words). A host access takes at least 18 cycles of the four-phase
-       handshake and at most two port-0 cycles (a table write and its check
-       read), which go ahead of the walk's table reads. They delay the walk
+       handshake and at most two port-0 cycles (a write to word 1 and its
+       check read), which go ahead of the walk's table reads. They delay the walk
        only while it waits for table reads, through the 510 cycles of
        single-word entries: 2 x 510 / 16 = 64 cycles. In all 1,439 cycles.
-     - 97 cycles against the blanking of 1,536, and 174 more while the
-       FIFO holds the first pixels
+     - 97 cycles against the blanking of 1,536, and 261 against the
+       1,700 that the blanking and the FIFO give
    * - block-end walk, one camera while three stream
      - The three streaming cameras give at most one stamp token every 2
        cycles together, so the walk gets at least every other slot. A
        camera that streams for T cycles fills T / 12 binned words, so the
-       three take T / 4 words. Camera 0 has one entry of L words and 255
-       single-word entries, and the others stream through the large entry's
-       2L cycles: 255 + L + L / 2 words of 1,024 give L = 512. Drain 8,
-       search 16, fill 6, 2 x 512 = 1,024 for the large entry, 2 x 255 =
-       510 for the rest (two table reads each), and 64 of host accesses,
-       1,628 cycles. Fewer single-word entries leave more words to the large
-       entry but save more: 1,395 + 0.92 cycles a single-word entry.
-     - 82 cycles against the 1,710 that the blanking and the FIFO give
+       three take T / 4 words. Each streaming camera needs an entry, so
+       camera 0 has one entry of L words and 252 single-word entries, and
+       the others stream through the large entry's 2L cycles: 252 + L + L /
+       2 words of 1,024 give L = 514. Drain 8, search 16, fill 6, 2 x 514 =
+       1,028 for the large entry, 2 x 252 = 504 for the rest (two table
+       reads each), and 63 of host accesses, 1,625 cycles. Fewer
+       single-word entries leave more words to the large entry but save
+       more: 1,395 + 0.92 cycles a single-word entry.
+     - 75 cycles against the 1,700 that the blanking and the FIFO give
    * - block-end walk, empty and over-long entries
      - A stamp entry of height or width 0, or of more than 1,024 words,
        never starts (`Starting and stopping`_). The search passes it like a
@@ -1169,18 +1183,28 @@ follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
      - 7.4 ns
 
 Every walk of a layout that the interface allows, with no word in two
-entries, ends within the 1,710 cycles that the frame blanking and the FIFO
-give. The blanking is at least 1,536 cycles. A FIFO of 32 words fills in
-192 cycles from the frame's first pixel, and the write side sees the read
-pointer up to three camera cycles late, so 174 cycles count. The worst
-layout is the one of the second row, with 82 cycles to spare. There the
+entries, ends within the 1,700 cycles that the frame blanking and the FIFO
+give, counted from the block end. The blanking is at least 1,536 cycles
+from the frame marker's arrival in the FIFO to the next frame's first
+pixel. A FIFO of 32 words fills in 192 cycles from that pixel, and the
+write side sees the read pointer up to three camera cycles late, so 174
+cycles count. The block end comes up to 10 cycles after the marker's
+arrival (the pointer crossing, the pick, compare and address stages and the
+round robin), which leaves 1,700. The worst layout is the one of the second
+row, with 75 cycles to spare. Walks queued behind one another leave fewer
+cameras streaming: the worst such case, two cameras walking while two
+stream, takes about 1,545 cycles for the second camera. A camera released
+with words waiting in its FIFO catches up within its frame, since the
+matcher takes up to one word a cycle against one every six. There the
 camera's first pixels wait in its FIFO and are taken when the walk ends, so
 no frame is cut and no flag is raised. The walk reads the stamp table on
 port 0 and the loader on port 1, so the loader's scans in the same blanking
 do not slow it. Its figures are therefore the same with ``ROW_WINDOWS`` at 8
 and at 16, and the loader's own budgets above are what changes (271 and 279
-cycles a scan). Release 2.0's FIFO of 16 words gave 1,632 cycles, and its
-worst layouts cut the next frame.
+cycles a scan). A stopped camera is never held (`Cosmic-ray stage`_), so
+the frame-end scan budgets above still count from the frame marker. Release
+2.0's FIFO of 16 words gave about 1,622 cycles, and its worst layouts cut
+the next frame.
 
 The FIFO overflow flag keeps its meaning. A FIFO overflows while the matcher
 waits too long for a window set, as before release 2.0, or behind a walk of
@@ -1194,7 +1218,8 @@ starts after that marker.
 
 A FIFO fills while the matcher waits for a window set or holds the camera
 behind a walk. At one word every six core cycles per camera, 32 entries
-cover a wait of 192 core cycles. The memory read has by far the smallest margin that offsets can
+cover a wait of 174 core cycles, since the write side sees the read pointer
+up to three camera cycles late. The memory read has by far the smallest margin that offsets can
 move, and the write-data and address paths can give it the early offset that
 it needs.
 
@@ -1376,25 +1401,36 @@ Release 2.1 makes the block-end walk of every layout of stamps that the
 interface allows end before the walked camera's FIFO overflows, so that no
 such layout cuts a frame. Release 2.0's worst layouts needed 1,654 cycles
 (one camera walking while the three others stream stamp pixels at full rate)
-and 1,720 cycles (enabled stamps of height or width 0) against the 1,632
-that the blanking and a FIFO of 16 words gave, and an entry of more than
-1,024 words was walked in full. Two changes close this (`Budgets`_):
+and 1,720 cycles (enabled stamps of height or width 0) against about
+1,622 that the blanking and a FIFO of 16 words gave, and an entry of more
+than 1,024 words was walked in full. Two changes close this (`Budgets`_):
 
 * A stamp entry of height or width 0, or of more than 1,024 words, never
-  starts. The register file decides it from both words of the entry, read
-  again after every accepted table write (`Starting and stopping`_), and
-  the walk's search passes such an entry in the cycles that it takes for
-  any other. This bounds every walk by the 1,024 words of the sum memories
-  and one entry search a camera.
-* The camera FIFOs hold 32 words in place of 16, which covers the 1,628
-  cycles of the worst remaining layout with 82 to spare. A walk that costs
+  starts. The register file decides it from both words of the entry,
+  reading word 0 again after every accepted write to word 1 (`Starting and
+  stopping`_),
+  and the walk's search passes such an entry in the cycles that it takes
+  for any other. Where no two entries share a word, this bounds every walk
+  by the 1,024 words of the sum memories and one entry search a camera.
+* The camera FIFOs hold 32 words in place of 16, which covers the 1,625
+  cycles of the worst remaining layout with 75 to spare. A walk that costs
   fewer cycles a word was not chosen: its slots are those that other
   cameras' stamp pixels leave, and its table reads are bound by port 0 of
   the stamp table, whose port 1 the loader needs.
 
-The ports and the register map are unchanged. A table write is
-acknowledged a few cycles later, after the check read. A stamp of height or
-width 0 or of more than 1,024 words is never matched or sent.
+The design review of the change found three more faults, which release 2.1
+also fixes (design review record, section Release 2.1): a camera that
+had stopped was held behind its own walk, which delayed its frame ends and
+so the scans of the first frame after a re-enable; an entry armed by its
+word 0 alone could start with one new and one old word; and a table write
+cut by a core reset and made again at table address 0 could arm entry 0.
+An entry is now armed only by the write to its word 1, and a stopped camera
+is not held.
+
+The ports and the register map are unchanged. A write to word 1 of an entry
+is acknowledged a few cycles later, after the check read. An entry starts
+only after a write to its word 0 and then one to its word 1. A stamp of
+height or width 0 or of more than 1,024 words is never matched or sent.
 
 Not built yet
 -------------
@@ -1422,9 +1458,11 @@ Known weaknesses
   the cases of release 1.1 (power-up and scan contents, and the 64-block
   repeat).
 * The outcome for a word that two entries use is unspecified, and the host
-  must lay windows out apart. An update from an entry of another camera
-  restarts the word, because the cameras' block tags differ, and the walk
-  of either entry clears the word at its own block end. The sample count
+  must lay windows out apart. The sum word keeps only the 6-bit block tag,
+  not the camera, and each camera steps its own tag, so two cameras' tags
+  can be equal. An update from an entry of another camera restarts the word
+  unless that camera's tag equals the stored one, and the walk of either
+  entry clears the word at its own block end. The sample count
   stops at 31, so such a word cannot wrap to a fresh count.
 * The matcher's hold of a walked camera is not exercised by any sign-off
   run: with the hold removed every run still passes, because every run's
