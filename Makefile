@@ -19,6 +19,7 @@ include flow/flow.mk
 include flow/check_views.mk
 include flow/timing_classes.mk
 include formal/formal.mk
+include flow/releases.mk
 
 # sign-off checks of the sources
 bench: | $(BUILD)

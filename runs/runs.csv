@@ -85,3 +85,4 @@ cts-18,uncommitted,final,0.352,0.000,0.147,,,,,"layout-22's placement with a gat
 signoff-18,04d7251,signoff,0.459,0.000,0.138,0,0,804783,49232,"make signoff SIGNOFF_ARGS=--record on layout-22 in the working build: SIGNOFF PASS, 29 checks; 12 bench runs, gatesim 24 of 24, coverage 99.51 / 98.15 %, mutants 26 of 30 and 18 of 20 (survivors 6, 10, 17, 26, 102, 106); power 105.9 mW, IR 0.036 %, DRC 0, LVS clean; every own check passed (pins, clock report, hold share 0.80 %, reset unknowns, memory pins, scan shift 8 chains of 1,516 to 1,519, clock gates, views and read-back within 5.0 ps, timing classes, FIFO proof); 62 minutes"
 classes-3,04d7251,timing,0.459,,0.138,,,,,"make timing-classes on layout-22 with signoff-18's parasitics: every class met; memory read 2.352 ns at worst (stamp table), the accumulator loop 2.086 ns, co-add reads 3.456 ns and writes 9.751 ns, hold into the memories 0.178 ns; the skew schedule stays at 0"
 signoff-19,04d7251,signoff,0.459,0.000,0.138,0,0,804783,49232,"release run: make signoff SIGNOFF_ARGS=--release on a clean clone of 04d7251 with an empty HOME; layout-22 rebuilt byte for byte; SIGNOFF PASS, 30 checks with the record; own checks through the views read-back passed (timing classes and FIFO proof still running when recorded)"
+rebuild-2,04d7251,final,0.290,0.000,0.145,,,,,"release 2.0 rebuilt from its commit in a worktree (make check-release-2.0 with an empty build folder, THREADS=4): synthesis to GDS in 4 minutes 52 seconds; final DEF byte-identical and date-free GDS equal to flow/release-2.0.sha256 (layout-22); router's estimate of slack; make check-release-2.0-negative fails on a DEF with one cell moved by a site"
