@@ -19,8 +19,11 @@ signoff-18 wrote. Nothing stands in ``signoff/pending`` or ``tb/pending``.
 Of the own checks that follow in the same run, the pins, clock report,
 hold-buffer share, four-state reset check, memory pins, scan shift, clock
 gates, views and their read-back had passed when this record was written;
-the timing classes and the FIFO proof were still running, and their result
-here is that of signoff-18, where both passed (runs/release-2.0.rst).
+the timing classes and the FIFO proof were still running then. They ended
+afterwards in the same run: the timing classes wrote their summary, and all
+four tasks of the FIFO proof passed (closed_and_timing, reach, count_lemma
+and count, the last by k-induction). ``make signoff`` ended with exit status
+0 after 77 minutes, so every own check of the release run passed.
 
 Release 1.1
 ===========
