@@ -1084,11 +1084,23 @@ follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
      - 3.3 ns, plus the memory's early offset. Measured on layout-16: 2.1 to
        3.9 ns (`Clock tree and skew schedule`_).
    * - accumulator loop, result to result
-     - 12.93 ns available. Clock to Q 0.75, operand select 0.60, 20-bit
-       prefix add in five carry levels 2.60, saturation 0.50, setup 0.50,
-       local wiring 0.50 = 5.45 ns. A ripple adder would take 20 x 0.81
-       = 16.2 ns.
-     - 7.5 ns. Offsets cannot change it.
+     - 12.93 ns available. Planned: clock to Q 0.75, operand select 0.60,
+       20-bit prefix add in five carry levels 2.60, saturation 0.50, setup
+       0.50, local wiring 0.50 = 5.45 ns. Measured on layout-22 (run
+       classes-4), ``write_state`` bit 32 to bit 51: clock to Q 0.76,
+       buffer and operand select 0.94, the add as synthesis mapped it (23
+       cells, a full adder and then a carry chain of and-or cells) 7.15,
+       saturation 0.17, setup 0.44 = 9.47 ns. The mapped add is 4.5 ns
+       slower than the five levels of the RTL's prefix tree. A ripple adder
+       would take 20 x 0.81 = 16.2 ns.
+     - 3.38 ns measured. Offsets cannot change it.
+   * - stage 2 to result, memory operand
+     - 12.93 ns available. Measured on layout-22 (run classes-4) from
+       ``capture_sum`` bit 27 (a tag bit): clock to Q 0.70, tag compare and
+       memory select 1.89, operand select 0.41, add 7.15, saturation 0.17,
+       setup 0.44 = 10.77 ns. This path ends in the loop's registers but
+       starts in the capture group, so it is not the loop.
+     - 2.09 ns. A late capture group would shorten it.
    * - stage 0 to ``addr1`` and ``csb1``, around the macro
      - 12.93 ns available. Clock to Q 0.75, up to 1.1 mm to the pins on the
        right and bottom edges 0.45, macro setup 0.10 = 1.30 ns.

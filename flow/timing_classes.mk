@@ -53,6 +53,8 @@ timing-classes-negative: $(TIMING_CLASSES_INPUTS)
 	expect $$? "capture pattern without a match" "CAPTURE_REGISTERS pattern u_accumulator.capture_none* matches no register"
 	$(call TIMING_CLASSES_CASE,RESULT_REGISTERS=clkbuf_0_core_clk)
 	expect $$? "result registers without paths" "class accumulator result has no setup path"
+	$(call TIMING_CLASSES_CASE,RESULT_REGISTERS='u_accumulator.previous_valid*')
+	expect $$? "result registers without a loop" "class accumulator loop has no setup path"
 	$(call TIMING_CLASSES_CASE,TIMING_SPEF=$(TIMING_CLASSES_DIR)/none.spef)
 	expect $$? "missing parasitics" "missing file $(TIMING_CLASSES_DIR)/none.spef"
 	exit $$status

@@ -38,7 +38,8 @@ set class_paths {
   "memory read" "from the read data of any memory (dout0, dout1) to a register"
   "memory address and data" "from a register to the addr, din, wmask, csb or web pins of any memory"
   "accumulator capture" "into the capture registers (CAPTURE_REGISTERS) from a memory or register"
-  "accumulator result" "into the result registers (RESULT_REGISTERS) from a register"
+  "accumulator result" "into the result registers (RESULT_REGISTERS) from a register outside them"
+  "accumulator loop" "from the result registers to the result registers"
   "accumulator write-back" "from the result registers to port 0 of the sum and min/max memories"
   "bounded crossings" "from a register of one clock to a register of another, under their max delay bound"
   "internal" "every other path from a register to a register or clock gate of the same clock"
@@ -305,6 +306,20 @@ set result_registers [registers_of RESULT_REGISTERS]
 set loop_cells [dict create]
 foreach cell [concat $capture_registers $result_registers] {
   dict set loop_cells [get_full_name $cell] 1
+}
+
+# The one-cycle loop is searched on its own. The paths into the result
+# registers from elsewhere start from every other register, since a search to
+# an endpoint keeps only its worst path, which can be a loop path.
+set result_cells [dict create]
+foreach cell $result_registers {
+  dict set result_cells [get_full_name $cell] 1
+}
+set result_feeders {}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $result_cells [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend result_feeders $pin
+  }
 }
 set accumulator_memories {u_sum_bank0 u_sum_bank1 u_minmax_bank0 u_minmax_bank1}
 
@@ -600,7 +615,8 @@ record "memory address and data" [list [search {![is_port $startpoint]} 0 -to [m
 
 # accumulator loop
 record "accumulator capture" [list [search {![is_port $startpoint]} 0 -to $capture_registers]]
-record "accumulator result" [list [search {![is_port $startpoint]} 0 -to $result_registers]]
+record "accumulator result" [list [search 1 0 -from $result_feeders -to $result_registers]]
+record "accumulator loop" [list [search 1 0 -from $result_registers -to $result_registers]]
 record "accumulator write-back" [list [search 1 0 -from $result_registers -to [memory_pins $accumulator_memories port0]]]
 
 # crossings between clocks, without the ports' paths

@@ -86,3 +86,4 @@ signoff-18,04d7251,signoff,0.459,0.000,0.138,0,0,804783,49232,"make signoff SIGN
 classes-3,04d7251,timing,0.459,,0.138,,,,,"make timing-classes on layout-22 with signoff-18's parasitics: every class met; memory read 2.352 ns at worst (stamp table), the accumulator loop 2.086 ns, co-add reads 3.456 ns and writes 9.751 ns, hold into the memories 0.178 ns; the skew schedule stays at 0"
 signoff-19,04d7251,signoff,0.459,0.000,0.138,0,0,804783,49232,"release run: make signoff SIGNOFF_ARGS=--release on a clean clone of 04d7251 with an empty HOME; layout-22 rebuilt byte for byte; SIGNOFF PASS, 30 checks with the record; own checks through the views read-back passed (timing classes and FIFO proof still running when recorded)"
 rebuild-2,04d7251,final,0.290,0.000,0.145,,,,,"release 2.0 rebuilt from its commit in a worktree (make check-release-2.0 with an empty build folder, THREADS=4): synthesis to GDS in 4 minutes 52 seconds; final DEF byte-identical and date-free GDS equal to flow/release-2.0.sha256 (layout-22); router's estimate of slack; make check-release-2.0-negative fails on a DEF with one cell moved by a site"
+classes-4,04d7251,timing,0.459,,0.138,,,,,"make timing-classes on layout-22 with signoff-19's parasitics and the accumulator class split: accumulator loop (result to result through the forwarding select) 3.383 ns at ss, write_state[32] to write_state[51], 9.47 ns of path of which the 20-bit add as mapped takes 7.15 ns; paths into the result registers from outside them 2.086 ns, capture_sum[27] (tag) through the memory-operand select to write_state[51]; classes-3 had called 2.086 ns the loop"
