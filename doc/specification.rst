@@ -394,8 +394,11 @@ else from the memory if its tag is current and its count is not zero, else a
 fresh operand (sum 0, count 0, minimum 0xFFFF, maximum 0). The address
 comparisons are made in stage 1 and registered. The one-cycle loop therefore
 holds only the result register, the operand selection, the 20-bit adder and
-the saturation and min/max selection. Binned stamps send two consecutive
-pixels to one word, which this forwarding serves back to back.
+the saturation and min/max selection. The tag compare of the memory
+operand starts at the capture register and is not in the loop, but the path
+from stage 2 into the result through it has less slack than the loop
+(`Budgets`_). Binned stamps send two consecutive pixels to one word, which
+this forwarding serves back to back.
 
 The cosmic stage's walk uses the pipeline in slots that no token uses. At
 an edge at which no stamp token enters stage 0, stage 0 may register the
