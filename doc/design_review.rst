@@ -627,18 +627,32 @@ both specifications.
    * - R10
      - ``CAMERA``\ N after a stop inside a cadence is unspecified.
      - minor
-     - TBD
-     - TBD
+     - The interface specification (section Enables and the register
+       table) gives the RTL's rule: the stop's frame end steps the
+       exposure and block like any processed frame's, the cadence count
+       steps only at a cadence's last block, and all three hold until the
+       camera starts again.
+     - Bench runs ``test=entries,walks`` and ``test=guide_lost,overrun``
+       read ``CAMERA``\ N after stops within a cadence and after a held
+       stop
    * - R11
      - Known weaknesses said both that the cameras' block tags differ and
        that another camera's tag matches 1 in 64.
      - minor
      - The sum word keeps only the tag, each camera steps its own, and two
        cameras' tags can be equal; the item says so.
-     - TBD
+     - None at the ports: a tag shows only through a word that entries of
+       two cameras share, whose outcome is unspecified. Cameras enabled
+       together carry equal tags in every run in which they start
+       together
    * - R12
      - With ``cadence_blocks`` at 1 the two sentences on the stamp overrun
        describe one event ambiguously.
      - minor
-     - TBD
-     - TBD
+     - The interface specification (section Stamp packets) gives the RTL's
+       rule in order: the cadence being sent goes on under its own number
+       with the new co-adds and flags, the cadence that ended meanwhile
+       sends nothing under its number, and a camera without stamp entries
+       can raise the flag behind the queue.
+     - Bench run ``test=guide_lost,overrun`` (one-block cadences, east
+       port held from one cadence end past the next)

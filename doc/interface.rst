@@ -221,7 +221,8 @@ are cleared by writing 1 to them.
      - RO
      - [3:0] exposure in the block (0 to 9); [15:4] block in the cadence;
        [31:16] cadences completed since the camera was enabled (low 16
-       bits)
+       bits). Each processed frame's end steps them, the stop's included
+       (see `Enables`_), and they hold while the camera is stopped
    * - 0x10
      - ``CAPABILITY``
      - RO
@@ -437,6 +438,13 @@ power-up or a scan test is sent.
 A stop that comes while the camera's previous cadence is still being sent
 is ended only once that cadence has been sent, and the camera cannot start
 again before then.
+
+The frame end at which a camera stops steps ``CAMERA``\ N as any processed
+frame's end does: the exposure by one, or to 0 with the block by one after
+exposure 9. The cadence count steps only if the block was its cadence's
+last, so the cadence that the stop ended and sent is not counted. All
+three then hold until the camera starts processing again, and its first
+processed frame clears them.
 
 The core reset clears ``CONTROL``, so nothing is accumulated or sent after a
 reset, or after a scan test, until the host enables it.
@@ -654,15 +662,24 @@ every word of the camera, the stamp framer sends one packet for each
 pending stamp entry of the camera, in entry order. A cadence ends at the
 frame end of exposure 9 of its last block, or at the frame end at which the
 camera stops processing. Cadence ends of several cameras are served in the
-order in which their last blocks have ended. If the co-adds of that camera
-are written again before the framer has finished (at the end of the next
-cadence's block 0, ten processed frames later at the earliest), the stamp
-overrun flag is set; the packets are still sent, with the values read. A
-cadence that ends while the camera's previous cadence is still being sent
-sets the overrun flag too and gets no packets of its own: its entries stay
-pending and are sent at the camera's next cadence end, with that cadence's
-number and co-adds. A stop ends its cadence only once the previous cadence
-has been sent (see `Enables`_), so it causes no overrun.
+order in which their last blocks have ended.
+
+The framer must finish a camera's cadence before the camera's co-adds are
+written again, by the walk of the next cadence's block 0, ten processed
+frames later at the earliest. If the co-adds are written again, or the
+camera's next cadence ends, while the camera's previous cadence is still
+queued or being sent, the stamp overrun flag is set. The framer then goes
+on with the cadence that it was sending: the rest of its packets carry that
+cadence's number in word 2 but the co-adds and quality flags that the new
+walk left. The cadence that ended meanwhile sends no packet under its own
+number. Its entries stay pending and are sent at the camera's next cadence
+end, with that cadence's number and co-adds. With ``cadence_blocks`` at 1
+both happen at one block end. The packets themselves carry no mark of the
+overrun, only ``FLAGS`` bit 6 does. Cameras wait in the framer's queue
+behind one another, so a camera with no stamp entry can raise the flag
+too, when its cadence end finds its previous one still queued. A stop ends
+its cadence only once the previous cadence has been sent (see `Enables`_),
+so it causes no overrun.
 
 Guide packets
 ~~~~~~~~~~~~~

@@ -1315,6 +1315,17 @@ cadence's block-0 walk) was measured at about 900 cells less and not taken,
 because it changes the documented mechanism. With ``ROW_WINDOWS`` at 16 the
 walk is the same, and the block grows by the 760 cells a window given above.
 
+Release 2.1 was estimated before its RTL at about 3,000 cells for the
+deeper FIFOs (1,344 storage flip-flops, 64 more word gates and wider read
+multiplexers) and a few hundred for the armed flags and the check read. The
+first synthesis of release 2.1's RTL gave 54,520 cells, against 50,083 for
+release 2.0's RTL with the same script (run synth-21). It has 1,710 more
+flip-flops: the 1,344 of the FIFO words, the 256 armed flags and the check
+read's address and state. The armed flags cost more than estimated, about
+1,100 cells with their update logic and the 256-way lookup of the written
+flag that the check takes, and the FIFOs about 3,300. The plan's size is
+therefore corrected to about 54,500 cells with ``ROW_WINDOWS`` at 8.
+
 RTL freeze
 ----------
 
@@ -1485,9 +1496,12 @@ Known weaknesses
   frame followed its exposure 9 at once, the design held the camera and cut
   the frame with the FIFO overflow flag, as specified, while the reference
   model, which takes every walk as ending in time, did not follow it.
-* An entry whose words run past 1,024, and so share words with themselves,
-  is walked in full, up to about a million cycles, and its camera is held
-  for all of it. The outcome for shared words is unspecified in any case.
+* Entries that share words can make a walk far longer than the blanking:
+  256 armed entries of 1,024 words on the same words take about 262,000
+  cycles, and every camera whose block end comes meanwhile is held and
+  loses frames with the FIFO overflow flag. The outcome for shared words is
+  unspecified, and an entry of more than 1,024 words, which would share
+  words with itself, never starts.
 * The twelve sign-off bench runs take 48 s together (run signoff-18),
   over the sign-off command's aim of 40 s, which makes its gate-level and
   mutant checks slower (41 to 48 s in release 1.1).
