@@ -85,6 +85,17 @@ package spu_model_pkg;
     endfunction
   endclass
 
+  // a cadence queued at the stamp framer, with its last packet (null when it has none)
+  class stamp_walk;
+    int camera;
+    spu_packet last;
+
+    function new(int camera_index, spu_packet last_packet);
+      camera = camera_index;
+      last = last_packet;
+    endfunction
+  endclass
+
   // one window as the loader captured it for a row
   typedef struct {
     int entry;
@@ -110,6 +121,7 @@ package spu_model_pkg;
     bit table_known [TABLE_WORDS];
     logic [31:0] read_mask;
     bit written [ENTRIES];
+    bit armed [ENTRIES];
     bit started [ENTRIES];
     bit pending [ENTRIES];
     logic [3:0] quality [ENTRIES];
@@ -145,7 +157,6 @@ package spu_model_pkg;
     longint block_serial [CAMERAS];
     bit dropped_whole [CAMERAS];
     bit overflow_drop [CAMERAS];
-    bit counters_known [CAMERAS];
     window_t kept [CAMERAS][$];
 
     // the loader's two row sets of each camera, by row parity
@@ -165,9 +176,10 @@ package spu_model_pkg;
     bit guide_lost_flag [CAMERAS];
 
     // a stop waits for the camera's previous cadence to be sent, and the cameras cannot start during the
-    // sweep after a core reset; a test that enables a camera within either, or makes the stamp framer
-    // overrun, which the model does not follow, is reported here
-    spu_packet held_behind [CAMERAS];
+    // sweep after a core reset; a test whose frame end falls too close to the end of the sweep is reported
+    // here
+    stamp_walk stamp_walks [$];
+    stamp_walk held_behind [CAMERAS];
     realtime sweep_first;
     realtime sweep_end;
     string problems [$];
@@ -225,6 +237,22 @@ package spu_model_pkg;
       return int'(table_word[2*entry][11:0]) * words_per_row(table_word[2*entry], table_word[2*entry+1]);
     endfunction
 
+    // a write to word 0 stops the entry and a write to word 1 arms it from both words: a guide entry when
+    // enabled, a stamp entry only with 1 to 1,024 words
+    function automatic bit may_start(int entry);
+      logic [31:0] word0;
+      int words;
+      word0 = table_word[2*entry];
+      if (!entry_enabled(entry)) begin
+        return 0;
+      end
+      if (word0[28]) begin
+        return 1;
+      end
+      words = stamp_word_count(entry);
+      return words >= 1 && words <= STAMP_WORDS;
+    endfunction
+
     function automatic int cadence_blocks();
       return cadence_setting == 0 ? 1 : int'(cadence_setting);
     endfunction
@@ -262,7 +290,6 @@ package spu_model_pkg;
         block_serial[camera] = 0;
         dropped_whole[camera] = 0;
         overflow_drop[camera] = 0;
-        counters_known[camera] = 1;
         kept[camera].delete();
         for (int slot = 0; slot < 2; slot++) begin
           row_set[camera][slot].delete();
@@ -276,8 +303,10 @@ package spu_model_pkg;
       end
       guide_walks.delete();
       guide_walk_last.delete();
+      stamp_walks.delete();
       for (int entry = 0; entry < ENTRIES; entry++) begin
         written[entry] = 0;
+        armed[entry] = 0;
         started[entry] = 0;
         pending[entry] = 0;
         quality[entry] = 0;
@@ -344,7 +373,6 @@ package spu_model_pkg;
           value[3:0] = 4'(exposure[address - REG_CAMERA]);
           value[15:4] = 12'(block[address - REG_CAMERA]);
           value[31:16] = 16'(cadence_count[address - REG_CAMERA]);
-          read_mask = counters_known[address - REG_CAMERA] ? 32'hFFFF_FFFF : 32'h0;
         end
         REG_CAPABILITY: value = {16'h0, 8'd255, 8'(row_windows)};
         REG_GUIDE_LOST: value = {guide_lost[3], guide_lost[2], guide_lost[1], guide_lost[0]};
@@ -379,8 +407,13 @@ package spu_model_pkg;
           end else begin
             table_word[table_address] = data;
             table_known[table_address] = 1;
-            written[entry] = 1;
             started[entry] = 0;
+            if (!table_address[0]) begin
+              written[entry] = data[31];
+              armed[entry] = 0;
+            end else begin
+              armed[entry] = written[entry] && may_start(entry);
+            end
           end
           table_address++;
         end
@@ -526,7 +559,7 @@ package spu_model_pkg;
     // guide entries start at the frame start, which for the loader is the previous frame's end
     function void start_guides(int camera);
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (entry_of(entry, camera, 1) && written[entry]) begin
+        if (entry_of(entry, camera, 1) && armed[entry]) begin
           started[entry] = 1;
         end
       end
@@ -842,29 +875,31 @@ package spu_model_pkg;
         // block end at exposure 9, and at a stop, which also ends the cadence without starting one
         stopping = !(control[0] && control[4+camera]);
         if (exposure[camera] == 10 || stopping) begin
+          bit busy;
           cadence_done = exposure[camera] == 10 && block[camera] + 1 >= cadence_blocks();
-          if (stopping && stamp_queue[camera].size() > 0) begin
-            held_behind[camera] = stamp_queue[camera][$];
-          end
-          if (!stopping && stamp_queue[camera].size() > 0) begin
-            problems.push_back($sformatf("camera %0d ended a block while its last cadence was still being sent",
-                                         camera));
+          busy = stamp_framer_busy(camera);
+          if (stopping && busy) begin
+            foreach (stamp_walks[index]) begin
+              if (stamp_walks[index].camera == camera) begin
+                held_behind[camera] = stamp_walks[index];
+              end
+            end
           end
           end_block(camera);
           block_serial[camera]++;
-          if (cadence_done || stopping) begin
+          if (!stopping && busy) begin
+            overrun(camera, cadence_done);
+          end else if (cadence_done || stopping) begin
             end_cadence(camera);
           end
-          if (cadence_done) begin
+          if (exposure[camera] == 10) begin
             exposure[camera] = 0;
-            block[camera] = 0;
-            cadence_count[camera]++;
-          end else if (!stopping) begin
-            exposure[camera] = 0;
-            block[camera]++;
-          end else begin
-            // the counters of a camera stopped within a cadence are not specified until it is enabled again
-            counters_known[camera] = 0;
+            if (cadence_done) begin
+              block[camera] = 0;
+              cadence_count[camera]++;
+            end else begin
+              block[camera]++;
+            end
           end
           if (cadence_done && !stopping) begin
             start_cadence(camera);
@@ -886,38 +921,124 @@ package spu_model_pkg;
         end
         enable = 0;
       end
-      if (enable && !processing[camera] && held_behind[camera] != null) begin
-        foreach (stamp_queue[camera][index]) begin
-          if (stamp_queue[camera][index] == held_behind[camera]) begin
-            problems.push_back($sformatf("camera %0d enabled while its stop waits for the framer", camera));
-          end
-        end
-        held_behind[camera] = null;
+      // the enables count as clear while a stop waits for the camera's previous cadence to be sent
+      if (enable && !processing[camera] && stop_held(camera)) begin
+        enable = 0;
       end
       if (enable && !processing[camera]) begin
         exposure[camera] = 0;
         block[camera] = 0;
         cadence_count[camera] = 0;
-        counters_known[camera] = 1;
         block_serial[camera]++;
         start_cadence(camera);
       end
       processing[camera] = enable;
     endfunction
 
+    // the framer takes cameras in the order of their cadence ends, and is done with one when its last packet
+    // has been sent; the rest of its pass over the table is taken as instant, like a camera with no packets
+    function void retire_stamp_walks();
+      while (stamp_walks.size() > 0) begin
+        stamp_walk front;
+        front = stamp_walks[0];
+        if (front.last != null) begin
+          foreach (stamp_queue[front.camera][index]) begin
+            if (stamp_queue[front.camera][index] == front.last) begin
+              return;
+            end
+          end
+        end
+        void'(stamp_walks.pop_front());
+      end
+    endfunction
+
+    function bit stamp_framer_busy(int camera);
+      retire_stamp_walks();
+      foreach (stamp_walks[index]) begin
+        if (stamp_walks[index].camera == camera) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function bit stop_held(int camera);
+      if (held_behind[camera] == null) begin
+        return 0;
+      end
+      retire_stamp_walks();
+      foreach (stamp_walks[index]) begin
+        if (stamp_walks[index] == held_behind[camera]) begin
+          return 1;
+        end
+      end
+      held_behind[camera] = null;
+      return 0;
+    endfunction
+
+    // a block end of a camera whose previous cadence is still being sent: the walk rewrites the co-adds under
+    // the framer, which reads on and sends what it finds, and a cadence that ends then gets no packets of its
+    // own and lends its quality flags to the packets still due. The packet at the head may have been read in
+    // part before the walk, so its co-adds and flags are not checked
+    function void overrun(int camera, bit cadence_done);
+      bit walked;
+      walked = 0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_of(entry, camera, 0) && started[entry] && stamp_word_count(entry) > 0) begin
+          walked = 1;
+        end
+      end
+      if (walked || cadence_done) begin
+        flags[camera][FLAG_STAMP_OVERRUN] = 1;
+      end
+      foreach (stamp_queue[camera][index]) begin
+        spu_packet packet;
+        logic [31:0] word0;
+        logic [31:0] word1;
+        int base;
+        packet = stamp_queue[camera][index];
+        word0 = table_word[2*packet.entry];
+        word1 = table_word[2*packet.entry+1];
+        base = int'(word1[31:22]);
+        for (int word = 4; word < packet.words.size() - 1; word++) begin
+          int address;
+          address = (base + word - 4) % STAMP_WORDS;
+          packet.words[word] = 32'(coadd[address]);
+          packet.masks[word] = (index > 0 && coadd_known[address]) ? 32'hFFFF_FFFF : 32'h0;
+        end
+        if (index == 0) begin
+          packet.masks[1][7:4] = 4'h0;
+        end else if (cadence_done) begin
+          packet.words[1][7:4] = quality[packet.entry];
+          packet.masks[1][7:4] = quality_known[packet.entry];
+        end
+      end
+      if (cadence_done) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          if (entry_of(entry, camera, 0) && started[entry]) begin
+            pending[entry] = 1;
+          end
+        end
+      end
+    endfunction
+
     function void end_cadence(int camera);
+      stamp_walk walk;
+      walk = new(camera, null);
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (entry_of(entry, camera, 0) && started[entry]) begin
           pending[entry] = 1;
-          stamp_queue[camera].push_back(stamp_packet(camera, entry));
+          walk.last = stamp_packet(camera, entry);
+          stamp_queue[camera].push_back(walk.last);
         end
       end
+      stamp_walks.push_back(walk);
 
     endfunction
 
     function void start_cadence(int camera);
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (entry_of(entry, camera, 0) && written[entry]) begin
+        if (entry_of(entry, camera, 0) && armed[entry]) begin
           started[entry] = 1;
           quality[entry] = 0;
           quality_known[entry] = 4'hF;
