@@ -1,5 +1,5 @@
 module fifo_reset_check #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 32
 ) (
   input logic        camera_clk,
   input logic        core_clk,

@@ -106,10 +106,12 @@ module reg_file
   // pixels of that cadence arrive a few cycles after it
   localparam int DRAIN_CYCLES = 8;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     HOST_IDLE,
     HOST_ACCESS,
     HOST_TABLE_READ,
+    HOST_CHECK,
+    HOST_CHECK_WAIT,
     HOST_DONE
   } host_state_t;
 
@@ -141,6 +143,17 @@ module reg_file
   logic        host_read_valid;
   logic [31:0] finish_rdata;
 
+  // check read of the entry's other word after a table write
+  logic        host_check_read;
+  logic        host_uses_port;
+  logic        check_done;
+  logic [8:0]  check_address;
+  logic [31:0] check_word0;
+  logic [31:0] check_word1;
+  logic [8:0]  check_words_per_row;
+  logic [19:0] check_words;
+  logic        check_written;
+
   // port 0
   logic        port_read;
   logic [8:0]  port_address;
@@ -151,6 +164,7 @@ module reg_file
 
   // entries
   logic [ENTRIES-1:0] written;
+  logic [ENTRIES-1:0] armed;
   logic [ENTRIES-1:0] started;
   logic [ENTRIES-1:0] pending;
   logic [ENTRIES-1:0] kind;
@@ -216,6 +230,18 @@ module reg_file
 
   assign host_table_read = host_port && !access_write;
   assign host_table_write = host_port && access_write && !write_collision && !write_refused;
+  assign host_check_read = (host_state == HOST_CHECK);
+  assign host_uses_port = host_port || host_check_read;
+  assign check_done = (host_state == HOST_CHECK_WAIT) && host_read_valid;
+
+  // an enabled stamp starts only with 1 to 1,024 words, so that no walk takes
+  // table reads for no word or passes a word twice
+  assign check_word0 = table_read_data;
+  assign check_word1 = access_wdata;
+  assign check_words_per_row = check_word0[27] ? ({1'b0, check_word1[19:12]} + 9'd1) >> 1 : {1'b0, check_word1[19:12]};
+  assign check_words = check_word0[11:0] * check_words_per_row[7:0];
+  assign check_written = written[check_address[8:1]] && check_word0[31] &&
+                         (check_word0[28] == KIND_GUIDE || (check_words != 20'd0 && check_words <= 20'd1024));
 
   always_comb begin
     access_finish = 1'b0;
@@ -227,11 +253,13 @@ module reg_file
           finish_rdata = register_rdata;
         end
       end else if (access_write) begin
-        access_finish = !write_collision;
+        access_finish = !write_collision && (write_refused || !table_address[0]);
       end
     end else if (host_state == HOST_TABLE_READ) begin
       access_finish = host_read_valid;
       finish_rdata = table_read_data;
+    end else if (host_state == HOST_CHECK_WAIT) begin
+      access_finish = host_read_valid;
     end
   end
 
@@ -245,8 +273,10 @@ module reg_file
       access_write <= 1'b0;
       access_address <= '0;
       access_wdata <= '0;
+      check_address <= '0;
     end else begin
-      if (host_state == HOST_ACCESS || host_state == HOST_TABLE_READ) begin
+      if (host_state == HOST_ACCESS || host_state == HOST_TABLE_READ ||
+          host_state == HOST_CHECK || host_state == HOST_CHECK_WAIT) begin
         if (!request_sync) begin
           request_dropped <= 1'b1;
         end
@@ -262,9 +292,15 @@ module reg_file
             host_state <= HOST_ACCESS;
           end
         end
-        HOST_ACCESS, HOST_TABLE_READ: begin
+        HOST_CHECK: begin
+          host_state <= HOST_CHECK_WAIT;
+        end
+        HOST_ACCESS, HOST_TABLE_READ, HOST_CHECK_WAIT: begin
           if (host_table_read) begin
             host_state <= HOST_TABLE_READ;
+          end else if (host_table_write && table_address[0]) begin
+            check_address <= {write_entry, 1'b0};
+            host_state <= HOST_CHECK;
           end else if (access_finish) begin
             host_rdata <= finish_rdata;
 
@@ -357,14 +393,16 @@ module reg_file
   end
 
   // port 0 arbitration: host, walk, stamp framer, guide framer
-  assign walk_table_grant = walk_table_request && !host_port;
-  assign stamp_table_grant = stamp_table_request && !host_port && !walk_table_request;
-  assign guide_table_grant = guide_table_request && !host_port && !walk_table_request && !stamp_table_request;
-  assign port_read = host_table_read || walk_table_grant || stamp_table_grant || guide_table_grant;
+  assign walk_table_grant = walk_table_request && !host_uses_port;
+  assign stamp_table_grant = stamp_table_request && !host_uses_port && !walk_table_request;
+  assign guide_table_grant = guide_table_request && !host_uses_port && !walk_table_request && !stamp_table_request;
+  assign port_read = host_table_read || host_check_read || walk_table_grant || stamp_table_grant || guide_table_grant;
 
   always_comb begin
     if (host_port) begin
       port_address = table_address;
+    end else if (host_check_read) begin
+      port_address = check_address;
     end else if (walk_table_request) begin
       port_address = walk_table_address;
     end else if (stamp_table_request) begin
@@ -396,7 +434,7 @@ module reg_file
       guide_table_valid <= 1'b0;
       table_read_data <= '0;
     end else begin
-      owner_pins <= {guide_table_grant, stamp_table_grant, walk_table_grant, host_table_read};
+      owner_pins <= {guide_table_grant, stamp_table_grant, walk_table_grant, host_table_read || host_check_read};
       owner_data <= owner_pins;
       host_read_valid <= owner_data[0];
       walk_table_valid <= owner_data[1];
@@ -455,12 +493,20 @@ module reg_file
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written <= '0;
+      armed <= '0;
       started <= '0;
       pending <= '0;
     end else begin
-      // only an entry whose word 0 was written enabled can start
+      // word 0 records the enable, and word 1 arms the entry once the check
+      // read has returned word 0, so that a half-written entry never starts
       if (host_table_write && !table_address[0]) begin
         written[write_entry] <= access_wdata[31];
+      end
+      if (host_table_write) begin
+        armed[write_entry] <= 1'b0;
+      end
+      if (check_done) begin
+        armed[check_address[8:1]] <= check_written;
       end
 
       for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -474,7 +520,7 @@ module reg_file
 
         if (host_table_write && write_entry == 8'(entry)) begin
           started[entry] <= 1'b0;
-        end else if (written[entry] && (entry_cadence_start[entry] || entry_frame_start[entry])) begin
+        end else if (armed[entry] && (entry_cadence_start[entry] || entry_frame_start[entry])) begin
           started[entry] <= 1'b1;
         end
       end
@@ -543,7 +589,8 @@ module reg_file
     if (rst_n) begin
       a_no_write_under_read : assert (table_csb0 || table_web0 || !loader_read_pins ||
                                       table_addr0 != loader_address_pins);
-      a_one_port_user : assert ($onehot0({host_table_read, host_table_write, walk_table_grant, stamp_table_grant, guide_table_grant}));
+      a_one_port_user : assert ($onehot0({host_table_read, host_table_write, host_check_read, walk_table_grant, stamp_table_grant,
+                                          guide_table_grant}));
     end
   end
 

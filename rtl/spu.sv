@@ -177,7 +177,7 @@ module spu
 
     cdc_fifo #(
       .WIDTH (FIFO_WIDTH),
-      .DEPTH (16)
+      .DEPTH (32)
     ) u_fifo (
       .write_clk    (cam_clk[camera]),
       .write_rst_n  (write_reset_n),

@@ -160,8 +160,10 @@ module window_matcher
       end
 
       // the next frame waits in the FIFO from its block end until the walk has
-      // ended every word of the camera
-      if (walk_hold[camera] || (block_end.ended[camera] && !block_end.stop) || (address_block_end && address_camera == 2'(camera))) begin
+      // ended every word of the camera; a stopped camera makes no tokens, and
+      // holding it would delay its frame ends and so the next enable's scans
+      if (processing[camera] &&
+          (walk_hold[camera] || (block_end.ended[camera] && !block_end.stop) || (address_block_end && address_camera == 2'(camera)))) begin
         eligible[camera] = 1'b0;
       end
     end
@@ -636,10 +638,10 @@ module window_matcher
     end
   end
 
-  // a camera whose block end waits for its walk is never picked
+  // a processing camera whose block end waits for its walk is never picked
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      a_no_pick_while_walked : assert ((fifo_read & (walk_hold | (block_end.stop ? 4'b0000 : block_end.ended))) == 4'b0000);
+      a_no_pick_while_walked : assert ((fifo_read & processing & (walk_hold | (block_end.stop ? 4'b0000 : block_end.ended))) == 4'b0000);
     end
   end
 
