@@ -50,17 +50,17 @@
     "seconds": 40,
     "plusargs": [
       {"name": "test=workload", "plusargs": "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1"},
-      {"name": "test=throughput,registers", "plusargs": "+test=throughput,registers +seed=2 +verilator+rand+reset+2 +verilator+seed+2"},
+      {"name": "test=throughput,registers,stream_walk", "plusargs": "+test=throughput,registers,stream_walk +seed=2 +verilator+rand+reset+2 +verilator+seed+2"},
       {"name": "test=accumulate", "plusargs": "+test=accumulate +seed=3 +verilator+rand+reset+2 +verilator+seed+3"},
-      {"name": "test=loader", "plusargs": "+test=loader +seed=4 +verilator+rand+reset+2 +verilator+seed+4"},
-      {"name": "test=markers", "plusargs": "+test=markers +seed=5 +verilator+rand+reset+2 +verilator+seed+5"},
+      {"name": "test=loader,cut_table_write", "plusargs": "+test=loader,cut_table_write +seed=4 +verilator+rand+reset+2 +verilator+seed+4"},
+      {"name": "test=markers,worst_walks", "plusargs": "+test=markers,worst_walks +seed=5 +verilator+rand+reset+2 +verilator+seed+5"},
       {"name": "test=resets", "plusargs": "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6"},
       {"name": "test=block_ends,disable_at_cadence_end", "plusargs": "+test=block_ends,disable_at_cadence_end +seed=7 +verilator+rand+reset+2 +verilator+seed+7"},
-      {"name": "test=entries", "plusargs": "+test=entries +seed=8 +verilator+rand+reset+2 +verilator+seed+8"},
+      {"name": "test=entries,walks", "plusargs": "+test=entries,walks +seed=8 +verilator+rand+reset+2 +verilator+seed+8"},
       {"name": "test=reset_transfer", "plusargs": "+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9"},
-      {"name": "test=reset_handshake", "plusargs": "+test=reset_handshake +seed=10 +verilator+rand+reset+2 +verilator+seed+10"},
+      {"name": "test=reset_handshake,empty_entries", "plusargs": "+test=reset_handshake,empty_entries +seed=10 +verilator+rand+reset+2 +verilator+seed+10"},
       {"name": "test=reset_length", "plusargs": "+test=reset_length +seed=11 +verilator+rand+reset+2 +verilator+seed+11"},
-      {"name": "test=guide_lost", "plusargs": "+test=guide_lost +seed=12 +verilator+rand+reset+2 +verilator+seed+12"}
+      {"name": "test=guide_lost,overrun", "plusargs": "+test=guide_lost,overrun +seed=12 +verilator+rand+reset+2 +verilator+seed+12"}
     ]
   },
   "spec": "doc/specification.rst",

@@ -110,6 +110,7 @@ module spu_tb;
   `include "spu_tb_host.svh"
   `include "spu_tb_tests.svh"
   `include "spu_tb_resets.svh"
+  `include "spu_tb_walks.svh"
 
   // clocks
   initial begin
@@ -248,7 +249,7 @@ module spu_tb;
     case (name)
       "workload", "throughput", "accumulate", "loader", "markers", "resets", "registers", "entries",
       "reset_transfer", "reset_handshake", "reset_length", "reset_edge", "guide_lost", "block_ends",
-      "disable_at_cadence_end": return 1;
+      "disable_at_cadence_end", "walks", "overrun", "overrun_reset", "worst_walks", "stream_walk", "empty_entries", "cut_table_write": return 1;
       default: return 0;
     endcase
   endfunction
@@ -270,6 +271,13 @@ module spu_tb;
       "guide_lost": test_guide_lost();
       "block_ends": test_block_ends();
       "disable_at_cadence_end": test_disable_at_cadence_end();
+      "walks": test_walks();
+      "overrun": test_overrun(0);
+      "overrun_reset": test_overrun(1);
+      "worst_walks": test_worst_walks();
+      "stream_walk": test_stream_walk();
+      "empty_entries": test_empty_entries();
+      "cut_table_write": test_cut_table_write();
       default: ;
     endcase
   endtask

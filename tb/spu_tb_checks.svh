@@ -291,10 +291,20 @@ task automatic expect_all_sent(realtime limit);
   end
 endtask
 
+// a FIFO overflow that the model does not expect fails the run, whether or not the test read FLAGS
+bit fifo_flags_open;
+
+task automatic check_fifo_flags();
+  if (!fifo_flags_open) begin
+    check_register(REG_FLAGS, 32'h0808_0808);
+  end
+endtask
+
 task automatic finish_run();
   stamp_stall = 0;
   guide_stall = 0;
   expect_all_sent(200us);
+  check_fifo_flags();
   $display("run %s: %0d stamp and %0d guide packets checked, %0d ignored, %0d stamp and %0d guide samples, %0d block ends, %0d overflow rows",
            test_name, packets_checked[0], packets_checked[1], packets_ignored[0] + packets_ignored[1],
            model.stamp_samples, model.guide_samples, model.block_ends, model.overflow_rows);

@@ -10,6 +10,8 @@ task automatic next_scenario();
   stamp_stall = 0;
   guide_stall = 0;
   expect_all_sent(200us);
+  check_fifo_flags();
+  fifo_flags_open = 0;
   stamp_ready_percent = 100;
   guide_ready_percent = 100;
   for (int camera = 0; camera < CAMERAS; camera++) begin
@@ -303,6 +305,7 @@ task automatic test_throughput();
   expect_all_sent(100us);
 
   // with every camera sending back to back the FIFOs must overflow and say so
+  fifo_flags_open = 1;
   for (int camera = 0; camera < CAMERAS; camera++) begin
     ignore_camera[0][camera] = 1;
     ignore_camera[1][camera] = 1;
@@ -867,7 +870,8 @@ task automatic test_entries();
   write_entry(170, guide_word0(3, 0, 2), guide_word1(96, 8, 16));
   write_entry(199, stamp_word0(3, 0, 0, 1), stamp_word1(320, 10, 40));
   write_entry(255, guide_word0(3, 0, 1), guide_word1(128, 4, 60));
-  stamps = '{0, 1, 8, 222, 93, 131, 37, 199};
+  write_entry(254, stamp_word0(3, 0, 1, 1), stamp_word1(340, 6, 26));
+  stamps = '{0, 1, 8, 222, 93, 131, 37, 199, 254};
   guides = '{250, 4, 47, 170, 255};
   enable_cameras(4'hF);
 
