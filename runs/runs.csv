@@ -87,3 +87,13 @@ classes-3,04d7251,timing,0.459,,0.138,,,,,"make timing-classes on layout-22 with
 signoff-19,04d7251,signoff,0.459,0.000,0.138,0,0,804783,49232,"release run: make signoff SIGNOFF_ARGS=--release on a clean clone of 04d7251 with an empty HOME; layout-22 rebuilt byte for byte; SIGNOFF PASS, 30 checks with the record; own checks through the views read-back passed (timing classes and FIFO proof still running when recorded)"
 rebuild-2,04d7251,final,0.290,0.000,0.145,,,,,"release 2.0 rebuilt from its commit in a worktree (make check-release-2.0 with an empty build folder, THREADS=4): synthesis to GDS in 4 minutes 52 seconds; final DEF byte-identical and date-free GDS equal to flow/release-2.0.sha256 (layout-22); router's estimate of slack; make check-release-2.0-negative fails on a DEF with one cell moved by a site"
 classes-4,04d7251,timing,0.459,,0.138,,,,,"make timing-classes on layout-22 with signoff-19's parasitics and the accumulator class split: accumulator loop (result to result through the forwarding select) 3.383 ns at ss, write_state[32] to write_state[51], 9.47 ns of path of which the 20-bit add as mapped takes 7.15 ns; paths into the result registers from outside them 2.086 ns, capture_sum[27] (tag) through the memory-operand select to write_state[51]; classes-3 had called 2.086 ns the loop"
+synth-21,uncommitted,synthesis,,,,,,2755281,54520,"first synthesis of release 2.1's RTL: 54,520 cells against 50,083 for release 2.0's RTL with the same script; 1,710 more flip-flops (1,344 FIFO words, 256 armed flags, the check read), 64 more clock gates"
+cts-19,a77abf9,final,0.382,,0.144,,,836173,,"layout-22's placement, clusters of each gate bounded to a span of 100 um: insertion 3.235 ns ss, skew 0.261; on layout-16's placement 3.343 ns (worse); flow's own slacks; not kept (the builder's whole tree moves with the clusters)"
+cts-20,a77abf9,final,0.206,,0.135,,,843924,,"layout-22's placement, wide clusters split in two until within 100 um: insertion 3.373 ns ss; not kept"
+cts-21,a77abf9,final,0.553,,0.137,,,837616,,"layout-22's placement, wide clusters split at 150 um: insertion 3.110 ns ss, 4% more cell area; on layout-16's placement 3.370 ns (worse than 3.187 unchanged); not kept"
+cts-22,a77abf9,final,0.586,,0.144,,,809174,,"layout-22's placement, each core gate drives its registers itself as sdlclkp_4 with the builder's levels under it removed after the tree: insertion 3.292 ns ss / 1.244 ff, skew 0.378; on layout-16's placement 3.142 ns (from 3.187); kept"
+cts-23,a77abf9,final,0.598,,0.144,,,,,"layout-22's placement, wide gates copied again for each part within 150 um after the tree: insertion 3.650 ns, skew 0.797 ns (over the limit); one leaf with 57 loads; failed"
+cts-24,a77abf9,final,0.391,,0.142,,,,,"layout-22's placement, wide clusters split at 200 um: insertion 3.859 ns ss (over the 3.5 ns limit); failed"
+layout-23,uncommitted,final,0.849,0.000,0.146,0,,,,"release 2.1's RTL from synthesis (54,520 cells) in release 2.0's outline, pins, memory placement and grid, with release 2.0's clock tree stage: core_clk insertion 3.280 ns ss / 1.255 ff, skew 0.414 ns, groups within 115 ps; router's estimate of slack"
+trial-21,uncommitted,signoff,,,,,0,,,"the sign-off command without mutants, coverage and gatesim on layout-23: 25 checks passed (timing at every corner and mode, electrical, clocks, power, IR, DRC, LVS, antennas, equivalence, crossings, the twelve release 2.0 bench runs on release 2.1's RTL); 53 minutes"
+layout-24,uncommitted,final,0.874,0.000,0.144,0,,,,"release 2.1's RTL with the clock tree stage of run cts-22 (core gates drive their registers without the builder's levels): core_clk insertion 3.195 ns ss / 1.240 ff (from 3.280 on layout-23), skew 0.336 ns, test_clk skew 0.337 ns, groups within 105 ps, hold share 0.48 %; router's estimate of slack"
