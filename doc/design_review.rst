@@ -558,7 +558,10 @@ both specifications.
      - A camera that is not processing is not held. It makes no tokens, so
        the walk still meets none of its pixels, and the matcher keeps its
        enables taken as clear until the walk is done.
-     - TBD
+     - Bench run ``test=entries,walks`` (a held stop of camera 1 behind a
+       stalled east port, re-enabled, started after the stall); the
+       matcher's assertion that no processing camera is picked while its
+       walk waits
    * - R2
      - The host rewrites an entry, word 0 then word 1, and a cadence start
        of its camera falls between the two writes. The entry starts with
@@ -569,7 +572,9 @@ both specifications.
        arms it, from both words after a read of word 0. An entry that the
        host has not written in that order since the core reset never
        starts.
-     - TBD
+     - Bench run ``test=reset_handshake,empty_entries`` (words written in
+       both orders, a cadence start between an entry's two writes); it
+       fails on release 2.0's RTL
    * - R3
      - A write to word 1 of entry 7 is cut by a core reset. After the reset
        it is made again at table address 0, word 0 of entry 0, with base
@@ -578,7 +583,9 @@ both specifications.
      - serious
      - Fixed by R2: a write to word 0 stops entry 0, and it can start only
        after the host writes its word 1.
-     - TBD
+     - Bench run ``test=loader,cut_table_write`` (a write to word 1 of
+       entry 7 cut by a core reset); on release 2.0's RTL entry 0 starts and
+       is sent
    * - R4
      - A table write cut by a host reset is made twice. A cut write to word
        0 puts its data into word 1 of the same entry, which is then armed
@@ -594,14 +601,18 @@ both specifications.
      - minor
      - Budgets counts 1,700 cycles from the block end; the worst margin is
        75 cycles.
-     - TBD
+     - Bench run ``test=throughput,registers,stream_walk``: the walk took
+       1,573 cycles and held camera 0 about 34 cycles past its blanking,
+       with no frame cut
    * - R6
      - The worst layout gave all 256 entries to the walked camera, so the
        streaming cameras had none.
      - minor
      - The layout has 252 single-word entries and one entry for each
        streaming camera: 1,625 cycles.
-     - TBD
+     - Bench run ``test=throughput,registers,stream_walk`` runs that
+       layout; ``test=markers,worst_walks`` runs the four-camera one (1,370
+       cycles)
    * - R7
      - 256 entries of 1,024 words on the same words are all armed, and the
        walk takes about 262,000 cycles, holding every camera whose block end
@@ -614,16 +625,22 @@ both specifications.
      - Known weaknesses still listed over-long entries as walked in full,
        and the matcher's hold as exercised by no run.
      - minor
-     - The items are removed once the runs exist.
-     - TBD
+     - The over-long item is replaced by the shared-word case of R7. The
+       hold is now exercised: a copy of the RTL without it fails
+       ``test=throughput,registers,stream_walk`` (12 mismatches, the entries
+       walked last lose the next frame's first pixels).
+     - Run nohold-1 (that copy, the twelve sign-off runs)
    * - R9
      - The deeper FIFO adds about 1,344 flip-flops, but the size and the
        reset text were not updated.
      - minor
-     - Size is corrected at the first synthesis. The interface
-       specification's Resets says that up to 32 waiting words are
-       dropped by a reset.
-     - TBD
+     - Size is corrected at the first synthesis (54,520 cells, run
+       synth-21). The interface specification's Resets says that up to 32
+       waiting words are dropped by a reset. The FIFO proof runs at depth
+       32.
+     - No bench run needs more than 16 words: the deeper FIFO covers host
+       writes to word 1 at their fastest rate through the worst walk, which
+       no run makes (specification, Known weaknesses)
    * - R10
      - ``CAMERA``\ N after a stop inside a cadence is unspecified.
      - minor

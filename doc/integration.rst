@@ -11,8 +11,37 @@ it. Its supply pins are on met5, where the chip grid joins.
 The behaviour at the ports and registers is given in the interface
 specification. These notes give what the chip team needs to place, clock,
 power and test the block. Every figure names the run that measured it. The
-released layout is that of release 2.0, run layout-20, laid out from
+released layout is that of release 2.1, run layout-24, laid out from
 synthesis and signed off by ``make signoff`` from a clean clone (runs/release.rst).
+
+Release 2.1
+-----------
+
+Release 2.1 changes no pin, pin position, pin order, outline, power pin or
+clock pin, and no register address or packet format. It is a new layout,
+so every hand-off view must be taken anew. What the top must take from it:
+
+* The host writes a table entry's word 0 and then its word 1, as
+  ``TABLE_ADDR`` steps from one to the other. The write to word 0 stops the
+  entry and the write to word 1 starts it again from both words, so a host
+  that changed word 0 alone must write word 1 after it (interface
+  specification, section Started entries). A write to word 1 is
+  acknowledged a few core cycles later than other writes, after the block
+  has read word 0 back.
+* A stamp entry of height or width 0, or of more than 1,024 words, never
+  starts and sends no packet.
+* The camera FIFOs hold 32 words. Every block-end walk of a layout of stamps
+  in which no two entries share a word ends before they overflow, so no such
+  layout cuts a frame; release 2.0's worst layouts cut the next frame with
+  the FIFO overflow flag. A camera reset during a walk drops up to 32
+  waiting pixels.
+* A camera that stops is no longer held behind its own walk, so the first
+  frame after a re-enable is processed whatever the walk's length.
+* The timing views, the clock figures below and the skew schedule are those
+  of the release's layout (section Clocks).
+
+Release 2.0 (commit 04d7251) ended every block of a stamp word by a walk of
+the cosmic stage, and its notes follow.
 
 Release 2.0
 -----------
@@ -162,33 +191,33 @@ Clocks
    * - clock
      - period
      - source
-     - insertion, ss / ff (run layout-20)
+     - insertion, ss / ff (run layout-24)
      - skew inside, ss / ff
    * - ``core_clk``
      - 13.333 ns
      - chip clock generator
-     - 3.247 / 1.240 ns (mean 2.877 / 1.104 ns)
-     - 0.466 / 0.183 ns
+     - 3.195 / 1.240 ns (mean 2.915 / 1.143 ns)
+     - 0.336 / 0.117 ns
    * - ``host_clk``
      - 20 ns
      - data-handling processor
-     - 2.984 / 1.095 ns (mean 2.838 / 1.040 ns)
-     - 0.063 / 0.032 ns
+     - 3.052 / 1.141 ns (mean 2.899 / 1.082 ns)
+     - 0.022 / 0.013 ns
    * - ``cam_clk0`` .. ``cam_clk3``
      - 80 ns
      - each forwarded by its camera deserializer
-     - 2.980 to 3.152 / 1.097 to 1.194 ns (means 2.777 to 2.882 / 1.027 to
-       1.101 ns)
-     - at most 0.185 / 0.058 ns
+     - 3.042 to 3.193 / 1.132 to 1.207 ns (means 2.817 to 2.962 / 1.049 to
+       1.107 ns)
+     - at most 0.191 / 0.076 ns
    * - ``test_clk``
      - 40 ns
      - tester, into all six clock ports in shift mode
-     - 3.247 / 1.240 ns (mean 2.869 / 1.098 ns)
-     - 0.466 / 0.183 ns
+     - 3.195 / 1.240 ns (mean 2.910 / 1.131 ns)
+     - 0.337 / 0.161 ns
 
 Insertion is the latest arrival at any register, memory or gate of the
 clock after its pin, and the mean is that over the ordinary registers
-(``make clock-report`` on layout-20). The functional clocks may be asynchronous to each
+(``make clock-report`` on layout-24). The functional clocks may be asynchronous to each
 other, and every crossing between them is synchronised inside the block.
 Uncertainty is taken as 0.4 ns for setup and 0.05 ns for hold.
 

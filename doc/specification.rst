@@ -815,7 +815,14 @@ spreads the slot's 46 registers over up to 400 um, and before the tree is
 built each core clock gate is copied once for each cluster of up to twelve
 of its registers, and each copy stands at its cluster's centre and drives
 it directly (runs/closure.rst). Clusters of eight gave a later tree on
-layout-22's placement (3.443 ns, run cts-18). The camera and host trees get
+layout-22's placement (3.443 ns, run cts-18). The builder still put one or
+two levels under a copy whose registers spread wide, and after routing
+those branches were the latest of the tree (runs/cts-2.rst). Once the tree
+is built, each core gate copy is therefore made a strong gate
+(``sdlclkp_4``) and drives its registers itself, and the levels under it
+are removed, which leaves the builder's input and the rest of its tree as
+they were (release 2.1: 3.280 ns at ss without this, 3.195 ns with it, runs
+layout-23 and layout-24). The camera and host trees get
 delay at their roots until their mean arrival is within the tolerance of
 the core tree's, first on the tree stage's estimate and again on extracted
 wires in the ECO stage, because the estimate reads the long core branches
@@ -1218,8 +1225,17 @@ do not slow it. Its figures are therefore the same with ``ROW_WINDOWS`` at 8
 and at 16, and the loader's own budgets above are what changes (271 and 279
 cycles a scan). A stopped camera is never held (`Cosmic-ray stage`_), so
 the frame-end scan budgets above still count from the frame marker. Release
-2.0's FIFO of 16 words gave about 1,622 cycles, and its worst layouts cut
-the next frame.
+2.0's FIFO of 16 words gave 1,604 cycles counted the same way. The second
+row's layout takes 1,562 cycles before host accesses, and the host adds 32
+cycles when each access takes one port-0 cycle, as in release 2.0, but 63
+when it writes word 1 at its fastest rate, since each such write takes a
+check read too. With 16 words that would cut the frame, so the FIFO is
+deepened. On the bench the second row's layout, with the host reading the
+table at its fastest rate, walked for 1,573 cycles and held camera 0 about
+34 cycles past its blanking, and the first row's for 1,370 cycles, inside
+the blanking (runs ``test=throughput,registers,stream_walk`` and
+``test=markers,worst_walks``, measured in a copy of the RTL that prints
+each walk's length).
 
 The FIFO overflow flag keeps its meaning. A FIFO overflows while the matcher
 waits too long for a window set, as before release 2.0, or behind a walk of
@@ -1425,11 +1441,14 @@ Release 2.1
 
 Release 2.1 makes the block-end walk of every layout of stamps that the
 interface allows end before the walked camera's FIFO overflows, so that no
-such layout cuts a frame. Release 2.0's worst layouts needed 1,654 cycles
-(one camera walking while the three others stream stamp pixels at full rate)
-and 1,720 cycles (enabled stamps of height or width 0) against about
-1,622 that the blanking and a FIFO of 16 words gave, and an entry of more
-than 1,024 words was walked in full. Two changes close this (`Budgets`_):
+such layout cuts a frame. Release 2.0's layouts with enabled stamps of
+height or width 0 needed up to 1,720 cycles against the 1,604 that the
+blanking and a FIFO of 16 words gave, and an entry of more than 1,024 words
+was walked in full. Release 2.0's budget also gave 1,654 cycles for one
+camera walking while the three others stream stamp pixels at full rate,
+but its layout left the streaming cameras no entry; the legal one takes
+1,594 cycles with release 2.0's host accesses. Two changes close this
+(`Budgets`_):
 
 * A stamp entry of height or width 0, or of more than 1,024 words, never
   starts. The register file decides it from both words of the entry,
@@ -1439,7 +1458,10 @@ than 1,024 words was walked in full. Two changes close this (`Budgets`_):
   for any other. Where no two entries share a word, this bounds every walk
   by the 1,024 words of the sum memories and one entry search a camera.
 * The camera FIFOs hold 32 words in place of 16, which covers the 1,625
-  cycles of the worst remaining layout with 75 to spare. A walk that costs
+  cycles of the worst remaining layout with 75 to spare. The check read
+  above makes a write to word 1 cost two port-0 cycles, and with 16 words
+  host writes at their fastest rate through that layout would cut the
+  frame. A walk that costs
   fewer cycles a word was not chosen: its slots are those that other
   cameras' stamp pixels leave, and its table reads are bound by port 0 of
   the stamp table, whose port 1 the loader needs.
@@ -1490,12 +1512,13 @@ Known weaknesses
   unless that camera's tag equals the stored one, and the walk of either
   entry clears the word at its own block end. The sample count
   stops at 31, so such a word cannot wrap to a fresh count.
-* The matcher's hold of a walked camera is not exercised by any sign-off
-  run: with the hold removed every run still passes, because every run's
-  walks end within the blanking. In a run by hand in which a camera's next
-  frame followed its exposure 9 at once, the design held the camera and cut
-  the frame with the FIFO overflow flag, as specified, while the reference
-  model, which takes every walk as ending in time, did not follow it.
+* No bench run needs more than 16 words of a camera FIFO. The worst layout
+  of one camera walking while three stream held camera 0 about 34 cycles,
+  six words, past its blanking (``test=throughput,registers,stream_walk``),
+  with the host reading the table. The 32 words cover the host's writes to
+  word 1 at their fastest rate through that walk, each with its check read,
+  which no run makes. The matcher's hold itself is exercised: without it
+  that run fails (run nohold-1).
 * Entries that share words can make a walk far longer than the blanking:
   256 armed entries of 1,024 words on the same words take about 262,000
   cycles, and every camera whose block end comes meanwhile is held and
@@ -1545,15 +1568,15 @@ Known weaknesses
   inverted in the pending flags of a cadence end, which no run told apart
   and which needs a run with guide and stamp entries of one camera whose
   pending flags the host then tests by a refused write.
-* The core tree's insertion on release 2.0's layout is 3.323 ns at ss
-  (run layout-22), under the 3.5 ns limit but 23 ps over the 3.3 ns that
-  this release aims at, so that a late offset keeps 0.2 ns. The tree stage
-  estimated 3.157 ns. Its latest sinks are window-slot registers behind a
-  gate copy 1.7 mm from the root, on branches that routing slows by about
-  0.17 ns more than the placement estimate reads. The same stage gave 3.187
-  to 3.247 ns on five other placements (run cts-16, layouts 18 to 21), and
-  clusters of eight registers a gate copy gave 3.443 ns on this one (run
-  cts-18). The tree is not balanced on extracted wires.
+* The core tree's insertion on release 2.1's layout is 3.195 ns at ss (run
+  layout-24), 105 ps under the 3.3 ns that the release aims at. Its latest
+  sinks are still window-slot registers below a gate copy about 1.9 mm from
+  the root. The gate now drives them itself, without the builder's levels
+  under it, which gained 31 to 85 ps on three placements (runs cts-22 and
+  layout-24). The builder's own tree moves by 0.2 to 0.5 ns from one input
+  to the next (runs cts-19 to cts-24), more than that margin, and the tree
+  is not balanced on extracted wires, so a later netlist can come out over
+  the aim again.
 * ``make check-clock-gates`` compares whether each register is gated, not
   which copy of a gate drives it. A register moved to another gate's copy is
   caught only by the equivalence checks of sign-off.

@@ -97,3 +97,5 @@ cts-24,a77abf9,final,0.391,,0.142,,,,,"layout-22's placement, wide clusters spli
 layout-23,uncommitted,final,0.849,0.000,0.146,0,,,,"release 2.1's RTL from synthesis (54,520 cells) in release 2.0's outline, pins, memory placement and grid, with release 2.0's clock tree stage: core_clk insertion 3.280 ns ss / 1.255 ff, skew 0.414 ns, groups within 115 ps; router's estimate of slack"
 trial-21,uncommitted,signoff,,,,,0,,,"the sign-off command without mutants, coverage and gatesim on layout-23: 25 checks passed (timing at every corner and mode, electrical, clocks, power, IR, DRC, LVS, antennas, equivalence, crossings, the twelve release 2.0 bench runs on release 2.1's RTL); 53 minutes"
 layout-24,uncommitted,final,0.874,0.000,0.144,0,,,,"release 2.1's RTL with the clock tree stage of run cts-22 (core gates drive their registers without the builder's levels): core_clk insertion 3.195 ns ss / 1.240 ff (from 3.280 on layout-23), skew 0.336 ns, test_clk skew 0.337 ns, groups within 105 ps, hold share 0.48 %; router's estimate of slack"
+nohold-1,f4c74bc,bench,,,,,,,,"the twelve sign-off bench runs (hand build, -O0, assertions off) on a copy of release 2.1's RTL without the matcher's hold of a walked camera: test=throughput,registers,stream_walk fails with 12 faults (the entries walked last take the next frame's first pixels); reset_handshake,empty_entries failed with an earlier version of its test, not for the hold; ten pass"
+bench-on-20,cb7263e,bench,,,,,,,,"release 2.1's bench and model on release 2.0's RTL (rtl/ of 04d7251), the sign-off command's bench check: test=loader,cut_table_write fails (35 faults, entry 0 started by a cut write and sent) and test=reset_handshake,empty_entries fails (empty and over-long stamps start, then the accumulator's assertion); the other ten runs pass"

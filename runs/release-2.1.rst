@@ -1,0 +1,134 @@
+Release 2.1
+===========
+
+Release 2.1 makes every block-end walk of a layout of stamps that the
+interface allows end before the walked camera's FIFO overflows, so that no
+such layout cuts a frame. Stamp entries of height or width 0 or of more
+than 1,024 words never start, an entry is armed only by the write to its
+word 1, a stopped camera is not held behind its walk, and the camera FIFOs
+hold 32 words. This record gives the runs that decided it. The
+specification's sections Starting and stopping, Cosmic-ray stage, Budgets,
+Size and Release 2.1 hold the design, and the design review's section
+Release 2.1 its findings.
+
+Change and review
+-----------------
+
+The change was written into both specifications first (commit 88e7dc2) and
+reviewed before any RTL by a reviewer who had only the requirements, the two
+specifications and the change. Three of the twelve findings were serious: a
+stopped camera held behind its own walk saw its frame end late, and the
+first frame after a re-enable was cut (R1); an entry armed by its word 0
+alone could start with one new and one old word between the host's two
+writes (R2); and a table write cut by a core reset, made again at table
+address 0, could arm entry 0 (R3). The fixes (commit f6a8dab) are a hold of
+processing cameras only, and an armed flag for each entry that the write to
+word 0 clears and the write to word 1 sets from both words. The budgets were
+counted again from the block end (R5) with a legal worst layout (R6): 1,625
+cycles against 1,700.
+
+Tests on both RTLs
+------------------
+
+The model and the testbench were changed from the documents by someone
+other than the RTL's author. Hand builds of the bench (Verilator at -O0,
+the sign-off seeds) on release 2.0's RTL (commit 04d7251) and on release
+2.1's gave:
+
+=========================================  ==========================================  ============
+run                                        release 2.0                                 release 2.1
+=========================================  ==========================================  ============
+``test=workload``                          pass                                        pass
+``test=throughput,registers,stream_walk``  pass                                        pass
+``test=accumulate``                        pass                                        pass
+``test=loader,cut_table_write``            fails (35 faults): entry 0 starts with the  pass
+                                           cut write's data and is sent
+``test=markers,worst_walks``               pass                                        pass
+``test=resets``                            pass                                        pass
+``test=block_ends,disable_at_cadence_end`` pass                                        pass
+``test=entries,walks``                     pass                                        pass
+``test=reset_transfer``                    pass                                        pass
+``test=reset_handshake,empty_entries``     fails: every empty and over-long stamp      pass
+                                           starts and is sent, then the accumulator's
+                                           assertion stops the run
+``test=reset_length``                      pass                                        pass
+``test=guide_lost,overrun``                pass                                        pass
+=========================================  ==========================================  ============
+
+The two tests of what release 2.1 changes at the ports fail on release 2.0,
+as they must. The worst walk layouts pass on both. In a copy of the RTL
+that prints each walk's length, the layout of one camera walking while
+three stream (``stream_walk``, with the host reading the table at its
+fastest rate) walked for 1,573 cycles, against 1,625 in Budgets, and held
+camera 0 about 34 cycles, six words, past its blanking. The four-camera
+layout (``worst_walks``) walked for 1,370 cycles, inside the blanking. A
+16-word FIFO holds both, so no run shows that 32 words are needed: the
+deeper FIFO covers the host's writes to word 1 at their fastest rate
+through that walk, whose check reads no run makes (specification, Known
+weaknesses). ``entries,walks`` on release 2.1 first stopped at the
+matcher's assertion that no camera is picked while its walk waits, for the
+stopped camera that release 2.1 no longer holds; the assertion now names
+processing cameras only (commit f4c74bc).
+
+The sign-off command's bench check then ran the same bench on release 2.0's
+RTL (run bench-on-20: commit f4c74bc's bench with ``rtl/`` of 04d7251, at
+the sign-off build). The same two runs fail and the other ten pass::
+
+  FAIL  bench        18 of 20 items passed, 2455 s
+        fail run/test=loader,cut_table_write: BENCH FAIL 35 mismatches, after: BENCH MISMATCH at 1619.582 us: unexpected stamp packet: camera 0 entry 0, 645 words
+        fail run/test=reset_handshake,empty_entries: %Error: accumulator.sv:328: Assertion failed in spu_tb.dut.u_accumulator: 'assert' failed.
+
+On release 2.1's RTL all twelve pass in the record run (below).
+
+Run nohold-1 took the matcher's hold of a walked camera out of a copy of
+release 2.1's RTL and ran the twelve runs with assertions left out.
+``test=throughput,registers,stream_walk`` fails with 12 faults, the four
+entries walked last taking the next frame's first pixels before their
+walk::
+
+  BENCH MISMATCH at 1467.681 us: stamp packet of camera 0 entry 249 (6 words) word 1: design 0011f940, model 0011f900 (mask ffffffff)
+  BENCH MISMATCH at 1467.681 us: stamp packet of camera 0 entry 249 (6 words) word 4: design 00000000, model 0002b834 (mask ffffffff)
+
+``test=reset_handshake,empty_entries`` failed too, with an earlier version
+of its test and for a reason that is not the hold. The other ten runs pass.
+
+Surviving mutants of release 2.0
+--------------------------------
+
+Mutant 26 of release 2.0's draw inverts the kind test in the pending flags
+of one entry, 254. ``test=entries`` now has a stamp at entry 254 whose
+pending flag a refused write tests; with the mutation applied to a copy of
+the RTL the run fails with two faults (the write is taken, and the packet is
+missing). Mutant 10 (the co-add write pulse without its reset) cannot be
+told apart at the ports: its input and every flip-flop that reads it are
+held in reset for two clock edges after the core reset's release, so it is
+0 before any reader leaves reset. A run with a core reset inside the co-add
+writes of a walk while every camera is armed passes with and without it.
+
+Synthesis and layout
+--------------------
+
+The first synthesis of release 2.1 gave 54,520 cells against 50,083 for
+release 2.0 (run synth-21), 1,710 more flip-flops and 64 more clock gates.
+Layout-23, release 2.1's RTL with release 2.0's flow, reached 3.280 ns of
+core insertion at ss. The clock tree stage was then changed at the cause
+found on layout-22 (runs/cts-2.rst): the builder's levels under wide gate
+copies were the latest branches after routing, and each core gate now
+drives its registers itself. Layout-24 has that stage:
+
+=============================  ==========  ==========
+figure                         layout-23   layout-24
+=============================  ==========  ==========
+core insertion, ss             3.280 ns    3.195 ns
+core insertion, ff             1.255 ns    1.240 ns
+core skew, ss                  0.414 ns    0.336 ns
+test_clk skew, ss              --          0.337 ns
+worst group from offset, ss    115 ps      105 ps
+setup WNS, ss (router)         +0.849 ns   +0.874 ns
+hold WNS, ff (router)          +0.146 ns   +0.144 ns
+=============================  ==========  ==========
+
+The sign-off command without mutants, coverage and gate-level runs passed
+25 checks on layout-23 (run trial-21).
+
+SIGNOFF-RUNS
