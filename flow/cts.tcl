@@ -207,69 +207,6 @@ set camera_gates [get_cells -hierarchical -filter "ref_name =~ *dlclkp*" g_camer
 set_dont_touch $camera_gates
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_TREE_BUFFERS) {*}$::env(CLOCK_TREE_TOOL_ARGS)
 unset_dont_touch $camera_gates
-
-# gated branches
-# The builder puts one or two levels under a gate copy whose registers are
-# spread wide, and after routing those branches were the latest of the tree
-# (run layout-22). Each core gate therefore drives its registers itself, as a
-# strong gate, and the levels under it are removed. Narrower clusters before
-# the tree is built removed the levels too, but they moved the insertion of
-# the builder's whole tree by -0.21 to +0.54 ns (runs cts-19 to cts-24).
-set flattened 0
-set camera_gate_names [lmap cell $camera_gates {get_full_name $cell}]
-foreach gate [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"] {
-  if {[get_full_name $gate] in $camera_gate_names} {
-    continue
-  }
-  set inst [sta::sta_to_db_inst $gate]
-  set gated [[$inst findITerm GCLK] getNet]
-  set levels {}
-  set sinks {}
-  set nets [list [list $gated 0]]
-  while {[llength $nets]} {
-    set nets [lassign $nets entry]
-    lassign $entry net inverted
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      if {[string match *clkinv* $master] || [string match *clkbuf* $master]} {
-        lappend levels $load
-        foreach output [$load getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend nets [list [$output getNet] [expr {[string match *clkinv* $master] ? !$inverted : $inverted}]]
-          }
-        }
-      } elseif {$inverted} {
-        error "clock: [$load getName] is clocked inverted below [$inst getName]"
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  if {![llength $levels]} {
-    continue
-  }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $gated
-  }
-  foreach level $levels {
-    set net ""
-    foreach iterm [$level getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $level
-    odb::dbNet_destroy $net
-  }
-  $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
-  incr flattened
-}
-puts "clock: $flattened gates drive their registers without the levels under them"
 estimate_parasitics -placement
 
 # core clock root

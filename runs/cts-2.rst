@@ -167,3 +167,24 @@ Not checked
   register clock pins, 4,227 gated, none missing or changed, in both).
 * The shift-mode report and hold share of cts-23 and cts-24 were not
   measured.
+
+Sign-off of the kept change
+---------------------------
+
+Cts-22's stage went into release 2.1's layout (layout-24: 3.195 ns at ss,
+against 3.280 ns on layout-23 with release 2.0's stage). The record run
+signoff-20 on layout-24 then failed the sign-off command's clock slew limit
+at the typical corner in both modes::
+
+  FAIL  clocks       23 of 25 items passed, 5215 s
+        fail slew/func/tt_025C_1v80: 250.09 ps (at most 150), u_matcher.g_camera[2].g_set[1].g_slot[1].slot_register[18]$_DFF_P_/CLK; 52 of 13805 pins over
+        fail slew/shift/tt_025C_1v80: 250.09 ps (at most 150), u_matcher.g_camera[2].g_set[1].g_slot[1].slot_register[18]$_DFF_P_/CLK; 52 of 13805 pins over
+
+The 52 pins are registers of wide slot clusters that an ``sdlclkp_4`` now
+drives alone, where the builder's levels had kept the slew low. The flow's
+own clock report checks slew only at ss, against its 0.5 ns limit, and the
+runs above did not run the sign-off command, so neither showed it. The
+change was taken out again, and release 2.1 keeps release 2.0's tree stage
+(layout-23, 3.280 ns). A form of the change that keeps a level under a
+gate whose cluster the gate cannot drive within the slew limit was not
+tried.
