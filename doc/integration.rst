@@ -11,7 +11,7 @@ it. Its supply pins are on met5, where the chip grid joins.
 The behaviour at the ports and registers is given in the interface
 specification. These notes give what the chip team needs to place, clock,
 power and test the block. Every figure names the run that measured it. The
-released layout is that of release 2.1, run layout-24, laid out from
+released layout is that of release 2.1, run layout-23, laid out from
 synthesis and signed off by ``make signoff`` from a clean clone (runs/release.rst).
 
 Release 2.1
@@ -191,33 +191,33 @@ Clocks
    * - clock
      - period
      - source
-     - insertion, ss / ff (run layout-24)
+     - insertion, ss / ff (run layout-23)
      - skew inside, ss / ff
    * - ``core_clk``
      - 13.333 ns
      - chip clock generator
-     - 3.195 / 1.240 ns (mean 2.915 / 1.143 ns)
-     - 0.336 / 0.117 ns
+     - 3.280 / 1.255 ns (mean 2.915 / 1.143 ns)
+     - 0.414 / 0.131 ns
    * - ``host_clk``
      - 20 ns
      - data-handling processor
-     - 3.052 / 1.141 ns (mean 2.899 / 1.082 ns)
-     - 0.022 / 0.013 ns
+     - 3.057 / 1.141 ns (mean 2.906 / 1.084 ns)
+     - 0.018 / 0.011 ns
    * - ``cam_clk0`` .. ``cam_clk3``
      - 80 ns
      - each forwarded by its camera deserializer
-     - 3.042 to 3.193 / 1.132 to 1.207 ns (means 2.817 to 2.962 / 1.049 to
-       1.107 ns)
-     - at most 0.191 / 0.076 ns
+     - 3.012 to 3.127 / 1.134 to 1.195 ns (means 2.797 to 2.907 / 1.041 to
+       1.106 ns)
+     - at most 0.190 / 0.077 ns
    * - ``test_clk``
      - 40 ns
      - tester, into all six clock ports in shift mode
-     - 3.195 / 1.240 ns (mean 2.910 / 1.131 ns)
-     - 0.337 / 0.161 ns
+     - 3.280 / 1.255 ns (mean 2.901 / 1.128 ns)
+     - 0.414 / 0.182 ns
 
 Insertion is the latest arrival at any register, memory or gate of the
 clock after its pin, and the mean is that over the ordinary registers
-(``make clock-report`` on layout-24). The functional clocks may be asynchronous to each
+(``make clock-report`` on layout-23). The functional clocks may be asynchronous to each
 other, and every crossing between them is synchronised inside the block.
 Uncertainty is taken as 0.4 ns for setup and 0.05 ns for hold.
 

@@ -815,14 +815,14 @@ spreads the slot's 46 registers over up to 400 um, and before the tree is
 built each core clock gate is copied once for each cluster of up to twelve
 of its registers, and each copy stands at its cluster's centre and drives
 it directly (runs/closure.rst). Clusters of eight gave a later tree on
-layout-22's placement (3.443 ns, run cts-18). The builder still put one or
+layout-22's placement (3.443 ns, run cts-18). The builder still puts one or
 two levels under a copy whose registers spread wide, and after routing
-those branches were the latest of the tree (runs/cts-2.rst). Once the tree
-is built, each core gate copy is therefore made a strong gate
-(``sdlclkp_4``) and drives its registers itself, and the levels under it
-are removed, which leaves the builder's input and the rest of its tree as
-they were (release 2.1: 3.280 ns at ss without this, 3.195 ns with it, runs
-layout-23 and layout-24). The camera and host trees get
+those branches were the latest of the tree (runs/cts-2.rst). Removing those
+levels, so that each gate copy drove its registers itself as an
+``sdlclkp_4``, took release 2.1's insertion from 3.280 to 3.195 ns at ss
+(runs layout-23 and layout-24), but 52 clock pins behind such gates then
+had up to 250 ps of slew at tt_025C_1v80 against the 150 ps limit (run
+signoff-20), so the change was taken out again. The camera and host trees get
 delay at their roots until their mean arrival is within the tolerance of
 the core tree's, first on the tree stage's estimate and again on extracted
 wires in the ECO stage, because the estimate reads the long core branches
@@ -876,53 +876,59 @@ from the falling edge to the capture register, read-address and write-data
 paths into the memory at ss_100C_1v60, and hold into the memory at
 ff_n40C_1v95. A group moves early only where a read path needs margin and its
 address and write-data paths can pay for it, and stays at 0 where no path
-gains. The slacks below are those of release 2.0's layout (run layout-22)
-with the parasitics of run signoff-18, in ns, from ``make timing-classes``
-(run classes-3). Write data is port 0 (``addr0``, ``din0``, ``wmask0``,
-``csb0``, ``web0``).
+gains. The slacks below are those of release 2.1's layout (run layout-23)
+with the flow's own extraction by the kit's rules, in ns, from ``make
+timing-classes`` (run classes-5). Write data is port 0 (``addr0``,
+``din0``, ``wmask0``, ``csb0``, ``web0``).
 
 ==============  ==========  ============  ==========  ==========  ======
 group           read setup  read address  write data  hold into   offset
 ==============  ==========  ============  ==========  ==========  ======
-u_stamp_table   2.352       10.436        9.299       0.259       0
-u_sum_bank0     2.690       10.036        8.404       0.421       0
-u_sum_bank1     3.918       10.670        9.603       0.351       0
-u_minmax_bank0  3.603       8.987         9.300       0.490       0
-u_minmax_bank1  3.998       9.770         10.127      0.258       0
-u_coadd_bank0   3.456       10.391        9.751       0.280       0
-u_coadd_bank1   3.716       10.897        10.388      0.332       0
-u_guide         3.356       10.814        9.633       0.178       0
+u_stamp_table   2.008       10.988        8.876       0.299       0
+u_sum_bank0     3.434       10.093        9.503       0.376       0
+u_sum_bank1     2.992       9.448         8.659       0.453       0
+u_minmax_bank0  4.085       10.117        10.048      0.410       0
+u_minmax_bank1  3.453       8.899         9.388       0.465       0
+u_coadd_bank0   3.604       10.718        10.462      0.219       0
+u_coadd_bank1   2.933       10.898        9.585       0.306       0
+u_guide         3.914       11.422        9.651       0.161       0
 ==============  ==========  ============  ==========  ==========  ======
 
 The block-end walk adds paths to four of these groups, and each lies in its
 row above. Its reads of the sum and min/max memories are the accumulator's
 own, through stage 0 and the capture registers. Its write-back of the sum
 word is the accumulator's write from the result registers. The cosmic
-stage's co-add reads (3.456 and 3.716 ns) and its co-add writes (9.751 and
-10.388 ns) are the co-add rows, and the walk's table reads are port 0 of the
-stamp table (9.299 ns). For the accumulator groups the paths are the capture
-of the sum and min/max reads into ``accumulator_capture`` (2.690 ns), the
-loop into ``accumulator_result`` (2.086 ns) and the write-back from it to
-port 0 of the memories (8.404 ns), with hold at ff of 0.182 and 0.181 ns.
+stage's co-add reads (3.604 and 2.933 ns) and its co-add writes (10.462 and
+9.585 ns) are the co-add rows, and the walk's and the check read's table
+reads are port 0 of the stamp table (8.876 ns). For the accumulator groups
+the paths are the capture of the sum and min/max reads into
+``accumulator_capture`` (2.992 ns), the paths from the capture registers
+into ``accumulator_result`` (1.922 ns, from ``capture_sum`` bit 22 through
+the memory operand's tag compare), the one-cycle loop from
+``accumulator_result`` to itself (3.938 ns, ``write_state`` bit 32 to bit
+51) and the write-back from it to port 0 of the memories (8.659 ns), with
+hold at ff of 0.199, 0.221, 0.164 and 0.435 ns.
 
 The reasons for each group's offset are these:
 
-* The eight memories stay at 0. Their read paths keep at least 2.352 ns at
-  ss after the read delay has been scaled by 2.24, so a read up to about
-  three times the scaled one would still be met, and the block's worst
-  setup paths (0.459 ns inside the matcher and 0.702 ns from ``scan_in``)
-  lie outside every group. An early memory would add read margin
-  that no path needs, and it would take the same time from the address and
-  write-data paths, which do not need it either. The hold into the memories
-  at ff (0.178 ns at worst) would gain from an early clock, but it is met.
+* The eight memories stay at 0. Their read paths keep at least 2.008 ns at
+  ss after the read delay has been scaled by 2.24, so a read about three
+  times the scaled one would still be met, and the block's worst setup
+  paths (0.851 ns from ``scan_in`` and 0.954 ns inside the guide framer)
+  lie outside every group. An early memory would add read margin that no
+  path needs, and it would take the same time from the address and
+  write-data paths, which do not need it either. The hold into the
+  memories at ff (0.161 ns at worst, the guide memory) would gain from an
+  early clock, but it is met.
 * ``accumulator_capture`` stays at 0. Its registers capture the sum and
-  min/max reads of tokens and of the walk (2.690 ns) and feed the result
+  min/max reads of tokens and of the walk (2.992 ns) and feed the result
   stage and the cosmic stage. Moving it early would shorten the memory read
-  that it captures, and moving it late would shorten the loop into the
-  result group. Neither path needs the other's time.
-* ``accumulator_result`` stays at 0. The one-cycle loop (2.086 ns) starts
-  and ends in this group, so no offset can change it, and its write-back to
-  port 0 of the memories, the walk's included, has 8.404 ns.
+  that it captures, and moving it late would shorten the path into the
+  result group (1.922 ns), which has the least slack of the two.
+* ``accumulator_result`` stays at 0. The one-cycle loop (3.938 ns) starts
+  and ends in this group, so no offset can change it. A late result group
+  would lengthen the capture-to-result path by what it takes from the
+  write-back (8.659 ns), but 1.922 ns needs nothing.
 
 No group moves, so no short path into an ordinary register and no scan hop
 out of a group changes its hold from the unscheduled tree.
@@ -930,33 +936,33 @@ out of a group changes its hold from the unscheduled tree.
 The arrivals of every group at both corners are measured on the routed
 layout (``make clock-report``), against the mean arrival of the ordinary
 ``core_clk`` registers, and written beside the hand-off views as
-``spu_schedule.txt``. These are the arrivals of run layout-22 (estimates,
+``spu_schedule.txt``. These are the arrivals of run layout-23 (estimates,
 from the memories' scaled typical view and the kit's extraction rules):
 
 =====================  ===========  ======================  ======================
 group                  offset (ps)  ss_100C_1v60 (ps)       ff_n40C_1v95 (ps)
 =====================  ===========  ======================  ======================
-u_stamp_table          0            -45 to -27              -14 to -4
-u_sum_bank0            0            -19 to -12              -18 to 6
-u_sum_bank1            0            -105 to 18              -43 to 2
-u_minmax_bank0         0            0 to 17                 -10 to 0
-u_minmax_bank1         0            -68 to 76               -28 to 27
-u_coadd_bank0          0            59 to 93                18 to 31
-u_coadd_bank1          0            -92 to 72               -31 to 27
-u_guide                0            -110 to -6              -25 to 10
-accumulator_capture    0            -73 to 58               -21 to 26
-accumulator_result     0            -54 to 66               -14 to 31
+u_stamp_table          0            -51 to -36              -14 to -12
+u_sum_bank0            0            -84 to -60              -32 to -20
+u_sum_bank1            0            -33 to -3               -11 to -10
+u_minmax_bank0         0            -42 to -42              -15 to -12
+u_minmax_bank1         0            -95 to 36               -45 to 7
+u_coadd_bank0          0            5 to 11                 -6 to -3
+u_coadd_bank1          0            -77 to 77               -37 to 24
+u_guide                0            -115 to -83             -38 to -27
+accumulator_capture    0            -66 to 49               -15 to 28
+accumulator_result     0            -64 to 49               -11 to 29
 =====================  ===========  ======================  ======================
 
-Every group lies within 110 ps of its offset at ss. The core tree's mean
-arrival is 2.984 ns at ss and 1.141 ns at ff, its insertion 3.323 ns and
-1.252 ns, and its skew outside the groups 0.360 ns and 0.161 ns. The camera
+Every group lies within 115 ps of its offset at ss. The core tree's mean
+arrival is 2.915 ns at ss and 1.143 ns at ff, its insertion 3.280 ns and
+1.255 ns, and its skew outside the groups 0.414 ns and 0.131 ns. The camera
 and host trees lie within 0.12 ns of the core tree's mean arrival at ss.
-Release 1.0's tree reached 3.397 ns on layout-16 (runs/cts.rst, section
-Insertion margin). A test schedule of -400, +200 and +300 ps on the
-placement of layout-5 (run offset-2) was met within 102 ps, but its +300 ps
-group pushed the insertion to 3.601 ns, so a group can be scheduled only a
-little late.
+Release 2.0's tree reached 3.323 ns on layout-22 and release 1.0's 3.397 ns
+on layout-16 (runs/cts.rst, section Insertion margin). A test schedule of
+-400, +200 and +300 ps on the placement of layout-5 (run offset-2) was met
+within 102 ps, but its +300 ps group pushed the insertion to 3.601 ns, so a
+group can be scheduled only a little late.
 
 Floorplan
 ---------
@@ -1103,14 +1109,16 @@ follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
        saturation 0.17, setup 0.44 = 9.47 ns. The mapped add is 4.5 ns
        slower than the five levels of the RTL's prefix tree. A ripple adder
        would take 20 x 0.81 = 16.2 ns.
-     - 3.38 ns measured. Offsets cannot change it.
+     - 3.38 ns measured on layout-22, 3.94 ns on release 2.1's layout-23
+       (run classes-5). Offsets cannot change it.
    * - stage 2 to result, memory operand
      - 12.93 ns available. Measured on layout-22 (run classes-4) from
        ``capture_sum`` bit 27 (a tag bit): clock to Q 0.70, tag compare and
        memory select 1.89, operand select 0.41, add 7.15, saturation 0.17,
        setup 0.44 = 10.77 ns. This path ends in the loop's registers but
        starts in the capture group, so it is not the loop.
-     - 2.09 ns. A late capture group would shorten it.
+     - 2.09 ns on layout-22, 1.92 ns on layout-23 (run classes-5). A late
+       capture group would shorten it.
    * - stage 0 to ``addr1`` and ``csb1``, around the macro
      - 12.93 ns available. Clock to Q 0.75, up to 1.1 mm to the pins on the
        right and bottom edges 0.45, macro setup 0.10 = 1.30 ns.
@@ -1525,9 +1533,11 @@ Known weaknesses
   loses frames with the FIFO overflow flag. The outcome for shared words is
   unspecified, and an entry of more than 1,024 words, which would share
   words with itself, never starts.
-* The twelve sign-off bench runs take 48 s together (run signoff-18),
+* The twelve sign-off bench runs take 76 s together (run signoff-20),
   over the sign-off command's aim of 40 s, which makes its gate-level and
-  mutant checks slower (41 to 48 s in release 1.1).
+  mutant checks slower (48 s in release 2.0). The runs of the walk layouts
+  and of the entry rules added most of it, and none was shortened below
+  what its checks need.
 * The stamp's overflow quality flag is set when the loader leaves the entry
   out at the scan, even for a row that the frame then never reaches because
   it was stopped. Deferring it as the camera flag is deferred would need the
@@ -1553,30 +1563,35 @@ Known weaknesses
   idle, seven of the eight bench runs still passed; only test=entries failed
   (run signoff-3). The equivalence checks found the fault directly. Why
   the other runs miss it was not analysed.
-* Four mutants of the sign-off draw over all modules and two in control
-  logic survive on release 2.0's RTL (run signoff-18: 26 of 30 and 18 of
-  20 caught, at and above the bars). Three were known from release 1.1 and
+* Three mutants of the sign-off draw over all modules and three in control
+  logic survive on release 2.1's RTL (run signoff-20: 27 of 30 and 17 of
+  20 caught, at and above the bars). Four were known from release 2.0 and
   no port shows them: a bound of the guide framer's queue of frame ends that
-  a fifth entry would need, the guide framer's word count, which holds the
-  right value in every cycle that a packet uses it, and camera 3's
-  read-side reset taken straight from the ports, which the simulation
-  assertion ``a_read_reset_at_edge`` catches but sign-off's mutant runs
-  leave out. The walk's queue bound is the same kind as the guide framer's.
-  Two are new and have no better test yet: the cosmic stage's co-add write
-  pulse left without its reset (it feeds only the stamp overrun flag, whose
-  arming the reset clears), and the register file's stamp-kind test
-  inverted in the pending flags of a cadence end, which no run told apart
-  and which needs a run with guide and stamp entries of one camera whose
-  pending flags the host then tests by a refused write.
-* The core tree's insertion on release 2.1's layout is 3.195 ns at ss (run
-  layout-24), 105 ps under the 3.3 ns that the release aims at. Its latest
-  sinks are still window-slot registers below a gate copy about 1.9 mm from
-  the root. The gate now drives them itself, without the builder's levels
-  under it, which gained 31 to 85 ps on three placements (runs cts-22 and
-  layout-24). The builder's own tree moves by 0.2 to 0.5 ns from one input
-  to the next (runs cts-19 to cts-24), more than that margin, and the tree
-  is not balanced on extracted wires, so a later netlist can come out over
-  the aim again.
+  a fifth entry would need, and the walk's queue bound, which is the same
+  kind; the guide framer's word count, which holds the right value in every
+  cycle that a packet uses it; and camera 3's read-side reset taken straight
+  from the ports, which the simulation assertion ``a_read_reset_at_edge``
+  catches but sign-off's mutant runs leave out. The cosmic stage's co-add
+  write pulse left without its reset cannot be told apart at the ports
+  either: its input and every flip-flop that reads it are held in reset for
+  two clock edges after the core reset's release, so it is 0 before any
+  reader leaves reset, and a run with a core reset inside a walk's co-add
+  writes passes with and without it. The new survivor stops the matcher's
+  round robin at the last eligible camera instead of the first; it changes
+  only the order in which cameras with waiting words are served, which the
+  ports show only if a FIFO overflows, and no run was written for it yet.
+  The register file's stamp-kind test in the pending flags, which survived
+  on release 2.0, is caught by ``test=entries,walks``.
+* The core tree's insertion on release 2.1's layout is 3.280 ns at ss (run
+  layout-23), 20 ps under the 3.3 ns that the release aims at. Its latest
+  sinks are window-slot registers behind a gate copy about 2 mm from the
+  root, with one or two levels of the builder under it, which routing slows
+  more than the placement estimate reads (runs/cts-2.rst). Removing those
+  levels gained 31 to 85 ps on three placements but broke the clock slew
+  limit at tt (run signoff-20), and bounding the clusters instead moved the
+  builder's whole tree by -0.21 to +0.54 ns (runs cts-19 to cts-24). The
+  tree is not balanced on extracted wires, so a later netlist can come out
+  over the aim again.
 * ``make check-clock-gates`` compares whether each register is gated, not
   which copy of a gate drives it. A register moved to another gate's copy is
   caught only by the equivalence checks of sign-off.

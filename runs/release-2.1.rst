@@ -113,8 +113,8 @@ release 2.0 (run synth-21), 1,710 more flip-flops and 64 more clock gates.
 Layout-23, release 2.1's RTL with release 2.0's flow, reached 3.280 ns of
 core insertion at ss. The clock tree stage was then changed at the cause
 found on layout-22 (runs/cts-2.rst): the builder's levels under wide gate
-copies were the latest branches after routing, and each core gate now
-drives its registers itself. Layout-24 has that stage:
+copies were the latest branches after routing, and each core gate was made
+to drive its registers itself. Layout-24 has that stage:
 
 =============================  ==========  ==========
 figure                         layout-23   layout-24
@@ -122,13 +122,66 @@ figure                         layout-23   layout-24
 core insertion, ss             3.280 ns    3.195 ns
 core insertion, ff             1.255 ns    1.240 ns
 core skew, ss                  0.414 ns    0.336 ns
-test_clk skew, ss              --          0.337 ns
+test_clk skew, ss              0.414 ns    0.337 ns
 worst group from offset, ss    115 ps      105 ps
 setup WNS, ss (router)         +0.849 ns   +0.874 ns
 hold WNS, ff (router)          +0.146 ns   +0.144 ns
+hold-buffer share              0.47 %      0.48 %
 =============================  ==========  ==========
 
 The sign-off command without mutants, coverage and gate-level runs passed
-25 checks on layout-23 (run trial-21).
+25 checks on layout-23 (run trial-21). On layout-24 the record run
+signoff-20 failed the clock slew limit at tt_025C_1v80 (52 pins at up to
+250 ps against 150 ps), so layout-24's tree stage was taken out again and
+layout-23 is release 2.1's layout (runs/cts-2.rst).
 
-SIGNOFF-RUNS
+Sign-off
+--------
+
+Run signoff-20, ``make signoff SIGNOFF_ARGS=--record`` in the working build
+on layout-24 (commit 5d341f8), ended SIGNOFF FAIL on the clock slew limit
+alone, with every other check passed::
+
+  FAIL  clocks       23 of 25 items passed, 5215 s
+        fail slew/func/tt_025C_1v80: 250.09 ps (at most 150), u_matcher.g_camera[2].g_set[1].g_slot[1].slot_register[18]$_DFF_P_/CLK; 52 of 13805 pins over
+  PASS  gatesim      24 of 24 items passed, 5489 s
+  PASS  mutants      2 of 2 items passed, 5944 s
+  SIGNOFF FAIL spu (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+  figures: bench_pixels_per_kcycle=1000 synth_cells=54512 cell_area_um2=8.9777e+05
+    wire_length_um=5.3139e+06 power_mw=107.85 setup_slack_ns=0.78392 hold_slack_ns=0.14572
+
+The twelve bench runs passed (76 s together, over the 40 s aim), the 24
+gate-level runs, coverage (99.514 % of lines, 98.344 % of branches) and the
+mutants of a new draw over release 2.1's RTL: 27 of 30 (90 %, bar 85 %) and
+17 of 20 in control logic (85 %, bar 70 %). Mutant 26 of release 2.0's
+draw, now drawn again, is caught. The survivors are 6, 10, 17, 101, 106 and
+108; 108 is new (the round robin's first-hit test stuck, so that the last
+eligible camera is granted), and the others are release 2.0's, 101 being
+its 102 redrawn. Power was 107.8 mW, IR drop 0.036 % (0.644 mV), DRC 0 and
+LVS clean, setup +0.784 ns at ss and hold +0.146 ns at ff. The figures
+that it wrote into runs/signoff.csv are those of layout-24 and were not
+kept, since layout-24 is not the release's layout.
+
+Run trial-22 rebuilt layout-23 from the same commit with release 2.0's tree
+stage; its router's figures equal layout-23's (setup +0.849 ns, hold +0.146
+ns). Run own-22 ran the project's own checks on it: the pins against the
+table, the clock report, the hold-buffer share (0.47 %), the four-state
+reset check, the memory pins (454 on 8 macros), the scan shift (8 chains of
+1,720 to 1,725 flip-flops, 3,514 cycles, 0 wrong), the clock gates (13,821
+register clock pins, 5,571 gated, none missing or changed) and the views,
+all passed but the views' read-back, which failed one arc at ss and tt, as
+it did on layout-24 in signoff-20 (up to 54.5 ps there)::
+
+  FAIL ss_100C_1v60 slew 0 ns setup stamp_ready core_clk rising: Liberty 0.0593 ns, flat -0.0091 ns at u_stamp_framer.u_output.out_data[16]$_DFFE_PP0P_/D, difference +68.3 ps over 20 ps
+  FAIL tt_025C_1v80 slew 0.07937 ns setup stamp_ready core_clk rising: Liberty -0.1026 ns, flat -0.1761 ns at u_stamp_framer.u_output.out_data[16]$_DFFE_PP0P_/D, difference +73.5 ps over 20 ps
+
+The other 256 pins and every other arc agree within 5.3 ps. The cause was
+not analysed; the miss stands in signoff/pending. The sign-off command's
+run on the same layout (trial-22, with the bench and gate-level runs) was
+still running when this record was written. Run classes-5 gives the worst
+paths by class on layout-23 with the flow's extraction (specification,
+section Schedule).
+
+No release run of release 2.1 was made: a record run on layout-23 and the
+release run after it did not fit the time that was left.
+
