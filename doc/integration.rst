@@ -314,13 +314,13 @@ In shift mode the top drives one 25 MHz test clock into ``core_clk``,
 ``host_clk`` and the four camera clocks, holds ``scan_mode`` at 1 and
 controls ``scan_en``. ``scan_mode`` bypasses the reset synchronisers, so the
 resets stay controllable during test. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``, and the chains are stitched in layout. In release 2.0
-(run layout-22), 12,149 scan flip-flops form chains of 1,516 to 1,519
+``scan_out[i]``, and the chains are stitched in layout. In release 2.1
+(layout-23), 13,795 scan flip-flops form chains of 1,720 to 1,725
 flip-flops, with a lockup latch at each change of clock domain, so a load
-takes 1,519 test clocks, 61 us at 25 MHz. No chain inverts. The scan shift
+takes 1,725 test clocks, 69 us at 25 MHz. No chain inverts. The scan shift
 check (``make scan-shift``) shifts a pseudo-random stream through every
 chain of the final netlist and finds each ``scan_out`` repeating it after
-the chain's length (run signoff-18, 3,102 shift cycles).
+the chain's length (run own-22, 3,514 shift cycles).
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_in`` are tied
 to 0. A scan test leaves the memories and every register with arbitrary
@@ -333,11 +333,11 @@ Power
 The block has one supply, ``vccd1`` at 1.8 V nominal, and one ground,
 ``vssd1``, joined to the chip grid on 76 met5 straps each at a 27.56 um
 pitch that cross the whole block. The workload bench run (``test=workload``)
-draws 105.9 mW at tt_025C_1v80 (56.0 mW in the macros, 21.0 mW in the clock
+draws 107.8 mW at tt_025C_1v80 (56.0 mW in the macros, 21.7 mW in the clock
 trees, 0.13 mW of leakage) with 3 mW assumed for each of the eight macros
-(run signoff-18; 105.1 mW in release 1.1). Fed over every met5 strap, the
+(run trial-21; 105.9 mW in release 2.0). Fed over every met5 strap, the
 static IR drop inside the block is 0.036% (0.644 mV) on the worse of
-``vccd1`` and ``vssd1`` (run signoff-18), against the block's budget of 3% of each
+``vccd1`` and ``vssd1`` (run trial-21), against the block's budget of 3% of each
 rail (54 mV). The drop in the chip grid up to the straps adds to it and must
 be budgeted at the top; the chip's feed points were not known, so the
 block's figure assumes an ideal source on every strap.
@@ -426,7 +426,12 @@ include it. The top must therefore derate the view's delays by the block's
 arcs read 271 ps short of flat timing at ss_100C_1v60, 145 ps at
 tt_025C_1v80 and 93 ps at ff_n40C_1v95 (views of layout-12).
 
-On the views of release 2.0 (run signoff-18) each corner and slew compares
+On release 2.1's views (run own-22, layout-23) the setup arc of
+``stamp_ready`` differs from flat timing by up to 73.6 ps at ss and tt,
+over the 20 ps that the read-back allows, and the top must not time that
+input from the Liberty view alone until the cause is found; every other
+arc agrees within 5.3 ps, and all 257 pins agree. On the views of release
+2.0 (run signoff-18) each corner and slew compares
 147 setup arcs (ten of them recovery checks of the reset synchronisers), 132
 hold arcs and 109 clock-to-output arcs of each kind, and all 257 pins agree
 exactly. Release 1.1's views (run signoff-15) differed from flat timing by
