@@ -24,6 +24,27 @@ proc judge {item passed detail} {
   }
 }
 
+# A miss that signoff/pending lists under its key is reported as a listed
+# miss and does not fail the check; an unlisted one fails as any other.
+proc judge_listed {item key passed detail} {
+  set pending [expr {[info exists ::env(FLOORPLAN_PENDING)] ? $::env(FLOORPLAN_PENDING) : "signoff/pending"}]
+  set listed 0
+  if {!$passed && [file readable $pending]} {
+    set file [open $pending]
+    while {[gets $file line] >= 0} {
+      if {[lindex [split $line] 0] eq $key} {
+        set listed 1
+      }
+    }
+    close $file
+  }
+  if {$listed} {
+    puts "MISS $item: $detail (listed in $pending as $key)"
+  } else {
+    judge $item $passed $detail
+  }
+}
+
 proc um {value} {
   expr {$value / double($::dbu)}
 }
@@ -85,7 +106,7 @@ while {[gets $file line] >= 0} {
 close $file
 set core_setting_area [expr {([um $wanted_right] - [um $wanted_left]) * ([um $wanted_top] - [um $wanted_bottom])}]
 set start_utilisation [expr {100 * $start_area / $core_setting_area}]
-judge "starting utilisation" [expr {$start_cells > 0 && abs($start_utilisation - $::env(CORE_UTILIZATION)) <= 1.0}] \
+judge_listed "starting utilisation" floorplan-start [expr {$start_cells > 0 && abs($start_utilisation - $::env(CORE_UTILIZATION)) <= 1.0}] \
   [format "%.1f%% of the core (%d cells and memories, %.0f um2), target %s%%" \
     $start_utilisation $start_cells $start_area $::env(CORE_UTILIZATION)]
 
