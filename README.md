@@ -192,7 +192,9 @@ again, so the release's layout is layout-23, which passed the sign-off
 command's 25 layout and timing checks in run trial-21. The figures that
 signoff-20 wrote to runs/signoff.csv were not kept. The project's own view
 check fails on both layouts: the Liberty views' setup arc of `stamp_ready`
-is up to 74 ps off flat timing against a limit of 20 ps (signoff/pending).
+is up to 74 ps off flat timing against a limit of 20 ps, and the starting
+utilisation is 46.8% of release 2.0's fixed outline against 45%; both stand
+in signoff/pending.
 No record run on layout-23 and no release run of 2.1 have been made.
 Release 2.0 (commit 04d7251, run signoff-19) is the last signed-off
 release, and it and releases 1.1 and 1.0 stay buildable from their commits
