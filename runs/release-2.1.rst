@@ -35,25 +35,25 @@ other than the RTL's author. Hand builds of the bench (Verilator at -O0,
 the sign-off seeds) on release 2.0's RTL (commit 04d7251) and on release
 2.1's gave:
 
-=========================================  ==========================================  ============
-run                                        release 2.0                                 release 2.1
-=========================================  ==========================================  ============
-``test=workload``                          pass                                        pass
-``test=throughput,registers,stream_walk``  pass                                        pass
-``test=accumulate``                        pass                                        pass
-``test=loader,cut_table_write``            fails (35 faults): entry 0 starts with the  pass
-                                           cut write's data and is sent
-``test=markers,worst_walks``               pass                                        pass
-``test=resets``                            pass                                        pass
-``test=block_ends,disable_at_cadence_end`` pass                                        pass
-``test=entries,walks``                     pass                                        pass
-``test=reset_transfer``                    pass                                        pass
-``test=reset_handshake,empty_entries``     fails: every empty and over-long stamp      pass
-                                           starts and is sent, then the accumulator's
-                                           assertion stops the run
-``test=reset_length``                      pass                                        pass
-``test=guide_lost,overrun``                pass                                        pass
-=========================================  ==========================================  ============
+============================================  ==========================================  ============
+run                                           release 2.0                                 release 2.1
+============================================  ==========================================  ============
+``test=workload``                             pass                                        pass
+``test=throughput,registers,stream_walk``     pass                                        pass
+``test=accumulate``                           pass                                        pass
+``test=loader,cut_table_write``               fails (35 faults): entry 0 starts with the  pass
+                                              cut write's data and is sent
+``test=markers,worst_walks``                  pass                                        pass
+``test=resets``                               pass                                        pass
+``test=block_ends,disable_at_cadence_end``    pass                                        pass
+``test=entries,walks``                        pass                                        pass
+``test=reset_transfer``                       pass                                        pass
+``test=reset_handshake,empty_entries``        fails: every empty and over-long stamp      pass
+                                              starts and is sent, then the accumulator's
+                                              assertion stops the run
+``test=reset_length``                         pass                                        pass
+``test=guide_lost,overrun``                   pass                                        pass
+============================================  ==========================================  ============
 
 The two tests of what release 2.1 changes at the ports fail on release 2.0,
 as they must. The worst walk layouts pass on both. In a copy of the RTL
