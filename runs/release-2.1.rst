@@ -177,8 +177,11 @@ it did on layout-24 in signoff-20 (up to 54.5 ps there)::
 
 The other 256 pins and every other arc agree within 5.3 ps. The cause was
 not analysed; the miss stands in signoff/pending. The sign-off command's
-run on the same layout (trial-22, with the bench and gate-level runs) was
-still running when this record was written. Run classes-5 gives the worst
+run on the same layout (trial-22, with the bench and gate-level runs) had
+passed 16 checks when this record was written, the clock slew among them
+(clocks 25 of 25, slack 42 of 42, corners, electrical, parasitics, sdc,
+constrained, exceptions, equivalence, placement, grid and LVS); the bench,
+gate-level runs, power, IR drop and DRC were still running. Run classes-5 gives the worst
 paths by class on layout-23 with the flow's extraction (specification,
 section Schedule).
 

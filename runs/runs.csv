@@ -102,3 +102,4 @@ bench-on-20,cb7263e,bench,,,,,,,,"release 2.1's bench and model on release 2.0's
 signoff-20,5d341f8,signoff,0.784,0.000,0.146,0,0,897775,54512,"record run: make signoff SIGNOFF_ARGS=--record in the working build on layout-24: SIGNOFF FAIL on the clock slew limit alone (slew at tt_025C_1v80 250 ps against 150 ps at 52 of 13,805 clock pins behind gates that drive their registers directly); 28 checks passed: 12 bench runs (76 s), gatesim 24 of 24, coverage 99.514 / 98.344 %, mutants 27 of 30 and 17 of 20 (survivors 6, 10, 17, 101, 106, 108), power 107.8 mW, IR 0.036 %, DRC 0, LVS clean; the figures written to runs/signoff.csv were not kept"
 classes-5,uncommitted,timing,,,,,,,,"make timing-classes on layout-23 with the flow's own extraction: memory read 2.008 ns at worst (stamp table), accumulator capture 2.992, stage 2 into the result 1.922, the one-cycle loop 3.938 (write_state bit 32 to 51), write-back 8.659, hold into the memories 0.161 ns (guide); the schedule stays at 0"
 own-22,df1eca6,signoff,0.849,0.000,0.146,0,,,,"layout-23 rebuilt from the release's files (run trial-22's build) and the project's own checks on it: pins, clock report, hold share 0.47 %, four-state reset, memory pins, scan shift (8 chains of 1,720 to 1,725, 3,514 cycles, 0 wrong) and clock gates passed; the views' read-back failed the stamp_ready setup arc at ss and tt (up to 73.6 ps against 20 ps); router's estimate of slack"
+trial-22,df1eca6,signoff,,,,,,,,"the sign-off command with bench and gate-level runs on layout-23 rebuilt from the release's files: 16 checks passed when recorded (clocks 25 of 25 with the slew limit met, slack 42 of 42, corners, electrical, parasitics, sdc, constrained, exceptions, equiv, placement, grid, lvs); bench, gatesim, power, IR and DRC still running at landing"
