@@ -427,10 +427,12 @@ arcs read 271 ps short of flat timing at ss_100C_1v60, 145 ps at
 tt_025C_1v80 and 93 ps at ff_n40C_1v95 (views of layout-12).
 
 On release 2.1's views (run own-22, layout-23) the setup arc of
-``stamp_ready`` differs from flat timing by up to 73.6 ps at ss and tt,
-over the 20 ps that the read-back allows, and the top must not time that
-input from the Liberty view alone until the cause is found; every other
-arc agrees within 5.3 ps, and all 257 pins agree. On the views of release
+``stamp_ready`` reads 62 to 74 ps more than flat timing at every corner,
+over the 20 ps that the read-back allows. The error lies in the model
+writer and is on the safe side (runs/views.rst, run arc-1), so a top that
+times the input from the Liberty view sees up to 99 ps less slack than the
+1.28 ns that flat timing gives at ss. Every other arc agrees within 5.3 ps,
+and all 257 pins agree. On the views of release
 2.0 (run signoff-18) each corner and slew compares
 147 setup arcs (ten of them recovery checks of the reset synchronisers), 132
 hold arcs and 109 clock-to-output arcs of each kind, and all 257 pins agree

@@ -103,3 +103,4 @@ signoff-20,5d341f8,signoff,0.784,0.000,0.146,0,0,897775,54512,"record run: make 
 classes-5,uncommitted,timing,,,,,,,,"make timing-classes on layout-23 with the flow's own extraction: memory read 2.008 ns at worst (stamp table), accumulator capture 2.992, stage 2 into the result 1.922, the one-cycle loop 3.938 (write_state bit 32 to 51), write-back 8.659, hold into the memories 0.161 ns (guide); the schedule stays at 0"
 own-22,df1eca6,signoff,0.849,0.000,0.146,0,,,,"layout-23 rebuilt from the release's files (run trial-22's build) and the project's own checks on it: pins, clock report, hold share 0.47 %, four-state reset, memory pins, scan shift (8 chains of 1,720 to 1,725, 3,514 cycles, 0 wrong) and clock gates passed; the views' read-back failed the stamp_ready setup arc at ss and tt (up to 73.6 ps against 20 ps); router's estimate of slack"
 trial-22,df1eca6,signoff,,,,,,,,"the sign-off command with bench and gate-level runs on layout-23 rebuilt from the release's files: 16 checks passed when recorded (clocks 25 of 25 with the slew limit met, slack 42 of 42, corners, electrical, parasitics, sdc, constrained, exceptions, equiv, placement, grid, lvs); bench, gatesim, power, IR and DRC still running at landing"
+arc-1,2bfd9c6,views,,,,,,,,"the slow view of layout-23 written again beside flat timing in one session, one change at a time: the setup of stamp_ready reads 68.4 ps over flat (98.6 ps rising) with the same offset on every endpoint, with or without derates, output loads or a port buffer; OpenROAD's model writer gives the flat figure without derates (-0.2511 against -0.2503 ns); cause inside the router's model writer not found (runs/views.rst)"

@@ -66,3 +66,65 @@ raised by 100 ps failed with a difference of +100.0 ps.
 
 The check leaves out the LEF against the GDS, the shift mode, the Liberty's
 pulse-width, period and clock-tree arcs, and the written SDC views.
+
+The setup arc of stamp_ready (release 2.1)
+------------------------------------------
+
+On release 2.1's views (layout-23, run own-22) one arc fails the read-back
+at every corner and both slews: the setup of ``stamp_ready`` reads 62 to
+74 ps more than flat timing (0.0593 ns against -0.0091 ns at ss_100C_1v60,
+slew 0, worst endpoint ``u_stamp_framer.u_output.out_data[16]``). Run
+arc-1 wrote the slow view again in one session with flat timing, from the
+views' DEF and SPEF and the view's own constraints, and changed one thing
+at a time.
+
+.. list-table:: Setup of stamp_ready at ss_100C_1v60, slew 0 (ns), run arc-1
+   :header-rows: 1
+
+   * - Session
+     - Liberty, fall
+     - Flat, fall
+     - Difference (ps)
+   * - as the views are written
+     - 0.0593
+     - -0.0091
+     - 68.4
+   * - worst endpoint's last gate disabled
+     - -0.0738
+     - -0.1421
+     - 68.3
+   * - three worst endpoints' last gates disabled
+     - -0.0948
+     - -0.1631
+     - 68.3
+   * - no derates
+     - -0.1855
+     - -0.2503
+     - 64.8
+   * - no output loads
+     - 0.0593
+     - -0.0091
+     - 68.4
+   * - placement estimates, a buffer on the port
+     - 0.5052
+     - 0.4334
+     - 71.8
+   * - placement estimates, no buffer
+     - 0.2528
+     - 0.1810
+     - 71.8
+
+The rising input reads 98.6 ps more (0.0286 ns against -0.0700 ns). The
+view follows each endpoint exactly as flat timing does, and the difference
+stays the same with derates, output loads or a port buffer added or taken
+away, so it lies on the stages that every path of the input shares beyond
+its first cell (a nand2_8 with ``stamp_valid`` on its other input, then an
+inv_12 and an inv_16 with six loads) or in the way the model writer times
+them. The hold arc of the same input, which takes the same stages early,
+agrees exactly. OpenROAD's own model writer, run on the same DEF and SPEF,
+gives -0.2511 ns, the flat figure without derates, since it sets every
+derate aside while it writes a model, so it cannot stand in for the
+router's writer. The error is on the safe side: the top sees up to 99 ps
+less setup slack at ``stamp_ready`` than there is, out of 1.28 ns at ss
+with the port budget of 8.7 ns. The cause inside the model writer is not
+found, and the read-back stays a listed miss.
