@@ -145,7 +145,9 @@ the matcher can stall.
 
 The matcher has three stages. The pick stage chooses, round robin, a camera
 whose FIFO holds a word and whose current window set is loaded, and pops the
-word. The compare stage compares the pixel's column with every slot of the
+word. The round robin looks at the cameras in ascending order, wrapping from
+3 to 0, and starts after the camera picked last, so cameras whose words wait
+in the same cycles are served in turn. The compare stage compares the pixel's column with every slot of the
 camera's current set and keeps the lowest slot of each kind. The address
 stage forms the stamp word and guide pixel addresses, adds the exposure
 state, and registers the pixel token. The token carries the pixel, its
