@@ -52,7 +52,7 @@
       {"name": "test=workload", "plusargs": "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1"},
       {"name": "test=throughput,registers,stream_walk", "plusargs": "+test=throughput,registers,stream_walk +seed=2 +verilator+rand+reset+2 +verilator+seed+2"},
       {"name": "test=accumulate", "plusargs": "+test=accumulate +seed=3 +verilator+rand+reset+2 +verilator+seed+3"},
-      {"name": "test=loader,cut_table_write", "plusargs": "+test=loader,cut_table_write +seed=4 +verilator+rand+reset+2 +verilator+seed+4"},
+      {"name": "test=loader,cut_table_write,cadence_order", "plusargs": "+test=loader,cut_table_write,cadence_order +seed=4 +verilator+rand+reset+2 +verilator+seed+4"},
       {"name": "test=markers,worst_walks", "plusargs": "+test=markers,worst_walks +seed=5 +verilator+rand+reset+2 +verilator+seed+5"},
       {"name": "test=resets", "plusargs": "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6"},
       {"name": "test=block_ends,disable_at_cadence_end", "plusargs": "+test=block_ends,disable_at_cadence_end +seed=7 +verilator+rand+reset+2 +verilator+seed+7"},

@@ -111,6 +111,7 @@ module spu_tb;
   `include "spu_tb_tests.svh"
   `include "spu_tb_resets.svh"
   `include "spu_tb_walks.svh"
+  `include "spu_tb_order.svh"
 
   // clocks
   initial begin
@@ -249,7 +250,8 @@ module spu_tb;
     case (name)
       "workload", "throughput", "accumulate", "loader", "markers", "resets", "registers", "entries",
       "reset_transfer", "reset_handshake", "reset_length", "reset_edge", "guide_lost", "block_ends",
-      "disable_at_cadence_end", "walks", "overrun", "overrun_reset", "worst_walks", "stream_walk", "empty_entries", "cut_table_write": return 1;
+      "disable_at_cadence_end", "walks", "overrun", "overrun_reset", "worst_walks", "stream_walk", "empty_entries", "cut_table_write",
+      "cadence_order": return 1;
       default: return 0;
     endcase
   endfunction
@@ -278,6 +280,7 @@ module spu_tb;
       "stream_walk": test_stream_walk();
       "empty_entries": test_empty_entries();
       "cut_table_write": test_cut_table_write();
+      "cadence_order": test_cadence_order();
       default: ;
     endcase
   endtask

@@ -36,6 +36,9 @@ int packets_checked [2];
 int packets_ignored [2];
 bit ignore_camera [2][CAMERAS];
 
+// camera of every stamp packet received, in order
+int stamp_cameras [$];
+
 // frame count and lost flag of the last guide frame received from each camera, and the count's last step
 logic [31:0] guide_frame [CAMERAS];
 bit guide_frame_seen [CAMERAS];
@@ -80,6 +83,9 @@ function automatic void check_packet(bit guide, logic [31:0] words [$]);
   end
   camera = int'(words[1][3:2]);
   entry = int'(words[1][15:8]);
+  if (!guide) begin
+    stamp_cameras.push_back(camera);
+  end
 
   // checks that need no model
   if (words[1][1] != guide) begin
