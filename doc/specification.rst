@@ -1578,12 +1578,13 @@ Known weaknesses
   either: its input and every flip-flop that reads it are held in reset for
   two clock edges after the core reset's release, so it is 0 before any
   reader leaves reset, and a run with a core reset inside a walk's co-add
-  writes passes with and without it. The new survivor stops the matcher's
-  round robin at the last eligible camera instead of the first; it changes
-  only the order in which cameras with waiting words are served, which the
-  ports show only if a FIFO overflows, and no run was written for it yet.
-  The register file's stamp-kind test in the pending flags, which survived
-  on release 2.0, is caught by ``test=entries,walks``.
+  writes passes with and without it. The new survivor of run signoff-20
+  stops the matcher's round robin at the last eligible camera instead of
+  the first. It changes the order in which cameras whose words wait
+  together are served, which the stamp stream shows at a cadence end that
+  several cameras share, and ``test=cadence_order`` now fails on it. The
+  register file's stamp-kind test in the pending flags, which survived on
+  release 2.0, is caught by ``test=entries,walks``.
 * The core tree's insertion on release 2.1's layout is 3.280 ns at ss (run
   layout-23), 20 ps under the 3.3 ns that the release aims at. Its latest
   sinks are window-slot registers behind a gate copy about 2 mm from the
