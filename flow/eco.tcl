@@ -415,6 +415,23 @@ if {$mode eq "func"} {
     }
   }
 
+  # a buffer at each output whose net also feeds logic inside
+  # A timing view times the inputs with a heavy load on every output, and
+  # stamp_valid feeds the skid buffer's logic, whose slew then raised the
+  # view's setup of stamp_ready 68 ps over flat timing (run arc-1). The
+  # buffer drives the port alone, so no load outside reaches that logic.
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    set net [get_nets -of_objects $port]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads]} {
+      puts "eco: buffer at output $name"
+      insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net $net -buffer_name port_buffer -net_name port_net
+      set driver [get_pins -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == output"]
+      move_loads $loads [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    }
+  }
+
   unset_case_analysis [get_ports {scan_en scan_mode}]
   # sign-off's extraction read a few nets 1% over the 0.5 ns slew limit that
   # this repair had just met, so it works to a 5% margin
