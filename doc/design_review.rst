@@ -583,9 +583,9 @@ both specifications.
      - serious
      - Fixed by R2: a write to word 0 stops entry 0, and it can start only
        after the host writes its word 1.
-     - Bench run ``test=loader,cut_table_write,cadence_order`` (a write to word 1 of
-       entry 7 cut by a core reset); on release 2.0's RTL entry 0 starts and
-       is sent
+     - Bench run ``test=loader,cut_table_write,cadence_order`` (a write to
+       word 1 of entry 7 cut by a core reset); on release 2.0's RTL entry 0
+       starts and is sent
    * - R4
      - A table write cut by a host reset is made twice. A cut write to word
        0 puts its data into word 1 of the same entry, which is then armed

@@ -426,13 +426,15 @@ include it. The top must therefore derate the view's delays by the block's
 arcs read 271 ps short of flat timing at ss_100C_1v60, 145 ps at
 tt_025C_1v80 and 93 ps at ff_n40C_1v95 (views of layout-12).
 
-On release 2.1's views (run own-22, layout-23) the setup arc of
-``stamp_ready`` reads 62 to 74 ps more than flat timing at every corner,
-over the 20 ps that the read-back allows. The error lies in the model
-writer and is on the safe side (runs/views.rst, run arc-1), so a top that
-times the input from the Liberty view sees up to 99 ps less slack than the
-1.28 ns that flat timing gives at ss. Every other arc agrees within 5.3 ps,
-and all 257 pins agree. On the views of release
+Each output whose net also feeds logic inside the block (``stamp_valid``
+and ``scan_out[0]``) is driven by a buffer of its own, so the load that
+the top puts on it does not reach the block's own paths. Without that
+buffer the setup of ``stamp_ready`` depended on the load on
+``stamp_valid``, and the views, which are written with a heavy load on
+every output, read it 62 to 74 ps over flat timing (layout-23, runs
+own-22 and arc-1). On release 2.1's views (layout-25, run views-9) every
+setup and hold arc agrees with flat timing within 5.5 ps and every
+clock-to-output arc within 5.9 ps, and all 257 pins agree. On the views of release
 2.0 (run signoff-18) each corner and slew compares
 147 setup arcs (ten of them recovery checks of the reset synchronisers), 132
 hold arcs and 109 clock-to-output arcs of each kind, and all 257 pins agree

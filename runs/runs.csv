@@ -104,3 +104,6 @@ classes-5,uncommitted,timing,,,,,,,,"make timing-classes on layout-23 with the f
 own-22,df1eca6,signoff,0.849,0.000,0.146,0,,,,"layout-23 rebuilt from the release's files (run trial-22's build) and the project's own checks on it: pins, clock report, hold share 0.47 %, four-state reset, memory pins, scan shift (8 chains of 1,720 to 1,725, 3,514 cycles, 0 wrong) and clock gates passed; the views' read-back failed the stamp_ready setup arc at ss and tt (up to 73.6 ps against 20 ps); router's estimate of slack"
 trial-22,df1eca6,signoff,,,,,,,,"the sign-off command with bench and gate-level runs on layout-23 rebuilt from the release's files: 16 checks passed when recorded (clocks 25 of 25 with the slew limit met, slack 42 of 42, corners, electrical, parasitics, sdc, constrained, exceptions, equiv, placement, grid, lvs); bench, gatesim, power, IR and DRC still running at landing"
 arc-1,2bfd9c6,views,,,,,,,,"the slow view of layout-23 written again beside flat timing in one session, one change at a time: the setup of stamp_ready reads 68.4 ps over flat (98.6 ps rising) with the same offset on every endpoint, with or without derates, output loads or a port buffer; OpenROAD's model writer gives the flat figure without derates (-0.2511 against -0.2503 ns); cause inside the router's model writer not found (runs/views.rst)"
+signoff-21,2bfd9c6,signoff,0.798,0.000,0.139,0,0,897282,54512,"record run: make signoff SIGNOFF_ARGS=--record in the working build on layout-23: SIGNOFF PASS, 29 checks (bench 87 s, gatesim 24 of 24, coverage 99.514/98.344 %, mutants 27 of 30 and 17 of 20, survivors 6 10 17 101 106 108; clocks 25 of 25, slew 129 ps; 107.8 mW, IR 0.036 %, DRC 0, LVS clean); own checks passed but the views' read-back (stamp_ready setup up to 73.6 ps off flat); figures in runs/signoff.csv"
+layout-25,70cd9b4,final,0.849,0.000,0.146,0,0,897297,,"layout-23 with a buffer between the port and the logic at each output whose net also feeds logic inside (stamp_valid, scan_out[0]), put in by the ECO stage: router's figures, clock report (core_clk 3.280 / 1.255 ns) and hold buffers (0.47 %) as layout-23"
+views-9,70cd9b4,views,,,,,,,,"make views and make check-views on layout-25: PASS at every corner and slew, every setup and hold arc within 5.5 ps and every clock-to-output arc within 5.9 ps of flat timing, all 257 pins agree (runs/views.rst)"

@@ -118,13 +118,32 @@ The rising input reads 98.6 ps more (0.0286 ns against -0.0700 ns). The
 view follows each endpoint exactly as flat timing does, and the difference
 stays the same with derates, output loads or a port buffer added or taken
 away, so it lies on the stages that every path of the input shares beyond
-its first cell (a nand2_8 with ``stamp_valid`` on its other input, then an
-inv_12 and an inv_16 with six loads) or in the way the model writer times
-them. The hold arc of the same input, which takes the same stages early,
-agrees exactly. OpenROAD's own model writer, run on the same DEF and SPEF,
-gives -0.2511 ns, the flat figure without derates, since it sets every
-derate aside while it writes a model, so it cannot stand in for the
-router's writer. The error is on the safe side: the top sees up to 99 ps
-less setup slack at ``stamp_ready`` than there is, out of 1.28 ns at ss
-with the port budget of 8.7 ns. The cause inside the model writer is not
-found, and the read-back stays a listed miss.
+its first cell: a nand2_8 whose other input is the net of the output
+``stamp_valid``, then an inv_12 and an inv_16 with six loads. The hold arc
+of the same input agrees exactly. OpenROAD's own model writer, run on the
+same DEF and SPEF, gives -0.2511 ns, the flat figure without derates, since
+it sets every derate aside while it writes a model, so it cannot stand in
+for the router's writer.
+
+The model writer times the inputs with a load of its own on every output,
+and ``stamp_valid`` is the one output of the stream whose net also feeds
+logic inside. Flat timing with that load raised reads the view's figure:
+
+==========================  ==========================
+load on ``stamp_valid``     flat setup of stamp_ready
+==========================  ==========================
+0.010 pF (constraints)      -0.0091 ns
+0.2 pF                      +0.0072 ns
+0.4 pF                      +0.0260 ns
+0.8368 pF (view's limit)    +0.0666 ns
+==========================  ==========================
+
+The port's slew reaches the skid buffer's logic through the nand2_8, and
+with it the setup of an input depends on a load outside the block. On the
+placement estimates, a buffer on each output that drives the port alone
+brought the view and flat timing together (0.1805 ns both). The ECO stage
+now puts such a buffer at each output whose net also feeds logic inside
+(``stamp_valid`` and ``scan_out[0]``). On the layout with them (layout-25)
+``make check-views`` passed at every corner and slew (run views-9): every
+setup and hold arc within 5.5 ps and every clock-to-output arc within 5.9
+ps of flat timing, and all 257 pins agree.
