@@ -909,7 +909,11 @@ into ``accumulator_result`` (1.922 ns, from ``capture_sum`` bit 22 through
 the memory operand's tag compare), the one-cycle loop from
 ``accumulator_result`` to itself (3.938 ns, ``write_state`` bit 32 to bit
 51) and the write-back from it to port 0 of the memories (8.659 ns), with
-hold at ff of 0.199, 0.221, 0.164 and 0.435 ns.
+hold at ff of 0.199, 0.221, 0.164 and 0.435 ns. The release run signoff-22
+repeats the classes on layout-25 with sign-off's parasitics: memory reads
+2.019 ns at worst (stamp table), accumulator capture 2.961 ns, result
+2.165 ns, the loop 4.156 ns over the same bits and write-back 8.660 ns,
+with hold into the memories 0.159 ns at worst (guide memory).
 
 The reasons for each group's offset are these:
 
@@ -938,8 +942,9 @@ out of a group changes its hold from the unscheduled tree.
 The arrivals of every group at both corners are measured on the routed
 layout (``make clock-report``), against the mean arrival of the ordinary
 ``core_clk`` registers, and written beside the hand-off views as
-``spu_schedule.txt``. These are the arrivals of run layout-23 (estimates,
-from the memories' scaled typical view and the kit's extraction rules):
+``spu_schedule.txt``. These are the arrivals of run layout-23, which the
+release's layout-25 repeats within 1 ps (estimates, from the memories'
+scaled typical view and the kit's extraction rules):
 
 =====================  ===========  ======================  ======================
 group                  offset (ps)  ss_100C_1v60 (ps)       ff_n40C_1v95 (ps)
@@ -1112,14 +1117,16 @@ follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
        slower than the five levels of the RTL's prefix tree. A ripple adder
        would take 20 x 0.81 = 16.2 ns.
      - 3.38 ns measured on layout-22, 3.94 ns on release 2.1's layout-23
-       (run classes-5). Offsets cannot change it.
+       (run classes-5), 4.16 ns on layout-25 with sign-off's parasitics
+       (release run signoff-22). Offsets cannot change it.
    * - stage 2 to result, memory operand
      - 12.93 ns available. Measured on layout-22 (run classes-4) from
        ``capture_sum`` bit 27 (a tag bit): clock to Q 0.70, tag compare and
        memory select 1.89, operand select 0.41, add 7.15, saturation 0.17,
        setup 0.44 = 10.77 ns. This path ends in the loop's registers but
        starts in the capture group, so it is not the loop.
-     - 2.09 ns on layout-22, 1.92 ns on layout-23 (run classes-5). A late
+     - 2.09 ns on layout-22, 1.92 ns on layout-23 (run classes-5), 2.17 ns
+       on layout-25 (release run signoff-22). A late
        capture group would shorten it.
    * - stage 0 to ``addr1`` and ``csb1``, around the macro
      - 12.93 ns available. Clock to Q 0.75, up to 1.1 mm to the pins on the
@@ -1490,6 +1497,15 @@ is acknowledged a few cycles later, after the check read. An entry starts
 only after a write to its word 0 and then one to its word 1. A stamp of
 height or width 0 or of more than 1,024 words is never matched or sent.
 
+The layout puts a buffer between the port and the logic of each output
+whose net also feeds logic inside (``stamp_valid`` and ``scan_out[0]``),
+so that no load outside the block reaches a path inside it. Without it the
+timing views, which are written with a heavy load on every output, read
+the setup of ``stamp_ready`` up to 74 ps over flat timing (runs arc-1 and
+views-9). The release's layout, layout-25, is layout-23 with these two
+buffers, and its clock arrivals and slacks are those of layout-23 (run
+signoff-22).
+
 Not built yet
 -------------
 
@@ -1535,11 +1551,13 @@ Known weaknesses
   loses frames with the FIFO overflow flag. The outcome for shared words is
   unspecified, and an entry of more than 1,024 words, which would share
   words with itself, never starts.
-* The twelve sign-off bench runs take 76 s together (run signoff-20),
-  over the sign-off command's aim of 40 s, which makes its gate-level and
-  mutant checks slower (48 s in release 2.0). The runs of the walk layouts
-  and of the entry rules added most of it, and none was shortened below
-  what its checks need.
+* The twelve sign-off bench runs take 94 s together in the release run
+  signoff-22 (87 s in signoff-21, 76 s in signoff-20, on a machine that
+  ran other jobs beside them), over the sign-off command's aim of 40 s,
+  which makes its gate-level and mutant checks slower (48 s in release
+  2.0). The runs of the walk layouts and of the entry rules added most of
+  it, ``cadence_order`` a few seconds, and none was shortened below what
+  its checks need.
 * The stamp's overflow quality flag is set when the loader leaves the entry
   out at the scan, even for a row that the frame then never reaches because
   it was stopped. Deferring it as the camera flag is deferred would need the
@@ -1565,26 +1583,35 @@ Known weaknesses
   idle, seven of the eight bench runs still passed; only test=entries failed
   (run signoff-3). The equivalence checks found the fault directly. Why
   the other runs miss it was not analysed.
-* Three mutants of the sign-off draw over all modules and three in control
-  logic survive on release 2.1's RTL (run signoff-20: 27 of 30 and 17 of
-  20 caught, at and above the bars). Four were known from release 2.0 and
-  no port shows them: a bound of the guide framer's queue of frame ends that
-  a fifth entry would need, and the walk's queue bound, which is the same
-  kind; the guide framer's word count, which holds the right value in every
-  cycle that a packet uses it; and camera 3's read-side reset taken straight
-  from the ports, which the simulation assertion ``a_read_reset_at_edge``
-  catches but sign-off's mutant runs leave out. The cosmic stage's co-add
-  write pulse left without its reset cannot be told apart at the ports
-  either: its input and every flip-flop that reads it are held in reset for
-  two clock edges after the core reset's release, so it is 0 before any
-  reader leaves reset, and a run with a core reset inside a walk's co-add
-  writes passes with and without it. The new survivor of run signoff-20
-  stops the matcher's round robin at the last eligible camera instead of
-  the first. It changes the order in which cameras whose words wait
-  together are served, which the stamp stream shows at a cadence end that
-  several cameras share, and ``test=cadence_order`` now fails on it. The
-  register file's stamp-kind test in the pending flags, which survived on
-  release 2.0, is caught by ``test=entries,walks``.
+* Three mutants of the sign-off draw over all modules and four in control
+  logic survive on release 2.1's RTL (release run signoff-22: 27 of 30 and
+  16 of 20 caught, at and above the bars). Four were known from release
+  2.0 and no port shows them: a bound of the guide framer's queue of frame
+  ends that a fifth entry would need, and the walk's queue bound, which is
+  the same kind; the guide framer's word count, which holds the right value
+  in every cycle that a packet uses it; and camera 3's read-side reset taken
+  straight from the ports, which the simulation assertion
+  ``a_read_reset_at_edge`` catches but sign-off's mutant runs leave out.
+  The cosmic stage's co-add write pulse left without its reset cannot be
+  told apart at the ports either: its input and every flip-flop that reads
+  it are held in reset for two clock edges after the core reset's release,
+  so it is 0 before any reader leaves reset, and a run with a core reset
+  inside a walk's co-add writes passes with and without it. Mutant 108
+  changes the matcher's round robin, so that cameras whose words wait
+  together are served in another turn. ``test=cadence_order`` fails on a
+  round robin that grants the last eligible camera at every step, but the
+  drawn mutant only moves the turn to another rotation (packets from
+  cameras 3 0 1 2 against 1 2 3 0 in that test, release run signoff-22),
+  which the test accepts, since the ports do not show which camera the
+  round robin picked last. A test that the turn stays the same from one
+  shared cadence end to the next was not written. Mutant 109, the stamp
+  table's read-valid flag left without its reset, was set aside by the
+  sign-off command's rule for memory pins in run signoff-21 and stands as a
+  survivor in signoff-22 on the same RTL. It keeps its power-up value only
+  until the first clock edge in reset, when it takes the cleared owner
+  flag, while the stamp framer that reads it is held in reset, so no port
+  shows it. The register file's stamp-kind test in the pending flags,
+  which survived on release 2.0, is caught by ``test=entries,walks``.
 * The core tree's insertion on release 2.1's layout is 3.280 ns at ss (run
   layout-23), 20 ps under the 3.3 ns that the release aims at. Its latest
   sinks are window-slot registers behind a gate copy about 2 mm from the
