@@ -11,8 +11,9 @@ it. Its supply pins are on met5, where the chip grid joins.
 The behaviour at the ports and registers is given in the interface
 specification. These notes give what the chip team needs to place, clock,
 power and test the block. Every figure names the run that measured it. The
-released layout is that of release 2.1, run layout-23, laid out from
-synthesis and signed off by ``make signoff`` from a clean clone (runs/release.rst).
+released layout is that of release 2.1, run layout-25, laid out from
+synthesis and signed off by ``make signoff`` from a clean clone (run
+signoff-22, runs/release-2.1.rst).
 
 Release 2.1
 -----------
@@ -37,6 +38,9 @@ so every hand-off view must be taken anew. What the top must take from it:
   waiting pixels.
 * A camera that stops is no longer held behind its own walk, so the first
   frame after a re-enable is processed whatever the walk's length.
+* ``stamp_valid`` and ``scan_out[0]``, whose nets also feed logic inside,
+  are each driven by a buffer of their own, so the load that the top puts
+  on them no longer reaches the block's own paths (section Hand-off views).
 * The timing views, the clock figures below and the skew schedule are those
   of the release's layout (section Clocks).
 
@@ -191,7 +195,7 @@ Clocks
    * - clock
      - period
      - source
-     - insertion, ss / ff (run layout-23)
+     - insertion, ss / ff (run signoff-22)
      - skew inside, ss / ff
    * - ``core_clk``
      - 13.333 ns
@@ -217,7 +221,7 @@ Clocks
 
 Insertion is the latest arrival at any register, memory or gate of the
 clock after its pin, and the mean is that over the ordinary registers
-(``make clock-report`` on layout-23). The functional clocks may be asynchronous to each
+(``make clock-report`` on layout-25 in run signoff-22). The functional clocks may be asynchronous to each
 other, and every crossing between them is synchronised inside the block.
 Uncertainty is taken as 0.4 ns for setup and 0.05 ns for hold.
 
@@ -315,12 +319,12 @@ In shift mode the top drives one 25 MHz test clock into ``core_clk``,
 controls ``scan_en``. ``scan_mode`` bypasses the reset synchronisers, so the
 resets stay controllable during test. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the chains are stitched in layout. In release 2.1
-(layout-23), 13,795 scan flip-flops form chains of 1,720 to 1,725
+(layout-25), 13,795 scan flip-flops form chains of 1,720 to 1,725
 flip-flops, with a lockup latch at each change of clock domain, so a load
 takes 1,725 test clocks, 69 us at 25 MHz. No chain inverts. The scan shift
 check (``make scan-shift``) shifts a pseudo-random stream through every
 chain of the final netlist and finds each ``scan_out`` repeating it after
-the chain's length (run own-22, 3,514 shift cycles).
+the chain's length (run signoff-22, 3,514 shift cycles).
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_in`` are tied
 to 0. A scan test leaves the memories and every register with arbitrary
@@ -333,11 +337,11 @@ Power
 The block has one supply, ``vccd1`` at 1.8 V nominal, and one ground,
 ``vssd1``, joined to the chip grid on 76 met5 straps each at a 27.56 um
 pitch that cross the whole block. The workload bench run (``test=workload``)
-draws 107.8 mW at tt_025C_1v80 (56.0 mW in the macros, 21.7 mW in the clock
+draws 107.9 mW at tt_025C_1v80 (56.0 mW in the macros, 21.7 mW in the clock
 trees, 0.13 mW of leakage) with 3 mW assumed for each of the eight macros
-(run trial-21; 105.9 mW in release 2.0). Fed over every met5 strap, the
+(run signoff-22; 105.9 mW in release 2.0). Fed over every met5 strap, the
 static IR drop inside the block is 0.036% (0.644 mV) on the worse of
-``vccd1`` and ``vssd1`` (run trial-21), against the block's budget of 3% of each
+``vccd1`` and ``vssd1`` (run signoff-22), against the block's budget of 3% of each
 rail (54 mV). The drop in the chip grid up to the straps adds to it and must
 be budgeted at the top; the chip's feed points were not known, so the
 block's figure assumes an ideal source on every strap.

@@ -185,6 +185,103 @@ gate-level runs, power, IR drop and DRC were still running. Run classes-5 gives 
 paths by class on layout-23 with the flow's extraction (specification,
 section Schedule).
 
-No release run of release 2.1 was made: a record run on layout-23 and the
-release run after it did not fit the time that was left.
+Record run
+----------
 
+Run signoff-21, ``make signoff SIGNOFF_ARGS=--record`` in the working
+build at commit 2bfd9c6, rebuilt layout-23 from synthesis and ended SIGNOFF
+PASS with 29 checks passed. Its figures are in runs/signoff.csv (commit
+20cb86e)::
+
+  PASS  bench        20 of 20 items passed, 5377 s
+        note: the runs took 87 s in all; over 40 s makes gatesim and mutants slow
+  PASS  clocks       25 of 25 items passed, 5530 s
+  PASS  gatesim      24 of 24 items passed, 6355 s
+  PASS  mutants      2 of 2 items passed, 6542 s
+  SIGNOFF PASS spu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup was +0.798, +1.730 and +2.126 ns at ss, tt and ff in the functional
+mode and hold +0.551, +0.269 and +0.146 ns; in shift mode setup +5.060,
++6.306 and +6.754 ns and hold +0.570, +0.265 and +0.139 ns. Power was
+107.8 mW, IR drop 0.036 % (0.644 mV), DRC 0 and LVS clean, with 54,512
+cells synthesized and a clock slew of 129 ps at worst. Coverage was 99.514
+% of lines and 98.344 % of branches, and the mutants of the new draw 27 of
+30 and 17 of 20 in control logic; the survivors were 6, 10, 17, 101, 106
+and 108, as in signoff-20. The project's own checks then passed but the
+views' read-back, which failed on the setup of ``stamp_ready`` at every
+corner (up to 73.6 ps against 20 ps). The clock report gave core_clk 3.280
+ns of insertion at ss and 1.255 ns at ff, the hold buffers 0.47 % of the
+cell area, the four-state reset check no unknown output, the memory pins
+454 of 454 and the scan shift 8 chains of 1,720 to 1,725 flip-flops in
+3,514 cycles with 0 wrong.
+
+Two changes followed, neither of which moves a sign-off figure by more
+than the record's tolerance. The bench gained ``test=cadence_order``
+(commit 743c3c2), which fails on survivor 108 (tb/README.rst). The views'
+miss was traced to the output ``stamp_valid``, whose net also feeds the
+skid buffer's logic: the model writer's own load on it reached the setup of
+``stamp_ready`` (runs/views.rst, run arc-1). The ECO stage now puts a
+buffer between such outputs and their logic (commit 70cd9b4), which adds
+two buffers, at ``stamp_valid`` and ``scan_out[0]``, and makes layout-25.
+On layout-25 the router's figures equal layout-23's (setup +0.849 ns at
+ss, hold +0.146 ns at ff, core_clk 3.280 ns, hold buffers 0.47 %), and
+``make check-views`` passed with every arc within 5.9 ps of flat timing
+(run views-9).
+
+
+Release run
+-----------
+
+Run signoff-22 is ``make signoff SIGNOFF_ARGS=--release`` on a clean clone
+of commit 70cd9b4 with an empty HOME and an empty build folder (``THREADS``
+4). It laid out layout-25 from synthesis and ended SIGNOFF PASS with the
+release bars, the record check comparing its figures with those of
+signoff-21 within tolerance::
+
+  PASS  bench        20 of 20 items passed, 6200 s
+        note: the runs took 94 s in all; over 40 s makes gatesim and mutants slow
+  PASS  mutants      2 of 2 items passed, 7187 s
+  PASS  gatesim      24 of 24 items passed, 7265 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS spu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+==========================  ==============================================
+figure                      signoff-22
+==========================  ==============================================
+setup, func, ss / tt / ff   +0.798 / +1.730 / +2.126 ns
+hold, func, ss / tt / ff    +0.551 / +0.269 / +0.146 ns
+setup, shift, ss / tt / ff  +5.060 / +6.306 / +6.754 ns
+hold, shift, ss / tt / ff   +0.570 / +0.265 / +0.139 ns
+cells                       54,512 synthesized, 53,597 logic cells
+power, IR drop              107.9 mW, 0.036 % (0.644 mV)
+DRC, LVS                    0 violations, clean
+clock slew                  129 ps at worst
+coverage                    99.514 % of lines, 98.344 % of branches
+mutants                     27 of 30, 16 of 20 in control logic
+==========================  ==============================================
+
+The survivors are 6, 10, 17, 101, 106, 108 and 109. Mutant 109 (the stamp
+table's read-valid flag without its reset) was set aside by the sign-off
+command's rule for memory pins in signoff-21 and survives here on the same
+RTL. Mutant 108 survives ``test=cadence_order``: its build, run with
+``+verbose``, sends the four cameras' packets in the order 3 0 1 2 against
+1 2 3 0 on the RTL, another rotation, which the test accepts. The test
+catches a round robin that takes the last eligible camera at every step,
+but not this mutant (specification, section Known weaknesses).
+
+Every project check of the run then passed, and ``make signoff`` ended
+without error: the pins against the table, the clock report (core_clk
+3.280 ns of insertion at ss and 1.255 ns at ff, skew 0.414 and 0.131 ns,
+every group within 115 ps of its offset), the hold-buffer share (0.47 %),
+the four-state reset check, the memory pins (454 on 8 macros), the scan
+shift (8 chains of 1,720 to 1,725 flip-flops, 3,514 cycles, 0 wrong), the
+clock gates (13,821 register clock pins, 5,571 gated, none missing or
+changed), the views and their read-back (every arc within 5.9 ps of flat
+timing, all 257 pins), the worst paths by class (accumulator loop 4.156
+ns, result 2.165 ns, memory reads 2.019 ns at worst) and the camera FIFO's
+reset proof at depth 32 (its four proof tasks, the last by k-induction in
+about six minutes). This record was written after all of them had ended.
+
+CI ran on a clean clone of the same commit with an empty HOME beside the
+release run (run ci-3) and passed its 17 steps in 66 minutes, of which the
+sources' checks took 62, over the 20 minutes that CI aims at.

@@ -107,3 +107,5 @@ arc-1,2bfd9c6,views,,,,,,,,"the slow view of layout-23 written again beside flat
 signoff-21,2bfd9c6,signoff,0.798,0.000,0.139,0,0,897282,54512,"record run: make signoff SIGNOFF_ARGS=--record in the working build on layout-23: SIGNOFF PASS, 29 checks (bench 87 s, gatesim 24 of 24, coverage 99.514/98.344 %, mutants 27 of 30 and 17 of 20, survivors 6 10 17 101 106 108; clocks 25 of 25, slew 129 ps; 107.8 mW, IR 0.036 %, DRC 0, LVS clean); own checks passed but the views' read-back (stamp_ready setup up to 73.6 ps off flat); figures in runs/signoff.csv"
 layout-25,70cd9b4,final,0.849,0.000,0.146,0,0,897297,,"layout-23 with a buffer between the port and the logic at each output whose net also feeds logic inside (stamp_valid, scan_out[0]), put in by the ECO stage: router's figures, clock report (core_clk 3.280 / 1.255 ns) and hold buffers (0.47 %) as layout-23"
 views-9,70cd9b4,views,,,,,,,,"make views and make check-views on layout-25: PASS at every corner and slew, every setup and hold arc within 5.5 ps and every clock-to-output arc within 5.9 ps of flat timing, all 257 pins agree (runs/views.rst)"
+ci-3,70cd9b4,ci,,,,,,,,"make ci (.ci/run) on a clean clone with an empty HOME, beside the release run: 17 steps passed in 3,978 s (sources 3,729 s, FIFO proof beside them, synthesis 18 s, placement 26 s, equivalence 27 s, early 137 s, the own checks and their failing cases), over the 20 minutes that CI aims at"
+signoff-22,70cd9b4,signoff,0.798,0.000,0.139,0,0,897297,54512,"release run: make signoff SIGNOFF_ARGS=--release on a clean clone of 70cd9b4 with an empty HOME and build folder, layout-25 from synthesis: SIGNOFF PASS, 30 checks, record 16 of 16 within tolerance (bench 94 s, gatesim 24 of 24, coverage 99.514/98.344 %, mutants 27 of 30 and 16 of 20, survivors 6 10 17 101 106 108 109; 107.9 mW, IR 0.036 %, DRC 0, LVS clean); every own check passed: clock report 3.280/1.255 ns, hold 0.47 %, scan 8 chains, views within 5.9 ps, timing classes, FIFO proof at depth 32"

@@ -8,7 +8,9 @@ the write to its word 1, from both words, a stopped camera is no longer
 held behind its own walk, and the camera FIFOs hold 32 words. The block was
 laid out again from synthesis in the same outline, pins, pin order, memory
 placement and power grid (3.280 ns of core clock insertion against the
-3.3 ns aim). Release 2.1 is not signed off yet (section Status).
+3.3 ns aim), and its release run on a clean clone ended SIGNOFF PASS with
+the release bars, every project check passed (run signoff-22, commit
+70cd9b4).
 
 The SPU is the science-processing partition of a space-telescope data-handling
 chip. Four CCD cameras feed it 16-bit pixels through dual-clock FIFOs. A window
@@ -22,7 +24,7 @@ SRAM macros, and it is one flat level with the top module `spu`.
 
 ![release 2.1](doc/layout_routed.png)
 
-Release 2.1's routed layout (run layout-23; `make doc/layout_routed.png`).
+Release 2.1's routed layout (run layout-25; `make doc/layout_routed.png`).
 The six accumulator memories stand in two rows over the east of the core,
 the stamp table turned in the west strip and the guide memory in the
 north-west. The register file with its entry state and the block-end walk
@@ -45,6 +47,7 @@ changed. What the host and the chip's neighbours see:
 | the worst legal layouts of stamps | a walk with empty stamps cut the next frame with the FIFO overflow flag | every walk ends in time; the first pixels wait in a FIFO of 32 words |
 | a camera stopped while its last cadence is still sent, then enabled again | held behind its walk, so the first frame after the enable could be cut | not held; the frame after the enable is processed |
 | a camera or core reset during a walk | drops up to 16 waiting pixels | drops up to 32 |
+| `stamp_valid` and `scan_out[0]`, which also feed logic inside | driven by that logic's flip-flop, so their load reached the setup of `stamp_ready` | driven by a buffer of their own (integration notes, section Hand-off views) |
 
 The interface specification gives the full rules (sections Started
 entries, Accumulation, Stamp packets, Resets) and the integration notes what
@@ -71,38 +74,36 @@ top must take from 2.0.
 
 ## Targets and results
 
-Release 2.1 is not signed off (section Status). Its layout is layout-23;
-the figures on it come from run trial-21 (the sign-off command without
-mutants, coverage and gate-level runs) and own-22 (the project's own checks),
-and the figures of the RTL and the bench from the record run signoff-20,
-which ran on layout-24, the same RTL with another clock tree stage (commit
-5d341f8). Release 2.0's figures are those of commit 04d7251 (layout-22,
+Release 2.1's figures are those of its release run signoff-22 (`make
+signoff SIGNOFF_ARGS=--release` on a clean clone of commit 70cd9b4, layout
+25) and of the project's own checks in that run, after the record run
+signoff-21 on layout-23. Release 2.0's figures are those of commit 04d7251 (layout-22,
 signoff-18 and signoff-19). Release 1.1's figures are those of commit d4f06f0 (runs
 eco-7, signoff-15, signoff-16), and release 1.0's those of commit 2302d3d
 (layout-16, signoff-9). Slacks are estimates where they touch the memories.
 
 | target | specification | release 2.1 | run | release 2.0 | release 1.1 | release 1.0 |
 |---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS with the release bars | not signed off: the record run on layout-24 failed the clock slew limit at tt (52 pins at 250 ps against 150) with its 28 other checks passed; layout-23, the release layout, passed 25 checks without mutants, coverage and gate-level runs; no release run | signoff-20, trial-21 | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
-| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | signoff-20 | 1,000 | 1,000 | 1,000 |
-| size | about 54,500 cells planned (specification, section Size; the signed-off limit is 44,000, with synthesis allowed up to 66,000) | 54,512 cells synthesized (53,597 logic cells) | trial-21 | 49,232 cells, buffers and ties aside (50,075 synthesized) | 43,727 | 43,604 |
-| testbench | every run passes, from a random start | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists of layout-24 | signoff-20 | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists | 12 of 12, gatesim 24 of 24 | 11 of 11, gatesim 22 of 22 |
-| coverage | 90% of lines and branches | 99.51% of lines, 98.34% of branches | signoff-20 | 99.51% of lines, 98.15% of branches | 99.42% / 97.67% | 99.4% / 97.4% |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 in control (new draw) | signoff-20 | 26 of 30, 18 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| equivalence | final netlist equal to the synthesized netlist and the RTL | proved | trial-21 | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved | proved |
-| setup, func | no negative slack at any corner | +0.798 / +1.730 / +2.126 ns at ss / tt / ff | trial-21 | +0.459 / +1.749 / +2.171 ns at ss / tt / ff | +0.520 / +1.644 / +2.122 ns | +0.524 / +1.646 / +2.128 ns |
-| hold, func | no negative slack at any corner | +0.551 / +0.269 / +0.146 ns at ss / tt / ff | trial-21 | +0.527 / +0.262 / +0.138 ns at ss / tt / ff | +0.534 / +0.256 / +0.137 ns | +0.498 / +0.240 / +0.137 ns |
-| setup, shift | no negative slack at any corner | +5.060 / +6.306 / +6.754 ns | trial-21 | +5.084 / +6.337 / +6.784 ns | +4.861 / +6.222 / +6.705 ns | +4.871 / +6.227 / +6.708 ns |
-| hold, shift | no negative slack at any corner | +0.570 / +0.265 / +0.139 ns | trial-21 | +0.597 / +0.268 / +0.138 ns | +0.595 / +0.256 / +0.121 ns | +0.595 / +0.256 / +0.137 ns |
-| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | layout-23 | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
-| skew per domain, outside the groups | at most 0.6 ns | core_clk 0.414 / 0.131 ns; test_clk 0.414 / 0.182 ns; camera and host trees at most 0.190 ns at ss | layout-23 | core_clk 0.360 / 0.161 ns; test_clk 0.383 / 0.175 ns; camera and host trees at most 0.215 ns at ss | 0.489 / 0.175 ns | 0.489 / 0.163 ns |
-| scheduled groups | within 150 ps of their offsets at ss | every group within 115 ps (all offsets 0, reasons in the specification) | layout-23 | every group within 110 ps (all offsets 0, reasons in the specification) | within 108 ps | within 105 ps |
-| hold buffers | under 8% of standard-cell area | 0.47% | layout-23 | 0.80% | 1.04% | 1.04% |
-| scan | eight chains, each shifting | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | own-22 | 8 chains of 1,516 to 1,519 flip-flops shift a stream end to end, 3,102 cycles, 0 wrong | 8 chains of 1,446 to 1,476 | 8 chains of 1,449 to 1,450 |
-| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 107.8 mW, fed over every met5 strap | trial-21 | 0.036% (0.644 mV) at 105.9 mW, fed over every met5 strap | 0.036% at 105.1 mW | 0.036% at 104.8 mW |
-| DRC and LVS | clean | DRC 0 violations, LVS clean | trial-21 | DRC 0 violations, LVS clean | 0, clean | 0, clean |
-| hand-off views | read back as the top will read them | fails: all 257 pins agree, but the Liberty views' setup arc of stamp_ready is up to 74 ps off flat timing (limit 20 ps); listed in signoff/pending | own-22 | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.0 ps of flat timing (limit 20 ps) at the three corners | 257 pins, arcs within 5.4 ps | 257 pins, arcs within 5.4 ps |
-| FIFO reset proof | proved | three properties proved at depth 32; both failing cases fail | signoff-20 | three properties proved at depth 16; both failing cases fail | proved |  |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (`--release`, record within tolerance), every own check passed | signoff-22 | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
+| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | signoff-22 | 1,000 | 1,000 | 1,000 |
+| size | about 54,500 cells planned (specification, section Size; the signed-off limit is 44,000, with synthesis allowed up to 66,000) | 54,512 cells synthesized (53,597 logic cells) | signoff-22 | 49,232 cells, buffers and ties aside (50,075 synthesized) | 43,727 | 43,604 |
+| testbench | every run passes, from a random start | 12 of 12 runs, each from a random start (94 s together); gatesim 24 of 24 on both netlists | signoff-22 | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists | 12 of 12, gatesim 24 of 24 | 11 of 11, gatesim 22 of 22 |
+| coverage | 90% of lines and branches | 99.51% of lines, 98.34% of branches | signoff-22 | 99.51% of lines, 98.15% of branches | 99.42% / 97.67% | 99.4% / 97.4% |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 in control (new draw; survivors in the specification, section Known weaknesses) | signoff-22 | 26 of 30, 18 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| equivalence | final netlist equal to the synthesized netlist and the RTL | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | signoff-22 | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved | proved |
+| setup, func | no negative slack at any corner | +0.798 / +1.730 / +2.126 ns at ss / tt / ff | signoff-22 | +0.459 / +1.749 / +2.171 ns at ss / tt / ff | +0.520 / +1.644 / +2.122 ns | +0.524 / +1.646 / +2.128 ns |
+| hold, func | no negative slack at any corner | +0.551 / +0.269 / +0.146 ns at ss / tt / ff | signoff-22 | +0.527 / +0.262 / +0.138 ns at ss / tt / ff | +0.534 / +0.256 / +0.137 ns | +0.498 / +0.240 / +0.137 ns |
+| setup, shift | no negative slack at any corner | +5.060 / +6.306 / +6.754 ns | signoff-22 | +5.084 / +6.337 / +6.784 ns | +4.861 / +6.222 / +6.705 ns | +4.871 / +6.227 / +6.708 ns |
+| hold, shift | no negative slack at any corner | +0.570 / +0.265 / +0.139 ns | signoff-22 | +0.597 / +0.268 / +0.138 ns | +0.595 / +0.256 / +0.121 ns | +0.595 / +0.256 / +0.137 ns |
+| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | signoff-22 | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
+| skew per domain, outside the groups | at most 0.6 ns | core_clk 0.414 / 0.131 ns; test_clk 0.414 / 0.182 ns; camera and host trees at most 0.190 ns at ss | signoff-22 | core_clk 0.360 / 0.161 ns; test_clk 0.383 / 0.175 ns; camera and host trees at most 0.215 ns at ss | 0.489 / 0.175 ns | 0.489 / 0.163 ns |
+| scheduled groups | within 150 ps of their offsets at ss | every group within 115 ps (all offsets 0, reasons in the specification) | signoff-22 | every group within 110 ps (all offsets 0, reasons in the specification) | within 108 ps | within 105 ps |
+| hold buffers | under 8% of standard-cell area | 0.47% | signoff-22 | 0.80% | 1.04% | 1.04% |
+| scan | eight chains, each shifting | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | signoff-22 | 8 chains of 1,516 to 1,519 flip-flops shift a stream end to end, 3,102 cycles, 0 wrong | 8 chains of 1,446 to 1,476 | 8 chains of 1,449 to 1,450 |
+| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 107.9 mW, fed over every met5 strap | signoff-22 | 0.036% (0.644 mV) at 105.9 mW, fed over every met5 strap | 0.036% at 105.1 mW | 0.036% at 104.8 mW |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | signoff-22 | DRC 0 violations, LVS clean | 0, clean | 0, clean |
+| hand-off views | read back as the top will read them | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.9 ps of flat timing (limit 20 ps) at the three corners | signoff-22 | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.0 ps of flat timing (limit 20 ps) at the three corners | 257 pins, arcs within 5.4 ps | 257 pins, arcs within 5.4 ps |
+| FIFO reset proof | proved | three properties proved at depth 32; both failing cases fail | signoff-22, ci-3 | three properties proved at depth 16; both failing cases fail | proved |  |
 
 Figures marked as estimates rest on the memories' typical timing view,
 scaled to each corner by factors from the kit's standard cells
@@ -184,20 +185,16 @@ worktree's build folder draws `doc/layout_eco.png`.
 
 ## Status
 
-This is release 2.1, not signed off. The record run signoff-20 (`make
-signoff SIGNOFF_ARGS=--record` on layout-24) passed 28 checks and failed the
-clock slew limit at tt_025C_1v80 (52 clock pins at up to 250 ps against 150
-ps), which the clock tree stage of layout-24 caused; that stage was taken out
-again, so the release's layout is layout-23, which passed the sign-off
-command's 25 layout and timing checks in run trial-21. The figures that
-signoff-20 wrote to runs/signoff.csv were not kept. The project's own view
-check fails on both layouts: the Liberty views' setup arc of `stamp_ready`
-is up to 74 ps off flat timing against a limit of 20 ps, and the starting
-utilisation is 46.8% of release 2.0's fixed outline against 45%; both stand
-in signoff/pending.
-No record run on layout-23 and no release run of 2.1 have been made.
-Release 2.0 (commit 04d7251, run signoff-19) is the last signed-off
-release, and it and releases 1.1 and 1.0 stay buildable from their commits
-(section Earlier releases).
+This is release 2.1, signed off. Its release run signoff-22 (`make signoff
+SIGNOFF_ARGS=--release` on a clean clone of commit 70cd9b4 with an empty
+HOME and build folder) ended SIGNOFF PASS with 30 checks passed and the
+record within tolerance, and every project check of that run passed
+(runs/release-2.1.rst). The record run before it, signoff-21, ran on
+layout-23, which lacks the two output buffers of layout-25. CI (`make ci`)
+passed its 17 steps on commit 70cd9b4 in 66 minutes (run ci-3), beside the
+release run and over the 20 minutes that it aims at. The starting
+utilisation of 46.8% of release 2.0's fixed outline, against 45%, stands in
+signoff/pending. Release 2.0 (commit 04d7251, run signoff-19) and releases
+1.1 and 1.0 stay buildable from their commits (section Earlier releases).
 The known weaknesses of the design are listed in the specification, section
 Known weaknesses, and what is not built yet in its section Not built yet.
