@@ -9,7 +9,7 @@ held behind its own walk, and the camera FIFOs hold 32 words. The block was
 laid out again from synthesis in the same outline, pins, pin order, memory
 placement and power grid (3.280 ns of core clock insertion against the
 3.3 ns aim), and its release run on a clean clone ended SIGNOFF PASS with
-the release bars, every project check passed (run signoff-22, commit
+the release bars, with every project check passed (run signoff-22, commit
 70cd9b4).
 
 The SPU is the science-processing partition of a space-telescope data-handling
@@ -75,10 +75,10 @@ top must take from 2.0.
 ## Targets and results
 
 Release 2.1's figures are those of its release run signoff-22 (`make
-signoff SIGNOFF_ARGS=--release` on a clean clone of commit 70cd9b4, layout
-25) and of the project's own checks in that run, after the record run
-signoff-21 on layout-23. Release 2.0's figures are those of commit 04d7251 (layout-22,
-signoff-18 and signoff-19). Release 1.1's figures are those of commit d4f06f0 (runs
+signoff SIGNOFF_ARGS=--release` on a clean clone of commit 70cd9b4,
+layout-25) and of the project's own checks in that run, after the record
+run signoff-21 on layout-23. Release 2.0's figures are those of commit
+04d7251 (layout-22, signoff-18 and signoff-19). Release 1.1's figures are those of commit d4f06f0 (runs
 eco-7, signoff-15, signoff-16), and release 1.0's those of commit 2302d3d
 (layout-16, signoff-9). Slacks are estimates where they touch the memories.
 
@@ -110,8 +110,8 @@ scaled to each corner by factors from the kit's standard cells
 (specification, section Memories). The clock figures come from the
 project's clock report (`make clock-report`) on parasitics extracted with
 the kit's rules, and the slacks from the sign-off command. The worst paths
-of each class are in the specification, section Schedule, from run
-classes-2.
+of each class are in the specification, section Schedule, from runs
+classes-5 and signoff-22.
 
 ## Documents
 
