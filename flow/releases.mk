@@ -4,6 +4,10 @@ RELEASE_2_0_COMMIT := 04d7251c1375c3031713133b98c40be1a4e62bd5
 RELEASE_2_0_SRC = $(BUILD)/release-2.0/src
 RELEASE_2_0_FLOW ?= $(RELEASE_2_0_SRC)/build/flow
 RELEASE_2_0_SUMS = $(FLOW_DIR)/release-2.0.sha256
+RELEASE_2_1_COMMIT := 70cd9b4a4652e032f7351d56dd6cd95140dd461b
+RELEASE_2_1_SRC = $(BUILD)/release-2.1/src
+RELEASE_2_1_FLOW ?= $(RELEASE_2_1_SRC)/build/flow
+RELEASE_2_1_SUMS = $(FLOW_DIR)/release-2.1.sha256
 RELEASE_1_1_COMMIT := d4f06f07055f9caaf0dc87757fdaba623e9f0b40
 RELEASE_1_0_SRC = $(BUILD)/release-1.0/src
 RELEASE_THREADS := 4
@@ -45,6 +49,14 @@ check-release-2.0-negative: | $(BUILD)
 	cat $(BUILD)/release-2.0/moved.log && \
 	grep -q '^FAIL def' $(BUILD)/release-2.0/moved.log && grep -q '^PASS gds' $(BUILD)/release-2.0/moved.log
 
+# release 2.1's layout (layout-25), from synthesis, against its checksums
+check-release-2.1: | $(BUILD)
+	@echo 'worktree $(RELEASE_2_1_SRC) at $(RELEASE_2_1_COMMIT), make THREADS=$(RELEASE_THREADS) finish there' && \
+	$(call release_worktree,$(RELEASE_2_1_COMMIT),$(RELEASE_2_1_SRC)) && \
+	$(RELEASE_ENVIRONMENT) $(MAKE) -C $(RELEASE_2_1_SRC) THREADS=$(RELEASE_THREADS) finish && \
+	python3 $(FLOW_DIR)/layout_digest.py $(RELEASE_2_1_FLOW)/6_final.def $(RELEASE_2_1_FLOW)/6_final.gds \
+	  --expect $(RELEASE_2_1_SUMS)
+
 # Release 1.0's layout (layout-16) is rebuilt and checked by release 1.1's own
 # target at commit d4f06f0.
 check-release-1.0: | $(BUILD)
@@ -52,4 +64,4 @@ check-release-1.0: | $(BUILD)
 	$(call release_worktree,$(RELEASE_1_1_COMMIT),$(RELEASE_1_0_SRC)) && \
 	$(RELEASE_ENVIRONMENT) $(MAKE) -C $(RELEASE_1_0_SRC) THREADS=$(RELEASE_THREADS) check-release-1.0
 
-.PHONY: check-release-2.0 check-release-2.0-negative check-release-1.0
+.PHONY: check-release-2.1 check-release-2.0 check-release-2.0-negative check-release-1.0

@@ -109,3 +109,4 @@ layout-25,70cd9b4,final,0.849,0.000,0.146,0,0,897297,,"layout-23 with a buffer b
 views-9,70cd9b4,views,,,,,,,,"make views and make check-views on layout-25: PASS at every corner and slew, every setup and hold arc within 5.5 ps and every clock-to-output arc within 5.9 ps of flat timing, all 257 pins agree (runs/views.rst)"
 ci-3,70cd9b4,ci,,,,,,,,"make ci (.ci/run) on a clean clone with an empty HOME, beside the release run: 17 steps passed in 3,978 s (sources 3,729 s, FIFO proof beside them, synthesis 18 s, placement 26 s, equivalence 27 s, early 137 s, the own checks and their failing cases), over the 20 minutes that CI aims at"
 signoff-22,70cd9b4,signoff,0.798,0.000,0.139,0,0,897297,54512,"release run: make signoff SIGNOFF_ARGS=--release on a clean clone of 70cd9b4 with an empty HOME and build folder, layout-25 from synthesis: SIGNOFF PASS, 30 checks, record 16 of 16 within tolerance (bench 94 s, gatesim 24 of 24, coverage 99.514/98.344 %, mutants 27 of 30 and 16 of 20, survivors 6 10 17 101 106 108 109; 107.9 mW, IR 0.036 %, DRC 0, LVS clean); every own check passed: clock report 3.280/1.255 ns, hold 0.47 %, scan 8 chains, views within 5.9 ps, timing classes, FIFO proof at depth 32"
+rebuild-3,70cd9b4,final,,,,,,,,"release 2.1 rebuilt from its commit in a worktree (make check-release-2.1 with an empty build folder, THREADS=4): synthesis to GDS in 4 minutes 49 seconds; final DEF and date-free GDS equal to flow/release-2.1.sha256, the checksums of the release run signoff-22's layout-25"

@@ -162,16 +162,22 @@ its inputs changes.
 
 ## Earlier releases
 
-Releases 1.0, 1.1 and 2.0 are built from their commits, each in a worktree
-of this repository with an empty build folder of its own:
+Releases 1.0, 1.1, 2.0 and 2.1 are built from their commits, each in a
+worktree of this repository with an empty build folder of its own:
 
+    make check-release-2.1      # release 2.1 (70cd9b4): layout-25 from synthesis, against its checksums
     make check-release-2.0      # release 2.0 (04d7251): layout-22 from synthesis, against its checksums
     make check-release-1.0      # release 1.0: layout-16, by release 1.1's own target at d4f06f0
 
+    git worktree add ../spu-2.1 70cd9b4 && make -C ../spu-2.1 signoff   # release 2.1 and its sign-off
     git worktree add ../spu-2.0 04d7251 && make -C ../spu-2.0 signoff   # release 2.0 and its sign-off
     git worktree add ../spu-1.1 d4f06f0 && make -C ../spu-1.1 signoff   # release 1.1: layout-16, the ECO and their sign-off
 
-`make check-release-2.0` makes the worktree under `build/release-2.0`, runs
+`make check-release-2.1` makes the worktree under `build/release-2.1`, runs
+`make finish` there and compares the final DEF and the date-free GDS with
+`flow/release-2.1.sha256`, the checksums of the release run signoff-22's
+layout; it rebuilt layout-25 in 4 minutes 49 seconds with both equal (run
+rebuild-3). `make check-release-2.0` makes the worktree under `build/release-2.0`, runs
 `make finish` there and compares the final DEF and the date-free GDS with
 `flow/release-2.0.sha256` (`flow/layout_digest.py`); it rebuilt layout-22 in
 4 minutes 52 seconds with both equal (run rebuild-2), and
