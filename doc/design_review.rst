@@ -673,3 +673,149 @@ both specifications.
        can raise the flag behind the queue.
      - Bench run ``test=guide_lost,overrun`` (one-block cadences, east
        port held from one cadence end past the next)
+
+Release 3.0
+-----------
+
+The plan of the 100 MHz grade (specification, section Speed grades) was
+reviewed before its RTL and flow changes landed, by a reviewer who had no
+part in it and had the requirements, both specifications, the grade's plan,
+its constraints and sign-off configurations, and the timing reports of the
+trial layouts behind its figures. The cases worked were each timing class
+of the plan at ss_100C_1v60 at 10 ns, hold at ff_n40C_1v95 out of every
+early group, an early memory against its read address and write data,
+insertion with the offsets, the 75 MHz sign-off of the same layout, shift
+mode with the schedule in place, each reset alone at its minimum length,
+the ``scan_in`` exception and its proof, and the cycle budgets. The
+reviewer ran the project's clock report on the trial layouts with the
+flow's extraction and with parasitics extracted as sign-off extracts them,
+the sign-off command's timing and crossings checks on layout-27 at both
+grades, and an edge-level model of the register handshake. G1 to G10 are
+its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The stamp table is scheduled 600 ps early. The tree stage moves its
+       two clock pins up two levels, onto mid-tree nets whose drivers stand
+       602 um and 450 um away, one of them shared with 15 window gate
+       copies. At ss their slew is 0.579 and 0.555 ns against the 0.5 ns
+       limit, so sign-off's electrical check fails at both grades and in
+       both modes, and the macro's view is read at 14 times its last slew
+       point.
+     - serious
+     - Every offset stays at 0. The stamp table's read meets by 0.895 ns
+       at 0 (layout-26), and the tree has no level near the macro to take
+       it early from. The schedule's reasons are in the specification,
+       section Schedule at 100 MHz.
+     - Sign-off's electrical check on the release layout; the clock
+       report's group table
+   * - G2
+     - At 100 MHz the repairs lengthen the core tree. Insertion at ss is
+       3.377 ns on layout-26 and 3.472 ns on layout-27 with the flow's
+       extraction, and 3.508 and 3.606 ns on parasitics extracted as
+       sign-off extracts them, whose vias have resistance. Both trials miss
+       the 3.5 ns limit on the parasitics that sign-off judges, and the plan
+       gave the tree no budget at 100 MHz.
+     - serious
+     - The early stamp table, which cost 95 ps, is dropped (G1). The clock
+       report also runs on sign-off's parasitics in ``make signoff``
+       (``make clock-report-signoff``) and holds insertion to 3.5 ns
+       there. The plan gives the tree a row in Budgets at 100 MHz.
+     - ``make clock-report-signoff`` in the record and release runs
+   * - G3
+     - In camera 2's segment of chain 0 the last flip-flop before the
+       lockup latch back to ``core_clk`` is ``u_fifo.u_write_open.meta``,
+       the first stage of a synchroniser, which then feeds the latch as
+       well as its second stage. Sign-off's crossings check fails at both
+       grades. The stitch kept only each chain's end off a first stage.
+     - serious
+     - The stitch also keeps every flip-flop ahead of a lockup latch off a
+       first stage, by trading it with the nearest earlier flip-flop of
+       its domain (specification, section Scan and clock gating).
+     - Sign-off's crossings check (run crossings-1 on layout-29)
+   * - G4
+     - A 2 ns ``host_rst_n`` at 75 MHz while the core still holds done for
+       a finished read of register A. The host side leaves reset with its
+       done synchroniser cleared, raises the request for the next read of
+       register B, and samples done while the core still holds it, so
+       ``reg_ack`` rises with A's data. The plan said that only the camera
+       resets have a minimum length.
+     - serious
+     - ``host_rst_n`` has a minimum length too: three core periods and
+       both crossing bounds less two host periods, 26.7 ns at 75 MHz and
+       10 ns at 100 MHz (specification, section Cycle budgets at 100 MHz).
+       The chip top's 26.7 ns serves both grades.
+     - Not covered by the bench, which is locked in this release: its
+       short host resets come with no access in flight (specification,
+       section Known weaknesses)
+   * - G5
+     - The run record quoted the tree stage's estimate for the stamp
+       table's offset (36 ps). After routing the group lay 137 ps from it,
+       13 ps inside the limit.
+     - minor
+     - Offsets are recorded from the clock report of the routed layout.
+       With every offset at 0 the case no longer arises.
+     - The clock report's group table
+   * - G6
+     - The plan's host share of a walk takes two port-0 cycles an access,
+       although it states three for a write to word 1 that meets the
+       loader's read of its address. Such writes repeat at best every 21
+       core cycles at 75 MHz and 26 at 100 MHz, so the share is 85 and 67
+       cycles, and the one-camera walk takes 1,646 cycles at 75 MHz, 54
+       inside the 1,700.
+     - minor
+     - The walk rows of section Budgets and of Cycle budgets at 100 MHz
+       are derived again with three port-0 cycles a word-1 write; no target
+       breaks.
+     - Derivation only. No bench run writes word 1 at the host's fastest
+       rate through a walk.
+   * - G7
+     - The proof named for the ``scan_in`` exception was the equivalence
+       of the placed netlist, which the clock tree and the ECO's repairs
+       change after it.
+     - minor
+     - The constraints name sign-off's equivalence of the final netlist
+       against the RTL with ``scan_en`` held at 0, in which ``scan_in``
+       reaches no register.
+     - Sign-off's equivalence check
+   * - G8
+     - At 75 MHz ``scan_out`` moved from 10 to 8.7 ns in func, which nothing
+       asks for, and the recorded figures of the 75 MHz sign-off and its
+       schedule text no longer hold for the new layout.
+     - minor
+     - ``scan_out`` keeps 10 ns at 75 MHz and takes the east port's 6.5 ns
+       only at 100 MHz. Both grades are recorded again (``--record``), and
+       the schedule's reasons are given for the one tree of both grades.
+       The ``scan_in`` exception holds at both grades, since its cause is
+       the same.
+     - The record runs of both grades
+   * - G9
+     - The loop's figure set 6.77 ns of stages on layout-26 against
+       9.47 ns on layout-22, which includes clock-to-output and setup.
+     - minor
+     - The stages are compared: 6.77 against 8.26 ns, 1.5 ns faster.
+     - Text only
+   * - G10
+     - The integration notes and the interface give release 2.1's figures
+       only: one core period, insertion, port budgets, reset bounds, one
+       functional SDC view, and a sum-word clear of 77 us where it takes
+       13.7 us at 75 MHz and 10.2 us at 100 MHz.
+     - minor
+     - The integration notes give each figure by grade, and name the
+       functional SDC of each grade beside the views that serve both.
+     - ``make check-views`` at both periods
+
+The review also found these to hold: every figure of the plan's budget
+table against its runs, the means of every class on both trial layouts,
+hold out of the early memory and its read address and write data, skew
+outside the groups, shift mode with its lockup latches, the 75 MHz sign-off
+of layout-27 apart from G1 and G3, the camera and core resets at their
+lengths, the held register fields, and the cycle budgets apart from G6.

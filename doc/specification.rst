@@ -766,8 +766,9 @@ the flow swaps every flip-flop for its scan twin (``sdfrtp`` with reset,
 location. The ``core_clk`` flip-flops are cut from one serpentine into eight
 chains, and each other clock domain joins the chain nearest to it. A chain
 changes clock domain only through a lockup latch, starts and ends on
-``core_clk`` flip-flops, and does not end on the first stage of a
-synchroniser. ``scan_en`` reaches every scan flip-flop through a tree of
+``core_clk`` flip-flops, and neither ends on the first stage of a
+synchroniser nor leaves a domain from one, since a lockup latch would then be
+a second reader of that stage. ``scan_en`` reaches every scan flip-flop through a tree of
 buffers. The accumulator's capture and result groups each stand together in
 the order, at the place of their first register, so that a chain leaves
 each scheduled group at most once: a scan hop out of an early group is
@@ -1186,12 +1187,14 @@ follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
        24, and the entries. An entry takes the larger of its word count and
        2, so 1,024 words in 256 entries of one word or more take at most
        1,024 + 255 = 1,279 cycles (255 single-word entries and one of 769
-       words). A host access takes at least 18 cycles of the four-phase
-       handshake and at most two port-0 cycles (a write to word 1 and its
-       check read), which go ahead of the walk's table reads. They delay the walk
-       only while it waits for table reads, through the 510 cycles of
-       single-word entries: 2 x 510 / 16 = 64 cycles. In all 1,439 cycles.
-     - 97 cycles against the blanking of 1,536, and 261 against the
+       words). Host accesses go ahead of the walk's table reads and delay it
+       only while it waits for them, through the 510 cycles of single-word
+       entries. The costliest is a write to word 1 that meets the loader's
+       read of its address: three port-0 cycles (the write, a cycle in
+       which it waits, and the check read), at best every 21 core cycles
+       of the four-phase handshake, so 3 x 510 / 18 = 85 cycles. In all
+       1,460 cycles.
+     - 76 cycles against the blanking of 1,536, and 240 against the
        1,700 that the blanking and the FIFO give
    * - block-end walk, one camera while three stream
      - The three streaming cameras give at most one stamp token every 2
@@ -1202,10 +1205,10 @@ follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
        the others stream through the large entry's 2L cycles: 252 + L + L /
        2 words of 1,024 give L = 514. Drain 8, search 16, fill 6, 2 x 514 =
        1,028 for the large entry, 2 x 252 = 504 for the rest (two table
-       reads each), and 63 of host accesses, 1,625 cycles. Fewer
+       reads each), and 84 of host accesses, 1,646 cycles. Fewer
        single-word entries leave more words to the large entry but save
-       more: 1,395 + 0.92 cycles a single-word entry.
-     - 75 cycles against the 1,700 that the blanking and the FIFO give
+       more: 1,395 + 1.0 cycles a single-word entry.
+     - 54 cycles against the 1,700 that the blanking and the FIFO give
    * - block-end walk, empty and over-long entries
      - A stamp entry of height or width 0, or of more than 1,024 words,
        never starts (`Starting and stopping`_). The search passes it like a
@@ -1230,7 +1233,7 @@ write side sees the read pointer up to three camera cycles late, so 174
 cycles count. The block end comes up to 10 cycles after the marker's
 arrival (the pointer crossing, the pick, compare and address stages and the
 round robin), which leaves 1,700. The worst layout is the one of the second
-row, with 75 cycles to spare. Walks queued behind one another leave fewer
+row, with 54 cycles to spare. Walks queued behind one another leave fewer
 cameras streaming: the worst such case, two cameras walking while two
 stream, takes about 1,545 cycles for the second camera. A camera released
 with words waiting in its FIFO catches up within its frame, since the
@@ -1244,9 +1247,9 @@ cycles a scan). A stopped camera is never held (`Cosmic-ray stage`_), so
 the frame-end scan budgets above still count from the frame marker. Release
 2.0's FIFO of 16 words gave 1,604 cycles counted the same way. The second
 row's layout takes 1,562 cycles before host accesses, and the host adds 32
-cycles when each access takes one port-0 cycle, as in release 2.0, but 63
-when it writes word 1 at its fastest rate, since each such write takes a
-check read too. With 16 words that would cut the frame, so the FIFO is
+cycles when each access takes one port-0 cycle, as in release 2.0, but 84
+when it writes word 1 at its fastest rate into the loader's reads, since
+each such write takes a check read and can wait a cycle for the loader. With 16 words that would cut the frame, so the FIFO is
 deepened. On the bench the second row's layout, with the host reading the
 table at its fastest rate, walked for 1,573 cycles and held camera 0 about
 34 cycles past its blanking, and the first row's for 1,370 cycles, inside
@@ -1474,8 +1477,10 @@ but its layout left the streaming cameras no entry; the legal one takes
   and the walk's search passes such an entry in the cycles that it takes
   for any other. Where no two entries share a word, this bounds every walk
   by the 1,024 words of the sum memories and one entry search a camera.
-* The camera FIFOs hold 32 words in place of 16, which covers the 1,625
-  cycles of the worst remaining layout with 75 to spare. The check read
+* The camera FIFOs hold 32 words in place of 16, which covers the 1,646
+  cycles of the worst remaining layout with 54 to spare (1,625 and 75 in
+  release 2.1's budget, which took two port-0 cycles for a host write to
+  word 1 where a write that waits for the loader takes three). The check read
   above makes a write to word 1 cost two port-0 cycles, and with 16 words
   host writes at their fastest rate through that layout would cut the
   frame. A walk that costs
@@ -1505,6 +1510,358 @@ the setup of ``stamp_ready`` up to 74 ps over flat timing (runs arc-1 and
 views-9). The release's layout, layout-25, is layout-23 with these two
 buffers, and its clock arrivals and slacks are those of layout-23 (run
 signoff-22).
+
+Speed grades
+------------
+
+The block is built as one layout and signed off at two speed grades. The
+75 MHz grade runs ``core_clk`` at 13.333 ns and is held to the
+requirements' limits. The 100 MHz grade runs it at 10.0 ns. Everything else
+is the same at both grades: the camera clocks (80 ns), ``host_clk``
+(20 ns), the test clock (40 ns), the clock uncertainty, the modes and
+corners, every port with its position and order, the outline, the memories
+and their placement, the power grid and one pixel per core cycle. The
+layout is built to the 100 MHz constraints, and the 75 MHz grade's
+sign-off times the same layout at 13.333 ns.
+
+The constraints take the core period of the grade from ``CORE_PERIOD_NS``.
+Each grade's sign-off configuration sets it, and the flow sets 10.0 ns for
+synthesis and every layout stage. The budgets that count in core periods
+follow it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - 75 MHz
+     - 100 MHz
+     - source
+   * - ``core_clk`` period
+     - 13.333 ns
+     - 10.0 ns
+     - requirements
+   * - east port (``stamp_*``), each way
+     - 8.7 ns
+     - 6.5 ns
+     - 65% of the period, rounded up to 0.1 ns
+   * - north port (``guide_*``), each way
+     - 6.0 ns
+     - 6.0 ns
+     - requirements
+   * - register port (``reg_*``), each way, on ``host_clk``
+     - 10.0 ns
+     - 10.0 ns
+     - requirements
+   * - camera ports, on their camera clock
+     - 32.0 ns
+     - 32.0 ns
+     - requirements
+   * - ``scan_out`` in func
+     - 10.0 ns
+     - 6.5 ns
+     - the shift budget, or the east port's share where the shift budget
+       would leave nothing of the period
+   * - ``scan_in`` and ``scan_out`` in shift
+     - 10.0 ns
+     - 10.0 ns
+     - a quarter of the shift period
+   * - resets and crossings between clocks, bound
+     - 13.333 ns
+     - 10.0 ns
+     - one core period
+   * - held register fields into ``core_clk``, bound
+     - 26.666 ns
+     - 20.0 ns
+     - two core periods
+
+In func, ``scan_in`` keeps its shift budget of 10 ns against ``core_clk``,
+although ``scan_en`` is held at 0 and no register takes it. At 75 MHz that
+left 0.8 ns and made it the worst setup path of the mode (release run
+signoff-22). At 10 ns it fails by 2.535 ns on layout-25 (run classes-6). The
+timer checks setup at the scan data input of the first flip-flop of each
+chain whatever ``scan_en`` holds, so the constraints leave setup from
+``scan_in`` untimed in func and keep its hold, at both grades, since the
+cause is the same at both. Sign-off's equivalence of the final netlist,
+with ``scan_en`` held at 0, against the RTL, in which ``scan_in`` reaches no
+register, is the proof that no register takes it in func. ``scan_out``
+carries the last flip-flop of each chain, which nothing outside samples in
+func. It keeps the 10 ns of shift at 75 MHz, as in release 2.1, and takes
+the east port's share at 100 MHz, where 10 ns would leave nothing of the
+period. Shift mode is the same at both grades, and both grades are
+recorded again (``--record``) on the new layout.
+
+Budgets at 100 MHz
+~~~~~~~~~~~~~~~~~~
+
+Each class below is timed at ss_100C_1v60 against 10.0 ns less 0.4 ns of
+uncertainty. Release 2.1's layout-25 was timed at 10 ns with the release
+run's parasitics, first with release 2.1's constraints (run classes-6) and
+then with the grade's constraints on the scan ports (run classes-7, which
+gives the units' rows), and a first layout was built to the 100 MHz
+constraints with every offset at 0 (run layout-26, timed in run classes-8
+with the flow's own extraction). Slacks are in ns, with the count of failing
+endpoints in brackets. Every figure through a memory rests on its scaled
+typical view (`Memories`_) and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - class
+     - layout-25 at 10 ns
+     - layout-26
+     - means and margin
+   * - memory read, falling edge to capture
+     - 0.353
+     - 0.895
+     - Half a period, 4.6 ns after the uncertainty. The worst read is the
+       host's read of the stamp table into the register file, ten stages
+       across the block. Synthesis to 10 ns and the repairs close it with
+       every memory at 0. An early stamp table was tried and not taken
+       (`Schedule at 100 MHz`_).
+   * - memory read address and write data
+     - 5.327
+     - 4.195
+     - A full period. These paths could pay for an early memory. The least
+       is the read address of min/max bank 1.
+   * - stage 0 to the capture group (memory read into ``capture_*``)
+     - 1.294
+     - 1.589
+     - The capture group stays at 0, so that this read keeps its margin.
+   * - stage 2 to the result group (memory operand, tag compare, add)
+     - -1.168 (29)
+     - 1.127
+     - The structure that synthesis gives the add. Built to 10 ns, it
+       maps the add faster than the carry chain that the 13.333 ns build
+       gave (`Budgets`_, the loop's row). The schedule could lend the path
+       about 1.3 ns by moving the capture group and the sum and min/max
+       memories early, but the hold of the capture group's paths into the
+       cosmic stage and its scan hops would pay as much at ff_n40C_1v95,
+       and the add's structure closes the path without it.
+   * - accumulator loop, result to result
+     - 0.823
+     - 1.442
+     - The add's structure. On layout-26 the loop's worst path
+       (``write_state`` bit 35) takes 0.64 ns of clock-to-output and
+       6.77 ns in 22 stages, against 0.76 ns and 8.26 ns of stages on
+       layout-22, 1.5 ns faster. Offsets cannot change it.
+   * - write-back, result to port 0 of the memories
+     - 5.327
+     - 5.715
+     - not critical
+   * - co-add update (cosmic stage)
+     - -1.510 (59)
+     - 0.661
+     - synthesis to 10 ns, placement and sizing
+   * - framers (stamp and guide: CRC step, word and pixel totals)
+     - -2.175 (57)
+     - 0.230
+     - synthesis to 10 ns, placement and sizing. The guide framer's
+       ``pixel_total`` behind its multiplier is the worst of layout-25.
+   * - matcher (token, cadence count, row requests)
+     - -2.110 (246)
+     - 0.296
+     - synthesis to 10 ns, placement and sizing
+   * - register file, loader, block-end walk, FIFO read side
+     - -1.968 (2,097)
+     - 0.117
+     - synthesis to 10 ns, placement and sizing. The register file's
+       write-data parity through 45 stages is the worst path of layout-26.
+   * - east port, inside the block
+     - 0.043
+     - 0.420
+     - 10.0 - 6.5 - 0.4 = 3.1 ns on each side. Placement keeps the output
+       buffer's registers near the east edge.
+   * - north port, inside the block
+     - -0.357 (29)
+     - 0.585
+     - 10.0 - 6.0 - 0.4 = 3.6 ns on each side.
+   * - register port, into ``core_clk`` (held fields)
+     - 4.192
+     - 4.000
+     - 20.0 ns bound.
+   * - camera ports
+     - 45.233
+     - 44.980
+     - not critical
+   * - ``scan_in`` and ``scan_out`` in func
+     - -2.535 (16)
+     - 0.571
+     - ``scan_in`` setup untimed at its cause (above), ``scan_out`` at
+       6.5 ns.
+   * - shift mode (test clock, 40 ns)
+     - 5.060
+     - 5.007
+     - The camera inputs' functional budget of 32 ns against the test
+       clock is the worst, and the scan hops keep 16 ns.
+   * - crossings, bounded at one core period
+     - 1.698
+     - 2.484
+     - A camera FIFO word through the matcher's row logic.
+   * - reset inputs, bounded at one core period
+     - 7.709
+     - 7.694
+     - not critical
+   * - hold at ff_n40C_1v95, func and shift
+     - 0.146 and 0.139
+     - 0.141 and 0.148
+     - hold repair, under 8% of the standard-cell area
+   * - clock insertion at ss, at most 3.5 ns
+     - 3.280
+     - 3.377
+     - The tree of the 100 MHz build is later than release 2.1's, because
+       the repairs add load under the latest gate copies. On parasitics
+       extracted as sign-off extracts them, whose vias have resistance, it
+       reads about 4% later (3.508 ns on layout-26), so the clock report
+       also runs on sign-off's own parasitics and holds 3.5 ns there.
+   * - clock pin slew at ss, at most 0.5 ns
+     - 0.147
+     - 0.147
+     - The memories' clock pins, on leaf nets of their own.
+
+RTL pipelining is not needed for any class. The layout of the grade comes
+from synthesis built to the 100 MHz constraints, and its repair closes every
+class without a change to the RTL, so the RTL, the register map and the
+packets are those of release 2.1 at both grades.
+
+Schedule at 100 MHz
+~~~~~~~~~~~~~~~~~~~
+
+The offsets are derived from the slacks of layout-26, which was built with
+every offset at 0, by the rule of `Schedule`_: a group moves only where a
+path of its own needs margin and its other paths can pay for it. The tree is
+built once, so the offsets hold at both grades. Every offset stays at 0:
+
+* ``u_stamp_table``. Its read setup is 0.895 ns, the least of the eight
+  memories, while its read address keeps 6.944 ns and its write data
+  6.880 ns. A trial 600 ps early (run layout-27, timed in run classes-9)
+  raised the read setup to 1.270 ns, but the tree stage could take the
+  macro early only by wiring its clock pins to mid-tree nets 450 and
+  602 um away, one of them shared with 15 window gate copies. The pins'
+  slew at ss rose to 0.58 ns against the 0.5 ns limit, the group lay
+  137 ps from its offset after routing, and the tree's insertion rose by
+  95 ps (design review record, section Release 3.0). The read meets
+  without the offset.
+* The seven other memories. Their reads keep at least 1.589 ns, so no read
+  needs the margin.
+* ``accumulator_capture`` and ``accumulator_result``. Stage 2 meets at
+  1.127 ns with the add's structure, and an early capture group would take
+  from the memory read into it (1.589 ns) and from the hold of its short
+  paths and scan hops at ff.
+
+The release layout's slacks are checked against the same rule, and its
+arrivals by group are given in ``spu_schedule.txt`` at both corners.
+
+Cycle budgets at 100 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counts that the block makes itself take the same number of core cycles
+at both grades: a loader scan of 263 + ``ROW_WINDOWS`` cycles, the walk's
+drain, search, fill and entries, the 10 cycles from the frame marker's
+arrival to the block end, and the 1,024-cycle clear of the sum words after a
+core reset. The cameras and the host set their limits in their own clocks.
+A line and the frame blanking last at least 256 camera clocks (interface
+specification, section Camera input), 1,536 core cycles at 75 MHz and 2,048
+at 100 MHz, and a camera word comes every 6 or every 8 core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 16 16
+
+   * - budget
+     - arithmetic
+     - margin at 75 MHz
+     - margin at 100 MHz
+   * - ordinary row scan, frame-end row 0
+     - 5 x 271 = 1,355 cycles against 1,536 or 2,048
+     - 181 cycles
+     - 693 cycles
+   * - frame-end row 1
+     - 11 x 271 = 2,981 cycles against 3,072 or 4,096
+     - 91 cycles
+     - 1,115 cycles
+   * - shortest register access
+     - The request passes a ``host_clk`` register and two ``core_clk``
+       stages and is taken at the third core edge. Done rises one core
+       edge later, passes two ``host_clk`` stages and raises ``reg_ack`` at
+       the third host edge, and a new request waits until done has fallen
+       back through the synchroniser. This is 11 host cycles at some
+       alignments of the clocks at 75 MHz and 10 at 100 MHz.
+     - 220 ns, 16.5 core cycles
+     - 200 ns, 20 core cycles
+   * - host accesses during a walk
+     - The costliest access is a write to word 1 that meets the loader's
+       read of its address: three port-0 cycles (the write, a cycle in
+       which it waits, and the check read). Such writes follow each other
+       at best every 280 ns at 75 MHz (21 core cycles) and every 260 ns at
+       100 MHz (26). Over the 510 cycles of single-word entries,
+       3 x 510 / (21 - 3) = 85 cycles or 3 x 510 / 23 = 67, and 84 or 66
+       over 504 cycles.
+     - 85 and 84 cycles
+     - 67 and 66 cycles
+   * - window of the blanking and the FIFO
+     - The blanking, plus 32 words less three camera cycles of the read
+       pointer's delay, less 10 cycles to the block end: 1,536 + 192 - 18 -
+       10 = 1,700 or 2,048 + 256 - 24 - 10 = 2,270 cycles.
+     - 1,700 cycles
+     - 2,270 cycles
+   * - block-end walk, four cameras together
+     - Drain 8, searches 64, fill 24, entries 1,279 and the host's 85 or
+       67 cycles: 1,460 or 1,442 cycles
+     - 76 against the blanking, 240 against 1,700
+     - 606 against the blanking, 828 against 2,270
+   * - block-end walk, one camera while three stream
+     - At 75 MHz the streaming cameras leave the walk every other slot, and
+       252 + 1.5 L = 1,024 gives L = 514: drain 8, search 16, fill 6,
+       1,028 for the large entry, 504 for the rest and 84 of host
+       accesses, 1,646 cycles. At 100 MHz they give three tokens in 8
+       cycles, the walk takes 1.6 cycles a word, 252 + 1.3 L = 1,024 gives
+       L = 593, and the walk takes 8 + 16 + 6 + 949 + 504 + 66 = 1,549
+       cycles.
+     - 54 cycles against 1,700
+     - 721 cycles against 2,270, and it ends 489 cycles inside the
+       blanking
+   * - camera FIFO of 32 words
+     - 32 x 6 - 3 x 6 = 174 or 32 x 8 - 3 x 8 = 232 core cycles, 29
+       camera cycles at both grades
+     - needed: the worst walk holds its camera 120 cycles past the
+       blanking, and 16 words cover 78
+     - 16 words would serve, since no walk outlasts the blanking
+   * - throughput
+     - 4 x 12.5 Mpix/s from the cameras against 75 or 100 Mpix/s
+     - 25 Mpix/s
+     - 50 Mpix/s
+
+Release 2.1's budget took a host access as at least 18 cycles and at most
+two port-0 cycles, and so 64 and 63 cycles of host accesses, 1,625 cycles
+for the second walk row and 75 to spare. A write to word 1 that waits for
+the loader takes three port-0 cycles, and the shortest handshake 16.5 core
+cycles at 75 MHz, so section `Budgets`_ now gives 1,460 and 1,646 cycles,
+with 240 and 54 to spare against 1,700. The 75 MHz walk still ends inside
+the window, and the FIFO's 32 words stay for that grade. At 100 MHz no walk
+that the interface allows outlasts the blanking.
+
+Each reset is asserted at once and released through its own synchroniser.
+The camera resets have a minimum length, because the read side of the
+camera's FIFO takes ``cam_rst_nN`` through a two-stage synchroniser on
+``core_clk`` and must see it at a clean core edge: two core periods, 26.7 ns
+at 75 MHz and 20.0 ns at 100 MHz. ``host_rst_n`` has one too. The host side
+leaves reset with its done synchroniser cleared, so a request raised in the
+first cycle after the reset would take the done that the core still holds
+for the access before it. The core drops done three core edges after the
+request's fall reaches it, and each crossing takes up to its bound of one
+core period, so the reset with the two host cycles of its synchroniser must
+outlast three core periods and two bounds: 26.7 ns at 75 MHz and 10 ns at
+100 MHz. ``core_rst_n`` clears every register that it reaches at once, and
+no handshake needs it longer than a flip-flop's reset pulse. The chip top
+holds every reset for 26.7 ns, which serves both grades.
+The resets and every pair of clocks are bounded at one core period in the
+constraints, which a Gray pointer needs and a FIFO word and the register
+port's read data exceed by far. The held fields are taken at the third core
+edge after the request leaves its ``host_clk`` register, so their bound of
+two core periods leaves them at least one host period more than they need.
+A layout that meets the 100 MHz bounds meets the 75 MHz ones.
 
 Not built yet
 -------------
@@ -1622,6 +1979,19 @@ Known weaknesses
   builder's whole tree by -0.21 to +0.54 ns (runs cts-19 to cts-24). The
   tree is not balanced on extracted wires, so a later netlist can come out
   over the aim again.
+* At the 100 MHz grade the testbench runs ``core_clk`` at exactly 10.0 ns,
+  which makes ``host_clk`` two core periods and every camera clock eight.
+  Each keeps one phase against ``core_clk`` for a whole run, so the 100 MHz
+  runs test every crossing, and every reset inside a transfer between
+  clocks, at one alignment of the clocks, where the 75 MHz runs sweep every
+  alignment. A period slightly off 10.0 ns (10.002 ns) would sweep them
+  within about 50 us, but the sign-off command hands the bench the period
+  of the grade, and the bench is not changed in release 3.0.
+* The bench applies camera resets of 26.667 ns and of 26.667 ns less one
+  core period. At 100 MHz the shorter one (16.667 ns) lies below that
+  grade's own minimum of 20.0 ns, as 13.333 ns lies below 26.7 ns at
+  75 MHz, so the grade's minimum itself is tested only through the
+  26.667 ns runs.
 * ``make check-clock-gates`` compares whether each register is gated, not
   which copy of a gate drives it. A register moved to another gate's copy is
   caught only by the equivalence checks of sign-off.

@@ -54,6 +54,8 @@ if {[info exists ::env(TIMING_SUMMARY)]} {
   set memory_names {}
   set memory_columns {}
   set untimed [dict create]
+  set failing [dict create]
+  set unit_rows [dict create]
   foreach table $::env(TIMING_SESSIONS) {
     set input [open [need $table]]
     set rows [split [string trimright [read $input] \n] \n]
@@ -77,6 +79,26 @@ if {[info exists ::env(TIMING_SUMMARY)]} {
           if {$rank == 1} {
             dict set worst $class $session [list $slack $endpoint $startpoint $role $cause]
           }
+        }
+        unit {
+          lassign $fields - class unit unit_worst unit_count unit_failed
+          if {![string is double -strict $unit_worst] || ![string is integer -strict $unit_failed]} {
+            error "timing classes: unreadable line in $table: $row"
+          }
+          if {[dict exists $unit_rows $unit $session]} {
+            lassign [dict get $unit_rows $unit $session] before_worst before_count before_failed
+            set unit_worst [expr {min($unit_worst, $before_worst)}]
+            incr unit_count $before_count
+            incr unit_failed $before_failed
+          }
+          dict set unit_rows $unit $session [list [format %.3f $unit_worst] $unit_count $unit_failed]
+        }
+        failing {
+          lassign $fields - class count
+          if {![string is integer -strict $count]} {
+            error "timing classes: unreadable line in $table: $row"
+          }
+          dict set failing $class $session $count
         }
         untimed {
           lassign $fields - class reason
@@ -123,6 +145,43 @@ if {[info exists ::env(TIMING_SUMMARY)]} {
     lappend rows $row
   }
   write_table $output [concat class $sessions] $rows
+
+  write_title $output "Failing endpoints by class" -
+  puts $output "Endpoints of each class with negative slack, each counted once in its class."
+  puts $output ""
+  set rows {}
+  foreach class $classes {
+    set row [list $class]
+    foreach session $sessions {
+      if {[dict exists $failing $class $session]} {
+        lappend row [dict get $failing $class $session]
+      } elseif {[dict exists $untimed $class $session]} {
+        lappend row untimed
+      } else {
+        lappend row -
+      }
+    }
+    lappend rows $row
+  }
+  write_table $output [concat class $sessions] $rows
+
+  write_title $output "Internal paths by unit" -
+  puts $output "Worst slack in ns of the internal paths that end in each unit, over its clocks and, for a camera's units, over the four cameras, with the count of endpoints of negative slack in brackets."
+  puts $output ""
+  set rows {}
+  foreach unit [lsort [dict keys $unit_rows]] {
+    set row [list $unit]
+    foreach session $sessions {
+      if {[dict exists $unit_rows $unit $session]} {
+        lassign [dict get $unit_rows $unit $session] unit_worst unit_count unit_failed
+        lappend row "$unit_worst ($unit_failed)"
+      } else {
+        lappend row -
+      }
+    }
+    lappend rows $row
+  }
+  write_table $output [concat unit $sessions] $rows
 
   write_title $output "Memories" -
   puts $output "Worst slack in ns of the paths out of and into each memory in the functional mode."
@@ -541,7 +600,34 @@ proc search {condition bounded args} {
     }
   }
   set rows [lmap row $worst {lreplace $row end end [contributors [lindex $row end]]}]
-  list [llength $found] $rows
+  set failing {}
+  set units [dict create]
+  foreach item $found {
+    lassign $item slack endpoint
+    if {$slack < 0} {
+      lappend failing $endpoint
+    }
+    set unit [unit_of $endpoint]
+    if {![dict exists $units $unit]} {
+      dict set units $unit [list $slack 0 0]
+    }
+    lassign [dict get $units $unit] worst count failed
+    dict set units $unit [list [expr {min($worst, $slack)}] [incr count] [expr {$failed + ($slack < 0)}]]
+  }
+  list [llength $found] $rows $failing $units
+}
+
+# the unit of an endpoint: its first instance, with the camera's index left
+# out, or the top level for a cell outside every unit
+proc unit_of {endpoint} {
+  set parts [split [regsub -all {\[[0-9]+\]} [file dirname $endpoint] {[*]}] .]
+  if {[llength $parts] < 2} {
+    return top
+  }
+  if {[string match g_camera* [lindex $parts 0]] && [llength $parts] > 2} {
+    return [join [lrange $parts 0 1] .]
+  }
+  lindex $parts 0
 }
 
 # worst endpoints of a class over its searches
@@ -551,10 +637,15 @@ set table_rows {}
 proc record {class searches} {
   set count 0
   set rows {}
+  set failing [dict create]
   foreach result $searches {
     incr count [lindex $result 0]
     lappend rows {*}[lindex $result 1]
+    foreach endpoint [lindex $result 2] {
+      dict set failing $endpoint 1
+    }
   }
+  lappend ::output_rows [join [list failing $class [dict size $failing]] \t]
   if {!$count} {
     error "timing classes: class $class has no $::check path in mode $::mode"
   }
@@ -573,7 +664,7 @@ proc record {class searches} {
       break
     }
   }
-  puts "timing classes: $class, $count endpoints, worst [lindex $::table_rows end-[expr {$rank - 1}] 2] ns"
+  puts "timing classes: $class, $count endpoints, [dict size $failing] failing, worst [lindex $::table_rows end-[expr {$rank - 1}] 2] ns"
 }
 
 set untimed_rows {}
@@ -637,10 +728,14 @@ if {[llength [all_clocks]] == 1} {
   record "bounded crossings" $searches
 }
 
-# every other path inside one clock
+# every other path inside one clock, also by unit
 foreach clock [all_clocks] {
   set condition {![is_port $endpoint] && ![on_loop_register $endpoint] && ![on_memory $endpoint]}
-  record "internal [get_name $clock]" [list [search $condition 0 -from [launching_registers $clock] -to $clock]]
+  set result [search $condition 0 -from [launching_registers $clock] -to $clock]
+  record "internal [get_name $clock]" [list $result]
+  dict for {unit figures} [lindex $result 3] {
+    lappend output_rows [join [concat unit [list "internal [get_name $clock]" $unit] $figures] \t]
+  }
 }
 
 # every endpoint in some class

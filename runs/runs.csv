@@ -110,3 +110,9 @@ views-9,70cd9b4,views,,,,,,,,"make views and make check-views on layout-25: PASS
 ci-3,70cd9b4,ci,,,,,,,,"make ci (.ci/run) on a clean clone with an empty HOME, beside the release run: 17 steps passed in 3,978 s (sources 3,729 s, FIFO proof beside them, synthesis 18 s, placement 26 s, equivalence 27 s, early 137 s, the own checks and their failing cases), over the 20 minutes that CI aims at"
 signoff-22,70cd9b4,signoff,0.798,0.000,0.139,0,0,897297,54512,"release run: make signoff SIGNOFF_ARGS=--release on a clean clone of 70cd9b4 with an empty HOME and build folder, layout-25 from synthesis: SIGNOFF PASS, 30 checks, record 16 of 16 within tolerance (bench 94 s, gatesim 24 of 24, coverage 99.514/98.344 %, mutants 27 of 30 and 16 of 20, survivors 6 10 17 101 106 108 109; 107.9 mW, IR 0.036 %, DRC 0, LVS clean); every own check passed: clock report 3.280/1.255 ns, hold 0.47 %, scan 8 chains, views within 5.9 ps, timing classes, FIFO proof at depth 32"
 rebuild-3,70cd9b4,final,,,,,,,,"release 2.1 rebuilt from its commit in a worktree (make check-release-2.1 with an empty build folder, THREADS=4): synthesis to GDS in 4 minutes 49 seconds; final DEF and date-free GDS equal to flow/release-2.1.sha256, the checksums of the release run signoff-22's layout-25"
+classes-6,70cd9b4,timing,-2.535,,0.146,,,897297,,"layout-25 (release run signoff-22's build and parasitics) timed by class at 10 ns with release 2.1's constraints: 2,533 failing endpoints at ss, scan_in -2.535 ns against its 10 ns shift budget in func (runs/grade-100.rst)"
+classes-7,70cd9b4,timing,-2.175,,0.146,,,897297,,"layout-25 at 10 ns with the grade's scan constraints, by class and unit: 2,517 failing endpoints, guide framer -2.175, stamp framer -2.128, matcher -2.110, register file -1.968, stage 2 into the result group -1.168 ns (runs/grade-100.rst)"
+layout-26,uncommitted,final,0.116,0.000,0.144,0,0,931948,55809,"first layout of the 100 MHz grade from the plan's working tree: synthesis and every stage built to 10 ns, every offset 0; router's figures, synthesis 55,809 cells at -1.905 ns with ideal clocks; area less the memories (runs/grade-100.rst)"
+classes-8,uncommitted,timing,0.117,0.000,0.141,,,931948,,"layout-26 by class at 10 ns with the flow's extraction: no failing endpoint; memory read 0.895 (stamp table), stage 2 into result 1.127, loop 1.442, internal core_clk 0.117 ns (register file) (runs/grade-100.rst)"
+layout-27,uncommitted,final,0.444,0.000,0.138,0,0,931715,55809,"layout-26's placement with the stamp table 600 ps early in the clock tree and ECO stages: router's figures; the group within 36 ps of its offset (runs/grade-100.rst)"
+classes-9,uncommitted,timing,0.444,0.000,0.136,,,931715,,"layout-27 by class at 10 ns: no failing endpoint; stamp table read 1.270, its read address 6.307 and write data 5.983, hold into it 0.499 ns (runs/grade-100.rst)"

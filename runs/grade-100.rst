@@ -1,0 +1,79 @@
+The 100 MHz grade
+=================
+
+Release 2.1's layout-25 was first timed at 10 ns, and two layouts were then
+built to the 100 MHz constraints from the working tree of the plan, before
+its commit: layout-26 with every offset at 0, and layout-27 with the stamp
+table 600 ps early. Each was timed by class (``flow/timing_classes.tcl``, the
+sessions of ``make timing-classes`` with ``CORE_PERIOD_NS=10.0``). Layout-25
+was timed with the parasitics of the release run signoff-22, and the two
+trials with the flow's own extraction of their final databases.
+
+Runs
+----
+
+==========  ==========  ===========================================  =========================================
+Run         Layout      Constraints                                  Result at ss_100C_1v60, 10 ns
+==========  ==========  ===========================================  =========================================
+classes-6   layout-25   release 2.1's, at 10 ns                      -2.535 ns, 2,533 failing endpoints
+classes-7   layout-25   the grade's (scan ports, by unit)            -2.175 ns, 2,517 failing endpoints
+layout-26   own         the grade's, offsets 0                       router: +0.116 ns, hold +0.144 ns at ff
+classes-8   layout-26   the grade's                                  +0.117 ns, none failing
+layout-27   own         the grade's, stamp table 600 ps early        router: +0.444 ns, hold +0.138 ns at ff
+classes-9   layout-27   the grade's                                  +0.444 ns, none failing
+==========  ==========  ===========================================  =========================================
+
+Layout-25 at 10 ns
+------------------
+
+Release 2.1's netlist was synthesized to 13.333 ns, and at 10 ns its paths
+fail in nearly every unit of the core domain (classes-7)::
+
+  internal core_clk, 27709 endpoints, 2459 failing, worst -2.175 ns
+  accumulator result, 81 endpoints, 29 failing, worst -1.168 ns
+  guide stream, 102 endpoints, 29 failing, worst -0.357 ns
+  memory read, 192 endpoints, 0 failing, worst 0.353 ns
+
+The worst paths are the guide framer's ``pixel_total`` behind its
+multiplier (24 stages, 10.26 ns of data), the stamp framer's CRC step from
+its state (29 stages), the matcher's token from its address column, and
+the accumulator's stage 2 through the add. With release 2.1's constraints,
+``scan_in`` failed by 2.535 ns as well (classes-6), since its shift budget
+of 10 ns is timed against the 10 ns core period in func.
+
+The first 100 MHz layouts
+-------------------------
+
+Synthesis built to the 10 ns constraints gave 55,809 cells and -1.905 ns
+with ideal clocks, where the worst paths were the matcher's row requests
+before sizing. The flow then closed every class. The accumulator loop
+(``write_state`` bit 35) takes 6.77 ns of data in 22 stages on layout-26,
+against 9.47 ns on layout-22, and stage 2 into the result group meets at
+1.127 ns.
+
+=========================  =========  =========  =========
+class                      layout-25  layout-26  layout-27
+=========================  =========  =========  =========
+memory read                0.353      0.895      1.270
+memory address and data    5.327      4.195      4.239
+accumulator capture        1.294      1.589      1.544
+accumulator result         -1.168     1.127      1.080
+accumulator loop           0.823      1.442      1.451
+internal core_clk          -2.175     0.117      0.444
+func hold at ff            0.146      0.141      0.136
+=========================  =========  =========  =========
+
+In layout-27 the stamp table's tree branch was moved up two levels in the
+clock tree stage, and its clock pins came within 36 ps of the offset in the
+second round::
+
+  clock: u_stamp_table round 1, +0.552 to +0.553 ns from its offset
+  clock: u_stamp_table round 2, -0.036 to +0.007 ns from its offset
+
+Its read setup rose from 0.895 to 1.270 ns, its read address fell from
+6.944 to 6.307 ns and its write data from 6.880 to 5.983 ns, and its hold
+into the memory rose from 0.237 to 0.499 ns. The gain in read setup is less
+than the offset because the repair then sized the read path less.
+
+Not checked: neither trial was signed off, and their figures rest on the
+flow's extraction and on the memories' scaled typical views.
