@@ -21,7 +21,14 @@ DESIGN_CLOCKS := core_clk host_clk cam_clk0 cam_clk1 cam_clk2 cam_clk3
 
 # synthesis
 SYNTH_DIR := build/synth
-SYNTH_INPUTS := $(RTL_FILES) constraints/spu_func.sdc tools/synth.tcl
+SYNTH_INPUTS := $(RTL_FILES) constraints/spu_func.sdc tools/synth.tcl $(SYNTH_DIR)/period.txt
+
+# the core period that synthesis builds to (CORE_PERIOD_NS of flow/flow.mk),
+# which the constraints read; the file changes only when the period does
+$(SYNTH_DIR)/period.txt: FORCE
+	@mkdir -p $(@D)
+	@echo 'CORE_PERIOD_NS=$(CORE_PERIOD_NS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/spu.v: $(SYNTH_INPUTS)
 	mkdir -p $(SYNTH_DIR) && rm -rf $(SYNTH_DIR)/stages && \
