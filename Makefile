@@ -38,6 +38,13 @@ coverage: | $(BUILD)
 early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/early
 
+# the 100 MHz grade's sources and placed layout
+bench-100: | $(BUILD)
+	signoff run signoff/spu100.toml --only lock,design,bench --out $(BUILD)/signoff/bench-100
+
+early-100: $(FLOW_PLACED_DEF)
+	signoff run signoff/spu100.toml --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/early-100
+
 # no flip-flop with an asynchronous clear drives a memory input
 check-memory-pins: $(BUILD)/flow/3_place.odb
 	python3 flow/check_memory_pins.py $(BUILD)/flow/3_place.v
@@ -55,14 +62,24 @@ ci:
 SIGNOFF_ARGS ?=
 signoff: layout | $(BUILD)
 	status=0
-	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spu || status=1
+	signoff run signoff/spu.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spu > $(BUILD)/signoff_spu.log 2>&1 &
+	grade_75=$$!
+	signoff run signoff/spu100.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spu100 > $(BUILD)/signoff_spu100.log 2>&1 &
+	grade_100=$$!
 	$(MAKE) check-pins clock-report hold-share reset-x || status=1
 	python3 flow/check_memory_pins.py $(BUILD)/flow/6_final.v || status=1
 	$(MAKE) scan-shift check-clock-gates || status=1
 	$(MAKE) views || status=1
 	$(MAKE) check-views || status=1
-	$(MAKE) timing-classes || status=1
+	$(MAKE) CHECK_PERIOD_NS=13.333 CHECK_BUILD=$(BUILD)/flow/check_views_75mhz check-views || status=1
 	$(MAKE) fifo-proof || status=1
+	wait $$grade_75 || status=1
+	cat $(BUILD)/signoff_spu.log
+	wait $$grade_100 || status=1
+	cat $(BUILD)/signoff_spu100.log
+	$(MAKE) clock-report-signoff || status=1
+	$(MAKE) TIMING_CLASSES_SPEF_DIR=$(BUILD)/signoff/spu100/parasitics timing-classes || status=1
+	$(MAKE) TIMING_CLASSES_PERIOD_NS=13.333 TIMING_CLASSES_SPEF_DIR=$(BUILD)/signoff/spu/parasitics TIMING_CLASSES_DIR=$(BUILD)/flow/timing_classes_75mhz timing-classes || status=1
 	exit $$status
 
 # the small layout picture in doc/ and the README, made from the placed layout
@@ -93,4 +110,4 @@ release-1.1-picture:
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all bench sources signoff release-1.1-picture mutants coverage early ci clean check-memory-pins check-memory-pins-negative
+.PHONY: all bench sources signoff release-1.1-picture mutants coverage early bench-100 early-100 ci clean check-memory-pins check-memory-pins-negative

@@ -1,5 +1,22 @@
+# grade
+# The 75 MHz grade runs core_clk at 13.333 ns and the 100 MHz grade at
+# 10.0 ns; nothing else in these constraints depends on the grade but the
+# budgets that count in core periods (specification, section Speed grades).
+# Each grade's sign-off configuration sets CORE_PERIOD_NS, and the flow
+# hands it the period that it builds to.
+if {[info exists ::CORE_PERIOD_NS]} {
+  set core_period $::CORE_PERIOD_NS
+} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  set core_period 13.333
+}
+# the east port takes 65% of the core period each way, rounded up to 0.1 ns
+# (8.7 ns at 75 MHz, 6.5 ns at 100 MHz)
+set stamp_budget [expr {ceil($core_period * 6.5) / 10.0}]
+
 # clocks
-create_clock -name core_clk -period 13.333 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name host_clk -period 20.0 [get_ports host_clk]
 foreach camera {0 1 2 3} {
   create_clock -name cam_clk$camera -period 80.0 [get_ports cam_clk$camera]
@@ -86,9 +103,9 @@ foreach camera {0 1 2 3} {
 
 # east: stamp stream
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 8.7 [get_ports stamp_ready]
+set_input_delay {*}$outside -max $stamp_budget [get_ports stamp_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports stamp_ready]
-set_output_delay {*}$outside -max 8.7 [get_ports {stamp_data[*] stamp_valid stamp_last}]
+set_output_delay {*}$outside -max $stamp_budget [get_ports {stamp_data[*] stamp_valid stamp_last}]
 set_output_delay {*}$outside -min 0.0 [get_ports {stamp_data[*] stamp_valid stamp_last}]
 
 # north: guide stream
@@ -98,12 +115,24 @@ set_output_delay {*}$outside -max 6.0 [get_ports {guide_data[*] guide_valid guid
 set_output_delay {*}$outside -min 0.0 [get_ports {guide_data[*] guide_valid guide_last}]
 
 # south: scan
-# the chains begin and end on core_clk flip-flops, and the scan ports keep
-# their shift budget here although they carry no functional data
+# The chains begin and end on core_clk flip-flops, and the scan ports keep
+# their shift budget of 10 ns here although they carry no functional data.
+# At 100 MHz that budget would leave scan_out nothing of the period, so
+# scan_out, which carries the last flip-flop of its chain, takes the east
+# port's share there (6.5 ns).
+set scan_out_budget [expr {$core_period > 10.0 ? 10.0 : $stamp_budget}]
 set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+# scan_in reaches only the scan data input (SCD) of the first flip-flop of
+# each chain, which scan_en, held at 0 in this mode, deselects. The timer
+# still checks setup at SCD, so the test clock's shift budget would be timed
+# against core_clk. Setup from scan_in is therefore not timed in this mode,
+# and its hold still is. Sign-off's equivalence of the final netlist, with
+# scan_en held at 0, against the RTL, in which scan_in reaches no register,
+# proves that no register takes scan_in in this mode.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # south: register port
 # the host launches reg_write, reg_addr and reg_wdata, although the core
@@ -120,7 +149,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 # of its domain; the assertion must reach every synchroniser within one
 # core_clk period, and no clock launches it, so hold is not timed
 set resets [get_ports {core_rst_n host_rst_n cam_rst_n*}]
-set_max_delay -ignore_clock_latency -from $resets 13.333
+set_max_delay -ignore_clock_latency -from $resets $core_period
 set_false_path -hold -from $resets
 
 # a camera reset also enters a plain two-stage synchroniser on core_clk (the
@@ -137,13 +166,13 @@ set_input_delay 0.0 -clock core_clk [get_ports {cam_rst_n*}]
 # faster clock and held data settles before its qualifier is seen. The clocks
 # are unrelated, so hold is not timed.
 foreach camera {0 1 2 3} {
-  set_max_delay -ignore_clock_latency -from [get_clocks cam_clk$camera] -to [get_clocks core_clk] 13.333
-  set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk$camera] 13.333
+  set_max_delay -ignore_clock_latency -from [get_clocks cam_clk$camera] -to [get_clocks core_clk] $core_period
+  set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk$camera] $core_period
   set_false_path -hold -from [get_clocks cam_clk$camera] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cam_clk$camera]
 }
-set_max_delay -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk] 13.333
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk] 13.333
+set_max_delay -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk] $core_period
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 
 # the host holds reg_write, reg_addr and reg_wdata from before reg_req rises
@@ -152,5 +181,5 @@ set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 # (the register port rules of the interface specification require the hold).
 # The bound names the capturing registers, not the ports, so that the ports
 # stay host_clk inputs whose words the synchronised request qualifies.
-set_max_delay -ignore_clock_latency -from [get_clocks host_clk] -to [get_cells {u_reg_file.access_write* u_reg_file.access_address* u_reg_file.access_wdata*}] 26.666
+set_max_delay -ignore_clock_latency -from [get_clocks host_clk] -to [get_cells {u_reg_file.access_write* u_reg_file.access_address* u_reg_file.access_wdata*}] [expr {2 * $core_period}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]

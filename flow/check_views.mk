@@ -4,6 +4,9 @@
 CHECK_VIEW_DIR ?= $(VIEW_DIR)
 CHECK_BUILD ?= $(FLOW_BUILD)/check_views
 CHECK_FUNC_SDC ?= $(FUNC_SDC)
+# the grade's core period, handed to the sessions alone so that the layout's
+# own settings stay as they are
+CHECK_PERIOD_NS ?= $(CORE_PERIOD_NS)
 CHECK_FINAL_DEF ?= $(FLOW_FINAL_DEF)
 CHECK_PIN_TOLERANCE_UM = 0.005
 CHECK_TIMING_TOLERANCE_PS = 20
@@ -31,14 +34,14 @@ define check_views_run
 	  for slew in $(CHECK_INPUT_SLEWS); do
 	    run=$${corner}_$$slew
 	    rm -f $(2)/flat_$$run.txt $(2)/block_$$run.txt
-	    CHECK_SESSION=flat CHECK_CORNER=$$corner CHECK_INPUT_SLEW=$$slew CHECK_DEF=$(1)/spu.def \
+	    CORE_PERIOD_NS=$(CHECK_PERIOD_NS) CHECK_SESSION=flat CHECK_CORNER=$$corner CHECK_INPUT_SLEW=$$slew CHECK_DEF=$(1)/spu.def \
 	      CHECK_SPEF=$(1)/spu_$$corner.spef CHECK_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
 	      CHECK_SDC=$(2)/block_func.sdc CHECK_OUT=$(2)/flat_$$run.txt MACRO_LEFS="$(ROUTED_MACRO_LEFS)" \
 	      $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/check_views.tcl > $(2)/flat_$$run.log 2>&1 \
 	      || { tail -n 20 $(2)/flat_$$run.log; echo "FAIL $$run: flat timing did not run"; status=1; continue; }
 	    python3 $(FLOW_DIR)/check_views.py top --netlist $(1)/spu.v --flat $(2)/flat_$$run.txt \
 	      --sdc $(2)/block_func.sdc --top $(2)/spu_view_top.v --top-sdc $(2)/top_$$run.sdc || { status=1; continue; }
-	    CHECK_SESSION=block CHECK_CORNER=$$corner CHECK_INPUT_SLEW=$$slew CHECK_LEF=$(1)/spu.lef \
+	    CORE_PERIOD_NS=$(CHECK_PERIOD_NS) CHECK_SESSION=block CHECK_CORNER=$$corner CHECK_INPUT_SLEW=$$slew CHECK_LEF=$(1)/spu.lef \
 	      CHECK_LIB=$(1)/spu_$$corner.lib CHECK_TOP=$(2)/spu_view_top.v CHECK_SDC=$(2)/top_$$run.sdc \
 	      CHECK_OUT=$(2)/block_$$run.txt $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/check_views.tcl > $(2)/block_$$run.log 2>&1 \
 	      || { tail -n 20 $(2)/block_$$run.log; echo "FAIL $$run: the block's views did not time"; status=1; continue; }

@@ -23,14 +23,23 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_REPORT_SDC)
 set_propagated_clock [all_clocks]
 # parasitics by the kit's rules, the largest at the slow corner and the
-# smallest at the fast one
-set spef [file rootname $::env(CLOCK_REPORT)]
-foreach {corner rules} [list ss_100C_1v60 $::env(EXTRACTION_RULES_SLOW) ff_n40C_1v95 $::env(EXTRACTION_RULES_FAST)] {
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef.$corner.spef
+# smallest at the fast one, or sign-off's own extraction where it is given
+if {[info exists ::env(CLOCK_REPORT_SPEF_DIR)] && $::env(CLOCK_REPORT_SPEF_DIR) ne ""} {
+  set spef $::env(CLOCK_REPORT_SPEF_DIR)/
+  set extraction "sign-off's parasitics in $::env(CLOCK_REPORT_SPEF_DIR)"
+} else {
+  set spef [file rootname $::env(CLOCK_REPORT)].
+  set extraction "parasitics extracted by the kit's rules (largest at ss, smallest at ff)"
+  foreach {corner rules} [list ss_100C_1v60 $::env(EXTRACTION_RULES_SLOW) ff_n40C_1v95 $::env(EXTRACTION_RULES_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef$corner.spef
+  }
 }
 foreach corner [list ss_100C_1v60 ff_n40C_1v95] {
-  read_spef -corner $corner $spef.$corner.spef
+  if {![file exists $spef$corner.spef]} {
+    error "clock report: missing parasitics $spef$corner.spef"
+  }
+  read_spef -corner $corner $spef$corner.spef
 }
 
 # early and late clock arrival at a pin, in ns
@@ -128,7 +137,7 @@ set output [open $::env(CLOCK_REPORT) w]
 puts $output "Clock arrivals ($mode)"
 puts $output [string repeat = [string length "Clock arrivals ($mode)"]]
 puts $output ""
-puts $output "Layout: $::env(CLOCK_REPORT_DEF), with parasitics extracted by the kit's rules (largest at ss, smallest at ff)."
+puts $output "Layout: $::env(CLOCK_REPORT_DEF), with $extraction."
 puts $output "Arrivals are midway between early and late, in ns. Insertion is the latest late arrival at any sink."
 puts $output ""
 

@@ -5,6 +5,10 @@ PICTURE_TOOL ?= openroad -no_init -no_splash -exit
 THREADS ?= 4
 
 export DESIGN = spu
+# the core clock's period that the layout is built to: the 100 MHz grade, which
+# the 75 MHz grade's sign-off takes as it is (specification, section Speed
+# grades)
+export CORE_PERIOD_NS ?= 10.0
 export FLOW_DIR = flow
 export FLOW_BUILD ?= build/flow
 export NETLIST ?= build/synth/spu.v
@@ -97,13 +101,13 @@ FLOOR_INPUTS = $(NETLIST) $(FUNC_SDC) $(SRAM_LIBS) $(PIN_TABLE) \
   $(addprefix $(FLOW_DIR)/,setup.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl power_grid.tcl)
 PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FUNC_SDC) $(SRAM_LIBS) $(PIN_TABLE) \
   $(addprefix $(FLOW_DIR)/,setup.tcl place.tcl pins.tcl scan_stitch.tcl)
-FLOW_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT MACRO_CHANNEL MACRO_SPACING MACRO_HALO \
+FLOW_SETTINGS = CORE_PERIOD_NS DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT MACRO_CHANNEL MACRO_SPACING MACRO_HALO \
   MACRO_TOP_GRID MACRO_TOP_OFFSET PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SIGNAL_LAYERS CLOCK_LAYERS \
   TAP_CELL TAP_DISTANCE POWER_NET GROUND_NET SCAN_CHAINS LOCKUP_CELL SCAN_ENABLE_BUFFER \
   SCAN_ENABLE_FANOUT PLACE_DENSITY DONT_USE
 
 .PHONY: floorplan place picture picture-routed check-floorplan check-floorplan-negative pin-table check-pins check-pins-negative FORCE \
-  cts route eco finish layout clock-report hold-share clock-report-negative hold-share-negative
+  cts route eco finish layout clock-report clock-report-signoff hold-share clock-report-negative hold-share-negative
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
@@ -190,7 +194,7 @@ check-floorplan-negative: $(FLOW_BUILD)/3_place.odb
 # clock tree, routing and finishing
 # These stages read both corners and keep their settings apart, so that a change
 # here never reruns the floorplan or the placement.
-LATE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS CLOCK_GATE_CELL CLOCK_GATE_FANOUT CLOCK_TREE_TOOL_ARGS ECO_SETUP_TOOL_ARGS POWER_NET GROUND_NET DONT_USE CAPTURE_REGISTERS RESULT_REGISTERS \
+LATE_SETTINGS = CORE_PERIOD_NS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_GATE_CELL CLOCK_GATE_FANOUT CLOCK_TREE_TOOL_ARGS ECO_SETUP_TOOL_ARGS POWER_NET GROUND_NET DONT_USE CAPTURE_REGISTERS RESULT_REGISTERS \
   CLOCK_ROOT_BUFFER CLOCK_TREE_BUFFERS CLOCK_DELAY_CELL CLOCK_STEP_CELL CLOCK_GROUP_TOLERANCE_PS \
   SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT ECO_SCHEDULE_ROUNDS ECO_HOLD_MARGIN CLOCK_TRIM_CELLS \
   ECO_TRIM_THRESHOLD_PS ECO_RETAP_DISTANCE PORT_BUFFER_CELL EXTRACTION_RULES_SLOW EXTRACTION_RULES_FAST \
@@ -348,6 +352,18 @@ clock-report: $(CLOCK_REPORT_INPUTS)
 	cat $(FLOW_BUILD)/clock_report_func.rst $(FLOW_BUILD)/clock_report_shift.rst || status=1
 	exit $$status
 
+# the same report on the parasitics that sign-off extracted, whose vias have
+# resistance
+CLOCK_REPORT_SPEF_DIR ?= $(BUILD)/signoff/spu100/parasitics
+clock-report-signoff: $(CLOCK_REPORT_INPUTS)
+	status=0
+	CLOCK_REPORT_SPEF_DIR=$(CLOCK_REPORT_SPEF_DIR) \
+	  $(call clock_report,func,$(FUNC_SDC),$(FLOW_FINAL_DEF),$(FLOW_BUILD)/clock_report_signoff_func.rst,$(FLOW_BUILD)/skew_schedule.txt) || status=1
+	CLOCK_REPORT_SPEF_DIR=$(CLOCK_REPORT_SPEF_DIR) \
+	  $(call clock_report,shift,$(SHIFT_SDC),$(FLOW_FINAL_DEF),$(FLOW_BUILD)/clock_report_signoff_shift.rst,$(FLOW_BUILD)/skew_schedule.txt) || status=1
+	cat $(FLOW_BUILD)/clock_report_signoff_func.rst $(FLOW_BUILD)/clock_report_signoff_shift.rst || status=1
+	exit $$status
+
 # the plain schedule table beside the clock report, for the hand-off views
 $(FLOW_BUILD)/clock_report_func_schedule.txt: $(CLOCK_REPORT_INPUTS)
 	$(MAKE) clock-report
@@ -395,6 +411,8 @@ EXTRACTION_RULES_ss_100C_1v60 = $(EXTRACTION_RULES_SLOW)
 EXTRACTION_RULES_tt_025C_1v80 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 EXTRACTION_RULES_ff_n40C_1v95 = $(EXTRACTION_RULES_FAST)
 VIEW_RUN = MACRO_LEFS="$(ROUTED_MACRO_LEFS)" VIEW_DIR=$(VIEW_DIR)
+# the functional constraints of each grade, as name and core period
+VIEW_GRADES = 75mhz:13.333 100mhz:10.0
 
 views: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/clock_report_func_schedule.txt
 	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR) && \
@@ -403,12 +421,17 @@ views: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/clock_r
 	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(VIEW_DIR)/block_func.sdc && \
 	grep -v '^ *set_driving_cell' $(SHIFT_SDC) > $(VIEW_DIR)/block_shift.sdc && \
 	$(VIEW_RUN) VIEW_CORNER=none $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/none.log 2>&1 && \
-	for mode in func shift; do \
-	  $(VIEW_RUN) VIEW_CORNER=tt_025C_1v80 VIEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)" \
-	    VIEW_SDC=$(VIEW_DIR)/block_$$mode.sdc VIEW_SDC_OUT=$(VIEW_DIR)/spu_$$mode.sdc \
-	    $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/sdc_$$mode.log 2>&1 \
-	    || { tail -n 20 $(VIEW_DIR)/sdc_$$mode.log; exit 1; }; \
+	for grade in $(VIEW_GRADES); do \
+	  set -- $$(echo $$grade | tr : ' '); \
+	  CORE_PERIOD_NS=$$2 $(VIEW_RUN) VIEW_CORNER=tt_025C_1v80 VIEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)" \
+	    VIEW_SDC=$(VIEW_DIR)/block_func.sdc VIEW_SDC_OUT=$(VIEW_DIR)/spu_func_$$1.sdc \
+	    $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/sdc_func_$$1.log 2>&1 \
+	    || { tail -n 20 $(VIEW_DIR)/sdc_func_$$1.log; exit 1; }; \
 	done && \
+	$(VIEW_RUN) VIEW_CORNER=tt_025C_1v80 VIEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)" \
+	  VIEW_SDC=$(VIEW_DIR)/block_shift.sdc VIEW_SDC_OUT=$(VIEW_DIR)/spu_shift.sdc \
+	  $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/sdc_shift.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/sdc_shift.log; exit 1; }; \
 	$(foreach corner,$(VIEW_CORNERS),\
 	  $(VIEW_RUN) VIEW_CORNER=$(corner) VIEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(SRAM_LIBS)" \
 	    VIEW_SDC=$(VIEW_DIR)/block_func.sdc VIEW_RULES=$(EXTRACTION_RULES_$(corner)) \

@@ -2,6 +2,9 @@
 TIMING_CLASSES_DIR ?= $(FLOW_BUILD)/timing_classes
 TIMING_CLASSES_SPEF_DIR ?= $(BUILD)/signoff/spu/parasitics
 TIMING_CLASSES_PATHS ?= 3
+# the grade's core period, handed to the sessions alone so that the layout's
+# own settings stay as they are
+TIMING_CLASSES_PERIOD_NS ?= $(CORE_PERIOD_NS)
 # The open timer, which the sign-off command runs too: the layout tool takes
 # another reference register for the port budgets and read port paths up to
 # 0.24 ns apart from sign-off's.
@@ -13,7 +16,7 @@ TIMING_CLASSES_INPUTS = $(FLOW_FINAL_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_LIBS) 
 # mode, corner, role (slow or fast), constraints, report, and settings that
 # override the others
 define timing_classes
-	TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_ROLE=$(3) TIMING_SDC=$(4) TIMING_REPORT=$(5) \
+	CORE_PERIOD_NS=$(TIMING_CLASSES_PERIOD_NS) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_ROLE=$(3) TIMING_SDC=$(4) TIMING_REPORT=$(5) \
 	  TIMING_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(2).lib $(SRAM_LIBS)" \
 	  TIMING_SPEF=$(TIMING_CLASSES_SPEF_DIR)/$(2).spef TIMING_DEF=$(FLOW_FINAL_DEF) TIMING_PATH_COUNT=$(TIMING_CLASSES_PATHS) \
 	  MACRO_LEFS="$(ROUTED_MACRO_LEFS)" $(6) $(TIMING_CLASSES_TOOL) $(FLOW_DIR)/timing_classes.tcl > $(basename $(5)).log 2>&1

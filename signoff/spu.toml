@@ -9,6 +9,8 @@ gds = "build/flow/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/spu_func.sdc"]
+# the 75 MHz grade's core period (specification, section Speed grades)
+vars = { CORE_PERIOD_NS = "13.333" }
 
 [[mode]]
 name = "shift"
