@@ -291,6 +291,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order $core_part
   }
 
+  # Nor may a lockup latch follow one, since the latch would be a second
+  # reader of its output. Such a flip-flop trades places with the nearest
+  # earlier flip-flop of its domain that is no first stage.
+  set count [llength $order]
+  for {set index 0} {$index < $count - 1} {incr index} {
+    set flop [lindex $order $index]
+    set domain [clock_domain [$flop findITerm CLK]]
+    if {[clock_domain [[lindex $order [expr {$index + 1}]] findITerm CLK]] eq $domain || ![first_stage $flop $domain]} {
+      continue
+    }
+    set other [expr {$index - 1}]
+    while {$other >= 0 && [clock_domain [[lindex $order $other] findITerm CLK]] eq $domain
+           && [first_stage [lindex $order $other] $domain]} {
+      incr other -1
+    }
+    if {$other < 0 || [clock_domain [[lindex $order $other] findITerm CLK]] ne $domain} {
+      error "scan: chain $chain has no flip-flop of [$flop getName]'s domain to leave it on"
+    }
+    set order [lreplace [lreplace $order $index $index [lindex $order $other]] $other $other $flop]
+    puts "scan: chain $chain leaves its domain on [[lindex $order $index] getName] in place of [$flop getName]"
+  }
+
   set scan_in [find_port scan_in $chain]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
