@@ -15,6 +15,60 @@ released layout is that of release 2.1, run layout-25, laid out from
 synthesis and signed off by ``make signoff`` from a clean clone (run
 signoff-22, runs/release-2.1.rst).
 
+Release 3.0
+-----------
+
+Release 3.0 is one layout that is signed off at two speed grades, 75 MHz
+(``core_clk`` at 13.333 ns) and 100 MHz (10.0 ns). It changes no pin, pin
+position, pin order, outline, power pin or clock pin, no register address
+or packet format, and no RTL. It is a new layout, built to the 100 MHz
+constraints, so every hand-off view must be taken anew. What the top takes
+from each grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - 75 MHz
+     - 100 MHz
+   * - ``core_clk`` period
+     - 13.333 ns
+     - 10.0 ns
+   * - functional constraints of the views
+     - ``spu_func_75mhz.sdc``
+     - ``spu_func_100mhz.sdc``
+   * - Liberty, LEF, SPEF, netlists, GDS, ``spu_shift.sdc``,
+       ``spu_schedule.txt``
+     - the same files at both grades
+     - the same files at both grades
+   * - east port (``stamp_*``), each way
+     - 8.7 ns
+     - 6.5 ns
+   * - ``scan_out`` in func
+     - 10.0 ns
+     - 6.5 ns
+   * - north, register, camera and scan ports in shift
+     - as release 2.1
+     - as release 2.1
+   * - resets reach every synchroniser within
+     - 13.333 ns
+     - 10.0 ns
+   * - minimum reset length, every reset
+     - 26.7 ns
+     - 26.7 ns serves (camera resets 20.0 ns, host reset 10 ns)
+   * - sum-word clear after a core reset
+     - 13.7 us
+     - 10.2 us
+   * - camera pixels against the pipeline
+     - 50 of 75 Mpix/s
+     - 50 of 100 Mpix/s
+
+The top balances the neighbours of each port to the block's mean clock
+arrival, which the views give and which is the same at both grades, since
+the tree is built once. Every offset of the skew schedule is 0. At 100 MHz
+no block-end walk that the interface allows outlasts the frame blanking.
+
 Release 2.1
 -----------
 
@@ -65,7 +119,8 @@ so every hand-off view must be taken anew. What the top must take from it:
   Release 1.1 sent nothing for such a cadence, or held it until the next
   enable.
 * After a core reset the block clears its 1,024 stamp sum words in 1,024
-  core cycles (77 us) and starts no camera before then (section Resets).
+  core cycles (13.7 us at 75 MHz) and starts no camera before then
+  (section Resets).
   A host that enables the cameras at once loses at most one frame of each.
 * At a block end a camera's first pixels may wait in its FIFO until the
   block's words have been ended. In the worst legal layouts of stamps this
@@ -195,33 +250,34 @@ Clocks
    * - clock
      - period
      - source
-     - insertion, ss / ff (run signoff-22)
+     - insertion, ss / ff (run layout-31)
      - skew inside, ss / ff
    * - ``core_clk``
-     - 13.333 ns
+     - 13.333 ns at 75 MHz, 10.0 ns at 100 MHz
      - chip clock generator
-     - 3.280 / 1.255 ns (mean 2.915 / 1.143 ns)
-     - 0.414 / 0.131 ns
+     - 3.303 / 1.242 ns (mean 2.922 / 1.122 ns)
+     - 0.412 / 0.145 ns
    * - ``host_clk``
      - 20 ns
      - data-handling processor
-     - 3.057 / 1.141 ns (mean 2.906 / 1.084 ns)
-     - 0.018 / 0.011 ns
+     - 2.953 / 1.105 ns (mean 2.808 / 1.050 ns)
+     - 0.032 / 0.017 ns
    * - ``cam_clk0`` .. ``cam_clk3``
      - 80 ns
      - each forwarded by its camera deserializer
-     - 3.012 to 3.127 / 1.134 to 1.195 ns (means 2.797 to 2.907 / 1.041 to
-       1.106 ns)
-     - at most 0.190 / 0.077 ns
+     - 3.063 to 3.167 / 1.195 to 1.221 ns (means 2.877 to 2.949 / 1.104 to
+       1.138 ns)
+     - at most 0.197 / 0.101 ns
    * - ``test_clk``
      - 40 ns
      - tester, into all six clock ports in shift mode
-     - 3.280 / 1.255 ns (mean 2.901 / 1.128 ns)
-     - 0.414 / 0.182 ns
+     - 3.303 / 1.242 ns (mean 2.918 / 1.120 ns)
+     - 0.412 / 0.147 ns
 
 Insertion is the latest arrival at any register, memory or gate of the
 clock after its pin, and the mean is that over the ordinary registers
-(``make clock-report`` on layout-25 in run signoff-22). The functional clocks may be asynchronous to each
+(``make clock-report`` on layout-31, with the flow's extraction). The
+figures are the same at both grades, since the tree is built once. The functional clocks may be asynchronous to each
 other, and every crossing between them is synchronised inside the block.
 Uncertainty is taken as 0.4 ns for setup and 0.05 ns for hold.
 
@@ -261,8 +317,8 @@ input slew is held to 0.5 ns inside the block.
      -
    * - ``stamp_ready``; ``stamp_data``, ``stamp_valid``, ``stamp_last``
      - ``core_clk``
-     - 8.7 / 0 ns
-     - 8.7 / 0 ns
+     - 8.7 / 0 ns at 75 MHz, 6.5 / 0 ns at 100 MHz
+     - 8.7 / 0 ns at 75 MHz, 6.5 / 0 ns at 100 MHz
    * - ``guide_ready``; ``guide_data``, ``guide_valid``, ``guide_last``
      - ``core_clk``
      - 6.0 / 0 ns
@@ -274,16 +330,16 @@ input slew is held to 0.5 ns inside the block.
      - 10.0 / 0 ns
    * - ``scan_in``; ``scan_out``
      - ``core_clk`` (``test_clk`` in shift)
-     - 10.0 / 0 ns
-     - 10.0 / 0 ns
+     - 10.0 / 0 ns (in func only its hold is timed)
+     - 10.0 / 0 ns, and in func 6.5 / 0 ns at 100 MHz
    * - ``core_rst_n``, ``host_rst_n``, ``cam_rst_nN``
      - none
-     - reach every synchroniser within 13.333 ns
+     - reach every synchroniser within one core period (13.333 or 10.0 ns)
      -
 
 The host holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` from before
-``reg_req`` rises until ``reg_ack``, so the core samples them two core
-periods after the request is synchronised. In shift mode the functional
+``reg_req`` rises until ``reg_ack``, so the core samples them one core edge
+after the request's synchroniser, within two core periods. In shift mode the functional
 ports keep their budgets against ``test_clk``.
 
 Resets
@@ -293,7 +349,7 @@ The six resets are active low, asserted asynchronously and released
 synchronously inside the block. Each may be asserted alone and in any order
 with the others, and released in any order. A reset must be held for the
 minimum length given in the interface specification, section Resets
-(26.7 ns, two ``core_clk`` periods), with every clock running.
+(26.7 ns at both grades), with every clock running.
 
 Every flip-flop with a reset is cleared as soon as its reset is asserted,
 and each domain's reset synchroniser holds the domain in reset for two of
@@ -388,9 +444,10 @@ every arc from a port, and with the memory corner factors of that corner.
        nominal and smallest extraction rules)
      - ``spu_<corner>.spef``
    * - SDC
-     - constraints of the functional and shift modes, flat and resolved, at
-       tt_025C_1v80
-     - ``spu_func.sdc``, ``spu_shift.sdc``
+     - constraints of the functional mode at each grade and of the shift
+       mode, flat and resolved, at tt_025C_1v80; every other view serves
+       both grades
+     - ``spu_func_75mhz.sdc``, ``spu_func_100mhz.sdc``, ``spu_shift.sdc``
    * - skew schedule
      - offset and measured arrival of each group at ss_100C_1v60 and
        ff_n40C_1v95, from the clock report of the final layout

@@ -93,7 +93,8 @@ Every output changes only after a rising edge of its clock.
      - ``core_clk``, ``host_clk``
      - in
      -
-     - core clock (75 MHz) and host clock (50 MHz)
+     - core clock (75 MHz, or 100 MHz in the faster grade) and host clock
+       (50 MHz)
    * - south
      - ``core_rst_n``, ``host_rst_n``
      - in
@@ -717,8 +718,13 @@ synchronisers that carry values from another domain are either cleared with
 it or flushed in those two cycles, so no clear waits for the slowest clock.
 The one exception is the read side of each camera's FIFO, which takes
 ``cam_rst_nN`` through a two-stage synchroniser on ``core_clk`` and is
-cleared two or three ``core_clk`` edges after ``cam_rst_nN`` falls. Each reset must therefore be held low for at least 26.7 ns
-(two periods of ``core_clk``), with every clock running. A reset that is
+cleared two or three ``core_clk`` edges after ``cam_rst_nN`` falls, so a
+camera reset must span two ``core_clk`` periods. A host reset must outlast
+the core's answer to the access before it, which takes three ``core_clk``
+periods and two crossings, less the two ``host_clk`` cycles of the host
+side's synchroniser. Each reset must therefore be held low for at least
+26.7 ns, with every clock running, at both speed grades (at 100 MHz the
+camera resets need 20.0 ns and the host reset 10 ns). A reset that is
 shorter, or that is applied with clocks stopped, leaves the block in an
 unspecified state until the next proper reset.
 

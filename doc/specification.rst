@@ -1979,14 +1979,46 @@ Known weaknesses
   builder's whole tree by -0.21 to +0.54 ns (runs cts-19 to cts-24). The
   tree is not balanced on extracted wires, so a later netlist can come out
   over the aim again.
-* At the 100 MHz grade the testbench runs ``core_clk`` at exactly 10.0 ns,
-  which makes ``host_clk`` two core periods and every camera clock eight.
-  Each keeps one phase against ``core_clk`` for a whole run, so the 100 MHz
-  runs test every crossing, and every reset inside a transfer between
-  clocks, at one alignment of the clocks, where the 75 MHz runs sweep every
-  alignment. A period slightly off 10.0 ns (10.002 ns) would sweep them
-  within about 50 us, but the sign-off command hands the bench the period
-  of the grade, and the bench is not changed in release 3.0.
+* The bench was written for 13.333 ns and is not changed in release 3.0.
+  At 10 ns two of its runs fail on stimulus timed for 75 MHz, and the RTL
+  and the model agree on every packet and register in both (runs bench-5
+  and bench-6; a copy of the sign-off build run at other periods and
+  seeds, with print-only probes bound to the design).
+
+  * ``test=throughput,registers,stream_walk``: its four cameras run at
+    40.08 ns and offer one word every 4.008 core cycles each, while the
+    round robin takes one from each every 4, so the FIFO flood never fills
+    a FIFO and the run fails on a clear overflow flag. The flood fails up
+    to 10.8 ns and overflows from 11.0 ns. Its throughput window measures
+    what the cameras offer, 750 pixels per 1,000 cycles at 10 ns against
+    the 100 MHz grade's goal of 1,000, so that goal is missed by the bench
+    and not by the design. Camera clocks of three core periods (30 ns at
+    10 ns) would keep the 75 MHz ratio and test both at 100 MHz.
+  * ``test=entries,walks``: the 1,024-cycle clear after the power-up reset
+    ends 10.24 us after it at 10 ns, before camera 0's second one-pixel
+    frame ends, so camera 0 starts a frame early, its cadence is sent
+    before the east port stalls, and the run's check that every stamp
+    entry still waits to be sent fails. It fails from 9.5 to 11.0 ns and
+    passes from 12.5 ns. A frame plan that enables the cameras after the
+    clear at both grades would test the pending flags at 100 MHz.
+
+  Other runs pass at 10 ns but test less. ``test=block_ends`` overflows
+  camera 1's FIFO only when its row-0 scan waits behind another camera's,
+  which at 10 ns depends on the seed (it fails for 6 of 12 other seeds, and
+  passes for all at 13.333 ns, where its margin is about 1.5 words). In
+  ``test=entries,walks`` camera 1's restart after its held stop depends on
+  the stamp framer's queue order, and two of 12 other seeds fail at 10 ns,
+  because the model takes the held stop as ended at the cadence's last
+  packet while the design ends it when the framer has passed entry 255
+  (702 cycles later), which the interface specification leaves open. In
+  ``test=reset_length`` two camera resets meant to fall inside their
+  camera's walk land 1.19 and 1.70 us after it. No walk of any run holds a
+  camera at 10 ns, so the matcher's hold of a walked camera is exercised
+  only at 75 MHz (a copy with the hold removed passes the same runs at
+  10 ns). Running ``core_clk`` at exactly 10.0 ns makes ``host_clk`` two
+  core periods and every camera clock eight, so each keeps one phase
+  against ``core_clk`` for a whole run, but 10.002 and 9.998 ns give the
+  same results with every sign-off seed.
 * The bench applies camera resets of 26.667 ns and of 26.667 ns less one
   core period. At 100 MHz the shorter one (16.667 ns) lies below that
   grade's own minimum of 20.0 ns, as 13.333 ns lies below 26.7 ns at

@@ -76,4 +76,65 @@ into the memory rose from 0.237 to 0.499 ns. The gain in read setup is less
 than the offset because the repair then sized the read path less.
 
 Not checked: neither trial was signed off, and their figures rest on the
-flow's extraction and on the memories' scaled typical views.
+flow's extraction and on the memories' scaled typical views. The figures
+of layout-27 leave out two misses that its final report lists: the stamp
+table's clock pins had 0.555 and 0.541 ns of slew at ss against the 0.5 ns
+limit, and the design review found them (design review record, section
+Release 3.0, G1).
+
+Towards the release layout
+--------------------------
+
+==========  ======================================  ==========================================================
+Run         Change                                  Result
+==========  ======================================  ==========================================================
+layout-28   layout-27 from the committed flow's     the same DEF and GDS as layout-27
+            working tree
+signoff-23  both grades on layout-28, stopped       crossings failed at both grades: chain 0 left camera 2's
+                                                    domain from ``u_fifo.u_write_open.meta``, a synchroniser's
+                                                    first stage, into a lockup latch
+layout-29   scan stitch keeps every flip-flop       the stitch traded ``meta`` with ``q``; the stamp table
+            ahead of a lockup latch off a first     came 152 ps from its offset (limit 150) after routing,
+            stage                                   and the ECO's trim found no cell that came nearer
+crossings-1 sign-off's crossings check, layout-29   9 of 9 items passed
+layout-30   the stamp table's offset at -650 ps,    router: +0.595 ns, hold +0.141 ns at ff; group 102 ps
+            where two tree levels put it            from its offset; insertion 3.301 ns
+signoff-24  both grades on layout-30, stopped       stopped when the design review showed the stamp table's
+                                                    clock pins over the slew limit (G1)
+layout-31   every offset at 0                       router: +0.379 ns, hold +0.145 ns at ff; insertion
+                                                    3.303 / 1.242 ns, groups within 117 ps, hold buffers
+                                                    0.86%
+==========  ======================================  ==========================================================
+
+Layout-31 is built from commit 466a9eb and is the layout of the record
+runs.
+
+The bench at 10 ns
+------------------
+
+The locked bench was run at 10 ns on release 2.1's RTL (run bench-5). Ten
+of its twelve runs pass::
+
+  fail run/test=throughput,registers,stream_walk: BENCH FAIL 4 mismatches, after: BENCH MISMATCH at 375.554 us: camera 0 flooded its FIFO but FLAGS reads 02020202
+  fail run/test=entries,walks: BENCH FAIL 2 mismatches, after: BENCH MISMATCH at 687.554 us: stamp entry 0 should be waiting to be sent
+
+Run bench-6 repeated that build by hand at other periods and seeds, with
+probes bound to a copy of the RTL that only print. The FIFO flood fills no
+FIFO at 10 ns, because its cameras at 40.08 ns offer a word every 4.008
+core cycles and the round robin takes one every 4; it overflows from
+11.0 ns. The throughput window reports 750 pixels per 1,000 cycles at
+10 ns, 787 at 10.5 ns and 1,000 at 13.333 ns, in step with what the cameras
+offer. In ``test=entries,walks`` the 1,024-cycle clear ends before camera
+0's second one-pixel frame at 10 ns, so camera 0 starts a frame early. Both
+are the bench's stimulus, and the other findings are listed in the
+specification, section Known weaknesses.
+
+=================  ==================  ==========================================
++period_ns         pixels_per_kcycle   throughput,registers,stream_walk
+=================  ==================  ==========================================
+10.0               750                 FAIL 4 (flood)
+10.8               810                 FAIL 17 (flood and the clear's window)
+11.0               825                 FAIL 4 (the clear's window only)
+12.0               900                 PASS
+13.333             1000                PASS
+=================  ==================  ==========================================

@@ -116,3 +116,12 @@ layout-26,uncommitted,final,0.116,0.000,0.144,0,0,931948,55809,"first layout of 
 classes-8,uncommitted,timing,0.117,0.000,0.141,,,931948,,"layout-26 by class at 10 ns with the flow's extraction: no failing endpoint; memory read 0.895 (stamp table), stage 2 into result 1.127, loop 1.442, internal core_clk 0.117 ns (register file) (runs/grade-100.rst)"
 layout-27,uncommitted,final,0.444,0.000,0.138,0,0,931715,55809,"layout-26's placement with the stamp table 600 ps early in the clock tree and ECO stages: router's figures; the group within 36 ps of its offset (runs/grade-100.rst)"
 classes-9,uncommitted,timing,0.444,0.000,0.136,,,931715,,"layout-27 by class at 10 ns: no failing endpoint; stamp table read 1.270, its read address 6.307 and write data 5.983, hold into it 0.499 ns (runs/grade-100.rst)"
+layout-28,uncommitted,final,0.444,0.000,0.138,0,0,931715,55809,"layout-27 rebuilt in the main build from the working tree of the grade's flow: the same DEF and GDS as layout-27 (runs/grade-100.rst)"
+signoff-23,uncommitted,signoff,,,,,,,,"both grades on layout-28, stopped after sign-off's crossings check failed at both: chain 0 left camera 2's domain from u_fifo.u_write_open.meta, a synchroniser's first stage, into a lockup latch (runs/grade-100.rst)"
+layout-29,uncommitted,final,0.595,0.000,0.141,0,0,969170,55809,"scan stitch keeps every flip-flop ahead of a lockup latch off a synchroniser's first stage; the stamp table 152 ps from its -600 ps offset after routing, over the 150 ps limit (runs/grade-100.rst)"
+crossings-1,uncommitted,crossings,,,,,,,,"sign-off's crossings check on layout-29: 9 of 9 items passed"
+layout-30,uncommitted,final,0.595,0.000,0.141,0,0,969170,55809,"the stamp table at -650 ps, where two tree levels put it: 102 ps from its offset, insertion 3.301 ns at ss (runs/grade-100.rst)"
+signoff-24,uncommitted,signoff,,,,,,,,"both grades on layout-30, stopped when the design review showed the early stamp table's clock pins over the 0.5 ns slew limit (design review G1)"
+layout-31,466a9eb,final,0.379,0.000,0.145,0,0,953246,55809,"the release candidate of the 100 MHz grade: every offset 0; router's figures; clock report 3.303 / 1.242 ns at ss / ff, skew 0.412 / 0.145 ns, groups within 117 ps; hold buffers 0.86 % (runs/grade-100.rst)"
+bench-5,70cd9b4,bench,,,,,,,,"the bench at 10 ns (signoff run signoff/spu100.toml --only lock,design,bench, the RTL and bench of release 2.1): 10 of 12 runs pass; throughput,registers,stream_walk fails (the FIFO flood cannot fill a FIFO, and the throughput figure is 750 per 1,000 cycles) and entries,walks fails (camera 0 starts a frame early after the shorter clear); build 50 minutes (runs/grade-100.rst)"
+bench-6,70cd9b4,bench,,,,,,,,"bench-5's build run by hand at 9.5 to 13.333 ns and with 48 more seeds, beside copies of the RTL with print-only probes bound in and one without the matcher's hold: both failures are the bench's stimulus, timed for 13.333 ns; block_ends fails for 6 of 12 other seeds at 10 ns and entries,walks for 2 (specification, section Known weaknesses)"
