@@ -11,9 +11,11 @@ it. Its supply pins are on met5, where the chip grid joins.
 The behaviour at the ports and registers is given in the interface
 specification. These notes give what the chip team needs to place, clock,
 power and test the block. Every figure names the run that measured it. The
-released layout is that of release 2.1, run layout-25, laid out from
-synthesis and signed off by ``make signoff`` from a clean clone (run
-signoff-22, runs/release-2.1.rst).
+layout is that of release 3.0, run layout-31, laid out from synthesis to
+the 100 MHz constraints and timed at both grades in the record runs
+signoff-26 (75 MHz) and signoff-25 (100 MHz, with the bench's misses listed;
+runs/grade-100.rst). Release 2.1's layout-25 (run signoff-22) stays
+buildable from its commit.
 
 Release 3.0
 -----------

@@ -1725,6 +1725,61 @@ from synthesis built to the 100 MHz constraints, and its repair closes every
 class without a change to the RTL, so the RTL, the register map and the
 packets are those of release 2.1 at both grades.
 
+The release layout, layout-31, was timed by class with the parasitics of
+its record runs at both grades (runs classes-10 and classes-11). Its clock
+report on the same parasitics gives 3.422 ns of core insertion at ss and
+1.309 ns at ff, 0.426 and 0.150 ns of skew outside the groups, and every
+group within 103 ps of its offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - class, worst slack in ns at ss
+     - 100 MHz
+     - 75 MHz
+     - hold at ff
+   * - memory read
+     - 0.877
+     - 2.543
+     - 5.105
+   * - memory read address and write data
+     - 5.248
+     - 8.581
+     - 0.168
+   * - stage 0 to the capture group
+     - 1.620
+     - 3.287
+     - 0.207
+   * - stage 2 to the result group
+     - 1.381
+     - 4.714
+     - 0.204
+   * - accumulator loop
+     - 2.185
+     - 5.518
+     - 0.154
+   * - east and north ports
+     - 0.485
+     - 1.630
+     - 0.224
+   * - scan ports in func
+     - 0.682
+     - 0.515
+     - 0.395
+   * - crossings, bounded
+     - 2.803
+     - 6.136
+     - untimed
+   * - other paths of ``core_clk``
+     - 0.572
+     - 3.300
+     - 0.144
+   * - shift mode
+     - 5.104
+     - 5.104
+     - 0.144
+
 Schedule at 100 MHz
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1750,8 +1805,11 @@ built once, so the offsets hold at both grades. Every offset stays at 0:
   from the memory read into it (1.589 ns) and from the hold of its short
   paths and scan hops at ff.
 
-The release layout's slacks are checked against the same rule, and its
-arrivals by group are given in ``spu_schedule.txt`` at both corners.
+On the release layout the rule gives the same schedule. The stamp table's
+read keeps 0.877 ns and the guide memory's 1.247 ns, the other memories'
+reads at least 1.620 ns, and stage 2 into the result group 1.381 ns (run
+classes-10), so no group moves. Its arrivals by group are given in
+``spu_schedule.txt`` at both corners.
 
 Cycle budgets at 100 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~

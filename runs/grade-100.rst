@@ -85,26 +85,26 @@ Release 3.0, G1).
 Towards the release layout
 --------------------------
 
-==========  ======================================  ==========================================================
-Run         Change                                  Result
-==========  ======================================  ==========================================================
-layout-28   layout-27 from the committed flow's     the same DEF and GDS as layout-27
-            working tree
-signoff-23  both grades on layout-28, stopped       crossings failed at both grades: chain 0 left camera 2's
-                                                    domain from ``u_fifo.u_write_open.meta``, a synchroniser's
-                                                    first stage, into a lockup latch
-layout-29   scan stitch keeps every flip-flop       the stitch traded ``meta`` with ``q``; the stamp table
-            ahead of a lockup latch off a first     came 152 ps from its offset (limit 150) after routing,
-            stage                                   and the ECO's trim found no cell that came nearer
-crossings-1 sign-off's crossings check, layout-29   9 of 9 items passed
-layout-30   the stamp table's offset at -650 ps,    router: +0.595 ns, hold +0.141 ns at ff; group 102 ps
-            where two tree levels put it            from its offset; insertion 3.301 ns
-signoff-24  both grades on layout-30, stopped       stopped when the design review showed the stamp table's
-                                                    clock pins over the slew limit (G1)
-layout-31   every offset at 0                       router: +0.379 ns, hold +0.145 ns at ff; insertion
-                                                    3.303 / 1.242 ns, groups within 117 ps, hold buffers
-                                                    0.86%
-==========  ======================================  ==========================================================
+===========  ======================================  ==========================================================
+Run          Change                                  Result
+===========  ======================================  ==========================================================
+layout-28    layout-27 from the committed flow's     the same DEF and GDS as layout-27
+             working tree
+signoff-23   both grades on layout-28, stopped       crossings failed at both grades: chain 0 left camera 2's
+                                                     domain from ``u_fifo.u_write_open.meta``, a synchroniser's
+                                                     first stage, into a lockup latch
+layout-29    scan stitch keeps every flip-flop       the stitch traded ``meta`` with ``q``; the stamp table
+             ahead of a lockup latch off a first     came 152 ps from its offset (limit 150) after routing,
+             stage                                   and the ECO's trim found no cell that came nearer
+crossings-1  sign-off's crossings check, layout-29   9 of 9 items passed
+layout-30    the stamp table's offset at -650 ps,    router: +0.595 ns, hold +0.141 ns at ff; group 102 ps
+             where two tree levels put it            from its offset; insertion 3.301 ns
+signoff-24   both grades on layout-30, stopped       stopped when the design review showed the stamp table's
+                                                     clock pins over the slew limit (G1)
+layout-31    every offset at 0                       router: +0.379 ns, hold +0.145 ns at ff; insertion
+                                                     3.303 / 1.242 ns, groups within 117 ps, hold buffers
+                                                     0.86%
+===========  ======================================  ==========================================================
 
 Layout-31 is built from commit 466a9eb and is the layout of the record
 runs.
@@ -138,3 +138,43 @@ specification, section Known weaknesses.
 12.0               900                 PASS
 13.333             1000                PASS
 =================  ==================  ==========================================
+
+Record runs
+-----------
+
+Both grades were signed off with ``--record`` on layout-31 (commit 466a9eb,
+the working tree clean), side by side with six jobs each: signoff-25 for
+``spu100`` and signoff-26 for ``spu``. Timing, clocks, electrical, SDC,
+exceptions, DRC, LVS, power and drop passed at both grades. The project's
+own checks of the same layout passed (run own-31), and its clock report on
+the runs' parasitics (run clocks-1) gave::
+
+  core_clk  ss_100C_1v60  10431      3.044    3.422         met        0.426    met
+  core_clk  ff_n40C_1v95  10431      1.191    1.309         met        0.150    met
+
+At 100 MHz the bench, coverage and mutants checks fail only on the two
+bench runs of run bench-5, and the goal of 1,000 pixels per 1,000 cycles
+reads the bench's 750. Each stands in ``signoff/pending`` with its cause.
+
+At 75 MHz the bench passed 12 of 12 runs, gatesim 24 of 24, coverage
+99.514% of lines and 98.344% of branches, and the mutants 27 of 30 and 16
+of 20 in control logic, with release 2.1's survivors. The run still ended
+SIGNOFF FAIL, on the comparison of the final netlist with the RTL::
+
+  FAIL  rtl          5 of 6 items passed, 12226 s
+        fail registers: 559 of 10681 registers' next states differ from the RTL: g_camera[0].u_fifo.read_binary[0], ...
+        note: 3094 registers of the RTL have no partner: u_reg_file.cadence_start_delay[1], u_matcher.request_row[47], ...
+
+Signoff-25 paired every register of the same netlist and RTL in the same
+hour and passed all seven items of the same check, so the failure is not
+the layout's. Its cause was not found, and it stands in signoff/pending
+as a fault of the command until a run passes it.
+
+=========  ============================  ============================
+figure     75 MHz (signoff-26)           100 MHz (signoff-25)
+=========  ============================  ============================
+setup      +0.515 / +1.639 / +2.097 ns   +0.485 / +1.714 / +2.255 ns
+hold       +0.574 / +0.264 / +0.144 ns   +0.574 / +0.264 / +0.144 ns
+power      111.2 mW                      139.0 mW
+IR drop    0.036% (0.644 mV)             0.043% (0.768 mV)
+=========  ============================  ============================

@@ -125,3 +125,10 @@ signoff-24,uncommitted,signoff,,,,,,,,"both grades on layout-30, stopped when th
 layout-31,466a9eb,final,0.379,0.000,0.145,0,0,953246,55809,"the release candidate of the 100 MHz grade: every offset 0; router's figures; clock report 3.303 / 1.242 ns at ss / ff, skew 0.412 / 0.145 ns, groups within 117 ps; hold buffers 0.86 % (runs/grade-100.rst)"
 bench-5,70cd9b4,bench,,,,,,,,"the bench at 10 ns (signoff run signoff/spu100.toml --only lock,design,bench, the RTL and bench of release 2.1): 10 of 12 runs pass; throughput,registers,stream_walk fails (the FIFO flood cannot fill a FIFO, and the throughput figure is 750 per 1,000 cycles) and entries,walks fails (camera 0 starts a frame early after the shorter clear); build 50 minutes (runs/grade-100.rst)"
 bench-6,70cd9b4,bench,,,,,,,,"bench-5's build run by hand at 9.5 to 13.333 ns and with 48 more seeds, beside copies of the RTL with print-only probes bound in and one without the matcher's hold: both failures are the bench's stimulus, timed for 13.333 ns; block_ends fails for 6 of 12 other seeds at 10 ns and entries,walks for 2 (specification, section Known weaknesses)"
+classes-10,466a9eb,timing,0.485,0.000,0.144,,,953246,,"layout-31 by class at 10 ns with the parasitics of the 100 MHz record run: no failing endpoint; guide stream 0.485, stamp stream 0.497, internal core_clk 0.572, memory read 0.877 (stamp table), stage 2 into result 1.381, loop 2.185 ns; hold at ff 0.144 ns (specification, section Budgets at 100 MHz)"
+classes-11,466a9eb,timing,0.515,0.000,0.144,,,953246,,"layout-31 by class at 13.333 ns with the parasitics of the 75 MHz record run: no failing endpoint; scan_out 0.515, stamp stream 1.630, memory read 2.543, internal core_clk 3.300 ns"
+clocks-1,466a9eb,clocks,,,,,,,,"make clock-report-signoff on layout-31 with the 100 MHz record run's parasitics: core_clk insertion 3.422 / 1.309 ns at ss / ff (3.303 / 1.242 ns with the flow's extraction), skew 0.426 / 0.150 ns, test_clk skew 0.484 / 0.205 ns, every group within 103 ps of its offset 0"
+own-31,466a9eb,checks,,,,,,,,"the project's own checks on layout-31: pins, four-state reset (no unknown output), memory pins, scan shift (8 chains, 3,514 cycles, 0 wrong), clock gates, views with the functional SDC of both grades, check-views at 10 and 13.333 ns (257 pins, every port arc within 4.8 ps of flat timing), FIFO reset proof at depth 32: all passed"
+signoff-25,466a9eb,signoff,0.485,0.000,0.144,0,0,953245,55801,"record run of the 100 MHz grade (signoff run signoff/spu100.toml --record, layout-31, beside signoff-26): 24 checks passed (timing 0.485 / 1.714 / 2.255 ns setup and 0.144 ns hold, clocks, electrical, sdc, DRC 0, LVS clean, 139.0 mW, IR 0.043 %); bench, gatesim, coverage, mutants and the throughput goal fail on the locked bench's two runs (pending rows added after the run started)"
+signoff-26,466a9eb,signoff,0.515,0.000,0.144,0,0,953245,55801,"record run of the 75 MHz grade (signoff run signoff/spu.toml --record, layout-31): SIGNOFF FAIL on rtl alone, whose register pairing left 3,094 registers of each side unpaired where signoff-25 paired all of the same netlist; 28 checks passed: bench 12 of 12, gatesim 24 of 24, coverage 99.514 / 98.344 %, mutants 27 of 30 and 16 of 20, setup 0.515 / 1.639 / 2.097 ns, 111.2 mW, IR 0.036 %, DRC 0, LVS clean"
+ci-6,d6a4fc0,ci,,,,,,,,"make ci (.ci/run) on a clean clone with an empty HOME, beside signoff-25 and signoff-26: 19 steps passed in 3,880 s (sources 3,515 s; the bench at 10 ns and the FIFO proof beside them, the bench's two misses open on the pending list; early sign-off of both grades)"

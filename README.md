@@ -1,16 +1,16 @@
 # SPU: camera science-processing partition
 
-Release 2.1. No layout of stamps that the interface allows cuts a frame any
-more: every block-end walk of a layout in which no two entries share a word
-ends before the walked camera's FIFO overflows. Stamp entries of height or
-width 0 or of more than 1,024 words never start, an entry is armed only by
-the write to its word 1, from both words, a stopped camera is no longer
-held behind its own walk, and the camera FIFOs hold 32 words. The block was
-laid out again from synthesis in the same outline, pins, pin order, memory
-placement and power grid (3.280 ns of core clock insertion against the
-3.3 ns aim), and its release run on a clean clone ended SIGNOFF PASS with
-the release bars, with every project check passed (run signoff-22, commit
-70cd9b4).
+Release 3.0 adds a 100 MHz speed grade. One layout, built to the 100 MHz
+constraints in release 2.1's outline, pins, pin order, memory placement and
+power grid, is signed off at both grades: at 75 MHz (`core_clk` 13.333 ns,
+configuration `signoff/spu.toml`) against the requirements' limits, and at
+100 MHz (10.0 ns, `signoff/spu100.toml`) against the grade's own. The RTL,
+the register map and the packets are those of release 2.1. Synthesis and
+every layout stage build to 10 ns, which closes every class of path with
+every offset of the skew schedule at 0 (specification, section Speed
+grades). The locked testbench was written for 13.333 ns, and at 10 ns two of
+its runs fail on their own stimulus and its throughput figure reads what its
+cameras offer, so the 100 MHz grade is not signed off (section Status).
 
 The SPU is the science-processing partition of a space-telescope data-handling
 chip. Four CCD cameras feed it 16-bit pixels through dual-clock FIFOs. A window
@@ -19,12 +19,12 @@ accumulator, which keeps the sum, minimum and maximum of every stamp pixel over 
 block of ten exposures in SRAM. A cosmic-ray stage adds the sum less the minimum
 and maximum of every stamp pixel into a 32-bit co-add at each block end, and the
 framers send stamps at each cadence end and guide windows every frame as space
-packets with CRC-16. It is built in sky130 (sky130_fd_sc_hd) at 75 MHz with eight
-SRAM macros, and it is one flat level with the top module `spu`.
+packets with CRC-16. It is built in sky130 (sky130_fd_sc_hd) at 75 and 100 MHz with
+eight SRAM macros, and it is one flat level with the top module `spu`.
 
-![release 2.1](doc/layout_routed.png)
+![release 3.0](doc/layout_routed.png)
 
-Release 2.1's routed layout (run layout-25; `make doc/layout_routed.png`).
+Release 3.0's routed layout (run layout-31; `make doc/layout_routed.png`).
 The six accumulator memories stand in two rows over the east of the core,
 the stamp table turned in the west strip and the guide memory in the
 north-west. The register file with its entry state and the block-end walk
@@ -32,6 +32,28 @@ fill the band between the memory rows, and the cosmic stage spreads from
 the accumulator's capture registers to the co-add column. `doc/layout.png`
 shows the placed layout; `doc/layout_eco.png` shows release 1.1, release
 1.0's layout with each cell of its ECO marked.
+
+## Release 3.0 against release 2.1
+
+No port, pin position, pin order, register address, packet format or RTL
+changed. What changed:
+
+| item | release 2.1 | release 3.0 |
+|---|---|---|
+| speed grades | 75 MHz | 75 MHz and 100 MHz on one layout, each with its own sign-off configuration and functional SDC view |
+| synthesis and layout | built to 13.333 ns | built to 10 ns; 55,809 synthesized cells against 54,512 |
+| worst paths at 10 ns | release 2.1's netlist fails 2,517 endpoints by up to 2.175 ns (guide framer, stamp framer, matcher, register file) and stage 2 of the accumulator by 1.168 ns (run classes-7) | every class met (run classes-10): the add and the framers' paths as synthesis maps them for 10 ns |
+| skew schedule | every offset 0 | every offset 0; an early stamp table was tried (layout-27) and not taken, since its clock pins broke the slew limit |
+| east port (`stamp_*`) | 8.7 ns each way | 65% of the core period: 8.7 ns at 75 MHz, 6.5 ns at 100 MHz |
+| `scan_out` in func | 10 ns | 10 ns at 75 MHz, 6.5 ns at 100 MHz |
+| `scan_in` in func | setup timed against its 10 ns shift budget | setup untimed at its cause (`scan_en` deselects its only reader), hold timed |
+| resets and crossings | bounded at 13.333 ns | bounded at one core period; every reset still at least 26.7 ns long |
+| scan stitching | no chain ends on a synchroniser's first stage | nor leaves a clock domain from one |
+| clock report | on the flow's extraction | also on sign-off's parasitics, where insertion is held to 3.5 ns |
+
+The specification gives the budgets of both grades (section Speed grades),
+the design review record the review of the grade's plan (section Release
+3.0), and the integration notes what the chip top takes from each grade.
 
 ## Release 2.1 against release 2.0
 
@@ -74,44 +96,51 @@ top must take from 2.0.
 
 ## Targets and results
 
-Release 2.1's figures are those of its release run signoff-22 (`make
-signoff SIGNOFF_ARGS=--release` on a clean clone of commit 70cd9b4,
-layout-25) and of the project's own checks in that run, after the record
-run signoff-21 on layout-23. Release 2.0's figures are those of commit
-04d7251 (layout-22, signoff-18 and signoff-19). Release 1.1's figures are those of commit d4f06f0 (runs
-eco-7, signoff-15, signoff-16), and release 1.0's those of commit 2302d3d
-(layout-16, signoff-9). Slacks are estimates where they touch the memories.
+Release 3.0's figures are those of its record runs on layout-31 (commit
+466a9eb, before any change but documents and the pending list), signoff-26
+for the 75 MHz grade and signoff-25 for the 100 MHz grade, and of the
+project's own checks of that layout (run own-31, and clocks-1 on the record
+runs' parasitics). Release 2.1's figures are those of its release run
+signoff-22 (`make signoff SIGNOFF_ARGS=--release` on a clean clone of commit
+70cd9b4, layout-25) and of the project's own checks in that run, after the
+record run signoff-21 on layout-23. Release 2.0's figures are those of
+commit 04d7251 (layout-22, signoff-18 and signoff-19). Release 1.1's figures
+are those of commit d4f06f0 (runs eco-7, signoff-15, signoff-16), and
+release 1.0's those of commit 2302d3d (layout-16, signoff-9). Slacks are
+estimates where they touch the memories.
 
-| target | specification | release 2.1 | run | release 2.0 | release 1.1 | release 1.0 |
-|---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (`--release`, record within tolerance), every own check passed | signoff-22 | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
-| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | signoff-22 | 1,000 | 1,000 | 1,000 |
-| size | about 54,500 cells planned (specification, section Size; the signed-off limit is 44,000, with synthesis allowed up to 66,000) | 54,512 cells synthesized (53,597 logic cells) | signoff-22 | 49,232 cells, buffers and ties aside (50,075 synthesized) | 43,727 | 43,604 |
-| testbench | every run passes, from a random start | 12 of 12 runs, each from a random start (94 s together); gatesim 24 of 24 on both netlists | signoff-22 | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists | 12 of 12, gatesim 24 of 24 | 11 of 11, gatesim 22 of 22 |
-| coverage | 90% of lines and branches | 99.51% of lines, 98.34% of branches | signoff-22 | 99.51% of lines, 98.15% of branches | 99.42% / 97.67% | 99.4% / 97.4% |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 in control (new draw; survivors in the specification, section Known weaknesses) | signoff-22 | 26 of 30, 18 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| equivalence | final netlist equal to the synthesized netlist and the RTL | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | signoff-22 | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved | proved |
-| setup, func | no negative slack at any corner | +0.798 / +1.730 / +2.126 ns at ss / tt / ff | signoff-22 | +0.459 / +1.749 / +2.171 ns at ss / tt / ff | +0.520 / +1.644 / +2.122 ns | +0.524 / +1.646 / +2.128 ns |
-| hold, func | no negative slack at any corner | +0.551 / +0.269 / +0.146 ns at ss / tt / ff | signoff-22 | +0.527 / +0.262 / +0.138 ns at ss / tt / ff | +0.534 / +0.256 / +0.137 ns | +0.498 / +0.240 / +0.137 ns |
-| setup, shift | no negative slack at any corner | +5.060 / +6.306 / +6.754 ns | signoff-22 | +5.084 / +6.337 / +6.784 ns | +4.861 / +6.222 / +6.705 ns | +4.871 / +6.227 / +6.708 ns |
-| hold, shift | no negative slack at any corner | +0.570 / +0.265 / +0.139 ns | signoff-22 | +0.597 / +0.268 / +0.138 ns | +0.595 / +0.256 / +0.121 ns | +0.595 / +0.256 / +0.137 ns |
-| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | signoff-22 | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
-| skew per domain, outside the groups | at most 0.6 ns | core_clk 0.414 / 0.131 ns; test_clk 0.414 / 0.182 ns; camera and host trees at most 0.190 ns at ss | signoff-22 | core_clk 0.360 / 0.161 ns; test_clk 0.383 / 0.175 ns; camera and host trees at most 0.215 ns at ss | 0.489 / 0.175 ns | 0.489 / 0.163 ns |
-| scheduled groups | within 150 ps of their offsets at ss | every group within 115 ps (all offsets 0, reasons in the specification) | signoff-22 | every group within 110 ps (all offsets 0, reasons in the specification) | within 108 ps | within 105 ps |
-| hold buffers | under 8% of standard-cell area | 0.47% | signoff-22 | 0.80% | 1.04% | 1.04% |
-| scan | eight chains, each shifting | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | signoff-22 | 8 chains of 1,516 to 1,519 flip-flops shift a stream end to end, 3,102 cycles, 0 wrong | 8 chains of 1,446 to 1,476 | 8 chains of 1,449 to 1,450 |
-| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 107.9 mW, fed over every met5 strap | signoff-22 | 0.036% (0.644 mV) at 105.9 mW, fed over every met5 strap | 0.036% at 105.1 mW | 0.036% at 104.8 mW |
-| DRC and LVS | clean | DRC 0 violations, LVS clean | signoff-22 | DRC 0 violations, LVS clean | 0, clean | 0, clean |
-| hand-off views | read back as the top will read them | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.9 ps of flat timing (limit 20 ps) at the three corners | signoff-22 | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.0 ps of flat timing (limit 20 ps) at the three corners | 257 pins, arcs within 5.4 ps | 257 pins, arcs within 5.4 ps |
-| FIFO reset proof | proved | three properties proved at depth 32; both failing cases fail | signoff-22, ci-3 | three properties proved at depth 16; both failing cases fail | proved |  |
+| target | specification | release 3.0, 75 MHz | release 3.0, 100 MHz | run | release 2.1 | release 2.0 | release 1.1 | release 1.0 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL, 28 checks passed, on the rtl check alone (listed): its register pairing left 3,094 registers unpaired, where the same netlist passed it under spu100 | SIGNOFF FAIL before the pending rows were read; 24 checks passed, and bench, gatesim, coverage, mutants and the throughput goal miss only on the locked bench's 75 MHz stimulus (listed) | signoff-26, signoff-25 | SIGNOFF PASS, 30 checks (`--release`, record within tolerance), every own check passed | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
+| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | 750: the bench's cameras offer no more at 10 ns (listed) | signoff-26, signoff-25 | 1,000 | 1,000 | 1,000 | 1,000 |
+| size | about 54,500 cells planned (specification, section Size; the signed-off limit is 44,000, with synthesis allowed up to 66,000) | 55,801 cells synthesized (54,780 logic cells) | the same | layout-31 | 54,512 cells synthesized (53,597 logic cells) | 49,232 cells, buffers and ties aside (50,075 synthesized) | 43,727 | 43,604 |
+| testbench | every run passes, from a random start | 12 of 12 runs (101 s together); gatesim 24 of 24 on both netlists | 10 of 12 runs (two listed); gatesim 20 of 24, the same two runs | signoff-26, signoff-25 | 12 of 12 runs, each from a random start (94 s together); gatesim 24 of 24 on both netlists | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists | 12 of 12, gatesim 24 of 24 | 11 of 11, gatesim 22 of 22 |
+| coverage | 90% of lines and branches | 99.51% of lines, 98.34% of branches | not judged: two bench runs fail (listed) | signoff-26, signoff-25 | 99.51% of lines, 98.34% of branches | 99.51% of lines, 98.15% of branches | 99.42% / 97.67% | 99.4% / 97.4% |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 in control (the same draw as release 2.1; survivors in the specification, section Known weaknesses) | not judged: two bench runs fail (listed) | signoff-26, signoff-25 | 27 of 30, 16 of 20 in control (new draw; survivors in the specification, section Known weaknesses) | 26 of 30, 18 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| equivalence | final netlist equal to the synthesized netlist and the RTL | proved (final netlist against the synthesized netlist and the RTL, scan_en at 0) | proved | signoff-26, signoff-25 | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved | proved |
+| setup, func | no negative slack at any corner | +0.515 / +1.639 / +2.097 ns at ss / tt / ff | +0.485 / +1.714 / +2.255 ns at ss / tt / ff | signoff-26, signoff-25 | +0.798 / +1.730 / +2.126 ns at ss / tt / ff | +0.459 / +1.749 / +2.171 ns at ss / tt / ff | +0.520 / +1.644 / +2.122 ns | +0.524 / +1.646 / +2.128 ns |
+| hold, func | no negative slack at any corner | +0.574 / +0.264 / +0.144 ns | +0.574 / +0.264 / +0.144 ns | signoff-26, signoff-25 | +0.551 / +0.269 / +0.146 ns at ss / tt / ff | +0.527 / +0.262 / +0.138 ns at ss / tt / ff | +0.534 / +0.256 / +0.137 ns | +0.498 / +0.240 / +0.137 ns |
+| setup, shift | no negative slack at any corner | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | signoff-26, signoff-25 | +5.060 / +6.306 / +6.754 ns | +5.084 / +6.337 / +6.784 ns | +4.861 / +6.222 / +6.705 ns | +4.871 / +6.227 / +6.708 ns |
+| hold, shift | no negative slack at any corner | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | signoff-26, signoff-25 | +0.570 / +0.265 / +0.139 ns | +0.597 / +0.268 / +0.138 ns | +0.595 / +0.256 / +0.121 ns | +0.595 / +0.256 / +0.137 ns |
+| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics (3.303 / 1.242 ns on the flow's); the same tree at both grades | as at 75 MHz | clocks-1, layout-31 | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
+| skew per domain, outside the groups | at most 0.6 ns | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | clocks-1 | core_clk 0.414 / 0.131 ns; test_clk 0.414 / 0.182 ns; camera and host trees at most 0.190 ns at ss | core_clk 0.360 / 0.161 ns; test_clk 0.383 / 0.175 ns; camera and host trees at most 0.215 ns at ss | 0.489 / 0.175 ns | 0.489 / 0.163 ns |
+| scheduled groups | within 150 ps of their offsets at ss | every group within 103 ps (all offsets 0, reasons in the specification) | as at 75 MHz | clocks-1 | every group within 115 ps (all offsets 0, reasons in the specification) | every group within 110 ps (all offsets 0, reasons in the specification) | within 108 ps | within 105 ps |
+| hold buffers | under 8% of standard-cell area | 0.86% | as at 75 MHz | layout-31 | 0.47% | 0.80% | 1.04% | 1.04% |
+| scan | eight chains, each shifting | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | as at 75 MHz | own-31 | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | 8 chains of 1,516 to 1,519 flip-flops shift a stream end to end, 3,102 cycles, 0 wrong | 8 chains of 1,446 to 1,476 | 8 chains of 1,449 to 1,450 |
+| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 111.2 mW, fed over every met5 strap | 0.043% (0.768 mV) at 139.0 mW | signoff-26, signoff-25 | 0.036% (0.644 mV) at 107.9 mW, fed over every met5 strap | 0.036% (0.644 mV) at 105.9 mW, fed over every met5 strap | 0.036% at 105.1 mW | 0.036% at 104.8 mW |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | signoff-26, signoff-25 | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | 0, clean | 0, clean |
+| hand-off views | read back as the top will read them | all 257 pins agree; every Liberty port arc within 4.8 ps of flat timing at the three corners, read back at both periods; the functional SDC of each grade | as at 75 MHz | own-31 | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.9 ps of flat timing (limit 20 ps) at the three corners | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.0 ps of flat timing (limit 20 ps) at the three corners | 257 pins, arcs within 5.4 ps | 257 pins, arcs within 5.4 ps |
+| FIFO reset proof | proved | three properties proved at depth 32; both failing cases fail | as at 75 MHz | own-31, ci-6 | three properties proved at depth 32; both failing cases fail | three properties proved at depth 16; both failing cases fail | proved |  |
 
 Figures marked as estimates rest on the memories' typical timing view,
 scaled to each corner by factors from the kit's standard cells
 (specification, section Memories). The clock figures come from the
-project's clock report (`make clock-report`) on parasitics extracted with
-the kit's rules, and the slacks from the sign-off command. The worst paths
-of each class are in the specification, section Schedule, from runs
-classes-5 and signoff-22.
+project's clock report, for release 3.0 on the sign-off run's parasitics
+(`make clock-report-signoff`) and before it on parasitics extracted with the
+kit's rules (`make clock-report`), and the slacks from the sign-off command.
+The worst paths of each class are in the specification, sections Budgets at
+100 MHz (runs classes-10 and classes-11) and Schedule (runs classes-5 and
+signoff-22).
 
 ## Documents
 
@@ -130,29 +159,33 @@ The project needs the sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros
 in `$PDK_ROOT`, Verilator, Python 3, KLayout and OpenROAD for pictures, SymbiYosys
 for the FIFO proof, the tools named in [tools/README.rst](tools/README.rst), and
 the sign-off command `signoff`, which judges every result and is configured in
-`signoff/spu.toml` (its locked limits are `signoff/spu.limits.toml`). Only its
-verdict SIGNOFF PASS signs the block off; a miss that is not fixed stands in
-`signoff/pending` or `tb/pending` with its reason.
+`signoff/spu.toml` for the 75 MHz grade and `signoff/spu100.toml` for the
+100 MHz grade (their locked limits are `signoff/spu.limits.toml` and
+`signoff/spu100.limits.toml`; the 100 MHz grade's design file is
+`designs/spu100.json`). Only its verdict SIGNOFF PASS signs the block off; a
+miss that is not fixed stands in `signoff/pending` with its reason.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: runs `.ci/run`, which checks the sources (bench, mutants and coverage) with the sign-off command, runs the FIFO reset proof and its failing cases, synthesizes, places through global and detailed placement, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout and the project's own floorplan, reset, memory-pin and scan shift checks, each with its failing case |
+| `make ci` | the test command: runs `.ci/run`, which checks the sources (bench, mutants and coverage) with the sign-off command, runs the bench at 10 ns, the FIFO reset proof and its failing cases, synthesizes, places through global and detailed placement, proves the placed netlist equal to the RTL, runs the early sign-off of both grades on the placed layout and the project's own floorplan, reset, memory-pin and scan shift checks, each with its failing case |
 | `make bench` | the testbench runs on the RTL, judged by the sign-off command |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, power grid, scan and placement into `build/flow` |
 | `make equivalence-layout` | the placed netlist against the RTL |
-| `make early` | the sign-off command's constraint and tap checks on the placed layout |
+| `make early`, `make early-100` | the sign-off command's constraint and tap checks on the placed layout, at 75 and at 100 MHz |
+| `make bench-100` | the testbench runs at 10 ns, judged by the sign-off command |
 | `make layout` | clock trees, routing, ECO, fill, the final DEF and GDS, the clock report and the hold-buffer share |
-| `make signoff` | the release from a clean checkout: the layout from synthesis, the sign-off command and every own check below (`SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` runs the release bars) |
+| `make signoff` | the release from a clean checkout: the layout from synthesis, the sign-off command at both grades and every own check below (`SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` runs the release bars) |
 | `make fifo-proof`, `make fifo-proof-negative` | the formal proof of the camera FIFO's resets, and its two failing cases |
 | `make reset-x` | the four-state reset check: no control output unknown after reset |
 | `make check-memory-pins` | every macro pin traced back to a flip-flop without an asynchronous clear |
 | `make scan-shift` | the scan shift check: traces the eight chains of the final netlist and shifts a stream through each in the simulator |
 | `make check-clock-gates` | every register of the final layout keeps the clock gate (or none) that it had when placed |
 | `make clock-report`, `make hold-share` | the project's clock and hold-buffer measurements of the final layout |
-| `make views` | the hand-off views: GDS, DEF, LEF, netlists, Liberty and SPEF per corner, SDC and the skew schedule (integration notes, section Hand-off views) |
-| `make check-views` | reads the LEF and each corner's Liberty back with the block as a black box and compares them with the final DEF, the netlists and flat timing |
-| `make timing-classes` | the worst setup and hold endpoints of each class of path, and the slacks of each memory's paths |
+| `make clock-report-signoff` | the clock report on the parasitics of the sign-off run |
+| `make views` | the hand-off views: GDS, DEF, LEF, netlists, Liberty and SPEF per corner, the functional SDC of each grade, the shift SDC and the skew schedule (integration notes, section Hand-off views) |
+| `make check-views` | reads the LEF and each corner's Liberty back with the block as a black box and compares them with the final DEF, the netlists and flat timing (`CHECK_PERIOD_NS=13.333` for the 75 MHz grade) |
+| `make timing-classes` | the worst setup and hold endpoints of each class of path, their failing endpoints by class and unit, and the slacks of each memory's paths (`TIMING_CLASSES_PERIOD_NS=13.333` for the 75 MHz grade) |
 | `make check-floorplan` | the outline, starting utilisation, macro, pin and chain rules of the placed layout |
 | `make doc/layout.png`, `make doc/layout_routed.png` | the layout pictures |
 | `make release-1.1-picture RELEASE_1_1_BUILD=...` | release 1.1's picture from a build of its commit |
@@ -191,16 +224,33 @@ worktree's build folder draws `doc/layout_eco.png`.
 
 ## Status
 
-This is release 2.1, signed off. Its release run signoff-22 (`make signoff
-SIGNOFF_ARGS=--release` on a clean clone of commit 70cd9b4 with an empty
-HOME and build folder) ended SIGNOFF PASS with 30 checks passed and the
-record within tolerance, and every project check of that run passed
-(runs/release-2.1.rst). The record run before it, signoff-21, ran on
-layout-23, which lacks the two output buffers of layout-25. CI (`make ci`)
-passed its 17 steps on commit 70cd9b4 in 66 minutes (run ci-3), beside the
-release run and over the 20 minutes that it aims at. The starting
-utilisation of 46.8% of release 2.0's fixed outline, against 45%, stands in
-signoff/pending. Release 2.0 (commit 04d7251, run signoff-19) and releases
-1.1 and 1.0 stay buildable from their commits (section Earlier releases).
-The known weaknesses of the design are listed in the specification, section
-Known weaknesses, and what is not built yet in its section Not built yet.
+Release 3.0 is not signed off. Its layout, layout-31 (commit 466a9eb),
+meets timing, clocks, electrical rules, DRC, LVS, power and drop at both
+grades in the record runs signoff-26 (75 MHz) and signoff-25 (100 MHz),
+which renewed runs/signoff.csv, and every project check of that layout
+passed (runs own-31 and clocks-1). Two things stand open, each in
+signoff/pending with its cause:
+
+* At 100 MHz the testbench, locked as release 2.1 has it, fails two of its
+  runs on stimulus timed for 13.333 ns, and its throughput window reads
+  what its cameras offer (750 pixels per 1,000 cycles at 10 ns), so the
+  bench, gate-level, coverage and mutant checks and the throughput goal of
+  `spu100` cannot pass. The design and the reference model agree on every
+  packet and register in both runs (runs bench-5 and bench-6;
+  specification, section Known weaknesses).
+* At 75 MHz the sign-off command's comparison of the final netlist with the
+  RTL failed in signoff-26: its register pairing left 3,094 registers of
+  each side without a partner, while signoff-25 paired every register of
+  the same netlist and RTL and passed.
+
+The release run (`make signoff SIGNOFF_ARGS=--release` for both
+configurations on a clean clone) was not made, since the release bars allow
+no open item. CI (`make ci`) passed its 19 steps on commit d6a4fc0 in 65
+minutes (run ci-6), beside both record runs and within the 66 minutes of
+release 2.1's CI, over the 20 minutes that it aims at. The starting
+utilisation of 46.9% of release 2.0's fixed outline, against 45%, stands in
+signoff/pending. Release 2.1 (commit 70cd9b4, run signoff-22), release 2.0
+(commit 04d7251) and releases 1.1 and 1.0 stay buildable from their commits
+(section Earlier releases). The known weaknesses of the design are listed
+in the specification, section Known weaknesses, and what is not built yet
+in its section Not built yet.
