@@ -166,9 +166,12 @@ SIGNOFF FAIL, on the comparison of the final netlist with the RTL::
         note: 3094 registers of the RTL have no partner: u_reg_file.cadence_start_delay[1], u_matcher.request_row[47], ...
 
 Signoff-25 paired every register of the same netlist and RTL in the same
-hour and passed all seven items of the same check, so the failure is not
-the layout's. Its cause was not found, and it stands in signoff/pending
-as a fault of the command until a run passes it.
+hour and passed all seven items of the same check, and the check alone
+under ``spu`` on the same layout passed 7 of 7 in 541 s (run rtl-1). The
+failing run's intermediate model (``rtl/abc.aig``, 217,102 bytes) was twice
+the size of the passing runs' (101,694 and 101,706 bytes). The cause was not
+found, so the failure is not listed as a miss of the layout, and it is
+recorded here.
 
 =========  ============================  ============================
 figure     75 MHz (signoff-26)           100 MHz (signoff-25)

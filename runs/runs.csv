@@ -132,3 +132,4 @@ own-31,466a9eb,checks,,,,,,,,"the project's own checks on layout-31: pins, four-
 signoff-25,466a9eb,signoff,0.485,0.000,0.144,0,0,953245,55801,"record run of the 100 MHz grade (signoff run signoff/spu100.toml --record, layout-31, beside signoff-26): 24 checks passed (timing 0.485 / 1.714 / 2.255 ns setup and 0.144 ns hold, clocks, electrical, sdc, DRC 0, LVS clean, 139.0 mW, IR 0.043 %); bench, gatesim, coverage, mutants and the throughput goal fail on the locked bench's two runs (pending rows added after the run started)"
 signoff-26,466a9eb,signoff,0.515,0.000,0.144,0,0,953245,55801,"record run of the 75 MHz grade (signoff run signoff/spu.toml --record, layout-31): SIGNOFF FAIL on rtl alone, whose register pairing left 3,094 registers of each side unpaired where signoff-25 paired all of the same netlist; 28 checks passed: bench 12 of 12, gatesim 24 of 24, coverage 99.514 / 98.344 %, mutants 27 of 30 and 16 of 20, setup 0.515 / 1.639 / 2.097 ns, 111.2 mW, IR 0.036 %, DRC 0, LVS clean"
 ci-6,d6a4fc0,ci,,,,,,,,"make ci (.ci/run) on a clean clone with an empty HOME, beside signoff-25 and signoff-26: 19 steps passed in 3,880 s (sources 3,515 s; the bench at 10 ns and the FIFO proof beside them, the bench's two misses open on the pending list; early sign-off of both grades)"
+rtl-1,9e5bc43,rtl,,,,,,,,"signoff run signoff/spu.toml --only rtl on layout-31 after signoff-26's rtl failure: 7 of 7 items passed in 541 s, every register paired (runs/grade-100.rst)"

@@ -111,7 +111,7 @@ estimates where they touch the memories.
 
 | target | specification | release 3.0, 75 MHz | release 3.0, 100 MHz | run | release 2.1 | release 2.0 | release 1.1 | release 1.0 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL, 28 checks passed, on the rtl check alone (listed): its register pairing left 3,094 registers unpaired, where the same netlist passed it under spu100 | SIGNOFF FAIL before the pending rows were read; 24 checks passed, and bench, gatesim, coverage, mutants and the throughput goal miss only on the locked bench's 75 MHz stimulus (listed) | signoff-26, signoff-25 | SIGNOFF PASS, 30 checks (`--release`, record within tolerance), every own check passed | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL in the record run on the rtl check alone, whose register pairing left 3,094 registers unpaired; 28 checks passed, and the rtl check alone then passed 7 of 7 on the same layout (rtl-1) | SIGNOFF FAIL before the pending rows were read; 24 checks passed, and bench, gatesim, coverage, mutants and the throughput goal miss only on the locked bench's 75 MHz stimulus (listed) | signoff-26, rtl-1, signoff-25 | SIGNOFF PASS, 30 checks (`--release`, record within tolerance), every own check passed | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
 | throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | 750: the bench's cameras offer no more at 10 ns (listed) | signoff-26, signoff-25 | 1,000 | 1,000 | 1,000 | 1,000 |
 | size | about 54,500 cells planned (specification, section Size; the signed-off limit is 44,000, with synthesis allowed up to 66,000) | 55,801 cells synthesized (54,780 logic cells) | the same | layout-31 | 54,512 cells synthesized (53,597 logic cells) | 49,232 cells, buffers and ties aside (50,075 synthesized) | 43,727 | 43,604 |
 | testbench | every run passes, from a random start | 12 of 12 runs (101 s together); gatesim 24 of 24 on both netlists | 10 of 12 runs (two listed); gatesim 20 of 24, the same two runs | signoff-26, signoff-25 | 12 of 12 runs, each from a random start (94 s together); gatesim 24 of 24 on both netlists | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists | 12 of 12, gatesim 24 of 24 | 11 of 11, gatesim 22 of 22 |
@@ -228,20 +228,22 @@ Release 3.0 is not signed off. Its layout, layout-31 (commit 466a9eb),
 meets timing, clocks, electrical rules, DRC, LVS, power and drop at both
 grades in the record runs signoff-26 (75 MHz) and signoff-25 (100 MHz),
 which renewed runs/signoff.csv, and every project check of that layout
-passed (runs own-31 and clocks-1). Two things stand open, each in
-signoff/pending with its cause:
+passed (runs own-31 and clocks-1). Two things stand open:
 
 * At 100 MHz the testbench, locked as release 2.1 has it, fails two of its
   runs on stimulus timed for 13.333 ns, and its throughput window reads
   what its cameras offer (750 pixels per 1,000 cycles at 10 ns), so the
   bench, gate-level, coverage and mutant checks and the throughput goal of
-  `spu100` cannot pass. The design and the reference model agree on every
+  `spu100` cannot pass. Each stands in signoff/pending with its cause. The
+  design and the reference model agree on every
   packet and register in both runs (runs bench-5 and bench-6;
   specification, section Known weaknesses).
 * At 75 MHz the sign-off command's comparison of the final netlist with the
-  RTL failed in signoff-26: its register pairing left 3,094 registers of
-  each side without a partner, while signoff-25 paired every register of
-  the same netlist and RTL and passed.
+  RTL failed once, in signoff-26: its register pairing left 3,094 registers
+  of each side without a partner. Signoff-25 paired every register of the
+  same netlist and RTL, and the check alone passed 7 of 7 under `spu` on
+  the same layout (run rtl-1), so it is listed in no row; its cause was not
+  found, and only a full run of both grades signs the release off.
 
 The release run (`make signoff SIGNOFF_ARGS=--release` for both
 configurations on a clean clone) was not made, since the release bars allow
