@@ -178,6 +178,54 @@ module spu_tb;
     end
   end
 
+  // port digest: every port's value at every rising clock edge, with the
+  // edge's time, folded into one FNV-1a sum per clock; two runs with equal
+  // digests drove and saw the same traffic
+  longint unsigned digest [6];
+
+  function automatic longint unsigned digest_step(longint unsigned sum, logic [127:0] value);
+    longint unsigned next;
+    next = sum;
+    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+      next = (next ^ longint'(value[byte_index * 8 +: 8])) * 64'h100000001b3;
+    end
+    return next;
+  endfunction
+
+  function automatic longint unsigned edge_time();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  initial begin
+    foreach (digest[index]) begin
+      digest[index] = 64'hcbf29ce484222325;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    digest[4] <= digest_step(digest_step(digest[4], 128'(edge_time())),
+                             {core_rst_n, stamp_data, stamp_valid, stamp_last, stamp_ready,
+                              guide_data, guide_valid, guide_last, guide_ready});
+  end
+
+  always @(posedge host_clk) begin
+    digest[5] <= digest_step(digest_step(digest[5], 128'(edge_time())),
+                             {host_rst_n, core_rst_n, reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata});
+  end
+
+  for (genvar camera = 0; camera < CAMERAS; camera++) begin : g_digest
+    always @(posedge cam_clk[camera]) begin
+      digest[camera] <= digest_step(digest_step(digest[camera], 128'(edge_time())),
+                                    {cam_rst_n[camera], core_rst_n, cam_data[camera], cam_valid[camera],
+                                     cam_line[camera], cam_frame[camera], cam_parity[camera]});
+    end
+  end
+
+  function automatic void print_digest(string label);
+    $display("DIGEST %s cam0 %016h cam1 %016h cam2 %016h cam3 %016h core %016h host %016h", label,
+             digest[0], digest[1], digest[2], digest[3], digest[4], digest[5]);
+  endfunction
+
   always @(negedge core_rst_n) begin
     if (model_ready) begin
       model.core_reset();
@@ -256,34 +304,179 @@ module spu_tb;
     endcase
   endfunction
 
+  // each test runs in a process of its own: the simulator then builds the
+  // code of each test apart, where one process for all took most of the
+  // build time
+  int requested_test;
+
   task automatic run_test(string name);
     case (name)
-      "workload": test_workload();
-      "throughput": test_throughput();
-      "accumulate": test_accumulate();
-      "loader": test_loader();
-      "markers": test_markers();
-      "resets": test_resets();
-      "registers": test_registers();
-      "entries": test_entries();
-      "reset_transfer": test_reset_transfer();
-      "reset_handshake": test_reset_handshake();
-      "reset_length": test_reset_length();
-      "reset_edge": test_reset_edge();
-      "guide_lost": test_guide_lost();
-      "block_ends": test_block_ends();
-      "disable_at_cadence_end": test_disable_at_cadence_end();
-      "walks": test_walks();
-      "overrun": test_overrun(0);
-      "overrun_reset": test_overrun(1);
-      "worst_walks": test_worst_walks();
-      "stream_walk": test_stream_walk();
-      "empty_entries": test_empty_entries();
-      "cut_table_write": test_cut_table_write();
-      "cadence_order": test_cadence_order();
+      "workload": requested_test = 1;
+      "throughput": requested_test = 2;
+      "accumulate": requested_test = 3;
+      "loader": requested_test = 4;
+      "markers": requested_test = 5;
+      "resets": requested_test = 6;
+      "registers": requested_test = 7;
+      "entries": requested_test = 8;
+      "reset_transfer": requested_test = 9;
+      "reset_handshake": requested_test = 10;
+      "reset_length": requested_test = 11;
+      "reset_edge": requested_test = 12;
+      "guide_lost": requested_test = 13;
+      "block_ends": requested_test = 14;
+      "disable_at_cadence_end": requested_test = 15;
+      "walks": requested_test = 16;
+      "overrun": requested_test = 17;
+      "overrun_reset": requested_test = 18;
+      "worst_walks": requested_test = 19;
+      "stream_walk": requested_test = 20;
+      "empty_entries": requested_test = 21;
+      "cut_table_write": requested_test = 22;
+      "cadence_order": requested_test = 23;
       default: ;
     endcase
+    wait (requested_test == 0);
+    print_digest(name);
   endtask
+
+  initial forever begin
+    wait (requested_test == 1);
+    test_workload();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 2);
+    test_throughput();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 3);
+    test_accumulate();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 4);
+    test_loader();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 5);
+    test_markers();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 6);
+    test_resets();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 7);
+    test_registers();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 8);
+    test_entries();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 9);
+    test_reset_transfer();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 10);
+    test_reset_handshake();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 11);
+    test_reset_length();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 12);
+    test_reset_edge();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 13);
+    test_guide_lost();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 14);
+    test_block_ends();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 15);
+    test_disable_at_cadence_end();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 16);
+    test_walks();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 17);
+    test_overrun(0);
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 18);
+    test_overrun(1);
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 19);
+    test_worst_walks();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 20);
+    test_stream_walk();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 21);
+    test_empty_entries();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 22);
+    test_cut_table_write();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 23);
+    test_cadence_order();
+    requested_test = 0;
+  end
 
   // watchdog; each test of a run sets its own limit, counted from its start
   initial begin

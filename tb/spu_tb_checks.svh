@@ -311,6 +311,7 @@ task automatic finish_run();
   guide_stall = 0;
   expect_all_sent(200us);
   check_fifo_flags();
+  print_digest("run");
   $display("run %s: %0d stamp and %0d guide packets checked, %0d ignored, %0d stamp and %0d guide samples, %0d block ends, %0d overflow rows",
            test_name, packets_checked[0], packets_checked[1], packets_ignored[0] + packets_ignored[1],
            model.stamp_samples, model.guide_samples, model.block_ends, model.overflow_rows);
