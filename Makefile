@@ -38,6 +38,20 @@ coverage: | $(BUILD)
 early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/early
 
+# the bench's port traffic at 13.333 ns against release 3.0's, from a bench
+# check's run logs
+BENCH_LOGS ?= $(BUILD)/signoff/sources/bench
+BENCH_DIGESTS := tests/cases/bench_digests_75mhz.txt
+check-bench-digests:
+	python3 tb/bench_digests.py compare $(BENCH_DIGESTS) $(BENCH_LOGS)
+
+# the same logs with one digest altered must fail
+check-bench-digests-negative:
+	rm -rf $(BUILD)/bench_digests_negative && mkdir -p $(BUILD)/bench_digests_negative && \
+	cp $(BENCH_LOGS)/run.*.log $(BUILD)/bench_digests_negative/ && \
+	sed -i '0,/^DIGEST run /s/^\(DIGEST run cam0 \)./\1x/' '$(BUILD)/bench_digests_negative/run.test=workload.log' && \
+	! python3 tb/bench_digests.py compare $(BENCH_DIGESTS) $(BUILD)/bench_digests_negative
+
 # the 100 MHz grade's sources and placed layout
 bench-100: | $(BUILD)
 	signoff run signoff/spu100.toml --only lock,design,bench --out $(BUILD)/signoff/bench-100
@@ -66,6 +80,7 @@ signoff: layout | $(BUILD)
 	grade_75=$$!
 	signoff run signoff/spu100.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spu100 > $(BUILD)/signoff_spu100.log 2>&1 &
 	grade_100=$$!
+	$(MAKE) check-release-layout || status=1
 	$(MAKE) check-pins clock-report hold-share reset-x || status=1
 	python3 flow/check_memory_pins.py $(BUILD)/flow/6_final.v || status=1
 	$(MAKE) scan-shift check-clock-gates || status=1
@@ -75,6 +90,7 @@ signoff: layout | $(BUILD)
 	$(MAKE) fifo-proof || status=1
 	wait $$grade_75 || status=1
 	cat $(BUILD)/signoff_spu.log
+	$(MAKE) BENCH_LOGS=$(BUILD)/signoff/spu/bench check-bench-digests || status=1
 	wait $$grade_100 || status=1
 	cat $(BUILD)/signoff_spu100.log
 	$(MAKE) clock-report-signoff || status=1
@@ -110,4 +126,4 @@ release-1.1-picture:
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all bench sources signoff release-1.1-picture mutants coverage early bench-100 early-100 ci clean check-memory-pins check-memory-pins-negative
+.PHONY: check-bench-digests check-bench-digests-negative all bench sources signoff release-1.1-picture mutants coverage early bench-100 early-100 ci clean check-memory-pins check-memory-pins-negative
