@@ -57,6 +57,12 @@ check-release-2.1: | $(BUILD)
 	python3 $(FLOW_DIR)/layout_digest.py $(RELEASE_2_1_FLOW)/6_final.def $(RELEASE_2_1_FLOW)/6_final.gds \
 	  --expect $(RELEASE_2_1_SUMS)
 
+# the release layout: this checkout's build must be layout-31, the layout of
+# release 3.0, which release 3.1 keeps
+RELEASE_3_0_SUMS = $(FLOW_DIR)/release-3.0.sha256
+check-release-layout:
+	python3 $(FLOW_DIR)/layout_digest.py $(BUILD)/flow/6_final.def $(BUILD)/flow/6_final.gds --expect $(RELEASE_3_0_SUMS)
+
 # Release 1.0's layout (layout-16) is rebuilt and checked by release 1.1's own
 # target at commit d4f06f0.
 check-release-1.0: | $(BUILD)
@@ -64,4 +70,4 @@ check-release-1.0: | $(BUILD)
 	$(call release_worktree,$(RELEASE_1_1_COMMIT),$(RELEASE_1_0_SRC)) && \
 	$(RELEASE_ENVIRONMENT) $(MAKE) -C $(RELEASE_1_0_SRC) THREADS=$(RELEASE_THREADS) check-release-1.0
 
-.PHONY: check-release-2.1 check-release-2.0 check-release-2.0-negative check-release-1.0
+.PHONY: check-release-layout check-release-2.1 check-release-2.0 check-release-2.0-negative check-release-1.0
