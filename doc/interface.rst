@@ -834,5 +834,22 @@ Shared resources
    * - several cameras' block, cadence or frame ends
      - They come a cycle or more apart, one with each frame-marker word, and
        are served in the order in which they come.
+   * - the matcher, words of several cameras
+     - The block takes at most one word from the four camera FIFOs in each
+       core cycle. Of the cameras whose next word may be taken, it takes
+       the first after the camera that it took from last, in ascending
+       order and wrapping from 3 to 0. A word in the FIFO may be taken
+       unless its camera's window set for the row is not loaded yet, its
+       camera's frame ended in the cycle before, or it belongs to the frame
+       after a block end of its camera that is still being walked. After a
+       core reset camera 0 counts as the camera taken last, so camera 1 has
+       the first turn. The four cameras' input paths have the same latency,
+       so words that cameras with clocks in phase present at one
+       ``cam_clkN`` edge may be taken from the same core cycle on. If every
+       word since a core reset has been presented at the same edges on all
+       four cameras, with their clocks in phase, and none was held by the
+       rules above, the words of each edge are taken in the order 1, 2, 3,
+       0. Frames that end at the same edge then give their guide packets
+       and their block ends in that camera order.
    * - host write to an entry's word and the framer reading it
      - The write is refused while the entry is pending (``STATUS[0]``).

@@ -147,7 +147,8 @@ The matcher has three stages. The pick stage chooses, round robin, a camera
 whose FIFO holds a word and whose current window set is loaded, and pops the
 word. The round robin looks at the cameras in ascending order, wrapping from
 3 to 0, and starts after the camera picked last, so cameras whose words wait
-in the same cycles are served in turn. The compare stage compares the pixel's column with every slot of the
+in the same cycles are served in turn. The core reset clears the record of the camera
+picked last to camera 0, so camera 1 has the first turn after it. The compare stage compares the pixel's column with every slot of the
 camera's current set and keeps the lowest slot of each kind. The address
 stage forms the stamp word and guide pixel addresses, adds the exposure
 state, and registers the pixel token. The token carries the pixel, its
@@ -2011,15 +2012,20 @@ Known weaknesses
   told apart at the ports either: its input and every flip-flop that reads
   it are held in reset for two clock edges after the core reset's release,
   so it is 0 before any reader leaves reset, and a run with a core reset
-  inside a walk's co-add writes passes with and without it. Mutant 108
-  changes the matcher's round robin, so that cameras whose words wait
-  together are served in another turn. ``test=cadence_order`` fails on a
-  round robin that grants the last eligible camera at every step, but the
-  drawn mutant only moves the turn to another rotation (packets from
-  cameras 3 0 1 2 against 1 2 3 0 in that test, release run signoff-22),
-  which the test accepts, since the ports do not show which camera the
-  round robin picked last. A test that the turn stays the same from one
-  shared cadence end to the next was not written. Mutant 109, the stamp
+  inside a walk's co-add writes passes with and without it. Mutant 108 takes the camera that was picked last again whenever its
+  FIFO offers a word, so the turn of four words that wait together moves
+  back by one camera with every group. The first part of
+  ``test=cadence_order`` accepts it, since the rotation of a cadence end
+  there depends on the random gaps of its one-pixel frames (3 0 1 2 on
+  the RTL and 2 3 0 1 on the mutant at 13.333 ns, 0 1 2 3 and 3 0 1 2 at
+  10 ns, seed 4). The second part starts from a core reset, whose first
+  turn the interface specification states (section Shared resources), with
+  every word presented at the same edges on all four cameras, and requires
+  guide packets from cameras 1 2 3 0 at each of two shared frame ends. The
+  sign-off command's mutant netlist with mutant 108 on gives 3 0 1 2 2 3 0 1
+  there and fails at both grades (seed 4), and an RTL copy with the same
+  change fails in the same way at seed 4 and twelve other seeds at both
+  grades (run order-1). Mutant 109, the stamp
   table's read-valid flag left without its reset, was set aside by the
   sign-off command's rule for memory pins in run signoff-21 and stands as a
   survivor in signoff-22 on the same RTL. It keeps its power-up value only

@@ -6,7 +6,8 @@ compare FILE LOGDIR    compares each run of LOGDIR with the digests in FILE
 
 A run compares equal when every DIGEST line matches. A run of FILE that is
 missing from LOGDIR, a log without its final digest, or a run that differs
-fails, unless FILE lists the run under 'changed' with its reason.
+fails. A line 'changed RUN TEST REASON' of FILE lets RUN differ from the
+digest after TEST on, and every digest before it must still match.
 """
 import pathlib
 import re
@@ -33,8 +34,8 @@ def read_file(path):
             continue
         key, _, rest = line.partition(" ")
         if key == "changed":
-            run, _, reason = rest.partition(" ")
-            changed[run] = reason.strip()
+            run, test, reason = rest.split(" ", 2)
+            changed[run] = (test, reason.strip())
         else:
             digests.setdefault(key, []).append(rest.strip())
     return digests, changed
@@ -74,8 +75,14 @@ def main():
                 outcome = "differs at the final digest"
             else:
                 outcome = f"differs from the digest after test {label} on"
-        if outcome != "same" and run in changed:
-            print(f"CHANGED {run}: {outcome} ({changed[run]})")
+        allowed = False
+        if outcome.startswith("differs") and run in changed:
+            test, reason = changed[run]
+            labels = [line.split()[1] for line in lines]
+            if test in labels:
+                allowed = seen[:labels.index(test)] == lines[:labels.index(test)]
+        if allowed:
+            print(f"CHANGED {run}: {outcome} ({reason})")
         elif outcome != "same":
             print(f"FAIL {run}: {outcome}")
             failures += 1

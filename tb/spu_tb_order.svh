@@ -50,6 +50,23 @@ task automatic align_camera_clocks();
   end
 endtask
 
+// camera of every guide packet received, in order
+int guide_cameras [$];
+int guide_word_count;
+
+always @(posedge core_clk) begin
+  if (armed && core_rst_n && guide_valid && guide_ready) begin
+    if (guide_word_count == 1) begin
+      guide_cameras.push_back(int'(guide_data[3:2]));
+    end
+    guide_word_count = guide_last ? 0 : guide_word_count + 1;
+  end
+end
+
+always @(negedge core_rst_n) begin
+  guide_word_count = 0;
+end
+
 // the stamp packets of one cadence end of several cameras come in groups by camera, each camera once, in
 // ascending camera order from any of them and wrapping from 3 to 0
 function automatic void check_camera_order(logic [3:0] cameras, int received [$]);
@@ -96,6 +113,71 @@ function automatic void check_camera_order(logic [3:0] cameras, int received [$]
   end
 endfunction
 
+// after a core reset camera 0 counts as served last, so the four frame markers of each shared frame end
+// are served 1, 2, 3, 0 for as long as every word since the reset has waited together with the other
+// cameras' words; the guide packets of one window a camera then come from cameras 1 2 3 0 at every frame
+function automatic void check_first_turn(int frames, int received [$]);
+  string order;
+  bit wrong;
+  foreach (received[index]) begin
+    order = {order, $sformatf(" %0d", received[index])};
+  end
+  wrong = received.size() != frames * CAMERAS;
+  foreach (received[index]) begin
+    if (received[index] != (index + 1) % CAMERAS) begin
+      wrong = 1;
+    end
+  end
+  if (wrong) begin
+    fail($sformatf("cadence_order: after the core reset the guide packets of %0d shared frame ends came from cameras%s; each frame end must give 1 2 3 0",
+                   frames, order));
+  end else begin
+    note($sformatf("cadence_order: guide packets from cameras%s", order));
+  end
+endfunction
+
+localparam int TURN_FRAMES = 2;
+
+// first turn: after a core reset the four cameras send identical one-pixel frames in phase and without
+// random gaps, so that every word waits together with the other three cameras' words. Guide entries are
+// numbered against camera order. The ingest's marker is sent after the clear of 1,024 core cycles, so its
+// frame end starts processing and each later frame gives four guide packets
+task automatic first_turn();
+  frame_plan plan;
+  realtime start;
+  power_up();
+  align_camera_clocks();
+  start = $realtime + 1024 * core_period;
+  setup_block(1, 1, 1);
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    write_entry(40 - 10 * camera, guide_word0(camera, 0, 1), guide_word1(16 * camera, 1, 0));
+  end
+  enable_cameras(4'hF);
+  if (start < $realtime) begin
+    start = $realtime;
+  end
+
+  // the guide framer walks the table once for each camera's frame end, about 750 core cycles each, so
+  // processed frames get two lines of blanking to avoid losing a frame behind the other cameras' walks
+  plan = new(1, 1);
+  plan.gap_percent = 0;
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    frame_queue[camera].push_back(frame_at(plan, start));
+  end
+  plan.blank = 2;
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    for (int frame = 0; frame < TURN_FRAMES; frame++) begin
+      frame_queue[camera].push_back(plan.copy());
+    end
+  end
+  guide_cameras.delete();
+  wait_queues_empty();
+  expect_all_sent(100us);
+  check_first_turn(TURN_FRAMES, guide_cameras);
+  check_status();
+  check_and_clear_flags();
+endtask
+
 // cadence_order: the four cameras run in phase with identical one-row frames without gaps, so that their
 // frame markers wait in the FIFOs in the same cycles and the round robin alone orders the four block ends
 // of the shared cadence end. Entries are numbered against camera order, and cameras 1 and 3 have two
@@ -139,4 +221,5 @@ task automatic test_cadence_order();
   check_camera_order(4'hF, stamp_cameras);
   check_status();
   check_and_clear_flags();
+  first_turn();
 endtask
