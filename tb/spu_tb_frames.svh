@@ -244,3 +244,13 @@ task automatic wait_queues_empty();
     end
   end
 endtask
+
+// camera clocks still to be driven from the frames queued for a camera
+function automatic int queued_clocks(int camera);
+  int total;
+  total = cycle_queue[camera].size();
+  foreach (frame_queue[camera][index]) begin
+    total += frame_queue[camera][index].clocks() + (frame_queue[camera][index].blank == 0 ? 1 : 0);
+  end
+  return total;
+endfunction

@@ -44,6 +44,45 @@ function automatic realtime first_start();
   return $realtime + 2 * (SLOT + 1) * 81.0 + 1000;
 endfunction
 
+// a delay set for 13.333 ns, kept in core cycles at any core period
+function automatic real core_time(real delay);
+  return delay * (core_period / 13.333);
+endfunction
+
+// number of each camera's first frame after its enabling frame
+int first_frame [CAMERAS];
+
+// One-pixel frames after the enable. A frame end within the clear of the sum words after the core reset
+// takes the enables as clear, so frames are added until one ends after the clear. A frame that would end
+// in the window where the model cannot judge it waits until the clear is over.
+task automatic enabling_frames(logic [3:0] cameras = 4'hF);
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    if (cameras[camera]) begin
+      real period;
+      realtime earliest;
+      bit enabling;
+      period = camera_period[camera];
+      earliest = $realtime + (queued_clocks(camera) + 0.5) * period;
+      enabling = 0;
+      while (!enabling) begin
+        frame_plan plan;
+        plan = new(1, 1);
+        plan.slot = SLOT + 1;
+        plan.blank = 0;
+        if (earliest > model.sweep_end) begin
+          enabling = 1;
+        end else if (earliest + 9 * period >= model.sweep_first) begin
+          plan.start = model.sweep_end + period;
+          enabling = 1;
+        end
+        frame_queue[camera].push_back(plan);
+        earliest += plan.clocks() * period + period;
+      end
+      first_frame[camera] = frames_started[camera] + frame_queue[camera].size() + 1;
+    end
+  end
+endtask
+
 task automatic setup_block(int width, int height, int cadence);
   set_geometry(width, height);
   write_register(REG_CADENCE, cadence);
@@ -223,7 +262,7 @@ task automatic test_workload();
       repeat (4) begin
         stamp_stall = $urandom_range(1);
         guide_stall = $urandom_range(1);
-        #($urandom_range(3000, 500));
+        #(core_time($urandom_range(3000, 500)));
       end
       stamp_stall = 0;
       guide_stall = 0;
@@ -234,14 +273,14 @@ endtask
 
 // throughput: the cameras offer a little more than one pixel per core cycle
 //
-// The bench cannot see the FIFOs, so the rate is measured from the camera side. Every camera runs at
-// 40.08 ns with 385 pixels in each 512-clock line, so the four together offer 1540 pixels in 1539 core
-// cycles. Each line opens with a burst of 24 pixels that puts about 6 words into every FIFO, and the rest
-// of the line is spread evenly, so that after the first rows every FIFO holds a few words while the core
-// takes one pixel a cycle. Over rows 4 to 11 the pixels offered are counted against core cycles. If the core
-// took less than one pixel a cycle, the excess would pile up and overflow a FIFO within a few rows, which
-// FLAGS[3] reports, so the figure is printed only when no FIFO overflowed. It resolves the core's rate to
-// within the FIFOs' 64 words over the window, about 0.5%.
+// The bench cannot see the FIFOs, so the rate is measured from the camera side. Every camera runs at 3.006
+// core periods (40.08 ns at 13.333 ns) with 385 pixels in each 512-clock line, so the four together offer
+// 1540 pixels in 1539 core cycles. Each line opens with a burst of 24 pixels that puts about 6 words into
+// every FIFO, and the rest of the line is spread evenly, so that after the first rows every FIFO holds a
+// few words while the core takes one pixel a cycle. Over rows 4 to 11 the pixels offered are counted
+// against core cycles. If the core took less than one pixel a cycle, the excess would pile up and overflow
+// a FIFO within a few rows, which FLAGS[3] reports, so the figure is printed only when no FIFO overflowed.
+// It resolves the core's rate to within the 128 words of the four FIFOs over the window, about 1%.
 task automatic test_throughput();
   frame_plan plan;
   frame_plan flood;
@@ -253,8 +292,15 @@ task automatic test_throughput();
   longint cycles_after;
   longint rate;
   logic [31:0] flags_value;
-  camera_period = '{40.08, 40.08, 40.08, 40.08};
-  camera_phase = '{0.0, 9.7, 21.1, 30.4};
+  real phases [CAMERAS];
+
+  // clocks set one element at a time, because Verilator 5.046 fills an assignment pattern whose first
+  // element is a constant and whose others are function calls with zeros
+  phases = '{0.0, 9.7, 21.1, 30.4};
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    camera_period[camera] = core_time(40.08);
+    camera_phase[camera] = core_time(phases[camera]);
+  end
   run_limit = 2ms;
   power_up();
   tiny_frame();
@@ -266,10 +312,7 @@ task automatic test_throughput();
   end
   enable_cameras(4'hF);
 
-  // at twice the camera rate the second one-pixel frame ends within the sweep of the sum words after the
-  // core reset, which takes the enables as clear, so a third one starts the processing
-  tiny_frame();
-  tiny_frame();
+  enabling_frames();
   stamp_ready_percent = 90;
   guide_ready_percent = 90;
 
@@ -283,13 +326,13 @@ task automatic test_throughput();
     frame_queue[camera].push_back(frame_at(plan, start));
   end
 
-  wait_row(0, 4, 4);
+  wait_row(0, first_frame[0], 4);
   offered_before = offered[0] + offered[1] + offered[2] + offered[3];
   cycles_before = core_cycles;
-  wait_frames_done(0, 4);
+  wait_frames_done(0, first_frame[0]);
   offered_after = offered[0] + offered[1] + offered[2] + offered[3];
   cycles_after = core_cycles;
-  #(3000);
+  #(core_time(3000));
   read_register(REG_FLAGS, flags_value);
   rate = (1000 * (offered_after - offered_before)) / (cycles_after - cycles_before);
   $display("throughput window: %0d pixels offered in %0d core cycles", offered_after - offered_before,
@@ -317,8 +360,8 @@ task automatic test_throughput();
   for (int camera = 0; camera < CAMERAS; camera++) begin
     frame_queue[camera].push_back(frame_at(flood, start));
   end
-  wait_frames_done(0, 5);
-  #(3000);
+  wait_frames_done(0, first_frame[0] + 1);
+  #(core_time(3000));
   read_register(REG_FLAGS, flags_value);
   for (int camera = 0; camera < CAMERAS; camera++) begin
     if (!flags_value[8 * camera + FLAG_FIFO_OVERFLOW]) begin
@@ -365,7 +408,7 @@ task automatic test_accumulate();
   write_entry(101, stamp_word0(3, 0, 0, 2), stamp_word1(360, 6, 33));
   write_entry(102, guide_word0(3, 0, 3), guide_word1(64, 4, 50));
   enable_cameras(4'hF);
-  tiny_frame();
+  enabling_frames();
   stamp_ready_percent = 60;
   guide_ready_percent = 80;
 
@@ -460,7 +503,7 @@ task automatic test_loader();
     entry++;
   end
   enable_cameras(4'hF);
-  tiny_frame();
+  enabling_frames();
   stamp_ready_percent = 80;
   guide_ready_percent = 80;
 
@@ -517,7 +560,7 @@ task automatic test_markers();
     write_entry(camera * 4 + 1, stamp_word0(camera, 0, 0, 4), stamp_word1(camera * 64, 8, 30));
   end
   enable_cameras(4'hF);
-  tiny_frame();
+  enabling_frames();
   stamp_ready_percent = 70;
   guide_ready_percent = 70;
 
@@ -627,7 +670,7 @@ task automatic test_resets();
     write_entry(camera * 4 + 3, stamp_word0(camera, 1, 2, 2), stamp_word1(camera * 64 + 8, 6, 40));
   end
   enable_cameras(4'hF);
-  tiny_frame();
+  enabling_frames();
   stamp_ready_percent = 70;
   guide_ready_percent = 70;
 
@@ -708,7 +751,7 @@ task automatic test_resets();
   wait_row(0, 13, 1);
   #(4000);
   @(posedge core_clk);
-  #(5.0);
+  #(core_time(5.0));
   core_rst_n = 0;
   #(320);
   read_at_release();
@@ -804,7 +847,7 @@ task automatic test_registers();
   tiny_frame();
   setup_block(64, 4, 1);
   enable_cameras(4'hF);
-  tiny_frame();
+  enabling_frames();
   plan = new(4, 64);
   period = frame_period(plan);
   start = first_start();
@@ -840,7 +883,7 @@ task automatic test_registers();
 endtask
 
 // entries: send-pending and quality flags on entries spread over the table, and binned pairs on camera 0,
-// whose clock runs at twice the rate so that the core takes the two pixels of a word three cycles apart
+// whose clock runs at three core periods so that the core takes the two pixels of a word three cycles apart
 task automatic test_entries();
   frame_plan plan;
   realtime period;
@@ -848,7 +891,8 @@ task automatic test_entries();
   int frames;
   int stamps [$];
   int guides [$];
-  camera_period = '{40.08, 80.0, 80.0, 80.0};
+  camera_period = '{80.0, 80.0, 80.0, 80.0};
+  camera_period[0] = core_time(40.08);
   run_limit = 2ms;
   power_up();
   tiny_frame();
@@ -875,9 +919,7 @@ task automatic test_entries();
   guides = '{250, 4, 47, 170, 255};
   enable_cameras(4'hF);
 
-  // camera 0's second one-pixel frame ends within the sweep after the core reset, and a third starts it
-  tiny_frame();
-  tiny_frame(4'b0001);
+  enabling_frames();
   stamp_ready_percent = 100;
   guide_ready_percent = 100;
 
@@ -914,10 +956,11 @@ task automatic test_entries();
     end
   end
 
-  // host work falls in the idle part of row 0, clear of every camera's pixels and frame ends
+  // host work falls in the idle part of row 0, clear of every camera's pixels and frame ends. The wait is
+  // in core time, so that it stays about 200 clocks of camera 0 into that camera's frame
   for (int frame = 3; frame < frames + 3; frame++) begin
     wait_row(1, frame, 0);
-    #(8000);
+    #(core_time(8000));
     check_status();
     if (frame == 7 || frame == 11) begin
       check_and_clear_flags();
@@ -1002,7 +1045,7 @@ task automatic test_guide_lost();
   write_entry(10, guide_word0(second_guide_camera, 1, 1), guide_word1(32, 6, 12));
   write_entry(11, guide_word0(second_guide_camera, 1, 1), guide_word1(48, 4, 40));
   enable_cameras(4'(1 << guide_camera) | 4'(1 << other_camera));
-  tiny_frame();
+  enabling_frames();
   guide_ready_percent = 80;
 
   // frames 3 to 15 of each camera; the second pair runs in step with the first
@@ -1123,7 +1166,7 @@ task automatic test_block_ends();
   setup_block(256, 2, 1);
   write_block_layout();
   enable_cameras(4'hF);
-  tiny_frame();
+  enabling_frames();
   stamp_ready_percent = 80;
   guide_ready_percent = 80;
 
@@ -1138,9 +1181,12 @@ task automatic test_block_ends();
       copy = frame_at(plan, start + frame * period);
 
       // camera 1's exposure 9 follows exposure 8 with no blanking and an extra row, so that its marker
-      // meets the others' and its row 0 fills the FIFO while the loader still scans that row
+      // meets the others' and its row 0 fills the FIFO while the loader still scans that row. Exposure 8
+      // ends one camera clock after the others', so that its row-0 scan waits behind at least one other
+      // and the FIFO overflows at either grade whatever order the round robin gives the markers
       if (camera == 1 && frame == 8) begin
         copy.blank = 0;
+        copy.start += camera_period[1];
       end
       if (frame == 9) begin
         case (camera)
@@ -1215,7 +1261,7 @@ task automatic test_disable_at_cadence_end();
   write_entry(48, stamp_word0(3, 0, 0, 2), stamp_word1(300, 8, 4));
   write_entry(49, stamp_word0(3, 1, 0, 2), stamp_word1(800, 9, 20));
   enable_cameras(4'hF);
-  tiny_frame();
+  enabling_frames();
 
   // frames 3 to 18; CONTROL is written in the middle of a frame, and its end samples it
   plan = new(rows, 64);
