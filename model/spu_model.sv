@@ -85,16 +85,39 @@ package spu_model_pkg;
     endfunction
   endclass
 
-  // a cadence queued at the stamp framer, with its last packet (null when it has none)
+  // a cadence queued at the stamp framer, with its last packet (null when it has none). The framer's busy
+  // flag for it clears between earliest and latest. A cadence without packets waits for the one ahead of
+  // it, and the cadence of a held stop for the cadence that the stop was held behind
   class stamp_walk;
     int camera;
     spu_packet last;
+    stamp_walk ahead;
+    stamp_walk held;
+    realtime closed;
+    realtime queued_latest;
+    realtime third_sent;
+    realtime last_sent;
+    realtime earliest;
+    realtime latest;
 
     function new(int camera_index, spu_packet last_packet);
       camera = camera_index;
       last = last_packet;
+      ahead = null;
+      held = null;
+      closed = $realtime;
+      queued_latest = $realtime;
+      third_sent = -1;
+      last_sent = -1;
+      earliest = 0;
+      latest = 0;
     endfunction
   endclass
+
+  localparam realtime FOREVER = 1.0e15;
+
+  // the matcher takes a frame end up to this long after the ingest has sampled its marker
+  localparam realtime FRAME_LAG = 700.0;
 
   // one window as the loader captured it for a row
   typedef struct {
@@ -175,11 +198,15 @@ package spu_model_pkg;
     logic [7:0] guide_lost [CAMERAS];
     bit guide_lost_flag [CAMERAS];
 
-    // a stop waits for the camera's previous cadence to be sent, and the cameras cannot start during the
-    // sweep after a core reset; a test whose frame end falls too close to the end of the sweep is reported
-    // here
+    // a stop waits until the stamp framer has finished the camera's previous cadence and the stopped block
+    // has been walked, and the cameras cannot start during the sweep after a core reset; a test whose frame
+    // end falls too close to the end of either is reported here
     stamp_walk stamp_walks [$];
     stamp_walk held_behind [CAMERAS];
+    int held_cycles [CAMERAS];
+    realtime stamp_moves [$];
+    realtime walks_free;
+    realtime cycle;
     realtime sweep_first;
     realtime sweep_end;
     string problems [$];
@@ -192,6 +219,7 @@ package spu_model_pkg;
 
     function new(int windows);
       row_windows = windows;
+      cycle = 13.333;
       for (int index = 0; index < TABLE_WORDS; index++) begin
         table_word[index] = 0;
         table_known[index] = 0;
@@ -298,12 +326,15 @@ package spu_model_pkg;
         stamp_queue[camera].delete();
         guide_queue[camera].delete();
         held_behind[camera] = null;
+        held_cycles[camera] = 0;
         guide_lost[camera] = 0;
         guide_lost_flag[camera] = 0;
       end
       guide_walks.delete();
       guide_walk_last.delete();
       stamp_walks.delete();
+      stamp_moves.delete();
+      walks_free = 0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         written[entry] = 0;
         armed[entry] = 0;
@@ -330,6 +361,7 @@ package spu_model_pkg;
     // the sweep of the sum words takes 1,024 cycles after the reset synchroniser's; the design sees a frame
     // end up to about 0.7 us after the model does, so a frame end near the sweep's end is left undecided
     function void core_released(real period);
+      cycle = period;
       sweep_first = $realtime + 1024 * period - 700.0;
       sweep_end = $realtime + 1040 * period;
     endfunction
@@ -422,9 +454,43 @@ package spu_model_pkg;
       return refused;
     endfunction
 
-    // the bench marks a packet as sent once its last word has moved
+    // the bench marks a packet as sent once its last word has moved, and reports every stamp word that
+    // moves; a cadence whose last packet has left the stamp queue keeps the times of that packet's last
+    // word and of its last word but two, which are the words that bound the framer's pass
     function void packet_sent(int entry);
+      realtime earlier [$];
       pending[entry] = 0;
+      foreach (stamp_moves[index]) begin
+        if (stamp_moves[index] < $realtime) begin
+          earlier.push_back(stamp_moves[index]);
+        end
+      end
+      foreach (stamp_walks[index]) begin
+        stamp_walk walk;
+        bit queued;
+        walk = stamp_walks[index];
+        if (walk.last == null || walk.last_sent >= 0) begin
+          continue;
+        end
+        queued = 0;
+        foreach (stamp_queue[walk.camera][position]) begin
+          if (stamp_queue[walk.camera][position] == walk.last) begin
+            queued = 1;
+          end
+        end
+        if (!queued) begin
+          walk.last_sent = $realtime;
+          walk.third_sent = earlier.size() >= 2 ? earlier[earlier.size()-2] :
+                            earlier.size() == 1 ? earlier[0] : $realtime - 2 * cycle;
+        end
+      end
+    endfunction
+
+    function void stamp_word_moved();
+      stamp_moves.push_back($realtime);
+      if (stamp_moves.size() > 4) begin
+        void'(stamp_moves.pop_front());
+      end
     endfunction
 
     // camera input, one call for each pixel that the ingest samples out of reset
@@ -884,6 +950,9 @@ package spu_model_pkg;
                 held_behind[camera] = stamp_walks[index];
               end
             end
+            held_cycles[camera] = walk_cycles(camera);
+          end else begin
+            walks_free = max_time(walks_free, $realtime + FRAME_LAG + 18 * cycle) + walk_cycles(camera) * cycle;
           end
           end_block(camera);
           block_serial[camera]++;
@@ -921,7 +990,7 @@ package spu_model_pkg;
         end
         enable = 0;
       end
-      // the enables count as clear while a stop waits for the camera's previous cadence to be sent
+      // the enables count as clear until a held stop has ended
       if (enable && !processing[camera] && stop_held(camera)) begin
         enable = 0;
       end
@@ -935,42 +1004,110 @@ package spu_model_pkg;
       processing[camera] = enable;
     endfunction
 
-    // the framer takes cameras in the order of their cadence ends, and is done with one when its last packet
-    // has been sent; the rest of its pass over the table is taken as instant, like a camera with no packets
-    function void retire_stamp_walks();
-      while (stamp_walks.size() > 0) begin
-        stamp_walk front;
-        front = stamp_walks[0];
-        if (front.last != null) begin
-          foreach (stamp_queue[front.camera][index]) begin
-            if (stamp_queue[front.camera][index] == front.last) begin
-              return;
-            end
-          end
+    function automatic realtime max_time(realtime first, realtime second);
+      return first > second ? first : second;
+    endfunction
+
+    // the longest that a camera's block-end walk can take, in core cycles: drain, search and fill, the
+    // host's accesses, and two slots for every word (each entry counted as two words at least), because
+    // streaming cameras can take every other slot
+    function automatic int walk_cycles(int camera);
+      int total;
+      total = 8 + 16 + 6 + 85;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_of(entry, camera, 0) && (started[entry] || armed[entry])) begin
+          total += 2 * (stamp_word_count(entry) > 2 ? stamp_word_count(entry) : 2);
         end
+      end
+      return total;
+    endfunction
+
+    // the walk of a held stop queues when the framer has finished the cadence that it waited for, and ends
+    // within its own bound after any walks queued ahead of it, of which the other held stops are counted whole
+    function automatic realtime stop_latest(int camera, stamp_walk behind);
+      int cycles;
+      cycles = held_cycles[camera];
+      for (int other = 0; other < CAMERAS; other++) begin
+        if (other != camera && held_behind[other] != null) begin
+          cycles += held_cycles[other];
+        end
+      end
+      return max_time(walks_free, behind.latest + 2 * cycle) + cycles * cycle;
+    endfunction
+
+    // after a cadence's last packet the framer passes each remaining entry in three cycles, and nothing
+    // delays it there. It took that packet's last word at least a cycle before the word moved, and after
+    // the last word but two had moved. A cadence without packets takes the whole pass, 768 cycles, after
+    // the cadence ahead of it. The framer takes cameras in the order of their cadence ends, and the model
+    // forgets a cadence once the framer has surely finished it
+    function void update_stamp_walks();
+      foreach (stamp_walks[index]) begin
+        stamp_walk walk;
+        realtime first;
+        realtime last;
+        int remaining;
+        walk = stamp_walks[index];
+        if (walk.last != null) begin
+          remaining = 3 * (ENTRIES - 1 - walk.last.entry) + 2;
+          walk.earliest = walk.third_sent >= 0 ? walk.third_sent + remaining * cycle : FOREVER;
+          walk.latest = walk.last_sent >= 0 ? walk.last_sent + remaining * cycle : FOREVER;
+        end else begin
+          first = walk.closed;
+          last = walk.held != null ? stop_latest(walk.camera, walk.held) : walk.queued_latest;
+          if (walk.ahead != null) begin
+            first = max_time(first, walk.ahead.earliest);
+            last = max_time(last, walk.ahead.latest);
+          end
+          if (walk.held != null) begin
+            first = max_time(first, walk.held.earliest);
+          end
+          walk.earliest = first >= FOREVER ? FOREVER : first + 768 * cycle;
+          walk.latest = last >= FOREVER ? FOREVER : last + 772 * cycle;
+        end
+      end
+      while (stamp_walks.size() > 0 && stamp_walks[0].latest < $realtime) begin
         void'(stamp_walks.pop_front());
       end
     endfunction
 
+    // the framer is busy with a camera from its cadence end until it has finished that cadence; a frame end
+    // that the design may see on either side of that is reported
     function bit stamp_framer_busy(int camera);
-      retire_stamp_walks();
+      stamp_walk walk;
+      update_stamp_walks();
+      walk = null;
       foreach (stamp_walks[index]) begin
         if (stamp_walks[index].camera == camera) begin
-          return 1;
+          walk = stamp_walks[index];
         end
       end
-      return 0;
+      if (walk == null || $realtime >= walk.latest) begin
+        return 0;
+      end
+      // the walk's first co-add write comes up to 20 cycles after the block end
+      if ($realtime + FRAME_LAG + 20 * cycle < walk.earliest) begin
+        return 1;
+      end
+      problems.push_back($sformatf("block end of camera %0d too close to the end of the stamp framer's pass", camera));
+      return 1;
     endfunction
 
+    // a held stop ends when the walk of the stopped block ends, which starts once the framer has finished
+    // the cadence that the stop waited for
     function bit stop_held(int camera);
+      realtime first;
+      realtime last;
       if (held_behind[camera] == null) begin
         return 0;
       end
-      retire_stamp_walks();
-      foreach (stamp_walks[index]) begin
-        if (stamp_walks[index] == held_behind[camera]) begin
-          return 1;
-        end
+      update_stamp_walks();
+      first = held_behind[camera].earliest >= FOREVER ? FOREVER : held_behind[camera].earliest + 2 * cycle;
+      last = held_behind[camera].latest >= FOREVER ? FOREVER : stop_latest(camera, held_behind[camera]);
+      if ($realtime + FRAME_LAG < first) begin
+        return 1;
+      end
+      if ($realtime < last) begin
+        problems.push_back($sformatf("camera %0d enabled at a frame end too close to the end of its held stop", camera));
       end
       held_behind[camera] = null;
       return 0;
@@ -1025,6 +1162,14 @@ package spu_model_pkg;
     function void end_cadence(int camera);
       stamp_walk walk;
       walk = new(camera, null);
+      walk.ahead = stamp_walks.size() > 0 ? stamp_walks[stamp_walks.size()-1] : null;
+      walk.held = held_behind[camera];
+      walk.queued_latest = walks_free;
+      for (int other = 0; other < CAMERAS; other++) begin
+        if (held_behind[other] != null) begin
+          walk.queued_latest += held_cycles[other] * cycle;
+        end
+      end
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (entry_of(entry, camera, 0) && started[entry]) begin
           pending[entry] = 1;

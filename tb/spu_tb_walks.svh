@@ -1,3 +1,41 @@
+// the walk tests scale every time that they set by the core period over 13.333 ns, the cameras' 80 ns
+// clocks included, so that a line and the blanking last 1,536 core cycles at both grades. At 10 ns the
+// cameras then run at 60 ns, faster than their stated 12.5 MHz, because with 80 ns no walk that the
+// interface allows outlasts the blanking and holds its camera
+function automatic real walk_scale();
+  return core_period / 13.333;
+endfunction
+
+task automatic walk_clocks();
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    camera_period[camera] = 80.0 * walk_scale();
+  end
+endtask
+
+function automatic realtime walk_frame_period(frame_plan plan);
+  return plan.clocks() * camera_period[0] + 1000.0 * walk_scale();
+endfunction
+
+// the model bounds the stamp framer's pass by the times at which a packet's last words moved
+always @(posedge core_clk) begin
+  if (model_ready && armed && core_rst_n && stamp_valid && stamp_ready) begin
+    model.stamp_word_moved();
+  end
+end
+
+// a later test of a run starts while the cameras still send the blanking of the test before, so a
+// camera's first one-pixel frame can come after the host's enable, and its marker then samples it and
+// starts the camera a frame early. The enable therefore waits until every camera's first one-pixel frame
+// has ended, so that every camera samples the enables at its second one, which ends after the sweep
+task automatic enable_after_first_frames(logic [3:0] cameras);
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    while (frames_done[camera] == 0) begin
+      @(progress_changed);
+    end
+  end
+  enable_cameras(cameras);
+endtask
+
 // one-row frames of 256 pixels, which leave a blanking of one line after every frame
 task automatic queue_one_row_frames(int frames, logic [3:0] cameras = 4'hF);
   frame_plan plan;
@@ -5,7 +43,7 @@ task automatic queue_one_row_frames(int frames, logic [3:0] cameras = 4'hF);
   realtime start;
   plan = new(1, 256);
   plan.gap_percent = 2;
-  period = frame_period(plan);
+  period = walk_frame_period(plan);
   start = first_start();
   for (int frame = 0; frame < frames; frame++) begin
     for (int camera = 0; camera < CAMERAS; camera++) begin
@@ -16,8 +54,14 @@ task automatic queue_one_row_frames(int frames, logic [3:0] cameras = 4'hF);
   end
 endtask
 
-// host work that must fall inside a camera's block-end walk starts this long after its frame marker
-localparam real WALK_LEAD = 1000.0;
+// host work that must fall inside a camera's block-end walk starts this many core cycles after the
+// camera presents its marker. The walks of the other cameras can be queued ahead of it, about 150
+// cycles in walks, and its first entry then still has about 450 cycles to go
+localparam int WALK_LEAD_CYCLES = 300;
+
+function automatic real walk_lead();
+  return WALK_LEAD_CYCLES * core_period;
+endfunction
 
 task automatic after_marker(int camera, int frame, real delay);
   wait_frames_done(camera, frame);
@@ -27,17 +71,27 @@ endtask
 // host work in the row of a one-row frame, clear of the walks before and after it
 task automatic in_row(int frame);
   wait_row(0, frame, 0);
-  #(8000);
+  #(8000.0 * walk_scale());
+endtask
+
+// the east port resumes the given number of core cycles before the camera presents the frame's marker
+task automatic release_stall_before_marker(int camera, int frame, int cycles);
+  wait_row(camera, frame, 0);
+  #((SLOT - 1) * camera_period[camera] - cycles * core_period);
+  stamp_stall = 0;
 endtask
 
 // walks: two-block cadences on one-row frames. Camera 0's entry 10 has 600 words, so its walk takes about
-// 8 us. Host writes and reads fall inside that walk at the block end of frame 12, where the entries are
-// started but not pending, and at the cadence end of frame 22, where they are pending. Camera 2 stops
+// 620 cycles. Host writes and reads fall inside that walk at the block end of frame 12, where the entries
+// are started but not pending, and at the cadence end of frame 22, where they are pending. Camera 2 stops
 // inside its cadence in frame 16 and starts again in frame 18. Camera 1 stops in frame 23 while its cadence
-// 0 waits behind a stalled east port, is enabled again in frame 24, whose end finds the stop still held, and
-// starts at the end of frame 25, after the stall
+// 0 waits behind a stalled east port, and is enabled again in frame 24. The stall ends 300 cycles before
+// camera 1's marker of frame 24, so that the framer can end the held stop only after that frame end, about
+// 750 cycles after the stall at the earliest, and has ended it before frame 25's, about 2,900 cycles after
+// the stall at the latest, whatever the order of the framer's queue
 task automatic test_walks();
   logic [31:0] value;
+  walk_clocks();
   run_limit = 2ms;
   power_up();
   tiny_frame();
@@ -52,7 +106,7 @@ task automatic test_walks();
   write_entry(31, stamp_word0(2, 0, 0, 1), stamp_word1(716, 8, 100));
   write_entry(40, stamp_word0(3, 0, 0, 1), stamp_word1(730, 32, 0));
   write_entry(41, stamp_word0(3, 0, 0, 1), stamp_word1(880, 24, 100));
-  enable_cameras(4'hF);
+  enable_after_first_frames(4'hF);
   tiny_frame();
   stamp_ready_percent = 90;
   guide_ready_percent = 90;
@@ -61,7 +115,7 @@ task automatic test_walks();
   for (int frame = 3; frame <= 26; frame++) begin
     if (frame == 12) begin
       // block end: entry 10 is being walked, entry 12 is not reached yet
-      after_marker(0, frame, WALK_LEAD);
+      after_marker(0, frame, walk_lead());
       write_register(REG_TABLE_ADDR, 20);
       write_register(REG_TABLE_DATA, model.table_word[20]);
       write_entry(12, model.table_word[24], model.table_word[25]);
@@ -76,9 +130,9 @@ task automatic test_walks();
     if (frame == 22) begin
       // cadence end: entry 11 is pending and refuses the write, entry 13 has just started and takes it
       wait_row(0, frame, 0);
-      #(5000);
+      #(5000.0 * walk_scale());
       stamp_stall = 1;
-      after_marker(0, frame, WALK_LEAD);
+      after_marker(0, frame, walk_lead());
       write_register(REG_TABLE_ADDR, 22);
       write_register(REG_TABLE_DATA, model.table_word[22]);
       check_register(REG_STATUS);
@@ -95,9 +149,13 @@ task automatic test_walks();
       16: enable_cameras(4'b1011);
       18: enable_cameras(4'hF);
       20: check_and_clear_flags();
-      23: enable_cameras(4'b1101);
+      23: begin
+        enable_cameras(4'b1101);
+        fork
+          release_stall_before_marker(1, 24, 300);
+        join_none
+      end
       24: enable_cameras(4'hF);
-      25: stamp_stall = 0;
       default: ;
     endcase
   end
@@ -112,6 +170,7 @@ endtask
 // core reset of the minimum length falls into the walks of frame 22, while every camera is still armed
 // for cadence 0, and the flags and streams after it are checked
 task automatic test_overrun(bit with_reset);
+  walk_clocks();
   run_limit = 2ms;
   power_up();
   tiny_frame();
@@ -122,7 +181,7 @@ task automatic test_overrun(bit with_reset);
     write_entry(camera * 8 + 2, stamp_word0(camera, 0, 0, 1), stamp_word1(camera * 100 + 700, 60, 120));
   end
   write_entry(30, guide_word0(3, 0, 1), guide_word1(0, 10, 20));
-  enable_cameras(4'hF);
+  enable_after_first_frames(4'hF);
   tiny_frame();
   stamp_ready_percent = 80;
   guide_ready_percent = 80;
@@ -130,7 +189,7 @@ task automatic test_overrun(bit with_reset);
 
   for (int frame = 3; frame <= (with_reset ? 22 : 25); frame++) begin
     if (frame == 22 && with_reset) begin
-      after_marker(2, frame, WALK_LEAD);
+      after_marker(2, frame, walk_lead());
       core_rst_n = 0;
       #(RESET_MINIMUM);
       core_rst_n = 1;
@@ -164,11 +223,11 @@ task automatic test_overrun(bit with_reset);
     frame_plan plan;
     plan = new(1, 256);
     for (int camera = 0; camera < CAMERAS; camera++) begin
-      frame_queue[camera].push_back(frame_at(plan, $realtime + 1000));
-      frame_queue[camera].push_back(frame_at(plan, $realtime + 1000 + frame_period(plan)));
+      frame_queue[camera].push_back(frame_at(plan, $realtime + 1000.0 * walk_scale()));
+      frame_queue[camera].push_back(frame_at(plan, $realtime + 1000.0 * walk_scale() + walk_frame_period(plan)));
     end
     wait_queues_empty();
-    #(5000);
+    #(5000.0 * walk_scale());
     check_status();
   end
   check_and_clear_flags();
@@ -209,6 +268,7 @@ endtask
 task automatic test_worst_walks();
   logic [63:0] entries [$];
   camera_phase = '{0.0, 0.0, 0.0, 0.0};
+  walk_clocks();
   run_limit = 2ms;
   power_up();
   tiny_frame();
@@ -218,7 +278,7 @@ task automatic test_worst_walks();
     entries.push_back({stamp_word0(entry % 4, 0, 100, 1), stamp_word1(744 + entry, 1, 0)});
   end
   write_entries(0, entries);
-  enable_cameras(4'hF);
+  enable_after_first_frames(4'hF);
   tiny_frame();
   for (int camera = 0; camera < CAMERAS; camera++) begin
     queue_tight_frames(camera, 13, first_start());
@@ -227,8 +287,8 @@ task automatic test_worst_walks();
   for (int frame = 3; frame <= 15; frame++) begin
     if (frame == 12) begin
       wait_row(0, frame, 0);
-      #(15000);
-      host_reads_until($realtime + 30000);
+      #(15000.0 * walk_scale());
+      host_reads_until($realtime + 30000.0 * walk_scale());
       continue;
     end
     in_row(frame);
@@ -240,7 +300,7 @@ task automatic test_worst_walks();
     endcase
   end
   wait_queues_empty();
-  #(5000);
+  #(5000.0 * walk_scale());
   check_status();
   check_and_clear_flags();
 endtask
@@ -248,13 +308,14 @@ endtask
 // the worst layout of one camera walking while the three others stream stamp pixels: camera 0 has one
 // entry of 514 words and 252 single-word entries, the last four of which lie on columns 0 to 3 of row 0,
 // and cameras 1 to 3 have one binned stamp of 86 words each on columns 20 to 191. The other cameras run
-// 18.8 us behind camera 0, so that their stamp pixels come at full rate through the walk of camera 0's
-// large entry, and the host reads the table at its fastest rate. Camera 0 has the shortest blanking, so
-// its walk holds the first pixels of its next frame in the FIFO; the four entries walked last show that
-// those pixels wait for the walk and are then counted
+// 18.8 us behind camera 0 at 13.333 ns, so that their stamp pixels come at full rate through the walk of
+// camera 0's large entry, and the host reads the table at its fastest rate. Camera 0 has the shortest
+// blanking, so its walk holds the first pixels of its next frame in the FIFO at both grades; the four
+// entries walked last show that those pixels wait for the walk and are then counted
 task automatic test_stream_walk();
   logic [63:0] entries [$];
   realtime start;
+  walk_clocks();
   run_limit = 2ms;
   power_up();
   tiny_frame();
@@ -270,19 +331,19 @@ task automatic test_stream_walk();
     entries.push_back({stamp_word0(camera, 1, 0, 1), stamp_word1(680 + 86 * camera, 172, 20)});
   end
   write_entries(0, entries);
-  enable_cameras(4'hF);
+  enable_after_first_frames(4'hF);
   tiny_frame();
   start = first_start();
   queue_tight_frames(0, 13, start);
   for (int camera = 1; camera < CAMERAS; camera++) begin
-    queue_tight_frames(camera, 13, start + 255 * 80.0 - 1600.0);
+    queue_tight_frames(camera, 13, start + 255 * camera_period[0] - 1600.0 * walk_scale());
   end
 
   for (int frame = 3; frame <= 15; frame++) begin
     if (frame == 12) begin
       wait_row(0, frame, 0);
-      #(18000);
-      host_reads_until($realtime + 28000);
+      #(18000.0 * walk_scale());
+      host_reads_until($realtime + 28000.0 * walk_scale());
       continue;
     end
     in_row(frame);
@@ -294,7 +355,7 @@ task automatic test_stream_walk();
     endcase
   end
   wait_queues_empty();
-  #(30000);
+  #(30000.0 * walk_scale());
   check_status();
   check_and_clear_flags();
 endtask
@@ -311,6 +372,7 @@ endtask
 task automatic test_empty_entries();
   logic [63:0] entries [$];
   camera_phase = '{0.0, 0.0, 0.0, 0.0};
+  walk_clocks();
   run_limit = 2ms;
   power_up();
   tiny_frame();
@@ -330,7 +392,7 @@ task automatic test_empty_entries();
   entries.push_back({stamp_word0(3, 1, 0, 9), stamp_word1(0, 255, 0)});
   entries.push_back({guide_word0(0, 0, 1), guide_word1(0, 8, 100)});
   write_entries(0, entries);
-  enable_cameras(4'hF);
+  enable_after_first_frames(4'hF);
   tiny_frame();
   for (int camera = 0; camera < CAMERAS; camera++) begin
     queue_tight_frames(camera, 16, first_start());
@@ -372,7 +434,7 @@ task automatic test_empty_entries();
   end
   write_register(REG_CONTROL, 1);
   wait_queues_empty();
-  #(5000);
+  #(5000.0 * walk_scale());
   check_status();
   check_and_clear_flags();
 endtask
@@ -382,6 +444,7 @@ endtask
 // from row 8. The host writes entries 7 and 9 again but not entry 0, whose word 1 it never writes, so
 // entry 0 must not start, while 7 and 9 are sent at the cadence end of frame 12
 task automatic test_cut_table_write();
+  walk_clocks();
   run_limit = 1ms;
   power_up();
   setup_block(256, 1, 1);
@@ -390,7 +453,7 @@ task automatic test_cut_table_write();
   write_entry(9, stamp_word0(2, 0, 0, 1), stamp_word1(200, 16, 40));
   write_register(REG_TABLE_ADDR, 15);
   @(posedge core_clk);
-  #(1.0);
+  #(1.0 * walk_scale());
   fork
     write_register(REG_TABLE_DATA, stamp_word1(512, 8, 40));
     begin
