@@ -436,9 +436,33 @@ leaves no stamp entry pending. Only entries that the host has written and
 that have started since the core reset can be pending, so nothing from
 power-up or a scan test is sent.
 
-A stop that comes while the camera's previous cadence is still being sent
-is ended only once that cadence has been sent, and the camera cannot start
-again before then.
+The stamp framer is busy with a camera's cadence from the cadence end until
+the cycle after its walk over the stamp table has passed entry 255, whether
+the walk waits behind another camera's or sends packets. Words that still
+wait in the stream's output buffer do not keep it busy. After the trailer
+of the cadence's last packet, of entry e, the walk passes each later entry
+in three core cycles and nothing delays it, so the framer stops being busy
+3 x (255 - e) + 2 cycles after it takes that trailer. A cadence without
+packets keeps the framer busy for 768 cycles once the cadences queued ahead
+of it are done.
+
+A stop that comes while the framer is busy with the camera's previous
+cadence is held. Once the framer is no longer busy with that cadence, the
+stopped block is walked into the co-adds, its cadence ends and its packets
+are queued as at any cadence end. The stop ends when that walk ends. Until
+then the camera cannot start again: a frame end at which both enables are
+set leaves the camera stopped, as if they were clear, and the first such
+frame end after the stop has ended starts the camera.
+
+Seen at the ports, the framer takes a trailer at least one cycle before it
+leaves the block, and only after the packet's last word but two has left,
+because the output buffer holds two words. A held stop therefore ends no
+earlier than 3 x (255 - e) + 4 core cycles after the last word but two of
+the previous cadence's last packet has left the block, and no later than
+3 x (255 - e) + 4 cycles after that packet's last word has left, plus the
+walk of the stopped block and of any block ends queued ahead of it, which
+the SPU specification bounds in section Budgets. Whether a frame end
+between the two bounds starts the camera is not specified.
 
 The frame end at which a camera stops steps ``CAMERA``\ N as any processed
 frame's end does: the exposure by one, or to 0 with the block by one after
@@ -668,8 +692,8 @@ order in which their last blocks have ended.
 The framer must finish a camera's cadence before the camera's co-adds are
 written again, by the walk of the next cadence's block 0, ten processed
 frames later at the earliest. If the co-adds are written again, or the
-camera's next cadence ends, while the camera's previous cadence is still
-queued or being sent, the stamp overrun flag is set. The framer then goes
+camera's next cadence ends, while the framer is busy with the camera's
+previous cadence (see `Enables`_), the stamp overrun flag is set. The framer then goes
 on with the cadence that it was sending: the rest of its packets carry that
 cadence's number in word 2 but the co-adds and quality flags that the new
 walk left. The cadence that ended meanwhile sends no packet under its own
@@ -679,8 +703,8 @@ both happen at one block end. The packets themselves carry no mark of the
 overrun, only ``FLAGS`` bit 6 does. Cameras wait in the framer's queue
 behind one another, so a camera with no stamp entry can raise the flag
 too, when its cadence end finds its previous one still queued. A stop ends
-its cadence only once the previous cadence has been sent (see `Enables`_),
-so it causes no overrun.
+its cadence only once the framer is no longer busy with the previous
+cadence (see `Enables`_), so it causes no overrun.
 
 Guide packets
 ~~~~~~~~~~~~~

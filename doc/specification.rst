@@ -2083,11 +2083,19 @@ Known weaknesses
   core periods and every camera clock eight, so each keeps one phase
   against ``core_clk`` for a whole run, but 10.002 and 9.998 ns give the
   same results with every sign-off seed.
-* The bench applies camera resets of 26.667 ns and of 26.667 ns less one
-  core period. At 100 MHz the shorter one (16.667 ns) lies below that
-  grade's own minimum of 20.0 ns, as 13.333 ns lies below 26.7 ns at
-  75 MHz, so the grade's minimum itself is tested only through the
-  26.667 ns runs.
+* The bench applies every reset at its grade's own minimum (26.667 ns at
+  75 MHz; at 100 MHz 20.0 ns for a camera, 10 ns for the host and 26.667 ns
+  for the core) and, in ``test=reset_length``, at one core period less. At
+  100 MHz one core period less than the host reset's 10 ns leaves nothing,
+  so that grade's shorter host reset is not tested. On the RTL, with no
+  wire delays, the core drops done for a cut read before the host side can
+  sample it, so the host-reset sweep over a held done cannot fail on the
+  design. It fails on a copy whose request crossing takes one core cycle
+  more than its bound and passes on one whose request and done crossings
+  take exactly their bounds (run resets-4), so the sweep reaches the host reset's limit without showing
+  it on the RTL. At 100 MHz ``host_clk`` keeps one phase against
+  ``core_clk`` (two core periods), so the sweeps there play one alignment of
+  the two clocks, where 75 MHz plays two.
 * ``make check-clock-gates`` compares whether each register is gated, not
   which copy of a gate drives it. A register moved to another gate's copy is
   caught only by the equivalence checks of sign-off.
