@@ -271,16 +271,98 @@ task automatic test_workload();
   wait_queues_empty();
 endtask
 
-// throughput: the cameras offer a little more than one pixel per core cycle
+// the core clock's period as simulated, which the rounding of its half can set apart from core_period
+task automatic simulated_core_period(output real period);
+  realtime rise;
+  @(posedge core_clk);
+  rise = $realtime;
+  @(posedge core_clk);
+  period = $realtime - rise;
+endtask
+
+// the low half before the rising edge at rise_at is stretched to fit, and the clock runs at period from there
+task automatic move_camera_clock(int camera, real period, realtime rise_at);
+  realtime rise;
+  realtime high;
+  @(posedge cam_clk[camera]);
+  rise = $realtime;
+  @(negedge cam_clk[camera]);
+  high = $realtime - rise;
+  @(posedge cam_clk[camera]);
+  #(0.5);
+  camera_period[camera] = 2.0 * (rise_at - ($realtime - 0.5 + high));
+  @(negedge cam_clk[camera]);
+  #(0.5);
+  camera_period[camera] = period;
+endtask
+
+// camera clocks moved to one period, with their rising edges at the given offsets from a base time 0.3
+// core periods after a core_clk edge; the cameras must be idle
+task automatic move_camera_clocks(real period, real offsets [CAMERAS]);
+  real core_edge_period;
+  real slowest;
+  realtime base;
+  slowest = 0;
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    if (camera_period[camera] > slowest) begin
+      slowest = camera_period[camera];
+    end
+  end
+  simulated_core_period(core_edge_period);
+  base = $realtime + ($ceil((2.5 * slowest + 5.0) / core_edge_period) + 0.3) * core_edge_period;
+  fork
+    move_camera_clock(0, period, base + offsets[0]);
+    move_camera_clock(1, period, base + offsets[1]);
+    move_camera_clock(2, period, base + offsets[2]);
+    move_camera_clock(3, period, base + offsets[3]);
+  join
+endtask
+
+// Core cycles from the present camera edge, which presents the timed words, to the first guide packet after
+// it, and that packet's camera (-1 if none came). The guide stream must be idle at the edge.
+task automatic time_guide_packet(output int cycles, output int camera);
+  longint edge_cycle;
+  int words;
+  int waited;
+  edge_cycle = core_cycles;
+  camera = -1;
+  if (guide_valid || guide_words.size() > 0) begin
+    fail("the guide stream is busy at the timed camera edge");
+  end
+  while (!guide_valid && core_cycles - edge_cycle < 20000) begin
+    @(negedge core_clk);
+  end
+  cycles = int'(core_cycles - edge_cycle);
+  words = 0;
+  waited = 0;
+  while (guide_valid && words < 2 && waited < 100) begin
+    @(posedge core_clk);
+    waited++;
+    if (guide_valid && guide_ready) begin
+      words++;
+      if (words == 2) begin
+        camera = int'(guide_data[3:2]);
+      end
+    end
+  end
+endtask
+
+// throughput: a window over what the cameras offer, a flood, and the take of the core timed at the ports
 //
-// The bench cannot see the FIFOs, so the rate is measured from the camera side. Every camera runs at 3.006
-// core periods (40.08 ns at 13.333 ns) with 385 pixels in each 512-clock line, so the four together offer
-// 1540 pixels in 1539 core cycles. Each line opens with a burst of 24 pixels that puts about 6 words into
-// every FIFO, and the rest of the line is spread evenly, so that after the first rows every FIFO holds a
-// few words while the core takes one pixel a cycle. Over rows 4 to 11 the pixels offered are counted
-// against core cycles. If the core took less than one pixel a cycle, the excess would pile up and overflow
-// a FIFO within a few rows, which FLAGS[3] reports, so the figure is printed only when no FIFO overflowed.
-// It resolves the core's rate to within the 128 words of the four FIFOs over the window, about 1%.
+// Window. Every camera runs at 3.006 core periods (40.08 ns at 13.333 ns) with 385 pixels in each 512-clock
+// line, so the four together offer 1540 pixels in 1539 core cycles. Each line opens with a burst of 24
+// pixels and the rest is spread evenly. Over rows 4 to 11 the pixels offered are counted against core
+// cycles, and no FIFO may overflow. This bounds the core's rate from below only to within the 128 words of
+// the four FIFOs, about 1%.
+//
+// Take. The ports show a take only through the guide packet that follows a frame end, at a latency that the
+// bench does not know. The camera clocks are put in phase at exactly three core periods, so that every
+// camera edge lies at the same point of a core cycle, and a 64 x 3 frame ends with 104 pixels of every
+// camera back to back. The four FIFOs then hold words from the first of those pixels to the frame markers,
+// and the core must take them one a cycle, 412 words after the first in 412 cycles. The burst is timed from
+// the camera edge of its first pixels to the first guide packet, and so is a frame before it whose marker
+// pixels reach an idle core alone. Both timings contain the same input and guide latencies, which cancel in
+// their difference.
 task automatic test_throughput();
   frame_plan plan;
   frame_plan flood;
@@ -293,6 +375,19 @@ task automatic test_throughput();
   longint rate;
   logic [31:0] flags_value;
   real phases [CAMERAS];
+  real offsets [CAMERAS];
+  real core_edge_period;
+  frame_plan calibration;
+  frame_plan lead;
+  frame_plan burst;
+  int frame;
+  int burst_pixels;
+  int taken;
+  int calibration_cycles;
+  int calibration_camera;
+  int burst_cycles;
+  int burst_camera;
+  int cycles;
 
   // clocks set one element at a time, because Verilator 5.046 fills an assignment pattern whose first
   // element is a constant and whose others are function calls with zeros
@@ -341,7 +436,7 @@ task automatic test_throughput();
       flags_value[16 + FLAG_FIFO_OVERFLOW] || flags_value[24 + FLAG_FIFO_OVERFLOW]) begin
     fail($sformatf("a camera FIFO overflowed in the throughput window (FLAGS %h)", flags_value));
   end else begin
-    $display("FIGURE pixels_per_kcycle %0d", rate);
+    $display("throughput window: %0d pixels offered per 1000 core cycles", rate);
   end
   check_and_clear_flags();
   wait_queues_empty();
@@ -368,6 +463,102 @@ task automatic test_throughput();
       fail($sformatf("camera %0d flooded its FIFO but FLAGS reads %h", camera, flags_value));
     end
   end
+
+  // take of the core
+  wait_queues_empty();
+  expect_all_sent(100us);
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    ignore_camera[0][camera] = 0;
+    ignore_camera[1][camera] = 0;
+  end
+  write_register(REG_FLAGS, 32'hFFFF_FFFF);
+  check_register(REG_FLAGS);
+  fifo_flags_open = 0;
+  stamp_ready_percent = 100;
+  guide_ready_percent = 100;
+  set_geometry(64, 3);
+  simulated_core_period(core_edge_period);
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    offsets[camera] = 0.0;
+  end
+  move_camera_clocks(3.0 * core_edge_period, offsets);
+
+  // calibration frame, one pixel every eight clocks; then the burst frame, whose last 40 pixels of row 1
+  // and whole row 2 come back to back, one idle clock after the sparse pixels before them
+  calibration = new(3, 64);
+  calibration.slot = 512;
+  calibration.even_gaps = 1;
+  lead = new(2, 64);
+  lead.slot = 512;
+  lead.even_gaps = 1;
+  lead.blank = 0;
+  lead.frame_marker = 0;
+  lead.length[1] = 24;
+  lead.line_drop[1] = 0;
+  burst = new(2, 64);
+  burst.slot = 0;
+  burst.blank = 0;
+  burst.length[0] = 40;
+  burst_pixels = 40 + 64;
+  taken = CAMERAS * (burst_pixels - 1);
+  frame = frames_started[0] + 1;
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    frame_queue[camera].push_back(calibration.copy());
+    frame_queue[camera].push_back(lead.copy());
+    frame_queue[camera].push_back(burst.copy());
+  end
+
+  wait_row(0, frame, 2);
+  do begin
+    @(posedge cam_clk[0]);
+  end while (!cam_valid[0] || !cam_frame[0]);
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    if (!cam_valid[camera] || !cam_frame[camera]) begin
+      fail($sformatf("camera %0d does not present its calibration marker at camera 0's edge", camera));
+    end
+  end
+  time_guide_packet(calibration_cycles, calibration_camera);
+
+  wait_row(0, frame + 2, 0);
+  @(posedge cam_clk[0]);
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    if (!cam_valid[camera]) begin
+      fail($sformatf("camera %0d does not present its first burst pixel at camera 0's edge", camera));
+    end
+  end
+  time_guide_packet(burst_cycles, burst_camera);
+
+  cycles = burst_cycles - calibration_cycles;
+  if (calibration_camera < 0 || burst_camera < 0) begin
+    fail("no guide packet followed the timed frame ends, so the take was not measured");
+  end else if (burst_camera != calibration_camera) begin
+    fail($sformatf("the timed frame ends gave their first guide packets on cameras %0d and %0d, so the take was not measured",
+                   calibration_camera, burst_camera));
+  end else if (cycles < taken) begin
+    fail($sformatf("take measurement of %0d words in %0d core cycles: the two timings do not share their latencies",
+                   taken, cycles));
+  end else begin
+    $display("take of the core: %0d words after the first in %0d core cycles (%0d and %0d cycles to camera %0d's guide packet)",
+             taken, cycles, burst_cycles, calibration_cycles, burst_camera);
+    $display("FIGURE pixels_per_kcycle %0d", (1000 * taken) / cycles);
+    if (cycles > taken) begin
+      fail($sformatf("the core took %0d words in %0d cycles while every FIFO held words", taken, cycles));
+    end
+  end
+
+  wait_queues_empty();
+  read_register(REG_FLAGS, flags_value);
+  if (flags_value[FLAG_FIFO_OVERFLOW] || flags_value[8 + FLAG_FIFO_OVERFLOW] ||
+      flags_value[16 + FLAG_FIFO_OVERFLOW] || flags_value[24 + FLAG_FIFO_OVERFLOW]) begin
+    fail($sformatf("a camera FIFO overflowed in the take measurement (FLAGS %h)", flags_value));
+  end
+  check_register(REG_FLAGS);
+
+  // clocks as the window left them
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    offsets[camera] = core_time(phases[camera]);
+  end
+  move_camera_clocks(core_time(40.08), offsets);
 endtask
 
 // accumulation: two-block cadences on three-row frames, one case per camera
