@@ -819,3 +819,133 @@ hold out of the early memory and its read address and write data, skew
 outside the groups, shift mode with its lockup latches, the 75 MHz sign-off
 of layout-27 apart from G1 and G3, the camera and core resets at their
 lengths, the held register fields, and the cycle budgets apart from G6.
+
+Release 3.1
+-----------
+
+The testbench's plan for both grades (testbench description, sections
+Timing at both grades and the tests' own sections) was reviewed before the
+bench's changes landed, by a reviewer who had no part in the bench and had
+the requirements, both specifications, the bench's description and the
+plan. The cases worked were each run against what its name says it tests
+at 13.333 and 10 ns, the throughput window against what the core takes,
+each reset at its grade's minimum, the held stop's end and the outcomes
+that depend on the seed, with every figure recounted from the budgets. T1
+to T9 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - The round-robin part of ``cadence_order`` gives every camera a guide
+       window, and the guide framer passes the whole table for each of the
+       four frame ends, about 786 cycles each and 3,150 for four, against a
+       frame of 3,072 cycles at 13.333 ns. Camera 0 is served last, its
+       next frame end is lost, and the check of the packets' cameras fails
+       at every seed on the correct RTL.
+     - serious
+     - The processed frames of that part have two lines of blanking, so
+       the four passes end before the next frame ends at both grades.
+     - ``test=loader,cut_table_write,cadence_order``, 13 seeds at both
+       grades (run order-1)
+   * - T2
+     - The frames that sample the enables after the power-up were placed
+       against the end of the clear (1,024 cycles), but the model cannot
+       judge a frame end up to 1,040 cycles. At 10 ns the moved frame of
+       ``throughput`` ends 1,027 to 1,030 cycles after the release, inside
+       that window, so the model reports it and the run fails.
+     - serious
+     - ``enabling_frames`` predicts each camera's next frame end and holds
+       a frame that would end in the window until the clear is over. The
+       round-robin part sends its marker 1,024 core cycles after the
+       power-up returns, after the release, and the model reports any frame
+       end in the window.
+     - ``test=throughput,registers,stream_walk`` and ``test=entries,walks``
+       with 13 seeds at both grades (runs timing-1 and timing-2); order-1
+   * - T3
+     - The throughput figure was the rate that the cameras offer (1.0006
+       pixels a cycle). With 128 FIFO words of slack the window proves only
+       990 pixels per 1,000 cycles, and a core that takes 0.995 pixels a
+       cycle would set no flag and print 1000.
+     - serious
+     - The figure comes from a new measurement: a burst of 412 words that
+       keeps every FIFO non-empty, timed from its first pixels to the
+       first guide packet against a calibration frame with the same
+       latencies. The window stays as a check.
+     - ``test=throughput,registers,stream_walk``: 1000 at 13 seeds at both
+       grades; copies that lose a cycle in 200 and in 400 read 995 and 997
+       and fail (runs take-1 to take-3)
+   * - T4
+     - At 13.333 ns the plan changes the traffic of five runs, which must
+       stay as in release 3.0.
+     - minor
+     - Each change has its reason in ``tests/cases/bench_digests_75mhz.txt``
+       (six runs in the end, with ``throughput``), and every digest before
+       the changed test must still match.
+     - ``make check-bench-digests`` on the record run (release record of
+       release 3.1)
+   * - T5
+     - In ``entries`` camera 0's marker of exposure 9 comes at camera clock
+       319, not 512, so the margin of the host work over the stall's start
+       is 1.6 us at 100 MHz and not 7.4 us.
+     - minor
+     - The host work starts 8 us (13.333 ns) or 6 us (10 ns) after camera
+       1's row 0 begins, and the figures are corrected in the bench's
+       description.
+     - ``test=entries,walks``, 13 seeds at both grades (run timing-2)
+   * - T6
+     - The bench's 26.667 ns is 33 ps under the interface's 26.7 ns. At
+       100 MHz one core period less than the host reset's 10 ns leaves
+       nothing, so no shorter host reset is played. At
+       ``+period_ns=10.002`` the camera reset of 20.000 ns is under two
+       periods.
+     - minor
+     - The interface gives the minimum as two core periods of the 75 MHz
+       grade, 26.667 ns. The untested shorter host reset at 100 MHz is a
+       known weakness. Sign-off runs at exactly 10.0 ns.
+     - ``test=reset_length`` at both grades (run resets-1)
+   * - T7
+     - At 100 MHz ``host_clk`` keeps one phase against ``core_clk``, so a
+       host reset asserted just before a core edge is never played. The
+       plan bounded a loader scan as at least 271 cycles, where it takes at
+       most 271.
+     - minor
+     - The one phase is a known weakness (specification, section Known
+       weaknesses). The held-word resets fall 75 core cycles after the
+       word's write, inside a scan of at least 263 cycles.
+     - ``test=reset_handshake,empty_entries`` (run resets-1)
+   * - T8
+     - The walk tests run their cameras at 60 ns at 10 ns, so none tests
+       the 100 MHz grade's own 2,048-cycle blanking, and the plan did not
+       say that 80 ns is restored before ``cadence_order``.
+     - minor
+     - Every test after the first starts with 80 ns camera clocks (the
+       bench's reset between tests). The 60 ns walks are a known miss of
+       the bench, and the runs with 80 ns cameras test the 2,048-cycle
+       blanking.
+     - ``test=loader,cut_table_write,cadence_order`` at both grades
+   * - T9
+     - The held stop's end was stated only as the cadence having been
+       sent. The plan's bound holds for every queue order, with about 400
+       cycles before frame 24's end and 550 after frame 25's, but it is a
+       bound, and the hold of ``stream_walk`` at 10 ns is about 29 cycles,
+       not 34.
+     - minor
+     - The interface specification (section Enables) states when the
+       framer stops being busy and when a held stop ends, with the bounds
+       seen at the ports, and the model reports a frame end between them.
+       The hold is given as measured.
+     - ``test=entries,walks`` with 13 seeds at both grades; copies whose
+       stop is never held or ends late fail (runs walks-2, notheld-1,
+       late-1); ``stream_walk`` holds camera 0 for 35 and 30 cycles (run
+       walks-3)
+
+The review found the held stop's statement to match the RTL, and the
+enabling frames at 13.333 ns to lie clear of the window that the model
+cannot judge.

@@ -747,8 +747,9 @@ camera reset must span two ``core_clk`` periods. A host reset must outlast
 the core's answer to the access before it, which takes three ``core_clk``
 periods and two crossings, less the two ``host_clk`` cycles of the host
 side's synchroniser. Each reset must therefore be held low for at least
-26.7 ns, with every clock running, at both speed grades (at 100 MHz the
-camera resets need 20.0 ns and the host reset 10 ns). A reset that is
+26.7 ns (26.667 ns, two periods of the 75 MHz grade's core clock), with
+every clock running, at both speed grades (at 100 MHz the camera resets
+need 20.0 ns and the host reset 10 ns). A reset that is
 shorter, or that is applied with clocks stopped, leaves the block in an
 unspecified state until the next proper reset.
 
