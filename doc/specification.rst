@@ -1959,21 +1959,24 @@ Known weaknesses
   six words, past its blanking (``test=throughput,registers,stream_walk``),
   with the host reading the table. The 32 words cover the host's writes to
   word 1 at their fastest rate through that walk, each with its check read,
-  which no run makes. The matcher's hold itself is exercised: without it
-  that run fails (run nohold-1).
+  which no run makes. The matcher's hold itself is exercised at both
+  grades: without it that run fails at 13.333 ns and at 10 ns (runs nohold-1
+  and nohold-2).
 * Entries that share words can make a walk far longer than the blanking:
   256 armed entries of 1,024 words on the same words take about 262,000
   cycles, and every camera whose block end comes meanwhile is held and
   loses frames with the FIFO overflow flag. The outcome for shared words is
   unspecified, and an entry of more than 1,024 words, which would share
   words with itself, never starts.
-* The twelve sign-off bench runs take 94 s together in the release run
-  signoff-22 (87 s in signoff-21, 76 s in signoff-20, on a machine that
-  ran other jobs beside them), over the sign-off command's aim of 40 s,
-  which makes its gate-level and mutant checks slower (48 s in release
-  2.0). The runs of the walk layouts and of the entry rules added most of
-  it, ``cadence_order`` a few seconds, and none was shortened below what
-  its checks need.
+* The twelve sign-off bench runs take 83.6 s together at 13.333 ns and
+  89.2 s at 10 ns (run bench-8, six side by side on an otherwise idle
+  machine), over the sign-off command's aim of 40 s, which makes its
+  gate-level and mutant checks slower. The release's tests of the round
+  robin's first turn, the take and the resets at each grade's minimum
+  added about 2 s, and none was shortened below what its checks need.
+  Nearly all of each run's time is the simulation of the design itself and
+  of the simulator's scheduling of the bench's waits (a profile of
+  ``test=workload``, run bench-7).
 * The stamp's overflow quality flag is set when the loader leaves the entry
   out at the scan, even for a row that the frame then never reaches because
   it was stopped. Deferring it as the camera flag is deferred would need the
@@ -2043,46 +2046,19 @@ Known weaknesses
   builder's whole tree by -0.21 to +0.54 ns (runs cts-19 to cts-24). The
   tree is not balanced on extracted wires, so a later netlist can come out
   over the aim again.
-* The bench was written for 13.333 ns and is not changed in release 3.0.
-  At 10 ns two of its runs fail on stimulus timed for 75 MHz, and the RTL
-  and the model agree on every packet and register in both (runs bench-5
-  and bench-6; a copy of the sign-off build run at other periods and
-  seeds, with print-only probes bound to the design).
-
-  * ``test=throughput,registers,stream_walk``: its four cameras run at
-    40.08 ns and offer one word every 4.008 core cycles each, while the
-    round robin takes one from each every 4, so the FIFO flood never fills
-    a FIFO and the run fails on a clear overflow flag. The flood fails up
-    to 10.8 ns and overflows from 11.0 ns. Its throughput window measures
-    what the cameras offer, 750 pixels per 1,000 cycles at 10 ns against
-    the 100 MHz grade's goal of 1,000, so that goal is missed by the bench
-    and not by the design. Camera clocks of three core periods (30 ns at
-    10 ns) would keep the 75 MHz ratio and test both at 100 MHz.
-  * ``test=entries,walks``: the 1,024-cycle clear after the power-up reset
-    ends 10.24 us after it at 10 ns, before camera 0's second one-pixel
-    frame ends, so camera 0 starts a frame early, its cadence is sent
-    before the east port stalls, and the run's check that every stamp
-    entry still waits to be sent fails. It fails from 9.5 to 11.0 ns and
-    passes from 12.5 ns. A frame plan that enables the cameras after the
-    clear at both grades would test the pending flags at 100 MHz.
-
-  Other runs pass at 10 ns but test less. ``test=block_ends`` overflows
-  camera 1's FIFO only when its row-0 scan waits behind another camera's,
-  which at 10 ns depends on the seed (it fails for 6 of 12 other seeds, and
-  passes for all at 13.333 ns, where its margin is about 1.5 words). In
-  ``test=entries,walks`` camera 1's restart after its held stop depends on
-  the stamp framer's queue order, and two of 12 other seeds fail at 10 ns,
-  because the model takes the held stop as ended at the cadence's last
-  packet while the design ends it when the framer has passed entry 255
-  (702 cycles later), which the interface specification leaves open. In
-  ``test=reset_length`` two camera resets meant to fall inside their
-  camera's walk land 1.19 and 1.70 us after it. No walk of any run holds a
-  camera at 10 ns, so the matcher's hold of a walked camera is exercised
-  only at 75 MHz (a copy with the hold removed passes the same runs at
-  10 ns). Running ``core_clk`` at exactly 10.0 ns makes ``host_clk`` two
-  core periods and every camera clock eight, so each keeps one phase
-  against ``core_clk`` for a whole run, but 10.002 and 9.998 ns give the
-  same results with every sign-off seed.
+* The bench sets its core-side timings from its core period (testbench
+  description, section Timing at both grades), so that every run tests at
+  10 ns what it tests at 13.333 ns, and release 3.0's two failures at 10 ns
+  are gone. Three of its choices test the 100 MHz grade less than the
+  75 MHz grade. The walk tests run the cameras at 60 ns at 10 ns, faster
+  than the stated 12.5 MHz, because with 80 ns cameras the blanking lasts
+  2,048 cycles and no walk that the interface allows holds a camera at
+  100 MHz, so only the runs with 80 ns cameras test that grade's own
+  blanking. The throughput take is one burst of 412 words (a core that
+  loses fewer than one cycle in 412 can read 1000), and it rests on
+  latencies that the ports cannot show to be independent of the traffic.
+  Running ``core_clk`` at exactly 10.0 ns makes ``host_clk`` two core
+  periods, so each keeps one phase against ``core_clk`` for a whole run.
 * The bench applies every reset at its grade's own minimum (26.667 ns at
   75 MHz; at 100 MHz 20.0 ns for a camera, 10 ns for the host and 26.667 ns
   for the core) and, in ``test=reset_length``, at one core period less. At
