@@ -753,9 +753,13 @@ its findings.
        both crossing bounds less two host periods, 26.7 ns at 75 MHz and
        10 ns at 100 MHz (specification, section Cycle budgets at 100 MHz).
        The chip top's 26.7 ns serves both grades.
-     - Not covered by the bench, which is locked in this release: its
-       short host resets come with no access in flight (specification,
-       section Known weaknesses)
+     - Not covered by release 3.0's bench, which was locked. Release 3.1:
+       the sweep of ``test=reset_handshake,empty_entries`` cuts a read by a
+       host reset of each grade's minimum in every host cycle and raises a
+       read of another register as it ends; it fails on a copy whose host
+       side keeps its request through the reset and on one whose request
+       crossing takes a core cycle more than its bound (runs resets-3 and
+       resets-4)
    * - G5
      - The run record quoted the tree stage's estimate for the stamp
        table's offset (36 ps). After routing the group lay 137 ps from it,
