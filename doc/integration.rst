@@ -17,6 +17,19 @@ signoff-26 (75 MHz) and signoff-25 (100 MHz, with the bench's misses listed;
 runs/grade-100.rst). Release 2.1's layout-25 (run signoff-22) stays
 buildable from its commit.
 
+Release 3.1
+-----------
+
+Release 3.1 keeps release 3.0's RTL, constraints and layout. The release
+layout is layout-31 rebuilt from the release commit, and ``make signoff``
+checks its final DEF and date-free GDS against the checksums of layout-31
+(``make check-release-layout``), so every hand-off view of release 3.0
+stands. What changed is the testbench, which now tests both grades. The
+interface specification now states two outcomes that release 3.0 already
+had: when a stop held behind the previous cadence ends (section Enables),
+and that camera 1 has the round robin's first turn after a core reset
+(section Shared resources). Nothing that the top takes changes.
+
 Release 3.0
 -----------
 

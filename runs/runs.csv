@@ -133,3 +133,26 @@ signoff-25,466a9eb,signoff,0.485,0.000,0.144,0,0,953245,55801,"record run of the
 signoff-26,466a9eb,signoff,0.515,0.000,0.144,0,0,953245,55801,"record run of the 75 MHz grade (signoff run signoff/spu.toml --record, layout-31): SIGNOFF FAIL on rtl alone, whose register pairing left 3,094 registers of each side unpaired where signoff-25 paired all of the same netlist; 28 checks passed: bench 12 of 12, gatesim 24 of 24, coverage 99.514 / 98.344 %, mutants 27 of 30 and 16 of 20, setup 0.515 / 1.639 / 2.097 ns, 111.2 mW, IR 0.036 %, DRC 0, LVS clean"
 ci-6,d6a4fc0,ci,,,,,,,,"make ci (.ci/run) on a clean clone with an empty HOME, beside signoff-25 and signoff-26: 19 steps passed in 3,880 s (sources 3,515 s; the bench at 10 ns and the FIFO proof beside them, the bench's two misses open on the pending list; early sign-off of both grades)"
 rtl-1,9e5bc43,rtl,,,,,,,,"signoff run signoff/spu.toml --only rtl on layout-31 after signoff-26's rtl failure: 7 of 7 items passed in 541 s, every register paired (runs/grade-100.rst)"
+bench-7,52316f2,bench,,,,,,,,"release 3.0's bench with the port digest added, built once as one process and once with a process for each test (52316f2), the twelve runs at 13.333 ns and 10 ns: the same digests from both builds, build 73 s at -O1 against about 46 minutes, 82 s of processor time for the twelve at 13.333 ns; at 10 ns throughput,registers,stream_walk and entries,walks fail as in bench-5; the digests became tests/cases/bench_digests_75mhz.txt"
+ci-7,52316f2,ci,,,,,,,,"make ci (.ci/run) on a clean clone with an empty HOME: 19 steps passed in 1,007 s (sources 703 s with the bench at 10 ns and the FIFO proof beside them, synthesis 13 s, placement 21 s, equivalence 26 s, early 110 s and 104 s); mutants 27 of 30 and 17 of 20, mutant 109 proved equivalent"
+order-1,c9c81af,bench,,,,,,,,"the round robin's first turn after a core reset (second part of cadence_order): passes at both grades with seed 4 and seeds 13 to 24; the sign-off command's mutant netlist with mutant 108 on, and an RTL copy of the change, fail at both grades with guide packets from cameras 3 0 1 2 2 3 0 1"
+timing-1,9a82901,bench,,,,,,,,"the twelve sign-off runs at 13.333 ns and 10 ns with the normal-operation tests timed from the core period: 12 of 12 at both, FIGURE pixels_per_kcycle 1000 at both; digests at 13.333 ns equal release 3.0's apart from block_ends"
+timing-2,9a82901,bench,,,,,,,,"timing-1's bench with seeds 101 to 112: 144 of 144 at 13.333 ns, 143 of 144 at 10 ns (entries,walks seed 111, the held stop that 1a1495a settles)"
+timing-3,9a82901,bench,,,,,,,,"copies of the RTL at both grades: an ingest whose cut notice never carries the overflow fails the flood (camera N flooded its FIFO but FLAGS reads 00000000); a matcher idle one cycle in 16 fails the window (FLAGS 08080808); a write to a pending entry never refused, and a cadence end that clears the pending flags, fail entries (register 02 reads 000000f0, model 000000f1)"
+timing-4,9a82901,gatesim,,,,,,,,"timing-1's runs on the synthesized and final netlists of layout-31 from three random starts and all ones, built as sign-off's gatesim builds them: 96 of 96 at 13.333 ns and 96 of 96 at 10 ns"
+resets-1,0a92f60,bench,,,,,,,,"the reset tests at each grade's minimum: the twelve sign-off runs and seeds 101 to 112 at 13.333 ns (160 of 160) and the four reset runs with every seed at 10 ns, with test=reset_edge and reset_length at 320 ns; digests at 13.333 ns equal release 3.0's apart from reset_transfer and reset_handshake,empty_entries"
+resets-2,0a92f60,bench,,,,,,,,"print-only probes of the walks and of the register port's done in a copy of the RTL: every in-walk camera reset of reset_length inside its walk at both grades (0.51 to 1.65 us after its start, 0.67 to 1.86 us before its end at 10 ns); a copy whose camera reset drops the rest of its walk fails reset_length on cameras 0, 1 and 3 at both grades (release 3.0's bench: camera 1 only at 10 ns)"
+resets-3,0a92f60,bench,,,,,,,,"a copy whose host side keeps its request to the core through a host reset: reset_handshake,empty_entries fails at both grades with reads of the cut register (register 10 reads 53505531, model 0000ff08); release 3.0's bench saw one TABLE_ADDR read-back"
+resets-4,0a92f60,bench,,,,,,,,"copies whose request and done crossings take one core cycle more each (their bounds): pass at both grades; with the request crossing one cycle longer still, reset_handshake fails at both grades, where release 3.0's bench passes"
+resets-5,0a92f60,gatesim,,,,,,,,"the three changed reset runs on the final and synthesized netlists of layout-31, three random starts and all ones, at both grades, and on the final netlist with seeds 101 to 112: 120 of 120"
+walks-1,1a1495a,bench,,,,,,,,"the twelve sign-off runs at both grades with the walk tests scaled by the core period and the model's held stop: 12 of 12 at both; digests at 13.333 ns equal release 3.0's apart from walks and overrun"
+walks-2,1a1495a,bench,,,,,,,,"walks-1 with seeds 101 to 112: 156 of 156 at both grades (with the sign-off seeds), and 48 of 48 on each netlist at each grade from three random starts and all ones"
+walks-3,1a1495a,bench,,,,,,,,"print-only probes of the walks, the stamp framer's pass and the matcher's hold: stream_walk (seed 2) walks 1,572 and 1,568 cycles and holds camera 0 for 35 and 30 cycles at 13.333 and 10 ns; worst_walks 1,369 and 1,364 cycles, no hold; the framer's pass ends 704 cycles after the trailer of entry 21; the held stop of walks clears frame 24's end by at least 6.0 and 4.3 us and frame 25's by 9.2 and 6.0 us over 13 seeds"
+nohold-2,1a1495a,bench,,,,,,,,"a copy of the RTL without the matcher's hold of a walked camera (assertions out): throughput,registers,stream_walk fails at 13.333 ns (12 mismatches) and at 10 ns (10), stamp packet of camera 0 entry 249 word 1; the other runs pass"
+notheld-1,1a1495a,bench,,,,,,,,"a copy whose stop is never held: entries,walks fails in walks at both grades (stamp packet of camera 1 entry 20 word 4), and markers,worst_walks, throughput,registers,stream_walk and guide_lost,overrun fail too"
+late-1,1a1495a,bench,,,,,,,,"a copy whose held stop ends only after the stop's own packets: walks fails at both grades with register 02 reads 000000d0, model 000000f0 in frame 26"
+take-1,58a817f,bench,,,,,,,,"the take of the core in throughput: 412 words in 412 cycles, FIGURE pixels_per_kcycle 1000 with seeds 2 and 101 to 112 at both grades; the twelve sign-off runs pass at both"
+take-2,58a817f,bench,,,,,,,,"all twelve runs with seeds 101 to 112 at both grades on the bench before 1a1495a: 287 of 288 (entries,walks seed 111 at 10 ns, settled by 1a1495a)"
+take-3,58a817f,bench,,,,,,,,"copies whose matcher skips its pick in one cycle of 400, 200 and 16, seeds 2 and 101 to 112 at both grades: 997 (fails on the take alone), 992 to 997 (fails, the window overflows too), no figure (fails)"
+take-4,58a817f,bench,,,,,,,,"copies that break each check of the take (seed 2, 10 ns): no guide push, a word count one edge long, a guide sink ready 2% of the time, camera 2's clock 25 ns late; each fails with its own message"
+bench-8,181c9ab,bench,,,,,,,,"release 3.1's bench, the twelve sign-off runs built at -O1, six side by side: 12 of 12 at 13.333 ns (83.6 s of processor time) and at 10 ns (89.2 s); digests at 13.333 ns equal release 3.0's for six runs, and the six that change do so from the test that the digest file names"
