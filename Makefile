@@ -72,14 +72,13 @@ ci:
 # the release: the layout from synthesis, the sign-off command and the project's
 # own checks of the final layout; a miss stops the target after every check has
 # run (SIGNOFF_ARGS=--record renews runs/signoff.csv, --release runs the release
-# bars)
+# bars). The two grades run one after the other: side by side they took more
+# than the machine's 47 GB, and one run was killed (run signoff-27).
 SIGNOFF_ARGS ?=
 signoff: layout | $(BUILD)
 	status=0
 	signoff run signoff/spu.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spu > $(BUILD)/signoff_spu.log 2>&1 &
 	grade_75=$$!
-	signoff run signoff/spu100.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spu100 > $(BUILD)/signoff_spu100.log 2>&1 &
-	grade_100=$$!
 	$(MAKE) check-release-layout || status=1
 	$(MAKE) check-pins clock-report hold-share reset-x || status=1
 	python3 flow/check_memory_pins.py $(BUILD)/flow/6_final.v || status=1
@@ -91,7 +90,7 @@ signoff: layout | $(BUILD)
 	wait $$grade_75 || status=1
 	cat $(BUILD)/signoff_spu.log
 	$(MAKE) BENCH_LOGS=$(BUILD)/signoff/spu/bench check-bench-digests || status=1
-	wait $$grade_100 || status=1
+	signoff run signoff/spu100.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spu100 > $(BUILD)/signoff_spu100.log 2>&1 || status=1
 	cat $(BUILD)/signoff_spu100.log
 	$(MAKE) clock-report-signoff || status=1
 	$(MAKE) TIMING_CLASSES_SPEF_DIR=$(BUILD)/signoff/spu100/parasitics timing-classes || status=1
