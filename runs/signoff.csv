@@ -27,6 +27,7 @@ spu-eco,setup_slack_ns,0.519859
 spu-eco,synth_cells,44574
 spu-eco,timed_endpoints,55031
 spu-eco,wire_length_um,4.27572e+06
+spu100,bench_pixels_per_kcycle,1000
 spu100,cell_area_um2,953245
 spu100,core_area_um2,6.0735e+06
 spu100,die_area_um2,6.17954e+06
@@ -35,7 +36,7 @@ spu100,exceptions,17
 spu100,hold_slack_ns,0.143599
 spu100,max_delays_ns,30
 spu100,period_ns,10
-spu100,power_mw,138.967
+spu100,power_mw,138.966
 spu100,setup_slack_ns,0.484703
 spu100,synth_cells,55801
 spu100,timed_endpoints,64569
