@@ -170,8 +170,10 @@ hour and passed all seven items of the same check, and the check alone
 under ``spu`` on the same layout passed 7 of 7 in 541 s (run rtl-1). The
 failing run's intermediate model (``rtl/abc.aig``, 217,102 bytes) was twice
 the size of the passing runs' (101,694 and 101,706 bytes). The cause was not
-found, so the failure is not listed as a miss of the layout, and it is
-recorded here.
+found in this release, so the failure is not listed as a miss of the
+layout, and it is recorded here. The record of release 3.1 (section The RTL
+comparison of signoff-26) gives it: the check was starved by the load of
+both record runs and went on with another read of the RTL.
 
 =========  ============================  ============================
 figure     75 MHz (signoff-26)           100 MHz (signoff-25)
