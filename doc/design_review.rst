@@ -890,7 +890,7 @@ to T9 are its findings.
        stay as in release 3.0.
      - minor
      - Each change has its reason in ``tests/cases/bench_digests_75mhz.txt``
-       (six runs in the end, with ``throughput``), and every digest before
+       (seven runs in the end, with ``throughput`` and ``overrun``), and every digest before
        the changed test must still match.
      - ``make check-bench-digests`` on the record run (release record of
        release 3.1)

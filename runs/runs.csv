@@ -155,4 +155,4 @@ take-1,58a817f,bench,,,,,,,,"the take of the core in throughput: 412 words in 41
 take-2,58a817f,bench,,,,,,,,"all twelve runs with seeds 101 to 112 at both grades on the bench before 1a1495a: 287 of 288 (entries,walks seed 111 at 10 ns, settled by 1a1495a)"
 take-3,58a817f,bench,,,,,,,,"copies whose matcher skips its pick in one cycle of 400, 200 and 16, seeds 2 and 101 to 112 at both grades: 997 (fails on the take alone), 992 to 997 (fails, the window overflows too), no figure (fails)"
 take-4,58a817f,bench,,,,,,,,"copies that break each check of the take (seed 2, 10 ns): no guide push, a word count one edge long, a guide sink ready 2% of the time, camera 2's clock 25 ns late; each fails with its own message"
-bench-8,181c9ab,bench,,,,,,,,"release 3.1's bench, the twelve sign-off runs built at -O1, six side by side: 12 of 12 at 13.333 ns (83.6 s of processor time) and at 10 ns (89.2 s); digests at 13.333 ns equal release 3.0's for six runs, and the six that change do so from the test that the digest file names"
+bench-8,181c9ab,bench,,,,,,,,"release 3.1's bench, the twelve sign-off runs built at -O1, six side by side: 12 of 12 at 13.333 ns (83.6 s of processor time) and at 10 ns (89.2 s); digests at 13.333 ns equal release 3.0's for five runs, and the seven that change do so from the test that the digest file names"
