@@ -2002,9 +2002,10 @@ Known weaknesses
   idle, seven of the eight bench runs still passed; only test=entries failed
   (run signoff-3). The equivalence checks found the fault directly. Why
   the other runs miss it was not analysed.
-* Three mutants of the sign-off draw over all modules and four in control
-  logic survive on release 2.1's RTL (release run signoff-22: 27 of 30 and
-  16 of 20 caught, at and above the bars). Four were known from release
+* Three mutants of the sign-off draw over all modules and two in control
+  logic survive on release 2.1's RTL at both grades (release runs
+  signoff-30 and signoff-31: 27 of 30 and 18 of 20 caught, at and above the
+  bars; release 3.0's signoff-26 caught 16 of 20). Four were known from release
   2.0 and no port shows them: a bound of the guide framer's queue of frame
   ends that a fifth entry would need, and the walk's queue bound, which is
   the same kind; the guide framer's word count, which holds the right value
@@ -2031,7 +2032,8 @@ Known weaknesses
   grades (run order-1). Mutant 109, the stamp
   table's read-valid flag left without its reset, was set aside by the
   sign-off command's rule for memory pins in run signoff-21 and stands as a
-  survivor in signoff-22 on the same RTL. It keeps its power-up value only
+  survivor in signoff-22 and signoff-26 on the same RTL, and was proved
+  equivalent in the runs of release 3.1. It keeps its power-up value only
   until the first clock edge in reset, when it takes the cleared owner
   flag, while the stamp framer that reads it is held in reset, so no port
   shows it. The register file's stamp-kind test in the pending flags,

@@ -156,3 +156,11 @@ take-2,58a817f,bench,,,,,,,,"all twelve runs with seeds 101 to 112 at both grade
 take-3,58a817f,bench,,,,,,,,"copies whose matcher skips its pick in one cycle of 400, 200 and 16, seeds 2 and 101 to 112 at both grades: 997 (fails on the take alone), 992 to 997 (fails, the window overflows too), no figure (fails)"
 take-4,58a817f,bench,,,,,,,,"copies that break each check of the take (seed 2, 10 ns): no guide push, a word count one edge long, a guide sink ready 2% of the time, camera 2's clock 25 ns late; each fails with its own message"
 bench-8,181c9ab,bench,,,,,,,,"release 3.1's bench, the twelve sign-off runs built at -O1, six side by side: 12 of 12 at 13.333 ns (83.6 s of processor time) and at 10 ns (89.2 s); digests at 13.333 ns equal release 3.0's for five runs, and the seven that change do so from the test that the digest file names"
+bench-9,181c9ab,bench,,,,,,,,"release 3.1's bench with seeds 101 to 112 for each of the twelve runs, built as sign-off builds the bench: 144 of 144 on the RTL at 13.333 ns and at 10 ns, and 144 of 144 on each of the synthesized and final netlists of layout-31 at each period, one random start per seed"
+signoff-27,181c9ab,signoff,,,,,,,,"make signoff SIGNOFF_ARGS=--record with both grades side by side: the 75 MHz run was killed by the kernel for memory (python3, 12.2 GB resident) after 16 checks had passed; make signoff now runs the grades one after the other"
+signoff-28,181c9ab,signoff,0.4847,0,0.1436,0,0,953245,55801,"spu100 record run (signoff-27's make signoff): SIGNOFF PASS, 29 checks, 37 minutes; bench 12 of 12, gatesim 24 of 24, coverage 99.514% / 98.179%, mutants 27 of 30 and 18 of 20 (108 caught, 109 proved equivalent), 1,000 pixels per 1,000 cycles, rtl 7 of 7, power 139.0 mW"
+signoff-29,181c9ab,signoff,0.5147,0,0.1436,0,0,953245,55801,"spu record run alone after signoff-28: SIGNOFF PASS, 29 checks, 35 minutes; bench 12 of 12 (79 s), gatesim 24 of 24, coverage 99.514% / 98.344%, mutants 27 of 30 and 18 of 20, 1,000 pixels per 1,000 cycles, rtl 7 of 7 (13,781 of 13,786 registers proved), power 111.2 mW; its bench's digests pass make check-bench-digests (five runs the same, seven changed as listed)"
+own-32,181c9ab,own,,,,,,,,"the own checks of signoff-27's make signoff on layout-31: check-release-layout (DEF and GDS equal to layout-31's), pins, clock report, hold buffers 0.86%, reset unknowns, memory pins (454 on 8 macros), scan shift (8 chains, 3,514 cycles, 0 wrong), clock gates, views, check-views at 10 and 13.333 ns, FIFO proof, clock report on signoff-28's parasitics (insertion 3.422 / 1.309 ns, every group within 103 ps) and the timing classes at both periods: all passed"
+signoff-30,a7aab29,signoff,0.5147,0,0.1436,0,0,953245,55801,"release run, spu: make signoff SIGNOFF_ARGS=--release on a clean clone of a7aab29 with an empty HOME, layout-31 rebuilt from synthesis and equal to its checksums: SIGNOFF PASS, 30 checks, the record within tolerance"
+signoff-31,a7aab29,signoff,0.4847,0,0.1436,0,0,953245,55801,"release run, spu100, after signoff-30 in the same make signoff: SIGNOFF PASS, 30 checks, the record within tolerance; bench 12 of 12, gatesim 24 of 24, coverage 99.514% / 98.179%, mutants 27 of 30 and 18 of 20, 1,000 pixels per 1,000 cycles"
+own-33,a7aab29,own,,,,,,,,"the own checks of the release run's make signoff, after both grades had ended: check-release-layout (equal to layout-31), check-bench-digests on signoff-30's bench (five runs the same, seven changed as listed), pins, clock report, hold buffers 0.86%, reset unknowns, memory pins, scan shift (8 chains, 3,514 cycles, 0 wrong), clock gates, views, check-views at both periods, FIFO proof, clock report on signoff-31's parasitics and the timing classes at both periods: all passed, make exited 0"

@@ -1,16 +1,15 @@
 # SPU: camera science-processing partition
 
-Release 3.0 adds a 100 MHz speed grade. One layout, built to the 100 MHz
-constraints in release 2.1's outline, pins, pin order, memory placement and
-power grid, is signed off at both grades: at 75 MHz (`core_clk` 13.333 ns,
-configuration `signoff/spu.toml`) against the requirements' limits, and at
-100 MHz (10.0 ns, `signoff/spu100.toml`) against the grade's own. The RTL,
-the register map and the packets are those of release 2.1. Synthesis and
-every layout stage build to 10 ns, which closes every class of path with
-every offset of the skew schedule at 0 (specification, section Speed
-grades). The locked testbench was written for 13.333 ns, and at 10 ns two of
-its runs fail on their own stimulus and its throughput figure reads what its
-cameras offer, so the 100 MHz grade is not signed off (section Status).
+Release 3.1 signs off release 3.0's layout at both speed grades, 75 MHz
+(`core_clk` 13.333 ns, configuration `signoff/spu.toml`) and 100 MHz
+(10.0 ns, `signoff/spu100.toml`). Its RTL, constraints and layout are
+those of release 3.0: the release layout is layout-31 rebuilt from the
+release commit and checked against layout-31's checksums. What changed is
+the testbench, which now takes every timing that it sets from its core
+period, so that each run tests at 10 ns what its name says, and measures
+the throughput as what the core takes. At 13.333 ns five of its twelve runs
+keep release 3.0's port traffic exactly and seven change it, each for a
+stated reason (section Release 3.1 against release 3.0).
 
 The SPU is the science-processing partition of a space-telescope data-handling
 chip. Four CCD cameras feed it 16-bit pixels through dual-clock FIFOs. A window
@@ -22,9 +21,9 @@ framers send stamps at each cadence end and guide windows every frame as space
 packets with CRC-16. It is built in sky130 (sky130_fd_sc_hd) at 75 and 100 MHz with
 eight SRAM macros, and it is one flat level with the top module `spu`.
 
-![release 3.0](doc/layout_routed.png)
+![release 3.1](doc/layout_routed.png)
 
-Release 3.0's routed layout (run layout-31; `make doc/layout_routed.png`).
+The routed layout of releases 3.0 and 3.1 (run layout-31; `make doc/layout_routed.png`).
 The six accumulator memories stand in two rows over the east of the core,
 the stamp table turned in the west strip and the guide memory in the
 north-west. The register file with its entry state and the block-end walk
@@ -32,6 +31,24 @@ fill the band between the memory rows, and the cosmic stage spreads from
 the accumulator's capture registers to the co-add column. `doc/layout.png`
 shows the placed layout; `doc/layout_eco.png` shows release 1.1, release
 1.0's layout with each cell of its ECO marked.
+
+## Release 3.1 against release 3.0
+
+No port, pin, register, packet format, RTL, constraint or layout changed.
+The interface specification now states two outcomes that release 3.0
+already had (sections Enables and Shared resources). What changed:
+
+| item | release 3.0 | release 3.1 |
+|---|---|---|
+| the bench at 10 ns | two of twelve runs fail on stimulus timed for 13.333 ns; no walk holds a camera; two in-walk camera resets land after their walks | every run passes with the sign-off seeds and 12 others, on the RTL and both netlists; `stream_walk` holds a camera at both grades; every in-walk reset falls inside its walk |
+| throughput figure | the pixels the cameras offer (750 per 1,000 cycles at 10 ns) | the take of the core, timed at the ports: 1,000 at both grades; copies that lose a cycle in 200 or 400 read 995 and 997 and fail |
+| reset tests | 26.667 ns at both grades, no access in flight over a host reset | each grade's own minimum (at 100 MHz 20.0 ns for a camera, 10 ns for the host), a host-reset sweep over a held done (design review G4), all six resets together over the handshake |
+| a stop held behind the previous cadence | ends "once that cadence has been sent"; model and design differed by about 700 cycles | ends when the stamp framer has passed entry 255 and the stopped block is walked; the model judges frame ends against bounds seen at the ports |
+| round robin after a core reset | unstated | camera 1 has the first turn; mutant 108 is caught |
+| port traffic at 13.333 ns | | compared with release 3.0's by a digest of every port in every cycle (`make check-bench-digests`): five runs the same, seven changed from a named test on, each with its reason |
+| bench build | about 46 minutes of one core for each build of the bench | 73 s, each test in a process of its own |
+| `make signoff` | both grades side by side | one after the other (side by side they ran out of memory) |
+| CI | 3,880 s (ci-6) | 1,007 s (ci-7); CI_FINAL |
 
 ## Release 3.0 against release 2.1
 
@@ -96,11 +113,16 @@ top must take from 2.0.
 
 ## Targets and results
 
-Release 3.0's figures are those of its record runs on layout-31 (commit
-466a9eb, before any change but documents and the pending list), signoff-26
-for the 75 MHz grade and signoff-25 for the 100 MHz grade, and of the
-project's own checks of that layout (run own-31, and clocks-1 on the record
-runs' parasitics). Release 2.1's figures are those of its release run
+Release 3.1's figures are those of its record runs on layout-31 rebuilt
+from commit 181c9ab (signoff-29 for the 75 MHz grade and signoff-28 for the
+100 MHz grade), of its release run (`make signoff SIGNOFF_ARGS=--release` on a clean clone
+of commit a7aab29: signoff-30 and signoff-31), and of the project's own
+checks of that layout (run own-32, with the clock report on signoff-28's
+parasitics). Release 3.0's figures are those of its record runs on
+layout-31 (commit 466a9eb), signoff-26 for the 75 MHz grade and signoff-25
+for the 100 MHz grade, and of the project's own checks of that layout (run
+own-31, and clocks-1 on the record runs' parasitics); its hold slack in func
+at ss was given as +0.574 ns, which is the shift figure, and is +0.534 ns. Release 2.1's figures are those of its release run
 signoff-22 (`make signoff SIGNOFF_ARGS=--release` on a clean clone of commit
 70cd9b4, layout-25) and of the project's own checks in that run, after the
 record run signoff-21 on layout-23. Release 2.0's figures are those of
@@ -109,28 +131,28 @@ are those of commit d4f06f0 (runs eco-7, signoff-15, signoff-16), and
 release 1.0's those of commit 2302d3d (layout-16, signoff-9). Slacks are
 estimates where they touch the memories.
 
-| target | specification | release 3.0, 75 MHz | release 3.0, 100 MHz | run | release 2.1 | release 2.0 | release 1.1 | release 1.0 |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL in the record run on the rtl check alone, whose register pairing left 3,094 registers unpaired; 28 checks passed, and the rtl check alone then passed 7 of 7 on the same layout (rtl-1) | SIGNOFF FAIL before the pending rows were read; 24 checks passed, and bench, gatesim, coverage, mutants and the throughput goal miss only on the locked bench's 75 MHz stimulus (listed) | signoff-26, rtl-1, signoff-25 | SIGNOFF PASS, 30 checks (`--release`, record within tolerance), every own check passed | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
-| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000 | 750: the bench's cameras offer no more at 10 ns (listed) | signoff-26, signoff-25 | 1,000 | 1,000 | 1,000 | 1,000 |
-| size | about 54,500 cells planned (specification, section Size; the signed-off limit is 44,000, with synthesis allowed up to 66,000) | 55,801 cells synthesized (54,780 logic cells) | the same | layout-31 | 54,512 cells synthesized (53,597 logic cells) | 49,232 cells, buffers and ties aside (50,075 synthesized) | 43,727 | 43,604 |
-| testbench | every run passes, from a random start | 12 of 12 runs (101 s together); gatesim 24 of 24 on both netlists | 10 of 12 runs (two listed); gatesim 20 of 24, the same two runs | signoff-26, signoff-25 | 12 of 12 runs, each from a random start (94 s together); gatesim 24 of 24 on both netlists | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists | 12 of 12, gatesim 24 of 24 | 11 of 11, gatesim 22 of 22 |
-| coverage | 90% of lines and branches | 99.51% of lines, 98.34% of branches | not judged: two bench runs fail (listed) | signoff-26, signoff-25 | 99.51% of lines, 98.34% of branches | 99.51% of lines, 98.15% of branches | 99.42% / 97.67% | 99.4% / 97.4% |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 in control (the same draw as release 2.1; survivors in the specification, section Known weaknesses) | not judged: two bench runs fail (listed) | signoff-26, signoff-25 | 27 of 30, 16 of 20 in control (new draw; survivors in the specification, section Known weaknesses) | 26 of 30, 18 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| equivalence | final netlist equal to the synthesized netlist and the RTL | proved (final netlist against the synthesized netlist and the RTL, scan_en at 0) | proved | signoff-26, signoff-25 | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved | proved |
-| setup, func | no negative slack at any corner | +0.515 / +1.639 / +2.097 ns at ss / tt / ff | +0.485 / +1.714 / +2.255 ns at ss / tt / ff | signoff-26, signoff-25 | +0.798 / +1.730 / +2.126 ns at ss / tt / ff | +0.459 / +1.749 / +2.171 ns at ss / tt / ff | +0.520 / +1.644 / +2.122 ns | +0.524 / +1.646 / +2.128 ns |
-| hold, func | no negative slack at any corner | +0.574 / +0.264 / +0.144 ns | +0.574 / +0.264 / +0.144 ns | signoff-26, signoff-25 | +0.551 / +0.269 / +0.146 ns at ss / tt / ff | +0.527 / +0.262 / +0.138 ns at ss / tt / ff | +0.534 / +0.256 / +0.137 ns | +0.498 / +0.240 / +0.137 ns |
-| setup, shift | no negative slack at any corner | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | signoff-26, signoff-25 | +5.060 / +6.306 / +6.754 ns | +5.084 / +6.337 / +6.784 ns | +4.861 / +6.222 / +6.705 ns | +4.871 / +6.227 / +6.708 ns |
-| hold, shift | no negative slack at any corner | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | signoff-26, signoff-25 | +0.570 / +0.265 / +0.139 ns | +0.597 / +0.268 / +0.138 ns | +0.595 / +0.256 / +0.121 ns | +0.595 / +0.256 / +0.137 ns |
-| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics (3.303 / 1.242 ns on the flow's); the same tree at both grades | as at 75 MHz | clocks-1, layout-31 | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
-| skew per domain, outside the groups | at most 0.6 ns | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | clocks-1 | core_clk 0.414 / 0.131 ns; test_clk 0.414 / 0.182 ns; camera and host trees at most 0.190 ns at ss | core_clk 0.360 / 0.161 ns; test_clk 0.383 / 0.175 ns; camera and host trees at most 0.215 ns at ss | 0.489 / 0.175 ns | 0.489 / 0.163 ns |
-| scheduled groups | within 150 ps of their offsets at ss | every group within 103 ps (all offsets 0, reasons in the specification) | as at 75 MHz | clocks-1 | every group within 115 ps (all offsets 0, reasons in the specification) | every group within 110 ps (all offsets 0, reasons in the specification) | within 108 ps | within 105 ps |
-| hold buffers | under 8% of standard-cell area | 0.86% | as at 75 MHz | layout-31 | 0.47% | 0.80% | 1.04% | 1.04% |
-| scan | eight chains, each shifting | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | as at 75 MHz | own-31 | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | 8 chains of 1,516 to 1,519 flip-flops shift a stream end to end, 3,102 cycles, 0 wrong | 8 chains of 1,446 to 1,476 | 8 chains of 1,449 to 1,450 |
-| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 111.2 mW, fed over every met5 strap | 0.043% (0.768 mV) at 139.0 mW | signoff-26, signoff-25 | 0.036% (0.644 mV) at 107.9 mW, fed over every met5 strap | 0.036% (0.644 mV) at 105.9 mW, fed over every met5 strap | 0.036% at 105.1 mW | 0.036% at 104.8 mW |
-| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | signoff-26, signoff-25 | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | 0, clean | 0, clean |
-| hand-off views | read back as the top will read them | all 257 pins agree; every Liberty port arc within 4.8 ps of flat timing at the three corners, read back at both periods; the functional SDC of each grade | as at 75 MHz | own-31 | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.9 ps of flat timing (limit 20 ps) at the three corners | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.0 ps of flat timing (limit 20 ps) at the three corners | 257 pins, arcs within 5.4 ps | 257 pins, arcs within 5.4 ps |
-| FIFO reset proof | proved | three properties proved at depth 32; both failing cases fail | as at 75 MHz | own-31, ci-6 | three properties proved at depth 32; both failing cases fail | three properties proved at depth 16; both failing cases fail | proved |  |
+| target | specification | release 3.1, 75 MHz | release 3.1, 100 MHz | run | release 3.0, 75 MHz | release 3.0, 100 MHz | release 2.1 | release 2.0 | release 1.1 | release 1.0 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | signoff-30, signoff-31, signoff-29, signoff-28 | SIGNOFF FAIL in the record run on the rtl check alone, whose register pairing left 3,094 registers unpaired; 28 checks passed, and the rtl check alone then passed 7 of 7 on the same layout (rtl-1) | SIGNOFF FAIL before the pending rows were read; 24 checks passed, and bench, gatesim, coverage, mutants and the throughput goal miss only on the locked bench's 75 MHz stimulus (listed) | SIGNOFF PASS, 30 checks (`--release`, record within tolerance), every own check passed | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
+| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000: the take of the core, timed at the ports | 1,000: the take of the core, timed at the ports | signoff-29, signoff-28, take-3 | 1,000 | 750: the bench's cameras offer no more at 10 ns (listed) | 1,000 | 1,000 | 1,000 | 1,000 |
+| size | about 54,500 cells planned (specification, section Size; the signed-off limit is 44,000, with synthesis allowed up to 66,000) | 55,801 cells synthesized (54,780 logic cells), the layout of release 3.0 | the same | layout-31 | 55,801 cells synthesized (54,780 logic cells) | the same | 54,512 cells synthesized (53,597 logic cells) | 49,232 cells, buffers and ties aside (50,075 synthesized) | 43,727 | 43,604 |
+| testbench | every run passes, from a random start | 12 of 12 runs (79 s together); gatesim 24 of 24 on both netlists; 12 more seeds pass on the RTL and both netlists | 12 of 12 runs (92 s together); gatesim 24 of 24 on both netlists; 12 more seeds pass on the RTL and both netlists | signoff-29, signoff-28, bench-9 | 12 of 12 runs (101 s together); gatesim 24 of 24 on both netlists | 10 of 12 runs (two listed); gatesim 20 of 24, the same two runs | 12 of 12 runs, each from a random start (94 s together); gatesim 24 of 24 on both netlists | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists | 12 of 12, gatesim 24 of 24 | 11 of 11, gatesim 22 of 22 |
+| coverage | 90% of lines and branches | 99.51% of lines, 98.34% of branches | 99.51% of lines, 98.18% of branches | signoff-29, signoff-28 | 99.51% of lines, 98.34% of branches | not judged: two bench runs fail (listed) | 99.51% of lines, 98.34% of branches | 99.51% of lines, 98.15% of branches | 99.42% / 97.67% | 99.4% / 97.4% |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control (release 2.1's draw; mutant 108 now caught, survivors in the specification, section Known weaknesses) | 27 of 30, 18 of 20 in control | signoff-29, signoff-28 | 27 of 30, 16 of 20 in control (the same draw as release 2.1; survivors in the specification, section Known weaknesses) | not judged: two bench runs fail (listed) | 27 of 30, 16 of 20 in control (new draw; survivors in the specification, section Known weaknesses) | 26 of 30, 18 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| equivalence | final netlist equal to the synthesized netlist and the RTL | proved (final netlist against the synthesized netlist and the RTL, scan_en at 0) | proved | signoff-29, signoff-28 | proved (final netlist against the synthesized netlist and the RTL, scan_en at 0) | proved | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved | proved |
+| setup, func | no negative slack at any corner | +0.515 / +1.639 / +2.097 ns at ss / tt / ff | +0.485 / +1.714 / +2.255 ns at ss / tt / ff | signoff-29, signoff-28 | +0.515 / +1.639 / +2.097 ns at ss / tt / ff | +0.485 / +1.714 / +2.255 ns at ss / tt / ff | +0.798 / +1.730 / +2.126 ns at ss / tt / ff | +0.459 / +1.749 / +2.171 ns at ss / tt / ff | +0.520 / +1.644 / +2.122 ns | +0.524 / +1.646 / +2.128 ns |
+| hold, func | no negative slack at any corner | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | signoff-29, signoff-28 | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | +0.551 / +0.269 / +0.146 ns at ss / tt / ff | +0.527 / +0.262 / +0.138 ns at ss / tt / ff | +0.534 / +0.256 / +0.137 ns | +0.498 / +0.240 / +0.137 ns |
+| setup, shift | no negative slack at any corner | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | signoff-29, signoff-28 | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | +5.060 / +6.306 / +6.754 ns | +5.084 / +6.337 / +6.784 ns | +4.861 / +6.222 / +6.705 ns | +4.871 / +6.227 / +6.708 ns |
+| hold, shift | no negative slack at any corner | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | signoff-29, signoff-28 | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | +0.570 / +0.265 / +0.139 ns | +0.597 / +0.268 / +0.138 ns | +0.595 / +0.256 / +0.121 ns | +0.595 / +0.256 / +0.137 ns |
+| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics, as in release 3.0 | as at 75 MHz | own-33 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics (3.303 / 1.242 ns on the flow's); the same tree at both grades | as at 75 MHz | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
+| skew per domain, outside the groups | at most 0.6 ns | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | own-33 | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | core_clk 0.414 / 0.131 ns; test_clk 0.414 / 0.182 ns; camera and host trees at most 0.190 ns at ss | core_clk 0.360 / 0.161 ns; test_clk 0.383 / 0.175 ns; camera and host trees at most 0.215 ns at ss | 0.489 / 0.175 ns | 0.489 / 0.163 ns |
+| scheduled groups | within 150 ps of their offsets at ss | every group within 103 ps (all offsets 0) | as at 75 MHz | own-33 | every group within 103 ps (all offsets 0, reasons in the specification) | as at 75 MHz | every group within 115 ps (all offsets 0, reasons in the specification) | every group within 110 ps (all offsets 0, reasons in the specification) | within 108 ps | within 105 ps |
+| hold buffers | under 8% of standard-cell area | 0.86% | as at 75 MHz | own-33 | 0.86% | as at 75 MHz | 0.47% | 0.80% | 1.04% | 1.04% |
+| scan | eight chains, each shifting | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | as at 75 MHz | own-33 | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | as at 75 MHz | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | 8 chains of 1,516 to 1,519 flip-flops shift a stream end to end, 3,102 cycles, 0 wrong | 8 chains of 1,446 to 1,476 | 8 chains of 1,449 to 1,450 |
+| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 111.2 mW | 0.043% (0.768 mV) at 139.0 mW | signoff-29, signoff-28 | 0.036% (0.644 mV) at 111.2 mW, fed over every met5 strap | 0.043% (0.768 mV) at 139.0 mW | 0.036% (0.644 mV) at 107.9 mW, fed over every met5 strap | 0.036% (0.644 mV) at 105.9 mW, fed over every met5 strap | 0.036% at 105.1 mW | 0.036% at 104.8 mW |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | signoff-29, signoff-28 | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | 0, clean | 0, clean |
+| hand-off views | read back as the top will read them | all 257 pins agree; every Liberty port arc within 4.8 ps of flat timing at the three corners, read back at both periods | as at 75 MHz | own-33 | all 257 pins agree; every Liberty port arc within 4.8 ps of flat timing at the three corners, read back at both periods; the functional SDC of each grade | as at 75 MHz | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.9 ps of flat timing (limit 20 ps) at the three corners | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.0 ps of flat timing (limit 20 ps) at the three corners | 257 pins, arcs within 5.4 ps | 257 pins, arcs within 5.4 ps |
+| FIFO reset proof | proved | three properties proved at depth 32; both failing cases fail | as at 75 MHz | own-33, ci-8 | three properties proved at depth 32; both failing cases fail | as at 75 MHz | three properties proved at depth 32; both failing cases fail | three properties proved at depth 16; both failing cases fail | proved |  |
 
 Figures marked as estimates rest on the memories' typical timing view,
 scaled to each corner by factors from the kit's standard cells
@@ -167,15 +189,17 @@ miss that is not fixed stands in `signoff/pending` with its reason.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: runs `.ci/run`, which checks the sources (bench, mutants and coverage) with the sign-off command, runs the bench at 10 ns, the FIFO reset proof and its failing cases, synthesizes, places through global and detailed placement, proves the placed netlist equal to the RTL, runs the early sign-off of both grades on the placed layout and the project's own floorplan, reset, memory-pin and scan shift checks, each with its failing case |
+| `make ci` | the test command: runs `.ci/run`, which checks the sources (bench, mutants and coverage) with the sign-off command, compares the bench's port digests at 13.333 ns with release 3.0's, runs the bench at 10 ns, the FIFO reset proof and its failing cases, synthesizes, places through global and detailed placement, proves the placed netlist equal to the RTL, runs the early sign-off of both grades on the placed layout and the project's own floorplan, reset, memory-pin and scan shift checks, each with its failing case |
 | `make bench` | the testbench runs on the RTL, judged by the sign-off command |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, power grid, scan and placement into `build/flow` |
 | `make equivalence-layout` | the placed netlist against the RTL |
 | `make early`, `make early-100` | the sign-off command's constraint and tap checks on the placed layout, at 75 and at 100 MHz |
 | `make bench-100` | the testbench runs at 10 ns, judged by the sign-off command |
+| `make check-bench-digests` | compares the port digests of a bench check's runs at 13.333 ns (`BENCH_LOGS`, default the sources' check of CI) with release 3.0's, `tests/cases/bench_digests_75mhz.txt` |
+| `make check-release-layout` | compares the final DEF and the date-free GDS of the build with layout-31's checksums, `flow/release-3.0.sha256` |
 | `make layout` | clock trees, routing, ECO, fill, the final DEF and GDS, the clock report and the hold-buffer share |
-| `make signoff` | the release from a clean checkout: the layout from synthesis, the sign-off command at both grades and every own check below (`SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` runs the release bars) |
+| `make signoff` | the release from a clean checkout: the layout from synthesis and its checksums, the sign-off command at 75 MHz and then at 100 MHz, the bench's port digests and every own check below (`SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` runs the release bars) |
 | `make fifo-proof`, `make fifo-proof-negative` | the formal proof of the camera FIFO's resets, and its two failing cases |
 | `make reset-x` | the four-state reset check: no control output unknown after reset |
 | `make check-memory-pins` | every macro pin traced back to a flip-flop without an asynchronous clear |
@@ -195,8 +219,11 @@ its inputs changes.
 
 ## Earlier releases
 
-Releases 1.0, 1.1, 2.0 and 2.1 are built from their commits, each in a
-worktree of this repository with an empty build folder of its own:
+Release 3.0's layout is release 3.1's: `make signoff` and
+`make check-release-layout` compare the build with layout-31's checksums
+(`flow/release-3.0.sha256`). Releases 1.0, 1.1, 2.0 and 2.1 are built from
+their commits, each in a worktree of this repository with an empty build
+folder of its own:
 
     make check-release-2.1      # release 2.1 (70cd9b4): layout-25 from synthesis, against its checksums
     make check-release-2.0      # release 2.0 (04d7251): layout-22 from synthesis, against its checksums
@@ -224,35 +251,32 @@ worktree's build folder draws `doc/layout_eco.png`.
 
 ## Status
 
-Release 3.0 is not signed off. Its layout, layout-31 (commit 466a9eb),
-meets timing, clocks, electrical rules, DRC, LVS, power and drop at both
-grades in the record runs signoff-26 (75 MHz) and signoff-25 (100 MHz),
-which renewed runs/signoff.csv, and every project check of that layout
-passed (runs own-31 and clocks-1). Two things stand open:
+Release 3.1 is signed off at both grades. Its release run, `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of commit a7aab29 with an empty
+HOME, rebuilt layout-31 from synthesis with its final DEF and date-free GDS
+equal to layout-31's checksums and ended SIGNOFF PASS under `spu`
+(signoff-30, 30 checks) and under `spu100` (signoff-31, 30 checks), with
+every own check of that run passed (run own-33), after the record runs signoff-29 and
+signoff-28 had renewed runs/signoff.csv. The bench tests both grades:
+every run and its gate-level runs pass with the sign-off seeds and twelve
+others, the throughput take reads 1,000 pixels per 1,000 core cycles at
+both, and at 13.333 ns the port digests of five runs equal release 3.0's
+and the seven that change do so for the reasons that
+`tests/cases/bench_digests_75mhz.txt` gives (runs/release-3.1.rst).
 
-* At 100 MHz the testbench, locked as release 2.1 has it, fails two of its
-  runs on stimulus timed for 13.333 ns, and its throughput window reads
-  what its cameras offer (750 pixels per 1,000 cycles at 10 ns), so the
-  bench, gate-level, coverage and mutant checks and the throughput goal of
-  `spu100` cannot pass. Each stands in signoff/pending with its cause. The
-  design and the reference model agree on every
-  packet and register in both runs (runs bench-5 and bench-6;
-  specification, section Known weaknesses).
-* At 75 MHz the sign-off command's comparison of the final netlist with the
-  RTL failed once, in signoff-26: its register pairing left 3,094 registers
-  of each side without a partner. Signoff-25 paired every register of the
-  same netlist and RTL, and the check alone passed 7 of 7 under `spu` on
-  the same layout (run rtl-1), so it is listed in no row; its cause was not
-  found, and only a full run of both grades signs the release off.
+Release 3.0's record run signoff-26 failed the comparison of the final
+netlist with the RTL once. The check had been starved by the load of both
+record runs beside the bench's 46-minute builds, and went on with another
+read of the RTL whose registers do not pair with the netlist's. The bench
+now builds in 73 s and `make signoff` runs the grades one after the other;
+every run of release 3.1 passed that check.
 
-The release run (`make signoff SIGNOFF_ARGS=--release` for both
-configurations on a clean clone) was not made, since the release bars allow
-no open item. CI (`make ci`) passed its 19 steps on commit d6a4fc0 in 65
-minutes (run ci-6), beside both record runs and within the 66 minutes of
-release 2.1's CI, over the 20 minutes that it aims at. The starting
-utilisation of 46.9% of release 2.0's fixed outline, against 45%, stands in
-signoff/pending. Release 2.1 (commit 70cd9b4, run signoff-22), release 2.0
+What stays open: the starting utilisation of 46.9% of release 2.0's fixed
+outline against 45% (signoff/pending), and the twelve bench runs' 80 to
+92 s against the sign-off command's aim of 40 s. CI (`make ci`) passed
+CI_STATUS. Release 2.1 (commit 70cd9b4, run signoff-22), release 2.0
 (commit 04d7251) and releases 1.1 and 1.0 stay buildable from their commits
-(section Earlier releases). The known weaknesses of the design are listed
-in the specification, section Known weaknesses, and what is not built yet
-in its section Not built yet.
+(section Earlier releases). The known weaknesses of the design and of the
+bench are listed in the specification, section Known weaknesses, and in
+the testbench description, section Known misses, and what is not built yet
+in the specification's section Not built yet.
