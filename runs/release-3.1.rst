@@ -371,10 +371,10 @@ netlists. Each test now runs in a process of its own, and a build takes
      - release 3.1
    * - CI, all 19 steps (21 in release 3.1)
      - 3,880 s (ci-6)
-     - 1,007 s (ci-7, 19 steps); CI_8
+     - 1,007 s (ci-7, 19 steps); 749 s (ci-8, 21 steps)
    * - CI, the sources' checks (bench, mutants, coverage)
      - 3,515 s
-     - 703 s (ci-7)
+     - 703 s (ci-7), 481 s (ci-8)
    * - CI, the bench at 10 ns and the FIFO proof, beside the sources
      - within the sources' time (ci-6)
      - 706 s (ci-7)

@@ -48,7 +48,7 @@ already had (sections Enables and Shared resources). What changed:
 | port traffic at 13.333 ns | | compared with release 3.0's by a digest of every port in every cycle (`make check-bench-digests`): five runs the same, seven changed from a named test on, each with its reason |
 | bench build | about 46 minutes of one core for each build of the bench | 73 s, each test in a process of its own |
 | `make signoff` | both grades side by side | one after the other (side by side they ran out of memory) |
-| CI | 3,880 s (ci-6) | 1,007 s (ci-7); CI_FINAL |
+| CI | 3,880 s (ci-6) | 749 s for 21 steps (ci-8) |
 
 ## Release 3.0 against release 2.1
 
@@ -117,8 +117,8 @@ Release 3.1's figures are those of its record runs on layout-31 rebuilt
 from commit 181c9ab (signoff-29 for the 75 MHz grade and signoff-28 for the
 100 MHz grade), of its release run (`make signoff SIGNOFF_ARGS=--release` on a clean clone
 of commit a7aab29: signoff-30 and signoff-31), and of the project's own
-checks of that layout (run own-32, with the clock report on signoff-28's
-parasitics). Release 3.0's figures are those of its record runs on
+checks of the release run (run own-33, with the clock report on
+signoff-31's parasitics), which equal those of the record runs (own-32). Release 3.0's figures are those of its record runs on
 layout-31 (commit 466a9eb), signoff-26 for the 75 MHz grade and signoff-25
 for the 100 MHz grade, and of the project's own checks of that layout (run
 own-31, and clocks-1 on the record runs' parasitics); its hold slack in func
@@ -274,7 +274,8 @@ every run of release 3.1 passed that check.
 What stays open: the starting utilisation of 46.9% of release 2.0's fixed
 outline against 45% (signoff/pending), and the twelve bench runs' 80 to
 92 s against the sign-off command's aim of 40 s. CI (`make ci`) passed
-CI_STATUS. Release 2.1 (commit 70cd9b4, run signoff-22), release 2.0
+its 21 steps on commit 82d9c50 in 749 s (run ci-8), within the 20 minutes
+that it aims at. Release 2.1 (commit 70cd9b4, run signoff-22), release 2.0
 (commit 04d7251) and releases 1.1 and 1.0 stay buildable from their commits
 (section Earlier releases). The known weaknesses of the design and of the
 bench are listed in the specification, section Known weaknesses, and in
