@@ -351,6 +351,9 @@ own-33):
      - 0, clean
      - 0, clean
 
+``make check-release-2.1`` still rebuilds release 2.1's layout-25 from its
+commit with both checksums equal (run rebuild-4, 3 minutes 24 seconds).
+
 Times
 -----
 

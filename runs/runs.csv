@@ -165,3 +165,4 @@ signoff-30,a7aab29,signoff,0.5147,0,0.1436,0,0,953245,55801,"release run, spu: m
 signoff-31,a7aab29,signoff,0.4847,0,0.1436,0,0,953245,55801,"release run, spu100, after signoff-30 in the same make signoff: SIGNOFF PASS, 30 checks, the record within tolerance; bench 12 of 12, gatesim 24 of 24, coverage 99.514% / 98.179%, mutants 27 of 30 and 18 of 20, 1,000 pixels per 1,000 cycles"
 own-33,a7aab29,own,,,,,,,,"the own checks of the release run's make signoff, after both grades had ended: check-release-layout (equal to layout-31), check-bench-digests on signoff-30's bench (five runs the same, seven changed as listed), pins, clock report, hold buffers 0.86%, reset unknowns, memory pins, scan shift (8 chains, 3,514 cycles, 0 wrong), clock gates, views, check-views at both periods, FIFO proof, clock report on signoff-31's parasitics and the timing classes at both periods: all passed, make exited 0"
 ci-8,82d9c50,ci,,,,,,,,"make ci (.ci/run) on a clean clone with an empty HOME, after the release run: 21 steps passed in 749 s (sources 481 s, the bench's port digests and their failing case, the bench at 10 ns and the FIFO proof beside them, synthesis 11 s, placement 16 s, equivalence 17 s, early 96 s and 101 s, the own checks); mutants 27 of 30 and 18 of 20"
+rebuild-4,aa15d31,rebuild,,,,,,,,"make check-release-2.1 after release 3.1's release run: release 2.1's layout-25 rebuilt from 70cd9b4 in a worktree in 3 minutes 24 seconds, final DEF and date-free GDS equal to flow/release-2.1.sha256"
