@@ -156,8 +156,9 @@ The register port is a four-phase handshake on ``host_clk``:
 4. The block drops ``reg_ack``. The host may raise the next request in the
    cycle after it sees ``reg_ack`` low.
 
-``reg_rdata`` is 0 while ``reg_ack`` is low. An access takes about 12
-``host_clk`` cycles from request to acknowledge. The port never
+``reg_rdata`` is 0 while ``reg_ack`` is low. An access takes at most 11
+``host_clk`` cycles from the rise of ``reg_req`` to the rise of ``reg_ack``,
+and a write to a table word 1 at most 13, at both speed grades. The port never
 acknowledges while ``host_rst_n`` or ``core_rst_n`` is asserted (see
 `Resets`_).
 
@@ -198,12 +199,17 @@ are cleared by writing 1 to them.
    * - 0x04 + N
      - ``GEOMETRY``\ N
      - RW
-     - [11:0] pixels per line; [27:16] lines per frame
+     - [11:0] pixels per line; [27:16] lines per frame. ``GEOMETRY``\ N is
+       written while camera N is not processing; a write while it processes
+       takes effect at once, and the outcome for the frame in progress is
+       not specified
    * - 0x08
      - ``CADENCE``
      - RW
      - [11:0] ``cadence_blocks``, 1 to 3,640 blocks of ten exposures (0
-       counts as 1)
+       counts as 1). A write takes effect at each camera's next block end:
+       a cadence ends at the first block end whose block is ``CADENCE`` - 1
+       or later
    * - 0x09
      - ``APID``
      - RW
@@ -273,7 +279,8 @@ Camera flags, bit k of the byte of camera N in ``FLAGS``:
        framer had sent them
    * - 7
      - guide overrun
-     - a half of the guide memory was written before its readout had ended
+     - a half of the guide memory was written while the guide framer was
+       still busy with the frame end that wrote it
 
 Flags 0 to 5 are counted only while the camera is processing frames (see
 `Enables`_).
@@ -393,8 +400,10 @@ reset: after a core reset the host writes every entry that it uses again.
 Every entry also has a send-pending flag, which the block sets as follows.
 At a camera's cadence end, each started stamp entry of that camera becomes
 pending, before new entries start. At a camera's frame end, each started
-guide entry of that camera becomes pending. The flag is cleared when the
-entry's packet has been sent. A host write to either word of a pending
+guide entry of that camera becomes pending. The flag is cleared in the
+cycle after the framer takes the packet's trailer, when up to two of the
+packet's words may still wait in the output buffer (section Enables gives
+when that is seen at the ports). A host write to either word of a pending
 entry is refused: the table is not written, ``STATUS[0]`` is set, and
 ``TABLE_ADDR`` still increments. The host reads ``STATUS[0]`` after writing
 an entry and writes it again if the flag is set. The framers use the
@@ -712,8 +721,9 @@ Guide packets
 At a camera's frame end the guide framer sends one packet for each pending
 guide entry of the camera, in entry order, from the half of the guide
 memory that the frame wrote. Each camera alternates halves by its frame
-count. If the next-but-one frame of the camera writes that half before the
-packets have been sent, the guide overrun flag is set. A frame end of the
+count. If the next-but-one frame of the camera writes that half while the
+framer is still busy with the frame end that wrote it, the guide overrun
+flag is set. A frame end of the
 camera that comes while the framer is still busy with the camera's previous
 frame end is not taken, and that frame gets no packets. The framer is busy
 from the cycle after a frame end is taken up to and including the cycle
