@@ -15,7 +15,9 @@ module cam_ingest
 );
 
   // the ingest drops pixels until a frame marker (waiting), then writes a cut
-  // notice in place of that marker (notice), then passes pixels (running)
+  // notice in place of that marker (notice), then passes pixels (running); a
+  // notice is owed for every frame marker that finds the FIFO closed or full,
+  // and each is written once the FIFO has room
   typedef enum logic [1:0] {
     WAITING = 2'd0,
     NOTICE  = 2'd1,
@@ -26,6 +28,11 @@ module cam_ingest
   ingest_state_t next_state;
   logic          overflow_seen;
   logic          next_overflow_seen;
+  logic [7:0]    owed;
+  logic [7:0]    next_owed;
+  logic [7:0]    owed_left;
+  logic          frame_dropped;
+  logic          next_frame_dropped;
 
   logic        sample_valid;
   logic [15:0] sample_data;
@@ -101,10 +108,22 @@ module cam_ingest
     notice_word.line = 1'b1;
   end
 
+  // notices still owed after this cycle's write, if any, with one more for a
+  // marker that comes meanwhile; the count holds at 255, more than the frame
+  // markers of the longest block-end walk
+  always_comb begin
+    owed_left = owed - 8'(writable);
+    next_owed = owed_left;
+    if (pixel_valid && pixel_frame && owed_left != 8'd255) begin
+      next_owed = owed_left + 8'd1;
+    end
+  end
+
   // drop and notice control
   always_comb begin
     next_state = state;
     next_overflow_seen = overflow_seen;
+    next_frame_dropped = frame_dropped;
     fifo_write = 1'b0;
     fifo_word = pixel_word;
 
@@ -115,6 +134,7 @@ module cam_ingest
             fifo_write = 1'b1;
           end else begin
             next_overflow_seen = overflow_seen | fifo_full;
+            next_frame_dropped = 1'b0;
             next_state = pixel_frame ? NOTICE : WAITING;
           end
         end
@@ -128,20 +148,33 @@ module cam_ingest
             next_overflow_seen = 1'b0;
             next_state = RUNNING;
           end else begin
+            next_overflow_seen = overflow_seen | fifo_full;
+            next_frame_dropped = 1'b0;
             next_state = NOTICE;
           end
         end
       end
 
       default: begin
+        // a pixel that comes while the notice of its frame is owed is
+        // dropped, and so is the rest of that frame
+        if (pixel_valid) begin
+          if (pixel_frame) begin
+            next_frame_dropped = 1'b0;
+            if (!writable) begin
+              next_overflow_seen = overflow_seen | fifo_full;
+            end
+          end else begin
+            next_frame_dropped = 1'b1;
+          end
+        end
         if (writable) begin
           fifo_write = 1'b1;
           fifo_word = notice_word;
-          next_overflow_seen = 1'b0;
-          next_state = pixel_valid ? WAITING : RUNNING;
-        end else if (pixel_valid) begin
-          next_overflow_seen = overflow_seen | fifo_full;
-          next_state = WAITING;
+          if (next_owed == 8'd0) begin
+            next_overflow_seen = 1'b0;
+            next_state = (pixel_valid || frame_dropped) ? WAITING : RUNNING;
+          end
         end
       end
     endcase
@@ -151,9 +184,17 @@ module cam_ingest
     if (!rst_n) begin
       state <= WAITING;
       overflow_seen <= 1'b0;
+      owed <= '0;
+      frame_dropped <= 1'b0;
     end else begin
       state <= next_state;
       overflow_seen <= next_overflow_seen;
+      frame_dropped <= next_frame_dropped;
+      if (state == NOTICE) begin
+        owed <= next_owed;
+      end else if (next_state == NOTICE) begin
+        owed <= 8'd1;
+      end
     end
   end
 

@@ -10,6 +10,7 @@ module cdc_fifo #(
   output logic             write_open,
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             read_clear,
   input  logic             read_enable,
   output logic [WIDTH-1:0] read_data,
   output logic             read_empty,
@@ -33,20 +34,22 @@ module cdc_fifo #(
   logic                    pop;
   logic [WIDTH-1:0]        storage [DEPTH];
 
-  // each side opens once both resets have been released and seen by its own clock
+  // each side opens once both resets have been released and seen by its own
+  // clock; the read side's clear closes the write side at once, as its reset does
   sync_2ff u_write_open (
     .clk   (write_clk),
-    .rst_n (write_rst_n & read_rst_n),
+    .rst_n (write_rst_n & read_rst_n & !read_clear),
     .d     (1'b1),
     .q     (write_open)
   );
 
-  // the read side sees a write-side reset only through its own reset, so that
-  // the empty flag never changes between two read clock edges
+  // the read side sees a write-side reset only through its own clear, a
+  // synchronous one on read_clk, so that the empty flag changes only at a read
+  // clock edge and every path through it is timed
   sync_2ff u_read_open (
     .clk   (read_clk),
     .rst_n (read_rst_n),
-    .d     (1'b1),
+    .d     (!read_clear),
     .q     (read_open)
   );
 
@@ -98,7 +101,7 @@ module cdc_fifo #(
   end
 
   // read side
-  assign read_empty = !read_open || read_gray == write_gray_synced;
+  assign read_empty = !read_open || read_clear || read_gray == write_gray_synced;
   assign pop = read_enable && !read_empty;
   assign read_binary_next = read_binary + 1'b1;
 
@@ -106,7 +109,7 @@ module cdc_fifo #(
     if (!read_rst_n) begin
       read_binary <= '0;
       read_gray <= '0;
-    end else if (!read_open) begin
+    end else if (read_clear || !read_open) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (pop) begin
@@ -125,9 +128,13 @@ module cdc_fifo #(
   );
 
   // a third stage, so that a pointer cleared by the camera reset arrives no
-  // earlier than that reset through the read side's own synchroniser
+  // earlier than that reset through the read side's own synchroniser; the
+  // clear empties it, while the two stages before it, which the write side's
+  // reset has already cleared at their input, are left to flush
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      write_gray_synced <= '0;
+    end else if (read_clear) begin
       write_gray_synced <= '0;
     end else begin
       write_gray_synced <= write_gray_crossed;

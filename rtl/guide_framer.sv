@@ -6,12 +6,15 @@ module guide_framer
   input  logic        global_enable,
   input  logic [10:0] apid,
   input  logic [3:0]  frame_end,
+  output logic [3:0]  frame_taken,
   input  logic [31:0] frame_count [CAMERAS],
   input  logic [3:0]  frame_flags [CAMERAS],
 
-  // entry state
-  output logic [7:0]  entry_lookup,
-  input  entry_info_t entry_info,
+  // entry state: the search finds the camera's pending guide entries,
+  // sixteen entries a cycle
+  output logic [1:0]  search_camera,
+  output logic [3:0]  search_group,
+  input  logic [15:0] search_hits,
   output logic        entry_sent,
   output logic [7:0]  entry_sent_index,
 
@@ -41,8 +44,8 @@ module guide_framer
 
   typedef enum logic [3:0] {
     WALK_IDLE,
-    WALK_LOOKUP,
-    WALK_CHECK,
+    WALK_GROUP,
+    WALK_FIND,
     WALK_TABLE0,
     WALK_TABLE1,
     WALK_TABLE_WAIT,
@@ -50,8 +53,7 @@ module guide_framer
     WALK_HEADER,
     WALK_READ,
     WALK_READ_WAIT,
-    WALK_TRAILER,
-    WALK_NEXT
+    WALK_TRAILER
   } walk_state_t;
 
   // frame ends
@@ -75,8 +77,11 @@ module guide_framer
   walk_state_t state;
   logic [1:0]  walk_camera;
   logic [7:0]  entry;
-  logic        match;
-  logic [2:0]  ignored_unused;
+  logic [3:0]  group;
+  logic [15:0] group_hits;
+  logic [15:0] group_lowest;
+  logic [3:0]  group_offset;
+  logic [1:0]  ignored_unused;
   logic [1:0]  words_received;
   logic [11:0] first_row;
   logic [11:0] height;
@@ -112,8 +117,10 @@ module guide_framer
   logic [15:0] crc_next;
   logic [15:0] crc_final;
 
-  // frame ends are taken once per camera until its walk is done
+  // frame ends are taken once per camera until its walk is done; only a frame
+  // end that is taken makes the camera's started guide entries pending
   assign accepted = frame_end & ~busy;
+  assign frame_taken = accepted;
   assign lost = frame_end & busy;
   assign queue_push = drain_delay[DRAIN_CYCLES-1];
 
@@ -198,11 +205,29 @@ module guide_framer
     endcase
   end
 
-  // a pending entry is always started, and base bits 31:30 are ignored
-  assign ignored_unused = {entry_info.started, table_data[31:30]};
+  // base bits 31:30 are ignored
+  assign ignored_unused = table_data[31:30];
+
+  // the search covers one group of sixteen entries at a time; the hits of a
+  // group are taken one by one, lowest entry first, each bit of the lowest
+  // from an or of the bits below it so that no carry chain forms
+  assign search_camera = walk_camera;
+  assign search_group = group;
+
+  always_comb begin
+    group_lowest[0] = group_hits[0];
+    for (int position = 1; position < 16; position++) begin
+      group_lowest[position] = group_hits[position] && !(|(group_hits & ((16'd1 << position) - 16'd1)));
+    end
+    group_offset = 4'd0;
+    for (int position = 0; position < 16; position++) begin
+      if (group_lowest[position]) begin
+        group_offset = group_offset | 4'(position);
+      end
+    end
+  end
 
   // requests
-  assign entry_lookup = entry;
   assign queue_pop = (state == WALK_IDLE) && (queue_count != 3'd0);
   assign table_request = (state == WALK_TABLE0) || (state == WALK_TABLE1);
   assign table_address = {entry, state == WALK_TABLE1};
@@ -286,7 +311,8 @@ module guide_framer
       walk_camera <= '0;
       walk_done <= '0;
       entry <= '0;
-      match <= 1'b0;
+      group <= '0;
+      group_hits <= '0;
       words_received <= '0;
       first_row <= '0;
       height <= '0;
@@ -327,17 +353,29 @@ module guide_framer
         WALK_IDLE: begin
           if (queue_pop) begin
             walk_camera <= queue[0];
-            entry <= '0;
-            state <= WALK_LOOKUP;
+            group <= '0;
+            state <= WALK_GROUP;
           end
         end
-        WALK_LOOKUP: begin
-          match <= entry_info.pending && entry_info.kind == KIND_GUIDE && entry_info.camera == walk_camera;
-          state <= WALK_CHECK;
+        // the camera's frame end is not taken again until the walk is done,
+        // so no entry of the camera becomes pending while the hits wait here
+        WALK_GROUP: begin
+          group_hits <= search_hits;
+          state <= WALK_FIND;
         end
-        WALK_CHECK: begin
+        WALK_FIND: begin
           words_received <= '0;
-          state <= match ? WALK_TABLE0 : WALK_NEXT;
+          if (group_hits != 16'd0) begin
+            entry <= {group, group_offset};
+            group_hits <= group_hits & ~group_lowest;
+            state <= WALK_TABLE0;
+          end else if (group == 4'd15) begin
+            walk_done[walk_camera] <= 1'b1;
+            state <= WALK_IDLE;
+          end else begin
+            group <= group + 4'd1;
+            state <= WALK_GROUP;
+          end
         end
         WALK_TABLE0: begin
           if (table_grant) begin
@@ -397,16 +435,7 @@ module guide_framer
           if (push) begin
             entry_sent <= 1'b1;
             entry_sent_index <= entry;
-            state <= WALK_NEXT;
-          end
-        end
-        WALK_NEXT: begin
-          if (entry == 8'd255) begin
-            walk_done[walk_camera] <= 1'b1;
-            state <= WALK_IDLE;
-          end else begin
-            entry <= entry + 8'd1;
-            state <= WALK_LOOKUP;
+            state <= WALK_FIND;
           end
         end
         default: begin

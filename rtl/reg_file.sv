@@ -32,7 +32,8 @@ module reg_file
   input  logic [3:0]  stamp_overrun_set,
   input  logic [3:0]  guide_overrun_set,
   input  logic [3:0]  frame_end,
-  input  logic [3:0]  cadence_close,
+  input  logic [3:0]  frame_taken,
+  input  logic [3:0]  cadence_taken,
   input  logic [3:0]  cadence_copy,
   input  logic [3:0]  cadence_start,
   input  logic [7:0]  guide_lost [CAMERAS],
@@ -43,8 +44,6 @@ module reg_file
   input  logic [7:0]  stamp_lookup,
   output entry_info_t stamp_info,
   output logic [3:0]  stamp_quality,
-  input  logic [7:0]  guide_lookup,
-  output entry_info_t guide_info,
   input  logic        stamp_sent,
   input  logic [7:0]  stamp_sent_entry,
   input  logic        guide_sent,
@@ -65,6 +64,11 @@ module reg_file
   output logic [15:0] search_hits,
   input  logic [7:0]  walk_lookup,
   output logic        walk_started,
+
+  // entry search of the guide framer
+  input  logic [1:0]  guide_search_camera,
+  input  logic [3:0]  guide_search_group,
+  output logic [15:0] guide_search_hits,
 
   // stamp table port 0
   output logic        table_csb0,
@@ -180,6 +184,7 @@ module reg_file
   logic [ENTRIES-1:0] entry_snapshot;
   logic [ENTRIES-1:0] entry_quality_clear;
   logic [ENTRIES-1:0] search_candidate;
+  logic [ENTRIES-1:0] guide_candidate;
   logic [ENTRIES-1:0] write_blocked;
   logic [3:0]         cadence_start_delay [DRAIN_CYCLES];
   logic [3:0]         cadence_start_late;
@@ -463,9 +468,11 @@ module reg_file
   // events seen by each entry
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_cadence_end[entry] = (kind[entry] == KIND_STAMP) && cadence_close[camera[entry]];
+      // pending flags follow only the cadence and frame ends that the framers
+      // take, so that an entry is sent only for a period that it saw whole
+      entry_cadence_end[entry] = (kind[entry] == KIND_STAMP) && cadence_taken[camera[entry]];
       entry_cadence_start[entry] = (kind[entry] == KIND_STAMP) && cadence_start[camera[entry]];
-      entry_frame_end[entry] = (kind[entry] == KIND_GUIDE) && frame_end[camera[entry]];
+      entry_frame_end[entry] = (kind[entry] == KIND_GUIDE) && frame_taken[camera[entry]];
       entry_frame_start[entry] = (kind[entry] == KIND_GUIDE) && (frame_end[camera[entry]] || cadence_start[camera[entry]]);
       entry_snapshot[entry] = (kind[entry] == KIND_STAMP) && cadence_copy[camera[entry]];
       entry_quality_clear[entry] = (kind[entry] == KIND_STAMP) && cadence_start_late[camera[entry]];
@@ -562,8 +569,6 @@ module reg_file
                          camera: camera[loader_lookup], kind: kind[loader_lookup]};
   assign stamp_info = '{started: started[stamp_lookup], pending: pending[stamp_lookup],
                         camera: camera[stamp_lookup], kind: kind[stamp_lookup]};
-  assign guide_info = '{started: started[guide_lookup], pending: pending[guide_lookup],
-                        camera: camera[guide_lookup], kind: kind[guide_lookup]};
   assign stamp_quality = quality_snapshot[stamp_lookup];
   assign walk_started = started[walk_lookup];
 
@@ -577,6 +582,16 @@ module reg_file
   end
 
   assign search_hits = search_candidate[16*search_group +: 16];
+
+  // the guide framer's search, sixteen entries a cycle: pending guide entries
+  // of the camera
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      guide_candidate[entry] = pending[entry] && kind[entry] == KIND_GUIDE && camera[entry] == guide_search_camera;
+    end
+  end
+
+  assign guide_search_hits = guide_candidate[16*guide_search_group +: 16];
 
   // copy of the loader's port 1 flops for the check below
   always_ff @(posedge clk) begin

@@ -133,9 +133,13 @@ module spu
       .rst_n_out (write_reset_n)
     );
 
-    // a camera reset reaches the read side only at a core_clk edge, so the
-    // matcher never sees the FIFO empty itself within a cycle
+    // a camera reset reaches the read side as a synchronous clear on core_clk,
+    // so that the matcher never sees the FIFO empty itself within a cycle and
+    // the path through the empty flag is an ordinary timed path; only the core
+    // reset clears the read side asynchronously, and in scan test both resets
+    // reach it straight from the ports
     logic camera_reset_seen_n;
+    logic read_clear;
 
     sync_2ff u_read_reset (
       .clk   (core_clk),
@@ -144,18 +148,20 @@ module spu
       .q     (camera_reset_seen_n)
     );
 
-    assign read_reset_n = scan_mode ? path_rst_n : camera_reset_seen_n;
+    assign read_reset_n = scan_mode ? path_rst_n : core_reset_n;
+    assign read_clear = !scan_mode && !camera_reset_seen_n;
 
 `ifdef VERILATOR
-    // the read side's reset moves only at a core_clk edge, or with the core reset
+    // outside scan test the read side's reset and clear move only at a
+    // core_clk edge, or with the core reset
     event core_edge;
 
     always @(posedge core_clk) begin
       -> core_edge;
     end
 
-    always @(read_reset_n) begin
-      if (core_rst_n) begin
+    always @(read_reset_n or read_clear) begin
+      if (core_rst_n && !scan_mode) begin
         a_read_reset_at_edge : assert ($realtime == 0 || core_edge.triggered);
       end
     end
@@ -187,6 +193,7 @@ module spu
       .write_open   (fifo_open),
       .read_clk     (core_clk),
       .read_rst_n   (read_reset_n),
+      .read_clear   (read_clear),
       .read_enable  (fifo_read[camera]),
       .read_data    (fifo_word[camera]),
       .read_empty   (fifo_empty[camera]),
@@ -247,8 +254,11 @@ module spu
   logic [7:0]  stamp_lookup;
   entry_info_t stamp_info;
   logic [3:0]  stamp_quality;
-  logic [7:0]  guide_lookup;
-  entry_info_t guide_info;
+  logic [3:0]  frame_taken;
+  logic [3:0]  cadence_taken;
+  logic [1:0]  guide_search_camera;
+  logic [3:0]  guide_search_group;
+  logic [15:0] guide_search_hits;
   logic        stamp_sent;
   logic [7:0]  stamp_sent_entry;
   logic        guide_sent;
@@ -527,6 +537,7 @@ module spu
     .cadence_count        (cadence_count),
     .hold_start           (hold_start),
     .cadence_close        (cadence_close),
+    .cadence_taken        (cadence_taken),
     .close_held           (close_held),
     .block_done           (block_done),
     .block_done_camera    (block_done_camera),
@@ -563,10 +574,12 @@ module spu
     .global_enable    (global_enable),
     .apid             (apid_guide),
     .frame_end        (frame_end),
+    .frame_taken      (frame_taken),
     .frame_count      (frame_count),
     .frame_flags      (frame_flags),
-    .entry_lookup     (guide_lookup),
-    .entry_info       (guide_info),
+    .search_camera    (guide_search_camera),
+    .search_group     (guide_search_group),
+    .search_hits      (guide_search_hits),
     .entry_sent       (guide_sent),
     .entry_sent_index (guide_sent_entry),
     .table_request    (guide_table_request),
@@ -623,7 +636,8 @@ module spu
     .stamp_overrun_set      (stamp_overrun_set),
     .guide_overrun_set      (guide_overrun_set),
     .frame_end              (frame_end),
-    .cadence_close          (cadence_close),
+    .frame_taken            (frame_taken),
+    .cadence_taken          (cadence_taken),
     .cadence_copy           (cadence_copy),
     .cadence_start          (cadence_start),
     .guide_lost             (guide_lost),
@@ -632,8 +646,6 @@ module spu
     .stamp_lookup           (stamp_lookup),
     .stamp_info             (stamp_info),
     .stamp_quality          (stamp_quality),
-    .guide_lookup           (guide_lookup),
-    .guide_info             (guide_info),
     .stamp_sent             (stamp_sent),
     .stamp_sent_entry       (stamp_sent_entry),
     .guide_sent             (guide_sent),
@@ -652,6 +664,9 @@ module spu
     .search_hits            (search_hits),
     .walk_lookup            (walk_lookup),
     .walk_started           (walk_started),
+    .guide_search_camera    (guide_search_camera),
+    .guide_search_group     (guide_search_group),
+    .guide_search_hits      (guide_search_hits),
     .table_csb0             (table_csb0),
     .table_web0             (table_web0),
     .table_addr0            (table_addr0),

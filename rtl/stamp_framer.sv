@@ -9,6 +9,7 @@ module stamp_framer
   // cadence ends and the block-end walk
   input  logic [3:0]  hold_start,
   input  logic [3:0]  cadence_close,
+  output logic [3:0]  cadence_taken,
   input  logic [3:0]  close_held,
   input  logic        block_done,
   input  logic [1:0]  block_done_camera,
@@ -122,6 +123,10 @@ module stamp_framer
   end
 
   assign queue_push = cadence_walked & ~armed & ~skipped;
+
+  // the cadence ends that the framer takes: a skipped one leaves the entries'
+  // pending flags as they are
+  assign cadence_taken = cadence_close & ~armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
