@@ -51,16 +51,16 @@
     "plusargs": [
       {"name": "test=workload", "plusargs": "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1"},
       {"name": "test=throughput,registers,stream_walk", "plusargs": "+test=throughput,registers,stream_walk +seed=2 +verilator+rand+reset+2 +verilator+seed+2"},
-      {"name": "test=accumulate", "plusargs": "+test=accumulate +seed=3 +verilator+rand+reset+2 +verilator+seed+3"},
+      {"name": "test=accumulate,owed_notices", "plusargs": "+test=accumulate,owed_notices +seed=3 +verilator+rand+reset+2 +verilator+seed+3"},
       {"name": "test=loader,cut_table_write,cadence_order", "plusargs": "+test=loader,cut_table_write,cadence_order +seed=4 +verilator+rand+reset+2 +verilator+seed+4"},
       {"name": "test=markers,worst_walks", "plusargs": "+test=markers,worst_walks +seed=5 +verilator+rand+reset+2 +verilator+seed+5"},
-      {"name": "test=resets", "plusargs": "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6"},
-      {"name": "test=block_ends,disable_at_cadence_end", "plusargs": "+test=block_ends,disable_at_cadence_end +seed=7 +verilator+rand+reset+2 +verilator+seed+7"},
+      {"name": "test=resets,scan_reset", "plusargs": "+test=resets,scan_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6"},
+      {"name": "test=block_ends,disable_at_cadence_end,stamp_pending", "plusargs": "+test=block_ends,disable_at_cadence_end,stamp_pending +seed=7 +verilator+rand+reset+2 +verilator+seed+7"},
       {"name": "test=entries,walks", "plusargs": "+test=entries,walks +seed=8 +verilator+rand+reset+2 +verilator+seed+8"},
       {"name": "test=reset_transfer", "plusargs": "+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9"},
-      {"name": "test=reset_handshake,empty_entries", "plusargs": "+test=reset_handshake,empty_entries +seed=10 +verilator+rand+reset+2 +verilator+seed+10"},
+      {"name": "test=reset_handshake,empty_entries,short_frames", "plusargs": "+test=reset_handshake,empty_entries,short_frames +seed=10 +verilator+rand+reset+2 +verilator+seed+10"},
       {"name": "test=reset_length", "plusargs": "+test=reset_length +seed=11 +verilator+rand+reset+2 +verilator+seed+11"},
-      {"name": "test=guide_lost,overrun", "plusargs": "+test=guide_lost,overrun +seed=12 +verilator+rand+reset+2 +verilator+seed+12"}
+      {"name": "test=guide_lost,overrun,guide_pending", "plusargs": "+test=guide_lost,overrun,guide_pending +seed=12 +verilator+rand+reset+2 +verilator+seed+12"}
     ]
   },
   "spec": "doc/specification.rst",

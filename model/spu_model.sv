@@ -872,8 +872,9 @@ package spu_model_pkg;
       guide_samples++;
     endfunction
 
-    // a walk ends once its packets and those of every walk ahead of it have been sent; the rest of the walk
-    // over the table is taken as instant, so a frame end must not fall within a walk of its last packet
+    // a walk ends once its packets and those of every walk ahead of it have been sent; the search of the
+    // table's remaining groups, up to 32 cycles, is taken as instant, so a frame end must not fall that close
+    // to a walk's last packet
     function void retire_guide_walks();
       while (guide_walks.size() > 0) begin
         foreach (guide_queue[guide_walks[0]][index]) begin
@@ -910,15 +911,11 @@ package spu_model_pkg;
         if (reset_cut) begin
           frame_cut[camera] = 1;
         end
-        // a lost frame leaves its entries pending until the next frame taken sends them
+        // a lost frame leaves the pending flags as they are, so an entry that has started since the frame
+        // end taken last waits for the next frame end taken
         if (at_marker && guide_walk_running(camera)) begin
           guide_lost[camera]++;
           guide_lost_flag[camera] = 1;
-          for (int entry = 0; entry < ENTRIES; entry++) begin
-            if (entry_of(entry, camera, 1) && started[entry]) begin
-              pending[entry] = 1;
-            end
-          end
         end else begin
           spu_packet last;
           last = null;
@@ -1115,8 +1112,9 @@ package spu_model_pkg;
 
     // a block end of a camera whose previous cadence is still being sent: the walk rewrites the co-adds under
     // the framer, which reads on and sends what it finds, and a cadence that ends then gets no packets of its
-    // own and lends its quality flags to the packets still due. The packet at the head may have been read in
-    // part before the walk, so its co-adds and flags are not checked
+    // own and lends its quality flags to the packets still due. Its pending flags stay as they are, so an
+    // entry that started with it is sent first at the next cadence end. The packet at the head may have been
+    // read in part before the walk, so its co-adds and flags are not checked
     function void overrun(int camera, bit cadence_done);
       bit walked;
       walked = 0;
@@ -1148,13 +1146,6 @@ package spu_model_pkg;
         end else if (cadence_done) begin
           packet.words[1][7:4] = quality[packet.entry];
           packet.masks[1][7:4] = quality_known[packet.entry];
-        end
-      end
-      if (cadence_done) begin
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          if (entry_of(entry, camera, 0) && started[entry]) begin
-            pending[entry] = 1;
-          end
         end
       end
     endfunction

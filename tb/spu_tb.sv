@@ -28,6 +28,10 @@ module spu_tb;
   logic host_rst_n;
   logic cam_rst_n [CAMERAS];
 
+  // scan test: every clock port follows test_clk while test_clocking is set
+  logic test_clk = 1'b0;
+  bit test_clocking = 1'b0;
+
   logic [15:0] cam_data [CAMERAS];
   logic cam_valid [CAMERAS];
   logic cam_line [CAMERAS];
@@ -51,6 +55,8 @@ module spu_tb;
   logic [31:0] reg_rdata;
 
   logic [7:0] scan_out;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
 
   spu dut (
     .cam_clk0    (cam_clk[0]),
@@ -99,8 +105,8 @@ module spu_tb;
     .core_rst_n  (core_rst_n),
     .host_clk    (host_clk),
     .host_rst_n  (host_rst_n),
-    .scan_mode   (1'b0),
-    .scan_en     (1'b0),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .scan_in     (8'h00),
     .scan_out    (scan_out)
   );
@@ -112,14 +118,25 @@ module spu_tb;
   `include "spu_tb_resets.svh"
   `include "spu_tb_walks.svh"
   `include "spu_tb_order.svh"
+  `include "spu_tb_framers.svh"
+  `include "spu_tb_ingest.svh"
 
-  // clocks
+  // clocks; once test_clocking is set, each clock is parked low at its next half period and then follows
+  // test_clk until test_clocking clears, after which it runs on from low
   initial begin
     core_clk = 0;
     wait (clocks_running);
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (test_clocking) begin
+        core_clk = 0;
+        while (test_clocking) begin
+          @(test_clk or test_clocking);
+          core_clk = test_clk && test_clocking;
+        end
+      end else begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -129,7 +146,15 @@ module spu_tb;
     #(3.1);
     forever begin
       #(host_period / 2.0);
-      host_clk = ~host_clk;
+      if (test_clocking) begin
+        host_clk = 0;
+        while (test_clocking) begin
+          @(test_clk or test_clocking);
+          host_clk = test_clk && test_clocking;
+        end
+      end else begin
+        host_clk = ~host_clk;
+      end
     end
   end
 
@@ -140,7 +165,15 @@ module spu_tb;
       #(camera_phase[camera]);
       forever begin
         #(camera_period[camera] / 2.0);
-        cam_clk[camera] = ~cam_clk[camera];
+        if (test_clocking) begin
+          cam_clk[camera] = 0;
+          while (test_clocking) begin
+            @(test_clk or test_clocking);
+            cam_clk[camera] = test_clk && test_clocking;
+          end
+        end else begin
+          cam_clk[camera] = ~cam_clk[camera];
+        end
       end
     end
 
@@ -299,7 +332,7 @@ module spu_tb;
       "workload", "throughput", "accumulate", "loader", "markers", "resets", "registers", "entries",
       "reset_transfer", "reset_handshake", "reset_length", "reset_edge", "guide_lost", "block_ends",
       "disable_at_cadence_end", "walks", "overrun", "overrun_reset", "worst_walks", "stream_walk", "empty_entries", "cut_table_write",
-      "cadence_order": return 1;
+      "cadence_order", "guide_pending", "stamp_pending", "short_frames", "owed_notices", "scan_reset": return 1;
       default: return 0;
     endcase
   endfunction
@@ -334,6 +367,11 @@ module spu_tb;
       "empty_entries": requested_test = 21;
       "cut_table_write": requested_test = 22;
       "cadence_order": requested_test = 23;
+      "guide_pending": requested_test = 24;
+      "stamp_pending": requested_test = 25;
+      "short_frames": requested_test = 26;
+      "owed_notices": requested_test = 27;
+      "scan_reset": requested_test = 28;
       default: ;
     endcase
     wait (requested_test == 0);
@@ -475,6 +513,36 @@ module spu_tb;
   initial forever begin
     wait (requested_test == 23);
     test_cadence_order();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 24);
+    test_guide_pending();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 25);
+    test_stamp_pending();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 26);
+    test_short_frames();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 27);
+    test_owed_notices();
+    requested_test = 0;
+  end
+
+  initial forever begin
+    wait (requested_test == 28);
+    test_scan_reset();
     requested_test = 0;
   end
 

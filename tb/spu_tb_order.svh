@@ -157,15 +157,10 @@ task automatic first_turn();
     start = $realtime;
   end
 
-  // the guide framer walks the table once for each camera's frame end, about 750 core cycles each, so
-  // processed frames get two lines of blanking to avoid losing a frame behind the other cameras' walks
   plan = new(1, 1);
   plan.gap_percent = 0;
   for (int camera = 0; camera < CAMERAS; camera++) begin
     frame_queue[camera].push_back(frame_at(plan, start));
-  end
-  plan.blank = 2;
-  for (int camera = 0; camera < CAMERAS; camera++) begin
     for (int frame = 0; frame < TURN_FRAMES; frame++) begin
       frame_queue[camera].push_back(plan.copy());
     end

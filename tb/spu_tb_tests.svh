@@ -297,11 +297,19 @@ task automatic move_camera_clock(int camera, real period, realtime rise_at);
 endtask
 
 // camera clocks moved to one period, with their rising edges at the given offsets from a base time 0.3
-// core periods after a core_clk edge; the cameras must be idle
+// core periods after a core_clk edge
 task automatic move_camera_clocks(real period, real offsets [CAMERAS]);
   real core_edge_period;
   real slowest;
   realtime base;
+
+  // a camera that still drives the blanking of its last frame would present its next frame an edge late
+  for (int camera = 0; camera < CAMERAS; camera++) begin
+    while (cycle_queue[camera].size() > 0) begin
+      @(negedge cam_clk[camera]);
+    end
+  end
+
   slowest = 0;
   for (int camera = 0; camera < CAMERAS; camera++) begin
     if (camera_period[camera] > slowest) begin
