@@ -73,6 +73,7 @@ count: connect -set read_synced u_fifo.read_gray_synced
 count: connect -set reset_sample u_read_reset.d_before
 count: connect -set reset_first u_read_reset.u_ideal.meta
 count: connect -set write_reset_first u_write_reset.first
+count: connect -set core_reset_first u_core_reset.first
 count: connect -set write_open_first u_fifo.u_write_open.u_ideal.meta
 count: connect -set write_open_sample u_fifo.u_write_open.d_before
 count: connect -set read_open_first u_fifo.u_read_open.u_ideal.meta

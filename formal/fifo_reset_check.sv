@@ -12,8 +12,10 @@ module fifo_reset_check #(
 
   logic        path_rst_n;
   logic        write_reset_n;
+  logic        core_reset_n;
   logic        camera_reset_seen_n;
   logic        read_reset_n;
+  logic        read_clear;
   logic        write_full;
   logic        write_open;
   logic [20:0] read_data;
@@ -29,6 +31,13 @@ module fifo_reset_check #(
     .rst_n_out (write_reset_n)
   );
 
+  reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (1'b0),
+    .rst_n_out (core_reset_n)
+  );
+
   sync_2ff u_read_reset (
     .clk   (core_clk),
     .rst_n (core_rst_n),
@@ -36,7 +45,8 @@ module fifo_reset_check #(
     .q     (camera_reset_seen_n)
   );
 
-  assign read_reset_n = camera_reset_seen_n;
+  assign read_reset_n = core_reset_n;
+  assign read_clear = !camera_reset_seen_n;
 
   cdc_fifo #(
     .WIDTH (21),
@@ -50,6 +60,7 @@ module fifo_reset_check #(
     .write_open   (write_open),
     .read_clk     (core_clk),
     .read_rst_n   (read_reset_n),
+    .read_clear   (read_clear),
     .read_enable  (read_enable),
     .read_data    (read_data),
     .read_empty   (read_empty),
@@ -155,18 +166,33 @@ module fifo_reset_check #(
     end
   end
 
-  // closed from the read side's reset until both sides are open again
+  // The camera reset empties the read side only at the core edge after the
+  // clear is seen, so the checker counts the read side as stopped from the
+  // clear itself.
+  logic read_running;
+
+  assign read_running = read_reset_n && !read_clear;
+
+  // closed from the read side's reset or clear until both sides have opened
+  // The settling model lets the read side's open flag, whose input is the
+  // clear, rise an edge late. The write side can open and push before it, and
+  // a camera reset can close the write side at that edge, so the write side
+  // counts as opened from its first open cycle.
   logic closed;
   logic closed_before = 1'b1;
+  logic write_opened;
+  logic write_opened_before = 1'b0;
 
-  assign closed = !read_reset_n || (closed_before && !(write_open && read_open));
+  assign write_opened = write_opened_before || write_open;
+  assign closed = !read_running || (closed_before && !(write_opened && read_open));
 
-  // words pushed and not yet popped since the read side's last reset
+  // words pushed and not yet popped since the read side's last reset or clear
   logic [5:0] held = '0;
 
   always @($global_clock) begin
     closed_before <= closed;
-    if (!read_reset_n) begin
+    write_opened_before <= read_running && write_opened;
+    if (!read_running) begin
       held <= '0;
     end else begin
       held <= held + push_taken - pop_taken;
@@ -209,7 +235,7 @@ module fifo_reset_check #(
 
   // pointer invariants of the count proof
   // The proof script ties these wires to the FIFO's pointer stages, its open
-  // flags and the two reset synchronisers of the path.
+  // flags and the three reset synchronisers of the path.
   (* keep *) logic [POINTER_BITS-1:0] write_gray;
   (* keep *) logic [POINTER_BITS-1:0] read_gray;
   (* keep *) logic [POINTER_BITS-1:0] write_sample;
@@ -222,6 +248,7 @@ module fifo_reset_check #(
   (* keep *) logic                    reset_sample;
   (* keep *) logic                    reset_first;
   (* keep *) logic                    write_reset_first;
+  (* keep *) logic                    core_reset_first;
   (* keep *) logic                    write_open_first;
   (* keep *) logic                    write_open_sample;
   (* keep *) logic                    read_open_first;
@@ -261,8 +288,8 @@ module fifo_reset_check #(
     read_sample_older <= read_sample_before;
   end
 
-  always_ff @(posedge camera_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  always_ff @(posedge camera_clk or negedge read_running) begin
+    if (!read_running) begin
       read_sample_valid <= '0;
     end else begin
       read_sample_valid <= {read_sample_valid[1:0], 1'b1};
@@ -284,12 +311,12 @@ module fifo_reset_check #(
   logic       cut_now_active;
   logic [2:0] cut_now;
 
-  assign cut_now_active = cut_active || (!first_step && write_reset_n_before && !write_reset_n && read_reset_n);
+  assign cut_now_active = cut_active || (!first_step && write_reset_n_before && !write_reset_n && read_running);
   assign cut_now = 3'(cut_edges) + 3'(cut_active && core_rise && !write_reset_n_before);
 
   always @($global_clock) begin
     write_reset_n_before <= write_reset_n;
-    if (!read_reset_n) begin
+    if (!read_running) begin
       cut_active <= 1'b0;
       cut_edges <= '0;
     end else begin
@@ -298,6 +325,19 @@ module fifo_reset_check #(
         cut_edges <= cut_edges + 1'b1;
       end
     end
+  end
+
+  // The clear leaves the write pointer's synchroniser to flush, so the checker
+  // notes the first core edge that applied the clear.
+  logic read_clear_before = 1'b0;
+  logic clear_applied;
+  logic clear_applied_before = 1'b0;
+
+  assign clear_applied = !read_reset_n || clear_applied_before || (core_rise && read_clear_before);
+
+  always @($global_clock) begin
+    read_clear_before <= read_clear;
+    clear_applied_before <= !read_running && clear_applied;
   end
 
   // pointer distances, ahead of the read pointer on the read side and behind
@@ -339,21 +379,27 @@ module fifo_reset_check #(
     if (!first_step && camera_rst_n && !reset_sample) begin
       pointer_read_reset_follows: assert (!reset_first);
     end
-    if (!first_step && read_reset_n && !reset_first) begin
-      pointer_read_reset_before_open: assert (!write_reset_n && (!write_reset_first || camera_rise || core_edges_since_camera == '0));
+    if (!first_step && read_running && !reset_first) begin
+      pointer_read_reset_before_open: assert (!write_reset_n && write_sample == '0 && (!write_reset_first || camera_rise || core_edges_since_camera == '0));
     end
     if (!first_step && write_reset_n) begin
       pointer_write_reset_order: assert (write_reset_first);
     end
+    if (!first_step && core_reset_n) begin
+      pointer_core_reset_order: assert (core_reset_first);
+    end
+    if (!first_step && reset_first) begin
+      pointer_camera_reset_after_core: assert (core_reset_first && (!camera_reset_seen_n || core_reset_n));
+    end
 
     // open flags
-    if (!first_step && read_open) begin
-      pointer_read_open: assert (read_open_first);
+    if (!first_step && read_running && !read_open_sample) begin
+      pointer_read_open_sample: assert (!write_open && (!write_open_first || camera_rise || core_edges_since_camera == '0) && read_binary == '0 && write_synced == '0 && held_now == '0);
     end
-    if (!first_step && read_open_first) begin
-      pointer_read_open_first: assert (read_open_sample);
+    if (!first_step && read_running && !read_open_first) begin
+      pointer_read_open_first: assert ((!write_open || camera_rise || core_edges_since_camera == '0) && read_binary == '0 && write_synced == '0 && held_now == '0);
     end
-    if (!first_step && read_reset_n && !read_open) begin
+    if (!first_step && read_running && !read_open) begin
       pointer_read_closed: assert (read_binary == '0);
     end
     if (!first_step && write_open_first) begin
@@ -367,37 +413,49 @@ module fifo_reset_check #(
     end
 
     // A camera reset clears the write pointer while the read side still runs.
-    // The read side's own reset follows by the third core edge, before the
+    // The read side's clear follows by the third core edge, before the
     // cleared pointer passes the third stage.
-    if (!first_step && read_reset_n && cut_active) begin
+    if (!first_step && read_running && cut_active) begin
       pointer_cut_follows_camera: assert (cut_edges <= 2'd2 && (cut_edges == '0 || !reset_sample) && (cut_edges == 2'd2 ? !reset_first && !write_reset_n && (!write_reset_first || camera_rise || core_edges_since_camera == '0) : !camera_rst_n && camera_reset_edges == cut_edges));
     end
-    if (read_reset_n) begin
+    if (!first_step && read_running && cut_active && cut_edges != '0) begin
+      pointer_cut_sampled: assert (write_sample == '0 && (cut_edges != 2'd2 || write_first == '0));
+    end
+    if (read_running) begin
       pointer_cut_reaches_reset: assert (cut_now <= 3'd2);
     end
-    if (!first_step && read_reset_n && write_reset_n) begin
+    if (!first_step && read_running && write_reset_n) begin
       pointer_no_cut_while_writing: assert (!cut_now_active);
     end
-    if (!first_step && read_reset_n && !write_reset_n && !cut_now_active) begin
+    if (!first_step && read_running && !write_reset_n && !cut_now_active) begin
       pointer_cleared_together: assert (held_now == '0 && read_binary == '0 && write_binary == '0 && write_sample == '0 && write_first == '0 && write_crossed == '0 && write_synced == '0);
+    end
+
+    // The write side's reset clears the pointer before the clear starts, and
+    // the write side stays closed while it lasts.
+    if (!first_step && read_reset_n && read_clear) begin
+      pointer_clear_write_closed: assert (!write_open && write_binary == '0 && write_sample == '0 && write_first == '0);
+    end
+    if (!first_step && !read_running && clear_applied) begin
+      pointer_clear_flushed: assert (read_binary == '0 && write_crossed == '0 && write_synced == '0);
     end
 
     // read side order: read pointer, synced, crossed, first stage, sample,
     // write pointer
-    if (!first_step && read_reset_n) begin
+    if (!first_step && read_running) begin
       pointer_synced_within_held: assert (synced_ahead <= held_wide);
     end
-    if (!first_step && read_reset_n && cut_now <= 3'd1) begin
+    if (!first_step && read_running && cut_now <= 3'd1) begin
       pointer_crossed_within_held: assert (synced_ahead <= crossed_ahead && crossed_ahead <= held_wide);
     end
-    if (!first_step && read_reset_n && cut_now == 3'd0) begin
+    if (!first_step && read_running && cut_now == 3'd0) begin
       pointer_first_within_held: assert (crossed_ahead <= first_ahead && first_ahead <= sample_ahead);
       pointer_sample_within_held: assert (sample_ahead <= held_wide && held_wide <= sample_ahead + 1'b1);
     end
-    if (!first_step && read_reset_n && write_reset_n) begin
+    if (!first_step && read_running && write_reset_n) begin
       pointer_held_is_write_gap: assert (held_now == 6'(POINTER_BITS'(write_binary - read_binary)));
     end
-    if (!first_step && read_reset_n && write_reset_n && core_edges_since_camera != '0 && !camera_rise) begin
+    if (!first_step && read_running && write_reset_n && core_edges_since_camera != '0 && !camera_rise) begin
       pointer_sample_is_write: assert (write_sample == gray_of(write_binary));
     end
 
@@ -415,7 +473,7 @@ module fifo_reset_check #(
         pointer_read_synced_mixed: assert (mixed_from(read_synced, read_sample_older, read_sample_before));
       end
     end
-    if (!first_step && read_reset_n) begin
+    if (!first_step && read_running) begin
       if (read_sample_valid[0]) begin
         pointer_sample_behind_read: assert (sample_behind + held_wide <= DEPTH);
       end
