@@ -19,6 +19,7 @@ include flow/flow.mk
 include flow/check_views.mk
 include flow/timing_classes.mk
 include formal/formal.mk
+include flow/reset_paths.mk
 include flow/releases.mk
 
 # sign-off checks of the sources
@@ -87,6 +88,7 @@ signoff: layout | $(BUILD)
 	$(MAKE) check-views || status=1
 	$(MAKE) CHECK_PERIOD_NS=13.333 CHECK_BUILD=$(BUILD)/flow/check_views_75mhz check-views || status=1
 	$(MAKE) fifo-proof || status=1
+	$(MAKE) check-reset-paths || status=1
 	wait $$grade_75 || status=1
 	cat $(BUILD)/signoff_spu.log
 	$(MAKE) BENCH_LOGS=$(BUILD)/signoff/spu/bench check-bench-digests || status=1
