@@ -8,6 +8,10 @@ RELEASE_2_1_COMMIT := 70cd9b4a4652e032f7351d56dd6cd95140dd461b
 RELEASE_2_1_SRC = $(BUILD)/release-2.1/src
 RELEASE_2_1_FLOW ?= $(RELEASE_2_1_SRC)/build/flow
 RELEASE_2_1_SUMS = $(FLOW_DIR)/release-2.1.sha256
+RELEASE_3_1_COMMIT := a7aab29fb88a182b0e2a289dbbbaa826a79dd467
+RELEASE_3_1_SRC = $(BUILD)/release-3.1/src
+RELEASE_3_1_FLOW ?= $(RELEASE_3_1_SRC)/build/flow
+RELEASE_3_0_SUMS = $(FLOW_DIR)/release-3.0.sha256
 RELEASE_1_1_COMMIT := d4f06f07055f9caaf0dc87757fdaba623e9f0b40
 RELEASE_1_0_SRC = $(BUILD)/release-1.0/src
 RELEASE_THREADS := 4
@@ -57,11 +61,19 @@ check-release-2.1: | $(BUILD)
 	python3 $(FLOW_DIR)/layout_digest.py $(RELEASE_2_1_FLOW)/6_final.def $(RELEASE_2_1_FLOW)/6_final.gds \
 	  --expect $(RELEASE_2_1_SUMS)
 
-# the release layout: this checkout's build must be layout-31, the layout of
-# release 3.0, which release 3.1 keeps
-RELEASE_3_0_SUMS = $(FLOW_DIR)/release-3.0.sha256
+# releases 3.0 and 3.1's layout (layout-31), from synthesis at release 3.1's
+# release commit, against its checksums
+check-release-3.1: | $(BUILD)
+	@echo 'worktree $(RELEASE_3_1_SRC) at $(RELEASE_3_1_COMMIT), make THREADS=$(RELEASE_THREADS) finish there' && \
+	$(call release_worktree,$(RELEASE_3_1_COMMIT),$(RELEASE_3_1_SRC)) && \
+	$(RELEASE_ENVIRONMENT) $(MAKE) -C $(RELEASE_3_1_SRC) THREADS=$(RELEASE_THREADS) finish && \
+	python3 $(FLOW_DIR)/layout_digest.py $(RELEASE_3_1_FLOW)/6_final.def $(RELEASE_3_1_FLOW)/6_final.gds \
+	  --expect $(RELEASE_3_0_SUMS)
+
+# the release layout: this checkout's build must be the layout of release 3.2
+RELEASE_3_2_SUMS = $(FLOW_DIR)/release-3.2.sha256
 check-release-layout:
-	python3 $(FLOW_DIR)/layout_digest.py $(BUILD)/flow/6_final.def $(BUILD)/flow/6_final.gds --expect $(RELEASE_3_0_SUMS)
+	python3 $(FLOW_DIR)/layout_digest.py $(BUILD)/flow/6_final.def $(BUILD)/flow/6_final.gds --expect $(RELEASE_3_2_SUMS)
 
 # Release 1.0's layout (layout-16) is rebuilt and checked by release 1.1's own
 # target at commit d4f06f0.
@@ -70,4 +82,4 @@ check-release-1.0: | $(BUILD)
 	$(call release_worktree,$(RELEASE_1_1_COMMIT),$(RELEASE_1_0_SRC)) && \
 	$(RELEASE_ENVIRONMENT) $(MAKE) -C $(RELEASE_1_0_SRC) THREADS=$(RELEASE_THREADS) check-release-1.0
 
-.PHONY: check-release-layout check-release-2.1 check-release-2.0 check-release-2.0-negative check-release-1.0
+.PHONY: check-release-layout check-release-3.1 check-release-2.1 check-release-2.0 check-release-2.0-negative check-release-1.0
