@@ -11,11 +11,42 @@ it. Its supply pins are on met5, where the chip grid joins.
 The behaviour at the ports and registers is given in the interface
 specification. These notes give what the chip team needs to place, clock,
 power and test the block. Every figure names the run that measured it. The
-layout is that of release 3.0, run layout-31, laid out from synthesis to
-the 100 MHz constraints and timed at both grades in the record runs
-signoff-26 (75 MHz) and signoff-25 (100 MHz, with the bench's misses listed;
-runs/grade-100.rst). Release 2.1's layout-25 (run signoff-22) stays
-buildable from its commit.
+layout is that of release 3.2, run layout-32, laid out from synthesis to
+the 100 MHz constraints. A figure below that names an earlier run was
+measured on that run's layout. Release 3.1's layout-31 and release 2.1's
+layout-25 (run signoff-22) stay buildable from their commits.
+
+Release 3.2
+-----------
+
+Release 3.2 changes the RTL and is a new layout, run layout-32, built from
+synthesis in the same outline, with the same pins, pin order and power
+pins. Ports, registers and packet formats are unchanged, but every hand-off
+view must be taken anew. What the top and the host see:
+
+* A guide entry becomes pending only at a frame end that the guide framer
+  takes, and a stamp entry only at a cadence end that the stamp framer
+  takes. After a lost guide frame or a skipped cadence, an entry that has
+  started meanwhile is sent first for the next frame or cadence that is
+  taken, with that period's number and data, not with those of the period
+  still being sent (interface specification, sections Started entries and
+  Stamp packets).
+* The guide framer looks for a camera's guide entries sixteen at a time,
+  so a frame end takes it 33 core cycles whatever the camera's entries, and
+  each packet at most 21 more and 4 for each data word. With
+  ``guide_ready`` high, the frame ends of four cameras at the shortest
+  frames that the camera interface allows are all taken at both grades, as
+  long as the host keeps the guide entries of all cameras within the limit
+  of the interface specification (section Guide packets). Frames beyond it
+  are lost and counted in ``GUIDE_LOST``.
+* Every frame whose marker comes while its camera's FIFO is full counts as
+  a cut exposure with no samples, so the camera's exposure and cadence
+  counts keep their places however many markers come before the FIFO has
+  room again. Its guide packets carry the cut flag if the guide framer
+  takes its frame end (interface specification, section Frame checks).
+* The read side of each camera FIFO takes the camera reset as a synchronous
+  clear on ``core_clk`` (section Resets). The minimum reset lengths are
+  unchanged.
 
 Release 3.1
 -----------
@@ -368,8 +399,13 @@ minimum length given in the interface specification, section Resets
 
 Every flip-flop with a reset is cleared as soon as its reset is asserted,
 and each domain's reset synchroniser holds the domain in reset for two of
-its own clock cycles after the release. A camera FIFO reopens only after
-both of its sides have seen both of their resets released, and the
+its own clock cycles after the release. The read side of each camera FIFO
+is the exception: it takes the camera's reset through a two-stage
+synchroniser on ``core_clk`` as a synchronous clear, so its empty flag
+moves only at a ``core_clk`` edge and its path into the matcher is timed
+like any other, and only the core reset clears it at once. In scan test
+both resets reach it straight from the ports. A camera FIFO reopens only
+after both of its sides have seen both of their resets released, and the
 register port acknowledges only when both the host and the core are out of
 reset. The host must keep two rules that follow from the resets:
 
@@ -399,7 +435,10 @@ the chain's length (run signoff-22, 3,514 shift cycles).
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_in`` are tied
 to 0. A scan test leaves the memories and every register with arbitrary
-contents. Before functional use the top must apply the core reset, and the
+contents. ``scan_mode`` changes only while all six resets are asserted,
+because the read side of each camera FIFO takes its reset and clear from
+the synchronisers again when ``scan_mode`` falls. Before functional use the
+top releases the core reset with the functional clocks running, and the
 host must program the block again. No test patterns are delivered.
 
 Power
@@ -597,9 +636,18 @@ What the top must provide
   rules.
 * A downlink compressor that takes a cadence's stamp packets within ten
   frames of the camera, and an attitude-control neighbour that takes a
-  frame's guide packets within one frame. A slower sink sets the overrun
-  flags of the interface specification, section Registers.
-* A host that keeps the four-phase handshake and the reset rules above.
+  frame's guide packets within one frame. The guide framer's limit counts
+  its own rate, which the neighbour keeps by holding ``guide_ready`` high
+  while packets come. A slower sink sets the overrun flags of the
+  interface specification, section Registers, and loses guide frames,
+  which ``GUIDE_LOST`` counts.
+* A host that keeps the four-phase handshake and the reset rules above,
+  and lays out the guide entries of all four cameras within the guide
+  framer's limit: the sum over the entries of 21 core cycles and 4 for
+  each data word must stay within 931 less 2 for each stamp entry at
+  75 MHz, and within 1,466 less the same at 100 MHz, for frames as short as
+  the camera interface allows (interface specification, section Guide
+  packets).
 * The met5 connection of the chip grid, a share of the IR budget for its
   own grid, and a clock route to the ``core_clk`` pin in the middle of the
   south edge.

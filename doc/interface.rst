@@ -398,9 +398,13 @@ started flags, and the record of written entries, are cleared by the core
 reset: after a core reset the host writes every entry that it uses again.
 
 Every entry also has a send-pending flag, which the block sets as follows.
-At a camera's cadence end, each started stamp entry of that camera becomes
-pending, before new entries start. At a camera's frame end, each started
-guide entry of that camera becomes pending. The flag is cleared in the
+At a cadence end of a camera that the stamp framer takes, each started
+stamp entry of that camera becomes pending, before new entries start. At a
+frame end of a camera that the guide framer takes, each started guide entry
+of that camera becomes pending. A cadence end that the stamp framer skips
+(see `Stamp packets`_) and a frame end that the guide framer does not take
+(see `Guide packets`_) leave every pending flag as it is, so an entry is
+sent only for a period that it saw whole. The flag is cleared in the
 cycle after the framer takes the packet's trailer, when up to two of the
 packet's words may still wait in the output buffer (section Enables gives
 when that is seen at the ports). A host write to either word of a pending
@@ -602,14 +606,24 @@ inside the programmed height a sample.
 
 A frame that was stopped, cut or short still counts as an exposure, so
 blocks and cadences keep their places. So does a frame that the ingest
-drops from its first pixel after a camera reset or a FIFO overflow: it is
-a cut exposure with no samples, and its guide packets are sent with the cut
-flag. A camera reset that lasts across a frame marker joins the frame that
-it cut and the frames that it hides into one cut exposure, so the camera's
-later blocks start that many frames late. Samples that its rows gave before
-the cut stay in the words; later rows miss that exposure. Each stamp word
-that misses a sample ends its block with a low count and sets the stamp's
-dropped flag (see `Accumulation`_).
+drops from its first pixel after a camera reset or a FIFO overflow: it is a
+cut exposure with no samples, and its guide packets are sent with the cut
+flag. Every frame whose marker comes while the camera's FIFO is still full
+counts in this way, however many come before the FIFO has room again. The
+ingest keeps count of them, up to 255, which is more frames than any
+block-end walk holds a camera, and passes on one cut frame end for each as
+the FIFO makes room. A pixel that comes while such a frame end is still
+held in the ingest is dropped with the rest of its frame. The core takes
+these frame ends one row-0 scan of the loader apart, at least 263 core
+cycles, not one frame apart, so the guide framer takes each of them only if
+it has finished the camera's previous frame end by then (see
+`Guide packets`_). A frame end that it does not take is lost and counted in
+``GUIDE_LOST`` like any other. A camera reset that lasts across a frame
+marker joins the frame that it cut and the frames that it hides into one
+cut exposure, so the camera's later blocks start that many frames late.
+Samples that its rows gave before the cut stay in the words; later rows
+miss that exposure. Each stamp word that misses a sample ends its block
+with a low count and sets the stamp's dropped flag (see `Accumulation`_).
 
 Quality flags
 ~~~~~~~~~~~~~
@@ -705,10 +719,14 @@ camera's next cadence ends, while the framer is busy with the camera's
 previous cadence (see `Enables`_), the stamp overrun flag is set. The framer then goes
 on with the cadence that it was sending: the rest of its packets carry that
 cadence's number in word 2 but the co-adds and quality flags that the new
-walk left. The cadence that ended meanwhile sends no packet under its own
-number. Its entries stay pending and are sent at the camera's next cadence
-end, with that cadence's number and co-adds. With ``cadence_blocks`` at 1
-both happen at one block end. The packets themselves carry no mark of the
+walk left. A cadence that ends meanwhile is skipped. It sends no packet
+under its own number, and its cadence end leaves the pending flags as they
+are, so the walk of its last block takes only the entries that the framer
+has still to send and leaves their co-adds for those packets. Its entries
+become pending at the camera's next cadence end that the framer takes, and
+are sent then with that cadence's number and co-adds. With
+``cadence_blocks`` at 1 the new walk and the skipped cadence end come at
+one block end. The packets themselves carry no mark of the
 overrun, only ``FLAGS`` bit 6 does. Cameras wait in the framer's queue
 behind one another, so a camera with no stamp entry can raise the flag
 too, when its cadence end finds its previous one still queued. A stop ends
@@ -723,23 +741,65 @@ guide entry of the camera, in entry order, from the half of the guide
 memory that the frame wrote. Each camera alternates halves by its frame
 count. If the next-but-one frame of the camera writes that half while the
 framer is still busy with the frame end that wrote it, the guide overrun
-flag is set. A frame end of the
-camera that comes while the framer is still busy with the camera's previous
-frame end is not taken, and that frame gets no packets. The framer is busy
-from the cycle after a frame end is taken up to and including the cycle
-after its walk has passed entry 255, whether the walk waits behind another
-camera's or sends packets. Only the frame ends of a processing camera reach
-the framer.
-Words that still wait in the stream's output buffer do not keep it busy.
-Such a frame is lost: it is counted in the camera's byte of ``GUIDE_LOST``,
-and the camera's lost flag is set. The flag is taken with the frame flags
-of the camera's next frame end that is taken, so the packets of that frame
-carry it, and it clears. While the camera processes, their frame count
-(word 2) then steps by one more than the number of frames lost. A frame is
-counted as lost whether or not the camera has guide entries, and the count
-wraps from 255 to 0. The core reset clears the counts and the lost flags. A
-camera reset or a host reset alone changes neither, although a frame that a
-camera reset cuts can itself be lost.
+flag is set. A frame end of the camera that comes while the framer is
+still busy with the camera's previous frame end is not taken: that frame
+gets no packets, and the pending flags stay as they are. The framer looks
+for the camera's pending guide entries sixteen entries at a time, and it
+is busy from the cycle after a frame end is taken up to and including the
+cycle after its search has passed entries 240 to 255, whether the search
+waits behind another camera's or sends packets. Only the frame ends of a
+processing camera reach the framer. Words that still wait in the stream's
+output buffer do not keep it busy.
+
+A frame end that is not taken is lost: it is counted in the camera's byte
+of ``GUIDE_LOST``, and the camera's lost flag is set. The flag is taken
+with the frame flags of the camera's next frame end that is taken, so the
+packets of that frame carry it, and it clears. While the camera processes,
+their frame count (word 2) then steps by one more than the number of frames
+lost. A frame is counted as lost whether or not the camera has guide
+entries, and the count wraps from 255 to 0. The core reset clears the
+counts and the lost flags. A camera reset or a host reset alone changes
+neither, although a frame that a camera reset cuts can itself be lost.
+
+Frame ends of several cameras are served in the order in which they come.
+While ``guide_ready`` is high, a frame end takes 33 core cycles of the
+framer, and each packet 13 + b + 4 x n cycles more, where n is the packet's
+number of data words and b the number of bits in the window's width (1 for
+a width of 1, 8 for a width of 128 or more), so at most 21 + 4 x n. A frame
+end without packets that finds the framer idle keeps it busy for 42 cycles
+after it is taken. After the trailer of the frame's last packet, of entry
+e, the framer stops being busy 2 x (15 - g) + 2 cycles after it takes that
+trailer, where g is e / 16 rounded down. A cycle in which ``guide_ready``
+is low can add one cycle. The two table reads of each packet also wait
+while port 0 of the stamp table serves another user (see
+`Shared resources`_): a host access to ``TABLE_DATA`` for one cycle, or up
+to three for a write, the block-end walk for two cycles for each stamp
+entry that it walks, and the stamp framer for two cycles for each stamp
+packet, which it starts at most once in 20 cycles.
+
+A frame end waits behind at most one frame end of each other camera, so the
+framer takes every frame end of every camera when 139 + P + W is at most T.
+P is the sum of 21 + 4 x n over the guide entries of all four cameras, W
+the port-0 cycles that the host, the walk and the stamp framer take
+meanwhile, and T the shortest time in core cycles between two frame ends of
+one camera. For the shortest frames that section `Camera input`_ allows, T
+is 1,416 cycles at 75 MHz and 2,048 at 100 MHz: the frame blanking of 1,536
+or 2,048 cycles, less the 120 cycles by which a block-end walk can delay
+the next frame end at 75 MHz (SPU specification, section Budgets). Without
+guide entries P and W are 0, and the 139 cycles fit both grades. With host
+accesses and stamp packets at their fastest rates (SPU specification,
+section Cycle budgets at 100 MHz) and S stamp entries walked, W can reach
+346 + 2 x S cycles at 75 MHz and 443 + 2 x S at 100 MHz. The host therefore
+keeps P at most 931 - 2 x S at 75 MHz and 1,466 - 2 x S at 100 MHz.
+
+For example, the 128 words of a half of the guide memory sent as four
+windows of 64 pixels, one for each camera, give P = 596, which the 75 MHz
+grade allows with up to 167 stamp entries and the 100 MHz grade with all
+the 252 that remain. Sent as 128 windows of one or two pixels they give P =
+3,200, and even at their exact 18 or 19 cycles a packet neither grade
+allows them. A frame end beyond the limit is lost as above. Frames whose
+markers came while the camera's FIFO was full can come closer together than
+T (see `Frame checks`_).
 
 Resets
 ------
@@ -751,8 +811,9 @@ domain in reset for two more of its own clock cycles after the release. The
 synchronisers that carry values from another domain are either cleared with
 it or flushed in those two cycles, so no clear waits for the slowest clock.
 The one exception is the read side of each camera's FIFO, which takes
-``cam_rst_nN`` through a two-stage synchroniser on ``core_clk`` and is
-cleared two or three ``core_clk`` edges after ``cam_rst_nN`` falls, so a
+``cam_rst_nN`` as a synchronous clear on ``core_clk`` through a two-stage
+synchroniser. The FIFO reads as empty from the second or third ``core_clk``
+edge after ``cam_rst_nN`` falls, and the words in it are dropped, so a
 camera reset must span two ``core_clk`` periods. A host reset must outlast
 the core's answer to the access before it, which takes three ``core_clk``
 periods and two crossings, less the two ``host_clk`` cycles of the host
@@ -782,8 +843,9 @@ unspecified state until the next proper reset.
        otherwise. A register request that was raised before or during
        the reset is served once the reset has ended.
    * - ``cam_rst_nN``
-     - Empties camera N's FIFO and resets its ingest, which then waits for a
-       frame marker. A frame of camera N in progress is cut, counts as an
+     - Empties camera N's FIFO, whose read side is cleared at a ``core_clk``
+       edge as above, and resets its ingest, which then waits for a frame
+       marker. A frame of camera N in progress is cut, counts as an
        exposure, and the camera's next frame is processed as usual. A
        block-end walk of any camera, camera N's included, goes on. Nothing
        else changes.
@@ -844,7 +906,8 @@ Shared resources
      - Host accesses go first, each table write with its read of the
        entry's other word, then the reads of the block-end walk, then the
        stamp framer's, then the guide framer's. A walk or framer that waits
-       loses only time.
+       loses only time, which for the guide framer counts against the limit
+       in `Guide packets`_.
    * - stamp table, host write to an entry that a block-end walk reads
      - A write to a pending entry is refused. A write to another entry
        clears its started flag, and a walk that reads the entry takes its

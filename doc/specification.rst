@@ -72,17 +72,24 @@ specification, section Resets.
 
 The FIFO of camera N has a reset on each side. The write side is reset by
 ``cam_rst_nN`` and ``core_rst_n`` together, released through a
-``reset_sync`` on ``cam_clkN``. The read side is cleared at once by
-``core_rst_n``, but sees ``cam_rst_nN`` only through a ``sync_2ff`` on
-``core_clk``. Everything on the read side, its open flag included, takes
-the camera reset only from that synchroniser, so the FIFO's empty output
-changes only at a ``core_clk`` edge or with the core reset. The write side
-clears its pointer as soon as the camera reset is asserted, and that
-pointer reaches the read side through three stages, one more than the
-camera reset itself. The read side is therefore closed, at the latest, at
-the edge at which the cleared pointer could first arrive, and never takes
-the cleared pointer for new words. In scan test the read side takes both
-resets directly.
+``reset_sync`` on ``cam_clkN``. The read side is cleared asynchronously
+only by the core reset, through the core's ``reset_sync``. It takes
+``cam_rst_nN`` as a synchronous clear from a ``sync_2ff`` on ``core_clk``
+(``u_read_reset``): while the clear is high the empty output is forced
+high, and each ``core_clk`` edge clears the read pointer, the third stage
+of the write pointer and the first stage of the open flag. The empty
+output therefore changes only at a ``core_clk`` edge or with the core
+reset, and the path from the synchroniser through the empty flag into the
+matcher's pick is an ordinary path of one core period, timed like any
+other. The clear also holds the write side's open flag low, asynchronously,
+as the read side's reset does, so the FIFO reopens only after both sides
+have seen both resets released. The write side clears its pointer as soon
+as the camera reset is asserted, and that pointer reaches the read side
+through three stages, one more than the camera reset itself. The read side
+is therefore closed, at the latest, at the edge at which the cleared
+pointer could first arrive, and never takes the cleared pointer for new
+words. In scan test the clear is held off and the read side takes both
+resets straight from the ports.
 
 Release 1.0 cleared the read side's open flag at once from either side's
 reset, so a camera reset could make the FIFO empty between two core clock
@@ -192,6 +199,20 @@ samples, and blocks and cadences keep their places. Had the cut been marked
 on the next frame's first pixel instead, the row-0 scan could start only
 when that pixel arrived, the FIFO would overflow within 174 core cycles
 and every later frame would be lost as well.
+
+A frame marker that finds the FIFO closed or full, or that comes while a
+notice is owed, is owed a notice. The ingest counts the notices owed in 8
+bits, held at 255, and writes one in every camera cycle in which the FIFO
+has room, so every frame whose marker came while the FIFO was full still
+counts as one cut exposure. A pixel that comes while a notice is owed is
+dropped, and so is the rest of its frame, which ends with a notice of its
+own at its marker. The longest hold, a walk of 256 entries of 1,024 words
+on the same words, lasts about 262,000 cycles or 170 frames
+(`Cosmic-ray stage`_), so the count does not reach 255. The notices enter
+the FIFO a camera cycle apart, and the matcher takes each only when the
+row-0 window set of the frame that it ends is loaded, so their frame ends
+come one row-0 scan apart (at least 263 cycles). The guide framer takes
+each only if it is done with the previous one by then (`Framers`_).
 
 The camera inputs pass two flip-flops without reset, as deep as the reset
 synchroniser, before the ingest's input register. A frame marker sampled in
@@ -339,19 +360,23 @@ had gone on. Release 1.1 and earlier left the cadence of a stopped camera
 unsent, and a stop at the cadence's last frame gave a cadence end without
 a start, whose packets waited until the next enable.
 
-At a camera's cadence end every started stamp entry of that camera becomes
-pending, before new entries start. At a frame end the same happens to the
-camera's started guide entries. The framers read the geometry of pending
-entries only. Because a host write to a pending entry is refused, the
-geometry cannot change while a packet is built from it (the interface
-specification, section Started entries). The quality flags of a cadence are
-copied for the stamp framer 8 cycles after the cadence end, as before the
-loader's scans of the next frame can set an overflow flag. The walk of a
-cadence's last block runs after that copy, and sets its dropped and
-saturated flags in the copy, not in the flags of the new cadence. A stop's
-cadence end that waits for the framer (`Cosmic-ray stage`_) sets its
-entries pending and copies their flags only when it is queued, so the
-cadence being sent keeps its own.
+At a camera's cadence end that the stamp framer takes, every started stamp
+entry of that camera becomes pending, before new entries start. At a frame
+end that the guide framer takes the same happens to the camera's started
+guide entries. A cadence end that the stamp framer skips and a frame end
+that the guide framer does not take (`Framers`_) leave every pending flag
+as it is, so an entry that has started since the last end taken waits for
+the next one. The framers read the geometry of pending entries only.
+Because a host write to a pending entry is refused, the geometry cannot
+change while a packet is built from it (the interface specification,
+section Started entries). The quality flags of a cadence are copied for the
+stamp framer 8 cycles after the cadence end, as before the loader's scans
+of the next frame can set an overflow flag. The walk of a cadence's last
+block runs after that copy, and sets its dropped and saturated flags in the
+copy, not in the flags of the new cadence. A stop's cadence end that waits
+for the framer (`Cosmic-ray stage`_) sets its entries pending and copies
+their flags only when it is queued, so the cadence being sent keeps its
+own.
 
 Accumulator pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -450,13 +475,16 @@ camera's stamp entries in entry order, and for each entry every word from
 stamp has 1 to 1,024 words (`Starting and stopping`_), so a walk meets no
 word of an entry twice. Without that rule an enabled stamp of height or
 width 0 cost the walk two table reads for no word, and an entry of more
-than 1,024 words was walked in full, up to about a million cycles. The sequencer is ``block_walk``,
-and ``cosmic_stage`` holds the co-add arithmetic and the co-add ports. At a
-block end that ends the cadence the walk takes the camera's started stamp
-entries that are pending, which are the entries of the cadence that ended.
-At any other block end it takes the camera's started stamp entries. Entries
-that start with the next cadence are therefore never walked for a block
-that they did not see. The walk runs whatever the enables are.
+than 1,024 words was walked in full, up to about a million cycles. The
+sequencer is ``block_walk``, and ``cosmic_stage`` holds the co-add
+arithmetic and the co-add ports. At a block end that ends the cadence the
+walk takes the camera's started stamp entries that are pending. These are
+the entries of the cadence that ended, or, at a cadence end that the stamp
+framer skips (`Framers`_), the entries of the previous cadence that the
+framer has still to send, whose packets then carry the co-adds of this
+walk. At any other block end it takes the camera's started stamp entries.
+Entries that start with the next cadence are therefore never walked for a
+block that they did not see. The walk runs whatever the enables are.
 
 Block ends are queued by camera in the order in which they occur. They come
 with the frame-marker word as it leaves the matcher's address stage, one in
@@ -548,20 +576,45 @@ longer clears co-adds, because the walk of block 0 writes every word
 without reading it, and a cadence start alone (the first after an enable)
 needs no walk of the framer. Cameras are queued in the order in which their
 walks finish, and a camera whose packets have not all been sent is not
-queued again. The framer has until the same camera's next co-add write,
-the walk of the next cadence's block 0 ten processed frames later, and sets
-the stamp overrun flag if the east port holds it beyond that.
+queued again. The framer has until the same camera's next co-add write, the
+walk of the next cadence's block 0 ten processed frames later, and sets the
+stamp overrun flag if the east port holds it beyond that. A cadence end of
+a camera whose previous cadence the framer has queued and not yet finished
+is skipped. It is not queued, the framer keeps the number of the cadence
+that it sends, and the register file, which sets the pending flags only at
+the cadence ends that the framer takes, leaves them as they are. The walk
+of the skipped cadence's last block therefore takes only the entries still
+to be sent (`Cosmic-ray stage`_), and the entries of the skipped cadence
+become pending at the camera's next cadence end that the framer takes.
 
 At a camera's frame end the guide framer sends one packet for each pending
 guide entry of the camera from the half of the guide memory that the frame
 wrote. The camera's next frame writes the other half, and the frame after
-that overruns the half if its readout has not finished. A frame end of a
-camera whose readout is still running is not queued, so that frame's guide
-packets are not sent. Such a frame is a lost guide frame. A camera's frame
-end is taken unless the framer is still busy with the camera's previous
-frame end, from the cycle after that one was taken up to and including the
-cycle after its walk has passed the last entry. Words that still wait in
-the output buffer then no longer count. The guide framer counts lost
+that overruns the half if its readout has not finished. Frame ends are
+queued 8 cycles after they come, when the pipeline has written the frame's
+last guide pixels, in the order in which they come. For each, the register
+file filters the camera's pending guide entries sixteen entries a cycle, as
+it filters the stamp entries for the block-end walk. In one cycle the
+framer registers the hits of a group of sixteen entries, and in the next it
+takes the lowest hit or, when none is left, moves on to the next group. For
+each hit it reads words 0 and 1 of the entry on port 0 of the stamp table,
+forms the pixel count by shifts and adds over the bits of the width, sends
+the four header words, reads the data words from the guide memory and sends
+one every four cycles, and sends the trailer. A frame end therefore takes
+33 cycles of the framer, one to start and two for each of the 16 groups,
+and each packet 13 + b + 4 x n cycles more, where b is the number of bits
+in the width and n the packet's data words (`Budgets`_). A camera's frame
+end is not taken again until its search is done, so no entry of the camera
+becomes pending while the hits of a group wait in the framer.
+
+A camera's frame end is taken unless the framer is still busy with the
+camera's previous frame end, from the cycle after that one was taken up to
+and including the cycle after its search has passed group 15 (entries 240
+to 255). Words that still wait in the output buffer then no longer count.
+A frame end that is not taken is not queued, and the register file, which
+sets the guide entries pending only at the frame ends that the framer
+takes, leaves the pending flags as they are. That frame's guide packets are
+not sent, and it is a lost guide frame. The guide framer counts lost
 frames for each camera in an 8-bit count, which the host reads in
 ``GUIDE_LOST``, and sets a lost flag for the camera. When the camera's next
 frame end is taken, the flag is copied with that frame's other flags, so it
@@ -571,9 +624,8 @@ waiting or being read out when a later one is lost therefore keeps its own
 flags. The matcher reports the frame ends of a processing camera only, so
 only those are taken or counted. A frame end is counted as lost whether or
 not the camera has guide entries, because the framer learns of pending
-entries only by its walk. The count wraps from 255 to 0,
-and the core reset clears the counts and flags. A camera reset alone
-changes neither.
+entries only by its search. The count wraps from 255 to 0, and the core
+reset clears the counts and flags. A camera reset alone changes neither.
 
 The cosmic stage's walk and both framers read port 0 of the stamp table
 through a capture register beside the macro, so the data arrives three
@@ -1217,6 +1269,26 @@ follow from the loader's RTL with ``ROW_WINDOWS`` at 8.
        table read. Release 2.0 took 1,720 cycles with 255 empty entries and
        one of 1,024 words.
      - as in the rows above
+   * - guide framer, four cameras' frame ends
+     - A frame end is queued 8 cycles after it comes and takes 33 cycles of
+       the framer: one to start and two for each of the 16 groups of the
+       search. A packet adds 1 to take the hit, 2 table reads, 4 until both
+       words are in, b + 1 for the pixel count (b the 1 to 8 bits of the
+       width), 4 header words, 4 a data word and 1 for the trailer: 13 + b
+       + 4 x n cycles, at most 21 + 4 x n. A camera's frame end waits behind
+       at most one frame end of each other camera. With those in the three
+       cycles before it, the first starts 6 cycles after it and the
+       camera's own search ends 6 + 4 x 33 = 138 cycles after it, so its
+       next frame end is taken from 139 cycles, plus the packets of all
+       four cameras (P) and the waits on port 0 of the stamp table (W). The
+       shortest time between two frame ends of a camera is the blanking,
+       1,536, less the 120 cycles by which the second walk row can hold the
+       next frame end (1,646 + 10 - 1,536): 1,416 cycles. W is at most 204
+       cycles of host accesses (three port-0 cycles every 21), 142 of the
+       stamp framer (two reads a packet, a packet every 20 cycles at most)
+       and two for each of S stamp entries walked.
+     - 1,277 cycles without guide entries. With them, 1,277 - P - W, so
+       P must stay within 931 - 2 x S
    * - co-add update, E2 to E4
      - 12.93 ns for each of two cycles. E2 to E3: clock to Q 0.75, up to
        1.4 mm from the capture registers to the cosmic stage 0.56, sum less
@@ -1257,6 +1329,21 @@ table at its fastest rate, walked for 1,573 cycles and held camera 0 about
 the blanking (runs ``test=throughput,registers,stream_walk`` and
 ``test=markers,worst_walks``, measured in a copy of the RTL that prints
 each walk's length).
+
+The guide framer's row above counts core cycles, which are the same at both
+grades, and only the time between frame ends differs
+(`Cycle budgets at 100 MHz`_). Without guide entries four cameras' frame
+ends keep the framer busy for 139 cycles at most, and no frame end is lost
+at either grade. The 128 words of a half of the guide memory cost
+512 cycles of data words however the cameras share them, and each packet at
+most 21 cycles more. Without port-0 waits the 75 MHz grade therefore allows
+all 128 words in up to 36 packets and the 100 MHz grade in up to 66. With W
+at its worst, when all the other entries are stamps of one word walked in
+the same frame, the 100 MHz grade allows the 128 words in up to 23 packets,
+and the 75 MHz grade four packets of 32 words only with at most 167 stamp
+entries. The interface specification gives the limit to the host (section
+Guide packets). A frame end beyond it is lost and counted in
+``GUIDE_LOST``.
 
 The FIFO overflow flag keeps its meaning. A FIFO overflows while the matcher
 waits too long for a window set, as before release 2.0, or behind a walk of
@@ -1362,6 +1449,16 @@ read's address and state. The armed flags cost more than estimated, about
 1,100 cells with their update logic and the 256-way lookup of the written
 flag that the check takes, and the FIFOs about 3,300. The plan's size is
 therefore corrected to about 54,500 cells with ``ROW_WINDOWS`` at 8.
+
+Release 3.2 replaces the guide framer's 256-way lookup of an entry's
+started, pending, camera and kind flags by a search in the register file,
+which filters the pending guide entries of one camera and selects a group
+of sixteen, as the block-end walk's search does. It adds to each ingest an
+8-bit count of owed notices and a flag, and to each FIFO's read side a
+synchronous clear. Synthesis of release 3.2's RTL gives 57,344 cells,
+against 55,809 for release 3.1's RTL with the same script and period (runs
+layout-32 and rebuild-5). The registers grow by 55, to 13,868, so nearly
+all of the 1,535 new cells are the search's filter and group select.
 
 RTL freeze
 ----------
@@ -1817,12 +1914,13 @@ Cycle budgets at 100 MHz
 
 The counts that the block makes itself take the same number of core cycles
 at both grades: a loader scan of 263 + ``ROW_WINDOWS`` cycles, the walk's
-drain, search, fill and entries, the 10 cycles from the frame marker's
-arrival to the block end, and the 1,024-cycle clear of the sum words after a
-core reset. The cameras and the host set their limits in their own clocks.
-A line and the frame blanking last at least 256 camera clocks (interface
-specification, section Camera input), 1,536 core cycles at 75 MHz and 2,048
-at 100 MHz, and a camera word comes every 6 or every 8 core cycles.
+drain, search, fill and entries, the guide framer's frame ends and packets,
+the 10 cycles from the frame marker's arrival to the block end, and the
+1,024-cycle clear of the sum words after a core reset. The cameras and the
+host set their limits in their own clocks. A line and the frame blanking
+last at least 256 camera clocks (interface specification, section Camera
+input), 1,536 core cycles at 75 MHz and 2,048 at 100 MHz, and a camera word
+comes every 6 or every 8 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1887,6 +1985,19 @@ at 100 MHz, and a camera word comes every 6 or every 8 core cycles.
      - needed: the worst walk holds its camera 120 cycles past the
        blanking, and 16 words cover 78
      - 16 words would serve, since no walk outlasts the blanking
+   * - guide framer, four cameras' frame ends at the shortest frames
+     - 33 cycles a frame end and 13 + b + 4 x n a packet (at most 21 +
+       4 x n), so a camera's next frame end is taken from 139 cycles plus
+       the packets of all four cameras (P) and the port-0 waits (W). The
+       shortest time between two frame ends of a camera is 1,536 - 120 =
+       1,416 or 2,048 cycles, since at 100 MHz no walk holds the next frame
+       end. W is at most 3 x 68 = 204 or 3 x 79 = 237 of host accesses
+       (every 21 or 26 cycles), 2 x 71 = 142 or 2 x 103 = 206 of stamp
+       packets (every 20 cycles), and 2 x S for S stamp entries walked.
+     - 1,277 cycles without guide entries, and P within 931 - 2 x S with
+       them
+     - 1,909 cycles without guide entries, and P within 1,466 - 2 x S with
+       them
    * - throughput
      - 4 x 12.5 Mpix/s from the cameras against 75 or 100 Mpix/s
      - 25 Mpix/s
@@ -1962,6 +2073,27 @@ Known weaknesses
   which no run makes. The matcher's hold itself is exercised at both
   grades: without it that run fails at 13.333 ns and at 10 ns (runs nohold-1
   and nohold-2).
+* The guide framer reads one word of the guide memory at a time and waits
+  for it, four cycles a data word, and its table reads go after every other
+  user of port 0. Some layouts that the guide memory holds therefore take
+  longer than the shortest frame (`Budgets`_): 128 packets of one word take
+  at least 2,304 cycles, and at 75 MHz, with the port-0 waits at their
+  worst, even four packets of 32 words can when more than 167 stamp
+  entries are walked in the same frame. The interface specification
+  gives the host the limit, and a frame end beyond it is lost and counted.
+  The bench's ``test=short_frames`` sends four windows of four pixels on
+  each camera at the shortest frames. No test sends a layout near the
+  limit.
+* Frames whose markers come while a camera's FIFO is full reach the
+  matcher one row-0 scan apart, 263 cycles or more, not one frame apart
+  (`Markers and frame checks`_). The guide framer loses such a frame end
+  when it is still busy with the camera's previous one. A camera with two
+  guide windows of 64 pixels and one of 8 keeps the framer busy for 371
+  cycles after each frame end (42 + 33 + 2 x 148), so the second of two
+  such frames is lost and counted in ``GUIDE_LOST``, although the camera
+  keeps the limit for its frames. Only a walk of entries that share words
+  holds a camera that long. The bench's ``test=owed_notices`` has one
+  guide window of 8 pixels, whose 75 cycles fit.
 * Entries that share words can make a walk far longer than the blanking:
   256 armed entries of 1,024 words on the same words take about 262,000
   cycles, and every camera whose block end comes meanwhile is held and
@@ -2002,18 +2134,18 @@ Known weaknesses
   idle, seven of the eight bench runs still passed; only test=entries failed
   (run signoff-3). The equivalence checks found the fault directly. Why
   the other runs miss it was not analysed.
-* Three mutants of the sign-off draw over all modules and two in control
-  logic survive on release 2.1's RTL at both grades (release runs
-  signoff-30 and signoff-31: 27 of 30 and 18 of 20 caught, at and above the
-  bars; release 3.0's signoff-26 caught 16 of 20). Four were known from release
-  2.0 and no port shows them: a bound of the guide framer's queue of frame
-  ends that a fifth entry would need, and the walk's queue bound, which is
-  the same kind; the guide framer's word count, which holds the right value
-  in every cycle that a packet uses it; and camera 3's read-side reset taken
-  straight from the ports, which the simulation assertion
-  ``a_read_reset_at_edge`` catches but sign-off's mutant runs leave out.
-  The cosmic stage's co-add write pulse left without its reset cannot be
-  told apart at the ports either: its input and every flip-flop that reads
+* Two mutants of the sign-off draw over all modules and two in control
+  logic survive on release 3.2's RTL (run bench-10: 28 of 30 and 18 of 20
+  caught, above the bars of 26 and 14). No port shows them. Mutant 6 is a
+  bound of the guide framer's queue of frame ends that a fifth entry would
+  need, and mutant 106 the block-end walk's queue bound, which is of the
+  same kind. Mutant 102 takes the guide framer's word count outside the
+  size loop instead of at its last step: the count then holds the previous
+  packet's value for the first header cycle, in which nothing reads it, and
+  is right from the next edge on, before header word 1 carries the packet
+  length. Mutant 10 leaves the cosmic stage's co-add write pulse without its
+  reset.
+  That pulse cannot be told apart at the ports either: its input and every flip-flop that reads
   it are held in reset for two clock edges after the core reset's release,
   so it is 0 before any reader leaves reset, and a run with a core reset
   inside a walk's co-add writes passes with and without it. Mutant 108 takes the camera that was picked last again whenever its
