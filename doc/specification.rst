@@ -2148,7 +2148,9 @@ Known weaknesses
   That pulse cannot be told apart at the ports either: its input and every flip-flop that reads
   it are held in reset for two clock edges after the core reset's release,
   so it is 0 before any reader leaves reset, and a run with a core reset
-  inside a walk's co-add writes passes with and without it. Mutant 108 takes the camera that was picked last again whenever its
+  inside a walk's co-add writes passes with and without it. The draw moves
+  with the RTL's text, and release 3.1's draw held a round-robin mutant (its
+  number 108) that takes the camera that was picked last again whenever its
   FIFO offers a word, so the turn of four words that wait together moves
   back by one camera with every group. The first part of
   ``test=cadence_order`` accepts it, since the rotation of a cadence end
@@ -2158,10 +2160,10 @@ Known weaknesses
   turn the interface specification states (section Shared resources), with
   every word presented at the same edges on all four cameras, and requires
   guide packets from cameras 1 2 3 0 at each of two shared frame ends. The
-  sign-off command's mutant netlist with mutant 108 on gives 3 0 1 2 2 3 0 1
+  sign-off command's mutant netlist with that mutant on gives 3 0 1 2 2 3 0 1
   there and fails at both grades (seed 4), and an RTL copy with the same
   change fails in the same way at seed 4 and twelve other seeds at both
-  grades (run order-1). Mutant 109, the stamp
+  grades (run order-1). Release 3.1's mutant 109, the stamp
   table's read-valid flag left without its reset, was set aside by the
   sign-off command's rule for memory pins in run signoff-21 and stands as a
   survivor in signoff-22 and signoff-26 on the same RTL, and was proved

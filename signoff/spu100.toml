@@ -117,10 +117,10 @@ reason = "asynchronous reset inputs, each reaching a domain only through a two-s
 
 [[crossing]]
 scheme = "reset"
-from = ["g_camera[*].u_read_reset.*"]
+from = ["g_camera[*].u_read_reset.*", "u_core_reset.second"]
 to = ["g_camera[*].u_fifo.u_write_open.*"]
 modes = ["func"]
-reason = "the read side's reset clears the write side's open flag at once, and its release reaches the write side through two stages; the read side's open flag takes only the read side's own reset, so the write side's reset crosses to it no more"
+reason = "the read side's reset (the core reset's synchroniser) and its clear (the camera reset's synchroniser on core_clk) clear the write side's open flag at once, and their release reaches the write side through its two stages; the read side's open flag takes only the read side's own reset and clear, so the write side's reset crosses to it no more"
 
 [[crossing]]
 scheme = "qualified"
