@@ -1,15 +1,12 @@
 # SPU: camera science-processing partition
 
-Release 3.1 signs off release 3.0's layout at both speed grades, 75 MHz
-(`core_clk` 13.333 ns, configuration `signoff/spu.toml`) and 100 MHz
-(10.0 ns, `signoff/spu100.toml`). Its RTL, constraints and layout are
-those of release 3.0: the release layout is layout-31 rebuilt from the
-release commit and checked against layout-31's checksums. What changed is
-the testbench, which now takes every timing that it sets from its core
-period, so that each run tests at 10 ns what its name says, and measures
-the throughput as what the core takes. At 13.333 ns five of its twelve runs
-keep release 3.0's port traffic exactly and seven change it, each for a
-stated reason (section Release 3.1 against release 3.0).
+Release 3.2 is signed off at both speed grades, 75 MHz (`core_clk`
+13.333 ns, configuration `signoff/spu.toml`) and 100 MHz (10.0 ns,
+`signoff/spu100.toml`), on a new layout, layout-32. It mends five faults of
+release 3.1's RTL and one path that no timing run had timed, each with a
+test that fails on release 3.1's RTL and passes on this one (section
+Release 3.2 against release 3.1). No port, pin, register address or packet
+format changed.
 
 The SPU is the science-processing partition of a space-telescope data-handling
 chip. Four CCD cameras feed it 16-bit pixels through dual-clock FIFOs. A window
@@ -31,6 +28,24 @@ fill the band between the memory rows, and the cosmic stage spreads from
 the accumulator's capture registers to the co-add column. `doc/layout.png`
 shows the placed layout; `doc/layout_eco.png` shows release 1.1, release
 1.0's layout with each cell of its ECO marked.
+
+## Release 3.2 against release 3.1
+
+| item | release 3.1 | release 3.2 |
+|---|---|---|
+| a frame end that the guide framer does not take, or a cadence end that the stamp framer skips | makes every started entry of the camera pending, so an entry written in the frame or cadence before is sent with data that it never saw | leaves the pending flags alone; such an entry is sent first for the next period that it sees whole (test `guide_pending`, `stamp_pending`) |
+| the guide framer's time for a frame end | about 770 core cycles, a pass over all 256 entries; four cameras with one-row frames at the least blanking lose frames with the north stream always ready | 42 cycles without packets (33 behind another camera's), and at most 21 + 4 x words for each packet; the interface gives the host's limit on guide entries at each grade (test `short_frames`) |
+| frame markers that meet a full FIFO | the second of two loses its cut notice, so the exposure count falls behind | each owes a cut notice and counts as a cut exposure (test `owed_notices`) |
+| the read side's reset check in scan test | fails on a camera reset between two test clock edges | qualified by `scan_mode` (test `scan_reset`) |
+| the camera reset into the FIFO's read side | an asynchronous clear from a `core_clk` register, whose path into the matcher no run timed: -1.615 ns at 10 ns on layout-31 with the clear arcs timed | a synchronous clear, an ordinary timed path (+1.143 ns at 10 ns on layout-32's extraction); `make check-reset-paths` fails on release 3.1's netlists |
+| cells synthesized | 55,809 | 57,344 (the search's filter and group select) |
+| the FIFO reset proof | the asynchronous camera reset on the read side | the core reset asynchronous, the camera reset as the clear; four failing FIFOs |
+| the bench | twelve runs, 80 to 92 s | the same twelve runs with five more tests, about 189 s |
+
+The interface specification gives the rules (sections Started entries,
+Stamp packets, Guide packets, Frame checks, Resets), the integration notes
+what the chip top takes from release 3.2, and `runs/release-3.2.rst` the
+runs that decided it.
 
 ## Release 3.1 against release 3.0
 
@@ -189,18 +204,19 @@ miss that is not fixed stands in `signoff/pending` with its reason.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: runs `.ci/run`, which checks the sources (bench, mutants and coverage) with the sign-off command, compares the bench's port digests at 13.333 ns with release 3.0's, runs the bench at 10 ns, the FIFO reset proof and its failing cases, synthesizes, places through global and detailed placement, proves the placed netlist equal to the RTL, runs the early sign-off of both grades on the placed layout and the project's own floorplan, reset, memory-pin and scan shift checks, each with its failing case |
+| `make ci` | the test command: runs `.ci/run`, which checks the sources (bench, mutants and coverage) with the sign-off command, compares the bench's port digests at 13.333 ns with the reference, runs the bench at 10 ns, the FIFO reset proof and its failing cases, synthesizes, checks the synthesized netlist's reset paths and the check's failing case, places through global and detailed placement, proves the placed netlist equal to the RTL, runs the early sign-off of both grades on the placed layout and the project's own floorplan, reset, memory-pin and scan shift checks, each with its failing case |
 | `make bench` | the testbench runs on the RTL, judged by the sign-off command |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, power grid, scan and placement into `build/flow` |
 | `make equivalence-layout` | the placed netlist against the RTL |
 | `make early`, `make early-100` | the sign-off command's constraint and tap checks on the placed layout, at 75 and at 100 MHz |
 | `make bench-100` | the testbench runs at 10 ns, judged by the sign-off command |
-| `make check-bench-digests` | compares the port digests of a bench check's runs at 13.333 ns (`BENCH_LOGS`, default the sources' check of CI) with release 3.0's, `tests/cases/bench_digests_75mhz.txt` |
-| `make check-release-layout` | compares the final DEF and the date-free GDS of the build with layout-31's checksums, `flow/release-3.0.sha256` |
+| `make check-bench-digests` | compares the port digests of a bench check's runs at 13.333 ns (`BENCH_LOGS`, default the sources' check of CI) with release 3.2's, `tests/cases/bench_digests_75mhz.txt` |
+| `make check-release-layout` | compares the final DEF and the date-free GDS of the build with layout-32's checksums, `flow/release-3.2.sha256` |
 | `make layout` | clock trees, routing, ECO, fill, the final DEF and GDS, the clock report and the hold-buffer share |
 | `make signoff` | the release from a clean checkout: the layout from synthesis and its checksums, the sign-off command at 75 MHz and then at 100 MHz, the bench's port digests and every own check below (`SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` runs the release bars) |
-| `make fifo-proof`, `make fifo-proof-negative` | the formal proof of the camera FIFO's resets, and its two failing cases |
+| `make fifo-proof`, `make fifo-proof-negative` | the formal proof of the camera FIFO's resets, and its four failing cases |
+| `make check-reset-paths`, `make check-reset-paths-negative` | no register that changes at a clock edge reaches an asynchronous clear or preset of its own clock domain, except through a reset synchroniser, in the synthesized and final netlists; and the check's failing case |
 | `make reset-x` | the four-state reset check: no control output unknown after reset |
 | `make check-memory-pins` | every macro pin traced back to a flip-flop without an asynchronous clear |
 | `make scan-shift` | the scan shift check: traces the eight chains of the final netlist and shifts a stream through each in the simulator |
@@ -219,21 +235,29 @@ its inputs changes.
 
 ## Earlier releases
 
-Release 3.0's layout is release 3.1's: `make signoff` and
-`make check-release-layout` compare the build with layout-31's checksums
-(`flow/release-3.0.sha256`). Releases 1.0, 1.1, 2.0 and 2.1 are built from
-their commits, each in a worktree of this repository with an empty build
-folder of its own:
+Release 3.2's layout is layout-32: `make signoff` and
+`make check-release-layout` compare the build with its checksums
+(`flow/release-3.2.sha256`). Releases 3.0 and 3.1 share layout-31, and
+releases 1.0, 1.1, 2.0, 2.1 and 3.1 are built from their commits, each in a
+worktree of this repository with an empty build folder of its own. The
+flow, its ECO stage and the settings that built them stay in the tree and
+build release 3.2; what an earlier release needed beyond them runs at its
+own commit:
 
+    make check-release-3.1      # releases 3.0 and 3.1 (a7aab29): layout-31 from synthesis, against its checksums
     make check-release-2.1      # release 2.1 (70cd9b4): layout-25 from synthesis, against its checksums
     make check-release-2.0      # release 2.0 (04d7251): layout-22 from synthesis, against its checksums
     make check-release-1.0      # release 1.0: layout-16, by release 1.1's own target at d4f06f0
 
+    git worktree add ../spu-3.1 a7aab29 && make -C ../spu-3.1 signoff   # releases 3.0 and 3.1 and their sign-off
     git worktree add ../spu-2.1 70cd9b4 && make -C ../spu-2.1 signoff   # release 2.1 and its sign-off
     git worktree add ../spu-2.0 04d7251 && make -C ../spu-2.0 signoff   # release 2.0 and its sign-off
     git worktree add ../spu-1.1 d4f06f0 && make -C ../spu-1.1 signoff   # release 1.1: layout-16, the ECO and their sign-off
 
-`make check-release-2.1` makes the worktree under `build/release-2.1`, runs
+`make check-release-3.1` makes the worktree under `build/release-3.1`, runs
+`make finish` there and compares the final DEF and the date-free GDS with
+`flow/release-3.0.sha256`; it rebuilt layout-31 in 5 minutes 10 seconds
+with both equal (run rebuild-5). `make check-release-2.1` makes the worktree under `build/release-2.1`, runs
 `make finish` there and compares the final DEF and the date-free GDS with
 `flow/release-2.1.sha256`, the checksums of the release run signoff-22's
 layout; it rebuilt layout-25 in 4 minutes 49 seconds with both equal (run
@@ -251,33 +275,19 @@ worktree's build folder draws `doc/layout_eco.png`.
 
 ## Status
 
-Release 3.1 is signed off at both grades. Its release run, `make signoff
-SIGNOFF_ARGS=--release` on a clean clone of commit a7aab29 with an empty
-HOME, rebuilt layout-31 from synthesis with its final DEF and date-free GDS
-equal to layout-31's checksums and ended SIGNOFF PASS under `spu`
-(signoff-30, 30 checks) and under `spu100` (signoff-31, 30 checks), with
-every own check of that run passed (run own-33), after the record runs signoff-29 and
-signoff-28 had renewed runs/signoff.csv. The bench tests both grades:
-every run and its gate-level runs pass with the sign-off seeds and twelve
-others, the throughput take reads 1,000 pixels per 1,000 core cycles at
-both, and at 13.333 ns the port digests of five runs equal release 3.0's
-and the seven that change do so for the reasons that
-`tests/cases/bench_digests_75mhz.txt` gives (runs/release-3.1.rst).
-
-Release 3.0's record run signoff-26 failed the comparison of the final
-netlist with the RTL once. The check had been starved by the load of both
-record runs beside the bench's 46-minute builds, and went on with another
-read of the RTL whose registers do not pair with the netlist's. The bench
-now builds in 73 s and `make signoff` runs the grades one after the other;
-every run of release 3.1 passed that check.
+Release 3.2 is signed off at both grades. `make signoff SIGNOFF_ARGS=--record`
+on a clean clone of commit d173bd8 with an empty HOME rebuilt layout-32 equal
+to its checksums and ended SIGNOFF PASS under `spu` (signoff-33, 29 checks:
+setup +0.856 ns, hold +0.144 ns, 108.99 mW) and under `spu100` (signoff-34,
+29 checks: setup +0.672 ns, hold +0.144 ns, 135.99 mW), with every own check
+passed (own-34), and renewed runs/signoff.csv. No `--release` run has been
+made of release 3.2; the figures of the targets table below are release
+3.1's. The record of the release is runs/release-3.2.rst.
 
 What stays open: the starting utilisation of 46.9% of release 2.0's fixed
-outline against 45% (signoff/pending), and the twelve bench runs' 80 to
-92 s against the sign-off command's aim of 40 s. CI (`make ci`) passed
-its 21 steps on commit 82d9c50 in 749 s (run ci-8), within the 20 minutes
-that it aims at. Release 2.1 (commit 70cd9b4, run signoff-22), release 2.0
-(commit 04d7251) and releases 1.1 and 1.0 stay buildable from their commits
-(section Earlier releases). The known weaknesses of the design and of the
-bench are listed in the specification, section Known weaknesses, and in
-the testbench description, section Known misses, and what is not built yet
-in the specification's section Not built yet.
+outline against 45% (signoff/pending); the bench's runs take about 189 s
+against the sign-off command's aim of 40 s; CI has not been run by hand on
+release 3.2. Releases 3.1, 2.1, 2.0, 1.1 and 1.0 stay buildable from their
+commits (section Earlier releases). The known weaknesses of the design and
+of the bench are listed in the specification, section Known weaknesses, and
+in the testbench description, section Known misses.
