@@ -244,14 +244,57 @@ Sign-off
 
 ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit d173bd8
 with an empty HOME rebuilt layout-32 from synthesis, with its final DEF and
-date-free GDS equal to ``flow/release-3.2.sha256``, and every own check of
-that make passed (run own-34). The 75 MHz grade ended SIGNOFF PASS, 29
+date-free GDS equal to ``flow/release-3.2.sha256``, and every own check
+that the make ran passed (run own-34). The 75 MHz grade ended SIGNOFF PASS, 29
 checks (run signoff-33): setup +0.856 ns and hold +0.144 ns, 108.99 mW, bench
 20 of 20, gatesim 24 of 24, 1,000 pixels per 1,000 cycles. The 100 MHz grade
-ran beside it at ``-j 3`` (run signoff-34) and ended SIGNOFF PASS, 29 checks:
+ran beside it as a sign-off run of its own at ``-j 3`` (run signoff-34,
+``--out build/signoff/spu100m``) and ended SIGNOFF PASS, 29 checks:
 setup +0.672 ns, hold +0.144 ns, 135.99 mW. Both renewed
 ``runs/signoff.csv``. The first record run (signoff-32, on commit cbe0882)
 failed the crossings check alone: the read side's asynchronous reset is now
 the core reset, which still closes each write side's open flag at once, and
 that crossing was not listed. It is now listed beside the camera reset's
 (commit d173bd8). No ``--release`` run has been made of release 3.2.
+
+The make's own 100 MHz run was stopped after 34 minutes, since signoff-34
+was running the same configuration beside it, and the make ended there.
+The steps after it did not run: the clock report on sign-off's parasitics
+and the timing classes at both periods.
+
+After the record
+----------------
+
+The clock report on signoff-34's parasitics (``make clock-report-signoff
+CLOCK_REPORT_SPEF_DIR=build/signoff/spu100m/parasitics`` in the record's
+build, run clocks-2) misses the insertion limit by 34 ps; signoff-33's
+parasitics give the same figures. Excerpt of
+``build/flow/clock_report_signoff_func.rst``::
+
+    core_clk  ss_100C_1v60  10450      3.185    3.534         over       0.353    met
+    core_clk  ff_n40C_1v95  10450      1.247    1.373         met        0.168    met
+    * core_clk insertion at ss_100C_1v60: 3.534 over 3.500
+
+and of ``clock_report_signoff_shift.rst``::
+
+    test_clk  ss_100C_1v60  13585      3.155    3.534         over       0.457    met
+    * test_clk insertion at ss_100C_1v60: 3.534 over 3.500
+
+With the flow's extraction the same tree reads 3.393 ns (own-34). The
+latest sinks are window-slot registers of camera 0's matcher behind the
+gate copy ``u_matcher.g_camera[0].g_set[1].g_slot[4].u_gate.u_cell_copy2``,
+nine cells from the port and 1,352 to 1,674 um from the root, as on
+release 2.1's layout (specification, section Known weaknesses). Every
+group stays within 115 ps of its offset, and skew outside the groups is at
+most 0.353 ns for ``core_clk`` and 0.457 ns for ``test_clk``. ``make
+signoff`` therefore fails on layout-32; the layout is not changed here.
+
+The floorplan check on the record's placed layout (``make
+check-floorplan``, run floorplan-1) reports the starting utilisation as
+47.1% of the core, 57,344 synthesized cells and memories in 2,857,948 um2,
+against 45% (listed as floorplan-start), and the placed utilisation as
+49.96%, within 43 to 50%; every other item passed. ``doc/layout_routed.png``
+is drawn from the record's final layout by ``make doc/layout_routed.png``.
+
+The landing of commit 87610c7 ran ``.ci/run`` on a clean checkout with an
+empty HOME: it passed in 1,139 s (run ci-9). Its step times were not kept.
