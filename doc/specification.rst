@@ -2100,15 +2100,13 @@ Known weaknesses
   loses frames with the FIFO overflow flag. The outcome for shared words is
   unspecified, and an entry of more than 1,024 words, which would share
   words with itself, never starts.
-* The twelve sign-off bench runs take 83.6 s together at 13.333 ns and
-  89.2 s at 10 ns (run bench-8, six side by side on an otherwise idle
-  machine), over the sign-off command's aim of 40 s, which makes its
-  gate-level and mutant checks slower. The release's tests of the round
-  robin's first turn, the take and the resets at each grade's minimum
-  added about 2 s, and none was shortened below what its checks need.
-  Nearly all of each run's time is the simulation of the design itself and
-  of the simulator's scheduling of the bench's waits (a profile of
-  ``test=workload``, run bench-7).
+* The twelve sign-off bench runs take 148 s together at 13.333 ns (run
+  signoff-33) and 177 s at 10 ns (run signoff-34), as the sign-off command
+  times them with other runs of the release beside them, over its aim of
+  40 s, which makes its gate-level and mutant checks slower. No test was
+  shortened below what its checks need. Nearly all of each run's time is
+  the simulation of the design itself and of the simulator's scheduling of
+  the bench's waits (a profile of ``test=workload``, run bench-7).
 * The stamp's overflow quality flag is set when the loader leaves the entry
   out at the scan, even for a row that the frame then never reaches because
   it was stopped. Deferring it as the camera flag is deferred would need the

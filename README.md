@@ -18,16 +18,18 @@ framers send stamps at each cadence end and guide windows every frame as space
 packets with CRC-16. It is built in sky130 (sky130_fd_sc_hd) at 75 and 100 MHz with
 eight SRAM macros, and it is one flat level with the top module `spu`.
 
-![release 3.1](doc/layout_routed.png)
+![release 3.2](doc/layout_routed.png)
 
-The routed layout of releases 3.0 and 3.1 (run layout-31; `make doc/layout_routed.png`).
+The routed layout of release 3.2 (run layout-32; `make doc/layout_routed.png`).
 The six accumulator memories stand in two rows over the east of the core,
 the stamp table turned in the west strip and the guide memory in the
-north-west. The register file with its entry state and the block-end walk
-fill the band between the memory rows, and the cosmic stage spreads from
-the accumulator's capture registers to the co-add column. `doc/layout.png`
-shows the placed layout; `doc/layout_eco.png` shows release 1.1, release
-1.0's layout with each cell of its ECO marked.
+north-west. The camera FIFOs sit in the south-west by the camera pins and
+the window matcher north of them. The register file with its entry state
+and the block-end walk fill the band between the memory rows, and the
+cosmic stage spreads from the accumulator's capture registers to the co-add
+column. `doc/layout.png` shows release 2.1's placed layout (run layout-23);
+`doc/layout_eco.png` shows release 1.1, release 1.0's layout with each cell
+of its ECO marked.
 
 ## Release 3.2 against release 3.1
 
@@ -40,7 +42,7 @@ shows the placed layout; `doc/layout_eco.png` shows release 1.1, release
 | the camera reset into the FIFO's read side | an asynchronous clear from a `core_clk` register, whose path into the matcher no run timed: -1.615 ns at 10 ns on layout-31 with the clear arcs timed | a synchronous clear, an ordinary timed path (+1.143 ns at 10 ns on layout-32's extraction); `make check-reset-paths` fails on release 3.1's netlists |
 | cells synthesized | 55,809 | 57,344 (the search's filter and group select) |
 | the FIFO reset proof | the asynchronous camera reset on the read side | the core reset asynchronous, the camera reset as the clear; four failing FIFOs |
-| the bench | twelve runs, 80 to 92 s | the same twelve runs with five more tests, about 189 s |
+| the bench | twelve runs, 80 to 92 s | the same twelve runs with five more tests, 148 s at 13.333 ns and 177 s at 10 ns (runs signoff-33, signoff-34) |
 
 The interface specification gives the rules (sections Started entries,
 Stamp packets, Guide packets, Frame checks, Resets), the integration notes
@@ -128,6 +130,14 @@ top must take from 2.0.
 
 ## Targets and results
 
+Release 3.2's figures are those of its record runs on layout-32, rebuilt
+from synthesis on a clean clone of commit d173bd8 (signoff-33 for the
+75 MHz grade and signoff-34 for the 100 MHz grade); no run with the release
+bars has been made of release 3.2. Its own figures come from the checks of
+that make (run own-34), which was stopped in its own 100 MHz run, before
+its clock report on sign-off's parasitics; that report then ran on
+signoff-34's parasitics (run clocks-2). The FIFO proof's failing cases ran
+in run proof-1, whose FIFO and proof files release 3.2 keeps unchanged.
 Release 3.1's figures are those of its record runs on layout-31 rebuilt
 from commit 181c9ab (signoff-29 for the 75 MHz grade and signoff-28 for the
 100 MHz grade), of its release run (`make signoff SIGNOFF_ARGS=--release` on a clean clone
@@ -146,34 +156,34 @@ are those of commit d4f06f0 (runs eco-7, signoff-15, signoff-16), and
 release 1.0's those of commit 2302d3d (layout-16, signoff-9). Slacks are
 estimates where they touch the memories.
 
-| target | specification | release 3.1, 75 MHz | release 3.1, 100 MHz | run | release 3.0, 75 MHz | release 3.0, 100 MHz | release 2.1 | release 2.0 | release 1.1 | release 1.0 |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | signoff-30, signoff-31, signoff-29, signoff-28 | SIGNOFF FAIL in the record run on the rtl check alone, whose register pairing left 3,094 registers unpaired; 28 checks passed, and the rtl check alone then passed 7 of 7 on the same layout (rtl-1) | SIGNOFF FAIL before the pending rows were read; 24 checks passed, and bench, gatesim, coverage, mutants and the throughput goal miss only on the locked bench's 75 MHz stimulus (listed) | SIGNOFF PASS, 30 checks (`--release`, record within tolerance), every own check passed | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
-| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000: the take of the core, timed at the ports | 1,000: the take of the core, timed at the ports | signoff-29, signoff-28, take-3 | 1,000 | 750: the bench's cameras offer no more at 10 ns (listed) | 1,000 | 1,000 | 1,000 | 1,000 |
-| size | about 54,500 cells planned (specification, section Size; the signed-off limit is 44,000, with synthesis allowed up to 66,000) | 55,801 cells synthesized (54,780 logic cells), the layout of release 3.0 | the same | layout-31 | 55,801 cells synthesized (54,780 logic cells) | the same | 54,512 cells synthesized (53,597 logic cells) | 49,232 cells, buffers and ties aside (50,075 synthesized) | 43,727 | 43,604 |
-| testbench | every run passes, from a random start | 12 of 12 runs (79 s together); gatesim 24 of 24 on both netlists; 12 more seeds pass on the RTL and both netlists | 12 of 12 runs (92 s together); gatesim 24 of 24 on both netlists; 12 more seeds pass on the RTL and both netlists | signoff-29, signoff-28, bench-9 | 12 of 12 runs (101 s together); gatesim 24 of 24 on both netlists | 10 of 12 runs (two listed); gatesim 20 of 24, the same two runs | 12 of 12 runs, each from a random start (94 s together); gatesim 24 of 24 on both netlists | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists | 12 of 12, gatesim 24 of 24 | 11 of 11, gatesim 22 of 22 |
-| coverage | 90% of lines and branches | 99.51% of lines, 98.34% of branches | 99.51% of lines, 98.18% of branches | signoff-29, signoff-28 | 99.51% of lines, 98.34% of branches | not judged: two bench runs fail (listed) | 99.51% of lines, 98.34% of branches | 99.51% of lines, 98.15% of branches | 99.42% / 97.67% | 99.4% / 97.4% |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control (release 2.1's draw; mutant 108 now caught, survivors in the specification, section Known weaknesses) | 27 of 30, 18 of 20 in control | signoff-29, signoff-28 | 27 of 30, 16 of 20 in control (the same draw as release 2.1; survivors in the specification, section Known weaknesses) | not judged: two bench runs fail (listed) | 27 of 30, 16 of 20 in control (new draw; survivors in the specification, section Known weaknesses) | 26 of 30, 18 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| equivalence | final netlist equal to the synthesized netlist and the RTL | proved (final netlist against the synthesized netlist and the RTL, scan_en at 0) | proved | signoff-29, signoff-28 | proved (final netlist against the synthesized netlist and the RTL, scan_en at 0) | proved | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved | proved |
-| setup, func | no negative slack at any corner | +0.515 / +1.639 / +2.097 ns at ss / tt / ff | +0.485 / +1.714 / +2.255 ns at ss / tt / ff | signoff-29, signoff-28 | +0.515 / +1.639 / +2.097 ns at ss / tt / ff | +0.485 / +1.714 / +2.255 ns at ss / tt / ff | +0.798 / +1.730 / +2.126 ns at ss / tt / ff | +0.459 / +1.749 / +2.171 ns at ss / tt / ff | +0.520 / +1.644 / +2.122 ns | +0.524 / +1.646 / +2.128 ns |
-| hold, func | no negative slack at any corner | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | signoff-29, signoff-28 | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | +0.551 / +0.269 / +0.146 ns at ss / tt / ff | +0.527 / +0.262 / +0.138 ns at ss / tt / ff | +0.534 / +0.256 / +0.137 ns | +0.498 / +0.240 / +0.137 ns |
-| setup, shift | no negative slack at any corner | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | signoff-29, signoff-28 | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | +5.060 / +6.306 / +6.754 ns | +5.084 / +6.337 / +6.784 ns | +4.861 / +6.222 / +6.705 ns | +4.871 / +6.227 / +6.708 ns |
-| hold, shift | no negative slack at any corner | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | signoff-29, signoff-28 | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | +0.570 / +0.265 / +0.139 ns | +0.597 / +0.268 / +0.138 ns | +0.595 / +0.256 / +0.121 ns | +0.595 / +0.256 / +0.137 ns |
-| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics, as in release 3.0 | as at 75 MHz | own-33 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics (3.303 / 1.242 ns on the flow's); the same tree at both grades | as at 75 MHz | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
-| skew per domain, outside the groups | at most 0.6 ns | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | own-33 | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | core_clk 0.414 / 0.131 ns; test_clk 0.414 / 0.182 ns; camera and host trees at most 0.190 ns at ss | core_clk 0.360 / 0.161 ns; test_clk 0.383 / 0.175 ns; camera and host trees at most 0.215 ns at ss | 0.489 / 0.175 ns | 0.489 / 0.163 ns |
-| scheduled groups | within 150 ps of their offsets at ss | every group within 103 ps (all offsets 0) | as at 75 MHz | own-33 | every group within 103 ps (all offsets 0, reasons in the specification) | as at 75 MHz | every group within 115 ps (all offsets 0, reasons in the specification) | every group within 110 ps (all offsets 0, reasons in the specification) | within 108 ps | within 105 ps |
-| hold buffers | under 8% of standard-cell area | 0.86% | as at 75 MHz | own-33 | 0.86% | as at 75 MHz | 0.47% | 0.80% | 1.04% | 1.04% |
-| scan | eight chains, each shifting | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | as at 75 MHz | own-33 | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | as at 75 MHz | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | 8 chains of 1,516 to 1,519 flip-flops shift a stream end to end, 3,102 cycles, 0 wrong | 8 chains of 1,446 to 1,476 | 8 chains of 1,449 to 1,450 |
-| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 111.2 mW | 0.043% (0.768 mV) at 139.0 mW | signoff-29, signoff-28 | 0.036% (0.644 mV) at 111.2 mW, fed over every met5 strap | 0.043% (0.768 mV) at 139.0 mW | 0.036% (0.644 mV) at 107.9 mW, fed over every met5 strap | 0.036% (0.644 mV) at 105.9 mW, fed over every met5 strap | 0.036% at 105.1 mW | 0.036% at 104.8 mW |
-| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | signoff-29, signoff-28 | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | 0, clean | 0, clean |
-| hand-off views | read back as the top will read them | all 257 pins agree; every Liberty port arc within 4.8 ps of flat timing at the three corners, read back at both periods | as at 75 MHz | own-33 | all 257 pins agree; every Liberty port arc within 4.8 ps of flat timing at the three corners, read back at both periods; the functional SDC of each grade | as at 75 MHz | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.9 ps of flat timing (limit 20 ps) at the three corners | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.0 ps of flat timing (limit 20 ps) at the three corners | 257 pins, arcs within 5.4 ps | 257 pins, arcs within 5.4 ps |
-| FIFO reset proof | proved | three properties proved at depth 32; both failing cases fail | as at 75 MHz | own-33, ci-8 | three properties proved at depth 32; both failing cases fail | as at 75 MHz | three properties proved at depth 32; both failing cases fail | three properties proved at depth 16; both failing cases fail | proved |  |
+| target | specification | release 3.2, 75 MHz | release 3.2, 100 MHz | run | release 3.1, 75 MHz | release 3.1, 100 MHz | run | release 3.0, 75 MHz | release 3.0, 100 MHz | release 2.1 | release 2.0 | release 1.1 | release 1.0 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks, in the record run; no run with the release bars | SIGNOFF PASS, 29 checks, in the record run; no run with the release bars | signoff-33, signoff-34 | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | signoff-30, signoff-31, signoff-29, signoff-28 | SIGNOFF FAIL in the record run on the rtl check alone, whose register pairing left 3,094 registers unpaired; 28 checks passed, and the rtl check alone then passed 7 of 7 on the same layout (rtl-1) | SIGNOFF FAIL before the pending rows were read; 24 checks passed, and bench, gatesim, coverage, mutants and the throughput goal miss only on the locked bench's 75 MHz stimulus (listed) | SIGNOFF PASS, 30 checks (`--release`, record within tolerance), every own check passed | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
+| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000: the take of the core, timed at the ports | 1,000: the take of the core, timed at the ports | signoff-33, signoff-34 | 1,000: the take of the core, timed at the ports | 1,000: the take of the core, timed at the ports | signoff-29, signoff-28, take-3 | 1,000 | 750: the bench's cameras offer no more at 10 ns (listed) | 1,000 | 1,000 | 1,000 | 1,000 |
+| size | about 54,500 cells planned (specification, section Size; the signed-off limit is 44,000, with synthesis allowed up to 66,000) | 57,336 cells synthesized beside the eight memories (56,301 logic cells), layout-32 | the same | signoff-33, signoff-34 | 55,801 cells synthesized (54,780 logic cells), the layout of release 3.0 | the same | layout-31 | 55,801 cells synthesized (54,780 logic cells) | the same | 54,512 cells synthesized (53,597 logic cells) | 49,232 cells, buffers and ties aside (50,075 synthesized) | 43,727 | 43,604 |
+| testbench | every run passes, from a random start | 12 of 12 runs (148 s together); gatesim 24 of 24 on both netlists | 12 of 12 runs (177 s together); gatesim 24 of 24 on both netlists | signoff-33, signoff-34 | 12 of 12 runs (79 s together); gatesim 24 of 24 on both netlists; 12 more seeds pass on the RTL and both netlists | 12 of 12 runs (92 s together); gatesim 24 of 24 on both netlists; 12 more seeds pass on the RTL and both netlists | signoff-29, signoff-28, bench-9 | 12 of 12 runs (101 s together); gatesim 24 of 24 on both netlists | 10 of 12 runs (two listed); gatesim 20 of 24, the same two runs | 12 of 12 runs, each from a random start (94 s together); gatesim 24 of 24 on both netlists | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists | 12 of 12, gatesim 24 of 24 | 11 of 11, gatesim 22 of 22 |
+| coverage | 90% of lines and branches | 99.52% of lines, 98.54% of branches | 99.52% of lines, 98.38% of branches | signoff-33, signoff-34 | 99.51% of lines, 98.34% of branches | 99.51% of lines, 98.18% of branches | signoff-29, signoff-28 | 99.51% of lines, 98.34% of branches | not judged: two bench runs fail (listed) | 99.51% of lines, 98.34% of branches | 99.51% of lines, 98.15% of branches | 99.42% / 97.67% | 99.4% / 97.4% |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 in control (the draw on release 3.2's RTL; survivors 6, 10, 102 and 106 in the specification, section Known weaknesses) | 28 of 30, 18 of 20 in control | signoff-33, signoff-34 | 27 of 30, 18 of 20 in control (release 2.1's draw; mutant 108 now caught, survivors in the specification, section Known weaknesses) | 27 of 30, 18 of 20 in control | signoff-29, signoff-28 | 27 of 30, 16 of 20 in control (the same draw as release 2.1; survivors in the specification, section Known weaknesses) | not judged: two bench runs fail (listed) | 27 of 30, 16 of 20 in control (new draw; survivors in the specification, section Known weaknesses) | 26 of 30, 18 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| equivalence | final netlist equal to the synthesized netlist and the RTL | final netlist against the synthesized netlist and the RTL, scan_en at 0: proved but for 5 of 42,094 compare points, the loader's multiplier, which rest on 64 random runs of 20,000 cycles with no difference | the same | signoff-33, signoff-34 | proved (final netlist against the synthesized netlist and the RTL, scan_en at 0) | proved | signoff-29, signoff-28 | proved (final netlist against the synthesized netlist and the RTL, scan_en at 0) | proved | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved | proved |
+| setup, func | no negative slack at any corner | +0.856 / +1.813 / +2.201 ns at ss / tt / ff | +0.672 / +1.828 / +2.282 ns at ss / tt / ff | signoff-33, signoff-34 | +0.515 / +1.639 / +2.097 ns at ss / tt / ff | +0.485 / +1.714 / +2.255 ns at ss / tt / ff | signoff-29, signoff-28 | +0.515 / +1.639 / +2.097 ns at ss / tt / ff | +0.485 / +1.714 / +2.255 ns at ss / tt / ff | +0.798 / +1.730 / +2.126 ns at ss / tt / ff | +0.459 / +1.749 / +2.171 ns at ss / tt / ff | +0.520 / +1.644 / +2.122 ns | +0.524 / +1.646 / +2.128 ns |
+| hold, func | no negative slack at any corner | +0.550 / +0.266 / +0.144 ns | +0.550 / +0.266 / +0.144 ns | signoff-33, signoff-34 | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | signoff-29, signoff-28 | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | +0.551 / +0.269 / +0.146 ns at ss / tt / ff | +0.527 / +0.262 / +0.138 ns at ss / tt / ff | +0.534 / +0.256 / +0.137 ns | +0.498 / +0.240 / +0.137 ns |
+| setup, shift | no negative slack at any corner | +5.335 / +6.447 / +6.877 ns | +5.335 / +6.447 / +6.877 ns | signoff-33, signoff-34 | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | signoff-29, signoff-28 | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | +5.060 / +6.306 / +6.754 ns | +5.084 / +6.337 / +6.784 ns | +4.861 / +6.222 / +6.705 ns | +4.871 / +6.227 / +6.708 ns |
+| hold, shift | no negative slack at any corner | +0.571 / +0.266 / +0.144 ns | +0.571 / +0.266 / +0.144 ns | signoff-33, signoff-34 | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | signoff-29, signoff-28 | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | +0.570 / +0.265 / +0.139 ns | +0.597 / +0.268 / +0.138 ns | +0.595 / +0.256 / +0.121 ns | +0.595 / +0.256 / +0.137 ns |
+| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | **missed**: core_clk and test_clk 3.534 ns at ss, 34 ps over the 3.5 ns limit, and 1.373 ns at ff on sign-off's parasitics; 3.393 / 1.294 ns on the flow's extraction | as at 75 MHz | clocks-2, own-34 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics, as in release 3.0 | as at 75 MHz | own-33 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics (3.303 / 1.242 ns on the flow's); the same tree at both grades | as at 75 MHz | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
+| skew per domain, outside the groups | at most 0.6 ns | core_clk 0.353 / 0.168 ns; test_clk 0.457 / 0.217 ns; camera and host trees at most 0.259 ns at ss | as at 75 MHz | clocks-2 | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | own-33 | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | core_clk 0.414 / 0.131 ns; test_clk 0.414 / 0.182 ns; camera and host trees at most 0.190 ns at ss | core_clk 0.360 / 0.161 ns; test_clk 0.383 / 0.175 ns; camera and host trees at most 0.215 ns at ss | 0.489 / 0.175 ns | 0.489 / 0.163 ns |
+| scheduled groups | within 150 ps of their offsets at ss | every group within 115 ps (all offsets 0) | as at 75 MHz | clocks-2 | every group within 103 ps (all offsets 0) | as at 75 MHz | own-33 | every group within 103 ps (all offsets 0, reasons in the specification) | as at 75 MHz | every group within 115 ps (all offsets 0, reasons in the specification) | every group within 110 ps (all offsets 0, reasons in the specification) | within 108 ps | within 105 ps |
+| hold buffers | under 8% of standard-cell area | 0.79% | as at 75 MHz | own-34 | 0.86% | as at 75 MHz | own-33 | 0.86% | as at 75 MHz | 0.47% | 0.80% | 1.04% | 1.04% |
+| scan | eight chains, each shifting | 8 chains of 1,726 to 1,732 flip-flops shift a stream end to end, 3,528 cycles, 0 wrong | as at 75 MHz | own-34 | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | as at 75 MHz | own-33 | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | as at 75 MHz | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | 8 chains of 1,516 to 1,519 flip-flops shift a stream end to end, 3,102 cycles, 0 wrong | 8 chains of 1,446 to 1,476 | 8 chains of 1,449 to 1,450 |
+| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 108.99 mW | 0.043% (0.768 mV) at 135.99 mW | signoff-33, signoff-34 | 0.036% (0.644 mV) at 111.2 mW | 0.043% (0.768 mV) at 139.0 mW | signoff-29, signoff-28 | 0.036% (0.644 mV) at 111.2 mW, fed over every met5 strap | 0.043% (0.768 mV) at 139.0 mW | 0.036% (0.644 mV) at 107.9 mW, fed over every met5 strap | 0.036% (0.644 mV) at 105.9 mW, fed over every met5 strap | 0.036% at 105.1 mW | 0.036% at 104.8 mW |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | signoff-33, signoff-34 | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | signoff-29, signoff-28 | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | 0, clean | 0, clean |
+| hand-off views | read back as the top will read them | all 257 pins agree; every Liberty port arc within 6.1 ps of flat timing at the three corners, read back at both periods | as at 75 MHz | own-34 | all 257 pins agree; every Liberty port arc within 4.8 ps of flat timing at the three corners, read back at both periods | as at 75 MHz | own-33 | all 257 pins agree; every Liberty port arc within 4.8 ps of flat timing at the three corners, read back at both periods; the functional SDC of each grade | as at 75 MHz | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.9 ps of flat timing (limit 20 ps) at the three corners | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.0 ps of flat timing (limit 20 ps) at the three corners | 257 pins, arcs within 5.4 ps | 257 pins, arcs within 5.4 ps |
+| FIFO reset proof | proved | four tasks proved; the four failing cases fail, on the same FIFO and proof files | as at 75 MHz | own-34, proof-1 | three properties proved at depth 32; both failing cases fail | as at 75 MHz | own-33, ci-8 | three properties proved at depth 32; both failing cases fail | as at 75 MHz | three properties proved at depth 32; both failing cases fail | three properties proved at depth 16; both failing cases fail | proved |  |
 
 Figures marked as estimates rest on the memories' typical timing view,
 scaled to each corner by factors from the kit's standard cells
 (specification, section Memories). The clock figures come from the
-project's clock report, for release 3.0 on the sign-off run's parasitics
-(`make clock-report-signoff`) and before it on parasitics extracted with the
+project's clock report, from release 3.0 on with the sign-off run's parasitics
+(`make clock-report-signoff`) and before it with parasitics extracted by the
 kit's rules (`make clock-report`), and the slacks from the sign-off command.
 The worst paths of each class are in the specification, sections Budgets at
 100 MHz (runs classes-10 and classes-11) and Schedule (runs classes-5 and
@@ -278,16 +288,26 @@ worktree's build folder draws `doc/layout_eco.png`.
 Release 3.2 is signed off at both grades. `make signoff SIGNOFF_ARGS=--record`
 on a clean clone of commit d173bd8 with an empty HOME rebuilt layout-32 equal
 to its checksums and ended SIGNOFF PASS under `spu` (signoff-33, 29 checks:
-setup +0.856 ns, hold +0.144 ns, 108.99 mW) and under `spu100` (signoff-34,
-29 checks: setup +0.672 ns, hold +0.144 ns, 135.99 mW), with every own check
-passed (own-34), and renewed runs/signoff.csv. No `--release` run has been
-made of release 3.2; the figures of the targets table below are release
-3.1's. The record of the release is runs/release-3.2.rst.
+setup +0.856 ns, hold +0.144 ns, 108.99 mW). The 100 MHz grade ran beside it
+as a sign-off run of its own and ended SIGNOFF PASS under `spu100`
+(signoff-34, 29 checks: setup +0.672 ns, hold +0.144 ns, 135.99 mW). Both
+renewed runs/signoff.csv. Every own check that the make ran passed (own-34),
+but the make was stopped in its own 100 MHz run, before its clock report on
+sign-off's parasitics and its timing classes. That clock report, run on
+signoff-34's parasitics, finds the insertion of the core and test clock
+trees 3.534 ns at ss, 34 ps over the 3.5 ns of the requirements (run
+clocks-2; 3.393 ns with the flow's extraction), so `make signoff` fails on
+layout-32. CI passed on a clean checkout of commit 87610c7 in 1,139 s (run
+ci-9). No `--release` run has been made of release 3.2. The record of
+the release is runs/release-3.2.rst.
 
-What stays open: the starting utilisation of 46.9% of release 2.0's fixed
-outline against 45% (signoff/pending); the bench's runs take about 189 s
-against the sign-off command's aim of 40 s; CI has not been run by hand on
-release 3.2. Releases 3.1, 2.1, 2.0, 1.1 and 1.0 stay buildable from their
-commits (section Earlier releases). The known weaknesses of the design and
-of the bench are listed in the specification, section Known weaknesses, and
-in the testbench description, section Known misses.
+What stays open: the clock trees' insertion on sign-off's parasitics,
+above; the starting utilisation of 47.1% of release 2.0's fixed outline
+against 45%, with 57,344 synthesized cells and memories (signoff/pending,
+run floorplan-1); the bench's runs take 148 s at 13.333 ns and 177 s at
+10 ns against the sign-off command's aim of 40 s (runs signoff-33 and
+signoff-34); the integration notes' clock table gives layout-31's trees.
+Releases 3.1, 2.1, 2.0, 1.1 and 1.0 stay buildable from their commits
+(section Earlier releases). The known weaknesses of the design and of the
+bench are listed in the specification, section Known weaknesses, and in
+the testbench description, section Known misses.
