@@ -169,7 +169,7 @@ estimates where they touch the memories.
 | hold, func | no negative slack at any corner | +0.550 / +0.266 / +0.144 ns | +0.550 / +0.266 / +0.144 ns | signoff-33, signoff-34 | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | signoff-29, signoff-28 | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | +0.551 / +0.269 / +0.146 ns at ss / tt / ff | +0.527 / +0.262 / +0.138 ns at ss / tt / ff | +0.534 / +0.256 / +0.137 ns | +0.498 / +0.240 / +0.137 ns |
 | setup, shift | no negative slack at any corner | +5.335 / +6.447 / +6.877 ns | +5.335 / +6.447 / +6.877 ns | signoff-33, signoff-34 | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | signoff-29, signoff-28 | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | +5.060 / +6.306 / +6.754 ns | +5.084 / +6.337 / +6.784 ns | +4.861 / +6.222 / +6.705 ns | +4.871 / +6.227 / +6.708 ns |
 | hold, shift | no negative slack at any corner | +0.571 / +0.266 / +0.144 ns | +0.571 / +0.266 / +0.144 ns | signoff-33, signoff-34 | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | signoff-29, signoff-28 | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | +0.570 / +0.265 / +0.139 ns | +0.597 / +0.268 / +0.138 ns | +0.595 / +0.256 / +0.121 ns | +0.595 / +0.256 / +0.137 ns |
-| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | **missed**: core_clk and test_clk 3.534 ns at ss, 34 ps over the 3.5 ns limit, and 1.373 ns at ff on sign-off's parasitics; 3.393 / 1.294 ns on the flow's extraction | as at 75 MHz | clocks-2, own-34 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics, as in release 3.0 | as at 75 MHz | own-33 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics (3.303 / 1.242 ns on the flow's); the same tree at both grades | as at 75 MHz | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
+| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | **missed**: core_clk and test_clk 3.534 ns at ss on sign-off's parasitics, 34 ps over the 3.5 ns limit, and 1.373 and 1.389 ns at ff; both 3.393 ns at ss with the flow's extraction | as at 75 MHz | clocks-2, own-34 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics, as in release 3.0 | as at 75 MHz | own-33 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics (3.303 / 1.242 ns on the flow's); the same tree at both grades | as at 75 MHz | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
 | skew per domain, outside the groups | at most 0.6 ns | core_clk 0.353 / 0.168 ns; test_clk 0.457 / 0.217 ns; camera and host trees at most 0.259 ns at ss | as at 75 MHz | clocks-2 | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | own-33 | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | core_clk 0.414 / 0.131 ns; test_clk 0.414 / 0.182 ns; camera and host trees at most 0.190 ns at ss | core_clk 0.360 / 0.161 ns; test_clk 0.383 / 0.175 ns; camera and host trees at most 0.215 ns at ss | 0.489 / 0.175 ns | 0.489 / 0.163 ns |
 | scheduled groups | within 150 ps of their offsets at ss | every group within 115 ps (all offsets 0) | as at 75 MHz | clocks-2 | every group within 103 ps (all offsets 0) | as at 75 MHz | own-33 | every group within 103 ps (all offsets 0, reasons in the specification) | as at 75 MHz | every group within 115 ps (all offsets 0, reasons in the specification) | every group within 110 ps (all offsets 0, reasons in the specification) | within 108 ps | within 105 ps |
 | hold buffers | under 8% of standard-cell area | 0.79% | as at 75 MHz | own-34 | 0.86% | as at 75 MHz | own-33 | 0.86% | as at 75 MHz | 0.47% | 0.80% | 1.04% | 1.04% |
