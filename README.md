@@ -298,8 +298,8 @@ signoff-34's parasitics, finds the insertion of the core and test clock
 trees 3.534 ns at ss, 34 ps over the 3.5 ns of the requirements (run
 clocks-2; 3.393 ns with the flow's extraction), so `make signoff` fails on
 layout-32. CI passed on a clean clone of commit 106e62e with an empty HOME,
-23 steps in 1,110 s (run ci-10). No `--release` run has been made of release 3.2. The record of
-the release is runs/release-3.2.rst.
+23 steps in 1,110 s (run ci-10). No `--release` run has been made of
+release 3.2. The record of the release is runs/release-3.2.rst.
 
 What stays open: the clock trees' insertion on sign-off's parasitics,
 above; the starting utilisation of 47.1% of release 2.0's fixed outline
