@@ -285,7 +285,8 @@ worktree's build folder draws `doc/layout_eco.png`.
 
 ## Status
 
-Release 3.2 is signed off at both grades. `make signoff SIGNOFF_ARGS=--record`
+Release 3.2 is not signed off: its layout misses the clock insertion limit
+(below, and signoff/pending). `make signoff SIGNOFF_ARGS=--record`
 on a clean clone of commit d173bd8 with an empty HOME rebuilt layout-32 equal
 to its checksums and ended SIGNOFF PASS under `spu` (signoff-33, 29 checks:
 setup +0.856 ns, hold +0.144 ns, 108.99 mW). The 100 MHz grade ran beside it
