@@ -340,6 +340,242 @@ if {$mode eq "func"} {
     route_edits
   }
 
+  # insertion trim
+  # On extracted wires the latest sinks of the core tree lie below clock gates
+  # that the builder hung by its own estimate of the gate's delay, which reads
+  # low. Each branch whose latest register arrives later than the target
+  # (late arrival at ss) is moved onto a net of the core tree within reach
+  # that arrives earlier on the same clock edge. The branch is the clock gate
+  # above the register, or the tree cell that drives it where there is none;
+  # a register clocked through any other cell is left alone. A net may take a
+  # branch if it is neither the branch's own net nor above it, has no group
+  # below it, takes no other branch in the round, and keeps every sink below
+  # it under the target once the new wire has slowed it, which is counted as
+  # a fixed time for each micron between the net's driver and the branch. Of
+  # the nets that bring the branch under the target by the margin, the one
+  # that takes off the least is kept, so that no branch is made earlier than
+  # it must, and none that takes off more than the window is tried. The latest
+  # branches choose first, and each round routes the moved nets again.
+  proc late_edge {pin} {
+    with_output_to_variable text {report_arrival -scene $::slow -digits 4 $pin}
+    if {![regexp {\(core_clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+      return ""
+    }
+    if {$rise_early eq "---"} {
+      return [list fall $fall_late]
+    }
+    list rise $rise_late
+  }
+
+  # the clock gate on the clock path of a pin, or nothing
+  proc gate_above {pin} {
+    set net [get_nets -of_objects $pin]
+    while 1 {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {![llength $driver]} {
+        return ""
+      }
+      set cell [get_cells -of_objects $driver]
+      if {[string match *dlclkp* [get_property $cell ref_name]]} {
+        return $cell
+      }
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+
+  proc tree_cell {inst} {
+    set master [[$inst getMaster] getName]
+    expr {([string match *__clkinv_* $master] || [string match *__clkbuf_* $master])
+      && ![string match *_delay* [$inst getName]] && ![string match *_trim* [$inst getName]]}
+  }
+
+  set target $::env(CLOCK_INSERTION_TARGET_NS)
+  set margin [expr {$::env(ECO_INSERTION_MARGIN_PS) / 1000.0}]
+  set window [expr {$::env(ECO_INSERTION_WINDOW_PS) / 1000.0}]
+  set load_slope [expr {$::env(ECO_INSERTION_LOAD_PS_PER_UM) / 1000.0}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set group_pin_names [dict create]
+  dict for {group pins} $group_pins {
+    foreach pin $pins {
+      dict set group_pin_names [get_full_name $pin] 1
+    }
+  }
+  for {set round 1} {$round <= $::env(ECO_INSERTION_ROUNDS)} {incr round} {
+    # latest register below each branch, and below each gate with its groups
+    set branch_late [dict create]
+    set branch_cell [dict create]
+    set gate_late [dict create]
+    set gate_grouped [dict create]
+    set sink_late [dict create]
+    foreach pin [concat $core_pins [concat {*}[dict values $group_pins]]] {
+      lassign [late_edge $pin] - time
+      if {$time eq ""} {
+        error "eco: no core_clk arrival at [get_full_name $pin]"
+      }
+      set name [get_full_name $pin]
+      set grouped_pin [dict exists $group_pin_names $name]
+      dict set sink_late $name $time
+      set cell [gate_above $pin]
+      if {$cell ne ""} {
+        set gate [get_full_name $cell]
+        if {![dict exists $gate_late $gate] || $time > [dict get $gate_late $gate]} {
+          dict set gate_late $gate $time
+        }
+        if {$grouped_pin} {
+          dict set gate_grouped $gate 1
+        }
+      } elseif {!$grouped_pin} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver] || ![tree_cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]]} {
+          continue
+        }
+        set cell [get_cells -of_objects $driver]
+      }
+      if {$grouped_pin || $cell eq ""} {
+        continue
+      }
+      set branch [get_full_name $cell]
+      dict set branch_cell $branch $cell
+      if {![dict exists $branch_late $branch] || $time > [dict get $branch_late $branch]} {
+        dict set branch_late $branch $time
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $branch_late]]
+    puts [format "eco: insertion round %d, latest ordinary core_clk register %.3f ns late at %s" $round $latest $slow]
+    set late_branches [lsort -real -decreasing -index 1 [lmap {name time} $branch_late {
+      if {$time <= $target} continue
+      list $name $time
+    }]]
+    if {![llength $late_branches]} {
+      break
+    }
+
+    # the core tree from its port down through tree cells, short of gates,
+    # registers and the schedule's delay cells: each net's parent, driver
+    # figures and the latest sink below it
+    set port_net [get_nets -of_objects [get_ports core_clk]]
+    set order [list $port_net]
+    set parent [dict create [get_full_name $port_net] ""]
+    set figures [dict create]
+    set below [dict create]
+    set grouped_below [dict create]
+    set front [list $port_net]
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        set name [get_full_name $net]
+        set latest_below -inf
+        set grouped_net 0
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+          set cell [get_cells -of_objects $load]
+          set inst [sta::sta_to_db_inst $cell]
+          set load_name [get_full_name $load]
+          if {[dict exists $sink_late $load_name]} {
+            set latest_below [expr {max($latest_below, [dict get $sink_late $load_name])}]
+            if {[dict exists $group_pin_names $load_name]} {
+              set grouped_net 1
+            }
+          } elseif {[string match *dlclkp* [get_property $cell ref_name]]} {
+            set gate [get_full_name $cell]
+            if {[dict exists $gate_late $gate]} {
+              set latest_below [expr {max($latest_below, [dict get $gate_late $gate])}]
+            }
+            if {[dict exists $gate_grouped $gate]} {
+              set grouped_net 1
+            }
+          } elseif {[tree_cell $inst]} {
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            set child [get_nets -quiet -of_objects $output]
+            if {![llength $child]} {
+              continue
+            }
+            dict set parent [get_full_name $child] $name
+            lappend next $child
+            lappend order $child
+            set edge [late_edge $output]
+            if {[llength $edge]} {
+              lassign [$inst getLocation] x y
+              dict set figures [get_full_name $child] [list {*}$edge $x $y $child]
+            }
+          } else {
+            # a delay cell of the schedule: its groups are below this net
+            set grouped_net 1
+          }
+        }
+        dict set below $name $latest_below
+        dict set grouped_below $name $grouped_net
+      }
+      set front $next
+    }
+    foreach net [lreverse $order] {
+      set name [get_full_name $net]
+      set up [dict get $parent $name]
+      if {$up ne ""} {
+        dict set below $up [expr {max([dict get $below $up], [dict get $below $name])}]
+        if {[dict get $grouped_below $name]} {
+          dict set grouped_below $up 1
+        }
+      }
+    }
+    puts "eco: insertion round $round, [dict size $figures] nets of the core tree"
+
+    set taken [dict create]
+    set edits 0
+    global_route -start_incremental
+    foreach entry $late_branches {
+      lassign $entry branch time
+      set cell [dict get $branch_cell $branch]
+      set master [get_property $cell ref_name]
+      set input [get_pins -of_objects $cell -filter "direction == input && lib_pin_name != GATE && lib_pin_name != SCE"]
+      set input_net [get_nets -of_objects $input]
+      set input_name [get_full_name $input_net]
+      lassign [late_edge $input] edge here
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      set above [dict create]
+      for {set net $input_name} {$net ne "" && [dict exists $parent $net]} {set net [dict get $parent $net]} {
+        dict set above $net 1
+      }
+      set excess [expr {$time - $target}]
+      set best ""
+      set best_gain inf
+      dict for {tap tap_figures} $figures {
+        lassign $tap_figures tap_edge tap_time tap_x tap_y tap_net
+        if {$tap_edge ne $edge || [dict exists $above $tap] || [dict exists $taken $tap]
+            || [dict get $grouped_below $tap]} {
+          continue
+        }
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        set slowing [expr {$load_slope * $distance}]
+        set gain [expr {$here - $tap_time - $slowing}]
+        if {$distance > $::env(ECO_INSERTION_REACH_UM) || $gain < $excess + $margin || $gain > $excess + $window
+            || [dict get $below $tap] + $slowing > $target} {
+          continue
+        }
+        if {$gain < $best_gain} {
+          set best $tap
+          set best_net $tap_net
+          set best_gain $gain
+        }
+      }
+      if {$best eq ""} {
+        puts [format "eco: insertion round %d, %s (%s) %.3f ns late, no net within reach brings it %.0f to %.0f ps earlier" \
+          $round $branch $master $time [expr {($excess + $margin) * 1000}] [expr {($excess + $window) * 1000}]]
+        continue
+      }
+      puts [format "eco: insertion round %d, %s (%s) %.3f ns late, moved from %s to %s (%.3f ns estimated)" \
+        $round $branch $master $time $input_name $best [expr {$time - $best_gain}]]
+      move_loads [list $input] $best_net
+      dict set taken $best 1
+      incr edits
+    }
+    global_route -end_incremental
+    puts "eco: insertion round $round, $edits branches moved"
+    if {!$edits} {
+      break
+    }
+    route_edits
+  }
+
   # camera and host trees against the core tree
   # The tree stage balances the small trees on placement estimates, which
   # read the long core branches low, so after routing a small tree came up to

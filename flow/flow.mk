@@ -93,6 +93,17 @@ export CLOCK_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 s
   sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 export ECO_TRIM_THRESHOLD_PS = 120
 export ECO_RETAP_DISTANCE = 200
+# insertion trim: the latest late arrival at ss on the flow's extraction that
+# a branch of the core tree may keep (sign-off's extraction reads about 4%
+# later, against the 3.5 ns limit), the least and most that a move takes off
+# beyond a branch's excess, how far from a branch a net may be, how much a
+# net slows for each micron of wire to a branch that it takes, and the rounds
+export CLOCK_INSERTION_TARGET_NS = 3.3
+export ECO_INSERTION_MARGIN_PS = 20
+export ECO_INSERTION_WINDOW_PS = 250
+export ECO_INSERTION_REACH_UM = 200
+export ECO_INSERTION_LOAD_PS_PER_UM = 0.2
+export ECO_INSERTION_ROUNDS = 3
 
 # pins, at the chip top's positions (flow/pins.txt, written by make pin-table)
 export PIN_TABLE = $(FLOW_DIR)/pins.txt
@@ -201,7 +212,7 @@ LATE_SETTINGS = CORE_PERIOD_NS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_GATE_CELL CLOCK_
   ROUTE_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_GATE_AREA FILL_CELLS
 SETTINGS_4_cts = $(LATE_SETTINGS)
 SETTINGS_5_route = $(LATE_SETTINGS)
-SETTINGS_5_eco = $(LATE_SETTINGS)
+SETTINGS_5_eco = $(LATE_SETTINGS) CLOCK_INSERTION_TARGET_NS ECO_INSERTION_MARGIN_PS ECO_INSERTION_WINDOW_PS ECO_INSERTION_REACH_UM ECO_INSERTION_LOAD_PS_PER_UM ECO_INSERTION_ROUNDS
 SETTINGS_6_final = $(LATE_SETTINGS)
 
 # routing
