@@ -298,3 +298,42 @@ is drawn from the record's final layout by ``make doc/layout_routed.png``.
 
 The landing of commit 87610c7 ran ``.ci/run`` on a clean checkout with an
 empty HOME: it passed in 1,139 s (run ci-9). Its step times were not kept.
+
+The insertion trim
+------------------
+
+Layout-32's latest sinks hang below gate copies that the tree builder put
+on high leaf nets by its own estimate of the gate's delay: nine gates with
+a ``clkbuf_16`` under them sat on leaves arriving at about 2.6 ns and
+reached 3.30 to 3.39 ns with the flow's extraction, and 66 more gates
+reached 3.28 to 3.32 ns. A gate's registers arrive about 0.45 ns after its
+clock pin where it drives them itself and about 0.75 ns where a buffer
+stands under it, so the branches differ mainly in where the builder hung
+the gate (run gates-1).
+
+Taking the buffer out at the tree stage, so that the nine gates drove
+their registers themselves as ``sdlclkp_4`` (run cts-25), gained 24 ps:
+the cluster spreads over 300 um, and the gate alone reached 0.51 ns of
+slew there, as runs/cts-2.rst found on release 2.0's layout. Making every
+gate ``sdlclkp_4`` on layout-32, timed without rerouting, gained 17 ps
+(run gates-1).
+
+The ECO stage now moves each late branch after routing, on extracted
+wires (specification, section Clock tree and skew schedule). Two first
+forms failed: one that let any net of the core tree take a branch moved
+gates onto upper nets and made 30 other branches late (run trim-1), and
+one that let any leaf take a branch slowed the latest branch itself from
+3.390 to 3.435 ns, by hanging another gate on its leaf (run trim-2). The
+kept form lets a net take a branch only if every sink below it stays under
+the target once the new wire (0.2 ps per um) has slowed it. From layout-32's
+route it made 21 moves of 17 gates in three rounds (run layout-33), and the
+core tree came to 3.330 ns at ss with the flow's extraction (run clocks-3).
+A reach of 300 um in place of 200 gave 3.329 ns (run layout-34). On the
+parasitics of ``signoff run --only parasitics`` (run parasitics-1) the
+clock report gives 3.465 ns for the core and test trees at ss (run
+clocks-4), where the accumulator's result group is now the latest::
+
+    core_clk  ss_100C_1v60  10450      3.187    3.465         met        0.290    met
+    core_clk  ff_n40C_1v95  10450      1.247    1.373         met        0.180    met
+    accumulator_result   0          -68 to 113               113          met        -15 to 60
+    test_clk  ss_100C_1v60  13585      3.156    3.465         met        0.389    met
