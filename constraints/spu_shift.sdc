@@ -2,8 +2,10 @@
 # the tester drives one test clock into all six clock ports during shift
 create_clock -name test_clk -period 40.0 [get_ports {core_clk host_clk cam_clk0 cam_clk1 cam_clk2 cam_clk3}]
 
-set_clock_uncertainty -setup 0.4 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
+set setup_uncertainty 0.4
+set hold_uncertainty 0.05
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -44,10 +46,14 @@ set_timing_derate -late -cell_check $late_check $memories
 # The memories' hold times are negative (-0.056 ns), so their scaled value
 # asks more of a path, but a hold check derate under 1 reads as relief to
 # sign-off. The difference is added to the hold uncertainty at the memories'
-# clock pins instead.
+# clock pins instead. An uncertainty set on a pin replaces the clock's there
+# for setup and hold alike, so these pins are given both: the clocks' setup
+# uncertainty, and the larger hold uncertainty.
 set memory_hold_ns -0.056
-set_clock_uncertainty -hold [expr {0.05 - $memory_hold_ns * (1 - $early_check)}] \
-  [get_pins {*.u_macro/clk0 *.u_macro/clk1}]
+set memory_clock_pins [get_pins {*.u_macro/clk0 *.u_macro/clk1}]
+set_clock_uncertainty -setup $setup_uncertainty $memory_clock_pins
+set_clock_uncertainty -hold [expr {$hold_uncertainty - $memory_hold_ns * (1 - $early_check)}] \
+  $memory_clock_pins
 
 # shift
 # scan_mode bypasses the reset synchronisers and scan_en selects the scan
