@@ -20,6 +20,7 @@ include flow/check_views.mk
 include flow/timing_classes.mk
 include formal/formal.mk
 include flow/reset_paths.mk
+include flow/uncertainty.mk
 include flow/releases.mk
 
 # sign-off checks of the sources
@@ -82,6 +83,7 @@ signoff: layout | $(BUILD)
 	grade_75=$$!
 	$(MAKE) check-release-layout || status=1
 	$(MAKE) check-pins clock-report hold-share reset-x || status=1
+	$(MAKE) check-uncertainty || status=1
 	python3 flow/check_memory_pins.py $(BUILD)/flow/6_final.v || status=1
 	$(MAKE) scan-shift check-clock-gates || status=1
 	$(MAKE) views || status=1

@@ -771,7 +771,11 @@ view. On the side that a corner cannot reach, the typical model with that
 factor demands more. Sign-off reads a hold check derate under 1 as relief,
 so the constraints add the difference to the hold uncertainty at the
 memories' clock pins instead: 0.028 ns at ff_n40C_1v95 and 0.006 ns at the
-other corners, on top of the 0.05 ns of every clock.
+other corners, on top of the 0.05 ns of every clock. An uncertainty set on
+a pin replaces the clock's there for setup as well, so the same pins are
+given the clocks' 0.4 ns setup uncertainty. ``make check-uncertainty``
+reads both from the timing of each memory port's chip select in both
+modes.
 
 .. list-table::
    :header-rows: 1
@@ -2220,3 +2224,11 @@ Known weaknesses
   that layout adds, meets them by only 0.05 to 0.09 ns.
   The worst slack of the same report at ``ROW_WINDOWS`` 8 is -2.751 ns
   (run synth-3-w8), whose paths the synthesis record does not list.
+* Sign-off's constraint check passed constraints that gave the memories'
+  clock pins a hold uncertainty alone, which leaves every setup check at
+  those pins with no uncertainty, since an uncertainty set on a pin
+  replaces the clock's there. The constraints set one only at the memories'
+  clock pins, and the project's own ``make check-uncertainty`` stands in
+  there: it fails where a setup check at one of those pins carries less
+  than 0.4 ns or a hold check less than 0.05 ns. An uncertainty set on any
+  other pin would be checked by neither.

@@ -214,7 +214,7 @@ miss that is not fixed stands in `signoff/pending` with its reason.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: runs `.ci/run`, which checks the sources (bench, mutants and coverage) with the sign-off command, compares the bench's port digests at 13.333 ns with the reference, runs the bench at 10 ns, the FIFO reset proof and its failing cases, synthesizes, checks the synthesized netlist's reset paths and the check's failing case, places through global and detailed placement, proves the placed netlist equal to the RTL, runs the early sign-off of both grades on the placed layout and the project's own floorplan, reset, memory-pin and scan shift checks, each with its failing case |
+| `make ci` | the test command: runs `.ci/run`, which checks the sources (bench, mutants and coverage) with the sign-off command, compares the bench's port digests at 13.333 ns with the reference, runs the bench at 10 ns, the FIFO reset proof and its failing cases, synthesizes, checks the synthesized netlist's reset paths and the clock uncertainty at the memories' clock pins, each with its failing case, places through global and detailed placement, proves the placed netlist equal to the RTL, runs the early sign-off of both grades on the placed layout and the project's own floorplan, reset, memory-pin and scan shift checks, each with its failing case |
 | `make bench` | the testbench runs on the RTL, judged by the sign-off command |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, power grid, scan and placement into `build/flow` |
@@ -227,6 +227,7 @@ miss that is not fixed stands in `signoff/pending` with its reason.
 | `make signoff` | the release from a clean checkout: the layout from synthesis and its checksums, the sign-off command at 75 MHz and then at 100 MHz, the bench's port digests and every own check below (`SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` runs the release bars) |
 | `make fifo-proof`, `make fifo-proof-negative` | the formal proof of the camera FIFO's resets, and its four failing cases |
 | `make check-reset-paths`, `make check-reset-paths-negative` | no register that changes at a clock edge reaches an asynchronous clear or preset of its own clock domain, except through a reset synchroniser, in the synthesized and final netlists; and the check's failing case |
+| `make check-uncertainty`, `make check-uncertainty-negative` | every setup check at a memory's clock pin carries the 0.4 ns setup uncertainty and every hold check there at least 0.05 ns, in both modes, on the synthesized netlist; it stands in for sign-off's constraint check, which passed these pins with a hold uncertainty alone (specification, section Known weaknesses); and the check's failing case on each mode's constraints without the pins' setup uncertainty |
 | `make reset-x` | the four-state reset check: no control output unknown after reset |
 | `make check-memory-pins` | every macro pin traced back to a flip-flop without an asynchronous clear |
 | `make scan-shift` | the scan shift check: traces the eight chains of the final netlist and shifts a stream through each in the simulator |
