@@ -255,7 +255,8 @@ setup +0.672 ns, hold +0.144 ns, 135.99 mW. Both renewed
 failed the crossings check alone: the read side's asynchronous reset is now
 the core reset, which still closes each write side's open flag at once, and
 that crossing was not listed. It is now listed beside the camera reset's
-(commit d173bd8). No ``--release`` run has been made of release 3.2.
+(commit d173bd8). The run with the release bars was made on layout-33
+(section Release run).
 
 The make's own 100 MHz run was stopped after 34 minutes, since signoff-34
 was running the same configuration beside it, and the make ended there.
@@ -337,3 +338,60 @@ clocks-4), where the accumulator's result group is now the latest::
     core_clk  ff_n40C_1v95  10450      1.247    1.373         met        0.180    met
     accumulator_result   0          -68 to 113               113          met        -15 to 60
     test_clk  ss_100C_1v60  13585      3.156    3.465         met        0.389    met
+
+Clock uncertainty at the memories
+---------------------------------
+
+Both modes' constraints gave the sixteen memory clock pins a hold
+uncertainty alone, to carry the scaled negative hold time of the macros
+(specification, section Memories). An uncertainty set on a pin replaces
+the clock's there for setup as well, so every setup check at those pins
+was timed with none, 0.4 ns easier than the specification asks. Sign-off's
+constraint check passed it. The pins now carry the clocks' 0.4 ns setup
+uncertainty beside their hold uncertainty (commit c368f64).
+
+The layout built from an empty build folder with the new constraints is
+layout-33 again, equal to its checksums (run rebuild-6). Timed by class on
+sign-off's parasitics (run parasitics-2), the worst setup into a memory
+pin, the accumulator's write-back into min/max bank 0, falls by exactly
+0.4 ns and no other class moves (runs classes-14 and classes-15)::
+
+    class                    10 ns before  after   13.333 ns before  after
+    memory address and data  5.431         5.031   8.764             8.364
+    accumulator write-back   5.431         5.031   8.764             8.364
+
+``make check-uncertainty`` (commit 9cc1396) stands in for sign-off's
+constraint check at these pins: it passes 32 of 32 checks in each mode,
+fails at the 16 setup checks (0.000 ns) with release 3.2's first
+functional constraints, and its failing case fails at 16 setup checks and
+no hold check in both modes (run uncertainty-1)::
+
+    ok   func: u_coadd_bank0.u_macro/csb0 setup against u_coadd_bank0.u_macro/clk0: uncertainty 0.400 ns, least 0.400 ns
+    ok   func: u_coadd_bank0.u_macro/csb0 hold against u_coadd_bank0.u_macro/clk0: uncertainty 0.078 ns, least 0.050 ns
+    FAIL func: u_coadd_bank0.u_macro/csb0 setup against u_coadd_bank0.u_macro/clk0: uncertainty 0.000 ns, least 0.400 ns
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 9cc1396
+with an empty HOME took 142 minutes. It rebuilt layout-33 equal to
+``flow/release-3.2.sha256`` and ended SIGNOFF PASS at both grades with the
+release bars, every recorded figure as in ``runs/signoff.csv`` (runs
+signoff-39 and signoff-40), and every own check passed (run own-36)::
+
+    SIGNOFF PASS spu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS spu100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    grade    setup func ss / tt / ff     hold func ss / tt / ff     power
+    75 MHz   +0.858 / +1.815 / +2.201    +0.550 / +0.273 / +0.144   109.06 mW
+    100 MHz  +0.670 / +1.827 / +2.281    +0.550 / +0.273 / +0.144   136.08 mW
+
+Shift: setup +5.334 / +6.446 / +6.876 ns and hold +0.571 / +0.273 /
++0.144 ns at both grades. The clock report on sign-off's parasitics (run
+clocks-6) meets the insertion limit that layout-32 missed by 34 ps::
+
+    domain    corner        registers  mean_ns  insertion_ns  limit 3.5  skew_ns  limit 0.6
+    core_clk  ss_100C_1v60  10450      3.187    3.465         met        0.290    met
+    core_clk  ff_n40C_1v95  10450      1.247    1.373         met        0.180    met
+    test_clk  ss_100C_1v60  13585      3.156    3.465         met        0.389    met
+    test_clk  ff_n40C_1v95  13585      1.229    1.389         met        0.217    met
