@@ -2,7 +2,8 @@
 
 Release 3.2 is signed off at both speed grades, 75 MHz (`core_clk`
 13.333 ns, configuration `signoff/spu.toml`) and 100 MHz (10.0 ns,
-`signoff/spu100.toml`), on a new layout, layout-32. It mends five faults of
+`signoff/spu100.toml`), on layout-33: layout-32 with the ECO stage's
+insertion trim (section Status). It mends five faults of
 release 3.1's RTL and one path that no timing run had timed, each with a
 test that fails on release 3.1's RTL and passes on this one (section
 Release 3.2 against release 3.1). No port, pin, register address or packet
@@ -132,8 +133,10 @@ top must take from 2.0.
 
 Release 3.2's figures are those of its record runs on layout-32, rebuilt
 from synthesis on a clean clone of commit d173bd8 (signoff-33 for the
-75 MHz grade and signoff-34 for the 100 MHz grade); no run with the release
-bars has been made of release 3.2. Its own figures come from the checks of
+75 MHz grade and signoff-34 for the 100 MHz grade). The release run with
+the release bars was made on layout-33 (section Status: signoff-39,
+signoff-40, own-36 and clocks-6), and its insertion at ss on sign-off's
+parasitics, 3.465 ns, meets the limit that layout-32 misses below. Layout-32's own figures come from the checks of
 that make (run own-34), which was stopped in its own 100 MHz run, before
 its clock report on sign-off's parasitics; that report then ran on
 signoff-34's parasitics (run clocks-2). The FIFO proof's failing cases ran
@@ -158,7 +161,7 @@ estimates where they touch the memories.
 
 | target | specification | release 3.2, 75 MHz | release 3.2, 100 MHz | run | release 3.1, 75 MHz | release 3.1, 100 MHz | run | release 3.0, 75 MHz | release 3.0, 100 MHz | release 2.1 | release 2.0 | release 1.1 | release 1.0 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks, in the record run; no run with the release bars | SIGNOFF PASS, 29 checks, in the record run; no run with the release bars | signoff-33, signoff-34 | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | signoff-30, signoff-31, signoff-29, signoff-28 | SIGNOFF FAIL in the record run on the rtl check alone, whose register pairing left 3,094 registers unpaired; 28 checks passed, and the rtl check alone then passed 7 of 7 on the same layout (rtl-1) | SIGNOFF FAIL before the pending rows were read; 24 checks passed, and bench, gatesim, coverage, mutants and the throughput goal miss only on the locked bench's 75 MHz stimulus (listed) | SIGNOFF PASS, 30 checks (`--release`, record within tolerance), every own check passed | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks, in the record run on layout-32; SIGNOFF PASS, 30 checks, with the release bars on layout-33 | SIGNOFF PASS, 29 checks, in the record run on layout-32; SIGNOFF PASS, 30 checks, with the release bars on layout-33 | signoff-33, signoff-34; signoff-39, signoff-40 | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | signoff-30, signoff-31, signoff-29, signoff-28 | SIGNOFF FAIL in the record run on the rtl check alone, whose register pairing left 3,094 registers unpaired; 28 checks passed, and the rtl check alone then passed 7 of 7 on the same layout (rtl-1) | SIGNOFF FAIL before the pending rows were read; 24 checks passed, and bench, gatesim, coverage, mutants and the throughput goal miss only on the locked bench's 75 MHz stimulus (listed) | SIGNOFF PASS, 30 checks (`--release`, record within tolerance), every own check passed | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
 | throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000: the take of the core, timed at the ports | 1,000: the take of the core, timed at the ports | signoff-33, signoff-34 | 1,000: the take of the core, timed at the ports | 1,000: the take of the core, timed at the ports | signoff-29, signoff-28, take-3 | 1,000 | 750: the bench's cameras offer no more at 10 ns (listed) | 1,000 | 1,000 | 1,000 | 1,000 |
 | size | about 54,500 cells planned (specification, section Size; the signed-off limit is 44,000, with synthesis allowed up to 66,000) | 57,336 cells synthesized beside the eight memories (56,301 logic cells), layout-32 | the same | signoff-33, signoff-34 | 55,801 cells synthesized (54,780 logic cells), the layout of release 3.0 | the same | layout-31 | 55,801 cells synthesized (54,780 logic cells) | the same | 54,512 cells synthesized (53,597 logic cells) | 49,232 cells, buffers and ties aside (50,075 synthesized) | 43,727 | 43,604 |
 | testbench | every run passes, from a random start | 12 of 12 runs (148 s together); gatesim 24 of 24 on both netlists | 12 of 12 runs (177 s together); gatesim 24 of 24 on both netlists | signoff-33, signoff-34 | 12 of 12 runs (79 s together); gatesim 24 of 24 on both netlists; 12 more seeds pass on the RTL and both netlists | 12 of 12 runs (92 s together); gatesim 24 of 24 on both netlists; 12 more seeds pass on the RTL and both netlists | signoff-29, signoff-28, bench-9 | 12 of 12 runs (101 s together); gatesim 24 of 24 on both netlists | 10 of 12 runs (two listed); gatesim 20 of 24, the same two runs | 12 of 12 runs, each from a random start (94 s together); gatesim 24 of 24 on both netlists | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists | 12 of 12, gatesim 24 of 24 | 11 of 11, gatesim 22 of 22 |
@@ -169,7 +172,7 @@ estimates where they touch the memories.
 | hold, func | no negative slack at any corner | +0.550 / +0.266 / +0.144 ns | +0.550 / +0.266 / +0.144 ns | signoff-33, signoff-34 | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | signoff-29, signoff-28 | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | +0.551 / +0.269 / +0.146 ns at ss / tt / ff | +0.527 / +0.262 / +0.138 ns at ss / tt / ff | +0.534 / +0.256 / +0.137 ns | +0.498 / +0.240 / +0.137 ns |
 | setup, shift | no negative slack at any corner | +5.335 / +6.447 / +6.877 ns | +5.335 / +6.447 / +6.877 ns | signoff-33, signoff-34 | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | signoff-29, signoff-28 | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | +5.060 / +6.306 / +6.754 ns | +5.084 / +6.337 / +6.784 ns | +4.861 / +6.222 / +6.705 ns | +4.871 / +6.227 / +6.708 ns |
 | hold, shift | no negative slack at any corner | +0.571 / +0.266 / +0.144 ns | +0.571 / +0.266 / +0.144 ns | signoff-33, signoff-34 | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | signoff-29, signoff-28 | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | +0.570 / +0.265 / +0.139 ns | +0.597 / +0.268 / +0.138 ns | +0.595 / +0.256 / +0.121 ns | +0.595 / +0.256 / +0.137 ns |
-| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | **missed**: core_clk and test_clk 3.534 ns at ss on sign-off's parasitics, 34 ps over the 3.5 ns limit, and 1.373 and 1.389 ns at ff; both 3.393 ns at ss with the flow's extraction | as at 75 MHz | clocks-2, own-34 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics, as in release 3.0 | as at 75 MHz | own-33 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics (3.303 / 1.242 ns on the flow's); the same tree at both grades | as at 75 MHz | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
+| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | layout-32 **missed**: core_clk and test_clk 3.534 ns at ss on sign-off's parasitics, 34 ps over the 3.5 ns limit, and 1.373 and 1.389 ns at ff; both 3.393 ns at ss with the flow's extraction. Layout-33 met: 3.465 ns at ss on sign-off's parasitics, 1.373 and 1.389 ns at ff; core_clk 3.330 ns and test_clk 3.337 ns at ss with the flow's extraction, 30 and 37 ps over the 3.3 ns aim | as at 75 MHz | clocks-2, own-34; clocks-6, own-36 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics, as in release 3.0 | as at 75 MHz | own-33 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics (3.303 / 1.242 ns on the flow's); the same tree at both grades | as at 75 MHz | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
 | skew per domain, outside the groups | at most 0.6 ns | core_clk 0.353 / 0.168 ns; test_clk 0.457 / 0.217 ns; camera and host trees at most 0.259 ns at ss | as at 75 MHz | clocks-2 | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | own-33 | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | core_clk 0.414 / 0.131 ns; test_clk 0.414 / 0.182 ns; camera and host trees at most 0.190 ns at ss | core_clk 0.360 / 0.161 ns; test_clk 0.383 / 0.175 ns; camera and host trees at most 0.215 ns at ss | 0.489 / 0.175 ns | 0.489 / 0.163 ns |
 | scheduled groups | within 150 ps of their offsets at ss | every group within 115 ps (all offsets 0) | as at 75 MHz | clocks-2 | every group within 103 ps (all offsets 0) | as at 75 MHz | own-33 | every group within 103 ps (all offsets 0, reasons in the specification) | as at 75 MHz | every group within 115 ps (all offsets 0, reasons in the specification) | every group within 110 ps (all offsets 0, reasons in the specification) | within 108 ps | within 105 ps |
 | hold buffers | under 8% of standard-cell area | 0.79% | as at 75 MHz | own-34 | 0.86% | as at 75 MHz | own-33 | 0.86% | as at 75 MHz | 0.47% | 0.80% | 1.04% | 1.04% |
@@ -222,7 +225,7 @@ miss that is not fixed stands in `signoff/pending` with its reason.
 | `make early`, `make early-100` | the sign-off command's constraint and tap checks on the placed layout, at 75 and at 100 MHz |
 | `make bench-100` | the testbench runs at 10 ns, judged by the sign-off command |
 | `make check-bench-digests` | compares the port digests of a bench check's runs at 13.333 ns (`BENCH_LOGS`, default the sources' check of CI) with release 3.2's, `tests/cases/bench_digests_75mhz.txt` |
-| `make check-release-layout` | compares the final DEF and the date-free GDS of the build with layout-32's checksums, `flow/release-3.2.sha256` |
+| `make check-release-layout` | compares the final DEF and the date-free GDS of the build with layout-33's checksums, `flow/release-3.2.sha256` |
 | `make layout` | clock trees, routing, ECO, fill, the final DEF and GDS, the clock report and the hold-buffer share |
 | `make signoff` | the release from a clean checkout: the layout from synthesis and its checksums, the sign-off command at 75 MHz and then at 100 MHz, the bench's port digests and every own check below (`SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` runs the release bars) |
 | `make fifo-proof`, `make fifo-proof-negative` | the formal proof of the camera FIFO's resets, and its four failing cases |
@@ -246,7 +249,7 @@ its inputs changes.
 
 ## Earlier releases
 
-Release 3.2's layout is layout-32: `make signoff` and
+Release 3.2's layout is layout-33: `make signoff` and
 `make check-release-layout` compare the build with its checksums
 (`flow/release-3.2.sha256`). Releases 3.0 and 3.1 share layout-31, and
 releases 1.0, 1.1, 2.0, 2.1 and 3.1 are built from their commits, each in a
@@ -286,25 +289,22 @@ worktree's build folder draws `doc/layout_eco.png`.
 
 ## Status
 
-Release 3.2 is not signed off: its layout misses the clock insertion limit
-(below, and signoff/pending). `make signoff SIGNOFF_ARGS=--record`
-on a clean clone of commit d173bd8 with an empty HOME rebuilt layout-32 equal
-to its checksums and ended SIGNOFF PASS under `spu` (signoff-33, 29 checks:
-setup +0.856 ns, hold +0.144 ns, 108.99 mW). The 100 MHz grade ran beside it
-as a sign-off run of its own and ended SIGNOFF PASS under `spu100`
-(signoff-34, 29 checks: setup +0.672 ns, hold +0.144 ns, 135.99 mW). Both
-renewed runs/signoff.csv. Every own check that the make ran passed (own-34),
-but the make was stopped in its own 100 MHz run, before its clock report on
-sign-off's parasitics and its timing classes. That clock report, run on
-signoff-34's parasitics, finds the insertion of the core and test clock
-trees 3.534 ns at ss, 34 ps over the 3.5 ns of the requirements (run
-clocks-2; 3.393 ns with the flow's extraction), so `make signoff` fails on
-layout-32. CI passed on a clean clone of commit 106e62e with an empty HOME,
-23 steps in 1,110 s (run ci-10). No `--release` run has been made of
-release 3.2. The record of the release is runs/release-3.2.rst.
+Release 3.2's layout is layout-33 (`flow/release-3.2.sha256`): layout-32
+with the ECO stage's insertion trim (runs/release-3.2.rst, section The
+insertion trim). `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+commit 9cc1396 with an empty HOME rebuilt layout-33 equal to its checksums
+and ended SIGNOFF PASS at both grades with the release bars, 30 checks
+each, every recorded figure as in runs/signoff.csv: `spu` (signoff-39:
+setup +0.858 ns, hold +0.144 ns, 109.06 mW) and `spu100` (signoff-40:
+setup +0.670 ns, hold +0.144 ns, 136.08 mW). Every own check of that make
+passed (own-36), among them the clock uncertainty at the memories' clock
+pins and the clock report on sign-off's parasitics, where the core and test
+trees reach 3.465 ns at ss against the 3.5 ns limit (run clocks-6). Release
+3.2 is signed off at both grades on layout-33. The Targets table above
+still gives the figures of layout-32's record runs (signoff-33,
+signoff-34). The record of the release is runs/release-3.2.rst.
 
-What stays open: the clock trees' insertion on sign-off's parasitics,
-above; the starting utilisation of 47.1% of release 2.0's fixed outline
+What stays open: the starting utilisation of 47.1% of release 2.0's fixed outline
 against 45%, with 57,344 synthesized cells and memories (signoff/pending,
 run floorplan-1); the bench's runs take 148 s at 13.333 ns and 177 s at
 10 ns against the sign-off command's aim of 40 s (runs signoff-33 and
