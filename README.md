@@ -302,7 +302,9 @@ pins and the clock report on sign-off's parasitics, where the core and test
 trees reach 3.465 ns at ss against the 3.5 ns limit (run clocks-6). Release
 3.2 is signed off at both grades on layout-33. The Targets table above
 still gives the figures of layout-32's record runs (signoff-33,
-signoff-34). The record of the release is runs/release-3.2.rst.
+signoff-34). CI passed on a clean clone of commit 9cc1396 with an empty
+HOME, 25 steps in 1,012 s (run ci-11). The record of the release is
+runs/release-3.2.rst.
 
 What stays open: the starting utilisation of 47.1% of release 2.0's fixed outline
 against 45%, with 57,344 synthesized cells and memories (signoff/pending,
