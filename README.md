@@ -21,7 +21,8 @@ eight SRAM macros, and it is one flat level with the top module `spu`.
 
 ![release 3.2](doc/layout_routed.png)
 
-The routed layout of release 3.2 (run layout-32; `make doc/layout_routed.png`).
+The routed layout of release 3.2 (run layout-33; `make doc/layout_routed.png`
+in the release run's build, run picture-1).
 The six accumulator memories stand in two rows over the east of the core,
 the stamp table turned in the west strip and the guide memory in the
 north-west. The camera FIFOs sit in the south-west by the camera pins and
@@ -43,7 +44,7 @@ of its ECO marked.
 | the camera reset into the FIFO's read side | an asynchronous clear from a `core_clk` register, whose path into the matcher no run timed: -1.615 ns at 10 ns on layout-31 with the clear arcs timed | a synchronous clear, an ordinary timed path (+1.143 ns at 10 ns on layout-32's extraction); `make check-reset-paths` fails on release 3.1's netlists |
 | cells synthesized | 55,809 | 57,344 (the search's filter and group select) |
 | the FIFO reset proof | the asynchronous camera reset on the read side | the core reset asynchronous, the camera reset as the clear; four failing FIFOs |
-| the bench | twelve runs, 80 to 92 s | the same twelve runs with five more tests, 148 s at 13.333 ns and 177 s at 10 ns (runs signoff-33, signoff-34) |
+| the bench | twelve runs, 80 to 92 s | the same twelve runs with five more tests, 132 s at 13.333 ns and 153 s at 10 ns (runs signoff-39, signoff-40) |
 
 The interface specification gives the rules (sections Started entries,
 Stamp packets, Guide packets, Frame checks, Resets), the integration notes
@@ -131,16 +132,11 @@ top must take from 2.0.
 
 ## Targets and results
 
-Release 3.2's figures are those of its record runs on layout-32, rebuilt
-from synthesis on a clean clone of commit d173bd8 (signoff-33 for the
-75 MHz grade and signoff-34 for the 100 MHz grade). The release run with
-the release bars was made on layout-33 (section Status: signoff-39,
-signoff-40, own-36 and clocks-6), and its insertion at ss on sign-off's
-parasitics, 3.465 ns, meets the limit that layout-32 misses below. Layout-32's own figures come from the checks of
-that make (run own-34), which was stopped in its own 100 MHz run, before
-its clock report on sign-off's parasitics; that report then ran on
-signoff-34's parasitics (run clocks-2). The FIFO proof's failing cases ran
-in run proof-1, whose FIFO and proof files release 3.2 keeps unchanged.
+Release 3.2's figures are those of its release run on layout-33, `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of commit 9cc1396 (signoff-39 for the
+75 MHz grade, signoff-40 for the 100 MHz grade, the project's own checks own-36
+and the clock report on signoff-40's parasitics clocks-6), with the FIFO
+proof's failing cases from CI on the same commit (ci-11).
 Release 3.1's figures are those of its record runs on layout-31 rebuilt
 from commit 181c9ab (signoff-29 for the 75 MHz grade and signoff-28 for the
 100 MHz grade), of its release run (`make signoff SIGNOFF_ARGS=--release` on a clean clone
@@ -161,26 +157,26 @@ estimates where they touch the memories.
 
 | target | specification | release 3.2, 75 MHz | release 3.2, 100 MHz | run | release 3.1, 75 MHz | release 3.1, 100 MHz | run | release 3.0, 75 MHz | release 3.0, 100 MHz | release 2.1 | release 2.0 | release 1.1 | release 1.0 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks, in the record run on layout-32; SIGNOFF PASS, 30 checks, with the release bars on layout-33 | SIGNOFF PASS, 29 checks, in the record run on layout-32; SIGNOFF PASS, 30 checks, with the release bars on layout-33 | signoff-33, signoff-34; signoff-39, signoff-40 | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | signoff-30, signoff-31, signoff-29, signoff-28 | SIGNOFF FAIL in the record run on the rtl check alone, whose register pairing left 3,094 registers unpaired; 28 checks passed, and the rtl check alone then passed 7 of 7 on the same layout (rtl-1) | SIGNOFF FAIL before the pending rows were read; 24 checks passed, and bench, gatesim, coverage, mutants and the throughput goal miss only on the locked bench's 75 MHz stimulus (listed) | SIGNOFF PASS, 30 checks (`--release`, record within tolerance), every own check passed | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
-| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000: the take of the core, timed at the ports | 1,000: the take of the core, timed at the ports | signoff-33, signoff-34 | 1,000: the take of the core, timed at the ports | 1,000: the take of the core, timed at the ports | signoff-29, signoff-28, take-3 | 1,000 | 750: the bench's cameras offer no more at 10 ns (listed) | 1,000 | 1,000 | 1,000 | 1,000 |
-| size | about 54,500 cells planned (specification, section Size; the signed-off limit is 44,000, with synthesis allowed up to 66,000) | 57,336 cells synthesized beside the eight memories (56,301 logic cells), layout-32 | the same | signoff-33, signoff-34 | 55,801 cells synthesized (54,780 logic cells), the layout of release 3.0 | the same | layout-31 | 55,801 cells synthesized (54,780 logic cells) | the same | 54,512 cells synthesized (53,597 logic cells) | 49,232 cells, buffers and ties aside (50,075 synthesized) | 43,727 | 43,604 |
-| testbench | every run passes, from a random start | 12 of 12 runs (148 s together); gatesim 24 of 24 on both netlists | 12 of 12 runs (177 s together); gatesim 24 of 24 on both netlists | signoff-33, signoff-34 | 12 of 12 runs (79 s together); gatesim 24 of 24 on both netlists; 12 more seeds pass on the RTL and both netlists | 12 of 12 runs (92 s together); gatesim 24 of 24 on both netlists; 12 more seeds pass on the RTL and both netlists | signoff-29, signoff-28, bench-9 | 12 of 12 runs (101 s together); gatesim 24 of 24 on both netlists | 10 of 12 runs (two listed); gatesim 20 of 24, the same two runs | 12 of 12 runs, each from a random start (94 s together); gatesim 24 of 24 on both netlists | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists | 12 of 12, gatesim 24 of 24 | 11 of 11, gatesim 22 of 22 |
-| coverage | 90% of lines and branches | 99.52% of lines, 98.54% of branches | 99.52% of lines, 98.38% of branches | signoff-33, signoff-34 | 99.51% of lines, 98.34% of branches | 99.51% of lines, 98.18% of branches | signoff-29, signoff-28 | 99.51% of lines, 98.34% of branches | not judged: two bench runs fail (listed) | 99.51% of lines, 98.34% of branches | 99.51% of lines, 98.15% of branches | 99.42% / 97.67% | 99.4% / 97.4% |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 in control (the draw on release 3.2's RTL; survivors 6, 10, 102 and 106 in the specification, section Known weaknesses) | 28 of 30, 18 of 20 in control | signoff-33, signoff-34 | 27 of 30, 18 of 20 in control (release 2.1's draw; mutant 108 now caught, survivors in the specification, section Known weaknesses) | 27 of 30, 18 of 20 in control | signoff-29, signoff-28 | 27 of 30, 16 of 20 in control (the same draw as release 2.1; survivors in the specification, section Known weaknesses) | not judged: two bench runs fail (listed) | 27 of 30, 16 of 20 in control (new draw; survivors in the specification, section Known weaknesses) | 26 of 30, 18 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| equivalence | final netlist equal to the synthesized netlist and the RTL | final netlist against the synthesized netlist and the RTL, scan_en at 0: proved but for 5 of 42,094 compare points, the loader's multiplier, which rest on 64 random runs of 20,000 cycles with no difference | the same | signoff-33, signoff-34 | proved (final netlist against the synthesized netlist and the RTL, scan_en at 0) | proved | signoff-29, signoff-28 | proved (final netlist against the synthesized netlist and the RTL, scan_en at 0) | proved | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved | proved |
-| setup, func | no negative slack at any corner | +0.856 / +1.813 / +2.201 ns at ss / tt / ff | +0.672 / +1.828 / +2.282 ns at ss / tt / ff | signoff-33, signoff-34 | +0.515 / +1.639 / +2.097 ns at ss / tt / ff | +0.485 / +1.714 / +2.255 ns at ss / tt / ff | signoff-29, signoff-28 | +0.515 / +1.639 / +2.097 ns at ss / tt / ff | +0.485 / +1.714 / +2.255 ns at ss / tt / ff | +0.798 / +1.730 / +2.126 ns at ss / tt / ff | +0.459 / +1.749 / +2.171 ns at ss / tt / ff | +0.520 / +1.644 / +2.122 ns | +0.524 / +1.646 / +2.128 ns |
-| hold, func | no negative slack at any corner | +0.550 / +0.266 / +0.144 ns | +0.550 / +0.266 / +0.144 ns | signoff-33, signoff-34 | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | signoff-29, signoff-28 | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | +0.551 / +0.269 / +0.146 ns at ss / tt / ff | +0.527 / +0.262 / +0.138 ns at ss / tt / ff | +0.534 / +0.256 / +0.137 ns | +0.498 / +0.240 / +0.137 ns |
-| setup, shift | no negative slack at any corner | +5.335 / +6.447 / +6.877 ns | +5.335 / +6.447 / +6.877 ns | signoff-33, signoff-34 | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | signoff-29, signoff-28 | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | +5.060 / +6.306 / +6.754 ns | +5.084 / +6.337 / +6.784 ns | +4.861 / +6.222 / +6.705 ns | +4.871 / +6.227 / +6.708 ns |
-| hold, shift | no negative slack at any corner | +0.571 / +0.266 / +0.144 ns | +0.571 / +0.266 / +0.144 ns | signoff-33, signoff-34 | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | signoff-29, signoff-28 | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | +0.570 / +0.265 / +0.139 ns | +0.597 / +0.268 / +0.138 ns | +0.595 / +0.256 / +0.121 ns | +0.595 / +0.256 / +0.137 ns |
-| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | layout-32 **missed**: core_clk and test_clk 3.534 ns at ss on sign-off's parasitics, 34 ps over the 3.5 ns limit, and 1.373 and 1.389 ns at ff; both 3.393 ns at ss with the flow's extraction. Layout-33 met: 3.465 ns at ss on sign-off's parasitics, 1.373 and 1.389 ns at ff; core_clk 3.330 ns and test_clk 3.337 ns at ss with the flow's extraction, 30 and 37 ps over the 3.3 ns aim | as at 75 MHz | clocks-2, own-34; clocks-6, own-36 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics, as in release 3.0 | as at 75 MHz | own-33 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics (3.303 / 1.242 ns on the flow's); the same tree at both grades | as at 75 MHz | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
-| skew per domain, outside the groups | at most 0.6 ns | core_clk 0.353 / 0.168 ns; test_clk 0.457 / 0.217 ns; camera and host trees at most 0.259 ns at ss | as at 75 MHz | clocks-2 | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | own-33 | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | core_clk 0.414 / 0.131 ns; test_clk 0.414 / 0.182 ns; camera and host trees at most 0.190 ns at ss | core_clk 0.360 / 0.161 ns; test_clk 0.383 / 0.175 ns; camera and host trees at most 0.215 ns at ss | 0.489 / 0.175 ns | 0.489 / 0.163 ns |
-| scheduled groups | within 150 ps of their offsets at ss | every group within 115 ps (all offsets 0) | as at 75 MHz | clocks-2 | every group within 103 ps (all offsets 0) | as at 75 MHz | own-33 | every group within 103 ps (all offsets 0, reasons in the specification) | as at 75 MHz | every group within 115 ps (all offsets 0, reasons in the specification) | every group within 110 ps (all offsets 0, reasons in the specification) | within 108 ps | within 105 ps |
-| hold buffers | under 8% of standard-cell area | 0.79% | as at 75 MHz | own-34 | 0.86% | as at 75 MHz | own-33 | 0.86% | as at 75 MHz | 0.47% | 0.80% | 1.04% | 1.04% |
-| scan | eight chains, each shifting | 8 chains of 1,726 to 1,732 flip-flops shift a stream end to end, 3,528 cycles, 0 wrong | as at 75 MHz | own-34 | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | as at 75 MHz | own-33 | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | as at 75 MHz | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | 8 chains of 1,516 to 1,519 flip-flops shift a stream end to end, 3,102 cycles, 0 wrong | 8 chains of 1,446 to 1,476 | 8 chains of 1,449 to 1,450 |
-| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 108.99 mW | 0.043% (0.768 mV) at 135.99 mW | signoff-33, signoff-34 | 0.036% (0.644 mV) at 111.2 mW | 0.043% (0.768 mV) at 139.0 mW | signoff-29, signoff-28 | 0.036% (0.644 mV) at 111.2 mW, fed over every met5 strap | 0.043% (0.768 mV) at 139.0 mW | 0.036% (0.644 mV) at 107.9 mW, fed over every met5 strap | 0.036% (0.644 mV) at 105.9 mW, fed over every met5 strap | 0.036% at 105.1 mW | 0.036% at 104.8 mW |
-| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | signoff-33, signoff-34 | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | signoff-29, signoff-28 | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | 0, clean | 0, clean |
-| hand-off views | read back as the top will read them | all 257 pins agree; every Liberty port arc within 6.1 ps of flat timing at the three corners, read back at both periods | as at 75 MHz | own-34 | all 257 pins agree; every Liberty port arc within 4.8 ps of flat timing at the three corners, read back at both periods | as at 75 MHz | own-33 | all 257 pins agree; every Liberty port arc within 4.8 ps of flat timing at the three corners, read back at both periods; the functional SDC of each grade | as at 75 MHz | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.9 ps of flat timing (limit 20 ps) at the three corners | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.0 ps of flat timing (limit 20 ps) at the three corners | 257 pins, arcs within 5.4 ps | 257 pins, arcs within 5.4 ps |
-| FIFO reset proof | proved | four tasks proved; the four failing cases fail, on the same FIFO and proof files | as at 75 MHz | own-34, proof-1 | three properties proved at depth 32; both failing cases fail | as at 75 MHz | own-33, ci-8 | three properties proved at depth 32; both failing cases fail | as at 75 MHz | three properties proved at depth 32; both failing cases fail | three properties proved at depth 16; both failing cases fail | proved |  |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks with the release bars, every recorded figure as in runs/signoff.csv | SIGNOFF PASS, 30 checks with the release bars, every recorded figure as in runs/signoff.csv | signoff-39, signoff-40 | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | SIGNOFF PASS, 30 checks with the release bars, the record within tolerance | signoff-30, signoff-31, signoff-29, signoff-28 | SIGNOFF FAIL in the record run on the rtl check alone, whose register pairing left 3,094 registers unpaired; 28 checks passed, and the rtl check alone then passed 7 of 7 on the same layout (rtl-1) | SIGNOFF FAIL before the pending rows were read; 24 checks passed, and bench, gatesim, coverage, mutants and the throughput goal miss only on the locked bench's 75 MHz stimulus (listed) | SIGNOFF PASS, 30 checks (`--release`, record within tolerance), every own check passed | SIGNOFF PASS, 30 checks (`--release`, record within tolerance) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
+| throughput | one pixel per core cycle (1,000 per 1,000 cycles) | 1,000: the take of the core, timed at the ports | 1,000: the take of the core, timed at the ports | signoff-39, signoff-40 | 1,000: the take of the core, timed at the ports | 1,000: the take of the core, timed at the ports | signoff-29, signoff-28, take-3 | 1,000 | 750: the bench's cameras offer no more at 10 ns (listed) | 1,000 | 1,000 | 1,000 | 1,000 |
+| size | about 54,500 cells planned (specification, section Size; the signed-off limit is 44,000, with synthesis allowed up to 66,000) | 57,336 cells synthesized beside the eight memories (56,301 logic cells) | the same | signoff-39, signoff-40 | 55,801 cells synthesized (54,780 logic cells), the layout of release 3.0 | the same | layout-31 | 55,801 cells synthesized (54,780 logic cells) | the same | 54,512 cells synthesized (53,597 logic cells) | 49,232 cells, buffers and ties aside (50,075 synthesized) | 43,727 | 43,604 |
+| testbench | every run passes, from a random start | 12 of 12 runs (132 s together); gatesim 24 of 24 on both netlists | 12 of 12 runs (153 s together); gatesim 24 of 24 on both netlists | signoff-39, signoff-40 | 12 of 12 runs (79 s together); gatesim 24 of 24 on both netlists; 12 more seeds pass on the RTL and both netlists | 12 of 12 runs (92 s together); gatesim 24 of 24 on both netlists; 12 more seeds pass on the RTL and both netlists | signoff-29, signoff-28, bench-9 | 12 of 12 runs (101 s together); gatesim 24 of 24 on both netlists | 10 of 12 runs (two listed); gatesim 20 of 24, the same two runs | 12 of 12 runs, each from a random start (94 s together); gatesim 24 of 24 on both netlists | 12 of 12 runs, each from a random start; gatesim 24 of 24 on both netlists | 12 of 12, gatesim 24 of 24 | 11 of 11, gatesim 22 of 22 |
+| coverage | 90% of lines and branches | 99.52% of lines, 98.54% of branches | 99.52% of lines, 98.38% of branches | signoff-39, signoff-40 | 99.51% of lines, 98.34% of branches | 99.51% of lines, 98.18% of branches | signoff-29, signoff-28 | 99.51% of lines, 98.34% of branches | not judged: two bench runs fail (listed) | 99.51% of lines, 98.34% of branches | 99.51% of lines, 98.15% of branches | 99.42% / 97.67% | 99.4% / 97.4% |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 in control (the draw on release 3.2's RTL; survivors 6, 10, 102 and 106 in the specification, section Known weaknesses) | 28 of 30, 18 of 20 in control | signoff-39, signoff-40 | 27 of 30, 18 of 20 in control (release 2.1's draw; mutant 108 now caught, survivors in the specification, section Known weaknesses) | 27 of 30, 18 of 20 in control | signoff-29, signoff-28 | 27 of 30, 16 of 20 in control (the same draw as release 2.1; survivors in the specification, section Known weaknesses) | not judged: two bench runs fail (listed) | 27 of 30, 16 of 20 in control (new draw; survivors in the specification, section Known weaknesses) | 26 of 30, 18 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| equivalence | final netlist equal to the synthesized netlist and the RTL | final netlist against the synthesized netlist and the RTL, scan_en at 0: proved but for 5 of 42,094 compare points, the loader's multiplier, which rest on 64 random runs of 20,000 cycles with no difference | the same | signoff-39, signoff-40 | proved (final netlist against the synthesized netlist and the RTL, scan_en at 0) | proved | signoff-29, signoff-28 | proved (final netlist against the synthesized netlist and the RTL, scan_en at 0) | proved | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved (4 compare points of the loader's multiplier rest on 20,000 random cycles) | proved | proved |
+| setup, func | no negative slack at any corner | +0.858 / +1.815 / +2.201 ns at ss / tt / ff | +0.670 / +1.827 / +2.281 ns at ss / tt / ff | signoff-39, signoff-40 | +0.515 / +1.639 / +2.097 ns at ss / tt / ff | +0.485 / +1.714 / +2.255 ns at ss / tt / ff | signoff-29, signoff-28 | +0.515 / +1.639 / +2.097 ns at ss / tt / ff | +0.485 / +1.714 / +2.255 ns at ss / tt / ff | +0.798 / +1.730 / +2.126 ns at ss / tt / ff | +0.459 / +1.749 / +2.171 ns at ss / tt / ff | +0.520 / +1.644 / +2.122 ns | +0.524 / +1.646 / +2.128 ns |
+| hold, func | no negative slack at any corner | +0.550 / +0.273 / +0.144 ns | +0.550 / +0.273 / +0.144 ns | signoff-39, signoff-40 | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | signoff-29, signoff-28 | +0.534 / +0.264 / +0.144 ns | +0.534 / +0.264 / +0.144 ns | +0.551 / +0.269 / +0.146 ns at ss / tt / ff | +0.527 / +0.262 / +0.138 ns at ss / tt / ff | +0.534 / +0.256 / +0.137 ns | +0.498 / +0.240 / +0.137 ns |
+| setup, shift | no negative slack at any corner | +5.334 / +6.446 / +6.876 ns | +5.334 / +6.446 / +6.876 ns | signoff-39, signoff-40 | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | signoff-29, signoff-28 | +5.104 / +6.369 / +6.825 ns | +5.104 / +6.369 / +6.825 ns | +5.060 / +6.306 / +6.754 ns | +5.084 / +6.337 / +6.784 ns | +4.861 / +6.222 / +6.705 ns | +4.871 / +6.227 / +6.708 ns |
+| hold, shift | no negative slack at any corner | +0.571 / +0.273 / +0.144 ns | +0.571 / +0.273 / +0.144 ns | signoff-39, signoff-40 | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | signoff-29, signoff-28 | +0.574 / +0.263 / +0.144 ns | +0.574 / +0.263 / +0.144 ns | +0.570 / +0.265 / +0.139 ns | +0.597 / +0.268 / +0.138 ns | +0.595 / +0.256 / +0.121 ns | +0.595 / +0.256 / +0.137 ns |
+| insertion delay | at most 3.5 ns, with the tree held to 3.3 ns for late offsets | core_clk and test_clk 3.465 ns at ss, 1.373 and 1.389 ns at ff on sign-off's parasitics; core_clk 3.330 ns and test_clk 3.337 ns at ss with the flow's extraction, 30 and 37 ps over the 3.3 ns aim | as at 75 MHz | clocks-6, own-36 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics, as in release 3.0 | as at 75 MHz | own-33 | core_clk 3.422 ns at ss, 1.309 ns at ff on sign-off's parasitics (3.303 / 1.242 ns on the flow's); the same tree at both grades | as at 75 MHz | core_clk 3.280 ns at ss, 1.255 ns at ff (20 ps under the 3.3 ns aim) | core_clk 3.323 ns at ss, 1.252 ns at ff (23 ps over this release's 3.3 ns aim; 3.186 to 3.247 ns on the four layouts before) | 3.398 / 1.281 ns | 3.397 / 1.267 ns |
+| skew per domain, outside the groups | at most 0.6 ns | core_clk 0.290 / 0.180 ns; test_clk 0.389 / 0.217 ns; camera and host trees at most 0.260 ns at ss | as at 75 MHz | clocks-6 | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | own-33 | core_clk 0.426 / 0.150 ns; test_clk 0.484 / 0.205 ns; camera and host trees at most 0.188 ns at ss | as at 75 MHz | core_clk 0.414 / 0.131 ns; test_clk 0.414 / 0.182 ns; camera and host trees at most 0.190 ns at ss | core_clk 0.360 / 0.161 ns; test_clk 0.383 / 0.175 ns; camera and host trees at most 0.215 ns at ss | 0.489 / 0.175 ns | 0.489 / 0.163 ns |
+| scheduled groups | within 150 ps of their offsets at ss | every group within 113 ps (all offsets 0) | as at 75 MHz | clocks-6 | every group within 103 ps (all offsets 0) | as at 75 MHz | own-33 | every group within 103 ps (all offsets 0, reasons in the specification) | as at 75 MHz | every group within 115 ps (all offsets 0, reasons in the specification) | every group within 110 ps (all offsets 0, reasons in the specification) | within 108 ps | within 105 ps |
+| hold buffers | under 8% of standard-cell area | 0.81% | as at 75 MHz | own-36 | 0.86% | as at 75 MHz | own-33 | 0.86% | as at 75 MHz | 0.47% | 0.80% | 1.04% | 1.04% |
+| scan | eight chains, each shifting | 8 chains of 1,726 to 1,732 flip-flops shift a stream end to end, 3,528 cycles, 0 wrong | as at 75 MHz | own-36 | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | as at 75 MHz | own-33 | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | as at 75 MHz | 8 chains of 1,720 to 1,725 flip-flops shift a stream end to end, 3,514 cycles, 0 wrong | 8 chains of 1,516 to 1,519 flip-flops shift a stream end to end, 3,102 cycles, 0 wrong | 8 chains of 1,446 to 1,476 | 8 chains of 1,449 to 1,450 |
+| static IR drop | at most 3% per rail | 0.036% (0.644 mV) at 109.06 mW | 0.043% (0.768 mV) at 136.08 mW | signoff-39, signoff-40 | 0.036% (0.644 mV) at 111.2 mW | 0.043% (0.768 mV) at 139.0 mW | signoff-29, signoff-28 | 0.036% (0.644 mV) at 111.2 mW, fed over every met5 strap | 0.043% (0.768 mV) at 139.0 mW | 0.036% (0.644 mV) at 107.9 mW, fed over every met5 strap | 0.036% (0.644 mV) at 105.9 mW, fed over every met5 strap | 0.036% at 105.1 mW | 0.036% at 104.8 mW |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | signoff-39, signoff-40 | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | signoff-29, signoff-28 | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | 0, clean | 0, clean |
+| hand-off views | read back as the top will read them | all 257 pins agree; every Liberty port arc within 6.1 ps of flat timing at the three corners, read back at both periods | as at 75 MHz | own-36 | all 257 pins agree; every Liberty port arc within 4.8 ps of flat timing at the three corners, read back at both periods | as at 75 MHz | own-33 | all 257 pins agree; every Liberty port arc within 4.8 ps of flat timing at the three corners, read back at both periods; the functional SDC of each grade | as at 75 MHz | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.9 ps of flat timing (limit 20 ps) at the three corners | all 257 pins agree with the DEF and netlists; every Liberty port arc within 5.0 ps of flat timing (limit 20 ps) at the three corners | 257 pins, arcs within 5.4 ps | 257 pins, arcs within 5.4 ps |
+| FIFO reset proof | proved | four tasks proved; the four failing cases fail | as at 75 MHz | own-36, ci-11 | three properties proved at depth 32; both failing cases fail | as at 75 MHz | own-33, ci-8 | three properties proved at depth 32; both failing cases fail | as at 75 MHz | three properties proved at depth 32; both failing cases fail | three properties proved at depth 16; both failing cases fail | proved |  |
 
 Figures marked as estimates rest on the memories' typical timing view,
 scaled to each corner by factors from the kit's standard cells
@@ -189,7 +185,7 @@ project's clock report, from release 3.0 on with the sign-off run's parasitics
 (`make clock-report-signoff`) and before it with parasitics extracted by the
 kit's rules (`make clock-report`), and the slacks from the sign-off command.
 The worst paths of each class are in the specification, sections Budgets at
-100 MHz (runs classes-10 and classes-11) and Schedule (runs classes-5 and
+100 MHz (runs classes-16 and classes-17) and Schedule (runs classes-5 and
 signoff-22).
 
 ## Documents
@@ -230,7 +226,7 @@ miss that is not fixed stands in `signoff/pending` with its reason.
 | `make signoff` | the release from a clean checkout: the layout from synthesis and its checksums, the sign-off command at 75 MHz and then at 100 MHz, the bench's port digests and every own check below (`SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` runs the release bars) |
 | `make fifo-proof`, `make fifo-proof-negative` | the formal proof of the camera FIFO's resets, and its four failing cases |
 | `make check-reset-paths`, `make check-reset-paths-negative` | no register that changes at a clock edge reaches an asynchronous clear or preset of its own clock domain, except through a reset synchroniser, in the synthesized and final netlists; and the check's failing case |
-| `make check-uncertainty`, `make check-uncertainty-negative` | every setup check at a memory's clock pin carries the 0.4 ns setup uncertainty and every hold check there at least 0.05 ns, in both modes, on the synthesized netlist; it stands in for sign-off's constraint check, which passed these pins with a hold uncertainty alone (specification, section Known weaknesses); and the check's failing case on each mode's constraints without the pins' setup uncertainty |
+| `make check-uncertainty`, `make check-uncertainty-negative` | every setup check at a memory's clock pin carries the 0.4 ns setup uncertainty and every hold check there at least 0.05 ns, in both modes, on the synthesized netlist; these are the only pins with an uncertainty of their own, which sign-off's constraint check does not read (specification, section Known weaknesses); and the check's failing case on each mode's constraints without the pins' setup uncertainty |
 | `make reset-x` | the four-state reset check: no control output unknown after reset |
 | `make check-memory-pins` | every macro pin traced back to a flip-flop without an asynchronous clear |
 | `make scan-shift` | the scan shift check: traces the eight chains of the final netlist and shifts a stream through each in the simulator |
@@ -300,17 +296,15 @@ setup +0.670 ns, hold +0.144 ns, 136.08 mW). Every own check of that make
 passed (own-36), among them the clock uncertainty at the memories' clock
 pins and the clock report on sign-off's parasitics, where the core and test
 trees reach 3.465 ns at ss against the 3.5 ns limit (run clocks-6). Release
-3.2 is signed off at both grades on layout-33. The Targets table above
-still gives the figures of layout-32's record runs (signoff-33,
-signoff-34). CI passed on a clean clone of commit 9cc1396 with an empty
-HOME, 25 steps in 1,012 s (run ci-11). The record of the release is
-runs/release-3.2.rst.
+3.2 is signed off at both grades on layout-33. CI passed on a clean clone
+of commit 9cc1396 with an empty HOME, 25 steps in 1,012 s (run ci-11). The
+record of the release is runs/release-3.2.rst.
 
 What stays open: the starting utilisation of 47.1% of release 2.0's fixed outline
 against 45%, with 57,344 synthesized cells and memories (signoff/pending,
-run floorplan-1); the bench's runs take 148 s at 13.333 ns and 177 s at
-10 ns against the sign-off command's aim of 40 s (runs signoff-33 and
-signoff-34); the integration notes' clock table gives layout-31's trees.
+run floorplan-1); the bench's runs take 132 s at 13.333 ns and 153 s at
+10 ns against the sign-off command's aim of 40 s (runs signoff-39 and
+signoff-40).
 Releases 3.1, 2.1, 2.0, 1.1 and 1.0 stay buildable from their commits
 (section Earlier releases). The known weaknesses of the design and of the
 bench are listed in the specification, section Known weaknesses, and in
