@@ -11,15 +11,16 @@ it. Its supply pins are on met5, where the chip grid joins.
 The behaviour at the ports and registers is given in the interface
 specification. These notes give what the chip team needs to place, clock,
 power and test the block. Every figure names the run that measured it. The
-layout is that of release 3.2, run layout-32, laid out from synthesis to
-the 100 MHz constraints. A figure below that names an earlier run was
-measured on that run's layout. Release 3.1's layout-31 and release 2.1's
+layout is that of release 3.2, run layout-33, laid out from synthesis to
+the 100 MHz constraints, with the ECO stage's trim of the core clock tree
+(specification, section Clock tree and skew schedule). A figure below that
+names an earlier run was measured on that run's layout. Release 3.1's layout-31 and release 2.1's
 layout-25 (run signoff-22) stay buildable from their commits.
 
 Release 3.2
 -----------
 
-Release 3.2 changes the RTL and is a new layout, run layout-32, built from
+Release 3.2 changes the RTL and is a new layout, run layout-33, built from
 synthesis in the same outline, with the same pins, pin order and power
 pins. Ports, registers and packet formats are unchanged, but every hand-off
 view must be taken anew. What the top and the host see:
@@ -296,34 +297,42 @@ Clocks
    * - clock
      - period
      - source
-     - insertion, ss / ff (run layout-31)
+     - insertion, ss / ff
      - skew inside, ss / ff
    * - ``core_clk``
      - 13.333 ns at 75 MHz, 10.0 ns at 100 MHz
      - chip clock generator
-     - 3.303 / 1.242 ns (mean 2.922 / 1.122 ns)
-     - 0.412 / 0.145 ns
+     - 3.330 / 1.294 ns (mean 3.057 / 1.177 ns)
+     - 0.294 / 0.182 ns
    * - ``host_clk``
      - 20 ns
      - data-handling processor
-     - 2.953 / 1.105 ns (mean 2.808 / 1.050 ns)
-     - 0.032 / 0.017 ns
+     - 3.183 / 1.177 ns (mean 3.029 / 1.119 ns)
+     - 0.015 / 0.011 ns
    * - ``cam_clk0`` .. ``cam_clk3``
      - 80 ns
      - each forwarded by its camera deserializer
-     - 3.063 to 3.167 / 1.195 to 1.221 ns (means 2.877 to 2.949 / 1.104 to
-       1.138 ns)
-     - at most 0.197 / 0.101 ns
+     - 3.127 to 3.337 / 1.212 to 1.337 ns (means 2.945 to 3.087 / 1.117 to
+       1.184 ns)
+     - at most 0.233 / 0.123 ns
    * - ``test_clk``
      - 40 ns
      - tester, into all six clock ports in shift mode
-     - 3.303 / 1.242 ns (mean 2.918 / 1.120 ns)
-     - 0.412 / 0.147 ns
+     - 3.337 / 1.337 ns (mean 3.052 / 1.172 ns)
+     - 0.301 / 0.223 ns
 
 Insertion is the latest arrival at any register, memory or gate of the
 clock after its pin, and the mean is that over the ordinary registers
-(``make clock-report`` on layout-31, with the flow's extraction). The
-figures are the same at both grades, since the tree is built once. The functional clocks may be asynchronous to each
+(``make clock-report`` on layout-33 in the release run, run own-36, with
+the flow's extraction by the kit's rules, as the hand-off views are
+timed). On sign-off's parasitics (run clocks-6) the same trees read:
+``core_clk`` 3.465 / 1.373 ns (mean 3.187 / 1.247 ns, skew 0.290 /
+0.180 ns), ``host_clk`` 3.161 / 1.177 ns (mean 3.008 / 1.119 ns), the
+camera clocks 3.133 to 3.416 / 1.213 to 1.389 ns (means 2.952 to 3.134 /
+1.125 to 1.217 ns, skew at most 0.260 / 0.139 ns) and ``test_clk`` 3.465 /
+1.389 ns (mean 3.156 / 1.229 ns, skew 0.389 / 0.217 ns); the 3.5 ns limit
+is held on these. The figures are the same at both grades, since the tree
+is built once. The functional clocks may be asynchronous to each
 other, and every crossing between them is synchronised inside the block.
 Uncertainty is taken as 0.4 ns for setup and 0.05 ns for hold.
 
@@ -331,8 +340,10 @@ The port budgets count from the mean arrival of the clock at the block's
 registers, not from its clock pin. The top must therefore balance the
 neighbours of each port to that mean arrival at each corner, which the
 Liberty views give. The camera and host trees are delayed at their roots to
-within 0.12 ns of the core tree's mean on the routed layout, so that one
-test clock can drive all six pins in shift mode. The memory clocks and two register groups of the
+within 0.12 ns of the core tree's mean on the routed layout with the flow's
+extraction (0.24 ns on sign-off's parasitics, on which the core tree
+reads later), so that one test clock can drive all six pins in shift
+mode. The memory clocks and two register groups of the
 accumulator are scheduled groups (specification, section Clock tree and
 skew schedule). Every offset is 0 in this release, and the measured
 arrivals of each group are written with the views (``spu_schedule.txt``).
