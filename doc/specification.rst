@@ -882,7 +882,17 @@ levels, so that each gate copy drove its registers itself as an
 ``sdlclkp_4``, took release 2.1's insertion from 3.280 to 3.195 ns at ss
 (runs layout-23 and layout-24), but 52 clock pins behind such gates then
 had up to 250 ps of slew at tt_025C_1v80 against the 150 ps limit (run
-signoff-20), so the change was taken out again. The camera and host trees get
+signoff-20), so the change was taken out again. After routing, the ECO
+stage trims the core tree on extracted wires: each branch (the clock gate
+above a register, or the tree cell that drives the register where there is
+none) whose latest ordinary register arrives later than 3.3 ns at ss is
+moved onto a nearby earlier net of the core tree, within 200 um, that has
+no scheduled group below it and keeps every sink below it under 3.3 ns
+once the new wire is counted at 0.2 ps per um; of the nets that bring the
+branch between 20 and 250 ps under 3.3 ns, the one that brings it least far
+under is kept, the latest branches choose first, and each of up to three
+rounds routes the moved nets again (21 moves of 17 gates on the release
+layout, run layout-33). The camera and host trees get
 delay at their roots until their mean arrival is within the tolerance of
 the core tree's, first on the tree stage's estimate and again on extracted
 wires in the ECO stage, because the estimate reads the long core branches
@@ -1827,11 +1837,14 @@ from synthesis built to the 100 MHz constraints, and its repair closes every
 class without a change to the RTL, so the RTL, the register map and the
 packets are those of release 2.1 at both grades.
 
-The release layout, layout-31, was timed by class with the parasitics of
-its record runs at both grades (runs classes-10 and classes-11). Its clock
-report on the same parasitics gives 3.422 ns of core insertion at ss and
-1.309 ns at ff, 0.426 and 0.150 ns of skew outside the groups, and every
-group within 103 ps of its offset.
+The release layout, layout-33, was timed by class in the release run with
+the parasitics of its sign-off runs, at 10 ns on those of signoff-40 (run
+classes-16) and at 13.333 ns on those of signoff-39 (run classes-17), with
+constraints that give the memories' clock pins the clocks' 0.4 ns setup
+uncertainty (`Memories`_). Its clock report on signoff-40's parasitics
+(run clocks-6) gives 3.465 ns of core insertion at ss and 1.373 ns at ff,
+0.290 and 0.180 ns of skew outside the groups, and every group within
+113 ps of its offset.
 
 .. list-table::
    :header-rows: 1
@@ -1842,44 +1855,44 @@ group within 103 ps of its offset.
      - 75 MHz
      - hold at ff
    * - memory read
-     - 0.877
-     - 2.543
-     - 5.105
+     - 0.965
+     - 2.632
+     - 5.108 (6.774 at 75 MHz)
    * - memory read address and write data
-     - 5.248
-     - 8.581
-     - 0.168
+     - 5.031
+     - 8.364
+     - 0.179
    * - stage 0 to the capture group
-     - 1.620
-     - 3.287
-     - 0.207
+     - 1.799
+     - 3.465
+     - 0.172
    * - stage 2 to the result group
-     - 1.381
-     - 4.714
-     - 0.204
+     - 1.185
+     - 4.518
+     - 0.214
    * - accumulator loop
-     - 2.185
-     - 5.518
-     - 0.154
+     - 2.523
+     - 5.856
+     - 0.155
    * - east and north ports
-     - 0.485
-     - 1.630
-     - 0.224
+     - 0.670
+     - 1.803
+     - 0.237
    * - scan ports in func
-     - 0.682
-     - 0.515
-     - 0.395
+     - 1.025
+     - 0.858
+     - 0.212
    * - crossings, bounded
-     - 2.803
-     - 6.136
+     - 2.636
+     - 5.969
      - untimed
    * - other paths of ``core_clk``
-     - 0.572
-     - 3.300
-     - 0.144
+     - 0.845
+     - 4.178
+     - 0.145
    * - shift mode
-     - 5.104
-     - 5.104
+     - 5.334
+     - 5.334
      - 0.144
 
 Schedule at 100 MHz
@@ -1908,9 +1921,9 @@ built once, so the offsets hold at both grades. Every offset stays at 0:
   paths and scan hops at ff.
 
 On the release layout the rule gives the same schedule. The stamp table's
-read keeps 0.877 ns and the guide memory's 1.247 ns, the other memories'
-reads at least 1.620 ns, and stage 2 into the result group 1.381 ns (run
-classes-10), so no group moves. Its arrivals by group are given in
+read keeps 0.965 ns and the guide memory's 1.744 ns, the other memories'
+reads at least 1.763 ns, and stage 2 into the result group 1.185 ns (run
+classes-16), so no group moves. Its arrivals by group are given in
 ``spu_schedule.txt`` at both corners.
 
 Cycle budgets at 100 MHz
@@ -2104,8 +2117,8 @@ Known weaknesses
   loses frames with the FIFO overflow flag. The outcome for shared words is
   unspecified, and an entry of more than 1,024 words, which would share
   words with itself, never starts.
-* The twelve sign-off bench runs take 148 s together at 13.333 ns (run
-  signoff-33) and 177 s at 10 ns (run signoff-34), as the sign-off command
+* The twelve sign-off bench runs take 132 s together at 13.333 ns (run
+  signoff-39) and 153 s at 10 ns (run signoff-40), as the sign-off command
   times them with other runs of the release beside them, over its aim of
   40 s, which makes its gate-level and mutant checks slower. No test was
   shortened below what its checks need. Nearly all of each run's time is
@@ -2174,16 +2187,20 @@ Known weaknesses
   flag, while the stamp framer that reads it is held in reset, so no port
   shows it. The register file's stamp-kind test in the pending flags,
   which survived on release 2.0, is caught by ``test=entries,walks``.
-* The core tree's insertion on release 2.1's layout is 3.280 ns at ss (run
-  layout-23), 20 ps under the 3.3 ns that the release aims at. Its latest
-  sinks are window-slot registers behind a gate copy about 2 mm from the
-  root, with one or two levels of the builder under it, which routing slows
-  more than the placement estimate reads (runs/cts-2.rst). Removing those
-  levels gained 31 to 85 ps on three placements but broke the clock slew
-  limit at tt (run signoff-20), and bounding the clusters instead moved the
-  builder's whole tree by -0.21 to +0.54 ns (runs cts-19 to cts-24). The
-  tree is not balanced on extracted wires, so a later netlist can come out
-  over the aim again.
+* The core tree's insertion on the release layout, layout-33, is 3.330 ns
+  at ss with the flow's extraction (run own-36), 30 ps over the 3.3 ns that
+  the release aims at, and 3.465 ns on sign-off's parasitics (run
+  clocks-6), 35 ps under the 3.5 ns limit. With the flow's extraction its
+  latest sinks are window-slot registers 1.5 to 1.8 mm from the root behind
+  one gate copy, for which the ECO stage's trim found no net within 200 um
+  that brings the branch 20 to 250 ps under the aim (run layout-33). On
+  sign-off's parasitics the latest are the accumulator's result registers,
+  a scheduled group, which the trim does not move. The builder balances on
+  its own estimate, which reads the routed branches early, and the trim
+  only pulls the latest branches in, so a later netlist can come out over
+  the aim again. The 3.5 ns limit is held by the project's clock report on
+  sign-off's parasitics (``make clock-report-signoff``), since the sign-off
+  command's clock check does not measure insertion.
 * The bench sets its core-side timings from its core period (testbench
   description, section Timing at both grades), so that every run tests at
   10 ns what it tests at 13.333 ns, and release 3.0's two failures at 10 ns
@@ -2224,11 +2241,9 @@ Known weaknesses
   that layout adds, meets them by only 0.05 to 0.09 ns.
   The worst slack of the same report at ``ROW_WINDOWS`` 8 is -2.751 ns
   (run synth-3-w8), whose paths the synthesis record does not list.
-* Sign-off's constraint check passed constraints that gave the memories'
-  clock pins a hold uncertainty alone, which leaves every setup check at
-  those pins with no uncertainty, since an uncertainty set on a pin
-  replaces the clock's there. The constraints set one only at the memories'
-  clock pins, and the project's own ``make check-uncertainty`` stands in
-  there: it fails where a setup check at one of those pins carries less
-  than 0.4 ns or a hold check less than 0.05 ns. An uncertainty set on any
-  other pin would be checked by neither.
+* Sign-off's constraint check does not read an uncertainty set on a pin.
+  The memories' clock pins are the only pins that carry one, in both modes,
+  and the project's own ``make check-uncertainty`` checks them: it fails
+  where a setup check at one of those pins carries less than 0.4 ns or a
+  hold check less than 0.05 ns. An uncertainty set on any other pin would
+  be checked by neither.

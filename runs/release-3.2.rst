@@ -395,3 +395,9 @@ clocks-6) meets the insertion limit that layout-32 missed by 34 ps::
     core_clk  ff_n40C_1v95  10450      1.247    1.373         met        0.180    met
     test_clk  ss_100C_1v60  13585      3.156    3.465         met        0.389    met
     test_clk  ff_n40C_1v95  13585      1.229    1.389         met        0.217    met
+
+The README's picture of release 3.2 was drawn in the same build with
+``make doc/layout_routed.png`` (run picture-1), and the README's Targets
+table, the integration notes' clock table and the specification's class
+table at both grades give this run's figures: signoff-39 and signoff-40,
+own-36, clocks-6 on signoff-40's parasitics, and classes-16 and classes-17.
