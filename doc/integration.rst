@@ -14,8 +14,9 @@ power and test the block. Every figure names the run that measured it. The
 layout is that of release 3.2, run layout-33, laid out from synthesis to
 the 100 MHz constraints, with the ECO stage's trim of the core clock tree
 (specification, section Clock tree and skew schedule). A figure below that
-names an earlier run was measured on that run's layout. Release 3.1's layout-31 and release 2.1's
-layout-25 (run signoff-22) stay buildable from their commits.
+names an earlier run was measured on that run's layout. Release 3.1's
+layout-31 and release 2.1's layout-25 (run signoff-22) stay buildable from
+their commits.
 
 Release 3.2
 -----------
@@ -297,7 +298,7 @@ Clocks
    * - clock
      - period
      - source
-     - insertion, ss / ff
+     - insertion, ss / ff (run own-36, the flow's extraction)
      - skew inside, ss / ff
    * - ``core_clk``
      - 13.333 ns at 75 MHz, 10.0 ns at 100 MHz
